@@ -1,0 +1,502 @@
+Interface specification
+=======================
+
+rp3mux forwards OBSAI RP3-01 messages between the upstream link (west), the downstream link (east) and the digital
+front end (north). This document states what is seen at its ports and at its programmer-visible registers, fully
+enough to verify the block from. Sizes, floorplan and clocking are in the plan (``plan.rst``).
+
+Conventions
+-----------
+
+All ports except ``dn_rx_*`` are synchronous to the rising edge of ``clk``. ``dn_rx_data``, ``dn_rx_k`` and
+``dn_rx_valid`` are synchronous to ``dn_rx_clk``. A cycle is one period of the clock named for the port. A pulse is
+high for exactly one cycle. Multi-byte fields in messages are big-endian.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Core clock, 122.88 MHz, recovered from the upstream link.
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low. Asserted asynchronously, released through a synchronizer.
+   * - ``up_rx_data[63:0]``, ``up_rx_k[7:0]``, ``up_rx_valid``
+     - in
+     - ``clk``
+     - Decoded words from the upstream link PCS.
+   * - ``up_tx_data[63:0]``, ``up_tx_k[7:0]``, ``up_tx_valid``
+     - out
+     - ``clk``
+     - Words to the upstream link PCS.
+   * - ``dn_rx_clk``
+     - in
+     -
+     - Downstream receive clock, 122.88 MHz, asynchronous to ``clk``.
+   * - ``dn_rx_rst_n``
+     - in
+     - async
+     - Downstream receive reset, active low.
+   * - ``dn_rx_data[63:0]``, ``dn_rx_k[7:0]``, ``dn_rx_valid``
+     - in
+     - ``dn_rx_clk``
+     - Decoded words from the downstream link PCS.
+   * - ``dn_tx_data[63:0]``, ``dn_tx_k[7:0]``, ``dn_tx_valid``
+     - out
+     - ``clk``
+     - Words to the downstream link PCS.
+   * - ``loc_out_data[151:0]``, ``loc_out_valid``
+     - out
+     - ``clk``
+     - Downlink messages whose address hits the address table, to the front end.
+   * - ``loc_out_ready``
+     - in
+     - ``clk``
+     - Front end accepts ``loc_out_data``.
+   * - ``loc_in_data[151:0]``, ``loc_in_valid``
+     - in
+     - ``clk``
+     - Messages from the front end, for either link.
+   * - ``loc_in_ready``
+     - out
+     - ``clk``
+     - rp3mux accepts ``loc_in_data``.
+   * - ``frm_sync``
+     - in
+     - ``clk``
+     - Node frame strobe, one pulse per frame. Times the uplink transmit frame.
+   * - ``frm_rx``
+     - out
+     - ``clk``
+     - Pulse at each upstream receive frame boundary.
+   * - ``cfg_node_addr[12:0]``
+     - in
+     - ``clk``
+     - Node address (static strap). Control messages are addressed to it.
+   * - ``bist_start``
+     - in
+     - ``clk``
+     - A rising edge starts the memory self-test.
+   * - ``bist_done``, ``bist_fail[7:0]``
+     - out
+     - ``clk``
+     - Self-test finished, and one fail bit per memory.
+   * - ``dft_scan_en``, ``dft_test_mode``
+     - in
+     - ``clk``
+     - Scan shift enable and test mode. Both are 0 in functional operation.
+   * - ``dft_scan_in[7:0]``, ``dft_scan_out[7:0]``
+     - in, out
+     - ``clk``
+     - Scan chains. Chain 7 is clocked by ``dn_rx_clk``.
+
+Every data port is registered next to its pin. The only combinational path from a port is ``loc_out_ready``, which
+enables the load of the ``loc_out_*`` output register in the same cycle.
+
+Message and link format
+-----------------------
+
+A message is 19 bytes, 152 bits. Byte 0 is ``msg[151:144]`` and byte 18 is ``msg[7:0]``, and the same layout is
+used on ``loc_out_data`` and ``loc_in_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Bytes
+   * - Address
+     - ``msg[151:139]``
+     - 0 and 1
+   * - Type
+     - ``msg[138:134]``
+     - 1
+   * - Timestamp
+     - ``msg[133:128]``
+     - 2
+   * - Payload
+     - ``msg[127:0]``
+     - 3 to 18 (payload byte ``i`` is message byte ``3 + i``)
+
+The **empty message** has type ``5'h1F`` and every other bit zero. rp3mux sends it in every outgoing slot that has
+no message to carry.
+
+On the link, a word carries eight bytes. Lane ``j`` is ``data[8j+7:8j]`` with its K flag ``k[j]``, and lane 0 is the
+earliest byte in time. Words with ``valid`` low carry nothing and are ignored on receive. Only valid words count in
+what follows.
+
+A **message group** is 400 bytes: one K character followed by 21 messages (byte 1 + 19m is byte 0 of message m).
+The K character is K28.5 (``8'hBC``) in every group except the last group of a frame, which starts with K28.7
+(``8'hFC``). A group takes exactly 50 valid words. The lane that holds the K character is the **comma lane**; it is
+the same for every group on a link, so the group's bytes run from the comma lane of its first word to the lane before
+the comma lane of the word after its fiftieth. No other byte of the stream has its K flag set.
+
+.. list-table:: Link rates
+   :header-rows: 1
+
+   * - Rate register value
+     - Line rate
+     - Valid words
+     - Cycles per group
+     - Groups per 10 ms frame
+   * - 0
+     - 6.144 Gbps
+     - 5 in every 8 cycles
+     - 80
+     - 15,360
+   * - 1
+     - 3.072 Gbps
+     - 5 in every 16 cycles
+     - 160
+     - 7,680
+
+A **slot** is the place of one message in the stream. Slots of a frame are numbered from 0 at message 0 of the first
+group of the frame.
+
+Receive
+-------
+
+Both receivers (upstream link at ``up_rx_*``, downstream link at ``dn_rx_*``) work alike.
+
+Group alignment
+  The receiver hunts for a byte with its K flag set and value K28.5 or K28.7. The first one found sets the comma
+  lane and starts a group. From then on the receiver expects a K character in the comma lane every 50 valid words.
+  When three expected K characters in a row are missing (a byte without K flag or of another value), the receiver
+  returns to the hunt. Messages are assembled from the first group onwards; a group cut short by the hunt is
+  discarded from its first incomplete message on.
+
+Frame alignment (flywheel)
+  The flywheel counts groups, ``FRAME_GROUPS`` per frame (a register per link), and decides at the start of each
+  group. Out of frame, a group that starts with K28.7 is taken as the last group of a frame. If the group
+  ``FRAME_GROUPS`` later also starts with K28.7, the receiver is **in frame** from the next group on, which is a
+  frame boundary; if it does not, the hunt starts again, and a K28.7 in between restarts the count from its own
+  group. In frame, the frame boundary is the start of the group after each expected last group, whether or not that
+  group's K character was K28.7, and a K28.7 in an unexpected group is ignored. When the third expected K28.7 in a
+  row is missing, the receiver is out of frame from that group on, and no boundary follows it. A loss of group
+  alignment also takes the receiver out of frame. So a single bit error that turns one K character into the other
+  moves no slot and no frame boundary.
+
+Incoming slot sequence
+  Every received message gets a 39-bit incoming slot sequence number, which counts every message received since
+  reset. It is not reset at frame boundaries and not changed by a loss of alignment. A message is **in frame** if
+  the receiver was in frame when its group started. At each frame boundary the receiver records the sequence number
+  of message 0 of the frame (the frame's **base**).
+
+Address extraction (downlink only)
+  One cycle after the three header bytes of a message from the upstream link are assembled, the decision is
+  registered:
+
+  * **control** if the address equals ``cfg_node_addr``;
+  * otherwise **hit** if any enabled table entry matches: ``((address ^ entry.address) & entry.mask) == 0``;
+  * otherwise **forward**.
+
+  A hit message is delivered at ``loc_out_*``. A control message is executed (see Control messages). Neither is
+  forwarded: its slot leaves the downlink as forwarded-empty (see Transmit). Messages from the downstream link are
+  all forwarded.
+
+Forwarding buffers
+  Each direction stores every received message at entry (sequence number mod 512). The entry's tag holds the
+  sequence number and a valid bit, which is set only for messages that are forwarded and in frame, and is clear
+  while BIST runs. An entry stays readable until the message 512 slots later overwrites it.
+
+Transmit
+--------
+
+Each transmitter sends message groups on its own cadence, from its own frame start, with the frame length of its
+link (``FRAME_GROUPS`` of the upstream link for ``up_tx``, of the downstream link for ``dn_tx``). The last group of
+each transmit frame starts with K28.7, the others with K28.5. Cycles without a valid word have ``valid``, ``data``
+and ``k`` all zero.
+
+Cadence and comma lane
+  ``up_tx`` sends in the comma lane ``UP_TX_LANE``. ``dn_tx`` sends in the comma lane found by the upstream receiver
+  (lane 0 until one is found). When both links run at the same rate, ``dn_tx`` repeats the valid pattern that the
+  upstream receiver saw in the first 16 cycles of its latest frame, from its own frame start onward, and so
+  reproduces the received byte positions exactly. Otherwise a transmitter sends valid words in the cycles
+  ``{0, 2, 3, 5, 6}`` of every 8 (6.144 Gbps) or ``{0, 3, 6, 9, 12}`` of every 16 (3.072 Gbps), counted from its frame
+  start.
+
+Frame start
+  ``dn_tx`` starts a frame ``DL_DELAY`` cycles after the cycle in which the upstream receiver's frame boundary word
+  (the word with the first byte of the frame's first group) was at ``up_rx_*``; the K character of that group is at
+  ``dn_tx_*`` in that cycle. ``up_tx`` starts a frame ``UL_DELAY`` cycles after the cycle in which the
+  ``frm_sync`` pulse of a flywheel boundary was (or, in frame, was expected) at its pin. ``UL_DELAY`` must be at least
+  16. Between such events a transmitter runs on, starting a new frame every ``FRAME_GROUPS`` groups, and from
+  reset it starts its first frame at once. An event in the middle of a transmit frame cuts the current group short
+  and starts a new frame.
+
+``frm_sync`` flywheel
+  ``frm_sync`` is checked like the K28.7 of a receiver. Its frame is ``FRAME_GROUPS`` x 80 cycles (6.144 Gbps) or x
+  160 cycles (3.072 Gbps) of the upstream link. Two pulses one frame apart bring it in frame; in frame, a boundary is
+  made every frame whether or not the pulse came, pulses at other times are ignored, and three missing pulses in a
+  row take it out of frame. Boundaries are made only in frame.
+
+Slot map
+  Outgoing slot ``j`` of a transmit frame uses map entry ``j mod MAP_LEN``.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Bits
+       - Field
+     * - ``[31:30]``
+       - Source: ``2'b01`` forwarded, ``2'b10`` local, ``2'b00`` and ``2'b11`` empty
+     * - ``[29:16]``
+       - Reserved, stored and read back
+     * - ``[15:0]``
+       - Offset from the incoming base
+
+Incoming base
+  At each transmit frame start, the scheduler takes as its incoming base the base of the latest receive frame
+  boundary of its source link (upstream receiver for ``dn_tx``, downstream receiver for ``up_tx``), if no earlier
+  transmit frame has taken that boundary. Otherwise the base is void for the whole transmit frame. After each map
+  period (``MAP_LEN`` outgoing slots) the base advances by ``MAP_LEN`` when both links run at the same rate, by
+  ``2 x MAP_LEN`` when the incoming link is the faster, and by ``MAP_LEN / 2`` when the outgoing link is the faster.
+  In that last case ``MAP_LEN`` must be even: bit 0 of the written length is ignored, and a length of 1 acts as 512.
+
+Slot contents
+  For outgoing slot ``j`` with map entry ``e``:
+
+  * forwarded: the buffer entry ``(base + e.offset) mod 512`` is sent if the base is valid, the map is valid
+    (``MAP_VALID``), BIST is not running, and the entry's tag is valid and equal to ``base + e.offset``. Otherwise the
+    empty message is sent.
+  * local: the head of the direction's local queue is sent and removed, or the empty message if the queue is empty.
+  * empty, and every slot while ``MAP_VALID`` is clear: the empty message.
+
+  The local queue of the downlink holds front-end messages steered to it. The local queue of the uplink holds
+  configuration read responses and front-end messages steered to it.
+
+Latency
+  When both links run at 6.144 Gbps or both at 3.072 Gbps, the downlink transmitter reproduces the received byte
+  positions, so every forwarded message leaves ``dn_tx`` exactly ``DL_DELAY`` cycles after it arrived at ``up_rx``
+  (first word in to first word out). ``DL_DELAY`` must be at least ``DL_DELAY_MIN``, which is 14 cycles at 6.144 Gbps
+  and 16 cycles at 3.072 Gbps (the plan derives it), and at most 1,900 cycles at 6.144 Gbps or 3,800 at 3.072 Gbps, so that each entry is read
+  before it is overwritten. Across rates the latency of each map entry is the same in every frame. The uplink has
+  no latency bound; ``UL_DELAY`` must be chosen so that each message is read within 512 incoming slots of its write.
+
+The PCS must deliver valid words in a pattern that repeats every 8 cycles (6.144 Gbps) or 16 cycles (3.072 Gbps),
+with at most 2 (or 4) cycles between valid words. The latency is constant only under that condition.
+
+Local ports
+-----------
+
+``loc_out_*``
+  Hit messages enter an 8-message queue in arrival order. ``loc_out_valid`` is high while the output register holds a
+  message, and a message is taken in every cycle in which ``loc_out_valid`` and ``loc_out_ready`` are both high.
+  ``loc_out_ready`` may change in any cycle. A hit that finds the queue full is dropped and counted in
+  ``LOC_OUT_DROPS``. The queue drains at one message per cycle, so a front end that is ready at least one cycle in
+  three loses nothing at full link rate.
+
+``loc_in_*``
+  A message is accepted in every cycle in which ``loc_in_valid`` and ``loc_in_ready`` are both high.
+  ``loc_in_ready`` is registered. The skid register holds two messages. Each message is steered by its address: to
+  the downlink local queue if ``((address ^ STEER_ADDR) & STEER_MASK) == 0``, else to the uplink local queue. Each
+  queue holds four messages. Messages leave the skid register in arrival order, so a message for a full queue holds
+  back the ones behind it. A configuration read response takes precedence over the skid register for the uplink
+  queue in the same cycle.
+
+Control messages
+----------------
+
+A control message is a message from the upstream link addressed to ``cfg_node_addr``. Control messages are executed
+in arrival order, every one at the full link rate. Its payload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload bytes
+     - Field
+   * - 0
+     - Opcode: ``8'h01`` write, ``8'h02`` read. Any other value is ignored and counted in ``CTRL_ERRORS``.
+   * - 1
+     - Space: ``8'h00`` registers, ``8'h01`` address table, ``8'h02`` downlink map, ``8'h03`` uplink map. Any other
+       value is ignored and counted in ``CTRL_ERRORS``.
+   * - 2 and 3
+     - Index
+   * - 4 to 7
+     - Write data
+   * - 8 and 9
+     - Response address (bits 12 to 0)
+   * - 10
+     - Transaction tag
+   * - 11 to 15
+     - Ignored
+
+A write always executes. A write to an index that does not exist, or to a read-only register, is ignored.
+
+A read produces one response message, which joins the uplink local queue: address = the response address, type =
+the request's type, timestamp = the request's timestamp, payload byte 0 = ``8'h82``, bytes 1 to 3 = the request's
+space and index, bytes 4 to 7 = the data read, bytes 8 and 9 = ``cfg_node_addr``, byte 10 = the tag, bytes 11 to 15
+zero. A read of an index that does not exist returns zero. Responses wait in a two-message queue for the uplink
+local queue. A read that finds that queue full is discarded, counted in ``READ_DISCARDS`` and never delays the
+control messages behind it.
+
+Registers (space 0)
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 12 50
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0
+     - ``DL_DELAY[20:0]``
+     - RW
+     - 16
+     - Cycles from the upstream receive frame boundary to the downlink transmit frame start.
+   * - 1
+     - ``UL_DELAY[20:0]``
+     - RW
+     - 16
+     - Cycles from the ``frm_sync`` boundary to the uplink transmit frame start.
+   * - 2
+     - ``UP_RATE[0]``
+     - RW
+     - 0
+     - Upstream link rate, both directions (0: 6.144 Gbps, 1: 3.072 Gbps).
+   * - 3
+     - ``DN_RATE[0]``
+     - RW
+     - 0
+     - Downstream link rate, both directions.
+   * - 4
+     - ``UP_FRAME_GROUPS[13:0]``
+     - RW
+     - 15,360
+     - Groups per frame on the upstream link and for ``frm_sync``.
+   * - 5
+     - ``DN_FRAME_GROUPS[13:0]``
+     - RW
+     - 15,360
+     - Groups per frame on the downstream link.
+   * - 6
+     - ``DL_MAP_LEN[9:0]``
+     - RW
+     - 0
+     - Downlink map length, 1 to 511, and 0 for 512.
+   * - 7
+     - ``UL_MAP_LEN[9:0]``
+     - RW
+     - 0
+     - Uplink map length.
+   * - 8
+     - ``MAP_VALID[1:0]``
+     - RW
+     - 0
+     - Bit 0 downlink map, bit 1 uplink map. Cleared when BIST ends.
+   * - 9
+     - ``STEER[28:0]``
+     - RW
+     - ``{13'h1FFF, 3'b0, 13'h0}``
+     - ``STEER_MASK`` in bits 28 to 16, ``STEER_ADDR`` in bits 12 to 0.
+   * - 10
+     - ``UP_TX_LANE[2:0]``
+     - RW
+     - 0
+     - Comma lane of ``up_tx``.
+   * - 11
+     - ``STATUS``
+     - RO
+     -
+     - Bit 0 upstream group aligned, bit 1 upstream in frame, bits 4 to 2 upstream comma lane, bit 8 downstream
+       group aligned, bit 9 downstream in frame, bits 12 to 10 downstream comma lane, bit 16 ``frm_sync`` in frame,
+       bit 24 BIST running.
+   * - 12
+     - ``LOC_OUT_DROPS[15:0]``
+     - RW
+     - 0
+     - Hits dropped at a full ``loc_out`` queue. Saturates; any write clears it.
+   * - 13
+     - ``READ_DISCARDS[15:0]``
+     - RW
+     - 0
+     - Reads discarded for lack of response space. Saturates; any write clears it.
+   * - 14
+     - ``CTRL_ERRORS[15:0]``
+     - RW
+     - 0
+     - Control messages with an unknown opcode or space. Saturates; any write clears it.
+
+Address table (space 1)
+  Index 0 to ``TABLE_ENTRIES - 1``. Bit 31 enable, bits 28 to 16 mask, bits 12 to 0 address; other bits read as
+  zero. Reset: every entry disabled.
+
+Maps (space 2 and 3)
+  Index 0 to 511, 32 bits, format as in Slot map. The maps are not reset; ``MAP_VALID`` must be set after they are
+  written.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Buffer write and buffer read of one memory in one cycle
+     - The read goes first; the write waits in a staging register, at most one cycle. A read of an entry always
+       follows its write at ``DL_DELAY_MIN`` and above.
+   * - Scheduler read and configuration access of a map in one cycle
+     - The scheduler read goes first; the configuration access takes the next free cycle (at most one cycle later).
+   * - Control write to a map entry in use
+     - A slot whose map read came before the write uses the old entry, later slots the new one. Entries are single
+       32-bit words, so no slot sees half an entry.
+   * - Control write to a table entry in use
+     - A header decided in the cycle of the write or earlier uses the old entry.
+   * - Control write to ``MAP_VALID``, ``*_MAP_LEN``, ``*_DELAY`` or a rate while traffic flows
+     - Takes effect in the next cycle. Slots in flight may go out empty, and the new delay takes effect at the next
+       frame start event.
+   * - Read response and ``loc_in`` message for the uplink queue in one cycle
+     - The response goes first; the ``loc_in`` message stays in the skid register.
+   * - Both local queues and both transmitters
+     - Each queue is read only by its own direction's scheduler; the order within each queue is kept.
+   * - BIST start while traffic flows
+     - See Memory self-test.
+
+Resets
+------
+
+``rst_n`` resets the whole core and the downstream receive side. While it is low, ``loc_in_ready``,
+``loc_out_valid``, ``up_tx_valid``, ``dn_tx_valid``, ``frm_rx`` and ``bist_done`` are low, and ``dn_rx_*`` is
+ignored. After it rises, ``loc_in_ready`` rises at the third rising edge of ``clk``, and ``dn_rx_*`` is accepted from
+the third rising edge of ``dn_rx_clk`` on.
+
+``dn_rx_rst_n`` resets the downstream receive side alone. While it is low ``dn_rx_*`` is ignored. Within four
+cycles of ``clk`` the core stops reading the receive FIFO, clears it and the downstream receiver, which drops its
+partial message and returns to the comma hunt. The rest of the core keeps running: the downlink, the local ports,
+control messages and the uplink transmitter are undisturbed, and uplink slots whose source has not arrived go out
+empty. After it rises, ``dn_rx_*`` is accepted from the third rising edge of ``dn_rx_clk`` on. Each reset must be
+held low for at least four cycles of both clocks.
+
+Memory self-test
+----------------
+
+A rising edge of ``bist_start`` while no test runs starts March C- on all eight memories at once. ``bist_done``
+is low from the second cycle after the edge and rises when the test ends, with ``bist_fail`` valid: bit 0 to 2 ``dl_buf0`` to ``dl_buf2``, bits 3
+to 5 ``ul_buf0`` to ``ul_buf2``, bit 6 ``dl_map``, bit 7 ``ul_map``. The test takes about 5,150 cycles.
+
+While it runs, nothing is written to the forwarding buffers, every outgoing slot on both links carries the empty
+message, the local queues are not read, and control accesses to the maps are ignored (a read returns zero). Traffic
+on the links is received and counted as usual. When it ends, the buffers hold no valid entry and ``MAP_VALID`` is
+clear, so both links keep sending empty messages until control messages have rewritten the maps and set
+``MAP_VALID`` again.
+
+Throughput
+----------
+
+Each direction sustains 6.144 Gbps with every slot full: one message per 3.81 cycles (21 messages in 80 cycles), none
+lost, with any ``TABLE_ENTRIES`` from 16 to 48.
