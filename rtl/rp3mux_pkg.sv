@@ -1,0 +1,16 @@
+package rp3mux_pkg;
+
+  localparam int MSG_W = 152;
+  localparam int SEQ_W = 39;
+
+  // link characters
+  localparam logic [7:0] K28_5 = 8'hBC;
+  localparam logic [7:0] K28_7 = 8'hFC;
+
+  localparam logic [4:0] TYPE_EMPTY = 5'h1F;
+
+  // group geometry
+  localparam int GROUP_MSGS = 21;
+  localparam int GROUP_WORDS = 50;
+
+endpackage
