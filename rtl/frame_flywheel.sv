@@ -1,5 +1,6 @@
 module frame_flywheel #(
-  parameter int COUNT_W = 21
+  parameter int COUNT_W = 21,
+  parameter bit MARK_FIRST = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -19,13 +20,13 @@ module frame_flywheel #(
   logic [1:0]         state;
   logic [1:0]         misses;
   logic [COUNT_W-1:0] remaining;
-  logic               first;
 
   logic searching;
   logic checking;
   logic locked;
   logic expected;
   logic lost;
+  logic framed;
 
   // a clear in the cycle of a tick leaves that unit to the search
   assign searching = clear || (state == SEARCH);
@@ -34,25 +35,44 @@ module frame_flywheel #(
   assign expected = (remaining == '0);
   assign lost = locked && expected && !mark && (misses == 2'd2);
 
-  assign boundary = tick && locked && first;
-  assign unit_in_frame = locked && !lost;
+  // the expected unit confirms or keeps the frame
+  assign framed = expected && ((checking && mark) || (locked && !lost));
+
   assign in_frame = (state == LOCKED);
+
+  if (MARK_FIRST) begin : gen_mark_first
+    assign boundary = tick && framed;
+    assign unit_in_frame = (locked && !lost) || (checking && expected && mark);
+  end else begin : gen_mark_last
+    logic pending;
+
+    // the frame starts with the unit after the marked one
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending <= 1'b0;
+      end else if (tick) begin
+        pending <= framed;
+      end else if (clear) begin
+        pending <= 1'b0;
+      end
+    end
+
+    assign boundary = tick && pending && !clear;
+    assign unit_in_frame = locked && !lost;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEARCH;
       misses <= 2'd0;
       remaining <= '0;
-      first <= 1'b0;
     end else if (tick) begin
       if (searching) begin
         misses <= 2'd0;
         remaining <= period - 1'b1;
-        first <= mark;
         state <= mark ? CHECK : SEARCH;
       end else if (expected) begin
         remaining <= period - 1'b1;
-        first <= 1'b1;
         if (checking) begin
           state <= mark ? LOCKED : SEARCH;
         end else if (mark) begin
@@ -63,19 +83,14 @@ module frame_flywheel #(
         end else begin
           misses <= misses + 1'b1;
         end
+      end else if (checking && mark) begin
+        remaining <= period - 1'b1;
       end else begin
-        first <= 1'b0;
-        if (checking && mark) begin
-          remaining <= period - 1'b1;
-          first <= 1'b1;
-        end else begin
-          remaining <= remaining - 1'b1;
-        end
+        remaining <= remaining - 1'b1;
       end
     end else if (clear) begin
       state <= SEARCH;
       misses <= 2'd0;
-      first <= 1'b0;
     end
   end
 

@@ -225,7 +225,8 @@ module link_rx
   assign frame_clear = link_clear || loss;
 
   frame_flywheel #(
-    .COUNT_W (14)
+    .COUNT_W    (14),
+    .MARK_FIRST (1'b0)
   ) u_flywheel (
     .clk           (clk),
     .rst_n         (rst_n),
