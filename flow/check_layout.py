@@ -1,0 +1,447 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow's settings to the floorplan and scan targets.
+
+Prints one PASS or FAIL line per item and exits 1 on any failure or on anything it cannot read.
+"""
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ASPECT_TOLERANCE = 0.01          # relative, on width over height
+UTILIZATION_TOLERANCE = 3.0      # percentage points, placed design against the floorplan's target
+PREFIX_SIDES = [
+    (r"^(up_|clk$)", "west"),
+    (r"^dn_", "east"),
+    (r"^loc_", "north"),
+    (r"^(dft_|bist_|frm_|cfg_|rst_n$)", "south"),
+]
+ORIENTATIONS = {"ul_buf": "N", "dl_buf": "FS", "ul_map": "N", "dl_map": "FS"}
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl])")
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv)_")
+TIE = re.compile(r"^sg13g2_tie")
+PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_settings(config_mk):
+    """Literal `export NAME = value` settings of the flow, following its includes."""
+    settings = {}
+    path = Path(config_mk)
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        include = re.match(r"^include\s+\$\(FLOW_DIR\)/(\S+)$", line)
+        if include:
+            settings.update(read_settings(path.parent / include.group(1)))
+            continue
+        match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*)$", line)
+        if match and "$(" not in match.group(2):
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for block in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.MULTILINE | re.DOTALL):
+            name, body = block.group(1), block.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            pins = {}
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", body, re.DOTALL):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
+                             "class": kind.group(1) if kind else "", "pins": pins}
+    if not masters:
+        raise Unreadable("no MACRO in the LEF files")
+    return masters
+
+
+def def_section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.MULTILINE | re.DOTALL)
+    if not match:
+        raise Unreadable(f"no {name} section in the DEF")
+    return [item.strip() for item in match.group(1).split(";") if item.strip().startswith("-")]
+
+
+def read_def(path, masters):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+
+    rows = []
+    for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\S+)\s+(\S+)", text, re.MULTILINE):
+        x, y = float(row.group(2)) / units, float(row.group(3)) / units
+        count, step = int(row.group(4)), float(row.group(6)) / units
+        rows.append((x, y, x + count * step))
+    if not rows:
+        raise Unreadable("no ROW in the DEF")
+
+    components = {}
+    for item in def_section(text, "COMPONENTS"):
+        words = item.split()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", item)
+        components[words[1]] = {"master": words[2],
+                                "status": place.group(1) if place else "UNPLACED",
+                                "x": float(place.group(2)) / units if place else None,
+                                "y": float(place.group(3)) / units if place else None,
+                                "orient": place.group(4) if place else None}
+        if words[2] not in masters:
+            raise Unreadable(f"master {words[2]} of {words[1]} is in no LEF file")
+
+    pins = {}
+    for item in def_section(text, "PINS"):
+        words = item.split()
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", item)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)", item)
+        use = re.search(r"\+\s+USE\s+(\w+)", item)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", item)
+        pins[words[1]] = {"layer": layer.group(1) if layer else None,
+                          "direction": direction.group(1) if direction else "INOUT",
+                          "x": float(place.group(2)) / units if place else None,
+                          "y": float(place.group(3)) / units if place else None,
+                          "use": use.group(1) if use else "SIGNAL"}
+
+    blockages = []
+    block_text = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.MULTILINE | re.DOTALL)
+    if block_text:
+        for item in block_text.group(1).split(";"):
+            if "PLACEMENT" in item:
+                box = re.search(r"RECT\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", item)
+                if box:
+                    blockages.append(([float(v) / units for v in box.groups()], "SOFT" in item))
+
+    nets = {}
+    for item in def_section(text, "NETS"):
+        name = item.split()[1]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0])
+    return {"die": die, "rows": rows, "components": components, "pins": pins,
+            "blockages": blockages, "nets": nets}
+
+
+def placed_box(component, masters):
+    master = masters[component["master"]]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, ok, name, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failed += 1
+
+
+def check_outline(report, design, masters, settings):
+    row_height = masters[next(c["master"] for c in design["components"].values()
+                              if masters[c["master"]]["class"] == "CORE")]["height"]
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + row_height)
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect = float(settings["OUTLINE_ASPECT"])
+    report.item(abs(width / height / aspect - 1) <= ASPECT_TOLERANCE, "aspect",
+                f"core {width:.2f} x {height:.2f} um, {width / height:.3f}:1 against {aspect}:1 within {ASPECT_TOLERANCE:.0%}")
+
+    cells = macros = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        if PHYSICAL.match(component["master"]):
+            continue
+        area = master["width"] * master["height"]
+        if master["class"] == "BLOCK":
+            macros += area
+        else:
+            cells += area
+    target = 100 * float(settings["OUTLINE_UTILIZATION"])
+    utilization = 100 * (cells + macros) / (width * height)
+    report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
+                f"{utilization:.1f}% (cells {cells / 1e6:.3f} mm2, macros {macros / 1e6:.3f} mm2) against {target:.0f}% "
+                f"within {UTILIZATION_TOLERANCE} points")
+    return core
+
+
+def check_macros(report, design, masters, settings, core):
+    halo = float(settings["MACRO_HALO"])
+    macros = {name: c for name, c in design["components"].items() if masters[c["master"]]["class"] == "BLOCK"}
+    report.item(len(macros) == 8, "macro count", f"{len(macros)} macros, 8 expected")
+    boxes = {name: placed_box(c, masters) for name, c in macros.items()}
+
+    wrong = []
+    rows = defaultdict(list)
+    for name, component in macros.items():
+        match = re.match(r"^u_(ul|dl)_(buf|map)[./]u_(buf\d|ram)[./]u_mem$", name)
+        if not match:
+            wrong.append(f"{name} has no place in the plan")
+            continue
+        key = f"{match.group(1)}_{match.group(2)}"
+        if component["orient"] != ORIENTATIONS[key]:
+            wrong.append(f"{name} is {component['orient']}, not {ORIENTATIONS[key]}")
+        if component["status"] not in ("FIXED", "FIRM"):
+            wrong.append(f"{name} is {component['status']}")
+        if match.group(2) == "buf":
+            rows[match.group(1)].append((boxes[name][0], int(match.group(3)[3:]), name))
+    report.item(not wrong, "macro orientation", "; ".join(wrong) or "uplink row and map R0 (N), downlink row and map MX (FS)")
+
+    order = []
+    if [s for _, s, _ in sorted(rows["ul"])] != [0, 1, 2]:
+        order.append("uplink row is not ul_buf0..2 west to east")
+    if [s for _, s, _ in sorted(rows["dl"])] != [2, 1, 0]:
+        order.append("downlink row does not end with dl_buf0 at the east")
+    channel = float(settings["MACRO_CHANNEL"])
+    for direction, members in rows.items():
+        members = sorted(members)
+        for (_, _, west), (_, _, east) in zip(members, members[1:]):
+            gap = boxes[east][0] - boxes[west][2]
+            if abs(gap - channel) > 0.5:
+                order.append(f"channel {west} to {east} is {gap:.2f} um")
+    report.item(not order, "macro rows", "; ".join(order) or f"slice order as planned, channels {channel} um")
+
+    outside = [n for n, b in boxes.items() if b[0] < core[0] or b[1] < core[1] or b[2] > core[2] or b[3] > core[3]]
+    crossing = [f"{a}/{b}" for a in boxes for b in boxes if a < b and overlap(boxes[a], boxes[b])]
+    report.item(not outside and not crossing, "macro legality",
+                f"outside the core: {outside or 'none'}; overlapping: {crossing or 'none'}")
+
+    # keep-outs: halos are free of cells, channel blockages hold repair buffers only
+    keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+    intruders = []
+    in_channels = []
+    hard = [box for box, is_soft in design["blockages"] if not is_soft]
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"] == "BLOCK" or component["x"] is None or PHYSICAL.match(component["master"]):
+            continue
+        box = placed_box(component, masters)
+        if any(overlap(box, keepout) for keepout in keepouts):
+            intruders.append(name)
+        elif any(overlap(box, blocked) for blocked in hard):
+            in_channels.append(name)
+    report.item(not intruders, "macro halos", f"{len(intruders)} cells within {halo} um of a macro"
+                + (f", such as {intruders[0]}" if intruders else ""))
+    report.item(len(hard) >= 4 and not in_channels, "channel blockages",
+                f"{len(hard)} blockages over the channels, {len(in_channels)} cells in them"
+                + (f", such as {in_channels[0]}" if in_channels else ""))
+
+
+def check_pins(report, design):
+    die = design["die"]
+    wrong = []
+    unplaced = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["x"] is None:
+            unplaced.append(name)
+            continue
+        sides = {"west": pin["x"] <= die[0] + 1, "east": pin["x"] >= die[2] - 1,
+                 "south": pin["y"] <= die[1] + 1, "north": pin["y"] >= die[3] - 1}
+        bare = re.sub(r"\\?\[.*$", "", name)
+        expected = next((side for pattern, side in PREFIX_SIDES if re.match(pattern, bare)), None)
+        if expected is None or not sides[expected]:
+            wrong.append(f"{name} not {expected}")
+    clock = design["pins"].get("clk")
+    middle = (die[1] + die[3]) / 2
+    centred = clock is not None and clock["y"] is not None and abs(clock["y"] - middle) <= 0.05 * (die[3] - die[1])
+    report.item(not wrong and not unplaced, "pin sides",
+                f"{len(design['pins'])} pins; wrong side: {wrong[:3] or 'none'}; unplaced: {unplaced[:3] or 'none'}")
+    report.item(centred, "clock pin", f"clk at y {clock['y'] if clock else None} against mid-height {middle:.1f}")
+
+
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for net, terms in design["nets"].items():
+            for inst, pin in terms:
+                if inst == "PIN":
+                    self.net_of[("PIN", pin)] = net
+                    if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    else:
+                        self.loads[net].append(("PIN", pin))
+                    continue
+                self.net_of[(inst, pin)] = net
+                direction = masters[design["components"][inst]["master"]]["pins"].get(pin, "INOUT")
+                if direction == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+        self.clock_memo = {}
+
+    def master(self, inst):
+        return self.design["components"][inst]["master"]
+
+    def inputs_of(self, inst):
+        pins = self.masters[self.master(inst)]["pins"]
+        return [self.net_of[(inst, pin)] for pin, d in pins.items() if d == "INPUT" and (inst, pin) in self.net_of]
+
+    def clocks(self, net, clocks):
+        if net in self.clock_memo:
+            return self.clock_memo[net]
+        self.clock_memo[net] = set()
+        found = set()
+        driver = self.driver.get(net)
+        if driver and driver[0] == "PIN":
+            if driver[1] in clocks:
+                found.add(driver[1])
+        elif driver and not SEQUENTIAL.match(self.master(driver[0])) and self.masters[self.master(driver[0])]["class"] != "BLOCK":
+            for source in self.inputs_of(driver[0]):
+                found |= self.clocks(source, clocks)
+        self.clock_memo[net] = found
+        return found
+
+    def output_net(self, inst):
+        for pin, direction in self.masters[self.master(inst)]["pins"].items():
+            if direction == "OUTPUT" and (inst, pin) in self.net_of:
+                return self.net_of[(inst, pin)]
+        return None
+
+    def reach(self, net):
+        """Loads of a net, seen through any tree of buffers and inverters behind it."""
+        ends = []
+        pending = [net]
+        while pending:
+            for load in self.loads.get(pending.pop(), []):
+                if load[0] != "PIN" and PASS_THROUGH.match(self.master(load[0])):
+                    following = self.output_net(load[0])
+                    if following:
+                        pending.append(following)
+                else:
+                    ends.append(load)
+        return ends
+
+    def source(self, net):
+        """The driver of a net, seen back through buffers and inverters."""
+        while True:
+            driver = self.driver.get(net)
+            if driver and driver[0] != "PIN" and PASS_THROUGH.match(self.master(driver[0])):
+                net = self.inputs_of(driver[0])[0]
+                continue
+            return driver
+
+
+def check_scan(report, design, masters, settings):
+    chains = int(settings["SCAN_CHAINS"])
+    clocks = settings["SCAN_CLOCKS"].split()
+    scan_in, scan_out = settings["SCAN_IN_PORT"], settings["SCAN_OUT_PORT"]
+    netlist = Netlist(design, masters)
+
+    flops = {n for n, c in design["components"].items() if re.match(r"^sg13g2_sdf", c["master"])}
+    plain = [n for n, c in design["components"].items() if re.match(r"^sg13g2_df", c["master"])]
+    report.item(not plain, "scan flip-flops", f"{len(flops)} scan flip-flops, {len(plain)} without scan"
+                + (f", such as {plain[0]}" if plain else ""))
+
+    def clock_of(inst):
+        net = netlist.net_of.get((inst, "CLK"))
+        return netlist.clocks(net, clocks) if net else set()
+
+    def first_stage(inst):
+        net = netlist.net_of.get((inst, "D"))
+        if net is None:
+            return True
+        driver = netlist.source(net)
+        if driver is None:
+            return True
+        if driver[0] == "PIN":
+            return False
+        master = netlist.master(driver[0])
+        if TIE.match(master):
+            return True
+        if SEQUENTIAL.match(master):
+            return clock_of(driver[0]) != clock_of(inst)
+        return False
+
+    seen = set()
+    problems = []
+    lengths = []
+    for chain in range(chains):
+        port = f"{scan_in}[{chain}]"
+        net = netlist.net_of.get(("PIN", port))
+        members = []
+        end = None
+        while net is not None:
+            loads = netlist.reach(net)
+            scan_loads = [(i, p) for i, p in loads if i != "PIN" and p == "SCD" and i in flops]
+            ports = [p for i, p in loads if i == "PIN"]
+            if f"{scan_out}[{chain}]" in ports:
+                end = members[-1] if members else None
+                break
+            if len(scan_loads) != 1:
+                problems.append(f"chain {chain} breaks after {len(members)} flip-flops")
+                break
+            inst = scan_loads[0][0]
+            if inst in seen:
+                problems.append(f"chain {chain} meets {inst} twice")
+                break
+            seen.add(inst)
+            members.append(inst)
+            net = netlist.net_of.get((inst, "Q"))
+        lengths.append(len(members))
+        domains = set()
+        for inst in members:
+            domains |= clock_of(inst)
+        if end is None:
+            problems.append(f"chain {chain} does not reach {scan_out}[{chain}]")
+        if len(domains) != 1:
+            problems.append(f"chain {chain} spans clocks {sorted(domains)}")
+        if end is not None and first_stage(end):
+            problems.append(f"chain {chain} ends on the first stage {end}")
+        report.item(end is not None and len(domains) == 1 and not first_stage(end), f"chain {chain}",
+                    f"{len(members)} flip-flops on {'/'.join(sorted(domains)) or 'no clock'}, last {end}")
+    missing = len(flops - seen)
+    report.item(not problems and missing == 0, "scan chains",
+                f"{chains} chains, lengths {lengths}, {missing} scan flip-flops in no chain"
+                + (f"; {'; '.join(problems[:4])}" if problems else ""))
+
+
+def check_layers(report, design, settings):
+    low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    allowed = [f"Metal{n}" for n in range(1, 6)]
+    report.item(low in allowed and high == "Metal5" and allowed.index(low) <= allowed.index(high), "routing layers",
+                f"signals on {low} to {high}, within Metal1 to Metal5")
+    above = [n for n, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND") and p["layer"] not in allowed]
+    report.item(not above, "pin layers", f"{len(above)} signal pins above Metal5" + (f", such as {above[0]}" if above else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+    report = Report()
+    try:
+        settings = read_settings(args.config)
+        masters = read_lef(args.lef)
+        design = read_def(args.def_file, masters)
+        core = check_outline(report, design, masters, settings)
+        check_macros(report, design, masters, settings, core)
+        check_pins(report, design)
+        check_scan(report, design, masters, settings)
+        check_layers(report, design, settings)
+    except (OSError, KeyError, AttributeError, ValueError, IndexError, Unreadable) as error:
+        print(f"FAIL check could not run: {type(error).__name__}: {error}")
+        return 1
+    print(f"{'FAIL' if report.failed else 'PASS'} layout check: {report.failed} items failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

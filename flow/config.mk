@@ -1,0 +1,33 @@
+export DESIGN_NAME = rp3mux
+export DESIGN_NICKNAME = rp3mux
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+export WORK_HOME = $(FLOW_BUILD)/orfs
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/rp3mux.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/rp3mux_flow.sdc
+
+# memories and corners: setup at slow, hold also at fast
+include $(FLOW_DIR)/kit.mk
+export ADDITIONAL_LEFS = $(KIT_SRAM_LEFS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_FAST_LIBS)
+export LIB_FILES = $(KIT_SLOW_LIBS)
+
+# cell lists made from the kit at build time; delay cells wait for hold repair
+CELL_LISTS = $(FLOW_BUILD)/cells
+export DONT_USE_CELLS = $(shell cat $(CELL_LISTS)/excluded.txt $(CELL_LISTS)/hold_fix.txt)
+export CTS_BUF_LIST = $(shell cat $(CELL_LISTS)/clock_tree.txt)
+
+# signal layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# stage settings
+include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/place.mk

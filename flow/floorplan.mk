@@ -1,0 +1,25 @@
+# outline from the synthesized area: standard cells at their scan size plus macros
+export OUTLINE_UTILIZATION = 0.52
+export OUTLINE_ASPECT = 2.4
+export OUTLINE_MARGIN = 9.6 11.34
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+
+# flip-flops and their scan twins, swapped once the outline stands
+export SCAN_SWAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_ENABLE_PORT = dft_scan_en
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
+
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# macro rows and strips, in um
+export MACRO_NORTH_STRIP = 120
+export MACRO_SOUTH_STRIP = 80
+export MACRO_CHANNEL = 60
+export MACRO_MAP_GAP = 100
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/keepouts.tcl
+
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl

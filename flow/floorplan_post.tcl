@@ -1,0 +1,3 @@
+set here [file dirname [info script]]
+source $here/pins.tcl
+source $here/scan_swap.tcl
