@@ -184,7 +184,7 @@ def check_macros(report, design, masters, settings, core):
     wrong = []
     rows = defaultdict(list)
     for name, component in macros.items():
-        match = re.match(r"^u_(ul|dl)_(buf|map)[./]u_(buf\d|ram)[./]u_mem$", name)
+        match = re.match(r"^u_(ul|dl)_(buf|map)[./][^0-9]*([0-9]*).*[./]u_mem$", name)
         if not match:
             wrong.append(f"{name} has no place in the plan")
             continue
@@ -194,7 +194,7 @@ def check_macros(report, design, masters, settings, core):
         if component["status"] not in ("FIXED", "FIRM"):
             wrong.append(f"{name} is {component['status']}")
         if match.group(2) == "buf":
-            rows[match.group(1)].append((boxes[name][0], int(match.group(3)[3:]), name))
+            rows[match.group(1)].append((boxes[name][0], int(match.group(3)), name))
     report.item(not wrong, "macro orientation", "; ".join(wrong) or "uplink row and map R0 (N), downlink row and map MX (FS)")
 
     order = []

@@ -8,7 +8,7 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 set rows {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  if {![regexp {_buf[./]u_buf[0-9]} [$inst getName]]} continue
+  if {![string match RM_IHPSG13_1P_512x64_* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
 }

@@ -8,17 +8,18 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# find the macros by master and hierarchy, whatever the separator
+# find the macros by master and hierarchy, whatever the separator; the first number under a buffer is
+# its slice (u_buf0 or gen_slice[0].u_buf alike)
 set buffers {}
 set maps {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   set name [$inst getName]
-  if {[regexp {^u_(dl|ul)_buf[./]u_buf([0-9])[./]u_mem$} $name -> direction slice]
+  if {[regexp {^u_(dl|ul)_buf[./][^0-9]*([0-9]+).*[./]u_mem$} $name -> direction slice]
       && [string match RM_IHPSG13_1P_512x64_* [$master getName]]} {
     dict set buffers $direction $slice $inst
-  } elseif {[regexp {^u_(dl|ul)_map[./]u_ram[./]u_mem$} $name -> direction]
+  } elseif {[regexp {^u_(dl|ul)_map[./].*u_mem$} $name -> direction]
       && [string match RM_IHPSG13_1P_512x32_* [$master getName]]} {
     dict set maps $direction $inst
   } else {
