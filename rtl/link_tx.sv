@@ -1,0 +1,350 @@
+module link_tx
+  import rp3mux_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [20:0] delay,
+  input  logic        out_rate,
+  input  logic [13:0] frame_groups,
+  input  logic        replay,
+  input  logic [2:0]  lane,
+  input  logic        sync,
+  input  logic        rx_frame_start,
+  input  logic        rx_word_valid,
+  output logic        slot_start_map,
+  output logic        frame_start_map,
+  output logic        frame_start_base,
+  output logic        slot_start_read,
+  output logic        slice1_read,
+  output logic        slice2_read,
+  output logic        slot_start_load,
+  output logic        slice1_load,
+  output logic        slice2_load,
+  input  logic [23:0] slice0_data,
+  input  logic [63:0] slice1_data,
+  input  logic [63:0] slice2_data,
+  output logic [63:0] tx_data,
+  output logic [7:0]  tx_k,
+  output logic        tx_valid
+);
+
+  // the position generator runs this many cycles ahead of the output register
+  localparam int AHEAD = 10;
+  localparam int MESSAGE_BYTES = 19;
+  localparam logic [4:0] CODE_K = 5'd31;
+  localparam logic [5:0] LAST_WORD = 6'(GROUP_WORDS - 1);
+  localparam logic [15:0] PATTERN_FAST = 16'h6D6D;
+  localparam logic [15:0] PATTERN_SLOW = 16'h1249;
+
+  // lane code: message byte 0 to 18, or the K character
+  function automatic logic [4:0] lane_code(input logic [4:0] first, input logic word0,
+                                           input logic [2:0] comma, input logic [2:0] l);
+    logic [5:0] sum;
+    sum = 6'(first) + 6'(l);
+    if (word0 && (l == comma)) begin
+      return CODE_K;
+    end else if (word0 && (l < comma)) begin
+      return 5'(sum + 6'd1);
+    end else if (sum >= 6'(MESSAGE_BYTES)) begin
+      return 5'(sum - 6'(MESSAGE_BYTES));
+    end else begin
+      return 5'(sum);
+    end
+  endfunction
+
+  function automatic logic [7:0] message_byte(input logic [151:0] message, input logic [4:0] index);
+    logic [7:0] value;
+    value = 8'h00;
+    for (int k = 0; k < MESSAGE_BYTES; k++) begin
+      if (index == 5'(k)) begin
+        value = message[151 - 8*k -: 8];
+      end
+    end
+    return value;
+  endfunction
+
+  // frame start event, delay cycles after the event was at the pin
+  logic        start_pending;
+  logic [20:0] start_count;
+  logic [20:0] start_wait;
+  logic        start_now;
+
+  assign start_wait = (delay > 21'(AHEAD + 2)) ? delay - 21'(AHEAD + 2) : '0;
+  assign start_now = start_pending & (start_count == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      start_count <= '0;
+    end else if (sync && (!start_pending || start_now)) begin
+      start_pending <= 1'b1;
+      start_count <= start_wait;
+    end else if (start_now) begin
+      start_pending <= 1'b0;
+    end else if (start_pending) begin
+      start_count <= start_count - 21'd1;
+    end
+  end
+
+  // valid pattern of the source receiver, first 16 cycles of its frame
+  logic [15:0] recorded_pattern;
+  logic [4:0]  record_index;
+  logic        recorded;
+  logic [15:0] pattern;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recorded_pattern <= '0;
+      record_index <= 5'd16;
+      recorded <= 1'b0;
+    end else if (rx_frame_start) begin
+      recorded_pattern[0] <= rx_word_valid;
+      record_index <= 5'd1;
+      recorded <= 1'b1;
+    end else if (!record_index[4]) begin
+      recorded_pattern[record_index[3:0]] <= rx_word_valid;
+      record_index <= record_index + 5'd1;
+    end
+  end
+
+  assign pattern = (replay && recorded) ? recorded_pattern : (out_rate ? PATTERN_SLOW : PATTERN_FAST);
+
+  // position generator, AHEAD cycles early
+  logic [3:0]  phase;
+  logic [5:0]  word_next;
+  logic [13:0] group_next;
+  logic [4:0]  first_next;
+  logic [3:0]  phase_now;
+  logic        valid_now;
+  logic [5:0]  word_now;
+  logic [13:0] group_now;
+  logic        word0_now;
+  logic [4:0]  first_now;
+  logic        last_now;
+  logic        frame_first_now;
+  logic [4:0]  code_now [8];
+  logic        byte0_now;
+  logic        byte3_now;
+  logic        byte11_now;
+
+  assign phase_now = start_now ? 4'd0 : phase;
+  assign valid_now = start_now | pattern[phase_now];
+  assign word_now = start_now ? 6'd0 : word_next;
+  assign group_now = start_now ? 14'd0 : group_next;
+  assign word0_now = (word_now == 6'd0);
+  assign first_now = word0_now ? 5'd18 - 5'(lane) : first_next;
+  assign last_now = (group_now == frame_groups - 14'd1);
+  assign frame_first_now = valid_now & word0_now & (group_now == 14'd0);
+
+  always_comb begin
+    byte0_now = 1'b0;
+    byte3_now = 1'b0;
+    byte11_now = 1'b0;
+    for (int l = 0; l < 8; l++) begin
+      code_now[l] = lane_code(first_now, word0_now, lane, 3'(l));
+      byte0_now = byte0_now | (code_now[l] == 5'd0);
+      byte3_now = byte3_now | (code_now[l] == 5'd3);
+      byte11_now = byte11_now | (code_now[l] == 5'd11);
+    end
+    byte0_now = byte0_now & valid_now;
+    byte3_now = byte3_now & valid_now;
+    byte11_now = byte11_now & valid_now;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      word_next <= '0;
+      group_next <= '0;
+      first_next <= '0;
+    end else begin
+      phase <= frame_first_now ? 4'd1 : phase_now + 4'd1;
+      if (valid_now) begin
+        word_next <= (word_now == LAST_WORD) ? 6'd0 : word_now + 6'd1;
+        group_next <= (word_now != LAST_WORD) ? group_now : (last_now ? 14'd0 : group_now + 14'd1);
+        first_next <= (first_now >= 5'd11) ? first_now - 5'd11 : first_now + 5'd8;
+      end else begin
+        word_next <= word_now;
+        group_next <= group_now;
+      end
+    end
+  end
+
+  // word state carried from the generator to the gearbox select
+  logic       stage_valid [3:AHEAD-1];
+  logic       stage_word0 [3:AHEAD-1];
+  logic       stage_last [3:AHEAD-1];
+  logic [4:0] stage_first [3:AHEAD-1];
+  logic       stage_byte0 [3:AHEAD-1];
+  logic       stage_byte3 [3:AHEAD-1];
+  logic       stage_byte11 [3:AHEAD-1];
+  logic       stage_frame [7:AHEAD-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 3; i < AHEAD; i++) begin
+        stage_valid[i] <= 1'b0;
+        stage_word0[i] <= 1'b0;
+        stage_last[i] <= 1'b0;
+        stage_first[i] <= '0;
+        stage_byte0[i] <= 1'b0;
+        stage_byte3[i] <= 1'b0;
+        stage_byte11[i] <= 1'b0;
+      end
+      for (int i = 7; i < AHEAD; i++) begin
+        stage_frame[i] <= 1'b0;
+      end
+    end else begin
+      stage_valid[AHEAD-1] <= valid_now;
+      stage_word0[AHEAD-1] <= word0_now;
+      stage_last[AHEAD-1] <= last_now;
+      stage_first[AHEAD-1] <= first_now;
+      stage_byte0[AHEAD-1] <= byte0_now;
+      stage_byte3[AHEAD-1] <= byte3_now;
+      stage_byte11[AHEAD-1] <= byte11_now;
+      stage_frame[AHEAD-1] <= frame_first_now;
+      for (int i = 3; i < AHEAD - 1; i++) begin
+        stage_valid[i] <= stage_valid[i+1];
+        stage_word0[i] <= stage_word0[i+1];
+        stage_last[i] <= stage_last[i+1];
+        stage_first[i] <= stage_first[i+1];
+        stage_byte0[i] <= stage_byte0[i+1];
+        stage_byte3[i] <= stage_byte3[i+1];
+        stage_byte11[i] <= stage_byte11[i+1];
+      end
+      for (int i = 7; i < AHEAD - 1; i++) begin
+        stage_frame[i] <= stage_frame[i+1];
+      end
+    end
+  end
+
+  // events to the scheduler
+  assign slot_start_map = stage_byte0[9];
+  assign frame_start_map = stage_frame[9];
+  assign frame_start_base = stage_frame[7];
+  assign slot_start_read = stage_byte0[6];
+  assign slice1_read = stage_byte3[6];
+  assign slice2_read = stage_byte11[6];
+  assign slot_start_load = stage_byte0[3];
+  assign slice1_load = stage_byte3[3];
+  assign slice2_load = stage_byte11[3];
+
+  // slice registers, each held until the same slice of the next slot
+  logic        slice0_clk;
+  logic        slice1_clk;
+  logic        slice2_clk;
+  logic [23:0] slice0;
+  logic [63:0] slice1;
+  logic [63:0] slice2;
+
+  clock_gate u_slice0_gate (
+    .clk     (clk),
+    .en      (slot_start_load),
+    .test_en (scan_en),
+    .gclk    (slice0_clk)
+  );
+
+  clock_gate u_slice1_gate (
+    .clk     (clk),
+    .en      (slice1_load),
+    .test_en (scan_en),
+    .gclk    (slice1_clk)
+  );
+
+  clock_gate u_slice2_gate (
+    .clk     (clk),
+    .en      (slice2_load),
+    .test_en (scan_en),
+    .gclk    (slice2_clk)
+  );
+
+  always_ff @(posedge slice0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice0 <= '0;
+    end else begin
+      slice0 <= slice0_data;
+    end
+  end
+
+  always_ff @(posedge slice1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice1 <= '0;
+    end else begin
+      slice1 <= slice1_data;
+    end
+  end
+
+  always_ff @(posedge slice2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice2 <= '0;
+    end else begin
+      slice2 <= slice2_data;
+    end
+  end
+
+  // lane selects
+  logic [4:0] lane_select [8];
+  logic       select_valid;
+  logic       select_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 8; l++) begin
+        lane_select[l] <= '0;
+      end
+      select_valid <= 1'b0;
+      select_last <= 1'b0;
+    end else begin
+      for (int l = 0; l < 8; l++) begin
+        lane_select[l] <= lane_code(stage_first[3], stage_word0[3], lane, 3'(l));
+      end
+      select_valid <= stage_valid[3];
+      select_last <= stage_last[3];
+    end
+  end
+
+  // gearbox
+  logic [151:0] message;
+  logic [63:0]  gear_data;
+  logic [7:0]   gear_k;
+  logic [63:0]  gear_data_next;
+  logic [7:0]   gear_k_next;
+  logic         gear_valid;
+
+  assign message = {slice0, slice1, slice2};
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      if (!select_valid) begin
+        gear_data_next[8*l +: 8] = 8'h00;
+        gear_k_next[l] = 1'b0;
+      end else if (lane_select[l] == CODE_K) begin
+        gear_data_next[8*l +: 8] = select_last ? K28_7 : K28_5;
+        gear_k_next[l] = 1'b1;
+      end else begin
+        gear_data_next[8*l +: 8] = message_byte(message, lane_select[l]);
+        gear_k_next[l] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gear_data <= '0;
+      gear_k <= '0;
+      gear_valid <= 1'b0;
+      tx_data <= '0;
+      tx_k <= '0;
+      tx_valid <= 1'b0;
+    end else begin
+      gear_data <= gear_data_next;
+      gear_k <= gear_k_next;
+      gear_valid <= select_valid;
+      tx_data <= gear_data;
+      tx_k <= gear_k;
+      tx_valid <= gear_valid;
+    end
+  end
+
+endmodule
