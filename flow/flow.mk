@@ -63,7 +63,9 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@echo "synthesis of $(DESIGN_TOP): log in $(SYNTH_DIR)/synth.log"
 	@start=$$(date +%s); $(call synthesis_run,$(SYNTH_DIR)/sources.f,$(FLOW_SDC),$(CELL_LISTS),$(SYNTH_DIR)) \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; echo "synthesis took $$(( $$(date +%s) - start )) s"
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@awk '$$3 ~ /^sg13g2_buf_/ { buffers += $$1 } $$3 ~ /^sg13g2_/ { cells += $$1; area += $$2 } $$3 ~ /^RM_/ { macros += $$1; macro_area += $$2 } \
+	  END { printf "cells %d, without buffers %d; standard cell area %.0f um2; %d macros, %.0f um2\n", \
+	  cells, cells - buffers, area, macros, macro_area }' $(SYNTH_DIR)/cell_usage.txt | tee $(SYNTH_DIR)/summary.txt
 
 # floorplan: outline, pins, scan swap, macros, keep-outs and power grid
 FLOORPLAN_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk floorplan.mk outline.tcl floorplan_post.tcl pins.tcl \
