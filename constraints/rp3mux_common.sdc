@@ -62,7 +62,12 @@ set_output_delay {*}$receive -min 0.0 [get_ports {dft_scan_out[7]}]
 set_input_delay {*}$receive -max 3.7 -add_delay [get_ports dft_scan_en]
 set_input_delay {*}$receive -min 0.0 -add_delay [get_ports dft_scan_en]
 
-# resets
+# resets: each keeps its edge's budget, so that a reset read as data by a synchronizer is an
+# endpoint with a launch, and the bounds below take over every path from it
+set_input_delay {*}$core -max 3.7 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$receive -max 3.3 [get_ports dn_rx_rst_n]
+set_input_delay {*}$receive -min 0.0 [get_ports dn_rx_rst_n]
 # max delay: rst_n is asserted asynchronously and released through reset_sync, so its paths
 # get a bound of one period from the pin instead of a clocked budget
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period

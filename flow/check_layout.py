@@ -47,17 +47,27 @@ def read_settings(config_mk):
 def read_lef(paths):
     masters = {}
     for path in paths:
-        text = Path(path).read_text()
-        for block in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.MULTILINE | re.DOTALL):
-            name, body = block.group(1), block.group(2)
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"CLASS\s+(\w+)", body)
-            pins = {}
-            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", body, re.DOTALL):
-                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
-                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
-            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                             "class": kind.group(1) if kind else "", "pins": pins}
+        master = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = {"width": 0.0, "height": 0.0, "class": "", "pins": {}}
+                masters[words[1]] = master
+            elif master is None:
+                continue
+            elif words[0] == "PIN":
+                pin = words[1]
+                master["pins"][pin] = "INOUT"
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "DIRECTION" and pin is not None:
+                master["pins"][pin] = words[1].rstrip(";")
+            elif words[0] == "CLASS" and pin is None:
+                master["class"] = words[1].rstrip(";")
+            elif words[0] == "SIZE" and pin is None:
+                master["width"], master["height"] = float(words[1]), float(words[3])
     if not masters:
         raise Unreadable("no MACRO in the LEF files")
     return masters
