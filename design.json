@@ -1,0 +1,49 @@
+{
+  "top": "rp3mux",
+  "files": [
+    "rtl/rp3mux_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/frame_flywheel.sv",
+    "rtl/link_rx.sv",
+    "rtl/rx_cdc_fifo.sv",
+    "rtl/msg_fifo.sv",
+    "rtl/addr_extract.sv",
+    "rtl/cfg_ctrl.sv",
+    "rtl/local_in.sv",
+    "rtl/local_out.sv",
+    "rtl/mbist.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/fwd_buffer.sv",
+    "rtl/slot_map.sv",
+    "rtl/slot_sched.sv",
+    "rtl/link_tx.sv",
+    "rtl/rp3mux.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.138, "target_ns": 8.138},
+    {"port": "dn_rx_clk", "period_ns": 8.138, "target_ns": 8.138}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "dn_rx_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rp3mux_tb",
+    "files": ["tb/rp3mux_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rp3mux_model.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rp3mux_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
