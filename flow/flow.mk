@@ -78,6 +78,8 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	echo "source $(FLOW_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	@start=$$(date +%s); $(LAYOUT_MAKE) do-1_synth do-floorplan && echo "floorplan took $$(( $$(date +%s) - start )) s"
+	@! grep -E "not found|does nothing" $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/rp3mux/base/1_synth.log \
+	  || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
 
 $(LAYOUT_RESULTS)/2_floorplan.sdc: $(FLOORPLAN_DB)
 	@test -f $@

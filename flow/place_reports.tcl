@@ -11,3 +11,25 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay max -corner slow -digits 3
 sta::redirect_file_end
 utl::info FLW 960 "placed design in $::env(PLACED_DEF), figures in $report"
+
+# the flow stops on an unconstrained endpoint, a placement fault or a supply pin on no net
+with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
+set placement_faults [check_placement -verbose]
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[string trim $setup_text] ne ""} {
+  puts $setup_text
+  utl::error FLW 961 "constraints leave paths untimed"
+}
+if {$placement_faults ne "" && $placement_faults != 0} {
+  utl::error FLW 962 "$placement_faults placement faults"
+}
+if {[llength $floating] > 0} {
+  utl::error FLW 963 "[llength $floating] supply pins on no net, such as [lindex $floating 0]"
+}

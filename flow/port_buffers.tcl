@@ -56,4 +56,5 @@ foreach bterm [$block getBTerms] {
   place_at_port $buffer $bterm
   incr added
 }
+global_connect
 utl::info FLW 971 "added $added port buffers"
