@@ -10,8 +10,9 @@ PYTHON ?= python3
 
 include $(LAYOUT_DIR)/kit.mk
 
-# design sources, from the design's description
-project_path = $(foreach file,$(1),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file)))
+# design sources, from the design's description; relative paths count from its folder
+DESIGN_ROOT = $(abspath $(dir $(DESIGN_JSON)))
+project_path = $(foreach file,$(1),$(if $(filter /%,$(file)),$(file),$(DESIGN_ROOT)/$(file)))
 design_field = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(value if isinstance(value, str) else " ".join(value))' $(DESIGN_JSON) $(1) 2>/dev/null)
 DESIGN_TOP = $(or $(call design_field,top),rp3mux)
 DESIGN_FILES = $(call project_path,$(call design_field,files))
