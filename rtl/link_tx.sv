@@ -32,6 +32,7 @@ module link_tx
   // the position generator runs this many cycles ahead of the output register
   localparam int AHEAD = 10;
   localparam int MESSAGE_BYTES = 19;
+  localparam logic [4:0] CODE_IDLE = 5'd30;
   localparam logic [4:0] CODE_K = 5'd31;
   localparam logic [5:0] LAST_WORD = 6'(GROUP_WORDS - 1);
   localparam logic [15:0] PATTERN_FAST = 16'h6D6D;
@@ -53,37 +54,32 @@ module link_tx
     end
   endfunction
 
-  function automatic logic [7:0] message_byte(input logic [151:0] message, input logic [4:0] index);
-    logic [7:0] value;
-    value = 8'h00;
-    for (int k = 0; k < MESSAGE_BYTES; k++) begin
-      if (index == 5'(k)) begin
-        value = message[151 - 8*k -: 8];
-      end
-    end
-    return value;
-  endfunction
-
   // frame start event, delay cycles after the event was at the pin
   logic        start_pending;
   logic [20:0] start_count;
+  logic        start_count_zero;
   logic [20:0] start_wait;
   logic        start_now;
 
   assign start_wait = (delay > 21'(AHEAD + 2)) ? delay - 21'(AHEAD + 2) : '0;
-  assign start_now = start_pending & (start_count == '0);
+  assign start_now = start_pending & start_count_zero;
 
+  // a sync while one is pending is ignored: with a delay above the frame length the free-running
+  // frames land on the later events anyway
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
       start_count <= '0;
+      start_count_zero <= 1'b0;
     end else if (sync && (!start_pending || start_now)) begin
       start_pending <= 1'b1;
       start_count <= start_wait;
+      start_count_zero <= (start_wait == '0);
     end else if (start_now) begin
       start_pending <= 1'b0;
     end else if (start_pending) begin
       start_count <= start_count - 21'd1;
+      start_count_zero <= (start_count == 21'd1);
     end
   end
 
@@ -123,7 +119,6 @@ module link_tx
   logic [4:0]  first_now;
   logic        last_now;
   logic        frame_first_now;
-  logic [4:0]  code_now [8];
   logic        byte0_now;
   logic        byte3_now;
   logic        byte11_now;
@@ -137,20 +132,12 @@ module link_tx
   assign last_now = (group_now == frame_groups - 14'd1);
   assign frame_first_now = valid_now & word0_now & (group_now == 14'd0);
 
-  always_comb begin
-    byte0_now = 1'b0;
-    byte3_now = 1'b0;
-    byte11_now = 1'b0;
-    for (int l = 0; l < 8; l++) begin
-      code_now[l] = lane_code(first_now, word0_now, lane, 3'(l));
-      byte0_now = byte0_now | (code_now[l] == 5'd0);
-      byte3_now = byte3_now | (code_now[l] == 5'd3);
-      byte11_now = byte11_now | (code_now[l] == 5'd11);
-    end
-    byte0_now = byte0_now & valid_now;
-    byte3_now = byte3_now & valid_now;
-    byte11_now = byte11_now & valid_now;
-  end
+  // slot events from the lane 0 byte: in the first word of a group the K character takes the comma lane,
+  // so byte 0 follows it unless the comma is in lane 7, byte 3 follows it for a comma in lanes 0 to 3,
+  // and byte 11 never falls in that word
+  assign byte0_now = valid_now & (word0_now ? (lane != 3'd7) : ((first_now == 5'd0) | (first_now >= 5'd12)));
+  assign byte3_now = valid_now & (word0_now ? (lane <= 3'd3) : ((first_now <= 5'd3) | (first_now >= 5'd15)));
+  assign byte11_now = valid_now & ~word0_now & (first_now >= 5'd4) & (first_now <= 5'd11);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -291,42 +278,37 @@ module link_tx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < 8; l++) begin
-        lane_select[l] <= '0;
+        lane_select[l] <= CODE_IDLE;
       end
       select_valid <= 1'b0;
       select_last <= 1'b0;
     end else begin
       for (int l = 0; l < 8; l++) begin
-        lane_select[l] <= lane_code(stage_first[3], stage_word0[3], lane, 3'(l));
+        lane_select[l] <= stage_valid[3] ? lane_code(stage_first[3], stage_word0[3], lane, 3'(l)) : CODE_IDLE;
       end
       select_valid <= stage_valid[3];
       select_last <= stage_last[3];
     end
   end
 
-  // gearbox
-  logic [151:0] message;
-  logic [63:0]  gear_data;
-  logic [7:0]   gear_k;
-  logic [63:0]  gear_data_next;
-  logic [7:0]   gear_k_next;
-  logic         gear_valid;
-
-  assign message = {slice0, slice1, slice2};
+  // gearbox: every lane picks one of the message bytes, the K character or zero
+  logic [7:0]  lane_byte [32];
+  logic [63:0] gear_data;
+  logic [7:0]  gear_k;
+  logic        gear_valid;
 
   always_comb begin
-    for (int l = 0; l < 8; l++) begin
-      if (!select_valid) begin
-        gear_data_next[8*l +: 8] = 8'h00;
-        gear_k_next[l] = 1'b0;
-      end else if (lane_select[l] == CODE_K) begin
-        gear_data_next[8*l +: 8] = select_last ? K28_7 : K28_5;
-        gear_k_next[l] = 1'b1;
-      end else begin
-        gear_data_next[8*l +: 8] = message_byte(message, lane_select[l]);
-        gear_k_next[l] = 1'b0;
-      end
+    for (int k = 0; k < 32; k++) begin
+      lane_byte[k] = 8'h00;
     end
+    for (int k = 0; k < 3; k++) begin
+      lane_byte[k] = slice0[23 - 8*k -: 8];
+    end
+    for (int k = 0; k < 8; k++) begin
+      lane_byte[3 + k] = slice1[63 - 8*k -: 8];
+      lane_byte[11 + k] = slice2[63 - 8*k -: 8];
+    end
+    lane_byte[CODE_K] = select_last ? K28_7 : K28_5;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -338,8 +320,10 @@ module link_tx
       tx_k <= '0;
       tx_valid <= 1'b0;
     end else begin
-      gear_data <= gear_data_next;
-      gear_k <= gear_k_next;
+      for (int l = 0; l < 8; l++) begin
+        gear_data[8*l +: 8] <= lane_byte[lane_select[l]];
+        gear_k[l] <= (lane_select[l] == CODE_K);
+      end
       gear_valid <= select_valid;
       tx_data <= gear_data;
       tx_k <= gear_k;
