@@ -8,7 +8,20 @@ puts "setup at the slow corner, with derates and uncertainty"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary -digits 3
-report_checks -path_delay max -corner slow -digits 3
+
+# latches of the clock gates borrow time and read a slack of 0, so flip-flops, macros and outputs
+# are reported apart
+set ends [concat [all_registers -edge_triggered -data_pins] [all_outputs]]
+foreach cell [get_cells *] {
+  if {[get_property $cell is_macro]} {
+    lappend ends {*}[get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+set late [find_timing_paths -path_delay max -corner slow -to $ends -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+puts "flip-flops, macros and outputs: [llength $late] ends fail setup at the slow corner"
+report_checks -path_delay max -corner slow -to $ends -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format summary -digits 3
+report_checks -path_delay max -corner slow -to $ends -digits 3
 sta::redirect_file_end
 utl::info FLW 960 "placed design in $::env(PLACED_DEF), figures in $report"
 
