@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Runs the landing checks in order and prints one line per check and a closing count."""
+import json
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+SIGNOFF_OUT = Path("build/signoff/ci")
+
+STEPS = [
+    ("lock, design, bench and mutants",
+     ["signoff", "run", "signoff/rp3mux.toml", "--only", "lock,design,bench,mutants", "--out", str(SIGNOFF_OUT)]),
+    ("synthesis and placement", ["make", "--no-print-directory", "place"]),
+    ("floorplan and scan targets", ["make", "--no-print-directory", "layout-check"]),
+    ("floorplan check fails on a mirrored macro", ["make", "--no-print-directory", "layout-check-case"]),
+    ("placed netlist equal to the RTL", ["make", "--no-print-directory", "eqcheck-place"]),
+    ("equivalence check fails on a changed gate", ["make", "--no-print-directory", "eqcheck-place-case"]),
+    ("early sign-off of the placed design", ["make", "--no-print-directory", "early"]),
+]
+
+
+def verdict(output):
+    lines = [line.strip() for line in output.splitlines() if line.strip().startswith("SIGNOFF ")]
+    return lines[-1] if lines else ""
+
+
+def main():
+    passed = 0
+    failed = 0
+    for name, command in STEPS:
+        start = time.time()
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        sys.stdout.write(result.stdout)
+        seconds = time.time() - start
+        ok = result.returncode == 0
+        if command[0] == "signoff" or name.startswith("early"):
+            found = verdict(result.stdout)
+            ok = ok and found in ("SIGNOFF PARTIAL", "SIGNOFF OPEN", "SIGNOFF PASS")
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+        print(f"ci: {'PASS' if ok else 'FAIL'} {name} ({seconds:.0f} s)", flush=True)
+    print(f"ci: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,48 @@
+include = "signoff/rp3mux.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/rp3mux.v"
+def = "build/flow/orfs/results/ihp-sg13g2/rp3mux/base/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/rp3mux/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rp3mux_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rp3mux_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# clock gates
+[[allow]]
+what = "latch"
+names = ["*u_latch*"]
+reason = "each clock_gate holds its enable in a sg13g2_dllrq_1 latch that is open while the clock is low"
+
+# scan
+[[inserted]]
+hold = { dft_scan_en = 0 }
+ports = ["dft_scan_in*", "dft_scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "dn_rx_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "dn_rx_rst_n"]
+modes = ["shift"]
+reason = "dft_test_mode bypasses the reset synchronizers so that the resets are controllable in test"
