@@ -176,13 +176,37 @@ module cfg_ctrl #(
     end
   end
 
-  // the command register holds until the acknowledge
-  assign dlm_we = cmd_write;
-  assign dlm_addr = cmd_index[8:0];
-  assign dlm_wdata = cmd_wdata;
-  assign ulm_we = cmd_write;
-  assign ulm_addr = cmd_index[8:0];
-  assign ulm_wdata = cmd_wdata;
+  // request fields, so that the next command may be taken while a request waits
+  logic        request_clk;
+  logic        map_we;
+  logic [8:0]  map_addr;
+  logic [31:0] map_wdata;
+
+  clock_gate u_request_gate (
+    .clk     (clk),
+    .en      (map_access),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_we <= 1'b0;
+      map_addr <= '0;
+      map_wdata <= '0;
+    end else begin
+      map_we <= cmd_write;
+      map_addr <= cmd_index[8:0];
+      map_wdata <= cmd_wdata;
+    end
+  end
+
+  assign dlm_we = map_we;
+  assign dlm_addr = map_addr;
+  assign dlm_wdata = map_wdata;
+  assign ulm_we = map_we;
+  assign ulm_addr = map_addr;
+  assign ulm_wdata = map_wdata;
 
   // registers
   logic [15:0] loc_out_drops;
@@ -406,11 +430,10 @@ module cfg_ctrl #(
     40'd0
   };
 
-  // Control messages arrive at least three cycles apart and a map acknowledges within two cycles of a request, so
-  // the command register is never overwritten while it is still needed.
+  // Control messages complete at least two cycles apart and a map acknowledges within one cycle of its request,
+  // so a command waits at most one cycle and is never overwritten before it executes.
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) ctrl_valid |-> ~(cmd_valid & stall));
-  assert property (@(posedge clk) disable iff (!rst_n) ctrl_valid |-> ~(dlm_req & ~dlm_ack) & ~(ulm_req & ~ulm_ack));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
