@@ -33,11 +33,25 @@
   ],
   "bench": {
     "top": "rp3mux_tb",
-    "files": ["tb/rp3mux_tb.sv"],
+    "files": ["model/rp3mux_model.sv", "tb/rp3mux_tb_pkg.sv", "tb/rp3mux_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=latency_slow +seed=3",
+      "+test=mixed_up_fast +seed=4",
+      "+test=mixed_dn_fast +seed=5",
+      "+test=config +seed=6",
+      "+test=local +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=downstream_reset +seed=9",
+      "+test=kflip +seed=10",
+      "+test=bist +seed=11",
+      "+test=downstream_stop +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rp3mux_model.sv",

@@ -1,0 +1,588 @@
+package rp3mux_tb_pkg;
+  import rp3mux_model::*;
+
+  class bench_log;
+    static longint cycle;
+    static int errors;
+    static int shown;
+    static string test;
+
+    static function void error(string text);
+      errors++;
+      if (shown < 40) begin
+        shown++;
+        $display("BENCH ERROR [%s] cycle %0d: %s", test, cycle, text);
+      end
+    endfunction
+
+    static function void note(string text);
+      $display("[%s] cycle %0d: %s", test, cycle, text);
+    endfunction
+  endclass
+
+  function automatic bit [127:0] random_payload();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic msg_t random_msg(bit [12:0] address);
+    msg_t m;
+    m = make_msg(address, 5'($urandom_range(0, 30)), 6'($urandom), random_payload());
+    return m;
+  endfunction
+
+  // message mix of one link
+  class traffic;
+    bit [12:0] node;
+    int p_hit;
+    int p_ctrl;
+    bit [20:0] forced;
+    bit [20:0] blank;
+    bit idle;
+    msg_t inject[$];
+    bit reads_ok;
+    int map_len[2];
+    int hit_sets;
+    longint made;
+
+    function new(bit [12:0] node);
+      this.node = node;
+      map_len[0] = 0;
+      map_len[1] = 0;
+      hit_sets = 3;
+    endfunction
+
+    function bit [12:0] hit_address();
+      case ($urandom_range(0, hit_sets - 1))
+        0: return 13'h0100 | 13'($urandom_range(0, 255));
+        1: return 13'h0345;
+        2: return 13'h0770 | 13'($urandom_range(0, 15));
+        default: return 13'h1100 | 13'($urandom_range(0, 255));
+      endcase
+    endfunction
+
+    function msg_t forward_msg();
+      return random_msg(13'h0800 + 13'($urandom_range(0, 511)));
+    endfunction
+
+    function msg_t control(bit [7:0] opcode, bit [7:0] space, bit [15:0] index, bit [31:0] data);
+      return ctrl_msg(node, 5'($urandom), 6'($urandom), opcode, space, index, data,
+                      {3'($urandom), 13'h1000 | 13'($urandom_range(0, 4095))}, 8'($urandom),
+                      {$urandom, 8'($urandom)});
+    endfunction
+
+    // control messages that leave the forwarding state as it is
+    function msg_t harmless();
+      int pick;
+      pick = $urandom_range(0, 9);
+      if (pick >= 6 && reads_ok) begin
+        reads_ok = 0;
+        case ($urandom_range(0, 3))
+          0: begin
+            bit [15:0] index;
+            index = 16'($urandom_range(0, 16));
+            if (index == 11)
+              index = 40;
+            return control(8'h02, 8'h00, index, $urandom);
+          end
+          1: return control(8'h02, 8'h01, $urandom_range(0, 1) ? 16'($urandom_range(0, 15)) : 16'($urandom_range(60, 999)), $urandom);
+          default: begin
+            int which;
+            which = $urandom_range(0, 1);
+            if (map_len[which] > 0)
+              return control(8'h02, 8'(2 + which), 16'($urandom_range(0, map_len[which] - 1)), $urandom);
+            return control(8'h02, 8'(2 + which), 16'($urandom_range(512, 4000)), $urandom);
+          end
+        endcase
+      end
+      case (pick % 5)
+        0: return control(8'h01, 8'h01, 16'd15, $urandom & 32'h7FFF_FFFF);
+        1: return control(8'($urandom_range(3, 255)), 8'($urandom), 16'($urandom), $urandom);
+        2: return control(8'h00, 8'h00, 16'($urandom), $urandom);
+        3: return control(8'($urandom_range(1, 2)), 8'($urandom_range(4, 255)), 16'($urandom), $urandom);
+        default: return control(8'h01, 8'h00, $urandom_range(0, 1) ? 16'd11 : 16'($urandom_range(15, 300)), $urandom);
+      endcase
+    endfunction
+
+    function msg_t make(int m);
+      int r;
+      made++;
+      if (inject.size() > 0)
+        return inject.pop_front();
+      if (idle || blank[m])
+        return empty_msg();
+      r = $urandom_range(0, 99);
+      if (forced[m] && p_hit + p_ctrl > 0)
+        r = r % (p_hit + p_ctrl);
+      if (r < p_hit)
+        return random_msg(hit_address());
+      if (r < p_hit + p_ctrl)
+        return harmless();
+      return forward_msg();
+    endfunction
+  endclass
+
+  // a link PCS: groups of a K character and 21 messages, eight bytes per valid word
+  class link_gen;
+    traffic source;
+    int lane;
+    bit [15:0] pattern;
+    int period;
+    int pc;
+    int frame_groups;
+    int group;
+    int pos;
+    int dead;
+    int start_phase;
+    int start_group;
+    msg_t current;
+    bit running;
+    bit held;
+    int flip_mark;
+    int flip_plain;
+    int kill_k;
+    int kill_skip;
+    bit framing_pending;
+    int framing_groups;
+    bit realign_pending;
+    int realign_lane;
+    int realign_phase;
+    int realign_dead;
+    longint groups_done;
+
+    function new(traffic source, int lane, bit [15:0] pattern, int period);
+      this.source = source;
+      this.lane = lane;
+      this.pattern = pattern;
+      this.period = period;
+      pc = 0;
+      pos = -1;
+      dead = 0;
+      start_phase = -1;
+      start_group = 0;
+      frame_groups = 0;
+      group = 0;
+    endfunction
+
+    function void start_framing(int groups);
+      framing_pending = 1;
+      framing_groups = groups;
+    endfunction
+
+    // lose the receiver's alignment, then start again at another lane and valid-pattern phase
+    function void realign(int new_lane, int phase, int dead_bytes);
+      realign_pending = 1;
+      realign_lane = new_lane;
+      realign_phase = phase;
+      realign_dead = dead_bytes;
+    endfunction
+
+    // the next valid word starts a group at the given lane
+    function void restart(int new_lane, int first_group, int kill);
+      kill_k = kill;
+      kill_skip = kill > 0 ? 1 : 0;
+      pc = 0;
+      pos = -1;
+      dead = 0;
+      lane = new_lane;
+      start_phase = -1;
+      start_group = first_group;
+      realign_pending = 0;
+    endfunction
+
+    function int valid_index(int at);
+      int n;
+      n = 0;
+      for (int i = 0; i < at; i++)
+        n += pattern[i];
+      return n;
+    endfunction
+
+    function void next_word(output bit valid, output bit [63:0] data, output bit [7:0] k);
+      bit on;
+      int vi;
+      on = pattern[pc];
+      vi = valid_index(pc);
+      pc = (pc + 1) % period;
+      valid = 0;
+      data = '0;
+      k = '0;
+      if (!running || held || !on)
+        return;
+      valid = 1;
+      for (int l = 0; l < 8; l++) begin
+        bit [7:0] b;
+        bit kf;
+        next_byte(l, vi, b, kf);
+        data[8 * l +: 8] = b;
+        k[l] = kf;
+      end
+    endfunction
+
+    function void next_byte(int l, int vi, output bit [7:0] b, output bit kf);
+      b = 0;
+      kf = 0;
+      if (pos < 0) begin
+        if (dead > 0) begin
+          dead--;
+          return;
+        end
+        if (l != lane || (start_phase >= 0 && vi != start_phase))
+          return;
+        pos = 0;
+        group = start_group;
+      end
+      if (pos == 0) begin
+        bit last;
+        last = frame_groups > 0 && group == frame_groups - 1;
+        b = last ? K28_7 : K28_5;
+        kf = 1;
+        if (last && flip_mark > 0) begin
+          b = K28_5;
+          flip_mark--;
+        end else if (!last && frame_groups > 0 && flip_plain > 0) begin
+          b = K28_7;
+          flip_plain--;
+        end
+        if (kill_k > 0) begin
+          if (kill_skip > 0) begin
+            kill_skip--;
+          end else begin
+            b = 8'h00;
+            kf = 0;
+            kill_k--;
+          end
+        end
+      end else begin
+        int index;
+        index = (pos - 1) % 19;
+        if (index == 0)
+          current = source.make((pos - 1) / 19);
+        b = msg_byte(current, index);
+      end
+      pos++;
+      if (pos == GROUP_BYTES) begin
+        pos = 0;
+        groups_done++;
+        group = frame_groups > 0 ? (group + 1) % frame_groups : 0;
+        if (framing_pending) begin
+          framing_pending = 0;
+          frame_groups = framing_groups;
+          group = frame_groups - 1;
+        end
+        if (realign_pending) begin
+          realign_pending = 0;
+          pos = -1;
+          dead = realign_dead;
+          lane = realign_lane;
+          start_phase = realign_phase;
+          start_group = frame_groups > 0 ? frame_groups - 1 : 0;
+        end
+      end
+    endfunction
+  endclass
+
+  class slot_record;
+    tx_frame frame;
+    int slot;
+    longint t_out;
+    slot_prediction prediction;
+    bit [7:0] got[19];
+    int count;
+  endclass
+
+  class latency_stats;
+    int lo[int];
+    int hi[int];
+    int all_lo;
+    int all_hi;
+    int count;
+
+    function new();
+      all_lo = 1 << 30;
+      all_hi = -1;
+    endfunction
+
+    function void add(int entry, int latency);
+      count++;
+      if (!lo.exists(entry) || latency < lo[entry])
+        lo[entry] = latency;
+      if (!hi.exists(entry) || latency > hi[entry])
+        hi[entry] = latency;
+      if (latency < all_lo)
+        all_lo = latency;
+      if (latency > all_hi)
+        all_hi = latency;
+    endfunction
+
+    function int spread_per_entry();
+      int s;
+      s = 0;
+      foreach (lo[e])
+        if (hi[e] - lo[e] > s)
+          s = hi[e] - lo[e];
+      return s;
+    endfunction
+
+    function int spread_all();
+      return count == 0 ? 0 : all_hi - all_lo;
+    endfunction
+  endclass
+
+  // compares every word of one transmit port with the model, slot by slot
+  class tx_checker;
+    int dir;
+    string name;
+    rp3mux_ref model;
+    slot_record open_slots[longint];
+    latency_stats latency;
+    longint slots_checked;
+    longint slots_full;
+    longint window_start;
+    longint window_stop;
+    longint window_slots;
+    longint window_full;
+    longint local_sent;
+    longint responses_sent;
+    longint forwarded;
+    int loose_pos;
+    bit [7:0] loose_bytes[19];
+
+    function new(int dir, rp3mux_ref model);
+      this.dir = dir;
+      this.model = model;
+      name = dir == 0 ? "dn_tx" : "up_tx";
+      latency = new;
+      window_start = -1;
+      window_stop = -1;
+      loose_pos = -1;
+    endfunction
+
+    function void clear();
+      open_slots.delete();
+      loose_pos = -1;
+    endfunction
+
+    function bit take_local(msg_t m);
+      if (dir == 0) begin
+        if (model.dl_local.size() > 0 && model.dl_local[0].msg == m) begin
+          void'(model.dl_local.pop_front());
+          local_sent++;
+          return 1;
+        end
+        return 0;
+      end
+      if (model.ul_local.size() > 0 && model.ul_local[0].msg == m) begin
+        void'(model.ul_local.pop_front());
+        local_sent++;
+        return 1;
+      end
+      if (model.responses.size() > 0 && model.responses[0].msg == m) begin
+        void'(model.responses.pop_front());
+        responses_sent++;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit received(msg_t m);
+      link_rx_model rx;
+      rx = dir == 0 ? model.up_rx : model.dn_rx;
+      foreach (rx.msgs[s])
+        if (rx.msgs[s].msg == m && rx.msgs[s].in_frame && rx.msgs[s].kind == KIND_FORWARD)
+          return 1;
+      return 0;
+    endfunction
+
+    // while the frame timing is not known, find groups by their K characters
+    function void loose_byte(bit [7:0] b, bit kf);
+      int index;
+      if (kf) begin
+        loose_pos = 1;
+        return;
+      end
+      if (loose_pos < 1)
+        return;
+      if (loose_pos >= GROUP_BYTES) begin
+        loose_pos = -1;
+        return;
+      end
+      index = (loose_pos - 1) % 19;
+      loose_bytes[index] = b;
+      loose_pos++;
+      if (index == 18) begin
+        msg_t m;
+        for (int i = 0; i < 19; i++)
+          m = set_byte(m, i, loose_bytes[i]);
+        if (m != empty_msg() && !take_local(m) && !received(m))
+          bench_log::error($sformatf("%s sent %s, which was never received, before its frame timing was known", name,
+                                     hex_msg(m)));
+      end
+    endfunction
+
+    function bit prefix_equal(msg_t a, slot_record r);
+      for (int i = 0; i < r.count; i++)
+        if (msg_byte(a, i) != r.got[i])
+          return 0;
+      return 1;
+    endfunction
+
+    function string describe(slot_record r);
+      string s;
+      s = "";
+      foreach (r.prediction.alternatives[i])
+        s = {s, " ", hex_msg(r.prediction.alternatives[i])};
+      if (r.prediction.local_slot) begin
+        if (dir == 0 && model.dl_local.size() > 0)
+          s = {s, " or local ", hex_msg(model.dl_local[0].msg)};
+        if (dir == 1 && model.ul_local.size() > 0)
+          s = {s, " or local ", hex_msg(model.ul_local[0].msg)};
+        if (dir == 1 && model.responses.size() > 0)
+          s = {s, " or response ", hex_msg(model.responses[0].msg)};
+      end
+      return s;
+    endfunction
+
+    function void finish_slot(slot_record r);
+      msg_t got;
+      bit is_empty;
+      got = '0;
+      for (int i = 0; i < 19; i++)
+        got = set_byte(got, i, i < r.count ? r.got[i] : 8'h00);
+      slots_checked++;
+      is_empty = r.count == 19 && got == empty_msg();
+      if (!is_empty)
+        slots_full++;
+      if (window_start >= 0 && r.t_out >= window_start && r.t_out < window_stop && r.count == 19) begin
+        window_slots++;
+        if (!is_empty)
+          window_full++;
+      end
+      foreach (r.prediction.alternatives[i]) begin
+        if (!prefix_equal(r.prediction.alternatives[i], r))
+          continue;
+        if (r.prediction.sources[i] != null) begin
+          r.prediction.sources[i].seen = 1;
+          forwarded++;
+          // a frame whose base the bench cannot tell apart from a void one is no latency sample
+          if (dir == 0 && r.frame.base_state == BASE_VALID)
+            latency.add(r.prediction.entry, int'(real'(r.t_out) - r.prediction.sources[i].tc_first));
+        end
+        return;
+      end
+      if (r.prediction.local_slot) begin
+        if (dir == 0) begin
+          if (model.dl_local.size() > 0 && prefix_equal(model.dl_local[0].msg, r)) begin
+            void'(model.dl_local.pop_front());
+            local_sent++;
+            return;
+          end
+        end else begin
+          if (model.ul_local.size() > 0 && prefix_equal(model.ul_local[0].msg, r)) begin
+            void'(model.ul_local.pop_front());
+            local_sent++;
+            return;
+          end
+          if (model.responses.size() > 0 && prefix_equal(model.responses[0].msg, r)) begin
+            void'(model.responses.pop_front());
+            responses_sent++;
+            return;
+          end
+        end
+      end
+      bench_log::error($sformatf("%s frame %0d slot %0d (map entry %0d, first word in cycle %0d%s): sent %s, expected%s",
+                                 name, r.frame.id, r.slot, r.prediction.entry, r.t_out,
+                                 r.count < 19 ? $sformatf(", cut after %0d bytes", r.count) : "",
+                                 r.count < 19 ? hex_msg(got) : hex_msg(got), describe(r)));
+    endfunction
+
+    function void cut_frame(tx_frame f);
+      longint keys[$];
+      foreach (open_slots[key])
+        if (open_slots[key].frame == f)
+          keys.push_back(key);
+      foreach (keys[i]) begin
+        finish_slot(open_slots[keys[i]]);
+        open_slots.delete(keys[i]);
+      end
+    endfunction
+
+    function void take_byte(tx_frame f, int slot, int index, bit [7:0] value, longint c);
+      longint key;
+      slot_record r;
+      key = longint'(f.id) * 65536 + slot;
+      if (index == 0) begin
+        r = new;
+        r.frame = f;
+        r.slot = slot;
+        r.t_out = c;
+        r.prediction = model.predict(dir, f, slot, c);
+        open_slots[key] = r;
+      end else if (!open_slots.exists(key)) begin
+        return;
+      end
+      r = open_slots[key];
+      r.got[index] = value;
+      r.count = index + 1;
+      if (index == 18) begin
+        finish_slot(r);
+        open_slots.delete(key);
+      end
+    endfunction
+
+    function void check(longint c, logic valid, logic [63:0] data, logic [7:0] k);
+      tx_expect e;
+      e = model.tx[dir].step(c);
+      if ($isunknown(valid)) begin
+        bench_log::error($sformatf("%s_valid is unknown", name));
+        return;
+      end
+      if (!valid) begin
+        if (data !== '0 || k !== '0)
+          bench_log::error($sformatf("%s idle cycle carries data %h k %b", name, data, k));
+      end else if ($isunknown({data, k})) begin
+        bench_log::error($sformatf("%s word has unknown bits: %h k %b", name, data, k));
+        return;
+      end
+      if (e.cut != null)
+        cut_frame(e.cut);
+      if (!e.known) begin
+        if (!valid)
+          return;
+        for (int l = 0; l < 8; l++) begin
+          bit [7:0] b;
+          b = data[8 * l +: 8];
+          if (k[l] && !(b inside {K28_5, K28_7}))
+            bench_log::error($sformatf("%s lane %0d has K flag on %h", name, l, b));
+          loose_byte(b, k[l]);
+        end
+        return;
+      end
+      loose_pos = -1;
+      if (valid !== e.valid) begin
+        bench_log::error($sformatf("%s_valid is %b, expected %b (frame %0d started in cycle %0d)", name, valid,
+                                   e.valid, model.tx[dir].cur.id, model.tx[dir].cur.start));
+        return;
+      end
+      if (!valid)
+        return;
+      for (int l = 0; l < 8; l++) begin
+        bit [7:0] b;
+        b = data[8 * l +: 8];
+        case (e.role[l])
+          1: begin
+            if (k[l] !== 1'b1 || b != e.kvalue[l])
+              bench_log::error($sformatf("%s lane %0d: K flag %b byte %h, expected K character %h (frame %0d)",
+                                         name, l, k[l], b, e.kvalue[l], e.frame[l].id));
+          end
+          2: begin
+            if (k[l] !== 1'b0)
+              bench_log::error($sformatf("%s lane %0d: K flag set on a message byte %h", name, l, b));
+            take_byte(e.frame[l], e.slot[l], e.index[l], b, c);
+          end
+          default: ;
+        endcase
+      end
+    endfunction
+  endclass
+
+endpackage
