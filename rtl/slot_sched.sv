@@ -44,20 +44,30 @@ module slot_sched
   localparam logic [1:0] SOURCE_FORWARD = 2'b01;
   localparam logic [1:0] SOURCE_LOCAL = 2'b10;
 
-  // map length and base advance per map period
-  logic       out_faster;
-  logic       in_faster;
-  logic [9:0] length_written;
-  logic [9:0] length_even;
-  logic [9:0] length;
+  // map length and base advance per map period, registered from the configuration
+  logic        out_faster;
+  logic        in_faster;
+  logic [9:0]  length_written;
+  logic [9:0]  length_even;
+  logic [9:0]  length_next;
+  logic [9:0]  length;
   logic [10:0] advance;
 
   assign out_faster = in_rate & ~out_rate;
   assign in_faster = ~in_rate & out_rate;
   assign length_written = ((map_len == 10'd0) || map_len[9]) ? 10'd512 : map_len;
   assign length_even = (length_written[9:1] == 9'd0) ? 10'd512 : {length_written[9:1], 1'b0};
-  assign length = out_faster ? length_even : length_written;
-  assign advance = in_faster ? {length, 1'b0} : (out_faster ? {2'b00, length[9:1]} : {1'b0, length});
+  assign length_next = out_faster ? length_even : length_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length <= 10'd512;
+      advance <= 11'd512;
+    end else begin
+      length <= length_next;
+      advance <= in_faster ? {length_next, 1'b0} : (out_faster ? {2'b00, length_next[9:1]} : {1'b0, length_next});
+    end
+  end
 
   // map index of the slot whose read is issued now
   logic [8:0] next_index;
@@ -88,8 +98,37 @@ module slot_sched
     end
   end
 
-  // incoming base, split at bit 16 so that no carry runs the full width in one cycle
+  // latest receive boundary, visible to a transmit frame start from the next cycle on
   logic        fresh;
+  logic        boundary_clk;
+  logic [38:0] boundary_seq;
+
+  clock_gate u_boundary_gate (
+    .clk     (clk),
+    .en      (rx_frame_start),
+    .test_en (scan_en),
+    .gclk    (boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_seq <= '0;
+    end else begin
+      boundary_seq <= rx_frame_seq;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else if (rx_frame_start) begin
+      fresh <= 1'b1;
+    end else if (frame_start_base) begin
+      fresh <= 1'b0;
+    end
+  end
+
+  // incoming base, split at bit 16 so that no carry runs the full width in one cycle
   logic        base_valid;
   logic [15:0] base_low;
   logic [22:0] base_high;
@@ -103,13 +142,9 @@ module slot_sched
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fresh <= 1'b0;
       base_valid <= 1'b0;
     end else if (frame_start_base) begin
-      fresh <= 1'b0;
-      base_valid <= fresh | rx_frame_start;
-    end else if (rx_frame_start) begin
-      fresh <= 1'b1;
+      base_valid <= fresh;
     end
   end
 
@@ -126,9 +161,9 @@ module slot_sched
       base_high <= '0;
       base_high_next <= 23'd1;
     end else if (frame_start_base) begin
-      base_low <= rx_frame_seq[15:0];
-      base_high <= rx_frame_seq[38:16];
-      base_high_next <= rx_frame_seq[38:16] + 23'd1;
+      base_low <= boundary_seq[15:0];
+      base_high <= boundary_seq[38:16];
+      base_high_next <= boundary_seq[38:16] + 23'd1;
     end else if (advanced_low[16]) begin
       base_low <= advanced_low[15:0];
       base_high <= base_high_next;
