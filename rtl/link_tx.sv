@@ -29,8 +29,13 @@ module link_tx
   output logic        tx_valid
 );
 
-  // the position generator runs this many cycles ahead of the output register
-  localparam int AHEAD = 10;
+  // stages in cycles before the output register: slice registers load, buffer read issued, base taken,
+  // map read issued, and the position generator itself
+  localparam int STAGE_LOAD = 3;
+  localparam int STAGE_READ = STAGE_LOAD + 3;
+  localparam int STAGE_BASE = STAGE_READ + 1;
+  localparam int STAGE_MAP = STAGE_READ + 3;
+  localparam int AHEAD = STAGE_MAP + 1;
   localparam int MESSAGE_BYTES = 19;
   localparam logic [4:0] CODE_IDLE = 5'd30;
   localparam logic [4:0] CODE_K = 5'd31;
@@ -54,7 +59,8 @@ module link_tx
     end
   endfunction
 
-  // frame start event, delay cycles after the event was at the pin
+  // frame start event: sync comes one cycle after the event was at the pin, and the generator sees the
+  // K word AHEAD cycles before it leaves
   logic        start_pending;
   logic [20:0] start_count;
   logic        start_count_zero;
@@ -159,18 +165,18 @@ module link_tx
   end
 
   // word state carried from the generator to the gearbox select
-  logic       stage_valid [3:AHEAD-1];
-  logic       stage_word0 [3:AHEAD-1];
-  logic       stage_last [3:AHEAD-1];
-  logic [4:0] stage_first [3:AHEAD-1];
-  logic       stage_byte0 [3:AHEAD-1];
-  logic       stage_byte3 [3:AHEAD-1];
-  logic       stage_byte11 [3:AHEAD-1];
-  logic       stage_frame [7:AHEAD-1];
+  logic       stage_valid [STAGE_LOAD:AHEAD-1];
+  logic       stage_word0 [STAGE_LOAD:AHEAD-1];
+  logic       stage_last [STAGE_LOAD:AHEAD-1];
+  logic [4:0] stage_first [STAGE_LOAD:AHEAD-1];
+  logic       stage_byte0 [STAGE_LOAD:AHEAD-1];
+  logic       stage_byte3 [STAGE_LOAD:AHEAD-1];
+  logic       stage_byte11 [STAGE_LOAD:AHEAD-1];
+  logic       stage_frame [STAGE_BASE:AHEAD-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 3; i < AHEAD; i++) begin
+      for (int i = STAGE_LOAD; i < AHEAD; i++) begin
         stage_valid[i] <= 1'b0;
         stage_word0[i] <= 1'b0;
         stage_last[i] <= 1'b0;
@@ -179,7 +185,7 @@ module link_tx
         stage_byte3[i] <= 1'b0;
         stage_byte11[i] <= 1'b0;
       end
-      for (int i = 7; i < AHEAD; i++) begin
+      for (int i = STAGE_BASE; i < AHEAD; i++) begin
         stage_frame[i] <= 1'b0;
       end
     end else begin
@@ -191,7 +197,7 @@ module link_tx
       stage_byte3[AHEAD-1] <= byte3_now;
       stage_byte11[AHEAD-1] <= byte11_now;
       stage_frame[AHEAD-1] <= frame_first_now;
-      for (int i = 3; i < AHEAD - 1; i++) begin
+      for (int i = STAGE_LOAD; i < AHEAD - 1; i++) begin
         stage_valid[i] <= stage_valid[i+1];
         stage_word0[i] <= stage_word0[i+1];
         stage_last[i] <= stage_last[i+1];
@@ -200,22 +206,22 @@ module link_tx
         stage_byte3[i] <= stage_byte3[i+1];
         stage_byte11[i] <= stage_byte11[i+1];
       end
-      for (int i = 7; i < AHEAD - 1; i++) begin
+      for (int i = STAGE_BASE; i < AHEAD - 1; i++) begin
         stage_frame[i] <= stage_frame[i+1];
       end
     end
   end
 
   // events to the scheduler
-  assign slot_start_map = stage_byte0[9];
-  assign frame_start_map = stage_frame[9];
-  assign frame_start_base = stage_frame[7];
-  assign slot_start_read = stage_byte0[6];
-  assign slice1_read = stage_byte3[6];
-  assign slice2_read = stage_byte11[6];
-  assign slot_start_load = stage_byte0[3];
-  assign slice1_load = stage_byte3[3];
-  assign slice2_load = stage_byte11[3];
+  assign slot_start_map = stage_byte0[STAGE_MAP];
+  assign frame_start_map = stage_frame[STAGE_MAP];
+  assign frame_start_base = stage_frame[STAGE_BASE];
+  assign slot_start_read = stage_byte0[STAGE_READ];
+  assign slice1_read = stage_byte3[STAGE_READ];
+  assign slice2_read = stage_byte11[STAGE_READ];
+  assign slot_start_load = stage_byte0[STAGE_LOAD];
+  assign slice1_load = stage_byte3[STAGE_LOAD];
+  assign slice2_load = stage_byte11[STAGE_LOAD];
 
   // slice registers, each held until the same slice of the next slot
   logic        slice0_clk;
@@ -284,10 +290,11 @@ module link_tx
       select_last <= 1'b0;
     end else begin
       for (int l = 0; l < 8; l++) begin
-        lane_select[l] <= stage_valid[3] ? lane_code(stage_first[3], stage_word0[3], lane, 3'(l)) : CODE_IDLE;
+        lane_select[l] <= stage_valid[STAGE_LOAD] ? lane_code(stage_first[STAGE_LOAD], stage_word0[STAGE_LOAD], lane, 3'(l))
+                                                : CODE_IDLE;
       end
-      select_valid <= stage_valid[3];
-      select_last <= stage_last[3];
+      select_valid <= stage_valid[STAGE_LOAD];
+      select_last <= stage_last[STAGE_LOAD];
     end
   end
 
