@@ -207,7 +207,8 @@ Address extraction (downlink only)
 Forwarding buffers
   Each direction stores every received message at entry (sequence number mod 512). The entry's tag holds the
   sequence number and a valid bit, which is set only for messages that are forwarded and in frame, and is clear
-  while BIST runs. An entry stays readable until the message 512 slots later overwrites it.
+  while BIST runs. A message cut short by ``dn_rx_rst_n`` or a loss of group alignment after its
+  header was stored has its valid bit cleared again, so its slot leaves as the empty message. An entry stays readable until the message 512 slots later overwrites it.
 
 Transmit
 --------
@@ -219,7 +220,8 @@ and ``k`` all zero.
 
 Cadence and comma lane
   ``up_tx`` sends in the comma lane ``UP_TX_LANE``. ``dn_tx`` sends in the comma lane found by the upstream receiver
-  (lane 0 until one is found). When both links run at the same rate, ``dn_tx`` repeats the valid pattern that the
+  (lane 0 until one is found), and takes up a new lane at its next frame start event, so that every group it sends
+  is whole. When both links run at the same rate, ``dn_tx`` repeats the valid pattern that the
   upstream receiver saw in the first 16 cycles of its latest frame, from its own frame start onward, and so
   reproduces the received byte positions exactly. Otherwise a transmitter sends valid words in the cycles
   ``{0, 2, 3, 5, 6}`` of every 8 (6.144 Gbps) or ``{0, 3, 6, 9, 12}`` of every 16 (3.072 Gbps), counted from its frame
@@ -490,7 +492,7 @@ is low from the second cycle after the edge and rises when the test ends, with `
 to 5 ``ul_buf0`` to ``ul_buf2``, bit 6 ``dl_map``, bit 7 ``ul_map``. The test takes about 5,150 cycles.
 
 While it runs, nothing is written to the forwarding buffers, every outgoing slot on both links carries the empty
-message, the local queues are not read, and control accesses to the maps are ignored (a read returns zero). Traffic
+message (a slot already under way when the test starts leaves whole or as the empty message, never in part), the local queues are not read, and control accesses to the maps are ignored (a read returns zero). Traffic
 on the links is received and counted as usual. When it ends, the buffers hold no valid entry and ``MAP_VALID`` is
 clear, so both links keep sending empty messages until control messages have rewritten the maps and set
 ``MAP_VALID`` again.
