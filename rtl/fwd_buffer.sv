@@ -188,6 +188,7 @@ module fwd_buffer (
   assign rd2_data = read_data[2];
 
   // read after write: the payload slices in flight belong to the latest header with that entry
+  // the checks sample the reset, which the lint counts as a synchronous use
   /* verilator lint_off SYNCASYNCNET */
   logic [38:0] header_seq;
   logic [38:0] payload_seq;
