@@ -33,6 +33,7 @@ package rp3mux_model;
   localparam int MIXED_READ_SAFE = 40;
   localparam int OVERWRITE_SAFE = 40;
   localparam int FIFO_FLIGHT = 24;
+  localparam int PATTERN_SETTLE = 14;
 
   typedef bit [151:0] msg_t;
 
@@ -223,6 +224,8 @@ package rp3mux_model;
         if (!comma)
           return;
         aligned = 1;
+        if (trace)
+          $display("%s comma found at %0f lane %0d (%s)", name, tc, l, value == K28_7 ? "K28.7" : "K28.5");
         if (found_comma && lane != l)
           lane_changed = 1;
         found_comma = 1;
@@ -235,6 +238,8 @@ package rp3mux_model;
       if (pos == 0) begin
         if (!comma) begin
           miss++;
+          if (trace)
+            $display("%s K character missing at %0f (%0d in a row)", name, tc, miss);
           if (miss >= 3) begin
             aligned = 0;
             in_frame = 0;
@@ -569,6 +574,7 @@ package rp3mux_model;
   class slot_prediction;
     msg_t alternatives[$];
     rx_msg sources[$];
+    bit header_only[$];
     bit local_slot;
     int entry;
   endclass
@@ -595,6 +601,7 @@ package rp3mux_model;
     int next_id;
     tx_event events[$];
     rp3mux_ref top;
+    bit unsure;
 
     function new(int dir, rp3mux_ref top);
       this.dir = dir;
@@ -613,13 +620,30 @@ package rp3mux_model;
       prev = null;
     endfunction
 
+    // in replay, a running frame takes each bit of a newer upstream frame's pattern once it has been recorded;
+    // within PATTERN_SETTLE cycles of the recording the bench cannot tell which bit is used
     function bit valid_at(tx_frame f, longint c);
       int offset;
-      if (f.replay) begin
-        offset = int'((c - f.start) % 16);
-        return top.up_valid_at(f.pattern_ref + offset);
+      link_rx_model rx;
+      if (!f.replay)
+        return fixed_valid(f.rate, int'(c - f.start));
+      offset = int'((c - f.start) % 16);
+      rx = top.up_rx;
+      for (int i = rx.bounds.size() - 1; i >= 0; i--) begin
+        longint newer;
+        longint since;
+        newer = longint'(rx.bounds[i].tc);
+        if (newer <= f.pattern_ref)
+          break;
+        since = c - (newer + offset);
+        if (since >= PATTERN_SETTLE) begin
+          f.pattern_ref = newer;
+          break;
+        end
+        if (since >= 1 && top.up_valid_at(newer + offset) != top.up_valid_at(f.pattern_ref + offset))
+          unsure = 1;
       end
-      return fixed_valid(f.rate, int'(c - f.start));
+      return top.up_valid_at(f.pattern_ref + offset);
     endfunction
 
     function void start_frame(longint c, tx_event ev);
@@ -635,7 +659,12 @@ package rp3mux_model;
         f.groups = 16384;
       f.rate = f.rate_out;
       if (dir == 0) begin
+        // a new comma lane is taken up at a frame start event only
         f.lane = top.up_rx.found_comma ? top.up_rx.lane : 0;
+        if (ev == null && cur != null) begin
+          if (locked)
+            f.lane = cur.lane;
+        end
         if (ev != null) begin
           f.replay = f.rate_in == f.rate_out;
           f.pattern_ref = longint'(ev.boundary_tc);
@@ -684,7 +713,17 @@ package rp3mux_model;
         top.mark_untracked(dir);
         return e;
       end
+      unsure = 0;
       e.valid = valid_at(cur, c);
+      if (unsure) begin
+        if (top.trace_frames)
+          $display("dir %0d frame %0d untracked from cycle %0d: replay pattern changing", dir, cur.id, c);
+        e.cut = cur;
+        e.known = 0;
+        locked = 0;
+        top.mark_untracked(dir);
+        return e;
+      end
       if (!e.valid)
         return e;
       w = cur.words;
@@ -871,10 +910,7 @@ package rp3mux_model;
         end
       end
       up_rx.lost_alignment = 0;
-      if (up_rx.lane_changed) begin
-        up_rx.lane_changed = 0;
-        tx[0].go_loose();
-      end
+      up_rx.lane_changed = 0;
       while (up_rx.boundary_count > up_bounds_seen) begin
         tx_event ev;
         up_bounds_seen++;
@@ -965,7 +1001,8 @@ package rp3mux_model;
       return len;
     endfunction
 
-    // 0: empty, 1: the message, 2: either
+    // 0: empty, 1: the message, 2: either, 3: its header with any payload, or empty (read before the payload may
+    // have been written)
     function int lookup(int dir, longint s, longint c, tx_frame f, output rx_msg r);
       link_rx_model rx;
       real age;
@@ -988,19 +1025,19 @@ package rp3mux_model;
         if (age < READ_NEVER)
           return 0;
         if (age < safe)
-          result = 2;
+          result = 3;
       end else begin
         if (age < READ_NEVER + 2)
           return 0;
         if (!r.complete || real'(c) - r.tc_last < UL_READ_SAFE)
-          result = 2;
+          result = 3;
       end
       if (rx.msgs.exists(s + 512)) begin
         real later;
         later = real'(c) - rx.msgs[s + 512].tc_first;
         if (later >= OVERWRITE_SAFE)
           return 0;
-        if (later > 0)
+        if (later > 0 && result != 3)
           result = 2;
       end else if (s + 512 < rx.seq) begin
         return 0;
@@ -1014,15 +1051,16 @@ package rp3mux_model;
         if (written < real'(bists[i].start - 8)) begin
           if (c >= bists[i].stop + 8)
             return 0;
-          if (c > bists[i].stop - 8)
+          if (c > bists[i].stop - 8 && result != 3)
             result = 2;
           continue;
         end
         if (written > real'(bists[i].start + 8) && written < real'(bists[i].stop - 8))
           return 0;
-        result = 2;
+        if (result != 3)
+          result = 2;
       end
-      if (r.maybe)
+      if (r.maybe && result != 3)
         result = 2;
       return result;
     endfunction
@@ -1068,7 +1106,7 @@ package rp3mux_model;
               int found;
               found = lookup(dir, f.base + longint'(j / len) * adv + longint'(entry[15:0]), c, f, r);
               if (found != 0)
-                add(p, r.msg, r);
+                add(p, r.msg, r, found == 3);
               if (found != 1 || f.base_state == BASE_EITHER)
                 add(p, empty_msg(), null);
             end
@@ -1090,12 +1128,13 @@ package rp3mux_model;
       return p;
     endfunction
 
-    function void add(slot_prediction p, msg_t m, rx_msg r);
+    function void add(slot_prediction p, msg_t m, rx_msg r, bit header_only = 0);
       foreach (p.alternatives[i])
-        if (p.alternatives[i] == m && p.sources[i] == r)
+        if (p.alternatives[i] == m && p.sources[i] == r && p.header_only[i] == header_only)
           return;
       p.alternatives.push_back(m);
       p.sources.push_back(r);
+      p.header_only.push_back(header_only);
     endfunction
 
     function void local_accept(msg_t m, longint c);

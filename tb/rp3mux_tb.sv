@@ -197,15 +197,15 @@ module rp3mux_tb;
 
   // map entries
   function automatic bit [31:0] fwd(int offset);
-    return {2'b01, 14'($urandom), 16'(offset)};
+    return {2'b01, 14'(dice::word()), 16'(offset)};
   endfunction
 
   function automatic bit [31:0] loc();
-    return {2'b10, 14'($urandom), 16'($urandom)};
+    return {2'b10, 14'(dice::word()), 16'(dice::word())};
   endfunction
 
   function automatic bit [31:0] blank();
-    return {$urandom_range(0, 1) ? 2'b11 : 2'b00, 14'($urandom), 16'($urandom)};
+    return {dice::range(0, 1) ? 2'b11 : 2'b00, 14'(dice::word()), 16'(dice::word())};
   endfunction
 
   function automatic msg_t wr(bit [7:0] space, bit [15:0] index, bit [31:0] data);
@@ -213,7 +213,7 @@ module rp3mux_tb;
   endfunction
 
   function automatic msg_t rd(bit [7:0] space, bit [15:0] index);
-    return up_traffic.control(8'h02, space, index, $urandom);
+    return up_traffic.control(8'h02, space, index, dice::word());
   endfunction
 
   task automatic send(msg_t m);
@@ -290,8 +290,8 @@ module rp3mux_tb;
       end
       dn_gen.next_word(valid, data, k);
       dn_rx_valid = valid;
-      dn_rx_data = valid ? data : {$urandom, $urandom};
-      dn_rx_k = valid ? k : 8'($urandom);
+      dn_rx_data = valid ? data : {dice::word(), dice::word()};
+      dn_rx_k = valid ? k : 8'(dice::word());
     end
   end
 
@@ -385,8 +385,8 @@ module rp3mux_tb;
     accepted = rst_n === 1'b1 && core_edges + 1 >= 3;
     up_gen.next_word(valid, data, k);
     up_rx_valid = valid;
-    up_rx_data = valid ? data : {$urandom, $urandom};
-    up_rx_k = valid ? k : 8'($urandom);
+    up_rx_data = valid ? data : {dice::word(), dice::word()};
+    up_rx_k = valid ? k : 8'(dice::word());
     model.up_word(cyc, valid && accepted, data, k);
 
     pulse = 0;
@@ -416,8 +416,8 @@ module rp3mux_tb;
 
   function automatic msg_t local_message(bit to_dl);
     if (to_dl)
-      return random_msg(13'h0200 | 13'($urandom_range(0, 255)));
-    return random_msg(13'h0C00 | 13'($urandom_range(0, 255)));
+      return random_msg(13'h0200 | 13'(dice::range(0, 255)));
+    return random_msg(13'h0C00 | 13'(dice::range(0, 255)));
   endfunction
 
   function automatic void drive_loc_in();
@@ -430,8 +430,8 @@ module rp3mux_tb;
           loc_pending = 1;
         end
         LOC_RANDOM: begin
-          if ($urandom_range(0, 3) == 0) begin
-            loc_msg = local_message($urandom_range(0, 1));
+          if (dice::range(0, 3) == 0) begin
+            loc_msg = local_message(dice::range(0, 1));
             loc_pending = 1;
           end
         end
@@ -444,9 +444,9 @@ module rp3mux_tb;
         default: ;
       endcase
     end
-    offer = loc_pending && (loc_mode != LOC_RANDOM || $urandom_range(0, 2) != 0);
+    offer = loc_pending && (loc_mode != LOC_RANDOM || dice::range(0, 2) != 0);
     loc_in_valid = offer;
-    loc_in_data = offer ? loc_msg : {$urandom, $urandom, $urandom, $urandom, $urandom};
+    loc_in_data = offer ? loc_msg : {dice::word(), dice::word(), dice::word(), dice::word(), dice::word()};
     if (rst_n !== 1'b1)
       return;
     if ($isunknown(loc_in_ready)) begin
@@ -469,7 +469,7 @@ module rp3mux_tb;
     case (ready_mode)
       READY_TOGGLE: ready = cyc[0];
       READY_RANDOM: begin
-        ready = ready_low_run >= 2 ? 1'b1 : $urandom_range(0, 2) != 0;
+        ready = ready_low_run >= 2 ? 1'b1 : dice::range(0, 2) != 0;
         ready_low_run = ready ? 0 : ready_low_run + 1;
       end
       READY_OFF: ready = 0;
@@ -565,7 +565,7 @@ module rp3mux_tb;
     send(wr(8'h01, 16'd0, {1'b1, 2'b0, 13'h1F00, 3'b0, 13'h0100}));
     send(wr(8'h01, 16'd1, {1'b1, 2'b0, 13'h1FFF, 3'b0, 13'h0345}));
     send(wr(8'h01, 16'd2, {1'b1, 2'b0, 13'h1FF0, 3'b0, 13'h0770}));
-    send(wr(8'h01, 16'd15, $urandom & 32'h7FFF_FFFF));
+    send(wr(8'h01, 16'd15, dice::word() & 32'h7FFF_FFFF));
     write_maps();
     send(wr(8'h00, 16'd6, 32'(setup.dl_len)));
     send(wr(8'h00, 16'd7, 32'(setup.ul_len)));
@@ -818,10 +818,29 @@ module rp3mux_tb;
         int count;
         up_traffic.reads_ok = 0;
         reads_auto = 0;
-        up_gen.realign(lane, phase, 816 + 8 * $urandom_range(0, 9));
+        // the new comma comes after dn_tx has read every slot of the frames that the damaged groups belong to
+        up_gen.hold_start = 1;
+        up_gen.realign(lane, phase, 1320 + 8 * dice::range(0, 9));
         `WAIT_UNTIL(!model.up_rx.aligned, 4 * frame, "loss of upstream alignment")
         up_gen.pattern = patterns[(lane + phase) % 3];
-        `WAIT_UNTIL(model.up_rx.in_frame, 6 * frame, "upstream frame alignment")
+
+        // the new comma comes early in a dn_tx frame, so that dn_tx meets the new lane first at a group start
+        // inside a frame and then at a run-on frame start, before the frame start event
+        `WAIT_UNTIL(((cyc - model.tx[0].cur.start) % frame + frame) % frame == 4, 2 * frame, "a dn_tx frame start")
+        up_gen.hold_start = 0;
+        `WAIT_UNTIL(model.up_rx.aligned, 4 * frame, "new upstream alignment")
+
+        // a boundary that arrives just before a run-on frame start of dn_tx would be read by that frame below the
+        // smallest delay, so such a boundary is moved by one group
+        begin
+          longint boundary;
+          int offset;
+          boundary = cyc + (setup.up_groups + 1) * (rate ? 160 : 80);
+          offset = int'(((model.tx[0].cur.start - boundary) % frame + frame) % frame);
+          if (offset > 0 && offset <= 24)
+            up_gen.delay_frame();
+        end
+        `WAIT_UNTIL(model.up_rx.in_frame, 8 * frame, "upstream frame alignment")
         reads_auto = 1;
         count = model.up_rx.boundary_count;
         `WAIT_UNTIL(model.up_rx.boundary_count >= count + 3, 4 * frame, "upstream boundaries")
@@ -1107,7 +1126,7 @@ module rp3mux_tb;
     busy_traffic();
     loc_mode = LOC_RANDOM;
     ready_mode = READY_RANDOM;
-    wait_cycles(3 * frame + $urandom_range(0, 40));
+    wait_cycles(3 * frame + dice::range(0, 40));
 
     // the first loc_in message after reset goes to the downlink queue (default steering)
     reads_auto = 0;
@@ -1150,7 +1169,7 @@ module rp3mux_tb;
     busy_traffic();
     loc_mode = LOC_ALTERNATE;
     ready_mode = READY_RANDOM;
-    wait_cycles(3 * frame + $urandom_range(0, 40));
+    wait_cycles(3 * frame + dice::range(0, 40));
 
     // release so that the frame that starts after the restart gives up_tx a comfortable age
     start = model.tx[1].cur.start;
@@ -1193,6 +1212,14 @@ module rp3mux_tb;
     wait_cycles(3 * frame);
     if (!model.up_rx.in_frame || !model.dn_rx.in_frame || !model.sync_fly.in_frame)
       bench_log::error("bench: a single damaged K character or pulse took a link out of frame in the model");
+
+    // three K characters lost from the last group of a frame on, and a comma ten words after the third: the
+    // receiver hunts and finds it, and its first new messages take numbers that dn_tx reads a few cycles later
+    `WAIT_UNTIL(up_gen.group == setup.up_groups - 2 && up_gen.pos > 0, 2 * frame, "the group before the last")
+    up_gen.realign(up_gen.lane, -1, 2 * GROUP_BYTES + 80);
+    `WAIT_UNTIL(!model.up_rx.aligned, 2 * frame, "loss of upstream alignment")
+    `WAIT_UNTIL(model.up_rx.in_frame, 4 * frame, "upstream frame alignment")
+    wait_cycles(3 * frame);
     drain();
     spread_all = 1;
   endtask
@@ -1205,7 +1232,7 @@ module rp3mux_tb;
     busy_traffic();
     loc_mode = LOC_ALTERNATE;
     ready_mode = READY_RANDOM;
-    wait_cycles(3 * frame + $urandom_range(0, 50));
+    wait_cycles(3 * frame + dice::range(0, 50));
     reads_auto = 0;
     up_traffic.reads_ok = 0;
     `WAIT_UNTIL(model.responses.size() == 0, 3000, "responses to drain")
@@ -1293,6 +1320,9 @@ module rp3mux_tb;
     bench_log::note($sformatf("up_tx: %0d slots checked, %0d full, %0d forwarded, %0d local, %0d responses",
                               ul_check.slots_checked, ul_check.slots_full, ul_check.forwarded, ul_check.local_sent,
                               ul_check.responses_sent));
+    if (dl_check.young_reads + ul_check.young_reads > 0)
+      bench_log::note($sformatf("%0d dn_tx and %0d up_tx slots read before their payload was written",
+                                dl_check.young_reads, ul_check.young_reads));
     bench_log::note($sformatf("loc_out: %0d hits; loc_in: %0d messages; %0d control messages; %0d slots with two outcomes",
                               loc_out_count, loc_in_count, model.ctrl_count, model.ambiguous_slots));
     if (dl_check.slots_checked == 0 || ul_check.slots_checked == 0)
@@ -1345,12 +1375,14 @@ module rp3mux_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
+    dice::seed(seed);
     bench_log::test = test;
     model = new(NODE);
     if (!$value$plusargs("debug=%d", model.debug))
       model.debug = 0;
     model.trace_frames = $test$plusargs("trace");
+    if ($value$plusargs("show_errors=%d", bench_log::show_limit))
+      bench_log::note($sformatf("showing up to %0d errors", bench_log::show_limit));
     if (!$value$plusargs("dump_from=%d", dump_from))
       dump_from = -1;
     if (!$value$plusargs("dump_to=%d", dump_to))

@@ -5,11 +5,12 @@ package rp3mux_tb_pkg;
     static longint cycle;
     static int errors;
     static int shown;
+    static int show_limit = 40;
     static string test;
 
     static function void error(string text);
       errors++;
-      if (shown < 40) begin
+      if (shown < show_limit) begin
         shown++;
         $display("BENCH ERROR [%s] cycle %0d: %s", test, cycle, text);
       end
@@ -20,13 +21,35 @@ package rp3mux_tb_pkg;
     endfunction
   endclass
 
+  // one random stream for the whole bench, so that a seed gives the same run in every simulator
+  class dice;
+    static bit [63:0] state = 64'h9E37_79B9_7F4A_7C15;
+
+    static function void seed(int value);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(value) * 64'hBF58_476D_1CE4_E5B9);
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    static function bit [31:0] word();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return 32'((state * 64'h2545_F491_4F6C_DD1D) >> 32);
+    endfunction
+
+    static function int range(int low, int high);
+      return low + int'(word() % 32'(high - low + 1));
+    endfunction
+  endclass
+
   function automatic bit [127:0] random_payload();
-    return {$urandom, $urandom, $urandom, $urandom};
+    return {dice::word(), dice::word(), dice::word(), dice::word()};
   endfunction
 
   function automatic msg_t random_msg(bit [12:0] address);
     msg_t m;
-    m = make_msg(address, 5'($urandom_range(0, 30)), 6'($urandom), random_payload());
+    m = make_msg(address, 5'(dice::range(0, 30)), 6'(dice::word()), random_payload());
     return m;
   endfunction
 
@@ -52,54 +75,54 @@ package rp3mux_tb_pkg;
     endfunction
 
     function bit [12:0] hit_address();
-      case ($urandom_range(0, hit_sets - 1))
-        0: return 13'h0100 | 13'($urandom_range(0, 255));
+      case (dice::range(0, hit_sets - 1))
+        0: return 13'h0100 | 13'(dice::range(0, 255));
         1: return 13'h0345;
-        2: return 13'h0770 | 13'($urandom_range(0, 15));
-        default: return 13'h1100 | 13'($urandom_range(0, 255));
+        2: return 13'h0770 | 13'(dice::range(0, 15));
+        default: return 13'h1100 | 13'(dice::range(0, 255));
       endcase
     endfunction
 
     function msg_t forward_msg();
-      return random_msg(13'h0800 + 13'($urandom_range(0, 511)));
+      return random_msg(13'h0800 + 13'(dice::range(0, 511)));
     endfunction
 
     function msg_t control(bit [7:0] opcode, bit [7:0] space, bit [15:0] index, bit [31:0] data);
-      return ctrl_msg(node, 5'($urandom), 6'($urandom), opcode, space, index, data,
-                      {3'($urandom), 13'h1000 | 13'($urandom_range(0, 4095))}, 8'($urandom),
-                      {$urandom, 8'($urandom)});
+      return ctrl_msg(node, 5'(dice::word()), 6'(dice::word()), opcode, space, index, data,
+                      {3'(dice::word()), 13'h1000 | 13'(dice::range(0, 4095))}, 8'(dice::word()),
+                      {dice::word(), 8'(dice::word())});
     endfunction
 
     // control messages that leave the forwarding state as it is
     function msg_t harmless();
       int pick;
-      pick = $urandom_range(0, 9);
+      pick = dice::range(0, 9);
       if (pick >= 6 && reads_ok) begin
         reads_ok = 0;
-        case ($urandom_range(0, 3))
+        case (dice::range(0, 3))
           0: begin
             bit [15:0] index;
-            index = 16'($urandom_range(0, 16));
+            index = 16'(dice::range(0, 16));
             if (index == 11)
               index = 40;
-            return control(8'h02, 8'h00, index, $urandom);
+            return control(8'h02, 8'h00, index, dice::word());
           end
-          1: return control(8'h02, 8'h01, $urandom_range(0, 1) ? 16'($urandom_range(0, 15)) : 16'($urandom_range(60, 999)), $urandom);
+          1: return control(8'h02, 8'h01, dice::range(0, 1) ? 16'(dice::range(0, 15)) : 16'(dice::range(60, 999)), dice::word());
           default: begin
             int which;
-            which = $urandom_range(0, 1);
+            which = dice::range(0, 1);
             if (map_len[which] > 0)
-              return control(8'h02, 8'(2 + which), 16'($urandom_range(0, map_len[which] - 1)), $urandom);
-            return control(8'h02, 8'(2 + which), 16'($urandom_range(512, 4000)), $urandom);
+              return control(8'h02, 8'(2 + which), 16'(dice::range(0, map_len[which] - 1)), dice::word());
+            return control(8'h02, 8'(2 + which), 16'(dice::range(512, 4000)), dice::word());
           end
         endcase
       end
       case (pick % 5)
-        0: return control(8'h01, 8'h01, 16'd15, $urandom & 32'h7FFF_FFFF);
-        1: return control(8'($urandom_range(3, 255)), 8'($urandom), 16'($urandom), $urandom);
-        2: return control(8'h00, 8'h00, 16'($urandom), $urandom);
-        3: return control(8'($urandom_range(1, 2)), 8'($urandom_range(4, 255)), 16'($urandom), $urandom);
-        default: return control(8'h01, 8'h00, $urandom_range(0, 1) ? 16'd11 : 16'($urandom_range(15, 300)), $urandom);
+        0: return control(8'h01, 8'h01, 16'd15, dice::word() & 32'h7FFF_FFFF);
+        1: return control(8'(dice::range(3, 255)), 8'(dice::word()), 16'(dice::word()), dice::word());
+        2: return control(8'h00, 8'h00, 16'(dice::word()), dice::word());
+        3: return control(8'(dice::range(1, 2)), 8'(dice::range(4, 255)), 16'(dice::word()), dice::word());
+        default: return control(8'h01, 8'h00, dice::range(0, 1) ? 16'd11 : 16'(dice::range(15, 300)), dice::word());
       endcase
     endfunction
 
@@ -110,7 +133,7 @@ package rp3mux_tb_pkg;
         return inject.pop_front();
       if (idle || blank[m])
         return empty_msg();
-      r = $urandom_range(0, 99);
+      r = dice::range(0, 99);
       if (forced[m] && p_hit + p_ctrl > 0)
         r = r % (p_hit + p_ctrl);
       if (r < p_hit)
@@ -137,6 +160,7 @@ package rp3mux_tb_pkg;
     msg_t current;
     bit running;
     bit held;
+    bit hold_start;
     int flip_mark;
     int flip_plain;
     int kill_k;
@@ -174,6 +198,12 @@ package rp3mux_tb_pkg;
       realign_lane = new_lane;
       realign_phase = phase;
       realign_dead = dead_bytes;
+    endfunction
+
+    // the next frame mark comes one group later, which moves the receiver's frame boundary by one group
+    function void delay_frame();
+      if (frame_groups > 0)
+        group = (group + frame_groups - 1) % frame_groups;
     endfunction
 
     // the next valid word starts a group at the given lane
@@ -226,7 +256,7 @@ package rp3mux_tb_pkg;
           dead--;
           return;
         end
-        if (l != lane || (start_phase >= 0 && vi != start_phase))
+        if (l != lane || (start_phase >= 0 && vi != start_phase) || hold_start)
           return;
         pos = 0;
         group = start_group;
@@ -287,6 +317,7 @@ package rp3mux_tb_pkg;
     longint t_out;
     slot_prediction prediction;
     bit [7:0] got[19];
+    bit unknown[19];
     int count;
   endclass
 
@@ -344,6 +375,7 @@ package rp3mux_tb_pkg;
     longint local_sent;
     longint responses_sent;
     longint forwarded;
+    longint young_reads;
     int loose_pos;
     bit [7:0] loose_bytes[19];
 
@@ -419,9 +451,9 @@ package rp3mux_tb_pkg;
       end
     endfunction
 
-    function bit prefix_equal(msg_t a, slot_record r);
-      for (int i = 0; i < r.count; i++)
-        if (msg_byte(a, i) != r.got[i])
+    function bit prefix_equal(msg_t a, slot_record r, int bytes = 19);
+      for (int i = 0; i < r.count && i < bytes; i++)
+        if (r.unknown[i] || msg_byte(a, i) != r.got[i])
           return 0;
       return 1;
     endfunction
@@ -430,7 +462,7 @@ package rp3mux_tb_pkg;
       string s;
       s = "";
       foreach (r.prediction.alternatives[i])
-        s = {s, " ", hex_msg(r.prediction.alternatives[i])};
+        s = {s, " ", r.prediction.header_only[i] ? "header of " : "", hex_msg(r.prediction.alternatives[i])};
       if (r.prediction.local_slot) begin
         if (dir == 0 && model.dl_local.size() > 0)
           s = {s, " or local ", hex_msg(model.dl_local[0].msg)};
@@ -458,8 +490,12 @@ package rp3mux_tb_pkg;
           window_full++;
       end
       foreach (r.prediction.alternatives[i]) begin
-        if (!prefix_equal(r.prediction.alternatives[i], r))
+        if (!prefix_equal(r.prediction.alternatives[i], r, r.prediction.header_only[i] ? 3 : 19))
           continue;
+        if (r.prediction.header_only[i]) begin
+          young_reads++;
+          return;
+        end
         if (r.prediction.sources[i] != null) begin
           r.prediction.sources[i].seen = 1;
           forwarded++;
@@ -489,6 +525,9 @@ package rp3mux_tb_pkg;
           end
         end
       end
+      for (int i = 0; i < r.count; i++)
+        if (r.unknown[i])
+          got = set_byte(got, i, 8'hXX);
       bench_log::error($sformatf("%s frame %0d slot %0d (map entry %0d, first word in cycle %0d%s): sent %s, expected%s",
                                  name, r.frame.id, r.slot, r.prediction.entry, r.t_out,
                                  r.count < 19 ? $sformatf(", cut after %0d bytes", r.count) : "",
@@ -506,7 +545,7 @@ package rp3mux_tb_pkg;
       end
     endfunction
 
-    function void take_byte(tx_frame f, int slot, int index, bit [7:0] value, longint c);
+    function void take_byte(tx_frame f, int slot, int index, logic [7:0] value, longint c);
       longint key;
       slot_record r;
       key = longint'(f.id) * 65536 + slot;
@@ -522,6 +561,7 @@ package rp3mux_tb_pkg;
       end
       r = open_slots[key];
       r.got[index] = value;
+      r.unknown[index] = $isunknown(value);
       r.count = index + 1;
       if (index == 18) begin
         finish_slot(r);
@@ -539,8 +579,8 @@ package rp3mux_tb_pkg;
       if (!valid) begin
         if (data !== '0 || k !== '0)
           bench_log::error($sformatf("%s idle cycle carries data %h k %b", name, data, k));
-      end else if ($isunknown({data, k})) begin
-        bench_log::error($sformatf("%s word has unknown bits: %h k %b", name, data, k));
+      end else if ($isunknown(k)) begin
+        bench_log::error($sformatf("%s K flags unknown: %h k %b", name, data, k));
         return;
       end
       if (e.cut != null)
@@ -548,6 +588,8 @@ package rp3mux_tb_pkg;
       if (!e.known) begin
         if (!valid)
           return;
+        if ($isunknown(data))
+          bench_log::error($sformatf("%s word has unknown bits: %h", name, data));
         for (int l = 0; l < 8; l++) begin
           bit [7:0] b;
           b = data[8 * l +: 8];
@@ -566,11 +608,11 @@ package rp3mux_tb_pkg;
       if (!valid)
         return;
       for (int l = 0; l < 8; l++) begin
-        bit [7:0] b;
+        logic [7:0] b;
         b = data[8 * l +: 8];
         case (e.role[l])
           1: begin
-            if (k[l] !== 1'b1 || b != e.kvalue[l])
+            if (k[l] !== 1'b1 || b !== e.kvalue[l])
               bench_log::error($sformatf("%s lane %0d: K flag %b byte %h, expected K character %h (frame %0d)",
                                          name, l, k[l], b, e.kvalue[l], e.frame[l].id));
           end
