@@ -1,6 +1,9 @@
 module link_tx
   import rp3mux_pkg::*;
-(
+#(
+  // 1: a new comma lane is taken up at a frame start event only (downlink); 0: at every frame start
+  parameter bit LANE_ON_EVENT = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -89,6 +92,10 @@ module link_tx
     end
   end
 
+  // comma lane: a new one is taken up only with the first word of a frame, so that every group leaves whole
+  logic [2:0] lane_ahead;
+  logic       lane_take;
+
   // valid pattern of the source receiver, first 16 cycles of its frame
   logic [15:0] recorded_pattern;
   logic [4:0]  record_index;
@@ -118,6 +125,7 @@ module link_tx
   logic [13:0] group_next;
   logic [4:0]  first_next;
   logic [3:0]  phase_now;
+  logic [2:0]  lane_now;
   logic        valid_now;
   logic [5:0]  word_now;
   logic [13:0] group_now;
@@ -130,20 +138,30 @@ module link_tx
   logic        byte11_now;
 
   assign phase_now = start_now ? 4'd0 : phase;
+  assign lane_take = start_now | (~LANE_ON_EVENT & (word_next == 6'd0) & (group_next == 14'd0));
+  assign lane_now = lane_take ? lane : lane_ahead;
   assign valid_now = start_now | pattern[phase_now];
   assign word_now = start_now ? 6'd0 : word_next;
   assign group_now = start_now ? 14'd0 : group_next;
   assign word0_now = (word_now == 6'd0);
-  assign first_now = word0_now ? 5'd18 - 5'(lane) : first_next;
+  assign first_now = word0_now ? 5'd18 - 5'(lane_now) : first_next;
   assign last_now = (group_now == frame_groups - 14'd1);
   assign frame_first_now = valid_now & word0_now & (group_now == 14'd0);
 
   // slot events from the lane 0 byte: in the first word of a group the K character takes the comma lane,
   // so byte 0 follows it unless the comma is in lane 7, byte 3 follows it for a comma in lanes 0 to 3,
   // and byte 11 never falls in that word
-  assign byte0_now = valid_now & (word0_now ? (lane != 3'd7) : ((first_now == 5'd0) | (first_now >= 5'd12)));
-  assign byte3_now = valid_now & (word0_now ? (lane <= 3'd3) : ((first_now <= 5'd3) | (first_now >= 5'd15)));
+  assign byte0_now = valid_now & (word0_now ? (lane_now != 3'd7) : ((first_now == 5'd0) | (first_now >= 5'd12)));
+  assign byte3_now = valid_now & (word0_now ? (lane_now <= 3'd3) : ((first_now <= 5'd3) | (first_now >= 5'd15)));
   assign byte11_now = valid_now & ~word0_now & (first_now >= 5'd4) & (first_now <= 5'd11);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_ahead <= '0;
+    end else if (lane_take) begin
+      lane_ahead <= lane;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,6 +191,7 @@ module link_tx
   logic       stage_byte3 [STAGE_LOAD:AHEAD-1];
   logic       stage_byte11 [STAGE_LOAD:AHEAD-1];
   logic       stage_frame [STAGE_BASE:AHEAD-1];
+  logic [2:0] stage_lane [STAGE_LOAD:AHEAD-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,6 +203,7 @@ module link_tx
         stage_byte0[i] <= 1'b0;
         stage_byte3[i] <= 1'b0;
         stage_byte11[i] <= 1'b0;
+        stage_lane[i] <= '0;
       end
       for (int i = STAGE_BASE; i < AHEAD; i++) begin
         stage_frame[i] <= 1'b0;
@@ -197,6 +217,7 @@ module link_tx
       stage_byte3[AHEAD-1] <= byte3_now;
       stage_byte11[AHEAD-1] <= byte11_now;
       stage_frame[AHEAD-1] <= frame_first_now;
+      stage_lane[AHEAD-1] <= lane_now;
       for (int i = STAGE_LOAD; i < AHEAD - 1; i++) begin
         stage_valid[i] <= stage_valid[i+1];
         stage_word0[i] <= stage_word0[i+1];
@@ -205,6 +226,7 @@ module link_tx
         stage_byte0[i] <= stage_byte0[i+1];
         stage_byte3[i] <= stage_byte3[i+1];
         stage_byte11[i] <= stage_byte11[i+1];
+        stage_lane[i] <= stage_lane[i+1];
       end
       for (int i = STAGE_BASE; i < AHEAD - 1; i++) begin
         stage_frame[i] <= stage_frame[i+1];
@@ -281,6 +303,7 @@ module link_tx
   logic       select_valid;
   logic       select_last;
 
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < 8; l++) begin
@@ -290,7 +313,7 @@ module link_tx
       select_last <= 1'b0;
     end else begin
       for (int l = 0; l < 8; l++) begin
-        lane_select[l] <= stage_valid[STAGE_LOAD] ? lane_code(stage_first[STAGE_LOAD], stage_word0[STAGE_LOAD], lane, 3'(l))
+        lane_select[l] <= stage_valid[STAGE_LOAD] ? lane_code(stage_first[STAGE_LOAD], stage_word0[STAGE_LOAD], stage_lane[STAGE_LOAD], 3'(l))
                                                 : CODE_IDLE;
       end
       select_valid <= stage_valid[STAGE_LOAD];
