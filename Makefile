@@ -3,6 +3,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/tests.mk
 
 SIGNOFF_CONFIG := signoff/rp3mux.toml
 SIGNOFF_OUT := build/signoff

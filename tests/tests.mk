@@ -1,0 +1,93 @@
+# Scan shift of the placed netlist and X simulation of the RTL. Include after flow/flow.mk.
+
+TESTS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(TOOLS_DIR)/simulation.mk
+
+DFT_BUILD ?= $(PROJECT_DIR)/build/dft
+
+# models: cells from the kit's Liberty for the netlist, the kit's Verilog for the cells that the RTL
+# instantiates, and the memories' functional models
+KIT_CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM_MODELS = $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,$(KIT_SRAMS),$(KIT_SRAM_DIR)/verilog/$(sram).v)
+CELL_MODELS = $(DFT_BUILD)/sg13g2_cells.v
+PLACED_NETLIST = $(DFT_BUILD)/rp3mux_placed.v
+SCAN_CHAIN_LIST = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/rp3mux/base/scan_chains.txt
+SCAN_CHAIN_MEMBERS = $(LAYOUT_RESULTS)/scan_chains.tsv
+SCAN_MARGIN ?= 100
+XSIM_CYCLES ?= 400
+
+.PHONY: scan-sim scan-sim-case xsim xsim-case
+
+# Flip-flops from Liberty are nonblocking processes, so a bit cannot race through a flip-flop whose clock
+# comes later in the same time step, as it can with zero-delay primitives behind clock buffers.
+$(CELL_MODELS): $(KIT_CELL_LIB)_slow_1p08V_125C.lib
+	@mkdir -p $(@D)
+	yosys -q -l $(DFT_BUILD)/cell_models.log -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.new"
+	@mv -f $@.new $@
+
+$(PLACED_NETLIST): $(PLACED_DEF) $(TESTS_DIR)/write_netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_DB=$(PLACE_DB) NETLIST_OUT=$@.new $(call layout_run,$(TESTS_DIR)/write_netlist.tcl) \
+	  > $(DFT_BUILD)/placed_netlist.log 2>&1 || { tail -20 $(DFT_BUILD)/placed_netlist.log; exit 1; }
+	@mv -f $@.new $@
+
+# $(call sim_sources,FILE,NETLIST OR SOURCES) lists the models and the design for the simulator
+sim_sources = printf '%s\n' +define+FUNCTIONAL $(2) > $(1)
+
+# $(call judged_simulation,CHECK,SOURCES,TOP,PLUSARGS,LOG) passes on exit 0 with the bench's PASS line, and
+# fails on anything else: a FAIL line, an error, a crash or no verdict
+define judged_simulation
+	@start=$$(date +%s); $(call simulation_run,$(2),$(3),$(5),$(4)); status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); grep "^$(1)" $(5); \
+	  if [ $$status = 0 ] && grep -q "^$(1) PASS" $(5); then echo "$(1) took $$seconds s, log in $(5)"; \
+	  else grep -q "^$(1) FAIL" $(5) || { tail -20 $(5); echo "$(1) FAIL: exit $$status after $$seconds s, no verdict"; }; \
+	  exit 1; fi
+endef
+
+# $(call failing_simulation,CHECK,SOURCES,TOP,PLUSARGS,LOG,EXPECTED) passes only if the check fails with
+# the expected text in its FAIL line
+define failing_simulation
+	@start=$$(date +%s); $(call simulation_run,$(2),$(3),$(5),$(4)); status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); grep "^$(1)" $(5); \
+	  if [ $$status != 0 ] && grep "^$(1) FAIL" $(5) | grep -q "$(6)"; then \
+	    echo "$(1) fails on the bad input after $$seconds s, as it must"; \
+	  else tail -5 $(5); echo "$(1) did not fail on the bad input as expected (exit $$status)"; exit 1; fi
+endef
+
+# scan shift through all eight chains of the placed design
+scan-sim: $(CELL_MODELS) $(PLACED_NETLIST)
+	@$(call sim_sources,$(DFT_BUILD)/scan_sim.f,$(CELL_MODELS) $(KIT_SRAM_MODELS) $(PLACED_NETLIST) \
+	  $(TESTS_DIR)/scan_shift_tb.sv)
+	$(call judged_simulation,scan-sim,$(DFT_BUILD)/scan_sim.f,scan_shift_tb,+chains=$(SCAN_CHAIN_LIST) \
+	  +margin=$(SCAN_MARGIN),$(DFT_BUILD)/scan_sim.log)
+
+# the scan inputs of position 100 of chain 2 and position 300 of chain 5 swapped
+scan-sim-case: $(CELL_MODELS) $(PLACED_NETLIST)
+	@$(PYTHON) $(TESTS_DIR)/cases/swapped_scan.py $(PLACED_NETLIST) $(SCAN_CHAIN_MEMBERS) \
+	  $(DFT_BUILD)/rp3mux_swapped_scan.v 2:100 5:300
+	@$(call sim_sources,$(DFT_BUILD)/scan_sim_case.f,$(CELL_MODELS) $(KIT_SRAM_MODELS) \
+	  $(DFT_BUILD)/rp3mux_swapped_scan.v $(TESTS_DIR)/scan_shift_tb.sv)
+	$(call failing_simulation,scan-sim,$(DFT_BUILD)/scan_sim_case.f,scan_shift_tb,+chains=$(SCAN_CHAIN_LIST) \
+	  +margin=$(SCAN_MARGIN),$(DFT_BUILD)/scan_sim_case.log,chains 2 5 wrong)
+
+# the RTL from an unknown state through both resets
+XSIM_MODELS = $(KIT_CELL_VERILOG)/sg13g2_udp.v $(KIT_CELL_VERILOG)/sg13g2_stdcell.v $(KIT_SRAM_MODELS)
+xsim_sources = $(call sim_sources,$(1),$(XSIM_MODELS) $(addprefix +incdir+,$(DESIGN_INCLUDES)) $(2) \
+  $(TESTS_DIR)/xsim_tb.sv)
+
+xsim:
+	@test -n "$(DESIGN_FILES)" || { echo "xsim FAIL: no design sources in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(DFT_BUILD)
+	@$(call xsim_sources,$(DFT_BUILD)/xsim.f,$(DESIGN_FILES))
+	$(call judged_simulation,xsim,$(DFT_BUILD)/xsim.f,xsim_tb,+cycles=$(XSIM_CYCLES),$(DFT_BUILD)/xsim.log)
+
+# the self-test's done register without its reset
+XSIM_CASE_SOURCE = $(filter %/rtl/mbist.sv,$(DESIGN_FILES))
+XSIM_CASE_COPY = $(DFT_BUILD)/cases/mbist.sv
+xsim-case:
+	@test -n "$(XSIM_CASE_SOURCE)" || { echo "no rtl/mbist.sv among the design sources"; exit 1; }
+	@mkdir -p $(DFT_BUILD)/cases
+	@$(PYTHON) $(TESTS_DIR)/cases/unreset_register.py $(XSIM_CASE_SOURCE) $(XSIM_CASE_COPY) done
+	@$(call xsim_sources,$(DFT_BUILD)/xsim_case.f,$(patsubst $(XSIM_CASE_SOURCE),$(XSIM_CASE_COPY),$(DESIGN_FILES)))
+	$(call failing_simulation,xsim,$(DFT_BUILD)/xsim_case.f,xsim_tb,+cycles=$(XSIM_CYCLES),$(DFT_BUILD)/xsim_case.log,bist_done)
