@@ -252,12 +252,17 @@ module rp3mux_tb;
     dn_rx_clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.138;
-    dn_period_ns = period_ns * 1.00005;
+    // dn_rx_clk runs 1 ps per period slower than clk (about 120 ppm at 122.88 MHz), so that the crossing sees every
+    // phase; a smaller offset would vanish in the 1 ps rounding of the half periods
+    dn_period_ns = period_ns + 0.001;
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(period_ns * 0.37);
-        forever #(dn_period_ns / 2.0) dn_rx_clk = ~dn_rx_clk;
+        forever begin
+          #(period_ns / 2.0) dn_rx_clk = 1'b1;
+          #(dn_period_ns - period_ns / 2.0) dn_rx_clk = 1'b0;
+        end
       end
     join_none
   end
@@ -1290,9 +1295,12 @@ module rp3mux_tb;
                 "a downstream boundary after the stop")
     wait_cycles(3 * frame);
 
-    // choose UL_DELAY for the new offset of the downstream frame
+    // choose UL_DELAY for the new offset of the downstream frame; the uplink latency is stretched by up to one group
+    // so that the new frame start falls one cycle after a group start of the running frame
     shift = int'(model.dn_rx.bounds[model.dn_rx.bounds.size() - 1].tc) + setup.ul_latency;
-    delay = (shift - int'(model.sync_boundary_cycles[model.sync_boundary_cycles.size() - 1])) % frame;
+    delay = ((shift - int'(model.sync_boundary_cycles[model.sync_boundary_cycles.size() - 1])) % frame + frame) % frame;
+    delay += ((setup.ul_delay + 1 - delay) % 80 + 80) % 80;
+    delay %= frame;
     while (delay < 16)
       delay += frame;
     bench_log::note($sformatf("UL_DELAY %0d for the new downstream offset", delay));
