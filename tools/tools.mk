@@ -16,3 +16,6 @@ LAYOUT_TOOL_SETTINGS = OPENROAD_EXE=$(LAYOUT_EXE)
 
 # a layout script outside the stock flow: $(1) is the script
 layout_run = $(LAYOUT_EXE) -threads $(THREADS) -exit $(1)
+
+# equivalence of the placed netlist with the RTL
+include $(TOOLS_DIR)/eqcheck.mk

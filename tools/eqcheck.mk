@@ -1,0 +1,57 @@
+# eqcheck proves the placed netlist equal to the RTL. Included by tools.mk; the design, kit and layout
+# variables come from flow/flow.mk and are read when the recipes run.
+
+EQCHECK_DIR ?= $(abspath $(TOOLS_DIR)/../build/eqcheck)
+EQCHECK_WALL ?= 900
+EQCHECK_SCAN_OUT = dft_scan_out
+
+eqcheck_comma := ,
+eqcheck_space := $(subst ,, )
+
+# job file $(1).yaml for the candidate $(2), a path below the working folder
+eqcheck_job = sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@CANDIDATE@|$(2)|' \
+  -e 's|@LIBRARIES@|$(subst $(eqcheck_space),$(eqcheck_comma)$(eqcheck_space),$(strip $(KIT_SLOW_LIBS)))|' \
+  -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL)|' -e 's|@NAME@|$(1)|g' \
+  $(TOOLS_DIR)/eqcheck_job.yaml.in > $(EQCHECK_DIR)/$(1).yaml
+
+# eqcheck refuses a path through a link, so it runs in the resolved folder; $(1) is the job's name.
+# The exit code of eqcheck is left in $(EQCHECK_DIR)/$(1).status.
+define eqcheck_run
+	@cd $$(realpath $(EQCHECK_DIR)) || exit 1; rm -f $(1).status $(1).out $(1).json $(1).log; start=$$(date +%s); \
+	  eqcheck --config $(1).yaml > $(1).out 2>&1; status=$$?; echo $$status > $(1).status; \
+	  grep -o "Verdict: .*" $(1).out || tail -20 $(1).out; \
+	  echo "eqcheck $(1): exit $$status after $$(( $$(date +%s) - start )) s, report in $(EQCHECK_DIR)/$(1).json"
+endef
+
+.PHONY: eqcheck-inputs eqcheck-place eqcheck-place-case
+
+# reference from the RTL without the scan outputs, and the placed netlist with and without them. A source
+# edited since synthesis would read as a difference, so the sources must still be those of the synthesis stamp.
+eqcheck-inputs: place
+	@rm -rf $(EQCHECK_DIR)/in && mkdir -p $(EQCHECK_DIR)/in
+	@printf '%s\n' $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) > $(EQCHECK_DIR)/sources.f
+	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) --remove-port $(EQCHECK_SCAN_OUT) \
+	  --findings $(EQCHECK_DIR)/ref_findings.txt -o $(EQCHECK_DIR)/in/$(DESIGN_TOP)_ref.v -f $(EQCHECK_DIR)/sources.f \
+	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	@test -f $(STAMPS)/synth.sha
+	@if sha256sum $(DESIGN_FILES) | grep -vxFf $(STAMPS)/synth.sha; then \
+	  echo "these sources changed after synthesis, so the placed design is not theirs"; exit 1; fi
+	@NETLIST_DB=$(PLACE_DB) NETLIST_FULL=$(EQCHECK_DIR)/in/$(DESIGN_TOP)_placed.v \
+	  NETLIST_COMPARED=$(EQCHECK_DIR)/in/$(DESIGN_TOP)_compared.v SCAN_OUT_PORT=$(EQCHECK_SCAN_OUT) \
+	  $(call layout_run,$(LAYOUT_DIR)/placed_netlist.tcl) > $(EQCHECK_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(EQCHECK_DIR)/netlist.log; exit 1; }
+
+# placed netlist against the RTL: only exit 0 passes
+eqcheck-place: eqcheck-inputs
+	@$(call eqcheck_job,place,in/$(DESIGN_TOP)_compared.v)
+	$(call eqcheck_run,place)
+	@test "$$(cat $(EQCHECK_DIR)/place.status)" = 0 || { echo "placed netlist not proved equal to the RTL"; exit 1; }
+
+# one gate changed in the placed netlist: only exit 1, a difference found, passes
+eqcheck-place-case: eqcheck-inputs
+	@$(PYTHON) $(PROJECT_DIR)/tests/cases/changed_gate.py $(EQCHECK_DIR)/in/$(DESIGN_TOP)_compared.v \
+	  $(EQCHECK_DIR)/in/$(DESIGN_TOP)_changed_gate.v
+	@$(call eqcheck_job,case,in/$(DESIGN_TOP)_changed_gate.v)
+	$(call eqcheck_run,case)
+	@if [ "$$(cat $(EQCHECK_DIR)/case.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
+	  else echo "eqcheck did not report the changed gate as a difference"; exit 1; fi
