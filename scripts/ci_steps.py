@@ -17,6 +17,10 @@ STEPS = [
     ("placed netlist equal to the RTL", ["make", "--no-print-directory", "eqcheck-place"]),
     ("equivalence check fails on a changed gate", ["make", "--no-print-directory", "eqcheck-place-case"]),
     ("early sign-off of the placed design", ["make", "--no-print-directory", "early"]),
+    ("scan shift through every chain", ["make", "--no-print-directory", "scan-sim"]),
+    ("scan shift fails on swapped chains", ["make", "--no-print-directory", "scan-sim-case"]),
+    ("no unknown control output after reset", ["make", "--no-print-directory", "xsim"]),
+    ("four-state check fails on a missing reset", ["make", "--no-print-directory", "xsim-case"]),
 ]
 
 

@@ -1,0 +1,29 @@
+Runs
+====
+
+One line per run that reached a stage. WNS and TNS are setup at the slow corner with OCV and uncertainty; hold is
+the worst hold slack at slow and fast; area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 001
+     - c5c91a1
+     - placement
+     - +0.654
+     - 0
+     - -0.69 (before the tree)
+     - not run
+     - not run
+     - 575,700 before scan swap
+     - ``001_first_placement.rst``
