@@ -844,6 +844,8 @@ module rp3mux_tb;
           offset = int'(((model.tx[0].cur.start - boundary) % frame + frame) % frame);
           if (offset > 0 && offset <= 24)
             up_gen.delay_frame();
+          else if (lane == 0 && phase == 2)
+            up_gen.flip_plain = 1;
         end
         `WAIT_UNTIL(model.up_rx.in_frame, 8 * frame, "upstream frame alignment")
         reads_auto = 1;
@@ -1040,6 +1042,8 @@ module rp3mux_tb;
       bench_log::error("bench: discarded reads not consumed");
     wait_cycles(2 * frame);
     send_read(8'h00, 16'd13);
+    send(wr(8'h00, 16'd13, 32'd9));
+    send_read(8'h00, 16'd13);
     send_read(8'h00, 16'd8);
     for (int i = 0; i < 21; i++)
       send_read(8'h02, 16'(i));
@@ -1217,6 +1221,14 @@ module rp3mux_tb;
     wait_cycles(3 * frame);
     if (!model.up_rx.in_frame || !model.dn_rx.in_frame || !model.sync_fly.in_frame)
       bench_log::error("bench: a single damaged K character or pulse took a link out of frame in the model");
+
+    // three frame marks missing in a row take the downstream receiver and frm_sync out of frame, two regain it
+    dn_gen.flip_mark = 3;
+    wait_cycles(7 * frame);
+    sync_skip = 3;
+    wait_cycles(7 * frame);
+    if (!model.dn_rx.in_frame || !model.sync_fly.in_frame)
+      bench_log::error("bench: downstream receiver or frm_sync not back in frame in the model");
 
     // three K characters lost from the last group of a frame on, and a comma ten words after the third: the
     // receiver hunts and finds it, and its first new messages take numbers that dn_tx reads a few cycles later
