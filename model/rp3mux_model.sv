@@ -602,6 +602,9 @@ package rp3mux_model;
     tx_event events[$];
     rp3mux_ref top;
     bit unsure;
+    bit grid_known;
+    longint grid_start;
+    int grid_cycles;
 
     function new(int dir, rp3mux_ref top);
       this.dir = dir;
@@ -611,6 +614,7 @@ package rp3mux_model;
 
     function void go_loose();
       locked = 0;
+      grid_known = 0;
     endfunction
 
     function void clear();
@@ -710,7 +714,10 @@ package rp3mux_model;
       end
       e.known = locked;
       if (!locked) begin
-        top.mark_untracked(dir);
+        // only a run-on frame start can take a boundary unseen by the bench, and while the frame grid is known
+        // such a start can fall only next to a grid point
+        if (!grid_known || ((c - grid_start) % grid_cycles + 3) % grid_cycles <= 6)
+          top.mark_untracked(dir);
         return e;
       end
       unsure = 0;
@@ -721,7 +728,11 @@ package rp3mux_model;
         e.cut = cur;
         e.known = 0;
         locked = 0;
-        top.mark_untracked(dir);
+        grid_known = 1;
+        grid_start = cur.start;
+        grid_cycles = cur.groups * (cur.rate ? 160 : 80);
+        if (((c - grid_start) % grid_cycles + 3) % grid_cycles <= 6)
+          top.mark_untracked(dir);
         return e;
       end
       if (!e.valid)
