@@ -352,7 +352,6 @@ package rp3mux_model;
     bit bist_running;
     int discard_next;
     cfg_change history[$];
-    int reads_done;
     int reads_discarded;
 
     function new();
@@ -520,7 +519,6 @@ package rp3mux_model;
         bump(13, t);
         return 0;
       end
-      reads_done++;
       reply_to = {msg_byte(m, 11), msg_byte(m, 12)};
       response = {reply_to[12:0], m[138:134], m[133:128], 8'h82, space, index, value, 3'b0, node,
                   msg_byte(m, 13), 40'b0};
@@ -784,13 +782,10 @@ package rp3mux_model;
     int ambiguous_slots;
     int debug;
     bit trace_frames;
-    int errors;
-    bit up_aligned_before;
     longint up_bounds_seen;
     longint up_boundary_cycles[$];
     longint sync_boundary_cycles[$];
     int ctrl_count;
-    int hit_count;
 
     function new(bit [12:0] node);
       cfg = new;
@@ -814,7 +809,6 @@ package rp3mux_model;
       dl_local.delete();
       ul_local.delete();
       responses.delete();
-      up_aligned_before = 0;
       up_bounds_seen = 0;
       up_boundary_cycles.delete();
       sync_boundary_cycles.delete();
@@ -900,7 +894,6 @@ package rp3mux_model;
         if (r.kind == KIND_HIT) begin
           hit_q.push_back(r.msg);
           hit_src.push_back(r);
-          hit_count++;
         end else if (r.kind == KIND_CONTROL) begin
           msg_t response;
           int written;

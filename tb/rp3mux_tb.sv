@@ -174,8 +174,6 @@ module rp3mux_tb;
   bit bist_level;
   longint bist_edge;
   bit bist_running;
-  longint bist_done_cycle;
-  int bist_runs;
   bit dn_restart_armed;
   int dn_restart_lane;
   int dn_restart_group;
@@ -365,7 +363,6 @@ module rp3mux_tb;
       return;
     if (bist_done === 1'b1) begin
       bist_running = 0;
-      bist_done_cycle = cyc;
       model.bist_end(cyc);
       bench_log::note($sformatf("BIST done after %0d cycles, bist_fail %b", cyc - bist_edge, bist_fail));
       if (bist_fail !== 8'h00)
@@ -451,7 +448,7 @@ module rp3mux_tb;
     end
     offer = loc_pending && (loc_mode != LOC_RANDOM || dice::range(0, 2) != 0);
     loc_in_valid = offer;
-    loc_in_data = offer ? loc_msg : {dice::word(), dice::word(), dice::word(), dice::word(), dice::word()};
+    loc_in_data = offer ? loc_msg : 152'({dice::word(), dice::word(), dice::word(), dice::word(), dice::word()});
     if (rst_n !== 1'b1)
       return;
     if ($isunknown(loc_in_ready)) begin
@@ -905,7 +902,6 @@ module rp3mux_tb;
   endtask
 
   task automatic test_config();
-    msg_t m;
     int frame;
     default_setup();
     dl_map[10] = loc();
@@ -1061,7 +1057,6 @@ module rp3mux_tb;
     bist_level = 1;
     bist_edge = cyc;
     bist_running = 1;
-    bist_runs++;
     model.bist_begin(cyc);
     bench_log::note("bist_start raised");
     wait_cycles(20);
@@ -1379,8 +1374,6 @@ module rp3mux_tb;
     bist_level = 0;
     bist_edge = 0;
     bist_running = 0;
-    bist_done_cycle = 0;
-    bist_runs = 0;
     dn_restart_armed = 0;
     dn_restart_lane = 0;
     dn_restart_group = 0;

@@ -21,7 +21,7 @@ package rp3mux_tb_pkg;
     endfunction
   endclass
 
-  // one random stream for the whole bench, so that a seed gives the same run in every simulator
+  // one random stream for the whole bench, seeded from +seed
   class dice;
     static bit [63:0] state = 64'h9E37_79B9_7F4A_7C15;
 
