@@ -31,3 +31,5 @@ export MAX_ROUTING_LAYER = Metal5
 # stage settings
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -1,0 +1,22 @@
+# clock trees: leaves of eight at most, the fanout limit of the kit's Liberty, which binds clocks too
+export CTS_CLUSTER_SIZE = 8
+
+# timing repair waits for the port budgets, which follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+
+# memories are clocked early: their clock pins get a tree of their own, whose root buffer hangs on the
+# register tree's net at this depth (1: the net of the root buffer)
+export MACRO_CLOCK_PINS = A_CLK A_BIST_CLK
+export MACRO_CLOCK_TAP_DEPTH = 1
+export MACRO_CLOCK_BUFFER = sg13g2_buf_8
+
+# repair at both corners; the memories' data and address inputs need the hold margin
+export HOLD_SLACK_MARGIN = 0.1
+
+# clock tree design and its figures
+export CTS_DEF = $(FLOW_BUILD)/rp3mux_cts.def
+export HOLD_FIX_CELLS = $(shell cat $(CELL_LISTS)/hold_fix.txt)
+export CLOCK_ARRIVAL_TCL = /opt/signoff/sdc.tcl
