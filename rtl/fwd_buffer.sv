@@ -36,29 +36,90 @@ module fwd_buffer (
   logic        stage_pending [3];
   logic [8:0]  stage_entry [3];
   logic [63:0] stage_data [3];
+  logic        stage_write [3];
+  logic        pre_valid [2];
+  logic [8:0]  pre_entry [2];
+  logic [63:0] pre_data [2];
   logic [63:0] read_data [3];
   logic [2:0]  macro_men;
   logic [2:0]  macro_wen;
   logic [8:0]  macro_addr [3];
+  logic        clear_write;
+  logic [8:0]  clear_entry;
 
-  assign write_valid[0] = wr0_valid;
+  assign write_valid[0] = wr0_valid & ~bist_busy;
   assign write_entry[0] = wr0_data[8:0];
   assign write_data[0] = wr0_data;
-  assign write_valid[1] = wr1_valid;
+  assign write_valid[1] = wr1_valid & ~bist_busy;
   assign write_entry[1] = wr1_entry;
   assign write_data[1] = wr1_data;
-  assign write_valid[2] = wr2_valid;
+  assign write_valid[2] = wr2_valid & ~bist_busy;
   assign write_entry[2] = wr2_entry;
   assign write_data[2] = wr2_data;
 
+  // write staging: a read takes the cycle and the staged write waits. Where a frame start event cuts a slot
+  // short, the same slice of two slots is read in consecutive cycles, so slices 0 and 1 have a pre-stage for
+  // the write that arrives meanwhile. The staging flops drive the macro's data pins directly.
   for (genvar s = 0; s < 3; s++) begin : gen_slice
-    logic [8:0] entry;
-    logic [63:0] data;
-    logic stage_clk;
-    logic stage_load;
+    logic        stage_clk;
+    logic        stage_load;
+    logic [8:0]  source_entry;
+    logic [63:0] source_data;
+    logic [8:0]  entry;
+    logic [63:40] field;
+    logic [38:0] low;
+    logic        bit39;
 
-    // write staging: a read takes the cycle, the write waits one
-    assign stage_load = write_valid[s] & ~bist_busy;
+    assign stage_write[s] = stage_pending[s] & ~rd_en[s];
+
+    if (s < 2) begin : gen_pre
+      logic        pre_clk;
+      logic        pre_load;
+      logic        stage_free;
+      logic [8:0]  held_entry;
+      logic [63:0] held_data;
+
+      assign stage_free = ~stage_pending[s] | stage_write[s];
+      assign stage_load = stage_free & (pre_valid[s] | write_valid[s]);
+      assign pre_load = write_valid[s] & (pre_valid[s] | ~stage_free);
+
+      clock_gate u_pre_gate (
+        .clk     (clk),
+        .en      (pre_load),
+        .test_en (scan_en),
+        .gclk    (pre_clk)
+      );
+
+      always_ff @(posedge pre_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          held_entry <= '0;
+          held_data <= '0;
+        end else begin
+          held_entry <= write_entry[s];
+          held_data <= write_data[s];
+        end
+      end
+
+      assign pre_entry[s] = held_entry;
+      assign pre_data[s] = held_data;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pre_valid[s] <= 1'b0;
+        end else if (bist_busy) begin
+          pre_valid[s] <= 1'b0;
+        end else begin
+          pre_valid[s] <= pre_load | (pre_valid[s] & ~stage_free);
+        end
+      end
+
+      assign source_entry = pre_valid[s] ? held_entry : write_entry[s];
+      assign source_data = pre_valid[s] ? held_data : write_data[s];
+    end else begin : gen_direct
+      assign stage_load = write_valid[s];
+      assign source_entry = write_entry[s];
+      assign source_data = write_data[s];
+    end
 
     clock_gate u_stage_gate (
       .clk     (clk),
@@ -70,27 +131,105 @@ module fwd_buffer (
     always_ff @(posedge stage_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry <= '0;
-        data <= '0;
+        field <= '0;
+        low <= '0;
       end else begin
-        entry <= write_entry[s];
-        data <= write_data[s];
+        entry <= source_entry;
+        field <= source_data[63:40];
+        low <= source_data[38:0];
       end
     end
 
     assign stage_entry[s] = entry;
-    assign stage_data[s] = data;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         stage_pending[s] <= 1'b0;
+      end else if (bist_busy) begin
+        stage_pending[s] <= 1'b0;
       end else begin
-        stage_pending[s] <= stage_load | (stage_pending[s] & rd_en[s] & ~bist_busy);
+        stage_pending[s] <= stage_load | (stage_pending[s] & ~stage_write[s]);
       end
     end
 
-    assign macro_wen[s] = stage_pending[s] & ~rd_en[s];
+    // slice 0: the tag bit is cleared once the header is written, so that the same flops also serve the
+    // write that voids a cut message
+    if (s == 0) begin : gen_tag
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bit39 <= 1'b0;
+        end else if (stage_load) begin
+          bit39 <= source_data[39];
+        end else if (stage_write[0] || bist_busy) begin
+          bit39 <= 1'b0;
+        end
+      end
+
+      assign macro_wen[s] = stage_write[s] | clear_write;
+      assign macro_addr[s] = rd_en[s] ? rd_entry : (stage_pending[s] ? entry : clear_entry);
+    end else begin : gen_payload
+      always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bit39 <= 1'b0;
+        end else begin
+          bit39 <= source_data[39];
+        end
+      end
+
+      assign macro_wen[s] = stage_write[s];
+      assign macro_addr[s] = rd_en[s] ? rd_entry : entry;
+    end
+
+    assign stage_data[s] = {field, bit39, low};
     assign macro_men[s] = rd_en[s] | macro_wen[s];
-    assign macro_addr[s] = rd_en[s] ? rd_entry : stage_entry[s];
+  end
+
+  // cut message: a forwardable header whose last slice has not followed within WATCH_CYCLES, or that is
+  // followed by the next header first, belongs to a message the receiver dropped. Its entry reads as not
+  // valid at once, and its tag is cleared in the next cycle free of reads and header writes.
+  localparam logic [4:0] WATCH_CYCLES = 5'd16;
+
+  logic       watch;
+  logic [4:0] watch_count;
+  logic [8:0] watch_entry;
+  logic       watch_done;
+  logic       watch_cut;
+  logic       clear_due;
+
+  assign watch_done = wr2_valid & (wr2_entry == watch_entry);
+  assign watch_cut = watch & ~watch_done & ((watch_count == 5'd0) | write_valid[0]);
+  assign clear_write = clear_due & ~stage_pending[0] & ~rd_en[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watch <= 1'b0;
+      watch_count <= '0;
+      watch_entry <= '0;
+    end else if (bist_busy) begin
+      watch <= 1'b0;
+    end else if (write_valid[0]) begin
+      watch <= wr0_data[39];
+      watch_count <= WATCH_CYCLES - 5'd1;
+      watch_entry <= wr0_data[8:0];
+    end else if (watch_done || watch_cut) begin
+      watch <= 1'b0;
+    end else if (watch) begin
+      watch_count <= watch_count - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_due <= 1'b0;
+      clear_entry <= '0;
+    end else if (bist_busy) begin
+      clear_due <= 1'b0;
+    end else if (watch_cut) begin
+      clear_due <= 1'b1;
+      clear_entry <= watch_entry;
+    end else if (clear_write) begin
+      clear_due <= 1'b0;
+    end
   end
 
   // one macro per slice
@@ -163,9 +302,28 @@ module fwd_buffer (
     .bist_fail       (bist_fail[2])
   );
 
-  // tag check against the sequence number the slot expects
+  // reads that the self-test kept from the macro give no hit and zero payload
+  logic [2:0] read_live;
+  logic [2:0] capture_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_live <= '0;
+      capture_live <= '0;
+    end else begin
+      read_live <= rd_en & ~{3{bist_busy}};
+      capture_live <= read_live;
+    end
+  end
+
+  // tag check against the sequence number the slot expects, carried along with the read because a cut
+  // slot and the next frame's first slot read in consecutive cycles
   logic        seq_clk;
+  logic        held_clk;
+  logic [38:0] read_seq;
+  logic        read_cleared;
   logic [38:0] expected_seq;
+  logic        read_void;
 
   clock_gate u_seq_gate (
     .clk     (clk),
@@ -176,42 +334,65 @@ module fwd_buffer (
 
   always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
-      expected_seq <= '0;
+      read_seq <= '0;
+      read_cleared <= 1'b0;
     end else begin
-      expected_seq <= rd_seq;
+      read_seq <= rd_seq;
+      read_cleared <= clear_due & (rd_entry == clear_entry);
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (read_live[0]),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected_seq <= '0;
+      read_void <= 1'b0;
+    end else begin
+      expected_seq <= read_seq;
+      read_void <= read_cleared;
     end
   end
 
   assign rd0_header = read_data[0][63:40];
-  assign rd0_hit = read_data[0][39] & (read_data[0][38:0] == expected_seq);
-  assign rd1_data = read_data[1];
-  assign rd2_data = read_data[2];
+  assign rd0_hit = capture_live[0] & read_data[0][39] & ~read_void & (read_data[0][38:0] == expected_seq);
+  assign rd1_data = read_data[1] & {64{capture_live[1]}};
+  assign rd2_data = read_data[2] & {64{capture_live[2]}};
 
-  // read after write: the payload slices in flight belong to the latest header with that entry
+  // write order: a read never meets a staged write that waits for the third cycle, and a forwardable
+  // header, or the payload of the header still awaiting its last slice, is written before it is read
   // the checks sample the reset, which the lint counts as a synchronous use
   /* verilator lint_off SYNCASYNCNET */
-  logic [38:0] header_seq;
-  logic [38:0] payload_seq;
-
-  assign header_seq = stage_data[0][38:0];
-  assign payload_seq = (rd_entry <= header_seq[8:0]) ? {header_seq[38:9], rd_entry}
-                                                     : {header_seq[38:9] - 30'd1, rd_entry};
+  property input_taken(int s);
+    @(posedge clk) disable iff (!rst_n)
+      !(write_valid[s] && stage_pending[s] && !stage_write[s] && ((s == 2) || pre_valid[s < 2 ? s : 0]));
+  endproperty
 
   property header_written_before_read;
     @(posedge clk) disable iff (!rst_n)
-      rd_en[0] |-> !((stage_pending[0] && (stage_data[0][38:0] == rd_seq))
-                     || (wr0_valid && (wr0_data[38:0] == rd_seq)));
+      rd_en[0] |-> !((stage_pending[0] && stage_data[0][39] && (stage_data[0][38:0] == rd_seq))
+                     || (pre_valid[0] && pre_data[0][39] && (pre_data[0][38:0] == rd_seq))
+                     || (write_valid[0] && wr0_data[39] && (wr0_data[38:0] == rd_seq)));
   endproperty
 
-  property payload_written_before_read(logic read, logic pending, logic [8:0] pending_entry,
-                                       logic write, logic [8:0] new_entry);
+  property payload_written_before_read(int s);
     @(posedge clk) disable iff (!rst_n)
-      (read && (payload_seq == rd_seq)) |-> !((pending && (pending_entry == rd_entry))
-                                              || (write && (new_entry == rd_entry)));
+      (rd_en[s] && watch && (watch_entry == rd_entry))
+        |-> !((stage_pending[s] && (stage_entry[s] == rd_entry))
+              || ((s == 1) && pre_valid[1] && (pre_entry[1] == rd_entry))
+              || (write_valid[s] && (write_entry[s] == rd_entry)));
   endproperty
 
+  assert property (input_taken(0));
+  assert property (input_taken(1));
+  assert property (input_taken(2));
   assert property (header_written_before_read);
-  assert property (payload_written_before_read(rd_en[1], stage_pending[1], stage_entry[1], wr1_valid, wr1_entry));
-  assert property (payload_written_before_read(rd_en[2], stage_pending[2], stage_entry[2], wr2_valid, wr2_entry));
+  assert property (payload_written_before_read(1));
+  assert property (payload_written_before_read(2));
 
 endmodule

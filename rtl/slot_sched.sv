@@ -173,7 +173,9 @@ module slot_sched
     end
   end
 
-  // self-test window: a slot is empty if the test ran at any of its accesses
+  // self-test window: a slot whose map read or first slice falls in it is empty; a slot decided before it
+  // leaves whole when the test starts later than its last read (the buffer zeroes slices that the test kept
+  // from the macros)
   logic [2:0] busy_history;
   logic       busy_recent;
 
@@ -219,7 +221,6 @@ module slot_sched
     end
   end
 
-  // a read right behind another of the same macro is dropped, so a staged write never waits twice
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_forward <= 1'b0;
@@ -228,9 +229,9 @@ module slot_sched
       if (slot_start_read) begin
         slot_forward <= forward_ok;
       end
-      buf_rd_en[0] <= slot_start_read & forward_ok & ~buf_rd_en[0];
-      buf_rd_en[1] <= slice1_read & (slot_start_read ? forward_ok : slot_forward) & ~buf_rd_en[1];
-      buf_rd_en[2] <= slice2_read & slot_forward & ~buf_rd_en[2];
+      buf_rd_en[0] <= slot_start_read & forward_ok;
+      buf_rd_en[1] <= slice1_read & (slot_start_read ? forward_ok : slot_forward);
+      buf_rd_en[2] <= slice2_read & slot_forward;
     end
   end
 
@@ -286,7 +287,7 @@ module slot_sched
       slice0_data = EMPTY_HEADER;
     end
 
-    if (kind_forward && read_stage[1][1] && !busy_recent) begin
+    if (kind_forward && read_stage[1][1]) begin
       slice1_data = buf_rd1_data;
     end else if (kind_local) begin
       slice1_data = local_msg[127:64];
@@ -294,7 +295,7 @@ module slot_sched
       slice1_data = '0;
     end
 
-    if (slot_kind_forward && read_stage[1][2] && !busy_recent) begin
+    if (slot_kind_forward && read_stage[1][2]) begin
       slice2_data = buf_rd2_data;
     end else if (slot_kind_local) begin
       slice2_data = local_msg[63:0];
