@@ -4,6 +4,7 @@ module mbist (
   input  logic        start,
   output logic        done,
   output logic [7:0]  fail,
+  output logic        hold,
   output logic        busy,
   output logic        bist_en,
   output logic        bist_men,
@@ -20,6 +21,7 @@ module mbist (
 
   typedef enum logic [2:0] {
     IDLE,
+    LEAD,
     OFF_IN,
     ENABLE_IN,
     MARCH,
@@ -29,6 +31,9 @@ module mbist (
   } phase_t;
 
   phase_t phase;
+
+  // slots already decided finish their reads during the lead, before the memories are taken
+  logic [2:0] lead_count;
 
   // start pin register and edge
   logic start_pin;
@@ -90,6 +95,8 @@ module mbist (
       element <= '0;
       address <= '0;
       step <= 1'b0;
+      hold <= 1'b0;
+      lead_count <= '0;
       busy <= 1'b0;
       bist_en <= 1'b0;
       bist_men <= 1'b0;
@@ -107,10 +114,18 @@ module mbist (
       case (phase)
         IDLE: begin
           if (start_edge) begin
-            phase <= OFF_IN;
-            busy <= 1'b1;
+            phase <= LEAD;
+            hold <= 1'b1;
+            lead_count <= '0;
             bist_clear <= 1'b1;
             done <= 1'b0;
+          end
+        end
+        LEAD: begin
+          lead_count <= lead_count + 3'd1;
+          if (lead_count == 3'd7) begin
+            phase <= OFF_IN;
+            busy <= 1'b1;
           end
         end
         OFF_IN: begin
@@ -152,6 +167,7 @@ module mbist (
         OFF_OUT: begin
           phase <= FINISH;
           busy <= 1'b0;
+          hold <= 1'b0;
         end
         default: begin
           phase <= IDLE;

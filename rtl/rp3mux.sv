@@ -133,6 +133,7 @@ module rp3mux
 
   // self-test
   logic        bist_busy;
+  logic        bist_hold;
   logic        bist_en;
   logic        bist_men;
   logic        bist_wen;
@@ -345,7 +346,7 @@ module rp3mux
   logic        ulm_rvalid;
   logic [31:0] ulm_rdata;
 
-  assign status = {7'd0, bist_busy, 7'd0, frm_in_frame, 3'd0, dn_comma_lane, dn_in_frame, dn_group_aligned,
+  assign status = {7'd0, bist_hold, 7'd0, frm_in_frame, 3'd0, dn_comma_lane, dn_in_frame, dn_group_aligned,
                    3'd0, up_comma_lane, up_in_frame, up_group_aligned};
 
   cfg_ctrl #(
@@ -527,7 +528,7 @@ module rp3mux
     .local_valid      (dl_local_valid),
     .local_msg        (dl_local_msg),
     .local_pop        (dl_local_pop),
-    .bist_busy        (bist_busy),
+    .bist_busy        (bist_hold),
     .slot_start_map   (dn_slot_start_map),
     .frame_start_map  (dn_frame_start_map),
     .frame_start_base (dn_frame_start_base),
@@ -678,7 +679,7 @@ module rp3mux
     .local_valid      (ul_local_valid),
     .local_msg        (ul_local_msg),
     .local_pop        (ul_local_pop),
-    .bist_busy        (bist_busy),
+    .bist_busy        (bist_hold),
     .slot_start_map   (up_slot_start_map),
     .frame_start_map  (up_frame_start_map),
     .frame_start_base (up_frame_start_base),
@@ -702,7 +703,9 @@ module rp3mux
     .buf_rd2_data     (ul_buf_rd2_data)
   );
 
-  link_tx u_up_tx (
+  link_tx #(
+    .LANE_ON_EVENT (1'b0)
+  ) u_up_tx (
     .clk              (clk),
     .rst_n            (rst_core_n),
     .scan_en          (dft_scan_en),
@@ -738,6 +741,7 @@ module rp3mux
     .start           (bist_start),
     .done            (bist_done),
     .fail            (bist_fail),
+    .hold            (bist_hold),
     .busy            (bist_busy),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
