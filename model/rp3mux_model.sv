@@ -345,7 +345,12 @@ package rp3mux_model;
   class cfg_model;
     bit [12:0] node;
     bit [31:0] regs[15];
-    bit [31:0] table_entries[TABLE_MIN];
+    bit [31:0] table_entries[TABLE_MAX];
+    int table_size;
+    bit probing;
+    bit probe_present[TABLE_MAX];
+    bit last_probe;
+    int last_probe_index;
     bit [31:0] maps[2][512];
     bit map_written[2][512];
     bit [31:0] status;
@@ -355,6 +360,7 @@ package rp3mux_model;
     int reads_discarded;
 
     function new();
+      table_size = TABLE_MIN;
       reset();
     endfunction
 
@@ -457,6 +463,10 @@ package rp3mux_model;
     endfunction
 
     // returns 1 with a response for a read that is not discarded
+    function bit table_index(bit [15:0] index);
+      return index < table_size || (probing && index < TABLE_MAX);
+    endfunction
+
     function bit execute(msg_t m, longint t, output msg_t response, output int written_reg);
       bit [7:0] opcode;
       bit [7:0] space;
@@ -470,6 +480,7 @@ package rp3mux_model;
       data = {msg_byte(m, 7), msg_byte(m, 8), msg_byte(m, 9), msg_byte(m, 10)};
       written_reg = -1;
       response = '0;
+      last_probe = 0;
       if (!(opcode inside {8'h01, 8'h02}) || space > 8'h03) begin
         bump(14, t);
         return 0;
@@ -486,7 +497,7 @@ package rp3mux_model;
             end
           end
           8'h01: begin
-            if (index < TABLE_MIN)
+            if (table_index(index))
               change(SPACE_TABLE, index, data & 32'h9FFF_1FFF, t);
           end
           default: begin
@@ -505,8 +516,13 @@ package rp3mux_model;
             value = regs[index];
         end
         8'h01: begin
-          if (index < TABLE_MIN)
+          if (table_index(index))
             value = table_entries[index];
+          // while the table size is being found, an entry past the known size may read as zero
+          if (probing && index >= table_size && index < TABLE_MAX) begin
+            last_probe = 1;
+            last_probe_index = index;
+          end
         end
         default: begin
           if (index < 512 && !bist_running)
@@ -527,7 +543,7 @@ package rp3mux_model;
 
     function bit hit(bit [12:0] address, longint t);
       bit [31:0] e;
-      for (int i = 0; i < TABLE_MIN; i++) begin
+      for (int i = 0; i < table_size; i++) begin
         e = value_at(SPACE_TABLE, i, t);
         if (e[31] && ((address ^ e[12:0]) & e[28:16]) == 0)
           return 1;
@@ -581,6 +597,9 @@ package rp3mux_model;
     msg_t msg;
     longint t;
     bit response;
+    bit probe;
+    msg_t alternative;
+    int index;
   endclass
 
   class bist_window;
@@ -905,6 +924,10 @@ package rp3mux_model;
             li.msg = response;
             li.t = c;
             li.response = 1;
+            li.probe = cfg.last_probe;
+            li.index = cfg.last_probe_index;
+            li.alternative = response;
+            li.alternative[95:64] = 32'h0;
             responses.push_back(li);
           end
           if (written inside {2, 3, 5})

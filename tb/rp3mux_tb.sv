@@ -286,15 +286,26 @@ module rp3mux_tb;
     int next_edges;
     if (ticking) begin
       next_edges = (rst_n === 1'b1 && dn_rx_rst_n === 1'b1) ? dn_edges + 1 : 0;
-      if (dn_restart_armed && next_edges == 3) begin
-        dn_restart_armed = 0;
-        dn_gen.restart(dn_restart_lane, dn_restart_group, dn_restart_kill);
-        dn_restart_tc = tc_now() + 0.5 * dn_period_ns / period_ns;
+      // words at the first two edges after a reset carry a comma in another lane; they must be ignored
+      if (dn_restart_armed && (next_edges == 1 || next_edges == 2)) begin
+        data = {dice::word(), dice::word()};
+        k = '0;
+        data[8 * ((dn_restart_lane + 4) % 8) +: 8] = K28_5;
+        k[(dn_restart_lane + 4) % 8] = 1'b1;
+        dn_rx_valid = 1'b1;
+        dn_rx_data = data;
+        dn_rx_k = k;
+      end else begin
+        if (dn_restart_armed && next_edges == 3) begin
+          dn_restart_armed = 0;
+          dn_gen.restart(dn_restart_lane, dn_restart_group, dn_restart_kill);
+          dn_restart_tc = tc_now() + 0.5 * dn_period_ns / period_ns;
+        end
+        dn_gen.next_word(valid, data, k);
+        dn_rx_valid = valid;
+        dn_rx_data = valid ? data : {dice::word(), dice::word()};
+        dn_rx_k = valid ? k : 8'(dice::word());
       end
-      dn_gen.next_word(valid, data, k);
-      dn_rx_valid = valid;
-      dn_rx_data = valid ? data : {dice::word(), dice::word()};
-      dn_rx_k = valid ? k : 8'(dice::word());
     end
   end
 
@@ -651,8 +662,9 @@ module rp3mux_tb;
     setup.dn_rate = 0;
     setup.up_groups = 2;
     setup.dn_groups = 2;
-    setup.up_lane = 3;
-    setup.dn_lane = 5;
+    // each run takes other comma lanes, so that the runs together use all eight on both links and up_tx
+    setup.up_lane = seed % 8;
+    setup.dn_lane = (3 * seed + 1) % 8;
     setup.up_pattern = FAST_A;
     setup.up_period = 8;
     setup.dn_pattern = FAST_B;
@@ -660,7 +672,7 @@ module rp3mux_tb;
     setup.dl_delay = 24;
     setup.ul_delay = 40;
     setup.ul_latency = 100;
-    setup.up_tx_lane = 6;
+    setup.up_tx_lane = (5 * seed + 2) % 8;
     setup.steer = STEER_SPLIT;
     identity_maps(21, 21);
     ul_map[5] = loc();
@@ -903,6 +915,7 @@ module rp3mux_tb;
 
   task automatic test_config();
     int frame;
+    int table_size;
     default_setup();
     dl_map[10] = loc();
     ul_map[3] = loc();
@@ -958,6 +971,49 @@ module rp3mux_tb;
     wait_cycles(frame);
     up_traffic.hit_sets = 4;
     wait_cycles(2 * frame);
+
+    // the table size, from 16 to 48, shows as the first index that reads zero after a write
+    model.cfg.probing = 1;
+    for (int i = TABLE_MIN; i < TABLE_MAX; i++)
+      send(wr(8'h01, 16'(i), {1'b0, 2'b0, 13'h1FFF, 3'b0, 13'h1400 + 13'(i)}));
+    wait_sent();
+    for (int i = TABLE_MIN; i < TABLE_MAX; i++)
+      send_read(8'h01, 16'(i));
+    wait_sent();
+    `WAIT_UNTIL(model.responses.size() == 0, 4000, "table read responses")
+    table_size = TABLE_MIN;
+    while (table_size < TABLE_MAX && model.cfg.probe_present[table_size])
+      table_size++;
+    for (int i = table_size; i < TABLE_MAX; i++) begin
+      if (model.cfg.probe_present[i])
+        bench_log::error($sformatf("table entry %0d reads back after entry %0d read zero", i, table_size));
+      model.cfg.table_entries[i] = 0;
+    end
+    model.cfg.table_size = table_size;
+    model.cfg.probing = 0;
+    bench_log::note($sformatf("the address table has %0d entries", table_size));
+
+    // every entry an exact match, and hits on each; no hits while entries change
+    up_traffic.p_hit = 0;
+    wait_cycles(40);
+    for (int i = 0; i < table_size; i++)
+      send(wr(8'h01, 16'(i), {1'b1, 2'b0, 13'h1FFF, 3'b0, 13'h1400 + 13'(i)}));
+    wait_sent();
+    wait_cycles(frame);
+    up_traffic.exact_entries = table_size;
+    up_traffic.hit_sets = 5;
+    up_traffic.p_hit = 40;
+    wait_cycles(6 * frame);
+    up_traffic.p_hit = 0;
+    wait_cycles(40);
+    send(wr(8'h01, 16'd0, {1'b1, 2'b0, 13'h1F00, 3'b0, 13'h0100}));
+    send(wr(8'h01, 16'd1, {1'b1, 2'b0, 13'h1FFF, 3'b0, 13'h0345}));
+    send(wr(8'h01, 16'd2, {1'b1, 2'b0, 13'h1FF0, 3'b0, 13'h0770}));
+    send(wr(8'h01, 16'd3, {1'b1, 2'b0, 13'h1F00, 3'b0, 13'h1100}));
+    wait_sent();
+    wait_cycles(frame);
+    up_traffic.hit_sets = 4;
+    up_traffic.p_hit = 15;
 
     // maps: read back, rewrite entries in use, indices past the map
     for (int i = 0; i < 21; i++)
@@ -1217,13 +1273,15 @@ module rp3mux_tb;
     if (!model.up_rx.in_frame || !model.dn_rx.in_frame || !model.sync_fly.in_frame)
       bench_log::error("bench: a single damaged K character or pulse took a link out of frame in the model");
 
-    // three frame marks missing in a row take the downstream receiver and frm_sync out of frame, two regain it
+    // three frame marks missing in a row take a receiver or frm_sync out of frame, two regain it
+    up_gen.flip_mark = 3;
+    wait_cycles(7 * frame);
     dn_gen.flip_mark = 3;
     wait_cycles(7 * frame);
     sync_skip = 3;
     wait_cycles(7 * frame);
-    if (!model.dn_rx.in_frame || !model.sync_fly.in_frame)
-      bench_log::error("bench: downstream receiver or frm_sync not back in frame in the model");
+    if (!model.up_rx.in_frame || !model.dn_rx.in_frame || !model.sync_fly.in_frame)
+      bench_log::error("bench: a receiver or frm_sync not back in frame in the model");
 
     // three K characters lost from the last group of a frame on, and a comma ten words after the third: the
     // receiver hunts and finds it, and its first new messages take numbers that dn_tx reads a few cycles later
@@ -1284,6 +1342,7 @@ module rp3mux_tb;
     int frame;
     int shift;
     int delay;
+    int steps[4] = '{1, 2, 3, 5};
     default_setup();
     setup.up_groups = 4;
     setup.dn_groups = 4;
@@ -1318,6 +1377,19 @@ module rp3mux_tb;
     send(wr(8'h00, 16'd1, 32'(delay)));
     wait_sent();
     wait_cycles(4 * frame);
+
+    // small steps of both delays: each new frame start event cuts a running frame a few cycles after its start
+    foreach (steps[i]) begin
+      `WAIT_UNTIL(real'(cyc) == model.up_rx.bounds[model.up_rx.bounds.size() - 1].tc + model.cfg.regs[0] + 4, 2 * frame,
+                  "a quiet point for the DL_DELAY write")
+      send(wr(8'h00, 16'd0, model.cfg.regs[0] + steps[i]));
+      wait_sent();
+      `WAIT_UNTIL(cyc == model.sync_boundary_cycles[model.sync_boundary_cycles.size() - 1] + model.cfg.regs[1] + 20,
+                  2 * frame, "a quiet point for the UL_DELAY write")
+      send(wr(8'h00, 16'd1, model.cfg.regs[1] + steps[i]));
+      wait_sent();
+      wait_cycles(2 * frame);
+    end
     drain();
     spread_all = 1;
   endtask

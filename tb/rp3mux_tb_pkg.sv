@@ -65,6 +65,7 @@ package rp3mux_tb_pkg;
     bit reads_ok;
     int map_len[2];
     int hit_sets;
+    int exact_entries;
     longint made;
 
     function new(bit [12:0] node);
@@ -79,7 +80,8 @@ package rp3mux_tb_pkg;
         0: return 13'h0100 | 13'(dice::range(0, 255));
         1: return 13'h0345;
         2: return 13'h0770 | 13'(dice::range(0, 15));
-        default: return 13'h1100 | 13'(dice::range(0, 255));
+        3: return 13'h1100 | 13'(dice::range(0, 255));
+        default: return 13'h1400 + 13'(dice::range(0, exact_entries - 1));
       endcase
     endfunction
 
@@ -408,7 +410,10 @@ package rp3mux_tb_pkg;
         local_sent++;
         return 1;
       end
-      if (model.responses.size() > 0 && model.responses[0].msg == m) begin
+      if (model.responses.size() > 0 && (model.responses[0].msg == m ||
+                                         (model.responses[0].probe && model.responses[0].alternative == m))) begin
+        if (model.responses[0].probe)
+          model.cfg.probe_present[model.responses[0].index] = model.responses[0].msg == m;
         void'(model.responses.pop_front());
         responses_sent++;
         return 1;
@@ -518,7 +523,10 @@ package rp3mux_tb_pkg;
             local_sent++;
             return;
           end
-          if (model.responses.size() > 0 && prefix_equal(model.responses[0].msg, r)) begin
+          if (model.responses.size() > 0 && (prefix_equal(model.responses[0].msg, r) ||
+                                             (model.responses[0].probe && prefix_equal(model.responses[0].alternative, r)))) begin
+            if (model.responses[0].probe)
+              model.cfg.probe_present[model.responses[0].index] = prefix_equal(model.responses[0].msg, r);
             void'(model.responses.pop_front());
             responses_sent++;
             return;
