@@ -13,8 +13,10 @@ export MACRO_CLOCK_PINS = A_CLK A_BIST_CLK
 export MACRO_CLOCK_TAP_DEPTH = 1
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 
-# repair at both corners; the memories' data and address inputs need the hold margin
+# repair at both corners; the memories' data and address inputs need the hold margin, and their clock
+# pins take 0.15 ns of hold uncertainty during repair, 0.1 ns over the clock's
 export HOLD_SLACK_MARGIN = 0.1
+export MACRO_HOLD_UNCERTAINTY = 0.15
 
 # clock tree design and its figures
 export CTS_DEF = $(FLOW_BUILD)/rp3mux_cts.def

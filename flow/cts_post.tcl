@@ -11,9 +11,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup and hold at both corners; the delay cells, barred until now, serve hold alone
+source $here/macro_hold.tcl
+widen_memory_hold
 unset_dont_use $::env(HOLD_FIX_CELLS)
 repair_timing_helper
 set_dont_use $::env(HOLD_FIX_CELLS)
+restore_memory_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -114,8 +114,8 @@ layout_pictures = PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)
   -exit $(LAYOUT_DIR)/picture.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
 
 # clock tree: trees of both clocks, early memory clock, setup and hold repair at both corners
-CTS_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk cts.mk cts_pre.tcl cts_post.tcl macro_clock.tcl stage_reports.tcl \
-  macro_timing.tcl picture.tcl) $(TOOLS_DIR)/tools.mk
+CTS_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk cts.mk cts_pre.tcl cts_post.tcl macro_clock.tcl macro_hold.tcl \
+  stage_reports.tcl macro_timing.tcl picture.tcl) $(TOOLS_DIR)/tools.mk
 $(STAMPS)/cts.sha: $(PLACE_DB) $(LAYOUT_RESULTS)/3_place.sdc $(SDC_FILES) $(CELL_LIST_FILES) $(CTS_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(CTS_DEF): $(STAMPS)/cts.sha
@@ -129,8 +129,8 @@ $(CTS_DB) $(LAYOUT_RESULTS)/4_cts.sdc: $(CTS_DEF)
 
 # routing: global route with repair and antenna repair, detailed route, fill, final netlist, DEF, SDC
 # and the merged GDS
-ROUTE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk route.mk tracks.tcl fastroute.tcl global_route_post.tcl \
-  final_reports.tcl stage_reports.tcl macro_timing.tcl picture.tcl) $(TOOLS_DIR)/tools.mk
+ROUTE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk cts.mk route.mk tracks.tcl fastroute.tcl global_route_pre.tcl \
+  global_route_post.tcl macro_hold.tcl final_reports.tcl stage_reports.tcl macro_timing.tcl picture.tcl) $(TOOLS_DIR)/tools.mk
 $(STAMPS)/route.sha: $(CTS_DB) $(LAYOUT_RESULTS)/4_cts.sdc $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(FINAL_GDS): $(STAMPS)/route.sha

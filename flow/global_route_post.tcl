@@ -1,4 +1,5 @@
 set here [file dirname [info script]]
+restore_memory_hold
 
 # figures on the global routes' parasitics
 set stage global_route

@@ -1,5 +1,6 @@
 # global route: layer adjustments and tracks come from the floorplan's scripts; antennas are repaired on
 # the global routes and again after detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 
 # fill: plain fill cells, since the kit's decap cells break Metal1 spacing (M1.b)
