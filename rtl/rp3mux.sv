@@ -1,7 +1,7 @@
 module rp3mux
   import rp3mux_pkg::*;
 #(
-  parameter int TABLE_ENTRIES = 32
+  parameter int TABLE_ENTRIES = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,
