@@ -9,8 +9,8 @@ from pathlib import Path
 SIGNOFF_OUT = Path("build/signoff/ci")
 
 STEPS = [
-    ("lock, design, bench and mutants",
-     ["signoff", "run", "signoff/rp3mux.toml", "--only", "lock,design,bench,mutants", "--out", str(SIGNOFF_OUT)]),
+    ("lock, design, bench, coverage and mutants",
+     ["signoff", "run", "signoff/rp3mux.toml", "--only", "lock,design,bench,coverage,mutants", "--out", str(SIGNOFF_OUT)]),
     ("synthesis and placement", ["make", "--no-print-directory", "place"]),
     ("floorplan and scan targets", ["make", "--no-print-directory", "layout-check"]),
     ("floorplan check fails on a mirrored macro", ["make", "--no-print-directory", "layout-check-case"]),
@@ -21,6 +21,8 @@ STEPS = [
     ("scan shift fails on swapped chains", ["make", "--no-print-directory", "scan-sim-case"]),
     ("no unknown control output after reset", ["make", "--no-print-directory", "xsim"]),
     ("four-state check fails on a missing reset", ["make", "--no-print-directory", "xsim-case"]),
+    ("throughput at 16 and 48 table entries", ["make", "--no-print-directory", "throughput-sizes"]),
+    ("throughput judge fails on a slow workload", ["make", "--no-print-directory", "throughput-sizes-case"]),
 ]
 
 

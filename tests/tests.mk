@@ -91,3 +91,34 @@ xsim-case:
 	@$(PYTHON) $(TESTS_DIR)/cases/unreset_register.py $(XSIM_CASE_SOURCE) $(XSIM_CASE_COPY) done
 	@$(call xsim_sources,$(DFT_BUILD)/xsim_case.f,$(patsubst $(XSIM_CASE_SOURCE),$(XSIM_CASE_COPY),$(DESIGN_FILES)))
 	$(call failing_simulation,xsim,$(DFT_BUILD)/xsim_case.f,xsim_tb,+cycles=$(XSIM_CYCLES),$(DFT_BUILD)/xsim_case.log,bist_done)
+
+# workload throughput at the smallest and largest table, from a copy of the top with the other default
+SIZES_BUILD ?= $(PROJECT_DIR)/build/sizes
+TABLE_SIZES ?= 16 48
+BENCH_FILES = $(PROJECT_DIR)/model/rp3mux_model.sv $(PROJECT_DIR)/tb/rp3mux_tb_pkg.sv $(PROJECT_DIR)/tb/rp3mux_tb.sv
+
+.PHONY: throughput-sizes
+throughput-sizes:
+	@test -n "$(DESIGN_FILES)" || { echo "throughput-sizes FAIL: no design sources in $(DESIGN_JSON)"; exit 1; }
+	@for size in $(TABLE_SIZES); do \
+	  mkdir -p $(SIZES_BUILD)/$$size; \
+	  sed -e "s/parameter int TABLE_ENTRIES = [0-9]*/parameter int TABLE_ENTRIES = $$size/" \
+	    $(PROJECT_DIR)/rtl/rp3mux.sv > $(SIZES_BUILD)/$$size/rp3mux.sv; \
+	  grep -q "TABLE_ENTRIES = $$size" $(SIZES_BUILD)/$$size/rp3mux.sv \
+	    || { echo "throughput-sizes FAIL: no TABLE_ENTRIES default in rtl/rp3mux.sv"; exit 1; }; \
+	  $(call sim_sources,$(SIZES_BUILD)/$$size/sources.f,$(XSIM_MODELS) +incdir+$(PROJECT_DIR)/model \
+	    +incdir+$(PROJECT_DIR)/tb $(filter-out %/rp3mux.sv,$(DESIGN_FILES)) $(SIZES_BUILD)/$$size/rp3mux.sv \
+	    $(BENCH_FILES)); \
+	done
+	@$(PYTHON) $(TESTS_DIR)/throughput_sizes.py --build $(SIZES_BUILD) --sizes $(TABLE_SIZES) \
+	  --command '$(call simulation_run,SOURCES,rp3mux_tb,LOG,+test=workload +seed=1 +period_ns=8.138)'
+
+# the throughput judge must fail a workload log whose downlink rate is over the bound
+.PHONY: throughput-sizes-case
+throughput-sizes-case:
+	@mkdir -p $(SIZES_BUILD)
+	@printf '%s\n' "FIGURE dl_cycles_per_msg 3.9000" "FIGURE ul_cycles_per_msg 3.8095" "FIGURE dl_lost_msgs 0" \
+	  "FIGURE ul_lost_msgs 0" "FIGURE dl_latency_spread_cycles 0" "BENCH PASS" > $(SIZES_BUILD)/slow_workload.log
+	@if $(PYTHON) $(TESTS_DIR)/throughput_sizes.py --build $(SIZES_BUILD) --sizes 0 --command true \
+	  --log $(SIZES_BUILD)/slow_workload.log | grep "FAIL: dl_cycles_per_msg 3.9000 over 3.81"; then \
+	  echo "throughput judge fails on a slow workload, as it must"; else echo "throughput judge passed a slow workload"; exit 1; fi
