@@ -855,6 +855,8 @@ module rp3mux_tb;
             up_gen.delay_frame();
           else if (lane == 0 && phase == 2)
             up_gen.flip_plain = 1;
+          else if (lane == 0 && phase == 3)
+            up_gen.flip_mark = 1;
         end
         `WAIT_UNTIL(model.up_rx.in_frame, 8 * frame, "upstream frame alignment")
         reads_auto = 1;
@@ -908,6 +910,18 @@ module rp3mux_tb;
     loc_mode = LOC_RANDOM;
     ready_mode = READY_RANDOM;
     wait_cycles(12 * model.frame_cycles());
+    if (!up_fast) begin
+      // a written length of 1 acts as 512 when the outgoing link is the faster; with the map extended over the
+      // whole frame the slots carry what they carried with the length of 42
+      for (int e = 42; e < 84; e++) begin
+        dl_map.push_back(e % 2 == 0 ? fwd(e / 2) : e % 4 == 1 ? loc() : blank());
+        send(wr(8'h02, 16'(e), dl_map[e]));
+      end
+      wait_sent();
+      send(wr(8'h00, 16'd6, 32'd1));
+      wait_sent();
+      wait_cycles(6 * model.frame_cycles());
+    end
     drain();
     print_spread = 1;
     spread_all = 0;
@@ -1342,7 +1356,7 @@ module rp3mux_tb;
     int frame;
     int shift;
     int delay;
-    int steps[4] = '{1, 2, 3, 5};
+    int steps[8] = '{1, 1, 1, 1, 1, 1, 1, 2};
     default_setup();
     setup.up_groups = 4;
     setup.dn_groups = 4;
@@ -1378,7 +1392,8 @@ module rp3mux_tb;
     wait_sent();
     wait_cycles(4 * frame);
 
-    // small steps of both delays: each new frame start event cuts a running frame a few cycles after its start
+    // steps of both delays: each new frame start event cuts a running frame a cycle or two after its start, at a new
+    // phase against the incoming messages each time
     foreach (steps[i]) begin
       `WAIT_UNTIL(real'(cyc) == model.up_rx.bounds[model.up_rx.bounds.size() - 1].tc + model.cfg.regs[0] + 4, 2 * frame,
                   "a quiet point for the DL_DELAY write")
