@@ -18,6 +18,10 @@ export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.1
 export MACRO_HOLD_UNCERTAINTY = 0.15
 
+# setup margin of the repairs after the tree and at global route alone: sign-off's extraction at slow read
+# the long reset nets from rst_n 0.2 ns later than the flow's, and clocked their reference register later
+export TREE_SETUP_MARGIN = 0.3
+
 # clock tree design and its figures
 export CTS_DEF = $(FLOW_BUILD)/rp3mux_cts.def
 export HOLD_FIX_CELLS = $(shell cat $(CELL_LISTS)/hold_fix.txt)

@@ -13,6 +13,7 @@ estimate_parasitics -placement
 # setup and hold at both corners; the delay cells, barred until now, serve hold alone
 source $here/macro_hold.tcl
 widen_memory_hold
+set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_FIX_CELLS)
 repair_timing_helper
 set_dont_use $::env(HOLD_FIX_CELLS)

@@ -1,2 +1,3 @@
 source [file join [file dirname [info script]] macro_hold.tcl]
 widen_memory_hold
+set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
