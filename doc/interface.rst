@@ -78,7 +78,7 @@ Ports
    * - ``frm_rx``
      - out
      - ``clk``
-     - Pulse at each upstream receive frame boundary.
+     - Pulse at each upstream receive frame boundary, two cycles after the boundary word was at ``up_rx_*``.
    * - ``cfg_node_addr[12:0]``
      - in
      - ``clk``
