@@ -1,0 +1,320 @@
+rp3mux design plan
+==================
+
+rp3mux is the OBSAI RP3-01 forwarding multiplexer of the remote radio chip, on IHP SG13G2 at 122.88 MHz. It sits
+between the upstream link PCS (west), the downstream link PCS (east) and the digital front end (north). Downlink
+messages enter from the upstream link and are matched against an address-and-mask table: hits go to the front end,
+control messages configure the block, and the rest are buffered and sent on the downstream link at a constant
+latency. Uplink messages enter from the downstream link, are buffered and sent on the upstream link, with the front
+end's messages and configuration responses in the slots that the uplink map gives them. The behaviour at the ports
+and registers is specified in ``interface.rst``. This plan describes how the block is built: its units, pipeline,
+memories, clocks, test structures, floorplan and power grid. The sizes and margins are derived in ``budgets.rst``.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``. A unit that appears twice is one module instantiated twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 52
+
+   * - Module
+     - Instances
+     - Clock
+     - Function
+   * - ``link_rx``
+     - ``u_up_rx``, ``u_dn_rx``
+     - ``clk``
+     - Input register, comma hunt and group alignment, frame flywheel, lane-by-lane byte positions, message
+       assembly into three slices, 39-bit incoming slot sequence.
+   * - ``frame_flywheel``
+     - in each ``link_rx``, ``u_frm_check``
+     - ``clk``
+     - Frame alignment: marks counted against a programmed period, in and out of frame after two hits and three
+       misses.
+   * - ``rx_cdc_fifo``
+     - ``u_dn_cdc``
+     - ``dn_rx_clk`` to ``clk``
+     - Input register in ``dn_rx_clk``, 8-word FIFO with Gray pointers behind ``sync_2ff``, ahead of ``u_dn_rx``.
+   * - ``addr_extract``
+     - ``u_extract``
+     - ``clk``
+     - Header address against ``TABLE_ENTRIES`` address-and-mask pairs in one cycle, decision registered one cycle
+       after header assembly: control, hit or forward.
+   * - ``cfg_ctrl``
+     - ``u_cfg``
+     - ``clk``
+     - Control message decoding, registers, table and map access, read responses.
+   * - ``fwd_buffer``
+     - ``u_dl_buf``, ``u_ul_buf``
+     - ``clk``
+     - Three ``sram_512x64`` (slices 0, 1, 2), write staging, read capture.
+   * - ``slot_sched``
+     - ``u_dl_sched``, ``u_ul_sched``
+     - ``clk``
+     - Transmit frame timing from the frame event plus the programmed delay, incoming base, map read, buffer reads,
+       tag check, source selection.
+   * - ``slot_map``
+     - ``u_dl_map``, ``u_ul_map``
+     - ``clk``
+     - ``sram_512x32`` with a fixed-priority port: scheduler read first, configuration access in a free cycle.
+   * - ``link_tx``
+     - ``u_dn_tx``, ``u_up_tx``
+     - ``clk``
+     - Slice registers, gearbox from message slices to 64-bit words, K28.5 and K28.7 insertion, empty-message and
+       idle insertion, output register.
+   * - ``local_out``
+     - ``u_loc_out``
+     - ``clk``
+     - Eight-message queue for downlink hits and the ``loc_out_*`` output register.
+   * - ``local_in``
+     - ``u_loc_in``
+     - ``clk``
+     - Two-entry skid register at ``loc_in_*``, steering, the downlink and uplink local queues.
+   * - ``msg_fifo``
+     - in ``local_out``, ``local_in``, ``cfg_ctrl``
+     - ``clk``
+     - Message FIFO with clock-gated entries.
+   * - ``mbist``
+     - ``u_mbist``
+     - ``clk``
+     - March C- on all eight macros in parallel through their BIST ports.
+   * - ``sram_512x64``, ``sram_512x32``
+     - in ``fwd_buffer``, ``slot_map``
+     - ``clk``
+     - Macro wrappers: tie-offs, BIST port, capture register, BIST compare, enable rule assertion.
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - throughout
+     - either
+     - Latch-and-AND clock gate, two-flop synchronizer, reset synchronizer with test bypass.
+
+Data flow
+---------
+
+Downlink: ``up_rx_*`` → ``u_up_rx`` → ``u_extract`` → controls to ``u_cfg``, hits to ``u_loc_out`` → ``loc_out_*``,
+every slot's slice 0 and the slices 1 and 2 to ``u_dl_buf`` → ``u_dl_sched`` (with ``u_dl_map`` and the downlink
+local queue) → ``u_dn_tx`` → ``dn_tx_*``.
+
+Uplink: ``dn_rx_*`` → ``u_dn_cdc`` → ``u_dn_rx`` → ``u_ul_buf`` → ``u_ul_sched`` (with ``u_ul_map`` and the uplink
+local queue, which also holds configuration responses) → ``u_up_tx`` → ``up_tx_*``. There is no address extraction
+on the uplink.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance (path)
+     - Macro
+     - Content
+   * - ``dl_buf0..2`` (``u_dl_buf.u_buf0..2.u_mem``), ``ul_buf0..2`` (``u_ul_buf.u_buf0..2.u_mem``)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Entry = incoming slot sequence mod 512. Slice 0: header (bits 63 to 40), tag valid (bit 39), sequence
+       (bits 38 to 0). Slice 1: message bytes 3 to 10. Slice 2: bytes 11 to 18.
+   * - ``dl_map`` (``u_dl_map.u_ram.u_mem``), ``ul_map`` (``u_ul_map.u_ram.u_mem``)
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Entry = outgoing slot mod the map length: source and offset.
+
+Each slice is written once per incoming slot as soon as it is complete (slice 0 when the address decision is
+registered) and read once per outgoing slot when the transmitter first needs one of its bytes. The macros are
+single-port, so a read takes the cycle and a write waits in a staging register. Reads of one macro are at least
+three cycles apart (one per outgoing slot), so a write waits at most one cycle.
+
+Macro read data is captured in a register next to the macro's pins with no logic in front of it, because the
+macro's clock-to-output is 6.4 to 6.6 ns at the slow corner. The data pins are spread along the macro's 784 um
+bottom edge, so each bit's capture and staging flip-flops are placed under its pins.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Registers
+   * - ``clk``
+     - 8.138 ns
+     - west edge, mid-height
+     - everything but the downstream FIFO's write side
+   * - ``dn_rx_clk``
+     - 8.138 ns, asynchronous to ``clk``
+     - east edge
+     - ``u_dn_cdc`` input register, FIFO storage and write pointer
+
+The only crossing is ``u_dn_cdc``. Its write pointer reaches ``clk`` as a Gray count through ``sync_2ff`` and one more
+register, and its read pointer reaches ``dn_rx_clk`` through ``sync_2ff``. FIFO words are read only when the
+synchronized write pointer says that they are written.
+
+``reset_sync`` releases each domain's reset, and ``dft_test_mode`` bypasses it. The write side is reset by
+``reset_sync`` in ``dn_rx_clk`` from the AND of ``rst_n`` and ``dn_rx_rst_n``. The read side is reset asynchronously by
+the core reset only. ``dn_rx_rst_n`` reaches it through ``sync_2ff``: while that copy is low, the read side blocks
+its output, clears its read pointer and its copy of the write pointer synchronously, and clears ``u_dn_rx``, which
+drops its partial message and returns to the comma hunt. The extra register on the write pointer's path makes the
+block come no later than a pointer disturbed by the write side's asynchronous clear. No ``clk`` flop is cleared
+asynchronously by ``dn_rx_rst_n``.
+
+Clock gates are instantiated through ``clock_gate`` on register banks with a common enable: FIFO entries, table
+entries and message registers. Each gate is a sg13g2_dllrq_1 latch, open while the clock is low, and a
+sg13g2_and2_1, with ``dft_scan_en`` ORed into the enable. The kit excludes sg13g2_lgcp_1 and sg13g2_slgcp_1 from
+synthesis and layout. Each latch is placed next to its AND gate.
+
+Test
+----
+
+Full scan: every flip-flop becomes sg13g2_sdfrbpq_1 after the floorplan. Eight chains of nearly equal length are
+stitched by placement after the first global placement, each in one clock domain: chain 7 holds the ``dn_rx_clk``
+flops and chains 0 to 6 share the ``clk`` flops. No chain ends on a synchronizer's first stage. In ``shift`` mode ``dft_test_mode`` is 1 by case analysis and ``dft_scan_en`` is free,
+so its buffer tree, the shift paths and capture are timed at 40 ns, with both clocks from their ports. In ``func``
+both are 0 by case analysis.
+
+``mbist`` runs March C- on all eight macros at ``clk`` in functional mode. BIST data and address are shared nets from
+``u_mbist`` to every macro. The wrappers compare read data in their own capture registers and keep a sticky fail
+flag each.
+
+Floorplan
+---------
+
+The core is sized by ``flow/outline.tcl`` from the synthesized netlist: standard cells (flip-flops at the area of
+their scan twins) and macros over the core at 52% utilization, 2.4:1, long side east-west along the data flow. At the
+first synthesis this gave a core of 2849.76 x 1190.70 um (run 001). The figure is fixed with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region (north to south)
+     - Contents
+   * - North strip, 120 um
+     - ``loc_*`` pins and their registers, ``u_loc_out``, the ``local_in`` skid register, east-west bus repeaters
+   * - Uplink row
+     - ``ul_buf0..2`` at R0, pins facing south, under the strip, 60 um channels between them, ``ul_buf0`` at the west
+       end
+   * - Central band
+     - West: ``u_up_rx``, ``u_extract``, ``u_cfg``, ``u_up_tx``, ``u_ul_sched`` and ``ul_map`` (R0, 100 um under the
+       uplink row at its west end). East: ``u_dn_cdc``, ``u_dn_rx``, ``u_dn_tx``, ``u_dl_sched`` and ``dl_map`` (MX,
+       100 um over the downlink row at its east end). Middle: staging and capture flip-flops under each macro's pins,
+       local queues next to their schedulers
+   * - Downlink row
+     - ``dl_buf0..2`` at MX, pins facing north, over the south strip, ``dl_buf0`` at the east end
+   * - South strip, 80 um
+     - ``u_mbist``, test logic, south pins
+
+``flow/macros.tcl`` finds the macros by master and hierarchy, centres both rows east-west and places the maps, each
+with its pins towards the band. The macro halo is 10 um, and the channels between buffer macros carry hard placement
+blockages. ``flow/pins.tcl`` places each port on the edge that its prefix names (``up_`` and ``clk`` west, ``dn_`` east,
+``loc_`` north, the rest south), spread under the registers that it feeds, with ``clk`` at mid-height on the west edge
+and ``dn_rx_clk`` on the east edge.
+
+The macros block Metal1 to Metal4, so north-south wiring passes through the channels and the row ends, and east-west
+buses over the rows use Metal5 between the power straps. Each full-width crossing, about 2.7 mm, is one
+register-to-register cycle, with repeaters only outside the macros.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Shape
+     - Purpose
+   * - Metal1
+     - horizontal
+     - 0.44 um follow-pin rails
+     - standard-cell rows
+   * - Metal5
+     - horizontal
+     - 2.0 um straps, 30.24 um pitch, over each macro
+     - crosses the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
+   * - TopMetal1
+     - vertical
+     - 2.2 um straps, 75.6 um pitch
+     - block supply pins, fed by the chip's TopMetal2
+   * - TopMetal2
+     -
+     -
+     - left free for the chip
+
+``VDDARRAY!`` joins ``VDD``. The static IR drop is at most 3% of the supply on each of ``VDD`` and ``VSS``, fed at the
+crossings of the TopMetal1 straps with the chip's TopMetal2 straps at the pitch stated in the integration notes. Metal5
+straps over the standard-cell area, which the requirements list for the grid, are not in the grid yet: the grid
+generator stopped on them (PDN-0179), so the cell rows are joined to TopMetal1 by via stacks alone. This is open.
+
+Downlink pipeline and latency
+-----------------------------
+
+At equal rates ``dn_tx`` replays the received byte positions ``DL_DELAY`` cycles later, so every forwarded message
+has the latency ``DL_DELAY`` and the spread is zero by construction. The smallest legal delay is set by the slowest
+path from a byte's arrival to its transmission. Cycle 0 is the cycle in which the word holding message byte 0 is at
+``up_rx_*``. ``p2``, ``p10`` and ``p18`` are the cycles of the words that hold bytes 2, 10 and 18, and ``g`` is the
+largest gap between valid words (2 cycles at 6.144 Gbps, 4 at 3.072 Gbps).
+
+.. list-table:: Write side
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - input register
+   * - ``p2`` + 2
+     - header assembled from the last two input words by lane
+   * - ``p2`` + 3
+     - address decision registered, slice 0 staged
+   * - ``p2`` + 4
+     - slice 0 written (``p2`` + 5 when a read holds the macro)
+   * - ``p10`` + 3, ``p18`` + 3
+     - slice 1 and slice 2 written (one cycle later behind a read)
+
+On the read side, ``T`` is the cycle in which the word holding byte 0 is at ``dn_tx_*``, so ``T`` = ``DL_DELAY``.
+Slices 1 and 2 follow the same steps at the output words that hold bytes 3 and 11.
+
+.. list-table:: Read side
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``T`` - 10
+     - lookahead position generator marks the slot start
+   * - ``T`` - 9
+     - map read request registered
+   * - ``T`` - 8
+     - map read at the macro pins
+   * - ``T`` - 6
+     - map entry captured, base + offset gives the entry and the expected tag, registered
+   * - ``T`` - 5
+     - slice 0 read at the macro pins
+   * - ``T`` - 3
+     - read data captured next to the pins, tag checked, forwarded, local or empty chosen into the slice register
+   * - ``T`` - 2
+     - slice registers and lane selects feed the gearbox
+   * - ``T`` - 1
+     - gearbox register
+   * - ``T``
+     - output register at ``dn_tx_*``
+
+Slice 0 must be written before it is read, which gives ``DL_DELAY`` >= 10 + (``p2`` - 0), and ``p2`` is at most
+``g`` after cycle 0, so ``DL_DELAY`` >= 10 + ``g``. A write held back one cycle by a read of the same macro is held by
+a read of another slot, so it still lands before its own read. Slices 1 and 2 need ``DL_DELAY`` >= 9 + ``g``. The lookahead generator must
+see the frame boundary word, which reaches it one cycle after the pin, ten cycles before the output, and the replayed
+valid pattern is recorded from the boundary on: both need ``DL_DELAY`` >= 12. So the design works from 12 cycles at
+6.144 Gbps and 14 at 3.072 Gbps. The specification sets ``DL_DELAY_MIN`` at 14 and 16, which keeps two cycles of
+margin for a full-width register stage if the layout needs one. Both are within the 16-cycle bound, which the bench
+measures at ``DL_DELAY_MIN`` over every comma lane and every valid pattern phase (runs ``latency`` and
+``latency_slow``).
+
+Reads of one macro are at least two words apart, so a staged write waits at most one cycle. The one exception is a
+frame start event in the middle of a frame, where the cut slot and the first slot of the new frame read slice 0 or 1
+in consecutive cycles. A one-entry pre-stage on slices 0 and 1 holds the next write meanwhile, and the two cycles of
+margin cover the longer wait. Assertions in ``fwd_buffer`` check that no forwardable slice is read before its write
+and that no write is lost.
+
+A message cut short after its header (its last slice missing for 16 cycles, or the next header first) is voided in
+``fwd_buffer``: reads of its entry are masked at once and its tag is cleared in a free cycle.
+
+BIST takes the memories eight cycles after it holds the schedulers, so that a slot already decided finishes its
+reads and leaves whole.
