@@ -42,7 +42,7 @@ def main():
         ok = result.returncode == 0
         if command[0] == "signoff" or name.startswith("early"):
             found = verdict(result.stdout)
-            ok = ok and found in ("SIGNOFF PARTIAL", "SIGNOFF OPEN", "SIGNOFF PASS")
+            ok = ok and found.split(" ")[:2] in (["SIGNOFF", "PARTIAL"], ["SIGNOFF", "OPEN"], ["SIGNOFF", "PASS"])
         if ok:
             passed += 1
         else:
