@@ -84,6 +84,8 @@ package rp3mux_model;
     int nbytes;
     bit in_frame;
     real tc_first;
+    real tc_header;
+    real tc_slice1;
     real tc_last;
     int kind;
     bit complete;
@@ -271,8 +273,12 @@ package rp3mux_model;
       end
       current.msg = set_byte(current.msg, index, value);
       current.nbytes++;
-      if (index == 2)
+      if (index == 2) begin
+        current.tc_header = tc;
         header_q.push_back(current);
+      end
+      if (index == 10)
+        current.tc_slice1 = tc;
       if (index == 18) begin
         current.complete = 1;
         current.tc_last = tc;

@@ -22,6 +22,12 @@ module rp3mux_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_OFF = 3;
 
+  localparam int FRM_RX_DELAY = 2;
+
+  // cycles from the dn_rx_clk edge that samples the last byte of a buffer slice to its write in the uplink buffer,
+  // as measured; it only aims the cuts of the downstream_stop run and no check uses it
+  localparam int UL_WRITE_LAG = 7;
+
   logic clk;
   logic rst_n;
   logic [63:0] up_rx_data;
@@ -170,7 +176,6 @@ module rp3mux_tb;
 
   // checks tied to resets and BIST
   longint rst_release;
-  int frm_offset;
   bit bist_level;
   longint bist_edge;
   bit bist_running;
@@ -242,6 +247,41 @@ module rp3mux_tb;
       end
     end
     wait_cycles(40);
+  endtask
+
+  function automatic longint modulo(longint value, longint base);
+    return ((value % base) + base) % base;
+  endfunction
+
+  // slot whose byte index lies in the up_tx word at a frame offset at 6.144 Gbps, or -1
+  function automatic int slot_in_word(int offset, int lane, int index);
+    int words;
+    int word;
+    if (!fixed_valid(1'b0, offset))
+      return -1;
+    words = 0;
+    for (int o = 0; o < offset; o++)
+      words += int'(fixed_valid(1'b0, o));
+    word = words % GROUP_WORDS;
+    for (int l = 0; l < 8; l++) begin
+      int rel;
+      rel = 8 * word + l - lane;
+      if (rel >= 1 && (rel - 1) % 19 == index)
+        return (words / GROUP_WORDS) * GROUP_MSGS + (rel - 1) / 19;
+    end
+    return -1;
+  endfunction
+
+  // write UL_DELAY at a quiet point after an up_tx frame start event, then wait for the events of the next
+  // frm_sync boundaries
+  task automatic write_ul_delay(int value, int events, int frame);
+    int count;
+    count = model.sync_boundary_cycles.size();
+    send(wr(8'h00, 16'd1, 32'(value)));
+    wait_sent();
+    `WAIT_UNTIL(model.sync_boundary_cycles.size() >= count + events &&
+                cyc >= model.sync_boundary_cycles[count + events - 1] + value + 20, (events + 1) * frame,
+                "the up_tx frame start event of the new UL_DELAY")
   endtask
 
   // clocks
@@ -343,28 +383,18 @@ module rp3mux_tb;
   endfunction
 
   function automatic void check_frm_rx();
-    while (model.up_boundary_cycles.size() > 0 && model.up_boundary_cycles[0] + 12 < cyc) begin
-      bench_log::error($sformatf("no frm_rx pulse for the upstream frame boundary of cycle %0d",
-                                 model.up_boundary_cycles[0]));
+    while (model.up_boundary_cycles.size() > 0 && model.up_boundary_cycles[0] + FRM_RX_DELAY < cyc) begin
+      bench_log::error($sformatf("no frm_rx pulse in cycle %0d for the upstream frame boundary word of cycle %0d",
+                                 model.up_boundary_cycles[0] + FRM_RX_DELAY, model.up_boundary_cycles[0]));
       void'(model.up_boundary_cycles.pop_front());
     end
     if (frm_rx !== 1'b1)
       return;
-    if (model.up_boundary_cycles.size() == 0 || model.up_boundary_cycles[0] >= cyc) begin
-      bench_log::error("frm_rx pulse without an upstream frame boundary");
+    if (model.up_boundary_cycles.size() == 0 || model.up_boundary_cycles[0] + FRM_RX_DELAY != cyc) begin
+      bench_log::error($sformatf("frm_rx pulse without an upstream frame boundary word in cycle %0d", cyc - FRM_RX_DELAY));
       return;
     end
-    begin
-      int delay;
-      delay = int'(cyc - model.up_boundary_cycles.pop_front());
-      if (frm_offset < 0) begin
-        frm_offset = delay;
-        if (delay > 8)
-          bench_log::error($sformatf("frm_rx %0d cycles after the boundary word", delay));
-      end else if (delay != frm_offset) begin
-        bench_log::error($sformatf("frm_rx %0d cycles after the boundary word, earlier %0d", delay, frm_offset));
-      end
-    end
+    void'(model.up_boundary_cycles.pop_front());
   endfunction
 
   function automatic void check_bist();
@@ -1360,6 +1390,8 @@ module rp3mux_tb;
     default_setup();
     setup.up_groups = 4;
     setup.dn_groups = 4;
+    // slot 0 of an up_tx frame holds bytes 0 and 3 in the first word only for a comma lane below 4
+    setup.up_tx_lane = 3;
     bring_up();
     frame = model.frame_cycles();
     busy_traffic();
@@ -1405,8 +1437,110 @@ module rp3mux_tb;
       wait_sent();
       wait_cycles(2 * frame);
     end
+
+    `WAIT_UNTIL(cyc == model.sync_boundary_cycles[model.sync_boundary_cycles.size() - 1] + model.cfg.regs[1] + 20,
+                2 * frame, "a quiet point for the UL_DELAY write")
+    cuts_on_writes(frame, 16);
     drain();
     spread_all = 1;
+  endtask
+
+  // The cut slot and slot 0 of the new frame read one buffer slice in consecutive cycles. Each cut is placed so that
+  // two downstream messages write that slice one cycle before the first read and during the second, and the later
+  // write must wait in the pre-stage. Latencies of 60 cycles and more keep every forwarded slot checked in full.
+  task automatic cuts_on_writes(int frame, int count);
+    int placed[2];
+    real group_cycles;
+    placed = '{0, 0};
+    group_cycles = 80.0 * dn_period_ns / period_ns;
+    for (int i = 0; i < count; i++) begin
+      int slice;
+      int tries;
+      longint starts[$];
+      int depths[$];
+      int delays[$];
+      int pick;
+      longint sync_at;
+      slice = i % 2;
+      tries = 0;
+
+      while (starts.size() == 0 && tries < 4) begin
+        real boundary;
+        longint earliest;
+        longint latest;
+        if (tries > 0) begin
+          wait_cycles(frame / 2);
+          `WAIT_UNTIL(cyc == model.sync_boundary_cycles[model.sync_boundary_cycles.size() - 1] + model.cfg.regs[1] + 20,
+                      2 * frame, "a quiet point for the UL_DELAY write")
+        end
+        tries++;
+
+        // the cut comes with the third frm_sync boundary from now, 16 to frame - 80 cycles after it
+        sync_at = model.sync_boundary_cycles[model.sync_boundary_cycles.size() - 1];
+        earliest = sync_at + 3 * frame + 16;
+        latest = sync_at + 4 * frame - 80;
+        boundary = model.dn_rx.bounds[model.dn_rx.bounds.size() - 1].tc;
+
+        // the words of the last downstream group come again every group of dn_rx_clk cycles
+        for (longint m = model.dn_rx.seq - GROUP_MSGS - 1; m < model.dn_rx.seq - 1; m++) begin
+          real first;
+          real second;
+          if (!model.dn_rx.msgs.exists(m) || !model.dn_rx.msgs.exists(m + 1))
+            continue;
+          if (!model.dn_rx.msgs[m].complete || !model.dn_rx.msgs[m + 1].complete)
+            continue;
+          first = slice == 0 ? model.dn_rx.msgs[m].tc_header : model.dn_rx.msgs[m].tc_slice1;
+          second = slice == 0 ? model.dn_rx.msgs[m + 1].tc_header : model.dn_rx.msgs[m + 1].tc_slice1;
+          for (int g = 1; g < 6 * frame / 80; g++) begin
+            real at;
+            real next;
+            longint start;
+            int latency;
+            int delay;
+            at = first + g * group_cycles;
+            next = second + g * group_cycles;
+            // a sampling edge this close to a clk edge may cross one cycle later
+            if (at - $floor(at) < 0.03 || at - $floor(at) > 0.97 || next - $floor(next) < 0.03 || next - $floor(next) > 0.97)
+              continue;
+            if (longint'($ceil(next)) - longint'($ceil(at)) != 2)
+              continue;
+            // the two reads come six and five cycles before the new frame's first word
+            start = longint'($ceil(at)) + UL_WRITE_LAG + 7;
+            if (start < earliest || start > latest)
+              continue;
+            latency = int'(modulo(start - longint'($floor(boundary)), frame));
+            delay = int'(start - sync_at - 3 * frame);
+            if (latency < 60)
+              continue;
+            for (int depth = 1; latency + depth <= frame - 20 && delay + depth <= frame - 80; depth++) begin
+              int slot;
+              slot = slot_in_word(frame - depth - 1, setup.up_tx_lane, slice == 0 ? 0 : 3);
+              if (slot < 0 || ul_map[slot % ul_map.size()][31:30] != 2'b01)
+                continue;
+              starts.push_back(start);
+              depths.push_back(depth);
+              delays.push_back(delay);
+            end
+          end
+        end
+      end
+      if (starts.size() == 0) begin
+        bench_log::error($sformatf("bench: no up_tx cut found for two writes of slice %0d", slice));
+        continue;
+      end
+
+      // a longer UL_DELAY gives the frame to be cut a valid base, the shorter one cuts it
+      pick = (37 * i) % starts.size();
+      bench_log::note($sformatf("UL_DELAY %0d, then %0d cuts an up_tx frame %0d cycles before its end in cycle %0d, onto two slice %0d writes",
+                                delays[pick] + depths[pick], delays[pick], depths[pick], starts[pick], slice));
+      write_ul_delay(delays[pick] + depths[pick], 2, frame);
+      write_ul_delay(delays[pick], 1, frame);
+      if (model.tx[1].cur.start != starts[pick])
+        bench_log::error($sformatf("bench: the up_tx cut came in cycle %0d, planned for cycle %0d", model.tx[1].cur.start,
+                                   starts[pick]));
+      placed[slice]++;
+    end
+    bench_log::note($sformatf("%0d cuts onto slice 0 writes, %0d onto slice 1 writes", placed[0], placed[1]));
   endtask
 
   task automatic finish();
@@ -1493,7 +1627,6 @@ module rp3mux_tb;
     dn_traffic = new(NODE);
     dl_check = new(0, model);
     ul_check = new(1, model);
-    frm_offset = -1;
     sync_extra = -1;
     loc_first_cycle = -1;
     rst_n = 0;

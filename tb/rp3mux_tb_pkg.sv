@@ -380,6 +380,8 @@ package rp3mux_tb_pkg;
     longint young_reads;
     int loose_pos;
     bit [7:0] loose_bytes[19];
+    msg_t cut_local;
+    bit cut_local_held;
 
     function new(int dir, rp3mux_ref model);
       this.dir = dir;
@@ -479,6 +481,13 @@ package rp3mux_tb_pkg;
       return s;
     endfunction
 
+    function void hold_cut_local(slot_record r, msg_t m);
+      if (r.count < 19) begin
+        cut_local = m;
+        cut_local_held = 1;
+      end
+    endfunction
+
     function void finish_slot(slot_record r);
       msg_t got;
       bit is_empty;
@@ -511,20 +520,29 @@ package rp3mux_tb_pkg;
         return;
       end
       if (r.prediction.local_slot) begin
+        // a local message whose slot was cut short may have stayed at the head of its queue and leave again whole
+        if (cut_local_held && r.count == 19) begin
+          cut_local_held = 0;
+          if (got == cut_local)
+            return;
+        end
         if (dir == 0) begin
           if (model.dl_local.size() > 0 && prefix_equal(model.dl_local[0].msg, r)) begin
+            hold_cut_local(r, model.dl_local[0].msg);
             void'(model.dl_local.pop_front());
             local_sent++;
             return;
           end
         end else begin
           if (model.ul_local.size() > 0 && prefix_equal(model.ul_local[0].msg, r)) begin
+            hold_cut_local(r, model.ul_local[0].msg);
             void'(model.ul_local.pop_front());
             local_sent++;
             return;
           end
           if (model.responses.size() > 0 && (prefix_equal(model.responses[0].msg, r) ||
                                              (model.responses[0].probe && prefix_equal(model.responses[0].alternative, r)))) begin
+            hold_cut_local(r, prefix_equal(model.responses[0].msg, r) ? model.responses[0].msg : model.responses[0].alternative);
             if (model.responses[0].probe)
               model.cfg.probe_present[model.responses[0].index] = prefix_equal(model.responses[0].msg, r);
             void'(model.responses.pop_front());
