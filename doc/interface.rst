@@ -272,6 +272,8 @@ Slot contents
     (``MAP_VALID``), BIST is not running, and the entry's tag is valid and equal to ``base + e.offset``. Otherwise the
     empty message is sent.
   * local: the head of the direction's local queue is sent and removed, or the empty message if the queue is empty.
+    A local slot cut short by a frame start event keeps its message at the head of the queue, and a later local slot
+    sends it whole.
   * empty, and every slot while ``MAP_VALID`` is clear: the empty message.
 
   The local queue of the downlink holds front-end messages steered to it. The local queue of the uplink holds
