@@ -27,3 +27,13 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - not run
      - 575,700 before scan swap
      - ``001_first_placement.rst``
+   * - 002
+     - 704716e to e762572
+     - RTL testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``002_bench_against_rtl.rst``
