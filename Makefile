@@ -3,6 +3,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tests/tests.mk
 
 SIGNOFF_CONFIG := signoff/rp3mux.toml

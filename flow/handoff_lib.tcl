@@ -1,0 +1,13 @@
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+write_sdc $::env(HANDOFF_SDC_READ)
+
+write_timing_model -library_name rp3mux_$::env(HANDOFF_CORNER) -cell_name rp3mux $::env(HANDOFF_LIB)
