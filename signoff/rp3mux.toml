@@ -46,3 +46,16 @@ scheme = "other"
 from = ["rst_n", "dn_rx_rst_n"]
 modes = ["shift"]
 reason = "dft_test_mode bypasses the reset synchronizers so that the resets are controllable in test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_cdc.wr_gray", "u_dn_cdc.rd_gray"]
+reason = "Gray pointers of the receive FIFO, each through sync_2ff into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dn_cdc.gen_entry*"]
+reason = "FIFO words, read in clk only where the synchronized write pointer shows them written"
+
+[decks]
+extra_rules = false
