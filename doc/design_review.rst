@@ -21,7 +21,8 @@ that covers the row, and whether it has passed yet.
      - serious
      - Macros clocked early by a designed offset, delay cells for the rest, both in the cell and area budgets
        (``budgets.rst``); BIST data and address are shared nets.
-     - Hold at every macro input after the clock tree, at slow and fast (open: not routed yet).
+     - Hold at every macro input after routing, at slow and fast: met, worst 0.461 / 0.195 ns on 512x64 A_DIN with
+       the memories clocked 0.75 ns early and 185 delay cells (run 003).
    * - R2
      - With the tag after the header, a table hit leaves its entry holding an old message whose header is already
        sent when the tag is read.
@@ -57,12 +58,13 @@ that covers the row, and whether it has passed yet.
      - The kit excludes its integrated clock gate cells, so the planned gate is not on the allowed list.
      - serious
      - ``clock_gate`` built from sg13g2_dllrq_1 and sg13g2_and2_1, enable ORed with ``dft_scan_en``.
-     - Own cell-list check on the final netlist (open: not routed yet); gating slack in sign-off.
+     - ``make cell-check`` on the final netlist: no barred cell in 42,086 instances, and the check fails on a copy
+       with one sg13g2_lgcp_1 (run 003); gating slack in sign-off.
    * - R8
      - With ``dft_scan_en`` held by case analysis in both modes, its tree is never timed.
      - serious
      - Shift mode sets case analysis on ``dft_test_mode`` only; ``dft_scan_en`` is a timed input there.
-     - ``signoff run --early`` in CI (sdc, constrained) in both modes.
+     - ``signoff run --early`` in CI: sdc, constrained and exceptions pass in both modes on the placed design.
    * - R9
      - Map entries that name fixed incoming slots forward old messages whenever the map length is not 512 or the
        rates differ.

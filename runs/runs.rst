@@ -30,10 +30,20 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
    * - 002
      - 704716e to e762572
      - RTL testbench
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - ``002_bench_against_rtl.rst``
+   * - 003
+     - 17497d7
+     - GDS
+     - +0.429
+     - 0
+     - +0.233 / +0.056
+     - 4 edges
+     - 0
+     - 913,723
+     - ``003_first_routed.rst``
