@@ -4,6 +4,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/rc_fit.mk
 include tests/tests.mk
 
 SIGNOFF_CONFIG := signoff/rp3mux.toml
