@@ -23,7 +23,7 @@ define eqcheck_run
 	  echo "eqcheck $(1): exit $$status after $$(( $$(date +%s) - start )) s, report in $(EQCHECK_DIR)/$(1).json"
 endef
 
-.PHONY: eqcheck-inputs eqcheck-place eqcheck-place-case
+.PHONY: eqcheck-inputs equiv-place equiv-place-case
 
 # reference from the RTL without the scan outputs, and the placed netlist with and without them. A source
 # edited since synthesis would read as a difference, so the sources must still be those of the synthesis stamp.
@@ -42,13 +42,13 @@ eqcheck-inputs: place
 	  || { tail -20 $(EQCHECK_DIR)/netlist.log; exit 1; }
 
 # placed netlist against the RTL: only exit 0 passes
-eqcheck-place: eqcheck-inputs
+equiv-place: eqcheck-inputs
 	@$(call eqcheck_job,place,in/$(DESIGN_TOP)_compared.v)
 	$(call eqcheck_run,place)
 	@test "$$(cat $(EQCHECK_DIR)/place.status)" = 0 || { echo "placed netlist not proved equal to the RTL"; exit 1; }
 
 # one gate changed in the placed netlist: only exit 1, a difference found, passes
-eqcheck-place-case: eqcheck-inputs
+equiv-place-case: eqcheck-inputs
 	@$(PYTHON) $(PROJECT_DIR)/tests/cases/changed_gate.py $(EQCHECK_DIR)/in/$(DESIGN_TOP)_compared.v \
 	  $(EQCHECK_DIR)/in/$(DESIGN_TOP)_changed_gate.v
 	@$(call eqcheck_job,case,in/$(DESIGN_TOP)_changed_gate.v)
