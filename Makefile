@@ -27,7 +27,7 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off: every stage to GDS, the hand-off views, the command, then the own checks
-OWN_CHECKS = layout-check layout-check-case cell-check cell-check-case eqcheck-place eqcheck-place-case scan-sim \
+OWN_CHECKS = layout-check layout-check-case cell-check cell-check-case equiv-place equiv-place-case scan-sim \
   scan-sim-case xsim xsim-case throughput-sizes throughput-sizes-case handoff-check-case
 signoff: route handoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full

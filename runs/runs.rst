@@ -47,3 +47,13 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 913,723
      - ``003_first_routed.rst``
+   * - 005
+     - 17497d7
+     - sign-off, whole
+     - +0.43 (flip-flops)
+     - 0
+     - +0.045 (fast)
+     - 4 edges
+     - 0
+     - 914,087
+     - ``005_first_signoff.rst``
