@@ -124,8 +124,12 @@ What the runs showed, and the changes
 * Global route ends with overflow on 4 gcell edges, one track each against the derated capacity, at memory pin
   clusters and channel mouths. Region adjustments in front of the pin edges (514 edges), easing the Metal2 and
   Metal3 adjustments to 0.6 and 0.45 (9 edges) and 100 congestion iterations did not clear it, and were reverted.
-  Detailed routing finished with no violation. The lasting fix is a wider halo or channel in front of the pins, in
-  the floorplan; this is open.
+  Detailed routing finished with no violation. A fourth attempt widened the macro halo from 10 to 20 um on the
+  same commit in a build of its own (``make route FLOW_BUILD=build/flow_halo MACRO_HALO=20``): global route then
+  ended with 1,580 tracks of overflow on 654 gcell edges and twice the hold cells (2,683), because the wider halo
+  took rows that the placer needed beside the macros, so it was not taken. The overflow stays open with its best
+  figure, 6 tracks on 6 gcell edges in the final build of this run (4 edges in the run above); it needs a channel
+  of its own in front of the pin edges rather than a wider halo all round.
 
 Sign-off by groups on this layout (``signoff run --only``, one group at a time, before the whole run): slack,
 electrical, clocks (16 of 16), placement, macros, grid, routing (6 of 6), antenna and LVS (11 of 11) passed, and DRC
