@@ -57,3 +57,13 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 914,087
      - ``005_first_signoff.rst``
+   * - 006
+     - 17497d7
+     - sign-off, whole, SIGNOFF PASS
+     - +0.43 (flip-flops)
+     - 0
+     - +0.045 (fast)
+     - 4 to 6 edges
+     - 0
+     - 914,087
+     - ``006_signoff_pass.rst``

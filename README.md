@@ -11,7 +11,7 @@ macros hold the maps.
 
 ## Targets and results
 
-Figures come from the layout of commit 17497d7 (RTL frozen at e762572) and the whole sign-off run 005, unless a row says otherwise. "Sign-off" means the installed `signoff` command.
+Figures come from the layout of commit 17497d7 (RTL frozen at e762572) and the whole sign-off run 006 on it (configuration of commit 0e1945b), unless a row says otherwise. "Sign-off" means the installed `signoff` command.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -25,9 +25,9 @@ Figures come from the layout of commit 17497d7 (RTL frozen at e762572) and the w
 | Outline | 2.4:1 along the data flow, 52% | core 2923.68 x 1220.94 um (2.39:1), die 2942.88 x 1243.62 um; 52% at the floorplan, 55.3% after routing | sign-off placement | closed |
 | Edges, macro orientation, layers | per the plan | checked | `make layout-check`, sign-off routing | closed |
 | Full scan, clock gating | eight chains, one per clock domain | 7 `clk` chains and one `dn_rx_clk` chain, shifted end to end | `make scan-sim` | closed |
-| Static IR drop | 3% per rail | 0.12% with each supply fed over all its TopMetal1 shapes; with the TopMetal2 crossings as sources: see run 005 | sign-off ir | open until run 005 |
+| Static IR drop | 3% per rail | 0.12% (1.47 mV), fed at the crossings with the chip's TopMetal2 straps every 200 um | sign-off ir | closed |
 | DRC, LVS | no violation, no waiver | 0 (main rules, whole run); main and extra rules clean on the same layout in a group run; LVS 11 of 11 | sign-off drc, lvs | closed |
-| Equivalence | final netlist equal to synthesis and RTL | equiv passes; rtl failed on registers that synthesis joins, listed as retimed and proved by the equivalence checker | sign-off equiv, rtl; `make equiv-place` | open until run 005 |
+| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass; the units whose registers synthesis joins are listed as retimed, and the placed netlist is proved equal to the RTL from reset | sign-off equiv, rtl; `make equiv-place` | closed |
 | Global route | no overflow | 4 gcell edges, one track each | run 003 | open |
 | Layer RC fitted to extraction | capacitance within 10%, 200 worst endpoints within 0.2 ns | 0.0%; 13 endpoints beyond 0.2 ns (worst 0.353 ns) | `make rc-check`, run 004 | open |
 | Stage setup margins | no endpoint passing a stage misses sign-off by more than 0.1 ns | margins set, table not measured | | open |
@@ -35,19 +35,30 @@ Figures come from the layout of commit 17497d7 (RTL frozen at e762572) and the w
 
 ## What is closed and what is open
 
-The block is **not signed off**. The whole sign-off run 005 (`make signoff`, see `runs/`) is the latest; the
-items still open stand in `signoff/pending`, each with its figure.
+The sign-off command gives **SIGNOFF PASS** on the routed block (run 006: 29 checks passed, none failed), but the
+block is **not signed off** as a whole: four targets that the command does not measure are open and stand in
+`signoff/pending`, each with its figure.
 
 Closed: the specification (`doc/interface.rst`) and plan, the full RTL with its self-checking testbench (twelve runs,
 all passing, coverage 99.2% of lines and 99.1% of branches, mutants 28 of 30 and 19 of 20 caught, the three survivors
 explained in `runs/002_bench_against_rtl.rst`), the flow from synthesis to a merged GDS with scan, clock gating, an
-early memory clock and hold repair, and the hand-off views (`make handoff`: GDS, LEF, Liberty at three corners,
-netlist, SPEF, SDC by mode). In the first whole sign-off run (run 005) 28 checks passed, among them timing in both
-modes at every corner, electrical, clocks, crossings, gate-level simulation, equivalence with synthesis, DRC and LVS.
+early memory clock and hold repair, the hand-off views (`make handoff`: GDS, LEF, Liberty at three corners, netlist,
+SPEF, SDC by mode), and every check of the sign-off command: timing in both modes at every corner, electrical,
+clocks, crossings, gate-level simulation, equivalence with synthesis and with the RTL, power and IR drop, placement,
+routing, antennas, DRC and LVS.
 
-Open: global route overflow on four gcell edges, the slack correlation of the fitted layer RC, the stage margin table,
-Metal5 straps over the standard cells, and whatever run 005 still lists. The kit's extra DRC rules are left out of
-the whole run, as at a release of this size, and were run clean on the same layout in a run of their own.
+Open (`signoff/pending`):
+
+* global route overflow on 4 to 6 gcell edges, one track each (detailed routing is clean); four attempts did not
+  clear it;
+* the layer RC fitted to extraction matches capacitance (0.0%) but 13 of the 200 worst setup endpoints differ by
+  more than 0.2 ns (`make rc-check` fails; run 004);
+* the table of stage setup margins against sign-off slack is not measured yet;
+* the power grid has Metal5 straps over the macros only, not over the standard cells.
+
+The kit's extra DRC rules are left out of the whole run, as at a release of this size, and passed on the same layout
+in a run of their own (run 003). The SPEF of the hand-off views is the same at every corner, since the flow has one
+set of extraction rules; sign-off scales it to maximum and minimum RC itself.
 
 The RTL is frozen at commit e762572 (the design files have not changed since): 28,590 cells at synthesis (26,815
 without buffers and ties) with `TABLE_ENTRIES` = 48, the largest setting, which is the nearest to the planned 32,000.
