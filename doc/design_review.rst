@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through
 it. Each row is a fault that was shown with a failing case, and how the plan answers it. A second set of cases
 (C1 to C6) was raised later by reading the plan, and is answered the same way. The last column names the test or run
-that covers the row, and whether it has passed yet.
+that covers the row. Every bench run named here passes on the RTL and, in sign-off's gate-level check, on the
+synthesized and final netlists (run 006).
 
 .. list-table::
    :header-rows: 1
@@ -29,20 +30,20 @@ that covers the row, and whether it has passed yet.
      - serious
      - Slice 0 holds the header and the tag and is written for every slot; the valid bit is clear for hits, control
        messages and slots out of frame; the scheduler decides from slice 0 alone.
-     - Bench runs ``latency_6g`` and ``latency_3g`` (hits and controls in the identity map).
+     - Bench runs ``latency`` and ``latency_slow`` (hits and controls in the identity map).
    * - R3
      - The latency table ignored the wait for the next input word; a bursty 3.072 Gbps cadence puts the first word
        out past 16 cycles.
      - serious
      - Latency derived with the largest gap between valid words, the PCS cadence stated in the integration notes,
        every comma lane worked at both rates.
-     - Bench runs ``latency_6g`` and ``latency_3g`` over all comma lanes (``dl_latency_cycles``).
+     - Bench runs ``latency`` and ``latency_slow`` over all comma lanes (``dl_latency_cycles``).
    * - R4
      - Latency not constant when the comma lanes differ or the rates differ.
      - serious
      - ``dn_tx`` repeats the upstream comma lane and, at equal rates, its valid pattern; each transmitter times its
        own rate from its own frame start; spread measured per map entry across frames.
-     - Bench runs ``latency_*``, ``workload`` and ``mixed`` (``dl_latency_spread_cycles``).
+     - Bench runs ``latency``, ``latency_slow``, ``workload``, ``mixed_up_fast`` and ``mixed_dn_fast`` (``dl_latency_spread_cycles``).
    * - R5
      - With ``loc_out_ready`` registered, a message is taken twice or lost.
      - serious
@@ -53,7 +54,7 @@ that covers the row, and whether it has passed yet.
      - One-sided FIFO reset lets the synchronizer pass a wrong Gray value, so stale words are read.
      - serious
      - Both resets clear both pointers, each side released by its own synchronizer; see C3 for the refined scheme.
-     - Bench runs ``reset_core`` and ``reset_dn``.
+     - Bench runs ``core_reset`` and ``downstream_reset``.
    * - R7
      - The kit excludes its integrated clock gate cells, so the planned gate is not on the allowed list.
      - serious
@@ -71,13 +72,13 @@ that covers the row, and whether it has passed yet.
      - serious
      - Entries hold an offset from an incoming base that restarts at each frame and advances per map period by the
        rate ratio; the tag is checked against base plus offset.
-     - Bench run ``mixed`` (21-entry map, 6.144 to 3.072 Gbps).
+     - Bench run ``mixed_up_fast`` (21-entry map, 6.144 to 3.072 Gbps).
    * - R10
      - One bit error between K28.5 and K28.7 moves the frame.
      - serious
      - Frame flywheel with a programmable frame length, K28.7 accepted only where expected, loss after three misses;
        ``frm_sync`` checked the same way.
-     - Bench run ``kchar``.
+     - Bench run ``kflip``.
    * - R11
      - BIST breaks the macro's rule on A_BIST_EN changes and erases the maps while traffic returns.
      - serious
@@ -90,20 +91,20 @@ that covers the row, and whether it has passed yet.
      - serious
      - The PCS pattern must repeat every 8 (16) cycles; at equal rates ``dn_tx`` records the pattern at the received
        frame boundary and repeats it from its own frame start.
-     - Bench runs ``latency_6g`` and ``latency_3g`` over every phase of the pattern.
+     - Bench runs ``latency`` and ``latency_slow`` over every phase of the pattern.
    * - C2
      - Tags that repeat every frame let the uplink resend up to 512 old messages per frame after the downstream link
        stops.
      - serious
      - Sequence numbers count every message since reset (39 bits) and never repeat in practice; a receive frame
        boundary is taken by at most one transmit frame, otherwise the frame's base is void.
-     - Bench run ``link_loss``.
+     - Bench run ``downstream_stop``.
    * - C3
      - ``dn_rx_rst_n`` asynchronously clears ``clk`` flops that feed running core logic.
      - serious
      - ``dn_rx_rst_n`` reaches the ``clk`` side only through a synchronizer; the read side blocks its output first and
        then clears synchronously; only ``rst_n`` clears it asynchronously.
-     - Bench run ``reset_dn``; crossings check in sign-off.
+     - Bench run ``downstream_reset``; crossings check in sign-off (run 006).
    * - C4
      - A read whose response cannot enter the full uplink queue blocks the write that would make the map valid.
      - serious
@@ -114,10 +115,10 @@ that covers the row, and whether it has passed yet.
      - An odd map length gives a fractional incoming base when the outgoing link is twice as fast.
      - moderate
      - The map length must then be even; bit 0 of the written length is ignored and a length of 1 acts as 512.
-     - Bench run ``mixed`` (3.072 to 6.144 Gbps, even length).
+     - Bench run ``mixed_dn_fast`` (3.072 to 6.144 Gbps, odd length and length 1).
    * - C6
      - The 512-slot limit on ``ul_delay`` neither bounds the time in the buffer nor allows a downstream boundary that
        comes after ``frm_sync``.
      - serious
      - ``UL_DELAY`` spans a whole frame (21 bits); the 512-slot limit applies to each message's time in the buffer.
-     - Bench run ``link_loss`` (offset downstream boundary).
+     - Bench run ``downstream_stop`` (offset downstream boundary, eight delay steps).
