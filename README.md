@@ -92,6 +92,9 @@ checks, the flow through placement, the floorplan and scan check, the equivalenc
 early sign-off of the placed design, the scan shift simulation, the four-state reset check and the throughput at 16
 and 48 table entries, each own check also on its bad input, and ends with a line `ci: N passed, N failed`.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route` (to GDS), `layout-picture`, `signoff` (the whole
-sign-off of the routed design), `bench`, `early`, `equiv-place`, `scan-sim`, `xsim`, `throughput-sizes`,
-`cell-check`. Every stage is rebuilt from committed files and restarts from the stage whose inputs changed.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route` (to GDS), `handoff` (the hand-off views in
+`build/handoff`), `layout-picture`, `signoff` (every stage to GDS, the hand-off views, the whole sign-off run and
+then the own checks), `bench`, `early`, `equiv-place`, `scan-sim`, `xsim`, `throughput-sizes`, `cell-check`,
+`rc-fit` and `rc-check` (layer RC against extraction). Each own check has a `-case` target that shows it failing on
+a bad input. Every stage is rebuilt from committed files and restarts from the stage whose inputs changed; a
+run on 8 threads takes about 10 minutes to GDS and the whole sign-off about 27 minutes more.
