@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/rc_fit.mk
+include flow/stage_margins.mk
 include tests/tests.mk
 
 SIGNOFF_CONFIG := signoff/rp3mux.toml
@@ -28,10 +29,10 @@ early: $(PLACED_DEF)
 
 # the whole sign-off: every stage to GDS, the hand-off views, the command, then the own checks
 OWN_CHECKS = layout-check layout-check-case cell-check cell-check-case equiv-place equiv-place-case scan-sim \
-  scan-sim-case xsim xsim-case throughput-sizes throughput-sizes-case handoff-check-case
+  scan-sim-case xsim xsim-case throughput-sizes throughput-sizes-case handoff-check-case rc-check rc-check-case
 signoff: route handoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 clean:
 	rm -rf build/*
