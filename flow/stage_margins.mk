@@ -1,0 +1,43 @@
+# Setup margins of placement, the clock tree and global route against the routed block's extracted timing.
+# Include after tools/tools.mk and flow/flow.mk. The four timing runs go side by side on a thread each.
+
+MARGINS_DIR ?= $(PROJECT_DIR)/build/margins
+# placement times with ideal clocks and before the reset and data nets are buffered against the tree, so its
+# margin is the least that the recorded run backs (2.72 ns), rounded up
+PLACE_MARGIN ?= 2.75
+FLOW_SETUP_MARGIN := $(shell sed -n 's/^export TREE_SETUP_MARGIN = //p' $(LAYOUT_DIR)/cts.mk)
+TREE_MARGIN ?= $(FLOW_SETUP_MARGIN)
+ROUTE_MARGIN ?= $(FLOW_SETUP_MARGIN)
+SIGNOFF_TIMING ?= $(PROJECT_DIR)/build/signoff/full2/timing/func/slow_1p08V_125C/sta.tsv
+
+MARGIN_DATABASES = place:3_place.odb cts:4_cts.odb grt:5_1_grt.odb final:6_final.odb
+MARGIN_STAGES = $(foreach entry,$(MARGIN_DATABASES),$(firstword $(subst :, ,$(entry))))
+margin_db = $(LAYOUT_RESULTS)/$(lastword $(subst :, ,$(filter $(1):%,$(MARGIN_DATABASES))))
+MARGIN_INPUTS = $(LAYOUT_DIR)/stage_margins.tcl $(KIT_SLOW_LIBS) $(PROJECT_DIR)/constraints/rp3mux_func.sdc \
+  $(PROJECT_DIR)/constraints/rp3mux_common.sdc /opt/signoff/sdc.tcl $(KIT_PLATFORM)/setRC.tcl $(TOOLS_DIR)/tools.mk
+
+margin_compare = $(PYTHON) $(LAYOUT_DIR)/stage_margins.py --ends $(MARGINS_DIR) --signoff $(SIGNOFF_TIMING)
+
+.PHONY: stage-margins stage-margins-case
+$(MARGINS_DIR)/%.ends: THREADS = 1
+
+# the stage databases are read where the flow left them, and never rebuilt from here
+$(MARGINS_DIR)/%.ends: $(MARGIN_INPUTS)
+	@for file in $(call margin_db,$*) $(LAYOUT_RESULTS)/6_final.spef; do \
+	  test -f $$file || { echo "no $$file"; exit 1; }; done
+	@mkdir -p $(MARGINS_DIR); start=$$(date +%s); \
+	STAGE_MARGINS_STAGE=$* STAGE_MARGINS_OUT=$@.new STAGE_MARGINS_DB=$(call margin_db,$*) \
+	  STAGE_MARGINS_LIBS="$(KIT_SLOW_LIBS)" STAGE_MARGINS_SDC=$(PROJECT_DIR)/constraints/rp3mux_func.sdc \
+	  STAGE_MARGINS_RC=$(KIT_PLATFORM)/setRC.tcl STAGE_MARGINS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  $(call layout_run,$(LAYOUT_DIR)/stage_margins.tcl) > $(MARGINS_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(MARGINS_DIR)/$*.log; exit 1; }; \
+	grep -q "FLW-0973" $(MARGINS_DIR)/$*.log || { tail -20 $(MARGINS_DIR)/$*.log; echo "$* wrote no ends"; exit 1; }; \
+	mv $@.new $@; echo "$* took $$(( $$(date +%s) - start )) s"
+
+stage-margins: $(foreach stage,$(MARGIN_STAGES),$(MARGINS_DIR)/$(stage).ends) $(LAYOUT_DIR)/stage_margins.py
+	$(margin_compare) --margin place=$(PLACE_MARGIN) --margin cts=$(TREE_MARGIN) --margin grt=$(ROUTE_MARGIN) \
+	  --table $(MARGINS_DIR)/margins.txt
+
+# the check must fail with a clock tree margin of -1 ns
+stage-margins-case: $(foreach stage,$(MARGIN_STAGES),$(MARGINS_DIR)/$(stage).ends) $(LAYOUT_DIR)/stage_margins.py
+	$(call failing_check,$(margin_compare) --margin place=$(PLACE_MARGIN) --margin cts=-1 --margin grt=$(ROUTE_MARGIN),$(MARGINS_DIR)/case,FAIL clock tree)
