@@ -67,3 +67,13 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 914,087
      - ``006_signoff_pass.rst``
+   * - 007
+     - 92673ee
+     - stage margins against sign-off
+     - +0.429 (reference)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``007_stage_margins.rst``

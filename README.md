@@ -30,7 +30,7 @@ Figures come from the layout of commit 17497d7 (RTL frozen at e762572) and the w
 | Equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass; the units whose registers synthesis joins are listed as retimed, and the placed netlist is proved equal to the RTL from reset | sign-off equiv, rtl; `make equiv-place` | closed |
 | Global route | no overflow | 4 gcell edges, one track each | run 003 | open |
 | Layer RC fitted to extraction | capacitance within 10%, 200 worst endpoints within 0.2 ns | 0.0%; 13 endpoints beyond 0.2 ns (worst 0.353 ns) | `make rc-check`, run 004 | open |
-| Stage setup margins | no endpoint passing a stage misses sign-off by more than 0.1 ns | margins set, table not measured | | open |
+| Stage setup margins | no endpoint passing a stage misses sign-off by more than 0.1 ns | no endpoint fails sign-off; 945 (tree) and 1,638 (global route) lose more than the 0.3 ns margin plus 0.1 ns | `make stage-margins`, run 007 | open |
 | Power | reported | 49.5 mW on the workload at typical | sign-off power | reported |
 
 ## What is closed and what is open
@@ -53,7 +53,8 @@ Open (`signoff/pending`):
   clear it;
 * the layer RC fitted to extraction matches capacitance (0.0%) but 13 of the 200 worst setup endpoints differ by
   more than 0.2 ns (`make rc-check` fails; run 004);
-* the table of stage setup margins against sign-off slack is not measured yet;
+* the stage setup margins: no endpoint misses sign-off at all, but 945 endpoints after the tree and 1,638 at global
+  route lose more than the 0.3 ns margin plus 0.1 ns on the way to sign-off (run 007; the data backs 0.9 and 1.6 ns);
 * the power grid has Metal5 straps over the macros only, not over the standard cells.
 
 The kit's extra DRC rules are left out of the whole run, as at a release of this size, and passed on the same layout
