@@ -18,7 +18,7 @@ Figures come from the layout of commit 17497d7 (RTL frozen at e762572) and the w
 | Core clock, `clk` and `dn_rx_clk` | 122.88 MHz (8.138 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | setup met in both modes at every corner: worst flip-flop endpoint +0.43 ns at slow (clock-gate latches borrow time and read 0); hold +0.045 ns at fast | sign-off slack, 51 of 51 items | closed |
 | Scan shift | 25 MHz | +14.39 ns setup at slow in `shift` | sign-off slack | closed |
 | Uncertainty, port budgets, derates | 0.25 / 0.05 ns; 3.3, 4.4, 3.7 ns; 5% | as required | sign-off sdc, 21 of 21 | closed |
-| Throughput, each direction | at most 3.81 cycles per message, none lost | 3.8095 cycles, 0 lost, at 16, 32 and 48 table entries | bench `workload`; `make throughput-sizes` | closed |
+| Throughput, each direction | at most 3.81 cycles per message, none lost | 3.8095 cycles, 0 lost, at 16 and 48 table entries | bench `workload`; `make throughput-sizes` | closed |
 | Downlink latency | constant, at most 16 cycles | 14 at 6.144 Gbps, 16 at 3.072 Gbps, spread 0 | bench `latency`, `latency_slow`, `mixed_*` | closed |
 | Address decision | registered one cycle after header assembly | assertion in `addr_extract`, never fails | bench, all runs | closed |
 | Size | about 32,000 cells (`TABLE_ENTRIES` 16 to 48) | 28,590 synthesized, 26,815 without buffers and ties, at 48 entries; 42,145 placed with scan, tree and hold cells | sign-off size | closed; planned size corrected, see below |
@@ -28,7 +28,7 @@ Figures come from the layout of commit 17497d7 (RTL frozen at e762572) and the w
 | Static IR drop | 3% per rail | 0.12% (1.47 mV), fed at the crossings with the chip's TopMetal2 straps every 200 um | sign-off ir | closed |
 | DRC, LVS | no violation, no waiver | 0 (main rules, whole run); main and extra rules clean on the same layout in a group run; LVS 11 of 11 | sign-off drc, lvs | closed |
 | Equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass; the units whose registers synthesis joins are listed as retimed, and the placed netlist is proved equal to the RTL from reset | sign-off equiv, rtl; `make equiv-place` | closed |
-| Global route | no overflow | 4 gcell edges, one track each | run 003 | open |
+| Global route | no overflow | 4 to 6 gcell edges, one track each; detailed routing clean | run 003 | open |
 | Layer RC fitted to extraction | capacitance within 10%, 200 worst endpoints within 0.2 ns | 0.0%; 13 endpoints beyond 0.2 ns (worst 0.353 ns) | `make rc-check`, run 004 | open |
 | Stage setup margins | no endpoint passing a stage misses sign-off by more than 0.1 ns | no endpoint fails sign-off; 945 (tree) and 1,638 (global route) lose more than the 0.3 ns margin plus 0.1 ns | `make stage-margins`, run 007 | open |
 | Power | reported | 49.5 mW on the workload at typical | sign-off power | reported |
