@@ -78,3 +78,9 @@ max = 16
 [[goal]]
 figure = "bench_max_dl_latency_spread_cycles"
 max = 0
+
+# outline: 2.4:1 along the data flow at 52% utilization of the frozen RTL's cells (flip-flops at
+# their scan size) and the eight macros; core 2923.68 x 1220.94 um inside the platform's core margin
+[[goal]]
+figure = "die_area_um2"
+max = 3660000
