@@ -1,110 +1,729 @@
 Integration notes
 =================
 
-rp3mux is one flat hard block with eight SRAM macros. It is placed once per chip between the two link PCS blocks
-and the digital front end. This note states what the chip must provide around it.
+rp3mux is one flat hard block of 2942.88 x 1243.62 um with eight SRAM macros (run 003). It is placed once per chip
+without rotation or mirroring (R0), with the upstream link PCS to the west, the downstream link PCS to the east and
+the digital front end to the north. Test, BIST, frame strobe and reset pins are on the south edge. The chip provides
+the two clocks, the two resets, the supply straps on TopMetal2 and the connections below.
+
+Layout figures come from the routed layout of run 003, and sign-off figures from the whole sign-off of that layout,
+run 006. Each figure names its run.
+
+Outline and layers
+------------------
+
+.. list-table:: Outline (run 003)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 2942.88 x 1243.62 um, origin at the south-west corner
+   * - Core
+     - 2923.68 x 1220.94 um, 9.60 um inside the west and east edges and 11.34 um inside the south and north edges
+   * - Signal layers
+     - Metal1 to Metal5
+   * - Supply pins
+     - TopMetal1 straps, north-south
+   * - Left to the chip
+     - TopMetal2
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip crosses the block on TopMetal2 alone
+and reaches each signal pin from outside the edge, on the pin's own layer. Each signal pin is a rectangle 0.2 um wide
+and 1.0 um deep at the die edge, on Metal3 on the west and east edges and on Metal2 on the south and north edges.
+
+Pins
+----
+
+Positions are pin centres along the edge, in um from the south end (west and east edges) or from the west end (south
+and north edges). The bits of a bus are placed in index order, bit 0 nearest that end, about 8.25 um apart on the west
+and east edges and 9.56 um apart on the north edge. All positions are from run 003.
+
+.. list-table:: West edge, Metal3 (upstream link PCS)
+   :header-rows: 1
+   :widths: 26 8 8 22 14 14
+
+   * - Port
+     - Bits
+     - Dir
+     - Position
+     - Clock
+     - Budget (ns)
+   * - ``up_rx_valid``
+     - 1
+     - in
+     - 4.20
+     - ``clk``
+     - 3.3
+   * - ``up_rx_k[7:0]``
+     - 8
+     - in
+     - 12.18 to 70.14
+     - ``clk``
+     - 3.3
+   * - ``up_rx_data[63:0]``
+     - 64
+     - in
+     - 78.12 to 597.66
+     - ``clk``
+     - 3.3
+   * - ``clk``
+     - 1
+     - in
+     - 622.02
+     -
+     -
+   * - ``up_tx_data[63:0]``
+     - 64
+     - out
+     - 645.96 to 1165.50
+     - ``clk``
+     - 3.3
+   * - ``up_tx_k[7:0]``
+     - 8
+     - out
+     - 1173.48 to 1231.44
+     - ``clk``
+     - 3.3
+   * - ``up_tx_valid``
+     - 1
+     - out
+     - 1239.42
+     - ``clk``
+     - 3.3
+
+.. list-table:: East edge, Metal3 (downstream link PCS)
+   :header-rows: 1
+   :widths: 26 8 8 22 14 14
+
+   * - Port
+     - Bits
+     - Dir
+     - Position
+     - Clock
+     - Budget (ns)
+   * - ``dn_tx_valid``
+     - 1
+     - out
+     - 4.20
+     - ``clk``
+     - 3.3
+   * - ``dn_tx_k[7:0]``
+     - 8
+     - out
+     - 12.18 to 70.14
+     - ``clk``
+     - 3.3
+   * - ``dn_tx_data[63:0]``
+     - 64
+     - out
+     - 78.12 to 597.66
+     - ``clk``
+     - 3.3
+   * - ``dn_rx_rst_n``
+     - 1
+     - in
+     - 617.40
+     - asynchronous
+     - 3.3
+   * - ``dn_rx_clk``
+     - 1
+     - in
+     - 622.02
+     -
+     -
+   * - ``dn_rx_data[63:0]``
+     - 64
+     - in
+     - 645.96 to 1165.50
+     - ``dn_rx_clk``
+     - 3.3
+   * - ``dn_rx_k[7:0]``
+     - 8
+     - in
+     - 1173.48 to 1231.44
+     - ``dn_rx_clk``
+     - 3.3
+   * - ``dn_rx_valid``
+     - 1
+     - in
+     - 1239.42
+     - ``dn_rx_clk``
+     - 3.3
+
+.. list-table:: North edge, Metal2 (front end)
+   :header-rows: 1
+   :widths: 26 8 8 22 14 14
+
+   * - Port
+     - Bits
+     - Dir
+     - Position
+     - Clock
+     - Budget (ns)
+   * - ``loc_out_data[151:0]``
+     - 152
+     - out
+     - 4.80 to 1447.68
+     - ``clk``
+     - 4.4
+   * - ``loc_out_valid``
+     - 1
+     - out
+     - 1457.28
+     - ``clk``
+     - 4.4
+   * - ``loc_out_ready``
+     - 1
+     - in
+     - 1466.88
+     - ``clk``
+     - 4.4
+   * - ``loc_in_data[151:0]``
+     - 152
+     - in
+     - 1476.00 to 2918.88
+     - ``clk``
+     - 4.4
+   * - ``loc_in_valid``
+     - 1
+     - in
+     - 2928.48
+     - ``clk``
+     - 4.4
+   * - ``loc_in_ready``
+     - 1
+     - out
+     - 2938.08
+     - ``clk``
+     - 4.4
+
+.. list-table:: South edge, Metal2 (test, BIST, frame strobes, strap and core reset)
+   :header-rows: 1
+   :widths: 26 8 8 22 14 14
+
+   * - Port
+     - Bits
+     - Dir
+     - Position
+     - Clock
+     - Budget (ns)
+   * - ``dft_scan_in[7:0]``
+     - 8
+     - in
+     - 181.44 to 2756.64, one every 367.68
+     - ``clk``, bit 7 ``dn_rx_clk``
+     - 3.7
+   * - ``dft_scan_out[7:0]``
+     - 8
+     - out
+     - 186.24 to 2761.44, each 4.80 east of its scan input
+     - ``clk``, bit 7 ``dn_rx_clk``
+     - 3.7
+   * - ``frm_sync``
+     - 1
+     - in
+     - 407.04
+     - ``clk``
+     - 3.7
+   * - ``frm_rx``
+     - 1
+     - out
+     - 486.24
+     - ``clk``
+     - 3.7
+   * - ``cfg_node_addr[12:0]``
+     - 13
+     - in
+     - 564.96 to 1511.04
+     - ``clk``
+     - 3.7
+   * - ``rst_n``
+     - 1
+     - in
+     - 1589.76
+     - asynchronous
+     - 3.7
+   * - ``bist_start``
+     - 1
+     - in
+     - 1668.48
+     - ``clk``
+     - 3.7
+   * - ``bist_done``
+     - 1
+     - out
+     - 1747.20
+     - ``clk``
+     - 3.7
+   * - ``bist_fail[7:0]``
+     - 8
+     - out
+     - 1826.40 to 2377.92
+     - ``clk``
+     - 3.7
+   * - ``dft_scan_en``
+     - 1
+     - in
+     - 2456.64
+     - both
+     - 3.7
+   * - ``dft_test_mode``
+     - 1
+     - in
+     - 2535.84
+     - ``clk``
+     - 3.7
+
+A budget is the part of the 8.138 ns cycle that belongs to the chip. It counts from the mean arrival of the port's
+clock at the block's registers. An input must be stable at its pin no later than the budget after that clock edge,
+and an output is valid at its pin no later than the budget before the next edge. The minimum delays are 0 ns, so an
+input may change at the clock edge and no output changes before it. The budgets assume that an sg13g2_buf_4 or a
+stronger driver drives each input and that each output drives at most 10 fF, so a long connection needs a repeater
+next to the pin. Every data port is registered next to its pin, and no path runs from an input port to an output port
+without a register.
+
+The resets keep a budget in the constraints (3.7 ns for ``rst_n`` against ``clk``, 3.3 ns for ``dn_rx_rst_n``
+against ``dn_rx_clk``), so that the timing models carry arcs for them. Inside the block every path from a reset pin is
+bounded by one period (8.138 ns) and ends at a synchronizer, so the chip may drive either reset from any clock or
+asynchronously. In scan shift the same budgets apply within the 40 ns period.
+
+Clocks
+------
+
+.. list-table:: Clocks (arrival figures from run 006)
+   :header-rows: 1
+   :widths: 14 22 30 34
+
+   * - Clock
+     - Frequency
+     - Source
+     - Latest arrival at a register, slow / typical / fast (ns)
+   * - ``clk``
+     - 122.88 MHz (8.138 ns)
+     - recovered from the upstream link by the upstream PCS
+     - 1.86 / 1.20 / 0.82
+   * - ``dn_rx_clk``
+     - 122.88 MHz, asynchronous to ``clk``
+     - receive clock of the downstream PCS
+     - 0.82 / 0.51 / 0.34
+
+``clk`` clocks the whole core: the upstream receive and transmit interfaces, the downstream transmit interface, the
+local ports and every south pin except the scan pins of chain 7. Both PCS transmitters therefore take their words on the
+recovered clock. ``dn_rx_clk`` clocks only the ``dn_rx_*`` input register, the write side of the receive FIFO and scan
+chain 7. It must stay within the link's frequency tolerance of ``clk``. The only crossing between the two clocks is
+the receive FIFO inside the block, and no port path runs from one clock to the other.
+
+Sign-off measured a clock skew of 0.25 ns at slow and kept the port registers within 0.13 ns of the mean arrival
+(run 006). The timing models include the insertion delay in their arcs, so the chip times its paths to the block
+against the models with its own clock uncertainty.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released through a synchronizer in every domain that
+it resets, so its release may come at any time. Each must be held low for at least four cycles of both clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While low
+     - After release
+   * - ``rst_n``
+     - The whole core and the downstream receive side are reset. ``loc_in_ready``, ``loc_out_valid``,
+       ``up_tx_valid``, ``dn_tx_valid``, ``frm_rx`` and ``bist_done`` are low, and ``dn_rx_*`` is ignored.
+     - ``loc_in_ready`` rises at the third rising edge of ``clk``. ``dn_rx_*`` is accepted from the third rising edge
+       of ``dn_rx_clk``.
+   * - ``dn_rx_rst_n`` alone
+     - Only the downstream receive side is reset and ``dn_rx_*`` is ignored. Within four cycles of ``clk`` the core
+       stops reading the receive FIFO and clears it, and the downstream receiver drops its partial message and
+       returns to the comma hunt. The downlink, the local ports, control messages and the uplink transmitter run on
+       undisturbed, and uplink slots whose source has not arrived go out as the empty message.
+     - ``dn_rx_*`` is accepted from the third rising edge of ``dn_rx_clk``.
+
+A reset of the core alone is not possible, because ``rst_n`` also resets the downstream receive side.
+``dn_rx_rst_n`` leaves the registers, the address table and the maps as they are. ``rst_n`` returns the registers to
+their reset values and disables every table entry. The maps are not reset, but ``MAP_VALID`` is clear after
+``rst_n``, so both maps are written again before it is set.
 
 Link PCS
 --------
 
-Both PCS blocks deliver decoded 64-bit words with eight K flags and a valid, lane 0 first in time. 8B/10B coding,
-comma alignment to bytes and clock recovery stay in the PCS.
+Both PCS blocks deliver decoded 64-bit words with eight K flags and a valid. Lane ``j`` is ``data[8j+7:8j]`` with its
+K flag ``k[j]``, and lane 0 is the earliest byte in time. Words with ``valid`` low are ignored. 8B/10B coding, comma
+alignment to bytes and clock recovery stay in the PCS.
 
-The downlink latency is constant only if each receiving PCS delivers its valid words in a pattern that repeats
-every 8 cycles at 6.144 Gbps (5 valid words) or every 16 cycles at 3.072 Gbps (5 valid words), with at most 2
-cycles (6.144 Gbps) or 4 cycles (3.072 Gbps) between consecutive valid words. ``DL_DELAY_MIN`` in the
-specification assumes these gaps. A PCS whose pattern drifts (an elastic buffer that inserts or removes words
-between frames) changes the latency of the messages behind the change by a cycle.
+The downlink latency is constant only if each receiving PCS delivers its valid words in a fixed pattern.
 
-``clk`` is recovered from the upstream link and drives the upstream PCS interface in both directions and the
-downstream transmit interface. ``dn_rx_clk`` comes from the downstream PCS, is asynchronous to ``clk`` and within
-the link's frequency tolerance of it, and clocks only ``dn_rx_*``.
+.. list-table:: Valid pattern that each receiving PCS must deliver
+   :header-rows: 1
 
-Straps, strobes and resets
---------------------------
+   * - Line rate
+     - Pattern repeats every
+     - Valid words in each repeat
+     - Largest step between valid words
+     - ``DL_DELAY_MIN``
+   * - 6.144 Gbps
+     - 8 cycles
+     - 5
+     - 2 cycles
+     - 14 cycles
+   * - 3.072 Gbps
+     - 16 cycles
+     - 5
+     - 4 cycles
+     - 16 cycles
 
-``cfg_node_addr`` is a static strap. It is registered at its pin and timed like any input, so it may also be
-driven from a register that changes only while the block is idle.
+``DL_DELAY_MIN`` assumes these steps. A PCS whose pattern drifts (an elastic buffer that inserts or removes words
+between frames) moves the latency of the messages behind the change by a cycle.
 
-``frm_sync`` is the node's frame strobe, one ``clk`` cycle wide, once per 10 ms frame. ``frm_rx`` is one cycle wide
-at each upstream receive frame boundary.
+Neither transmit interface has a ready input, so each PCS transmitter must take every valid word in the cycle in
+which it is offered. When both links run at the same rate, ``dn_tx`` repeats the valid pattern that the upstream
+receiver saw. Otherwise a transmitter sends valid words in the cycles 0, 2, 3, 5 and 6 of every 8 (6.144 Gbps) or
+0, 3, 6, 9 and 12 of every 16 (3.072 Gbps), counted from its frame start. Cycles without a valid word have ``valid``,
+``data`` and ``k`` all zero.
 
-``rst_n`` and ``dn_rx_rst_n`` are asynchronous, active low, and must be held low for at least four cycles of both
-clocks. Either may be asserted alone, as the specification states.
+Frame strobes and strap
+-----------------------
+
+``frm_sync`` is the node's frame strobe, one ``clk`` cycle wide, once per frame of ``UP_FRAME_GROUPS`` x 80 cycles
+at 6.144 Gbps or x 160 cycles at 3.072 Gbps (1,228,800 cycles, 10 ms, at the reset values). Two pulses one frame
+apart bring its flywheel in frame. In frame, a missing pulse still gives a boundary, and three missing pulses in a row
+take it out of frame. ``frm_rx`` is a one-cycle pulse two cycles after the upstream receive frame boundary word was at
+``up_rx_*``.
+
+``cfg_node_addr`` is a static strap. It is registered at its pin and timed like any input, so it may also be driven
+from a register that changes only while the block is idle.
+
+Bring-up and delay programming
+------------------------------
+
+After reset both links send the empty message in every slot, because ``MAP_VALID`` is clear. Registers, address table
+and maps are written by control messages on the upstream link addressed to ``cfg_node_addr`` (payload byte 0
+``8'h01`` for a write, byte 1 the space, bytes 2 and 3 the index, bytes 4 to 7 the data), as the interface
+specification states under Control messages. ``MAP_VALID`` is set only after both maps are written.
+
+.. list-table:: Delay registers (space 0)
+   :header-rows: 1
+   :widths: 16 7 7 34 36
+
+   * - Register
+     - Index
+     - Reset
+     - Legal values
+     - Meaning
+   * - ``DL_DELAY[20:0]``
+     - 0
+     - 16
+     - ``DL_DELAY_MIN`` (14 cycles at 6.144 Gbps, 16 at 3.072 Gbps) to 1,900 cycles at 6.144 Gbps or 3,800 at
+       3.072 Gbps
+     - Cycles from the upstream receive frame boundary word at ``up_rx_*`` to the ``dn_tx`` frame start.
+   * - ``UL_DELAY[20:0]``
+     - 1
+     - 16
+     - At least 16, and chosen so that each uplink message is read within 512 incoming slots of its write
+       (512 slots take about 1,950 cycles at 6.144 Gbps)
+     - Cycles from the ``frm_sync`` pulse of a flywheel boundary to the ``up_tx`` frame start.
+
+When both links run at the same rate, every forwarded message leaves ``dn_tx`` exactly ``DL_DELAY`` cycles after it
+arrived at ``up_rx``, first word in to first word out. The specification's limit of 16 cycles is therefore met by any
+``DL_DELAY`` from ``DL_DELAY_MIN`` to 16, and the reset value meets it at both rates. Across rates the latency of each
+map entry is the same in every frame. The bench measured 14 cycles at 6.144 Gbps and 16 at 3.072 Gbps with a spread of
+0 (run 006). The latency from line to line adds the receive and transmit latencies of the two PCS blocks.
+
+A new delay takes effect at the next frame start event, and slots in flight may go out empty. The uplink has no
+latency bound of its own, so ``UL_DELAY`` is set from the chip's frame timing.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps. TopMetal2 is left to the chip. The static IR drop limit of 3% per
-rail is the block's own share. It assumes that the chip's TopMetal2 straps cross the block's TopMetal1 straps with
-a via stack at every crossing, on a pitch of at most 200 um in both directions. The supply sources given to
-sign-off model those crossings.
+The block's supply pins are its TopMetal1 straps, which run north-south over the whole core. ``VDDARRAY!`` of the
+macros is joined to ``VDD`` inside the block. The VDD and VSS straps alternate, 37.8 um apart.
+
+.. list-table:: Supply pins (run 003)
+   :header-rows: 1
+   :widths: 10 24 10 10 26 20
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres, x (um)
+     - Extent, y (um)
+   * - ``VDD``
+     - 38
+     - 2.2
+     - 75.6
+     - 61.00 to 2858.20
+     - 11.12 to 1232.91
+   * - ``VSS``
+     - 39, and two short straps at x 1050.44 (y 78.75 to 299.25 and 902.79 to 1123.29)
+     - 2.2
+     - 75.6
+     - 23.20 to 2896.00
+     - 10.71 to 1232.50
+
+The chip must run TopMetal2 straps over the block as follows:
+
+* For each of VDD and VSS, straps run east-west across the whole width of the block, at most 200 um apart, and the
+  southernmost and northernmost lie no more than 100 um from the ends of the TopMetal1 straps.
+* Each strap is at least 10 um wide and is fed by the chip's grid at both the west and the east edge of the block.
+* A TopVia2 array joins each strap to every TopMetal1 strap of its own net that it crosses (five cuts fit a 10 um strap
+  over a 2.2 um strap).
+
+The block holds no TopMetal2, so the chip's straps and fill must also meet the TopMetal2 density rule over it.
+
+The specification's static IR-drop limit is 3% of the supply on each rail. The chip's drop from its supply pads to the
+crossings and the block's drop from the crossings to its cells add, so the limit is shared out. The block takes 0.5%
+of each rail, and the chip keeps 2.5% for its grid from the pads to the crossings.
+
+.. list-table:: Static IR drop of the block (run 006)
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Block's share
+     - Left to the chip
+     - Limit
+   * - ``VDD``
+     - 0.12% (1.47 mV)
+     - 0.5%
+     - 2.5%
+     - 3%
+   * - ``VSS``
+     - 0.09% (1.03 mV)
+     - 0.5%
+     - 2.5%
+     - 3%
+
+Sign-off fed each rail at the crossings of its TopMetal1 straps with TopMetal2 straps 200 um apart, starting 100 um
+from the south end of each strap (228 VDD and 236 VSS points), at the typical corner (1.20 V) with the power of the
+workload, 49.5 mW.
+
+The strap width follows from the drop along a strap, which falls in the chip's share. The estimate below uses the
+power of run 006 and the kit's TopMetal2 sheet resistance, with the current of each rail shared evenly by its straps
+and drawn evenly along them.
+
+.. list-table:: TopMetal2 strap across the block (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Current of one rail, 49.5 mW at 1.20 V (run 006)
+     - 41.3 mA
+   * - Straps of one rail over the block, 200 um apart
+     - 6
+   * - Current of one strap
+     - 6.9 mA
+   * - Length and sheet resistance
+     - 2943 um, 0.0145 ohm/sq
+   * - Drop along a 10 um strap, fed at both ends
+     - 3.7 mV (0.31%)
+   * - Drop along a 10 um strap, fed at one end
+     - 14.7 mV (1.22%)
+
+A strap fed at one end alone would take half of the chip's share inside the block, so both ends must be fed.
 
 Test
 ----
 
-Eight scan chains, ``dft_scan_in[i]`` to ``dft_scan_out[i]``. Chain 7 is clocked by ``dn_rx_clk`` and the others by
-``clk``. In shift mode ``dft_test_mode`` is high, ``dft_scan_en`` is high, and both clocks run at 25 MHz from their
-ports. ``dft_test_mode`` bypasses the reset synchronizers, so that ``rst_n`` and ``dn_rx_rst_n`` are directly
-controllable in test. BIST is started by a rising edge of ``bist_start`` in functional mode and runs on ``clk``.
+The block has full scan in eight chains and a memory self-test. Test mode and scan enable are both held at 0 in
+functional operation, BIST included. The timing models hold ``dft_test_mode`` at 0, so the chip must keep it static.
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - Mode
+     - ``dft_test_mode``
+     - ``dft_scan_en``
+     - Clocks
+   * - functional and BIST
+     - 0
+     - 0
+     - ``clk`` and ``dn_rx_clk`` at 122.88 MHz
+   * - scan shift
+     - 1
+     - 1
+     - both at 25 MHz from their own pins
+   * - scan capture
+     - 1
+     - 0
+     - both at 25 MHz from their own pins
+
+``dft_test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``dn_rx_rst_n`` reach the flip-flops directly
+and must be held high while shifting. ``dft_scan_en`` opens every clock gate.
+
+.. list-table:: Scan chains, counted in the routed netlist of run 003
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - ``dft_scan_in`` at x (um)
+     - ``dft_scan_out`` at x (um)
+     - Flip-flops
+   * - 0
+     - ``clk``
+     - 181.44
+     - 186.24
+     - 1,271
+   * - 1
+     - ``clk``
+     - 549.60
+     - 554.40
+     - 1,272
+   * - 2
+     - ``clk``
+     - 917.28
+     - 922.08
+     - 1,271
+   * - 3
+     - ``clk``
+     - 1284.96
+     - 1289.76
+     - 1,272
+   * - 4
+     - ``clk``
+     - 1653.12
+     - 1657.92
+     - 1,271
+   * - 5
+     - ``clk``
+     - 2020.80
+     - 2025.60
+     - 1,272
+   * - 6
+     - ``clk``
+     - 2388.48
+     - 2393.28
+     - 1,272
+   * - 7
+     - ``dn_rx_clk``
+     - 2756.64
+     - 2761.44
+     - 669
+   * - all
+     -
+     -
+     -
+     - 9,570
+
+No chain inverts its data, and a full load takes 1,272 shift cycles (50.9 us at 25 MHz). The flow writes the order of
+every chain next to the routed database (``scan_chains.tsv``).
+
+The memory self-test runs March C- on all eight macros at once, on ``clk``, in functional mode:
+
+#. Release both resets and keep ``clk`` running. Traffic may go on.
+#. Drive ``bist_start`` from low to high. The pin is registered, so the edge needs one cycle low and one cycle high.
+   An edge while a test runs is ignored.
+#. ``bist_done`` is low from the second cycle after the edge (it is also low after reset).
+#. ``bist_done`` rises when the test ends, after 5,136 cycles (41.8 us) in the bench of run 006. ``bist_fail`` is then
+   valid, and both hold until the next start edge.
+#. Rewrite both maps and set ``MAP_VALID`` again by control messages. Until then both links send the empty message.
+
+While the test runs, nothing is written to the forwarding buffers, every outgoing slot carries the empty message, the
+local queues are not read and control accesses to the maps are ignored. Received traffic is counted as usual.
+
+.. list-table:: ``bist_fail`` bits
+   :header-rows: 1
+
+   * - Bits
+     - Memories
+     - Instances
+   * - 0 to 2
+     - ``dl_buf0`` to ``dl_buf2``
+     - ``u_dl_buf.u_buf0.u_mem`` to ``u_dl_buf.u_buf2.u_mem``
+   * - 3 to 5
+     - ``ul_buf0`` to ``ul_buf2``
+     - ``u_ul_buf.u_buf0.u_mem`` to ``u_ul_buf.u_buf2.u_mem``
+   * - 6
+     - ``dl_map``
+     - ``u_dl_map.u_ram.u_mem``
+   * - 7
+     - ``ul_map``
+     - ``u_ul_map.u_ram.u_mem``
+
+Keep-outs
+---------
+
+The whole outline is a keep-out for the chip's cells and for its wiring on Metal1 to TopMetal1. Only TopMetal2 may
+cross the block. Inside, the layout keeps the regions below clear of standard cells.
+
+.. list-table:: Macros (run 003)
+   :header-rows: 1
+   :widths: 22 30 12 36
+
+   * - Memory
+     - Master
+     - Orientation
+     - Lower-left to upper-right corner (um)
+   * - ``ul_buf0``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - R0
+     - 234.72, 918.54 to 1019.20, 1109.88
+   * - ``ul_buf1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - R0
+     - 1079.52, 918.54 to 1864.00, 1109.88
+   * - ``ul_buf2``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - R0
+     - 1924.32, 918.54 to 2708.80, 1109.88
+   * - ``ul_map``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - R0
+     - 234.72, 623.70 to 651.36, 815.04
+   * - ``dl_map``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - MX
+     - 2292.00, 389.34 to 2708.64, 580.68
+   * - ``dl_buf2``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - MX
+     - 234.72, 94.50 to 1019.20, 285.84
+   * - ``dl_buf1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - MX
+     - 1079.52, 94.50 to 1864.00, 285.84
+   * - ``dl_buf0``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - MX
+     - 1924.32, 94.50 to 2708.80, 285.84
+
+No standard-cell row lies within 10 um of a macro. Hard placement blockages fill the two 60 um channels of each buffer
+row less that halo, from x 1029.20 to 1069.52 and from 1874.00 to 1914.32 over the height of each row (run 003). They
+keep the channels for north-south wiring, because a soft blockage there still took cells at legalization.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block that the chip needs into ``build/handoff``. They are made
-from the routed database of the flow's final stage and the committed scripts alone, and each is remade only when
-the content of its inputs changes. The layout tool writes the abstract, the parasitics and the timing views with
-OpenROAD's commands (``flow/handoff.mk`` and the ``flow/handoff_*.tcl`` scripts).
+``make handoff`` writes the views of the routed block into ``build/handoff``, from the final database of the flow and
+the committed scripts. The views of run 003 are these files.
 
-=========================== ===============================================================================
-File                        Content
-=========================== ===============================================================================
-``rp3mux.gds``              merged layout, with the SRAM macros' own layout, as the final stage wrote it
-``rp3mux.lef``              abstract written by ``write_abstract_lef -bloat_occupied_layers``
-``rp3mux.v``                final netlist
-``rp3mux_<corner>.lib``     timing model of the corner, written by ``write_timing_model``
-``rp3mux_<corner>.spef``    parasitics of the corner
-``rp3mux_func.sdc``         functional mode constraints, copied from ``constraints/``
-``rp3mux_shift.sdc``        scan shift constraints, copied from ``constraints/``
-``rp3mux_common.sdc``       the constraints that both mode files source from their own folder
-=========================== ===============================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-The abstract has each signal pin on its own layer at the block's edge, and VDD and VSS on the TopMetal1 straps.
-Every layer that the block uses, Metal1 to TopMetal1, is obstructed over the whole block, so the chip crosses it on
-TopMetal2 alone.
+   * - File
+     - Content
+   * - ``rp3mux.gds``
+     - merged layout, with the macros' own layout
+   * - ``rp3mux.lef``
+     - abstract: signal pins at the edge, ``VDD`` and ``VSS`` on the TopMetal1 straps, Metal1 to TopMetal1 obstructed
+       over the whole block
+   * - ``rp3mux.v``
+     - final netlist
+   * - ``rp3mux_slow.lib``, ``rp3mux_typical.lib``, ``rp3mux_fast.lib``
+     - timing model of each corner
+   * - ``rp3mux_slow.spef``, ``rp3mux_typical.spef``, ``rp3mux_fast.spef``
+     - parasitics of each corner
+   * - ``rp3mux_func.sdc``, ``rp3mux_shift.sdc``, ``rp3mux_common.sdc``
+     - constraints of the two modes and the file that both source
 
-========= ===================== ===================== ============================
-Corner    Cells                 SRAM macros           Extraction rules
-========= ===================== ===================== ============================
-slow      1.08 V, 125 C         1.08 V, 125 C         the platform's rules
-typical   1.20 V, 25 C          1.20 V, 25 C          the platform's rules
-fast      1.32 V, -40 C         1.32 V, -55 C         the platform's rules
-========= ===================== ===================== ============================
-
-The platform has one set of extraction rules, which the flow's final extraction applies at every corner. Each
-corner's parasitics are extracted with them in a session of their own, so the three SPEF files hold the same
-nominal parasitics.
-
-Each timing model is written in a session that loads only its corner's libraries and parasitics, because with
-several corners loaded a model can take another corner's clock-to-output. Its constraints are the flow's functional
-constraints, flattened by ``flow/views_sdc.py`` into one file without ``set_driving_cell`` and
-``set_clock_uncertainty``. The driving cell would otherwise be counted into every arc and the uncertainty into every
-check, and the chip's constraints add both. Clocks are propagated, the port budgets count from the mean arrival of
-the built tree, and the 5% derates stay in, so the arcs include the block's own on-chip variation and its clock
-latency. ``dft_scan_en`` is left free, so the scan paths have arcs. ``dft_test_mode`` is held at 0 and has no arc,
-so the chip must hold it static. The model leaves out exceptions with ``-to``, which in this block concern only
-paths between the two clocks inside it.
-
-``make handoff`` ends with two checks, and keeps a check's result only when it passes:
-
-* OpenROAD reads the abstract with the kit's technology LEF. Its pins must be the final netlist's ports with the
-  same directions, each with a shape, VDD and VSS must lie on TopMetal1 alone, and each layer that holds a pin must
-  be obstructed.
-* OpenSTA reads each timing model. Its ports must be the netlist's ports with the same directions, both clocks must
-  be clock pins, and each port that the constraints time against a clock, apart from those held constant, must have
-  a setup, hold, recovery or removal arc (inputs) or a delay arc (outputs) from a clock pin.
-
-``make handoff-check-case`` passes only if the first check fails on an abstract without the pin ``frm_rx`` and the
-second on a slow model whose input ``up_rx_valid`` has lost its arcs. The GDS, the SPEF files and the copied
-constraints are not checked by the target. The timing sessions read each SPEF file, and the GDS is a copy of the
-one that sign-off judges.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the
+macros). The timing models are written from the functional constraints without the driving cell and the clock
+uncertainty, which the chip's own constraints give. ``make handoff`` reads the abstract back in OpenROAD and each
+timing model in OpenSTA against the netlist's ports, and keeps a view only when its check passes.
