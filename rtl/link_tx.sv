@@ -182,16 +182,17 @@ module link_tx
     end
   end
 
-  // word state carried from the generator to the gearbox select
-  logic       stage_valid [STAGE_LOAD:AHEAD-1];
-  logic       stage_word0 [STAGE_LOAD:AHEAD-1];
-  logic       stage_last [STAGE_LOAD:AHEAD-1];
-  logic [4:0] stage_first [STAGE_LOAD:AHEAD-1];
-  logic       stage_byte0 [STAGE_LOAD:AHEAD-1];
-  logic       stage_byte3 [STAGE_LOAD:AHEAD-1];
-  logic       stage_byte11 [STAGE_LOAD:AHEAD-1];
-  logic       stage_frame [STAGE_BASE:AHEAD-1];
-  logic [2:0] stage_lane [STAGE_LOAD:AHEAD-1];
+  // word state carried from the generator to the gearbox select; the one-bit stages are packed vectors, so that
+  // a stage goes by its own index in every tool (the RTL comparison pairs registers by these names)
+  logic [AHEAD-1:STAGE_LOAD] stage_valid;
+  logic [AHEAD-1:STAGE_LOAD] stage_word0;
+  logic [AHEAD-1:STAGE_LOAD] stage_last;
+  logic [4:0]                stage_first [STAGE_LOAD:AHEAD-1];
+  logic [AHEAD-1:STAGE_LOAD] stage_byte0;
+  logic [AHEAD-1:STAGE_LOAD] stage_byte3;
+  logic [AHEAD-1:STAGE_LOAD] stage_byte11;
+  logic [AHEAD-1:STAGE_BASE] stage_frame;
+  logic [2:0]                stage_lane [STAGE_LOAD:AHEAD-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -298,10 +299,10 @@ module link_tx
     end
   end
 
-  // lane selects
-  logic [4:0] lane_select [8];
-  logic       select_valid;
-  logic       select_last;
+  // lane selects, packed for the same reason as the stages
+  logic [7:0][4:0] lane_select;
+  logic            select_valid;
+  logic            select_last;
 
 
   always_ff @(posedge clk or negedge rst_n) begin
