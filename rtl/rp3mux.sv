@@ -430,6 +430,30 @@ module rp3mux
     .ul_pop       (ul_local_pop)
   );
 
+  // self-test windows, shared by both directions: the schedulers leave slots empty from the hold until three
+  // cycles after it, and the map ports return zero for a configuration read that meets the busy window
+  logic [2:0] hold_history;
+  logic       hold_recent;
+  logic       map_busy_delayed;
+  logic       map_busy_window;
+  logic       map_read_zero;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hold_history <= '0;
+      map_busy_delayed <= 1'b0;
+      map_busy_window <= 1'b0;
+      map_read_zero <= 1'b0;
+    end else begin
+      hold_history <= {hold_history[1:0], bist_hold};
+      map_busy_delayed <= bist_busy;
+      map_busy_window <= map_busy_delayed | bist_busy;
+      map_read_zero <= map_busy_window;
+    end
+  end
+
+  assign hold_recent = bist_hold | (|hold_history);
+
   // downlink: buffer, map, scheduler and transmitter
   logic [2:0]       dl_buf_rd_en;
   logic [8:0]       dl_buf_rd_entry;
@@ -512,7 +536,8 @@ module rp3mux
     .bist_check      (bist_check),
     .bist_expect_one (bist_expect_one),
     .bist_clear      (bist_clear),
-    .bist_fail       (dl_map_fail)
+    .bist_fail       (dl_map_fail),
+    .read_zero       (map_read_zero)
   );
 
   slot_sched u_dl_sched (
@@ -528,7 +553,7 @@ module rp3mux
     .local_valid      (dl_local_valid),
     .local_msg        (dl_local_msg),
     .local_pop        (dl_local_pop),
-    .bist_busy        (bist_hold),
+    .busy_recent      (hold_recent),
     .slot_start_map   (dn_slot_start_map),
     .frame_start_map  (dn_frame_start_map),
     .frame_start_base (dn_frame_start_base),
@@ -663,7 +688,8 @@ module rp3mux
     .bist_check      (bist_check),
     .bist_expect_one (bist_expect_one),
     .bist_clear      (bist_clear),
-    .bist_fail       (ul_map_fail)
+    .bist_fail       (ul_map_fail),
+    .read_zero       (map_read_zero)
   );
 
   slot_sched u_ul_sched (
@@ -679,7 +705,7 @@ module rp3mux
     .local_valid      (ul_local_valid),
     .local_msg        (ul_local_msg),
     .local_pop        (ul_local_pop),
-    .bist_busy        (bist_hold),
+    .busy_recent      (hold_recent),
     .slot_start_map   (up_slot_start_map),
     .frame_start_map  (up_frame_start_map),
     .frame_start_base (up_frame_start_base),

@@ -22,7 +22,8 @@ module slot_map (
   input  logic        bist_check,
   input  logic        bist_expect_one,
   input  logic        bist_clear,
-  output logic        bist_fail
+  output logic        bist_fail,
+  input  logic        read_zero
 );
 
   logic        cfg_access;
@@ -33,8 +34,6 @@ module slot_map (
   logic [31:0] pin_din;
   logic        din_clk;
   logic        read_pipe [2];
-  logic        zero_pipe [2];
-  logic        read_zero;
 
   // scheduler first, configuration in the next free cycle, ignored during the self-test
   assign cfg_ack = cfg_req & (bist_busy | ~rd_en);
@@ -93,22 +92,16 @@ module slot_map (
     .bist_fail       (bist_fail)
   );
 
-  // configuration read data three cycles after the acknowledge
+  // configuration read data three cycles after the acknowledge, zero where the self-test held the port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pipe[0] <= 1'b0;
       read_pipe[1] <= 1'b0;
-      zero_pipe[0] <= 1'b0;
-      zero_pipe[1] <= 1'b0;
       cfg_rvalid <= 1'b0;
-      read_zero <= 1'b0;
     end else begin
       read_pipe[0] <= cfg_ack & ~cfg_we;
       read_pipe[1] <= read_pipe[0];
-      zero_pipe[0] <= bist_busy;
-      zero_pipe[1] <= zero_pipe[0] | bist_busy;
       cfg_rvalid <= read_pipe[1];
-      read_zero <= zero_pipe[1];
     end
   end
 

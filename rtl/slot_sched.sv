@@ -13,7 +13,7 @@ module slot_sched
   input  logic         local_valid,
   input  logic [151:0] local_msg,
   output logic         local_pop,
-  input  logic         bist_busy,
+  input  logic         busy_recent,
   input  logic         slot_start_map,
   input  logic         frame_start_map,
   input  logic         frame_start_base,
@@ -173,23 +173,9 @@ module slot_sched
     end
   end
 
-  // self-test window: a slot whose map read or first slice falls in it is empty; a slot decided before it
-  // leaves whole when the test starts later than its last read (the buffer zeroes slices that the test kept
-  // from the macros)
-  logic [2:0] busy_history;
-  logic       busy_recent;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy_history <= '0;
-    end else begin
-      busy_history <= {busy_history[1:0], bist_busy};
-    end
-  end
-
-  assign busy_recent = bist_busy | (|busy_history);
-
-  // map entry to buffer entry, and the read of each slice
+  // map entry to buffer entry, and the read of each slice; a slot whose map read or first slice falls in the
+  // self-test window (busy_recent) is empty, and one decided before it leaves whole when the test starts later
+  // than its last read (the buffer zeroes slices that the test kept from the macros)
   logic [1:0]  source;
   logic [16:0] target_low;
   logic [22:0] target_high;
@@ -213,13 +199,13 @@ module slot_sched
 
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      buf_rd_entry <= '0;
       buf_rd_seq <= '0;
     end else begin
-      buf_rd_entry <= target_low[8:0];
       buf_rd_seq <= {target_high, target_low[15:0]};
     end
   end
+
+  assign buf_rd_entry = buf_rd_seq[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
