@@ -15,7 +15,7 @@ source $here/macro_hold.tcl
 widen_memory_hold
 set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_FIX_CELLS)
-repair_timing_helper
+repair_timing_helper -skip_size_down
 set_dont_use $::env(HOLD_FIX_CELLS)
 restore_memory_hold
 detailed_placement

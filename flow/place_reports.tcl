@@ -1,10 +1,11 @@
 # placed design as DEF, and its figures: area, worst setup paths at the slow corner
 write_def $::env(PLACED_DEF)
 
+source [file join [file dirname [info script]] place_clock.tcl]
 set report $::env(REPORTS_DIR)/place_figures.txt
 sta::redirect_file_begin $report
 report_design_area
-puts "setup at the slow corner, with derates and uncertainty"
+puts "setup at the slow corner, with derates, uncertainty and the estimated clock latencies"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary -digits 3

@@ -13,8 +13,17 @@ SIGNOFF_TIMING ?= $(PROJECT_DIR)/build/signoff/full2/timing/func/slow_1p08V_125C
 MARGIN_DATABASES = place:3_place.odb cts:4_cts.odb grt:5_1_grt.odb final:6_final.odb
 MARGIN_STAGES = $(foreach entry,$(MARGIN_DATABASES),$(firstword $(subst :, ,$(entry))))
 margin_db = $(LAYOUT_RESULTS)/$(lastword $(subst :, ,$(filter $(1):%,$(MARGIN_DATABASES))))
-MARGIN_INPUTS = $(LAYOUT_DIR)/stage_margins.tcl $(KIT_SLOW_LIBS) $(PROJECT_DIR)/constraints/rp3mux_func.sdc \
-  $(PROJECT_DIR)/constraints/rp3mux_common.sdc /opt/signoff/sdc.tcl $(KIT_PLATFORM)/setRC.tcl $(TOOLS_DIR)/tools.mk
+# the stages' estimates take the flow's layer RC
+MARGIN_RC = $(LAYOUT_DIR)/layer_rc.tcl
+MARGIN_INPUTS = $(LAYOUT_DIR)/stage_margins.tcl $(LAYOUT_DIR)/place_clock.tcl $(LAYOUT_DIR)/place.mk $(MARGIN_RC) \
+  $(KIT_SLOW_LIBS) $(PROJECT_DIR)/constraints/rp3mux_func.sdc $(PROJECT_DIR)/constraints/rp3mux_common.sdc \
+  /opt/signoff/sdc.tcl $(TOOLS_DIR)/tools.mk
+
+# placement's clock estimate, as the flow sets it
+flow_setting = $(shell sed -n 's/^export $(1) = //p' $(LAYOUT_DIR)/$(2))
+MARGIN_PLACE_CLOCK = PLACE_CLOCK_LATENCY="$(call flow_setting,PLACE_CLOCK_LATENCY,place.mk)" \
+  PLACE_MACRO_CLOCK_LATENCY="$(call flow_setting,PLACE_MACRO_CLOCK_LATENCY,place.mk)" \
+  MACRO_CLOCK_PINS="$(call flow_setting,MACRO_CLOCK_PINS,cts.mk)" STAGE_MARGINS_PLACE_CLOCK=$(LAYOUT_DIR)/place_clock.tcl
 
 margin_compare = $(PYTHON) $(LAYOUT_DIR)/stage_margins.py --ends $(MARGINS_DIR) --signoff $(SIGNOFF_TIMING)
 
@@ -28,7 +37,7 @@ $(MARGINS_DIR)/%.ends: $(MARGIN_INPUTS)
 	@mkdir -p $(MARGINS_DIR); start=$$(date +%s); \
 	STAGE_MARGINS_STAGE=$* STAGE_MARGINS_OUT=$@.new STAGE_MARGINS_DB=$(call margin_db,$*) \
 	  STAGE_MARGINS_LIBS="$(KIT_SLOW_LIBS)" STAGE_MARGINS_SDC=$(PROJECT_DIR)/constraints/rp3mux_func.sdc \
-	  STAGE_MARGINS_RC=$(KIT_PLATFORM)/setRC.tcl STAGE_MARGINS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  STAGE_MARGINS_RC=$(MARGIN_RC) STAGE_MARGINS_SPEF=$(LAYOUT_RESULTS)/6_final.spef $(MARGIN_PLACE_CLOCK) \
 	  $(call layout_run,$(LAYOUT_DIR)/stage_margins.tcl) > $(MARGINS_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(MARGINS_DIR)/$*.log; exit 1; }; \
 	grep -q "FLW-0973" $(MARGINS_DIR)/$*.log || { tail -20 $(MARGINS_DIR)/$*.log; echo "$* wrote no ends"; exit 1; }; \

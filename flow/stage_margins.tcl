@@ -1,6 +1,6 @@
 # setup slack of every end of one stage at the slow corner in the functional mode, written to
 # STAGE_MARGINS_OUT as lines of end and slack in ns. STAGE_MARGINS_STAGE is one of
-#   place   placement, ideal clocks, placement estimate
+#   place   placement, ideal clocks at the tree's estimated latency, placement estimate
 #   cts     after the tree, propagated clocks, placement estimate
 #   grt     global route, propagated clocks, global-route estimate
 #   final   routed, propagated clocks, the extracted parasitics of STAGE_MARGINS_SPEF
@@ -49,7 +49,9 @@ if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(STAGE_MARGINS_SDC)
-if {$stage ne "place"} {
+if {$stage eq "place"} {
+  source $::env(STAGE_MARGINS_PLACE_CLOCK)
+} else {
   set_propagated_clock [all_clocks]
 }
 set_operating_conditions -analysis_type on_chip_variation
