@@ -34,11 +34,6 @@ ports = ["dft_scan_in*", "dft_scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement"
 
-# registers that synthesis joins or drops from reset on
-[[retimed]]
-registers = ["u_dl_sched.*", "u_ul_sched.*", "u_dn_tx.*", "u_up_tx.*", "u_dl_map.*", "u_ul_map.*", "u_loc_in.u_dl_queue.*", "u_loc_in.u_ul_queue.*"]
-reason = "synthesis joins registers of the schedulers, transmitters and map ports that are equal from reset on, which the register-by-register comparison cannot follow; make equiv-place proves the placed netlist equal to the RTL from reset"
-
 # crossings
 [[crossing]]
 scheme = "reset"
