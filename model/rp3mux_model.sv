@@ -35,6 +35,14 @@ package rp3mux_model;
   localparam int FIFO_FLIGHT = 24;
   localparam int PATTERN_SETTLE = 14;
 
+  // a header sees a table write whose control message ended this many cycles before it at up_rx
+  localparam int TABLE_SEEN = 2;
+
+  // a slot sees a map write whose control message ended this many cycles before its first byte left, and may see
+  // one that ended up to MAP_WAIT cycles later
+  localparam int MAP_SEEN = 18;
+  localparam int MAP_WAIT = 4;
+
   typedef bit [151:0] msg_t;
 
   function automatic msg_t empty_msg();
@@ -805,6 +813,8 @@ package rp3mux_model;
     bist_window bists[$];
     longint now;
     int ambiguous_slots;
+    int table_race[TABLE_SEEN + 4];
+    int map_race[2][MAP_SEEN + 4];
     int debug;
     bit trace_frames;
     longint up_bounds_seen;
@@ -894,6 +904,7 @@ package rp3mux_model;
 
     // one upstream word, as sampled at the end of core cycle c
     function void up_word(longint c, bit valid, bit [63:0] data, bit [7:0] k);
+      bit [12:0] headers[$];
       now = c;
       up_valid[c] = valid;
       if (up_valid.exists(c - 4096))
@@ -901,14 +912,16 @@ package rp3mux_model;
       if (!valid)
         return;
       up_rx.word(data, k, real'(c), int'(cfg.regs[4][13:0]) == 0 ? 16384 : int'(cfg.regs[4][13:0]));
+      headers.delete();
       while (up_rx.header_q.size() > 0) begin
         rx_msg r;
         bit [12:0] address;
         r = up_rx.header_q.pop_front();
         address = msg_addr(r.msg);
+        headers.push_back(address);
         if (address == cfg.node)
           r.kind = KIND_CONTROL;
-        else if (cfg.hit(address, c))
+        else if (cfg.hit(address, c - TABLE_SEEN))
           r.kind = KIND_HIT;
         else
           r.kind = KIND_FORWARD;
@@ -942,6 +955,8 @@ package rp3mux_model;
             tx[1].go_loose();
         end
       end
+      foreach (headers[i])
+        note_table_race(headers[i], c);
       up_rx.lost_alignment = 0;
       up_rx.lane_changed = 0;
       while (up_rx.boundary_count > up_bounds_seen) begin
@@ -1128,28 +1143,32 @@ package rp3mux_model;
           adv = 2 * len;
         else
           adv = len / 2;
-        entry = cfg.value_at(dir == 0 ? SPACE_DL_MAP : SPACE_UL_MAP, j % len, t);
         p.entry = j % len;
-        case (entry[31:30])
-          2'b01: begin
-            if (f.base_state == BASE_VOID) begin
-              add(p, empty_msg(), null);
-            end else begin
-              rx_msg r;
-              int found;
-              found = lookup(dir, f.base + longint'(j / len) * adv + longint'(entry[15:0]), c, f, r);
-              if (found != 0)
-                add(p, r.msg, r, found == 3);
-              if (found != 1 || f.base_state == BASE_EITHER)
+        if (v == 1)
+          note_map_race(dir, p.entry, c);
+        for (int seen = 0; seen < 2; seen++) begin
+          entry = cfg.value_at(dir == 0 ? SPACE_DL_MAP : SPACE_UL_MAP, j % len, c - MAP_SEEN + seen * MAP_WAIT);
+          case (entry[31:30])
+            2'b01: begin
+              if (f.base_state == BASE_VOID) begin
                 add(p, empty_msg(), null);
+              end else begin
+                rx_msg r;
+                int found;
+                found = lookup(dir, f.base + longint'(j / len) * adv + longint'(entry[15:0]), c, f, r);
+                if (found != 0)
+                  add(p, r.msg, r, found == 3);
+                if (found != 1 || f.base_state == BASE_EITHER)
+                  add(p, empty_msg(), null);
+              end
             end
-          end
-          2'b10: begin
-            p.local_slot = 1;
-            add(p, empty_msg(), null);
-          end
-          default: add(p, empty_msg(), null);
-        endcase
+            2'b10: begin
+              p.local_slot = 1;
+              add(p, empty_msg(), null);
+            end
+            default: add(p, empty_msg(), null);
+          endcase
+        end
       end
       if (p.alternatives.size() > 1) begin
         ambiguous_slots++;
@@ -1159,6 +1178,39 @@ package rp3mux_model;
         end
       end
       return p;
+    endfunction
+
+    // table writes that change the decision of a header close behind them, by distance in cycles
+    function void note_table_race(bit [12:0] address, longint c);
+      foreach (cfg.history[i]) begin
+        cfg_change w;
+        w = cfg.history[i];
+        if (w.space != SPACE_TABLE || c - w.t < 0 || c - w.t >= TABLE_SEEN + 4)
+          continue;
+        if (cfg.hit(address, w.t - 1) != cfg.hit(address, w.t))
+          table_race[c - w.t]++;
+      end
+    endfunction
+
+    // map writes to the entry of a slot whose first byte leaves soon after them, by distance in cycles
+    function void note_map_race(int dir, int index, longint c);
+      foreach (cfg.history[i]) begin
+        cfg_change w;
+        w = cfg.history[i];
+        if (w.space != (dir == 0 ? SPACE_DL_MAP : SPACE_UL_MAP) || w.index != index)
+          continue;
+        if (c - w.t >= MAP_SEEN - MAP_WAIT - 4 && c - w.t < MAP_SEEN + 4 &&
+            w.old_value != cfg.value_at(w.space, index, w.t))
+          map_race[dir][c - w.t]++;
+      end
+    endfunction
+
+    function string race_counts(int counts[], int first);
+      string s;
+      s = "";
+      for (int d = first; d < counts.size(); d++)
+        s = {s, $sformatf(" %0d:%0d", d, counts[d])};
+      return s;
     endfunction
 
     function void add(slot_prediction p, msg_t m, rx_msg r, bit header_only = 0);

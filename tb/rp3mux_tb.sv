@@ -24,6 +24,9 @@ module rp3mux_tb;
 
   localparam int FRM_RX_DELAY = 2;
 
+  // cycles from the first cycle with bist_start high to the first with bist_done high
+  localparam int BIST_CYCLES = 5135;
+
   // cycles from the dn_rx_clk edge that samples the last byte of a buffer slice to its write in the uplink buffer,
   // as measured; it only aims the cuts of the downstream_stop run and no check uses it
   localparam int UL_WRITE_LAG = 7;
@@ -148,6 +151,8 @@ module rp3mux_tb;
   link_gen dn_gen;
   tx_checker dl_check;
   tx_checker ul_check;
+  slice_spacing dl_spacing;
+  slice_spacing ul_spacing;
   setup_t setup;
   bit [31:0] dl_map[$];
   bit [31:0] ul_map[$];
@@ -179,6 +184,7 @@ module rp3mux_tb;
   bit bist_level;
   longint bist_edge;
   bit bist_running;
+  bit bist_restart;
   bit dn_restart_armed;
   int dn_restart_lane;
   int dn_restart_group;
@@ -368,6 +374,8 @@ module rp3mux_tb;
           frm_rx !== 1'b0 || bist_done !== 1'b0)
         bench_log::error($sformatf("outputs not low in reset: loc_in_ready %b loc_out_valid %b up_tx_valid %b dn_tx_valid %b frm_rx %b bist_done %b",
                                    loc_in_ready, loc_out_valid, up_tx_valid, dn_tx_valid, frm_rx, bist_done));
+      dl_spacing.clear();
+      ul_spacing.clear();
       return;
     end
     if (core_edges < 3 && loc_in_ready !== 1'b0)
@@ -378,6 +386,8 @@ module rp3mux_tb;
       bench_log::error("control output unknown");
     dl_check.check(cyc, dn_tx_valid, dn_tx_data, dn_tx_k);
     ul_check.check(cyc, up_tx_valid, up_tx_data, up_tx_k);
+    dl_spacing.step(cyc, dn_tx_valid, dn_tx_data, dn_tx_k);
+    ul_spacing.step(cyc, up_tx_valid, up_tx_data, up_tx_k);
     check_frm_rx();
     check_bist();
   endfunction
@@ -400,7 +410,8 @@ module rp3mux_tb;
   function automatic void check_bist();
     if (!bist_running)
       return;
-    if (cyc < bist_edge + 2)
+    // bist_done falls in the second cycle after the edge
+    if (cyc < bist_edge + 3)
       return;
     if (bist_done === 1'b1) begin
       bist_running = 0;
@@ -408,8 +419,16 @@ module rp3mux_tb;
       bench_log::note($sformatf("BIST done after %0d cycles, bist_fail %b", cyc - bist_edge, bist_fail));
       if (bist_fail !== 8'h00)
         bench_log::error($sformatf("bist_fail is %b", bist_fail));
-      if (cyc - bist_edge < 4000 || cyc - bist_edge > 8000)
-        bench_log::error($sformatf("BIST took %0d cycles", cyc - bist_edge));
+      if (cyc != bist_edge + 1 + BIST_CYCLES)
+        bench_log::error($sformatf("bist_done rose %0d cycles after the edge at bist_start, expected %0d",
+                                   cyc - bist_edge - 1, BIST_CYCLES));
+      // an edge in the cycle before bist_done rises starts the next test at once
+      if (bist_restart) begin
+        bist_restart = 0;
+        bist_running = 1;
+        bist_edge = cyc - 2;
+        model.bist_begin(cyc - 1);
+      end
     end else if (bist_done !== 1'b0) begin
       bench_log::error("bist_done unknown while BIST runs");
     end else if (cyc - bist_edge > 9000) begin
@@ -1081,6 +1100,10 @@ module rp3mux_tb;
     wait_sent();
     wait_cycles(3 * frame);
 
+    table_writes_met();
+    map_writes_met(frame);
+    wait_cycles(frame);
+
     // unknown opcodes and spaces
     send(up_traffic.control(8'h00, 8'h00, 16'd0, 32'd99));
     send(up_traffic.control(8'h07, 8'h01, 16'd0, 32'd99));
@@ -1151,6 +1174,113 @@ module rp3mux_tb;
     if (model.cfg.reads_discarded != 2)
       bench_log::error($sformatf("bench: %0d reads discarded", model.cfg.reads_discarded));
     spread_all = 1;
+  endtask
+
+  // message index within its group of the next message the upstream generator starts
+  function automatic int next_up_message();
+    int index;
+    if (up_gen.pos <= 0)
+      return 0;
+    index = up_gen.pos - 1;
+    if (index % 19 == 0)
+      return index / 19;
+    return index / 19 + 1 == GROUP_MSGS ? 0 : index / 19 + 1;
+  endfunction
+
+  // Table writes, each followed at once by messages to the address it enables or disables. Where the header of the
+  // next message ends in the write's last word or the word after it, the old entry decides.
+  task automatic table_writes_met();
+    for (int i = 0; i < 32; i++) begin
+      bit [12:0] address;
+      address = 13'h1500 + 13'(i % 4);
+      send(wr(8'h01, 16'd14, {1'b1, 2'b0, 13'h1FFF, 3'b0, address}));
+      repeat (2) send(random_msg(address));
+      send(wr(8'h01, 16'd14, 32'd0));
+      repeat (2) send(random_msg(address));
+      `WAIT_UNTIL(up_traffic.inject.size() == 0, 4000, "table writes to leave")
+      wait_cycles(dice::range(0, 7));
+    end
+    wait_sent();
+  endtask
+
+  // Map writes placed so that a slot using the entry leaves 12 to 21 cycles after the write's last byte. A downlink
+  // slot leaves DL_DELAY cycles after its incoming slot, so the write goes two or three messages after a forwarded
+  // message whose slot uses the written entry, with DL_DELAY stepped from 27 to 33. The uplink entry is the one of
+  // the up_tx slot due 12 to 19 cycles after the write.
+  task automatic map_writes_met(int frame);
+    bit [31:0] dl_saved[$];
+    bit [31:0] ul_saved[$];
+    dl_saved = dl_map;
+    ul_saved = ul_map;
+    for (int round = 0; round < 14; round++) begin
+      int period;
+      int first;
+      int writes;
+      real last_byte;
+      period = round % 2 == 0 ? 2 : 3;
+
+      // each new DL_DELAY moves the downlink slots against the writes by one cycle
+      if (period == 2) begin
+        wait_sent();
+        `WAIT_UNTIL(real'(cyc) == model.up_rx.bounds[model.up_rx.bounds.size() - 1].tc + model.cfg.regs[0] + 4, 2 * frame,
+                    "a quiet point for the DL_DELAY write")
+        send(wr(8'h00, 16'd0, 32'd27 + 32'(round / 2)));
+        wait_sent();
+        wait_cycles(frame);
+      end
+      `WAIT_UNTIL(up_traffic.inject.size() == 0 && up_gen.pos > 0, 4000, "the upstream generator")
+      first = next_up_message();
+      last_byte = real'(cyc) + 0.2 * real'(((19 - (up_gen.pos - 1) % 19) % 19) + 19);
+      writes = 0;
+      for (int i = 0; i < GROUP_MSGS; i++) begin
+        int slot;
+        int lead;
+        int entry;
+        slot = (first + i) % GROUP_MSGS;
+        lead = period == 2 ? 3 : 2;
+        if (i % period != period - 1 || i < lead) begin
+          send(up_traffic.forward_msg());
+        end else if (writes++ % 2 == 0) begin
+          entry = (slot + GROUP_MSGS - lead) % GROUP_MSGS;
+          if (dl_saved[entry][31:30] != 2'b01)
+            entry = (entry + GROUP_MSGS - period) % GROUP_MSGS;
+          dl_map[entry] = dl_map[entry][31:30] == 2'b01 ? blank() : dl_saved[entry];
+          send(wr(8'h02, 16'(entry), dl_map[entry]));
+        end else begin
+          int offset;
+          offset = int'(modulo(longint'(last_byte + 0.2 * 19 * i) + 12 + round % 8 - model.tx[1].cur.start, frame));
+          entry = -1;
+          for (int d = 0; d < 4 && entry < 0; d++) begin
+            entry = slot_in_word(offset + d, setup.up_tx_lane, 0);
+            if (entry < 0)
+              entry = slot_in_word(offset - d, setup.up_tx_lane, 0);
+          end
+          if (entry < 0 || ul_saved[entry % ul_map.size()][31:30] != 2'b01) begin
+            send(up_traffic.forward_msg());
+            continue;
+          end
+          entry %= ul_map.size();
+          ul_map[entry] = ul_map[entry][31:30] == 2'b01 ? blank() : ul_saved[entry];
+          send(wr(8'h03, 16'(entry), ul_map[entry]));
+        end
+      end
+      wait_cycles(dice::range(0, 40));
+    end
+    wait_sent();
+    dl_map = dl_saved;
+    ul_map = ul_saved;
+    write_maps();
+    wait_sent();
+  endtask
+
+  // bist_start high for ten cycles from the given cycle on
+  task automatic pulse_bist_start(longint first);
+    `WAIT_UNTIL(cyc >= first - 1, 10000, "the cycle before a bist_start pulse")
+    if (cyc != first - 1)
+      bench_log::error($sformatf("bench: bist_start pulse planned for cycle %0d, now %0d", first, cyc));
+    bist_level = 1;
+    wait_cycles(10);
+    bist_level = 0;
   endtask
 
   task automatic start_bist();
@@ -1370,14 +1500,44 @@ module rp3mux_tb;
     wait_cycles(200);
     send(rd(8'h00, 16'd11));
     send(rd(8'h03, 16'd0));
+    // MAP_VALID written while the test runs is cleared when it ends
+    send(wr(8'h00, 16'd8, 32'd3));
     wait_sent();
+
+    // edges while the test runs are ignored, up to two cycles before bist_done rises
+    wait_cycles(1000);
+    pulse_bist_start(cyc + 1);
+    `WAIT_UNTIL(cyc == bist_edge + BIST_CYCLES - 2, 9000, "the end of the test")
+    pulse_bist_start(bist_edge + BIST_CYCLES - 1);
     `WAIT_UNTIL(!bist_running, 9000, "BIST to finish")
+    wait_cycles(20);
+    if (bist_done !== 1'b1)
+      bench_log::error("bist_done fell after an edge two cycles before it rose");
     wait_cycles(3 * frame);
     write_maps();
     send(wr(8'h00, 16'd8, 32'd3));
     wait_sent();
     reads_auto = 1;
     wait_cycles(4 * frame);
+
+    // an edge in the cycle before bist_done rises starts another test, so bist_done is high for one cycle
+    reads_auto = 0;
+    up_traffic.reads_ok = 0;
+    `WAIT_UNTIL(model.responses.size() == 0, 3000, "responses to drain")
+    start_bist();
+    `WAIT_UNTIL(cyc == bist_edge + BIST_CYCLES - 1, 9000, "the end of the test")
+    bist_restart = 1;
+    pulse_bist_start(bist_edge + BIST_CYCLES);
+    wait_cycles(2);
+    if (bist_done !== 1'b0)
+      bench_log::error("bist_done still high after an edge in the cycle before it rose");
+    `WAIT_UNTIL(!bist_running, 9000, "the restarted BIST to finish")
+    wait_cycles(frame);
+    write_maps();
+    send(wr(8'h00, 16'd8, 32'd3));
+    wait_sent();
+    reads_auto = 1;
+    wait_cycles(2 * frame);
     drain();
     spread_all = 1;
   endtask
@@ -1561,6 +1721,15 @@ module rp3mux_tb;
                                 dl_check.young_reads, ul_check.young_reads));
     bench_log::note($sformatf("loc_out: %0d hits; loc_in: %0d messages; %0d control messages; %0d slots with two outcomes",
                               loc_out_count, loc_in_count, model.ctrl_count, model.ambiguous_slots));
+    bench_log::note($sformatf("slot bytes 0, 3 or 11 in consecutive cycles: %0d times at dn_tx, %0d at up_tx",
+                              dl_spacing.pairs, ul_spacing.pairs));
+    if (model.table_race.sum() > 0)
+      bench_log::note($sformatf("headers that a table write decided, by cycles after the write:%s",
+                                model.race_counts(model.table_race, 0)));
+    foreach (model.map_race[dir])
+      if (model.map_race[dir].sum() > 0)
+        bench_log::note($sformatf("%s slots of a rewritten map entry, by cycles after the write:%s", dir == 0 ? "dn_tx" : "up_tx",
+                                  model.race_counts(model.map_race[dir], MAP_SEEN - MAP_WAIT - 4)));
     if (dl_check.slots_checked == 0 || ul_check.slots_checked == 0)
       bench_log::error("no slot was checked");
     if (bench_log::errors > 0) begin
@@ -1595,6 +1764,7 @@ module rp3mux_tb;
     bist_level = 0;
     bist_edge = 0;
     bist_running = 0;
+    bist_restart = 0;
     dn_restart_armed = 0;
     dn_restart_lane = 0;
     dn_restart_group = 0;
@@ -1627,6 +1797,8 @@ module rp3mux_tb;
     dn_traffic = new(NODE);
     dl_check = new(0, model);
     ul_check = new(1, model);
+    dl_spacing = new("dn_tx");
+    ul_spacing = new("up_tx");
     sync_extra = -1;
     loc_first_cycle = -1;
     rst_n = 0;

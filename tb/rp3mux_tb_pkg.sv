@@ -653,4 +653,76 @@ package rp3mux_tb_pkg;
     endfunction
   endclass
 
+  // Byte positions of a transmit port, found from its K characters alone. A slice of the forwarding buffer is read a
+  // fixed number of cycles before the word that carries its first byte (byte 0, 3 or 11 of the message) leaves. Such
+  // words come in consecutive cycles only where a frame start event cuts a slot, and two such pairs never come within
+  // PAIR_GAP cycles, so no slice is read in three consecutive cycles or in two pairs close together, which is what a
+  // write held in the buffer's pre-stage would need to wait a second time.
+  class slice_spacing;
+    localparam int PAIR_GAP = 16;
+    localparam int FIRST_BYTE[3] = '{0, 3, 11};
+    string name;
+    int words;
+    int comma;
+    bit carried[3];
+    longint pair_at[3];
+    longint pairs;
+
+    function new(string name);
+      this.name = name;
+      clear();
+    endfunction
+
+    function void clear();
+      words = -1;
+      foreach (carried[s]) begin
+        carried[s] = 0;
+        pair_at[s] = -PAIR_GAP;
+      end
+    endfunction
+
+    function void step(longint c, logic valid, logic [63:0] data, logic [7:0] k);
+      bit now[3];
+      int found;
+      foreach (now[s])
+        now[s] = 0;
+      if (valid === 1'b1 && !$isunknown(k)) begin
+        found = -1;
+        for (int l = 7; l >= 0; l--)
+          if (k[l])
+            found = l;
+        for (int l = 0; l < 8; l++) begin
+          int offset;
+          if (found >= 0 && l >= found)
+            offset = l - found;
+          else if (words >= 0)
+            offset = (8 * words + l - comma) % GROUP_BYTES;
+          else
+            continue;
+          if (offset == 0)
+            continue;
+          foreach (FIRST_BYTE[s])
+            if ((offset - 1) % 19 == FIRST_BYTE[s])
+              now[s] = 1;
+        end
+        if (found >= 0) begin
+          words = 1;
+          comma = found;
+        end else if (words >= 0) begin
+          words++;
+        end
+      end
+      foreach (now[s]) begin
+        if (now[s] && carried[s]) begin
+          pairs++;
+          if (c - pair_at[s] < PAIR_GAP)
+            bench_log::error($sformatf("%s carries byte %0d of a slot in consecutive cycles again %0d cycles after the last pair",
+                                       name, FIRST_BYTE[s], c - pair_at[s]));
+          pair_at[s] = c;
+        end
+        carried[s] = now[s];
+      end
+    endfunction
+  endclass
+
 endpackage
