@@ -77,3 +77,13 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - n/a
      - n/a
      - ``007_stage_margins.rst``
+   * - 008
+     - 80fbd21 to fc881ea
+     - RTL comparison of the synthesized netlist, without ``[[retimed]]``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 648,744 at synthesis
+     - ``008_retimed_registers.rst``
