@@ -1,4 +1,4 @@
-"""Compare the global-route estimate of a layer RC file with extraction of the routed block.
+"""Compare an estimate of the routed block's wires with their extraction, both at sign-off's slow corner.
 
 Each side is a pair of figure files written by flow/rc_fit.tcl: STEM.nets (net, wire capacitance in fF)
 and STEM.ends (setup end, slack in ns). Exits 1 on a limit missed or on figures that can't be compared.

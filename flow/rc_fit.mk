@@ -1,60 +1,79 @@
-# Layer RC of the global-route estimate fitted to extraction of the routed block. Include after
-# flow/flow.mk and flow/handoff.mk. The fitted file is committed as flow/layer_rc.tcl; the stages keep the
-# platform's values until the layout settings take it up.
+# Layer RC of the flow's estimates, fitted to OpenRCX extraction of the routed block at sign-off's slow
+# corner. Include after flow/flow.mk and flow/handoff.mk. make rc-fit rewrites flow/layer_rc.tcl, which
+# every layout stage sources in place of the platform's setRC.tcl.
 
 RC_FIT_DIR ?= $(PROJECT_DIR)/build/rcfit
 RC_FIT_THREADS ?= 4
 RC_LAYERS = $(LAYOUT_DIR)/layer_rc.tcl
 PLATFORM_RC = $(KIT_PLATFORM)/setRC.tcl
+RC_RULES = $(KIT_PLATFORM)/rcx_patterns.rules
 GLOBAL_ROUTE_DB = $(LAYOUT_RESULTS)/5_1_grt.odb
-RC_EXTRACTED = $(RC_FIT_DIR)/extracted
-RC_SETTINGS = RC_FIT_BASE=$(PLATFORM_RC) RC_FIT_LIBS="$(KIT_SLOW_LIBS)" RC_FIT_SDC=$(PROJECT_DIR)/constraints/rp3mux_func.sdc
-RC_INPUTS = $(LAYOUT_DIR)/rc_fit.tcl $(KIT_SLOW_LIBS) $(PROJECT_DIR)/constraints/rp3mux_func.sdc \
-  $(PROJECT_DIR)/constraints/rp3mux_common.sdc /opt/signoff/sdc.tcl $(TOOLS_DIR)/tools.mk
+RC_REFERENCE = $(RC_FIT_DIR)/reference
 
-$(GLOBAL_ROUTE_DB): $(FINAL_GDS)
-	@test -f $@
+# sign-off extracts with the nominal rules and scales all capacitance by this at the slow corner
+RC_SLOW_SCALE = 1.12
 
-# $(call rc_run,STEP,LOG,SETTINGS) runs one step of the fit on a layout database
+RC_SETTINGS = RC_FIT_LIBS="$(KIT_SLOW_LIBS)" RC_FIT_SDC=$(PROJECT_DIR)/constraints/rp3mux_func.sdc \
+  RC_FIT_SCALE=$(RC_SLOW_SCALE) RC_FIT_BASE=$(PLATFORM_RC) RC_FIT_RULES=$(RC_RULES) RC_FIT_TECH_LEF=$(KIT_TECH_LEF)
+RC_INPUTS = $(LAYOUT_DIR)/rc_fit.tcl $(KIT_SLOW_LIBS) $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS) $(RC_RULES) \
+  $(PROJECT_DIR)/constraints/rp3mux_func.sdc $(PROJECT_DIR)/constraints/rp3mux_common.sdc /opt/signoff/sdc.tcl \
+  $(TOOLS_DIR)/tools.mk
+
+# the routed layout is read where the flow left it, and never rebuilt from here
+RC_LAYOUT = $(FINAL_DEF) $(FINAL_DB) $(GLOBAL_ROUTE_DB)
+rc_layout_check = @for file in $(RC_LAYOUT); do test -f $$file || { echo "no $$file: make route first"; exit 1; }; done
+
+# $(call rc_run,STEP,LOG,SETTINGS,COMMAND) runs one step of the fit, by default in the router
 rc_run = @mkdir -p $(RC_FIT_DIR); start=$$(date +%s); \
-  RC_FIT_STEP=$(1) $(RC_SETTINGS) $(3) $(call layout_run,$(LAYOUT_DIR)/rc_fit.tcl) > $(RC_FIT_DIR)/$(2).log 2>&1 \
+  RC_FIT_STEP=$(1) $(RC_SETTINGS) $(3) $(or $(4),$(call layout_run,$(LAYOUT_DIR)/rc_fit.tcl)) > $(RC_FIT_DIR)/$(2).log 2>&1 \
   || { tail -20 $(RC_FIT_DIR)/$(2).log; exit 1; }; echo "$(2) took $$(( $$(date +%s) - start )) s"
 
-# $(call rc_measure,LAYERS,STEM) writes the estimate's figures with the layer RC of a file
+# $(call rc_measure,LAYERS,STEM,ESTIMATE) writes the figures of an estimate with the RC of a file
 rc_measure = $(call rc_run,measure,$(notdir $(2)),RC_FIT_DB=$(GLOBAL_ROUTE_DB) RC_FIT_LAYERS=$(1) \
-  RC_FIT_REFERENCE=$(RC_EXTRACTED) RC_FIT_OUT=$(2))
+  RC_FIT_ESTIMATE=$(3) RC_FIT_REFERENCE=$(RC_REFERENCE) RC_FIT_OUT=$(2))
 
-rc_compare = $(PYTHON) $(LAYOUT_DIR)/rc_compare.py --extracted $(RC_EXTRACTED)
+rc_compare = $(PYTHON) $(LAYOUT_DIR)/rc_compare.py --extracted $(RC_REFERENCE)
 
 .PHONY: rc-fit rc-check rc-check-case
 rc-fit rc-check rc-check-case $(RC_FIT_DIR)/%: THREADS = $(RC_FIT_THREADS)
 
-# extraction of the routed block with the platform's rules, as in the flow's final report
-$(RC_FIT_DIR)/stamps/extracted.sha: $(FINAL_DB) $(KIT_PLATFORM)/rcx_patterns.rules $(RC_INPUTS) FORCE
-	$(call content_stamp,$(LAYOUT_VERSION))
-$(RC_EXTRACTED).ends: $(RC_FIT_DIR)/stamps/extracted.sha
-	$(call rc_run,extract,extracted,RC_FIT_DB=$(FINAL_DB) RC_FIT_RULES=$(KIT_PLATFORM)/rcx_patterns.rules \
-	  RC_FIT_OUT=$(RC_EXTRACTED))
+# reference: OpenRCX as sign-off runs it, on the routed DEF, then timed at slow with the scaled capacitance
+$(RC_FIT_DIR)/stamps/reference.sha: $(RC_INPUTS) FORCE
+	$(rc_layout_check)
+	@mkdir -p $(@D)
+	@( echo '$(LAYOUT_VERSION) $(RC_SLOW_SCALE)'; sha256sum $(sort $(filter-out FORCE,$^)) $(FINAL_DEF) $(FINAL_DB) ) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of the reference changed"; fi
+$(RC_REFERENCE).ends: $(RC_FIT_DIR)/stamps/reference.sha
+	$(call rc_run,extract,extracted,RC_FIT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" RC_FIT_DEF=$(FINAL_DEF) \
+	  RC_FIT_OUT=$(RC_FIT_DIR)/extracted,openroad -no_init -threads $(THREADS) -exit $(LAYOUT_DIR)/rc_fit.tcl)
+	$(call rc_run,reference,reference,RC_FIT_DB=$(FINAL_DB) RC_FIT_SPEF=$(RC_FIT_DIR)/extracted.spef RC_FIT_OUT=$(RC_REFERENCE))
 
-# the fit starts from the platform's values, which are also measured for comparison
-rc-fit: $(RC_EXTRACTED).ends $(GLOBAL_ROUTE_DB) $(PLATFORM_RC) $(LAYOUT_DIR)/rc_compare.py
-	$(call rc_measure,$(PLATFORM_RC),$(RC_FIT_DIR)/platform)
-	$(call rc_run,fit,fitted,RC_FIT_DB=$(GLOBAL_ROUTE_DB) RC_FIT_LAYERS=$(PLATFORM_RC) RC_FIT_RULES=$(KIT_PLATFORM)/rcx_patterns.rules \
-	  RC_FIT_REFERENCE=$(RC_EXTRACTED) RC_FIT_OUT=$(RC_FIT_DIR)/fitted RC_FIT_RESULT=$(RC_FIT_DIR)/layer_rc.tcl)
-	-@$(rc_compare) --estimate $(RC_FIT_DIR)/platform --name "platform values"
-	@$(rc_compare) --estimate $(RC_FIT_DIR)/fitted --name "fitted values"
+# the fit, with the platform's values and the placement estimate measured beside it; a fit that differs
+# from flow/layer_rc.tcl replaces it
+rc-fit: $(RC_REFERENCE).ends $(LAYOUT_DIR)/rc_compare.py
+	$(rc_layout_check)
+	$(call rc_measure,$(PLATFORM_RC),$(RC_FIT_DIR)/platform,global_routing)
+	$(call rc_run,fit,fitted,RC_FIT_DB=$(GLOBAL_ROUTE_DB) RC_FIT_REFERENCE=$(RC_REFERENCE) RC_FIT_OUT=$(RC_FIT_DIR)/fitted \
+	  RC_FIT_RESULT=$(RC_FIT_DIR)/layer_rc.tcl)
+	$(call rc_measure,$(RC_FIT_DIR)/layer_rc.tcl,$(RC_FIT_DIR)/fitted_placement,placement)
+	-@$(rc_compare) --estimate $(RC_FIT_DIR)/platform --name "setRC.tcl, global route"
+	-@$(rc_compare) --estimate $(RC_FIT_DIR)/fitted_placement --name "fit, placement estimate"
+	-@$(rc_compare) --estimate $(RC_FIT_DIR)/fitted --name "fit, global route"
 	@if cmp -s $(RC_FIT_DIR)/layer_rc.tcl $(RC_LAYERS); then echo "flow/layer_rc.tcl is up to date"; \
-	  else echo "the fit differs from flow/layer_rc.tcl: copy $(RC_FIT_DIR)/layer_rc.tcl over it to take it up"; fi
+	  else diff -u $(RC_LAYERS) $(RC_FIT_DIR)/layer_rc.tcl; cp $(RC_FIT_DIR)/layer_rc.tcl $(RC_LAYERS); \
+	  echo "flow/layer_rc.tcl rewritten with the fit above"; fi
 
 # the committed values against extraction
-rc-check: $(RC_EXTRACTED).ends $(GLOBAL_ROUTE_DB) $(RC_LAYERS) $(LAYOUT_DIR)/rc_compare.py
-	$(call rc_measure,$(RC_LAYERS),$(RC_FIT_DIR)/committed)
+rc-check: $(RC_REFERENCE).ends $(RC_LAYERS) $(LAYOUT_DIR)/rc_compare.py
+	$(rc_layout_check)
+	$(call rc_measure,$(RC_LAYERS),$(RC_FIT_DIR)/committed,global_routing)
 	@$(rc_compare) --estimate $(RC_FIT_DIR)/committed --name flow/layer_rc.tcl
 
 # the check must fail on the committed values with every layer's capacitance raised by a quarter
 RC_SCALED = $(RC_FIT_DIR)/cases/scaled_layer_rc
-rc-check-case: $(RC_EXTRACTED).ends $(GLOBAL_ROUTE_DB) $(RC_LAYERS) $(LAYOUT_DIR)/rc_compare.py
+rc-check-case: $(RC_REFERENCE).ends $(RC_LAYERS) $(LAYOUT_DIR)/rc_compare.py
+	$(rc_layout_check)
 	@mkdir -p $(dir $(RC_SCALED))
 	$(PYTHON) $(PROJECT_DIR)/tests/cases/scaled_layer_rc.py $(RC_LAYERS) 1.25 $(RC_SCALED).tcl
-	$(call rc_measure,$(RC_SCALED).tcl,$(RC_SCALED))
+	$(call rc_measure,$(RC_SCALED).tcl,$(RC_SCALED),global_routing)
 	$(call failing_check,$(rc_compare) --estimate $(RC_SCALED) --name scaled,$(RC_SCALED)_check,FAIL overall capacitance error)

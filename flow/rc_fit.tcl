@@ -1,20 +1,25 @@
-# layer RC of the global-route estimate against extraction of the routed block, at the slow corner with
-# the functional constraints. RC_FIT_STEP is one of
-#   extract  extracted parasitics of RC_FIT_DB: net capacitance and the worst setup ends
-#   measure  the estimate from the global routes of RC_FIT_DB with the layer RC in RC_FIT_LAYERS
-#   fit      the same estimate with layer RC fitted to the extracted figures in RC_FIT_REFERENCE,
-#            starting from RC_FIT_LAYERS, written to RC_FIT_RESULT
-# Figures go to RC_FIT_OUT.nets (net, wire capacitance in fF) and RC_FIT_OUT.ends (end, setup slack in ns).
-
 set step $::env(RC_FIT_STEP)
 set out $::env(RC_FIT_OUT)
 set end_count 200
+
+# extraction as sign-off makes it: OpenRCX, nominal rules, the technology LEF's cut resistance
+if {$step eq "extract"} {
+  foreach lef $::env(RC_FIT_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(RC_FIT_DEF)
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RC_FIT_RULES)
+  write_spef $out.spef
+  exit
+}
 
 foreach lib $::env(RC_FIT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(RC_FIT_DB)
 set corner [sta::cmd_corner]
+set scale $::env(RC_FIT_SCALE)
 
 # figures of a parasitic view
 proc write_nets {file} {
@@ -60,6 +65,48 @@ proc read_figures {file} {
   return $figures
 }
 
+# sum of the resistors of each net in a SPEF file, in ohm, by the net's name
+proc spef_resistance {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*R_UNIT\s+1\s+OHM\s*$} $text]} {
+    utl::error FLW 1008 "$file gives no resistance unit of 1 OHM"
+  }
+  set names {}
+  set sums {}
+  set net ""
+  set section ""
+  foreach line [split $text \n] {
+    set first [lindex $line 0]
+    switch -glob -- $first {
+      \*D_NET {
+        set net [lindex $line 1]
+        if {[dict exists $names $net]} {
+          set net [dict get $names $net]
+        }
+        set net [string map {\\ {}} $net]
+        dict set sums $net 0.0
+        set section ""
+      }
+      \*RES {
+        set section res
+      }
+      \*END - \*CAP - \*CONN {
+        set section ""
+      }
+      default {
+        if {$section eq "res" && [llength $line] == 4} {
+          dict set sums $net [expr {[dict get $sums $net] + [lindex $line 3]}]
+        } elseif {$net eq "" && [regexp {^(\*\d+)\s+(\S+)$} $line -> index name]} {
+          dict set names $index $name
+        }
+      }
+    }
+  }
+  return $sums
+}
+
 # setup ends as the stage reports judge them: flip-flops, memories and outputs. The clock gates' latches
 # borrow time and read a slack of 0 either way, so they are left out.
 proc setup_ends {} {
@@ -89,11 +136,19 @@ proc read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
-# extracted reference
-if {$step eq "extract"} {
-  define_process_corner -ext_model_index 0 slow
-  extract_parasitics -ext_model_file $::env(RC_FIT_RULES)
-  write_spef $out.spef
+# reference: sign-off's slow corner scales all of the nominal extraction's capacitance, and its 200 worst
+# setup ends are compared
+if {$step eq "reference"} {
+  set channel [open $::env(RC_FIT_SPEF)]
+  set text [read $channel]
+  close $channel
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    utl::error FLW 978 "$::env(RC_FIT_SPEF) gives no capacitance unit of 1 PF"
+  }
+  set channel [open $out.spef w]
+  puts -nonewline $channel $text
+  close $channel
+  unset text
   read_spef $out.spef
   read_constraints
 
@@ -113,7 +168,30 @@ if {$step eq "extract"} {
   }
   write_nets $out.nets
   write_ends $out.ends $ends
-  utl::info FLW 982 "extracted figures in $out.nets and $out.ends"
+  set channel [open $out.res w]
+  dict for {name ohms} [spef_resistance $::env(RC_FIT_SPEF)] {
+    puts $channel [format "%s %.3f" $name $ohms]
+  }
+  close $channel
+  utl::info FLW 982 "extracted figures in $out.nets, $out.ends and $out.res"
+  exit
+}
+
+set reference $::env(RC_FIT_REFERENCE)
+set ends {}
+foreach {name slack} [read_figures $reference.ends] {
+  lappend ends $name [find_end $name]
+  set extracted_slack($name) $slack
+}
+read_constraints
+
+# an estimate with the RC of a file
+if {$step eq "measure"} {
+  source $::env(RC_FIT_LAYERS)
+  estimate_parasitics -$::env(RC_FIT_ESTIMATE)
+  write_nets $out.nets
+  write_ends $out.ends $ends
+  utl::info FLW 983 "estimated figures in $out.nets and $out.ends"
   exit
 }
 
@@ -141,86 +219,116 @@ proc record_layer {args} {
   }
 }
 proc ignore {args} {}
+
+# values are nominal; the capacitance is scaled to the slow corner as it is set
 proc apply_layers {values} {
+  global scale
   foreach name [dict keys $values] {
     set kind [expr {[string match *Via* $name] ? "-via" : "-layer"}]
-    set options {}
-    foreach {key option} {r -resistance c -capacitance} {
-      if {[dict exists $values $name $key]} {
-        lappend options $option [dict get $values $name $key]
-      }
+    set options [list -resistance [dict get $values $name r]]
+    if {[dict exists $values $name c]} {
+      lappend options -capacitance [expr {[dict get $values $name c] * $scale}]
     }
     set_layer_rc $kind $name {*}$options
   }
 }
 
-set reference $::env(RC_FIT_REFERENCE)
-set ends {}
-foreach {name slack} [read_figures $reference.ends] {
-  lappend ends $name [find_end $name]
-  set extracted_slack($name) $slack
+proc apply_wires {values} {
+  global scale
+  foreach kind {-signal -clock} {
+    set_wire_rc $kind -h_resistance [dict get $values h r] -h_capacitance [expr {[dict get $values h c] * $scale}] \
+      -v_resistance [dict get $values v r] -v_capacitance [expr {[dict get $values v c] * $scale}]
+  }
 }
 
-# the platform's settings first, wire RC included, then the layer RC under test
-source $::env(RC_FIT_BASE)
-set start [dict merge [read_layers $::env(RC_FIT_BASE)] [read_layers $::env(RC_FIT_LAYERS)]]
-apply_layers $start
-estimate_parasitics -global_routing
-read_constraints
-
-if {$step eq "measure"} {
-  write_nets $out.nets
-  write_ends $out.ends $ends
-  utl::info FLW 983 "estimated figures in $out.nets and $out.ends"
-  exit
+# resistance in the extraction rules: each metal over the layer below at its one width, in ohm per nm,
+# which is kohm per um. The rules count the routing layers from 1.
+proc rules_resistance {file} {
+  set tech [ord::get_db_tech]
+  set values {}
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {[regexp {^Metal (\d+) RESOVER 0\s*$} [lindex $lines $index] -> level]} {
+      set row [lindex $lines [expr {$index + 2}]]
+      if {[llength $row] != 4} {
+        utl::error FLW 1007 "$file: no resistance after [lindex $lines $index]"
+      }
+      dict set values [[$tech findRoutingLayer $level] getName] [lindex $row 3]
+    }
+  }
+  return $values
 }
 
-# capacitance: the estimate is linear in each layer's capacitance, so each layer's share of every net is
-# found with the others near zero, and the scale factors are fitted by least squares over the nets
-foreach {name cap} [read_figures $reference.nets] {
-  set extracted_cap($name) $cap
+# resistance of one cut of each cut layer in the technology LEF, in ohm, which extraction takes too.
+# The database's own figures can't stand in, since the router replaces them.
+proc lef_cut_resistance {file} {
+  set values {}
+  set channel [open $file]
+  set layer ""
+  set cut 0
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    }
+  }
+  close $channel
+  return $values
 }
+
+# start: the rules' resistance, the technology's cut resistance and the platform's capacitance; layers
+# that the platform leaves out are not fitted
+set platform [read_layers $::env(RC_FIT_BASE)]
+set rules [rules_resistance $::env(RC_FIT_RULES)]
+set cuts [lef_cut_resistance $::env(RC_FIT_TECH_LEF)]
+set tech [ord::get_db_tech]
+set start {}
+foreach name [dict keys $platform] {
+  if {[string match *Via* $name]} {
+    if {![dict exists $cuts $name]} {
+      utl::error FLW 1001 "the technology LEF gives no resistance for $name"
+    }
+    dict set start $name r [expr {[dict get $cuts $name] / 1000.0}]
+  } else {
+    if {![dict exists $rules $name]} {
+      utl::error FLW 1006 "the extraction rules give no resistance for $name"
+    }
+    dict set start $name r [dict get $rules $name]
+    dict set start $name c [dict get $platform $name c]
+  }
+}
+foreach name [dict keys $start] {
+  utl::info FLW 1005 [format "%s: resistance %.4f ohm%s in the rules or LEF, %.4f in setRC.tcl" $name \
+    [expr {[dict get $start $name r] * 1000}] [expr {[string match *Via* $name] ? "" : " per um"}] \
+    [expr {[dict get $platform $name r] * 1000}]]
+}
+
 set nets {}
 foreach net [get_nets *] {
-  set name [get_full_name $net]
-  if {[info exists extracted_cap($name)] && ![$net is_power] && ![$net is_ground]} {
+  if {![$net is_power] && ![$net is_ground]} {
     lappend nets $net
   }
 }
-set layers {}
-foreach name [dict keys $start] {
-  if {[dict exists $start $name c]} {
-    lappend layers $name
-  }
+proc net_caps {} {
+  global nets corner
+  return [lmap net $nets {expr {[$net wire_capacitance $corner max] * 1e15}}]
 }
-set least 1e-10
-foreach layer $layers {
-  set trial $start
-  foreach other $layers {
-    if {$other ne $layer} {
-      dict set trial $other c $least
-    }
-  }
-  apply_layers $trial
-  estimate_parasitics -global_routing
-  set share($layer) {}
-  set total 0.0
-  foreach net $nets {
-    set cap [expr {[$net wire_capacitance $corner max] * 1e15}]
-    lappend share($layer) $cap
-    set total [expr {$total + $cap}]
-  }
-  utl::info FLW 984 [format "%s carries %.1f pF of the estimate" $layer [expr {$total / 1000}]]
+proc net_resistance {} {
+  global nets out
+  estimate_parasitics -global_routing -spef_file $out.share.spef
+  set sums [spef_resistance $out.share.spef]
+  file delete $out.share.spef
+  return [lmap net $nets {dict get $sums [get_full_name $net]}]
 }
 
-# normal equations over the layers that carry capacitance; a layer whose fit goes negative keeps its
-# start value and the others are fitted again
-set free {}
-foreach layer $layers {
-  if {[dict get $start $layer c] > 10 * $least} {
-    lappend free $layer
-  }
-}
+# least squares by the normal equations, with Gauss-Jordan elimination
 proc solve {matrix vector} {
   set size [llength $vector]
   for {set column 0} {$column < $size} {incr column} {
@@ -252,146 +360,219 @@ proc solve {matrix vector} {
   }
   return $result
 }
-set targets {}
-foreach net $nets {
-  lappend targets $extracted_cap([get_full_name $net])
-}
-set fixed_part [lrepeat [llength $nets] 0.0]
-foreach layer $layers {
-  if {$layer ni $free} {
-    set index 0
-    foreach cap $share($layer) {
-      lset fixed_part $index [expr {[lindex $fixed_part $index] + $cap}]
-      incr index
-    }
-  }
-}
-while {[llength $free] > 0} {
+proc least_squares {columns targets} {
   set matrix {}
   set vector {}
-  foreach first $free {
+  foreach first $columns {
     set row {}
-    foreach second $free {
+    foreach second $columns {
       set sum 0.0
-      foreach a $share($first) b $share($second) {
+      foreach a $first b $second {
         set sum [expr {$sum + $a * $b}]
       }
       lappend row $sum
     }
     lappend matrix $row
     set sum 0.0
-    foreach a $share($first) target $targets fixed $fixed_part {
-      set sum [expr {$sum + $a * ($target - $fixed)}]
+    foreach a $first target $targets {
+      set sum [expr {$sum + $a * $target}]
     }
     lappend vector $sum
   }
-  set scales [solve $matrix $vector]
-  set negative ""
-  foreach layer $free scale $scales {
-    if {$scale <= 0 && $negative eq ""} {
-      set negative $layer
+  return [solve $matrix $vector]
+}
+
+# scale factors on the start values of groups of layers, one factor a group, fitted by least squares over
+# the nets. The estimate is linear in each layer's value, so each group's share of every net is measured
+# with the others near zero; layers in no group keep their start values, and their part is taken off the
+# targets. A factor that comes out negative leaves its group at the start value, and the others are fitted
+# again. The shares are kept in the array share, by the group's first name.
+proc fit_shares {groups key measure targets} {
+  global start share
+  set least 1e-10
+  set members [concat {*}$groups]
+  set fixed [lmap name [dict keys $start] {
+    expr {[dict exists $start $name $key] && $name ni $members ? $name : [continue]}
+  }]
+  if {[llength $fixed] > 0} {
+    set trial $start
+    foreach name $members {
+      dict set trial $name $key $least
+    }
+    apply_layers $trial
+    set targets [lmap target $targets part [$measure] {expr {$target - $part}}]
+  }
+  set shared {}
+  foreach group $groups {
+    set name [lindex $group 0]
+    set trial $start
+    foreach other [dict keys $start] {
+      if {$other ni $group && [dict exists $trial $other $key]} {
+        dict set trial $other $key $least
+      }
+    }
+    apply_layers $trial
+    set share($name) [$measure]
+    set total [tcl::mathop::+ {*}$share($name)]
+    utl::info FLW 984 [format "%s carries %.1f %s of the estimate" [join $group {, }] \
+      [expr {$key eq "c" ? $total / 1000 : $total / 1e6}] [expr {$key eq "c" ? "pF" : "Mohm"}]]
+    if {$total > 1e-3 * [tcl::mathop::+ {*}$targets]} {
+      lappend shared $name
+    } else {
+      utl::info FLW 1004 "[join $group {, }] carries no share of the global routes and keeps its start value"
     }
   }
-  if {$negative eq ""} break
-  utl::warn FLW 985 "$negative fits a negative capacitance and keeps its start value"
-  set free [lsearch -all -inline -not -exact $free $negative]
-  set index 0
-  foreach cap $share($negative) {
-    lset fixed_part $index [expr {[lindex $fixed_part $index] + $cap}]
-    incr index
+  set remainder $targets
+  foreach group $groups {
+    set name [lindex $group 0]
+    if {$name ni $shared} {
+      set remainder [lmap target $remainder part $share($name) {expr {$target - $part}}]
+    }
   }
-}
-
-if {[llength $free] == 0} {
-  utl::error FLW 979 "no layer is left to fit the capacitance with"
-}
-
-# the per-net fit sets the layers' proportions; one common factor then makes the totals agree
-set fitted $start
-foreach layer $free scale $scales {
-  dict set fitted $layer c [expr {[dict get $start $layer c] * $scale}]
-}
-set estimated_total 0.0
-foreach layer $layers {
-  set factor [expr {[dict get $fitted $layer c] / [dict get $start $layer c]}]
-  foreach cap $share($layer) {
-    set estimated_total [expr {$estimated_total + $factor * $cap}]
+  set factors {}
+  while {[llength $shared] > 0} {
+    set scales [least_squares [lmap name $shared {set share($name)}] $remainder]
+    set negative ""
+    foreach name $shared factor $scales {
+      if {$factor <= 0 && $negative eq ""} {
+        set negative $name
+      }
+    }
+    if {$negative eq ""} {
+      foreach name $shared factor $scales {
+        dict set factors $name $factor
+      }
+      break
+    }
+    utl::warn FLW 985 "$negative fits a negative value and keeps its start value"
+    set shared [lsearch -all -inline -not -exact $shared $negative]
+    set remainder [lmap target $remainder part $share($negative) {expr {$target - $part}}]
   }
-}
-set extracted_total [tcl::mathop::+ {*}$targets]
-set common [expr {$extracted_total / $estimated_total}]
-foreach layer $free {
-  dict set fitted $layer c [expr {[dict get $fitted $layer c] * $common}]
-}
-foreach layer $layers {
-  utl::info FLW 986 [format "%s capacitance scale %.3f" $layer \
-    [expr {[dict get $fitted $layer c] / [dict get $start $layer c]}]]
+  if {[dict size $factors] == 0} {
+    utl::error FLW 979 "no layer is left to fit with"
+  }
+  return $factors
 }
 
-# resistance: one scale factor for every layer and via, searched on the slack of the compared ends. The
-# ends' slack can't tell the layers apart, and a search per layer drifts to values no layer has. The
-# score is the worst difference plus the mean one.
-proc score {values} {
-  global ends extracted_slack
-  apply_layers $values
+# capacitance: the least squares set the layers' proportions, and one common factor then makes the
+# totals agree
+foreach {name cap} [read_figures $reference.nets] {
+  set extracted_cap($name) $cap
+}
+set cap_targets [lmap net $nets {
+  set name [get_full_name $net]
+  if {![info exists extracted_cap($name)]} {
+    utl::error FLW 1003 "the net $name has no extracted capacitance"
+  }
+  set extracted_cap($name)
+}]
+set layers [lsearch -all -inline -not [dict keys $start] *Via*]
+proc global_route_caps {} {
   estimate_parasitics -global_routing
-  set worst 0.0
+  return [net_caps]
+}
+set cap_factors [fit_shares [lmap name $layers {list $name}] c global_route_caps $cap_targets]
+set estimated_total 0.0
+foreach name $layers {
+  set factor [expr {[dict exists $cap_factors $name] ? [dict get $cap_factors $name] : 1.0}]
+  set estimated_total [expr {$estimated_total + $factor * [tcl::mathop::+ {*}$share($name)]}]
+}
+set common [expr {[tcl::mathop::+ {*}$cap_targets] / $estimated_total}]
+set fitted $start
+dict for {name factor} $cap_factors {
+  dict set fitted $name c [expr {[dict get $start $name c] * $factor * $common}]
+  set length($name) [expr {[tcl::mathop::+ {*}$share($name)] * 1e-3 / ([dict get $start $name c] * $scale)}]
+}
+
+# resistance: the layers keep the rules' values, which extraction of the routed wires reproduces, and one
+# factor on the LEF's cut resistance is fitted by the same least squares on each net's sum of resistors.
+# The global routes count more cuts than the router places.
+foreach {name ohms} [read_figures $reference.res] {
+  set extracted_res($name) $ohms
+}
+set res_targets [lmap net $nets {
+  set name [get_full_name $net]
+  if {![info exists extracted_res($name)]} {
+    utl::error FLW 1002 "the net $name has no extracted resistance"
+  }
+  set extracted_res($name)
+}]
+set vias [lsearch -all -inline [dict keys $start] *Via*]
+set res_groups [list $vias]
+set res_factors [fit_shares $res_groups r net_resistance $res_targets]
+foreach group $res_groups {
+  set factor [expr {[dict exists $res_factors [lindex $group 0]] ? [dict get $res_factors [lindex $group 0]] : 1.0}]
+  foreach name $group {
+    dict set fitted $name r [expr {[dict get $start $name r] * $factor}]
+  }
+}
+
+# placement estimate: resistance and capacitance along x and y are the means of the fitted layers in that
+# direction, weighted by their global-route length; one common factor on the capacitance then makes the
+# placement estimate's total agree with extraction
+set wires {}
+foreach direction {h v} {
   set sum 0.0
-  foreach {name end} $ends {
-    set slack [end_slack $end]
-    if {$slack eq ""} {
-      return 1e9
-    }
-    set difference [expr {abs($slack - $extracted_slack($name))}]
-    set worst [expr {max($worst, $difference)}]
-    set sum [expr {$sum + $difference}]
+  foreach key {r c} {
+    set weighted($key) 0.0
   }
-  return [expr {$worst + $sum / ([llength $ends] / 2)}]
-}
-proc scaled {values factor} {
-  foreach name [dict keys $values] {
-    if {[dict exists $values $name r]} {
-      dict set values $name r [expr {[dict get $values $name r] * $factor}]
+  foreach name [array names length] {
+    set horizontal [expr {[[$tech findLayer $name] getDirection] eq "HORIZONTAL"}]
+    if {$horizontal == ($direction eq "h")} {
+      set sum [expr {$sum + $length($name)}]
+      foreach key {r c} {
+        set weighted($key) [expr {$weighted($key) + $length($name) * [dict get $fitted $name $key]}]
+      }
     }
   }
-  return $values
-}
-
-set best $fitted
-set best_score [score $best]
-utl::info FLW 987 [format "score with fitted capacitance %.4f ns" $best_score]
-foreach factor {0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.1 1.25 1.5 2.0} {
-  set trial [scaled $fitted $factor]
-  set trial_score [score $trial]
-  utl::info FLW 988 [format "resistance x%.2f scores %.4f ns" $factor $trial_score]
-  if {$trial_score < $best_score} {
-    set best $trial
-    set best_score $trial_score
+  foreach key {r c} {
+    dict set wires $direction $key [expr {$weighted($key) / $sum}]
   }
 }
+apply_wires $wires
+estimate_parasitics -placement
+set wire_common [expr {[tcl::mathop::+ {*}$cap_targets] / [tcl::mathop::+ {*}[net_caps]]}]
+foreach direction {h v} {
+  dict set wires $direction c [expr {[dict get $wires $direction c] * $wire_common}]
+}
 
-# fitted layer RC and its figures
+# fitted RC and its figures
 set channel [open $::env(RC_FIT_RESULT) w]
-puts $channel "# Generated by flow/rc_fit.tcl (make rc-fit): layer RC for the global-route estimate, fitted to"
-puts $channel "# extraction of the routed block with [file tail $::env(RC_FIT_RULES)] at the slow corner."
-puts $channel "# Source it after the platform's [file tail $::env(RC_FIT_BASE)]. Each line ends with its scale factors on"
-puts $channel "# [file tail $::env(RC_FIT_LAYERS)]. The stages do not use it until the layout settings take it up."
-foreach name [dict keys $best] {
+puts $channel "# Generated by flow/rc_fit.tcl (make rc-fit) from [file tail $::env(RC_FIT_DB)] and the OpenRCX extraction of the"
+puts $channel "# routed block with [file tail $::env(RC_FIT_RULES)]; do not edit. The capacitance is the nominal fit times $scale,"
+puts $channel "# sign-off's factor at the slow corner, and serves every corner, since the router's global-route estimate"
+puts $channel "# leaves its own routes when the corners differ. Each line ends with its factors on the rules' (layers)"
+puts $channel "# and the LEF's (vias) resistance and on the capacitance of the platform's setRC.tcl."
+foreach name [dict keys $fitted] {
   set kind [expr {[string match *Via* $name] ? "-via" : "-layer"}]
-  set line "set_layer_rc $kind $name"
-  set note {}
-  foreach {key option label} {r -resistance R c -capacitance C} {
-    if {[dict exists $best $name $key]} {
-      append line [format " %s %.5E" $option [dict get $best $name $key]]
-      lappend note [format "%s x%.3f" $label [expr {[dict get $best $name $key] / [dict get $start $name $key]}]]
-    }
+  set line [format "set_layer_rc %s %s -resistance %.5E" $kind $name [dict get $fitted $name r]]
+  set note [format "R x%.3f" [expr {[dict get $fitted $name r] / [dict get $start $name r]}]]
+  if {[dict exists $fitted $name c]} {
+    append line [format " -capacitance %.5E" [expr {[dict get $fitted $name c] * $scale}]]
+    append note [format ", C x%.3f" [expr {[dict get $fitted $name c] / [dict get $start $name c]}]]
   }
-  puts $channel "$line ;# [join $note {, }]"
+  puts $channel "$line ;# $note"
+}
+foreach kind {signal clock} {
+  puts $channel [format "set_wire_rc -%s -h_resistance %.5E -h_capacitance %.5E -v_resistance %.5E -v_capacitance %.5E" \
+    $kind [dict get $wires h r] [expr {[dict get $wires h c] * $scale}] [dict get $wires v r] \
+    [expr {[dict get $wires v c] * $scale}]]
 }
 close $channel
 
-apply_layers $best
+foreach name [dict keys $fitted] {
+  utl::info FLW 986 [format "%s: resistance %.4f ohm%s (x%.3f)%s" $name [expr {[dict get $fitted $name r] * 1000}] \
+    [expr {[string match *Via* $name] ? "" : " per um"}] [expr {[dict get $fitted $name r] / [dict get $start $name r]}] \
+    [expr {[dict exists $fitted $name c] ? [format ", nominal capacitance %.4f fF per um (x%.3f)" \
+      [expr {[dict get $fitted $name c] * 1000}] [expr {[dict get $fitted $name c] / [dict get $start $name c]}]] : ""}]]
+}
+foreach direction {h v} {
+  utl::info FLW 987 [format "placement wires along %s: resistance %.4f ohm per um, nominal capacitance %.4f fF per um" \
+    [expr {$direction eq "h" ? "x" : "y"}] [expr {[dict get $wires $direction r] * 1000}] \
+    [expr {[dict get $wires $direction c] * 1000}]]
+}
+source $::env(RC_FIT_RESULT)
 estimate_parasitics -global_routing
 write_nets $out.nets
 write_ends $out.ends $ends
-utl::info FLW 989 "fitted layer RC in $::env(RC_FIT_RESULT)"
+utl::info FLW 989 "fitted RC in $::env(RC_FIT_RESULT)"
