@@ -28,6 +28,9 @@ export CTS_BUF_LIST = $(shell cat $(CELL_LISTS)/clock_tree.txt)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# wire RC of every estimate, fitted to extraction of the routed block (make rc-fit)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # stage settings
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk

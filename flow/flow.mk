@@ -95,7 +95,7 @@ $(LAYOUT_RESULTS)/2_floorplan.sdc: $(FLOORPLAN_DB)
 
 # placement: global placement, scan stitch, repair, detailed placement
 PLACE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk place.mk global_place_post.tcl scan_stitch.tcl port_buffers.tcl \
-  place_reports.tcl) $(TOOLS_DIR)/tools.mk
+  place_reports.tcl layer_rc.tcl) $(TOOLS_DIR)/tools.mk
 $(STAMPS)/place.sha: $(FLOORPLAN_DB) $(LAYOUT_RESULTS)/2_floorplan.sdc $(PLACE_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(PLACED_DEF): $(STAMPS)/place.sha
@@ -115,7 +115,7 @@ layout_pictures = PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)
 
 # clock tree: trees of both clocks, early memory clock, setup and hold repair at both corners
 CTS_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk cts.mk cts_pre.tcl cts_post.tcl macro_clock.tcl macro_hold.tcl \
-  stage_reports.tcl macro_timing.tcl picture.tcl) $(TOOLS_DIR)/tools.mk
+  stage_reports.tcl macro_timing.tcl picture.tcl layer_rc.tcl) $(TOOLS_DIR)/tools.mk
 $(STAMPS)/cts.sha: $(PLACE_DB) $(LAYOUT_RESULTS)/3_place.sdc $(SDC_FILES) $(CELL_LIST_FILES) $(CTS_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(CTS_DEF): $(STAMPS)/cts.sha
@@ -130,7 +130,7 @@ $(CTS_DB) $(LAYOUT_RESULTS)/4_cts.sdc: $(CTS_DEF)
 # routing: global route with repair and antenna repair, detailed route, fill, final netlist, DEF, SDC
 # and the merged GDS
 ROUTE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk cts.mk route.mk tracks.tcl fastroute.tcl global_route_pre.tcl \
-  global_route_post.tcl macro_hold.tcl final_reports.tcl stage_reports.tcl macro_timing.tcl picture.tcl) $(TOOLS_DIR)/tools.mk
+  global_route_post.tcl macro_hold.tcl final_reports.tcl stage_reports.tcl macro_timing.tcl picture.tcl layer_rc.tcl) $(TOOLS_DIR)/tools.mk
 $(STAMPS)/route.sha: $(CTS_DB) $(LAYOUT_RESULTS)/4_cts.sdc $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(FINAL_GDS): $(STAMPS)/route.sha

@@ -1,3 +1,7 @@
+# detailed placement sources the platform's setRC.tcl again, so the figures take the flow's RC back first
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
 # placed design as DEF, and its figures: area, worst setup paths at the slow corner
 write_def $::env(PLACED_DEF)
 
