@@ -10,6 +10,10 @@ if {$::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
 }
 
+# port delays are compared without common path pessimism removal, which leaves the clock arrivals alone
+sta::set_crpr_enabled 0
+source [file join [file dirname [info script]] handoff_sdc_ports.tcl]
+
 puts "reading $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
 puts "read $::env(CHECK_SDC)"
@@ -17,5 +21,4 @@ puts "read $::env(CHECK_SDC)"
 set_propagated_clock [all_clocks]
 write_sdc -digits 6 $::env(CHECK_APPLIED)
 
-source [file join [file dirname [info script]] handoff_sdc_ports.tcl]
 write_port_delays $::env(CHECK_PORTS)

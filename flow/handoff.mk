@@ -145,9 +145,14 @@ $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(cal
   handoff_mode_sdc,$(mode)),$(HANDOFF_DIR)/rp3mux_$(mode)_$(corner).sdc))))
 
 # constraints of the timing views: the flow's, whose scan enable is free so that the scan paths get arcs, without
-# the outside driver, the clock uncertainty and the derates, which the chip's own constraints give
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,views,$(corner),$(FLOW_SDC),$(HANDOFF_WORK)/$(strip \
-  rp3mux_views_$(corner).sdc),--views)))
+# the outside driver, the clock uncertainty and the derates, which the chip's own constraints give. Their budgets
+# take the functional mode's reference registers, because holding the scan enable leaves the clock tree alone.
+define handoff_views_sdc
+$(HANDOFF_WORK)/rp3mux_views_$(1).sdc: $(HANDOFF_WORK)/sdc_func_$(1).references $(FLOW_SDC) $(LAYOUT_DIR)/views_sdc.py
+	$(PYTHON) $(LAYOUT_DIR)/views_sdc.py $(FLOW_SDC) $$< $(1) $$@.new --views
+	@mv -f $$@.new $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views_sdc,$(corner))))
 
 # timing view of each corner, each in a session of its own: with several corners loaded, a view can take
 # another corner's clock-to-output

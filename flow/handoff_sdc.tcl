@@ -7,6 +7,10 @@ foreach lef $::env(HANDOFF_LEFS) {
 read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
 
+# port delays are compared without common path pessimism removal, which leaves the clock arrivals alone
+sta::set_crpr_enabled 0
+source [file join [file dirname [info script]] handoff_sdc_ports.tcl]
+
 # the mode's constraints with the budgets following the built tree, as sign-off reads them
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
@@ -48,5 +52,4 @@ dict for {clock pins} $references {
 }
 close $channel
 
-source [file join [file dirname [info script]] handoff_sdc_ports.tcl]
 write_port_delays $::env(HANDOFF_PORTS)

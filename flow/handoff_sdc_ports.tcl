@@ -1,8 +1,10 @@
 # port delays as the timer applies them: the arrival at each input for each clock, and the slack at each
-# input and output, all without common path pessimism removal, which a plain budget cannot get; an input
-# whose worst setup path ends at a latch is marked, because the latch can borrow time
+# input and output; an input whose worst setup path ends at a latch is marked, because the latch can borrow
+# time. Common path pessimism removal must be off, because a plain budget cannot get it.
 proc write_port_delays {file_name} {
-  sta::set_crpr_enabled 0
+  if {[sta::crpr_enabled]} {
+    error "write_port_delays: common path pessimism removal is on"
+  }
   sta::worst_slack_cmd max
 
   # worst setup slack of the paths from each input into a latch
@@ -51,7 +53,6 @@ proc write_port_delays {file_name} {
     puts $channel "output [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
   }
   close $channel
-  sta::set_crpr_enabled 1
 }
 
 proc compare_names {first second} {
