@@ -4,15 +4,15 @@
 # leaves its own routes when the corners differ. Each line ends with its factors on the rules' (layers)
 # and the LEF's (vias) resistance and on the capacitance of the platform's setRC.tcl.
 set_layer_rc -layer Metal1 -resistance 6.87500E-04 -capacitance 1.12000E-10 ;# R x1.000, C x1.000
-set_layer_rc -layer Metal2 -resistance 4.40000E-04 -capacitance 1.53661E-04 ;# R x1.000, C x0.811
-set_layer_rc -layer Metal3 -resistance 4.40000E-04 -capacitance 1.97318E-04 ;# R x1.000, C x0.964
-set_layer_rc -layer Metal4 -resistance 4.40000E-04 -capacitance 1.44920E-04 ;# R x1.000, C x0.777
-set_layer_rc -layer Metal5 -resistance 4.40000E-04 -capacitance 1.57170E-04 ;# R x1.000, C x1.637
-set_layer_rc -via Via1 -resistance 1.69189E-02 ;# R x0.846
-set_layer_rc -via Via2 -resistance 1.69189E-02 ;# R x0.846
-set_layer_rc -via Via3 -resistance 1.69189E-02 ;# R x0.846
-set_layer_rc -via Via4 -resistance 1.69189E-02 ;# R x0.846
-set_layer_rc -via TopVia1 -resistance 3.38377E-03 ;# R x0.846
-set_layer_rc -via TopVia2 -resistance 1.86107E-03 ;# R x0.846
-set_wire_rc -signal -h_resistance 4.40000E-04 -h_capacitance 1.86078E-04 -v_resistance 4.40000E-04 -v_capacitance 1.60276E-04
-set_wire_rc -clock -h_resistance 4.40000E-04 -h_capacitance 1.86078E-04 -v_resistance 4.40000E-04 -v_capacitance 1.60276E-04
+set_layer_rc -layer Metal2 -resistance 4.40000E-04 -capacitance 1.49618E-04 ;# R x1.000, C x0.790
+set_layer_rc -layer Metal3 -resistance 4.40000E-04 -capacitance 1.83342E-04 ;# R x1.000, C x0.895
+set_layer_rc -layer Metal4 -resistance 4.40000E-04 -capacitance 1.47340E-04 ;# R x1.000, C x0.790
+set_layer_rc -layer Metal5 -resistance 4.40000E-04 -capacitance 1.66532E-04 ;# R x1.000, C x1.734
+set_layer_rc -via Via1 -resistance 1.71003E-02 ;# R x0.855
+set_layer_rc -via Via2 -resistance 1.71003E-02 ;# R x0.855
+set_layer_rc -via Via3 -resistance 1.71003E-02 ;# R x0.855
+set_layer_rc -via Via4 -resistance 1.71003E-02 ;# R x0.855
+set_layer_rc -via TopVia1 -resistance 3.42006E-03 ;# R x0.855
+set_layer_rc -via TopVia2 -resistance 1.88104E-03 ;# R x0.855
+set_wire_rc -signal -h_resistance 4.40000E-04 -h_capacitance 1.86333E-04 -v_resistance 4.40000E-04 -v_capacitance 1.58958E-04
+set_wire_rc -clock -h_resistance 4.40000E-04 -h_capacitance 1.86333E-04 -v_resistance 4.40000E-04 -v_capacitance 1.58958E-04

@@ -59,9 +59,9 @@ rc-fit: $(RC_REFERENCE).ends $(LAYOUT_DIR)/rc_compare.py
 	-@$(rc_compare) --estimate $(RC_FIT_DIR)/platform --name "setRC.tcl, global route"
 	-@$(rc_compare) --estimate $(RC_FIT_DIR)/fitted_placement --name "fit, placement estimate"
 	-@$(rc_compare) --estimate $(RC_FIT_DIR)/fitted --name "fit, global route"
-	@if cmp -s $(RC_FIT_DIR)/layer_rc.tcl $(RC_LAYERS); then echo "flow/layer_rc.tcl is up to date"; \
+	@if cmp -s $(RC_FIT_DIR)/layer_rc.tcl $(RC_LAYERS); then echo "$(RC_LAYERS) is up to date"; \
 	  else diff -u $(RC_LAYERS) $(RC_FIT_DIR)/layer_rc.tcl; cp $(RC_FIT_DIR)/layer_rc.tcl $(RC_LAYERS); \
-	  echo "flow/layer_rc.tcl rewritten with the fit above"; fi
+	  echo "$(RC_LAYERS) rewritten with the fit above"; fi
 
 # the committed values against extraction
 rc-check: $(RC_REFERENCE).ends $(RC_LAYERS) $(LAYOUT_DIR)/rc_compare.py
