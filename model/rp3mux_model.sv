@@ -43,6 +43,25 @@ package rp3mux_model;
   localparam int MAP_SEEN = 18;
   localparam int MAP_WAIT = 4;
 
+  // a slot sees MAP_VALID as written this many cycles before it left
+  localparam int VALID_SEEN = 10;
+
+  // a frame boundary takes a DL_DELAY or UL_DELAY written this many cycles before its word or pulse
+  localparam int DELAY_SEEN = 3;
+
+  // a boundary is not used while the frame start of an earlier one is due this many cycles or more later
+  localparam int START_DUE = 12;
+
+  // slots that leave from this many cycles after the cycle before the bist_start edge to this many cycles after
+  // bist_done rises are empty
+  localparam int BIST_FIRST_EMPTY = 6;
+  localparam int BIST_LAST_EMPTY = 7;
+
+  // a local message is in its queue this many cycles after it was accepted, and a local slot takes the queue as it
+  // stands this many cycles before it leaves
+  localparam int LOCAL_QUEUED = 2;
+  localparam int LOCAL_TAKEN = 3;
+
   typedef bit [151:0] msg_t;
 
   function automatic msg_t empty_msg();
@@ -604,6 +623,7 @@ package rp3mux_model;
     rx_msg sources[$];
     bit header_only[$];
     bit local_slot;
+    int local_views;
     int entry;
   endclass
 
@@ -815,6 +835,10 @@ package rp3mux_model;
     int ambiguous_slots;
     int table_race[TABLE_SEEN + 4];
     int map_race[2][MAP_SEEN + 4];
+    int valid_race[2][VALID_SEEN + 4];
+    int delay_race[2][DELAY_SEEN + 5];
+    int queued[2][longint];
+    int waiting_responses[longint];
     int debug;
     bit trace_frames;
     longint up_bounds_seen;
@@ -862,13 +886,6 @@ package rp3mux_model;
       if (!up_valid.exists(c))
         return 0;
       return up_valid[c];
-    endfunction
-
-    function bit bist_at(longint t);
-      foreach (bists[i])
-        if (t >= bists[i].start && t < bists[i].stop)
-          return 1;
-      return 0;
     endfunction
 
     function int frame_cycles();
@@ -964,8 +981,9 @@ package rp3mux_model;
         up_bounds_seen++;
         ev = new;
         ev.boundary_tc = up_rx.bounds[up_rx.bounds.size() - 1].tc;
-        ev.cycle = longint'(ev.boundary_tc) + longint'(cfg.regs[0][20:0]);
-        tx[0].events.push_back(ev);
+        ev.cycle = longint'(ev.boundary_tc) + longint'(delay_for(0, longint'(ev.boundary_tc)));
+        if (!start_due(0, longint'(ev.boundary_tc)))
+          tx[0].events.push_back(ev);
         up_boundary_cycles.push_back(longint'(ev.boundary_tc));
       end
     endfunction
@@ -986,9 +1004,10 @@ package rp3mux_model;
       if (sync_fly.step(c, pulse, frame_cycles())) begin
         tx_event ev;
         ev = new;
-        ev.cycle = c + longint'(cfg.regs[1][20:0]);
+        ev.cycle = c + longint'(delay_for(1, c));
         ev.boundary_tc = real'(c);
-        tx[1].events.push_back(ev);
+        if (!start_due(1, c))
+          tx[1].events.push_back(ev);
         sync_boundary_cycles.push_back(c);
       end
     endfunction
@@ -1118,6 +1137,13 @@ package rp3mux_model;
       longint views[2];
       p = new;
       p.entry = -1;
+      foreach (bists[i]) begin
+        if (c >= bists[i].start + BIST_FIRST_EMPTY && c <= bists[i].stop + BIST_LAST_EMPTY) begin
+          add(p, empty_msg(), null);
+          return p;
+        end
+      end
+      note_valid_race(dir, c);
       views[0] = c - CFG_EARLY;
       views[1] = c - CFG_LATE;
       foreach (views[v]) begin
@@ -1129,8 +1155,8 @@ package rp3mux_model;
         int adv;
         bit [31:0] entry;
         t = views[v];
-        mv = cfg.value_at(SPACE_REG, 8, t);
-        if (!mv[dir] || bist_at(t)) begin
+        mv = cfg.value_at(SPACE_REG, 8, c - VALID_SEEN);
+        if (!mv[dir]) begin
           add(p, empty_msg(), null);
           continue;
         end
@@ -1164,6 +1190,7 @@ package rp3mux_model;
             end
             2'b10: begin
               p.local_slot = 1;
+              p.local_views++;
               add(p, empty_msg(), null);
             end
             default: add(p, empty_msg(), null);
@@ -1178,6 +1205,80 @@ package rp3mux_model;
         end
       end
       return p;
+    endfunction
+
+    // a frame start event still due for a boundary at the pins in cycle b
+    function bit start_due(int dir, longint b);
+      return tx[dir].events.size() > 0 && tx[dir].events[tx[dir].events.size() - 1].cycle - START_DUE >= b;
+    endfunction
+
+    // delay for a frame boundary whose word or pulse is at the pins in cycle b
+    function int delay_for(int dir, longint b);
+      for (int i = cfg.history.size() - 1; i >= 0; i--) begin
+        cfg_change w;
+        w = cfg.history[i];
+        if (w.space == SPACE_REG && w.index == dir && b - w.t >= 0 && b - w.t < DELAY_SEEN + 5 &&
+            w.old_value != cfg.value_at(SPACE_REG, dir, w.t))
+          delay_race[dir][b - w.t]++;
+      end
+      return int'(cfg.value_at(SPACE_REG, dir, b - DELAY_SEEN) & 32'h1F_FFFF);
+    endfunction
+
+    // MAP_VALID writes close in front of a slot that they change
+    function void note_valid_race(int dir, longint c);
+      foreach (cfg.history[i]) begin
+        cfg_change w;
+        bit [31:0] now;
+        w = cfg.history[i];
+        if (w.space != SPACE_REG || w.index != 8 || c - w.t < VALID_SEEN - 4 || c - w.t >= VALID_SEEN + 4)
+          continue;
+        now = cfg.value_at(SPACE_REG, 8, w.t);
+        if (w.old_value[dir] != now[dir])
+          valid_race[dir][c - w.t]++;
+      end
+    endfunction
+
+    // messages waiting for each local queue, sampled every cycle
+    function void sample_queues(longint c);
+      queued[0][c] = dl_local.size();
+      queued[1][c] = ul_local.size() + responses.size();
+      waiting_responses[c] = responses.size();
+      foreach (queued[d])
+        if (queued[d].exists(c - 4096))
+          queued[d].delete(c - 4096);
+      if (waiting_responses.exists(c - 4096))
+        waiting_responses.delete(c - 4096);
+    endfunction
+
+    // A message for one queue waits in the skid register behind one for the other queue only while that queue is
+    // full, which takes five messages for it in the model (a message is counted here until its slot has left), or
+    // while read responses enter the uplink queue ahead of it.
+    function bit queue_free_run(int other, longint t0, longint t1, output bit responses_seen);
+      responses_seen = 0;
+      for (longint t = t0; t <= t1; t++) begin
+        if (queued[other].exists(t) && queued[other][t] > 4)
+          return 0;
+        if (waiting_responses.exists(t) && waiting_responses[t] > 0)
+          responses_seen = 1;
+      end
+      return 1;
+    endfunction
+
+    // a local slot that left empty in cycle c although its queue held a message by then
+    function string missed_local(int dir, longint c);
+      longint due;
+      bit responses_seen;
+      due = c - LOCAL_TAKEN - LOCAL_QUEUED;
+      if (dir == 0) begin
+        if (dl_local.size() > 0 && queue_free_run(1, dl_local[0].t, c - LOCAL_TAKEN, responses_seen) &&
+            dl_local[0].t <= due - (responses_seen ? 4 : 0))
+          return $sformatf("local message %s accepted in cycle %0d", hex_msg(dl_local[0].msg), dl_local[0].t);
+        return "";
+      end
+      if (ul_local.size() > 0 && queue_free_run(0, ul_local[0].t, c - LOCAL_TAKEN, responses_seen) &&
+          ul_local[0].t <= due)
+        return $sformatf("local message %s accepted in cycle %0d", hex_msg(ul_local[0].msg), ul_local[0].t);
+      return "";
     endfunction
 
     // table writes that change the decision of a header close behind them, by distance in cycles

@@ -384,6 +384,7 @@ module rp3mux_tb;
       bench_log::error("loc_in_ready not high at the third rising edge after reset");
     if ($isunknown({loc_in_ready, loc_out_valid, frm_rx, bist_done}))
       bench_log::error("control output unknown");
+    model.sample_queues(cyc);
     dl_check.check(cyc, dn_tx_valid, dn_tx_data, dn_tx_k);
     ul_check.check(cyc, up_tx_valid, up_tx_data, up_tx_k);
     dl_spacing.step(cyc, dn_tx_valid, dn_tx_data, dn_tx_k);
@@ -427,7 +428,7 @@ module rp3mux_tb;
         bist_restart = 0;
         bist_running = 1;
         bist_edge = cyc - 2;
-        model.bist_begin(cyc - 1);
+        model.bist_begin(cyc - 2);
       end
     end else if (bist_done !== 1'b0) begin
       bench_log::error("bist_done unknown while BIST runs");
@@ -1103,6 +1104,9 @@ module rp3mux_tb;
     table_writes_met();
     map_writes_met(frame);
     wait_cycles(frame);
+    reads_behind_writes();
+    valid_writes_met(frame);
+    delay_writes_at_boundaries(frame);
 
     // unknown opcodes and spaces
     send(up_traffic.control(8'h00, 8'h00, 16'd0, 32'd99));
@@ -1186,6 +1190,105 @@ module rp3mux_tb;
       return index / 19;
     return index / 19 + 1 == GROUP_MSGS ? 0 : index / 19 + 1;
   endfunction
+
+  // cycle in which the last byte of the next message that the upstream generator starts arrives
+  function automatic longint up_traffic_arrival();
+    int ahead;
+    int pc;
+    longint t;
+    int m;
+    m = next_up_message();
+    ahead = m == 0 && up_gen.pos > 1 ? GROUP_BYTES - up_gen.pos + 19 : 19 * m + 19 - up_gen.pos;
+    pc = up_gen.pc;
+    for (t = cyc + 1; t < cyc + 400; t++) begin
+      if (up_gen.pattern[pc]) begin
+        if (ahead < 8)
+          return t;
+        ahead -= 8;
+      end
+      pc = (pc + 1) % up_gen.period;
+    end
+    return -1;
+  endfunction
+
+  // a read directly behind a write of the same register, table entry or map entry returns the new value
+  task automatic reads_behind_writes();
+    bit [31:0] value;
+    `WAIT_UNTIL(model.responses.size() == 0, 4000, "responses to drain")
+    send(wr(8'h01, 16'd13, {1'b0, 2'b0, 13'(dice::word()), 3'b0, 13'(dice::word())}));
+    send(rd(8'h01, 16'd13));
+    send(wr(8'h00, 16'd12, 32'd1));
+    send(rd(8'h00, 16'd12));
+    wait_sent();
+    `WAIT_UNTIL(model.responses.size() == 0, 4000, "responses to drain")
+    dl_map[6] = fwd(6);
+    ul_map[6] = fwd(6);
+    send(wr(8'h02, 16'd6, dl_map[6]));
+    send(rd(8'h02, 16'd6));
+    wait_sent();
+    `WAIT_UNTIL(model.responses.size() == 0, 4000, "responses to drain")
+    send(wr(8'h03, 16'd6, ul_map[6]));
+    send(rd(8'h03, 16'd6));
+    wait_sent();
+  endtask
+
+  // MAP_VALID bit 0 cleared and set again, each time a few cycles after the last, so that the first slot to see
+  // the write leaves 6 to 13 cycles after it
+  task automatic valid_writes_met(int frame);
+    for (int i = 0; i < 24; i++) begin
+      send(wr(8'h00, 16'd8, 32'd2));
+      repeat (dice::range(0, 2)) send(up_traffic.forward_msg());
+      send(wr(8'h00, 16'd8, 32'd3));
+      `WAIT_UNTIL(up_traffic.inject.size() == 0, 4000, "MAP_VALID writes to leave")
+      wait_cycles(dice::range(0, 5));
+    end
+    wait_sent();
+    wait_cycles(frame);
+  endtask
+
+  // DL_DELAY written by the last three messages before an upstream frame boundary, and UL_DELAY written so that it
+  // arrives 0 to 6 cycles before a frm_sync pulse; each new value moves the frame start event by one cycle
+  task automatic delay_writes_at_boundaries(int frame);
+    for (int i = 0; i < 12; i++) begin
+      int target;
+      int next;
+      target = GROUP_MSGS - 1 - i % 3;
+      wait_sent();
+      wait_cycles(frame);
+      `WAIT_UNTIL(up_gen.group == setup.up_groups - 1 && up_gen.pos > 0 && next_up_message() >= 1 &&
+                  next_up_message() <= target, 2 * frame, "the last group of an upstream frame")
+      next = next_up_message();
+      for (int m = next; m < target; m++)
+        send(up_traffic.forward_msg());
+      send(wr(8'h00, 16'd0, model.cfg.regs[0] + (i % 2 == 0 ? 1 : -1)));
+    end
+    // the messages end in the same cycles of every frame, so only some distances to the pulse can be had
+    for (int i = 0; i < 21; i++) begin
+      int lead;
+      int waited;
+      lead = i % 7;
+      wait_sent();
+      wait_cycles(frame);
+      waited = 0;
+      while (waited < frame && !(up_gen.pos > 0 && up_traffic_arrival() == sync_next - lead)) begin
+        @(tick_done);
+        waited++;
+      end
+      if (waited < frame)
+        send(wr(8'h00, 16'd1, model.cfg.regs[1] + (i % 2 == 0 ? 1 : -1)));
+    end
+    wait_sent();
+    wait_cycles(frame);
+
+    // a delay longer than a frame: the boundary that comes while a frame start is due is not used, and the run-on
+    // frame start falls on it
+    send(wr(8'h00, 16'd1, model.cfg.regs[1] + frame + 4));
+    wait_sent();
+    wait_cycles(6 * frame);
+    send(wr(8'h00, 16'd1, model.cfg.regs[1] - frame - 4));
+    wait_sent();
+    wait_cycles(3 * frame);
+  endtask
 
   // Table writes, each followed at once by messages to the address it enables or disables. Where the header of the
   // next message ends in the write's last word or the word after it, the old entry decides.
@@ -1726,6 +1829,17 @@ module rp3mux_tb;
     if (model.table_race.sum() > 0)
       bench_log::note($sformatf("headers that a table write decided, by cycles after the write:%s",
                                 model.race_counts(model.table_race, 0)));
+    foreach (model.valid_race[dir])
+      if (model.valid_race[dir].sum() > 0)
+        bench_log::note($sformatf("%s slots that a MAP_VALID write changed, by cycles after the write:%s", dir == 0 ? "dn_tx" : "up_tx",
+                                  model.race_counts(model.valid_race[dir], VALID_SEEN - 4)));
+    foreach (model.delay_race[dir])
+      if (model.delay_race[dir].sum() > 0)
+        bench_log::note($sformatf("%s boundaries after a write of their delay, by cycles after the write:%s",
+                                  dir == 0 ? "upstream" : "frm_sync", model.race_counts(model.delay_race[dir], 0)));
+    if (dl_check.local_checked + ul_check.local_checked > 0)
+      bench_log::note($sformatf("empty local slots checked against their queues: %0d at dn_tx, %0d at up_tx",
+                                dl_check.local_checked, ul_check.local_checked));
     foreach (model.map_race[dir])
       if (model.map_race[dir].sum() > 0)
         bench_log::note($sformatf("%s slots of a rewritten map entry, by cycles after the write:%s", dir == 0 ? "dn_tx" : "up_tx",

@@ -375,6 +375,7 @@ package rp3mux_tb_pkg;
     longint window_slots;
     longint window_full;
     longint local_sent;
+    longint local_checked;
     longint responses_sent;
     longint forwarded;
     longint young_reads;
@@ -502,6 +503,17 @@ package rp3mux_tb_pkg;
         window_slots++;
         if (!is_empty)
           window_full++;
+      end
+      // a local slot goes out empty only if its queue was empty when the slot took it
+      if (r.prediction.local_views == 4 && is_empty) begin
+        string waiting;
+        waiting = model.missed_local(dir, r.t_out);
+        local_checked++;
+        if (waiting != "") begin
+          bench_log::error($sformatf("%s frame %0d slot %0d (map entry %0d, first word in cycle %0d) went out empty with %s",
+                                     name, r.frame.id, r.slot, r.prediction.entry, r.t_out, waiting));
+          return;
+        end
       end
       foreach (r.prediction.alternatives[i]) begin
         if (!prefix_equal(r.prediction.alternatives[i], r, r.prediction.header_only[i] ? 3 : 19))
