@@ -54,11 +54,11 @@ HANDOFF_CHECKS = $(HANDOFF_WORK)/lef_check.txt $(HANDOFF_WORK)/spef_check.txt \
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
 
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
-STA_VERSION := $(shell sta -version 2>/dev/null)
 openroad_run = openroad -no_init -no_splash -threads 1 -exit $(1)
 sta_run = sta -no_init -exit $(1)
 
 .PHONY: handoff handoff-views handoff-check-case
+handoff-views handoff-check-case: THREADS = 1
 handoff:
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) THREADS=1 handoff-views
 
