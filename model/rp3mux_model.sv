@@ -35,6 +35,33 @@ package rp3mux_model;
   localparam int FIFO_FLIGHT = 24;
   localparam int PATTERN_SETTLE = 14;
 
+  // a header sees a table write whose control message ended this many cycles before it at up_rx
+  localparam int TABLE_SEEN = 2;
+
+  // a slot sees a map write whose control message ended this many cycles before its first byte left, and may see
+  // one that ended up to MAP_WAIT cycles later
+  localparam int MAP_SEEN = 18;
+  localparam int MAP_WAIT = 4;
+
+  // a slot sees MAP_VALID as written this many cycles before it left
+  localparam int VALID_SEEN = 10;
+
+  // a frame boundary takes a DL_DELAY or UL_DELAY written this many cycles before its word or pulse
+  localparam int DELAY_SEEN = 3;
+
+  // a boundary is not used while the frame start of an earlier one is due this many cycles or more later
+  localparam int START_DUE = 12;
+
+  // slots that leave from this many cycles after the cycle before the bist_start edge to this many cycles after
+  // bist_done rises are empty
+  localparam int BIST_FIRST_EMPTY = 6;
+  localparam int BIST_LAST_EMPTY = 7;
+
+  // a local message is in its queue this many cycles after it was accepted, and a local slot takes the queue as it
+  // stands this many cycles before it leaves
+  localparam int LOCAL_QUEUED = 2;
+  localparam int LOCAL_TAKEN = 3;
+
   typedef bit [151:0] msg_t;
 
   function automatic msg_t empty_msg();
@@ -596,6 +623,7 @@ package rp3mux_model;
     rx_msg sources[$];
     bit header_only[$];
     bit local_slot;
+    int local_views;
     int entry;
   endclass
 
@@ -805,6 +833,12 @@ package rp3mux_model;
     bist_window bists[$];
     longint now;
     int ambiguous_slots;
+    int table_race[TABLE_SEEN + 4];
+    int map_race[2][MAP_SEEN + 4];
+    int valid_race[2][VALID_SEEN + 4];
+    int delay_race[2][DELAY_SEEN + 5];
+    int queued[2][longint];
+    int waiting_responses[longint];
     int debug;
     bit trace_frames;
     longint up_bounds_seen;
@@ -854,13 +888,6 @@ package rp3mux_model;
       return up_valid[c];
     endfunction
 
-    function bit bist_at(longint t);
-      foreach (bists[i])
-        if (t >= bists[i].start && t < bists[i].stop)
-          return 1;
-      return 0;
-    endfunction
-
     function int frame_cycles();
       return int'(cfg.regs[4][13:0]) * (cfg.regs[2][0] ? 160 : 80);
     endfunction
@@ -894,6 +921,7 @@ package rp3mux_model;
 
     // one upstream word, as sampled at the end of core cycle c
     function void up_word(longint c, bit valid, bit [63:0] data, bit [7:0] k);
+      bit [12:0] headers[$];
       now = c;
       up_valid[c] = valid;
       if (up_valid.exists(c - 4096))
@@ -901,14 +929,16 @@ package rp3mux_model;
       if (!valid)
         return;
       up_rx.word(data, k, real'(c), int'(cfg.regs[4][13:0]) == 0 ? 16384 : int'(cfg.regs[4][13:0]));
+      headers.delete();
       while (up_rx.header_q.size() > 0) begin
         rx_msg r;
         bit [12:0] address;
         r = up_rx.header_q.pop_front();
         address = msg_addr(r.msg);
+        headers.push_back(address);
         if (address == cfg.node)
           r.kind = KIND_CONTROL;
-        else if (cfg.hit(address, c))
+        else if (cfg.hit(address, c - TABLE_SEEN))
           r.kind = KIND_HIT;
         else
           r.kind = KIND_FORWARD;
@@ -942,6 +972,8 @@ package rp3mux_model;
             tx[1].go_loose();
         end
       end
+      foreach (headers[i])
+        note_table_race(headers[i], c);
       up_rx.lost_alignment = 0;
       up_rx.lane_changed = 0;
       while (up_rx.boundary_count > up_bounds_seen) begin
@@ -949,8 +981,9 @@ package rp3mux_model;
         up_bounds_seen++;
         ev = new;
         ev.boundary_tc = up_rx.bounds[up_rx.bounds.size() - 1].tc;
-        ev.cycle = longint'(ev.boundary_tc) + longint'(cfg.regs[0][20:0]);
-        tx[0].events.push_back(ev);
+        ev.cycle = longint'(ev.boundary_tc) + longint'(delay_for(0, longint'(ev.boundary_tc)));
+        if (!start_due(0, longint'(ev.boundary_tc)))
+          tx[0].events.push_back(ev);
         up_boundary_cycles.push_back(longint'(ev.boundary_tc));
       end
     endfunction
@@ -971,9 +1004,10 @@ package rp3mux_model;
       if (sync_fly.step(c, pulse, frame_cycles())) begin
         tx_event ev;
         ev = new;
-        ev.cycle = c + longint'(cfg.regs[1][20:0]);
+        ev.cycle = c + longint'(delay_for(1, c));
         ev.boundary_tc = real'(c);
-        tx[1].events.push_back(ev);
+        if (!start_due(1, c))
+          tx[1].events.push_back(ev);
         sync_boundary_cycles.push_back(c);
       end
     endfunction
@@ -1103,6 +1137,13 @@ package rp3mux_model;
       longint views[2];
       p = new;
       p.entry = -1;
+      foreach (bists[i]) begin
+        if (c >= bists[i].start + BIST_FIRST_EMPTY && c <= bists[i].stop + BIST_LAST_EMPTY) begin
+          add(p, empty_msg(), null);
+          return p;
+        end
+      end
+      note_valid_race(dir, c);
       views[0] = c - CFG_EARLY;
       views[1] = c - CFG_LATE;
       foreach (views[v]) begin
@@ -1114,8 +1155,8 @@ package rp3mux_model;
         int adv;
         bit [31:0] entry;
         t = views[v];
-        mv = cfg.value_at(SPACE_REG, 8, t);
-        if (!mv[dir] || bist_at(t)) begin
+        mv = cfg.value_at(SPACE_REG, 8, c - VALID_SEEN);
+        if (!mv[dir]) begin
           add(p, empty_msg(), null);
           continue;
         end
@@ -1128,28 +1169,33 @@ package rp3mux_model;
           adv = 2 * len;
         else
           adv = len / 2;
-        entry = cfg.value_at(dir == 0 ? SPACE_DL_MAP : SPACE_UL_MAP, j % len, t);
         p.entry = j % len;
-        case (entry[31:30])
-          2'b01: begin
-            if (f.base_state == BASE_VOID) begin
-              add(p, empty_msg(), null);
-            end else begin
-              rx_msg r;
-              int found;
-              found = lookup(dir, f.base + longint'(j / len) * adv + longint'(entry[15:0]), c, f, r);
-              if (found != 0)
-                add(p, r.msg, r, found == 3);
-              if (found != 1 || f.base_state == BASE_EITHER)
+        if (v == 1)
+          note_map_race(dir, p.entry, c);
+        for (int seen = 0; seen < 2; seen++) begin
+          entry = cfg.value_at(dir == 0 ? SPACE_DL_MAP : SPACE_UL_MAP, j % len, c - MAP_SEEN + seen * MAP_WAIT);
+          case (entry[31:30])
+            2'b01: begin
+              if (f.base_state == BASE_VOID) begin
                 add(p, empty_msg(), null);
+              end else begin
+                rx_msg r;
+                int found;
+                found = lookup(dir, f.base + longint'(j / len) * adv + longint'(entry[15:0]), c, f, r);
+                if (found != 0)
+                  add(p, r.msg, r, found == 3);
+                if (found != 1 || f.base_state == BASE_EITHER)
+                  add(p, empty_msg(), null);
+              end
             end
-          end
-          2'b10: begin
-            p.local_slot = 1;
-            add(p, empty_msg(), null);
-          end
-          default: add(p, empty_msg(), null);
-        endcase
+            2'b10: begin
+              p.local_slot = 1;
+              p.local_views++;
+              add(p, empty_msg(), null);
+            end
+            default: add(p, empty_msg(), null);
+          endcase
+        end
       end
       if (p.alternatives.size() > 1) begin
         ambiguous_slots++;
@@ -1159,6 +1205,113 @@ package rp3mux_model;
         end
       end
       return p;
+    endfunction
+
+    // a frame start event still due for a boundary at the pins in cycle b
+    function bit start_due(int dir, longint b);
+      return tx[dir].events.size() > 0 && tx[dir].events[tx[dir].events.size() - 1].cycle - START_DUE >= b;
+    endfunction
+
+    // delay for a frame boundary whose word or pulse is at the pins in cycle b
+    function int delay_for(int dir, longint b);
+      for (int i = cfg.history.size() - 1; i >= 0; i--) begin
+        cfg_change w;
+        w = cfg.history[i];
+        if (w.space == SPACE_REG && w.index == dir && b - w.t >= 0 && b - w.t < DELAY_SEEN + 5 &&
+            w.old_value != cfg.value_at(SPACE_REG, dir, w.t))
+          delay_race[dir][b - w.t]++;
+      end
+      return int'(cfg.value_at(SPACE_REG, dir, b - DELAY_SEEN) & 32'h1F_FFFF);
+    endfunction
+
+    // MAP_VALID writes close in front of a slot that they change
+    function void note_valid_race(int dir, longint c);
+      foreach (cfg.history[i]) begin
+        cfg_change w;
+        bit [31:0] now;
+        w = cfg.history[i];
+        if (w.space != SPACE_REG || w.index != 8 || c - w.t < VALID_SEEN - 4 || c - w.t >= VALID_SEEN + 4)
+          continue;
+        now = cfg.value_at(SPACE_REG, 8, w.t);
+        if (w.old_value[dir] != now[dir])
+          valid_race[dir][c - w.t]++;
+      end
+    endfunction
+
+    // messages waiting for each local queue, sampled every cycle
+    function void sample_queues(longint c);
+      queued[0][c] = dl_local.size();
+      queued[1][c] = ul_local.size() + responses.size();
+      waiting_responses[c] = responses.size();
+      foreach (queued[d])
+        if (queued[d].exists(c - 4096))
+          queued[d].delete(c - 4096);
+      if (waiting_responses.exists(c - 4096))
+        waiting_responses.delete(c - 4096);
+    endfunction
+
+    // A message for one queue waits in the skid register behind one for the other queue only while that queue is
+    // full, which takes five messages for it in the model (a message is counted here until its slot has left), or
+    // while read responses enter the uplink queue ahead of it.
+    function bit queue_free_run(int other, longint t0, longint t1, output bit responses_seen);
+      responses_seen = 0;
+      for (longint t = t0; t <= t1; t++) begin
+        if (queued[other].exists(t) && queued[other][t] > 4)
+          return 0;
+        if (waiting_responses.exists(t) && waiting_responses[t] > 0)
+          responses_seen = 1;
+      end
+      return 1;
+    endfunction
+
+    // a local slot that left empty in cycle c although its queue held a message by then
+    function string missed_local(int dir, longint c);
+      longint due;
+      bit responses_seen;
+      due = c - LOCAL_TAKEN - LOCAL_QUEUED;
+      if (dir == 0) begin
+        if (dl_local.size() > 0 && queue_free_run(1, dl_local[0].t, c - LOCAL_TAKEN, responses_seen) &&
+            dl_local[0].t <= due - (responses_seen ? 4 : 0))
+          return $sformatf("local message %s accepted in cycle %0d", hex_msg(dl_local[0].msg), dl_local[0].t);
+        return "";
+      end
+      if (ul_local.size() > 0 && queue_free_run(0, ul_local[0].t, c - LOCAL_TAKEN, responses_seen) &&
+          ul_local[0].t <= due)
+        return $sformatf("local message %s accepted in cycle %0d", hex_msg(ul_local[0].msg), ul_local[0].t);
+      return "";
+    endfunction
+
+    // table writes that change the decision of a header close behind them, by distance in cycles
+    function void note_table_race(bit [12:0] address, longint c);
+      foreach (cfg.history[i]) begin
+        cfg_change w;
+        w = cfg.history[i];
+        if (w.space != SPACE_TABLE || c - w.t < 0 || c - w.t >= TABLE_SEEN + 4)
+          continue;
+        if (cfg.hit(address, w.t - 1) != cfg.hit(address, w.t))
+          table_race[c - w.t]++;
+      end
+    endfunction
+
+    // map writes to the entry of a slot whose first byte leaves soon after them, by distance in cycles
+    function void note_map_race(int dir, int index, longint c);
+      foreach (cfg.history[i]) begin
+        cfg_change w;
+        w = cfg.history[i];
+        if (w.space != (dir == 0 ? SPACE_DL_MAP : SPACE_UL_MAP) || w.index != index)
+          continue;
+        if (c - w.t >= MAP_SEEN - MAP_WAIT - 4 && c - w.t < MAP_SEEN + 4 &&
+            w.old_value != cfg.value_at(w.space, index, w.t))
+          map_race[dir][c - w.t]++;
+      end
+    endfunction
+
+    function string race_counts(int counts[], int first);
+      string s;
+      s = "";
+      for (int d = first; d < counts.size(); d++)
+        s = {s, $sformatf(" %0d:%0d", d, counts[d])};
+      return s;
     endfunction
 
     function void add(slot_prediction p, msg_t m, rx_msg r, bit header_only = 0);
