@@ -18,13 +18,15 @@ export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.1
 export MACRO_HOLD_UNCERTAINTY = 0.15
 
-# setup repair after the tree and at global route changes the failing paths alone: downsizing and
-# removing buffers on paths that met took up to 2.9 ns from ends that placement had timed
+# setup repair after the tree and at global route keeps to the failing paths: downsizing, removing
+# buffers, swapping pins and rebuilding logic on paths that met took up to 2.9 ns from ends that
+# placement had timed
 export SKIP_BUFFER_REMOVAL = 1
+export SKIP_PIN_SWAP = 1
 
-# setup margin of the repairs after the tree and at global route alone: sign-off's extraction at slow read
-# the long reset nets from rst_n 0.2 ns later than the flow's, and clocked their reference register later
-export TREE_SETUP_MARGIN = 0.3
+# setup margin of the repairs after the tree and at global route: no end that meets it at either stage
+# lost more than the margin plus 0.1 ns by sign-off in run 011
+export TREE_SETUP_MARGIN = 0.7
 
 # clock tree design and its figures
 export CTS_DEF = $(FLOW_BUILD)/rp3mux_cts.def

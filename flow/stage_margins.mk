@@ -2,13 +2,13 @@
 # Include after tools/tools.mk and flow/flow.mk. The four timing runs go side by side on a thread each.
 
 MARGINS_DIR ?= $(PROJECT_DIR)/build/margins
-# placement times with ideal clocks and before the reset and data nets are buffered against the tree, so its
-# margin is the least that the recorded run backs (2.72 ns), rounded up
-PLACE_MARGIN ?= 2.75
-FLOW_SETUP_MARGIN := $(shell sed -n 's/^export TREE_SETUP_MARGIN = //p' $(LAYOUT_DIR)/cts.mk)
-TREE_MARGIN ?= $(FLOW_SETUP_MARGIN)
-ROUTE_MARGIN ?= $(FLOW_SETUP_MARGIN)
-SIGNOFF_TIMING ?= $(PROJECT_DIR)/build/signoff/full2/timing/func/slow_1p08V_125C/sta.tsv
+
+# the margins that the flow repairs with: placement's, and the one after the tree and at global route
+flow_setting = $(shell sed -n 's/^export $(1) = //p' $(LAYOUT_DIR)/$(2))
+PLACE_MARGIN ?= $(call flow_setting,PLACE_SETUP_MARGIN,place.mk)
+TREE_MARGIN ?= $(call flow_setting,TREE_SETUP_MARGIN,cts.mk)
+ROUTE_MARGIN ?= $(TREE_MARGIN)
+SIGNOFF_TIMING ?= $(PROJECT_DIR)/build/signoff/full/timing/func/slow_1p08V_125C/sta.tsv
 
 MARGIN_DATABASES = place:3_place.odb cts:4_cts.odb grt:5_1_grt.odb final:6_final.odb
 MARGIN_STAGES = $(foreach entry,$(MARGIN_DATABASES),$(firstword $(subst :, ,$(entry))))
@@ -20,7 +20,6 @@ MARGIN_INPUTS = $(LAYOUT_DIR)/stage_margins.tcl $(LAYOUT_DIR)/place_clock.tcl $(
   /opt/signoff/sdc.tcl $(TOOLS_DIR)/tools.mk
 
 # placement's clock estimate, as the flow sets it
-flow_setting = $(shell sed -n 's/^export $(1) = //p' $(LAYOUT_DIR)/$(2))
 MARGIN_PLACE_CLOCK = PLACE_CLOCK_LATENCY="$(call flow_setting,PLACE_CLOCK_LATENCY,place.mk)" \
   PLACE_MACRO_CLOCK_LATENCY="$(call flow_setting,PLACE_MACRO_CLOCK_LATENCY,place.mk)" \
   MACRO_CLOCK_PINS="$(call flow_setting,MACRO_CLOCK_PINS,cts.mk)" STAGE_MARGINS_PLACE_CLOCK=$(LAYOUT_DIR)/place_clock.tcl
