@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the manifest of the hand-off views: the commit, the run that they come from, each file with its
-checksum, and the verdict of each read-back.
+checksum, and the verdict of each read-back. The last stage database is the routed block's, and any earlier
+one written after it is marked as not of its run.
 
 usage: handoff_manifest.py --out MANIFEST.txt --project DIR --run STAGE.odb... --views DIR --checks CHECK.txt...
        --margins MARGINS.txt
@@ -54,6 +55,10 @@ def main():
             path = Path(stage)
             stamp = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(path.stat().st_mtime))
             lines.append(f"  {checksum(path)}  {path.name}  {stamp}")
+        final = Path(args.run[-1])
+        later = [Path(stage).name for stage in args.run[:-1] if Path(stage).stat().st_mtime > final.stat().st_mtime]
+        if later:
+            lines.append(f"  not of the routed block's run: {' '.join(later)}, written after {final.name}")
 
         lines += ["", "files (sha256, bytes, path)"]
         files = sorted(path for path in views.rglob("*")
