@@ -125,7 +125,7 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_STAMPS)/spef.sha
 	  HANDOFF_SCALES="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_SCALE_$(corner)))")
 	@for spef in $(HANDOFF_SPEFS); do mv -f $$spef.new $$spef; done
 
-# $(call handoff_constraints,NAME,CORNER,SDC,OUT,OPTIONS): the budgets from the mean clock arrival as sign-off reads
+# $(call handoff_constraints,NAME,CORNER,SDC,OUT): the budgets from the mean clock arrival as sign-off reads
 # them on the routed block at the corner, and a copy of the constraints with those budgets written out
 define handoff_constraints
 $(HANDOFF_STAMPS)/sdc_$(1)_$(2).sha: $(HANDOFF_STAMPS)/routed.sha $(HANDOFF_DIR)/rp3mux_$(2).spef $(3) \
@@ -139,7 +139,7 @@ $(HANDOFF_WORK)/sdc_$(1)_$(2).references: $(HANDOFF_STAMPS)/sdc_$(1)_$(2).sha
 	  HANDOFF_PORTS=$(HANDOFF_WORK)/sdc_$(1)_$(2)_mode.ports HANDOFF_REFERENCES=$$@.new)
 	@mv -f $$@.new $$@
 $(4): $(HANDOFF_WORK)/sdc_$(1)_$(2).references $(LAYOUT_DIR)/views_sdc.py
-	$(PYTHON) $(LAYOUT_DIR)/views_sdc.py $(3) $$< $(2) $$@.new $(5)
+	$(PYTHON) $(LAYOUT_DIR)/views_sdc.py $(3) $$< $(2) $$@.new
 	@mv -f $$@.new $$@
 endef
 handoff_mode_sdc = $(PROJECT_DIR)/constraints/rp3mux_$(1).sdc
