@@ -217,14 +217,14 @@ were added. Pin access shows in the cut count, which the via factor takes up, an
 up by the capacitance factors.
 
 What remains is the capacitance that a net's neighbours give it. The long ``u_cfg.gen_resp`` nets run beside
-other wires over much of their length, and 43 to 72% of their capacitance is coupling (nominal: ``_06194_``
-24.5 of 57.4 fF, and ``_05095_`` 48.0 of 66.9 fF and ``net12002`` 63.5 of 95.7 fF, which cross the crowded
-middle of the core between the memory rows at y 576 to 590 um). ``net8314``, ``net6310`` and the counters'
-nets run alone, with 0.1 to 10.8 fF of coupling in 31 to 160 fF. On Metal5 these nets extract to 0.11 to 0.25 fF per um at slow, against one fitted value of 0.167. Over
-the nets above 22 fF the extracted capacitance is 0.93 of the estimate on average where the global routes fill
-less than 30% of the tracks and 1.06 above 70%. One value per layer cannot follow this. The requirement needs
-either a more even density where the long nets run, or stronger drivers on them, so that their delay depends
-less on the capacitance.
+other wires over much of their length, and 43 to 72% of their capacitance is coupling (nominal: ``_06194_`` 24.5
+of 57.4 fF, and ``_05095_`` 48.0 of 66.9 fF and ``net12002`` 63.5 of 95.7 fF, which cross the crowded middle of
+the core between the memory rows at y 576 to 590 um). ``net8314``, ``net6310`` and the counters' nets run alone,
+with 0.1 to 10.8 fF of coupling in 31 to 160 fF. On Metal5 these nets extract to 0.11 to 0.25 fF per um at slow,
+against one fitted value of 0.167. Over the nets above 22 fF the extracted capacitance is 0.93 of the estimate
+on average where the global routes fill less than 30% of the tracks and 1.06 above 70%. One value per layer
+cannot follow this. The requirement needs either a more even density where the long nets run, or stronger
+drivers on them, so that their delay depends less on the capacitance.
 
 Flow
 ----
@@ -268,13 +268,13 @@ flip-flops, memories and outputs with ideal clocks.
      - 905,257 um2
      - 913,354 um2
 
-With the fitted RC the global-route WNS is within 6 ps of the routed block's WNS at sign-off's extraction,
-where ``setRC.tcl`` left it 51 ps optimistic. The flow's own extraction after routing is optimistic by 68 and
-150 ps, since it takes about 2 ohm a cut and the nominal capacitance. In this one pair of runs the layout made with the fitted RC ends
-0.069 ns lower at sign-off's extraction, and its global route overflows on 27 gcell edges in the channel between
-the upper memories (x 1,894 to 1,915 um, y 914 to 1,094 um) where the other has 4. On the layout made with
-``setRC.tcl`` the committed fit is within 0.1% in capacitance, and 16 ends differ by more than 0.2 ns (worst
-+0.560 ns), as with ``setRC.tcl`` (worst +1.680 ns, capacitance -16.0%).
+With the fitted RC the global-route WNS is within 6 ps of the routed block's WNS at sign-off's extraction, where
+``setRC.tcl`` left it 51 ps optimistic. The flow's own extraction after routing is optimistic by 68 and 150 ps,
+since it takes about 2 ohm a cut and the nominal capacitance. In this one pair of runs the layout made with the
+fitted RC ends 0.069 ns lower at sign-off's extraction, and its global route overflows on 27 gcell edges in the
+channel between the upper memories (x 1,894 to 1,915 um, y 914 to 1,094 um) where the other has 4. On the layout
+made with ``setRC.tcl`` the committed fit is within 0.1% in capacitance, and 16 ends differ by more than 0.2 ns
+(worst +0.560 ns), as with ``setRC.tcl`` (worst +1.680 ns, capacitance -16.0%).
 
 Not checked: hold against sign-off, the fast and typical corners on their own values, the ``shift`` mode, and
 whether the overflow and the lower slack come from the RC or from the run's placement. The ``signoff`` command
