@@ -445,31 +445,124 @@ Maps (space 2 and 3)
 Requests that meet on one resource
 ----------------------------------
 
+Where two requests can reach one register, table entry, map entry, queue or memory in the same cycle, or close
+enough that their order matters, the table below gives the outcome, or the window in which either outcome may be seen.
+Times are counted in cycles of ``clk`` at the ports: a control message "arrives" in the cycle in which its last byte
+(byte 18) is at ``up_rx_*``, a header ends in the cycle in which byte 2 of its message is at ``up_rx_*``, and a slot
+"leaves" in the cycle in which its byte 0 is at ``dn_tx_*`` or ``up_tx_*``. The last column names the bench run or
+assertion that checks each rule.
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 22 56 22
 
    * - Requests
      - Outcome
-   * - Buffer write and buffer read of one memory in one cycle
-     - The read goes first; the write waits in a staging register, at most one cycle. A read of an entry always
-       follows its write at ``DL_DELAY_MIN`` and above.
-   * - Scheduler read and configuration access of a map in one cycle
-     - The scheduler read goes first; the configuration access takes the next free cycle (at most one cycle later).
-   * - Control write to a map entry in use
-     - A slot whose map read came before the write uses the old entry, later slots the new one. Entries are single
-       32-bit words, so no slot sees half an entry.
-   * - Control write to a table entry in use
-     - A header decided in the cycle of the write or earlier uses the old entry.
-   * - Control write to ``MAP_VALID``, ``*_MAP_LEN``, ``*_DELAY`` or a rate while traffic flows
-     - Takes effect in the next cycle. Slots in flight may go out empty, and the new delay takes effect at the next
-       frame start event.
-   * - Read response and ``loc_in`` message for the uplink queue in one cycle
-     - The response goes first; the ``loc_in`` message stays in the skid register.
-   * - Both local queues and both transmitters
-     - Each queue is read only by its own direction's scheduler; the order within each queue is kept.
-   * - BIST start while traffic flows
+     - Checked by
+   * - Address match and a control write to the address table
+     - A message is matched against the table as changed by every write that arrived at least two cycles before its
+       header ended. A write that arrives in the cycle in which the header ends, or one cycle before, applies from the
+       next header on.
+     - Run ``config``: 32 writes, each followed at once by messages to the address it enables or disables.
+   * - Control write and control read of one register, table entry or map entry
+     - Control messages execute one at a time in arrival order. A read returns what every earlier write left, also
+       when it directly follows the write.
+     - Run ``config``: reads behind writes, directly and later.
+   * - Slot map read and a control write to the entry in use
+     - The scheduler reads the entry of a slot 9 cycles before the slot leaves. A write applies to every slot that
+       leaves 18 or more cycles after the write arrived and to no slot that leaves 13 or fewer cycles after it. A slot
+       that leaves 14 to 17 cycles after it may use either entry, because the write waits while the scheduler reads
+       the map (at most two cycles, at a frame start event) and while the map access of the control message before it
+       waits. An entry is written as one 32-bit word, so no slot sees part of a write.
+     - Run ``config``: 14 rounds of writes in front of the slots that use the entry, 10 to 21 cycles before they
+       leave, on both maps.
+   * - Slot map read and a control read or write of the same map in one cycle
+     - The scheduler read goes first. The control access takes the next cycle without a scheduler read.
+     - Run ``config``: maps read back while traffic flows.
+   * - ``MAP_VALID`` written while traffic flows
+     - A slot that leaves 10 or more cycles after the write arrived uses the new value, and one that leaves 9 or fewer
+       cycles after it the old value.
+     - Run ``config``: 24 writes that clear and set bit 0, met by slots 6 to 13 cycles later; every run sets the
+       bits with traffic running.
+   * - ``DL_MAP_LEN`` or ``UL_MAP_LEN`` written while the map is valid
+     - The new length applies from the slot that leaves 14 or more cycles after the write arrived. The map index
+       runs on from where it stands, the first slot whose index is at least the new length minus one ends the map
+       period, and the incoming base advances at that point by the amount for the new length. From the next transmit
+       frame start on, slot ``j`` uses entry ``j mod MAP_LEN`` again. To avoid the transition, a length is written
+       while its ``MAP_VALID`` bit is clear.
+     - Run ``mixed_dn_fast`` writes a length while the map is valid, with entries that give the same slots for both
+       lengths; the index and base at the change are not checked on their own.
+   * - A rate or ``*_FRAME_GROUPS`` written while a link runs
+     - A receiver uses a new ``*_FRAME_GROUPS`` from 4 cycles after the write arrived. A transmitter uses a new rate
+       or ``*_FRAME_GROUPS`` for the words that leave 14 or more cycles after it, in the middle of a group if it comes
+       there, and its groups are whole again from its next frame start event. Until then a slot carries a message
+       that was received for forwarding, a local message or the empty message.
+     - Every run writes them while the links run; the bench then checks only that each message sent was received
+       or local, until the next frame start event.
+   * - ``UP_TX_LANE`` written while ``up_tx`` runs
+     - Taken for the first ``up_tx`` frame, run-on or started by an event, whose first word leaves 14 or more cycles
+       after the write arrived, so every group leaves whole.
+     - Every run writes it while ``up_tx`` runs; the bench checks the lane from the next frame start event on.
+   * - ``DL_DELAY`` or ``UL_DELAY`` written while frames run
+     - The new delay applies to every upstream frame boundary (``frm_sync`` boundary) whose word (pulse) is at the
+       pins 3 or more cycles after the write arrived, and not to one 2 or fewer cycles after it. A frame start already
+       due keeps the delay it was set with.
+     - Run ``downstream_stop`` (writes between boundaries), run ``config``: writes that arrive 0 and 3 cycles before
+       an upstream boundary word, 2 and 6 cycles before a ``frm_sync`` pulse.
+   * - A frame boundary while the frame start of an earlier one is still due
+     - A boundary whose word (pulse) is at the pins 12 or more cycles before the frame start of an earlier boundary
+       leaves makes no frame start event, whatever the delay then. With a steady delay longer than a frame, the
+       transmitter's run-on frame start falls where that event would have been.
+     - Run ``config``: ``UL_DELAY`` set longer than a frame and back.
+   * - Read response and a full uplink local queue
+     - The response waits in the two-message response queue, and responses leave in the order of their reads. A read
+       that executes (3 cycles after it arrived) while two responses wait, or are still being read from a map, is
+       discarded and counted in ``READ_DISCARDS``, also when one of the two enters the uplink queue in that cycle.
+       A discarded read never delays the control messages behind it.
+     - Run ``config``: two reads fill the response queue, the next two are discarded, and the writes behind them
+       execute.
+   * - Read response and a ``loc_in`` message for the uplink local queue
+     - Each keeps its own order, and the order between the two streams is free. In one cycle the response goes
+       first and the ``loc_in`` message stays in the skid register.
+     - Runs ``config``, ``local`` and ``workload``.
+   * - Local slot and the arrival of a local message
+     - A local slot sends the head of its queue as it stands 3 cycles before the slot leaves, or the empty message if
+       the queue is empty then. A ``loc_in`` message accepted in cycle ``a`` is in its queue from cycle ``a + 2``
+       unless a message ahead of it in the skid register waits for a full queue or for read responses that enter
+       the uplink queue first. A response to a register or table
+       read is in the uplink queue from 5 cycles after the read arrived, and one to a map read from 9 cycles
+       after it plus the map's waits, unless the queue is full.
+     - Every run: a local slot that goes out empty while its queue held a ``loc_in`` message accepted 5 or more
+       cycles before (9 with responses waiting) is an error, unless the other queue held five messages.
+   * - Local message and a received message for the same outgoing slot
+     - The map entry alone decides. A received message whose slot no forwarded entry names is not sent, and a local
+       message never takes a forwarded slot, even one that goes out empty.
+     - Runs ``workload``, ``latency``, ``mixed_*`` (local entries in maps that forward every other slot).
+   * - Hit and a full ``loc_out`` queue
+     - The hit is dropped and counted in ``LOC_OUT_DROPS``. Hits behind it are delivered in order.
+     - Run ``local``.
+   * - Counter event and a write to the counter
+     - Every event comes from an upstream message, so events and writes take effect in arrival order. A write
+       clears the counts of messages that arrived before it.
+     - Runs ``local`` and ``config``.
+   * - ``STEER`` written while ``loc_in`` messages wait
+     - A message is steered when it leaves the skid register, by the value of that cycle. A message accepted 3 or
+       more cycles after the write arrived is steered by the new value. One accepted earlier is steered by the old
+       value if it leaves the skid register at once, and by the new one if it waits there.
+     - Run ``config`` (steering changed while ``loc_in`` is idle only).
+   * - Forwarding buffer write and read of one memory in one cycle
+     - The read goes first. The write waits in a staging register and, where a frame start event makes two reads of
+       one slice in consecutive cycles, in a pre-stage, and is written in the next cycle without a read. A slot is
+       never read before its message was written at ``DL_DELAY_MIN`` and above.
+     - Assertions in the forwarding buffer (every write is taken, headers and payloads are written before they are
+       read), every run. The bench checks at both transmit ports that words carrying byte 0, 3 or 11 of a slot
+       come in consecutive cycles at most once in 16 cycles, so no write waits in the pre-stage a second time.
+   * - BIST start and a running test, BIST and traffic
      - See Memory self-test.
+     - Runs ``bist`` and ``config``.
+   * - A reset of one clock domain during a transfer
+     - See Resets.
+     - Runs ``core_reset`` and ``downstream_reset``.
 
 Resets
 ------
@@ -483,21 +576,33 @@ the third rising edge of ``dn_rx_clk`` on.
 cycles of ``clk`` the core stops reading the receive FIFO, clears it and the downstream receiver, which drops its
 partial message and returns to the comma hunt. The rest of the core keeps running: the downlink, the local ports,
 control messages and the uplink transmitter are undisturbed, and uplink slots whose source has not arrived go out
-empty. After it rises, ``dn_rx_*`` is accepted from the third rising edge of ``dn_rx_clk`` on. Each reset must be
-held low for at least four cycles of both clocks.
+empty. A downstream message whose last word was at ``dn_rx_*`` 24 or more cycles before ``dn_rx_rst_n`` fell is
+forwarded as usual. One that ended later, or was cut short, leaves whole or its slot goes out empty, never in part.
+After it rises, ``dn_rx_*`` is accepted from the third rising edge of ``dn_rx_clk`` on. Each reset must be held low
+for at least four cycles of both clocks.
 
 Memory self-test
 ----------------
 
-A rising edge of ``bist_start`` while no test runs starts March C- on all eight memories at once. ``bist_done``
-is low from the second cycle after the edge and rises when the test ends, with ``bist_fail`` valid: bit 0 to 2 ``dl_buf0`` to ``dl_buf2``, bits 3
-to 5 ``ul_buf0`` to ``ul_buf2``, bit 6 ``dl_map``, bit 7 ``ul_map``. The test takes about 5,150 cycles.
+A rising edge of ``bist_start`` starts March C- on all eight memories at once. With ``p`` the first cycle in which
+``bist_start`` is high, ``bist_done`` is low from cycle ``p + 2`` and rises in cycle ``X = p + 5,135``, when the
+test ends, with ``bist_fail`` valid: bits 0 to 2 ``dl_buf0`` to ``dl_buf2``, bits 3 to 5 ``ul_buf0`` to
+``ul_buf2``, bit 6 ``dl_map``, bit 7 ``ul_map``. Edges from ``p + 1`` to ``X - 2`` are ignored. An edge in cycle
+``X - 1`` starts the next test, so ``bist_done`` is then high in cycle ``X`` only.
 
-While it runs, nothing is written to the forwarding buffers, every outgoing slot on both links carries the empty
-message (a slot already under way when the test starts leaves whole or as the empty message, never in part), the local queues are not read, and control accesses to the maps are ignored (a read returns zero). Traffic
-on the links is received and counted as usual. When it ends, the buffers hold no valid entry and ``MAP_VALID`` is
-clear, so both links keep sending empty messages until control messages have rewritten the maps and set
-``MAP_VALID`` again.
+While a test runs, traffic on the links is received and counted as usual, and:
+
+* every slot that leaves from ``p + 5`` to ``X + 7`` carries the empty message, on both links, and the local queues
+  are not read for these slots; slots that leave earlier or later are not affected, so a slot already under way
+  when the test starts leaves whole;
+* nothing is written to the forwarding buffers from ``p + 10`` to ``X - 2``;
+* a control access to a map is ignored (a read returns zero) if its message arrives from ``p + 6`` to ``X - 10``,
+  and executed if it arrives by ``p + 1`` or from ``X - 5`` on; in between it may go either way;
+* ``STATUS`` bit 24 is set from ``p + 2`` to ``X - 2``.
+
+When the test ends, the buffers hold no valid entry and ``MAP_VALID`` is cleared in cycle ``X - 2``, also when a
+control message wrote it during the test (a write that arrives from ``X - 4`` on is kept). Both links then send empty
+messages until control messages have rewritten the maps and set ``MAP_VALID`` again.
 
 Throughput
 ----------
