@@ -700,30 +700,160 @@ keep the channels for north-south wiring, because a soft blockage there still to
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into ``build/handoff``, from the final database of the flow and
-the committed scripts. The views of run 003 are these files.
+``make handoff`` writes the views of the routed block into ``build/handoff``. It reads the layout where the flow left
+it in ``build/flow`` and never rebuilds it. Up to four sessions run at once, each on one thread, and the views took
+4 min 14 s from an empty folder (commit f1954c1, routed block of run 006). ``MANIFEST.txt`` names the commit, the
+stage databases of the layout and each file with its SHA-256 checksum, and ends with the verdict of each read-back.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 65
 
    * - File
      - Content
    * - ``rp3mux.gds``
      - merged layout, with the macros' own layout
    * - ``rp3mux.lef``
-     - abstract: signal pins at the edge, ``VDD`` and ``VSS`` on the TopMetal1 straps, Metal1 to TopMetal1 obstructed
-       over the whole block
+     - abstract: 647 signal pins on Metal2 and Metal3 at the edges, ``VDD`` and ``VSS`` on the TopMetal1 straps,
+       Metal1 to TopMetal1 obstructed over the whole block, TopMetal2 free
    * - ``rp3mux.v``
-     - final netlist
-   * - ``rp3mux_slow.lib``, ``rp3mux_typical.lib``, ``rp3mux_fast.lib``
-     - timing model of each corner
-   * - ``rp3mux_slow.spef``, ``rp3mux_typical.spef``, ``rp3mux_fast.spef``
-     - parasitics of each corner
-   * - ``rp3mux_func.sdc``, ``rp3mux_shift.sdc``, ``rp3mux_common.sdc``
-     - constraints of the two modes and the file that both source
+     - final netlist with the scan chains
+   * - ``rp3mux_<corner>.lib``
+     - timing model of the corner
+   * - ``rp3mux_<corner>.spef``
+     - parasitics of the corner
+   * - ``rp3mux_func_<corner>.sdc``, ``rp3mux_shift_<corner>.sdc``
+     - constraints of each mode at the corner
+   * - ``tech/``
+     - technology LEF, extraction rules and routing tracks of the flow
+   * - ``cells/``
+     - excluded, clock-tree and hold-fix cell lists
+   * - ``layer_rc.tcl``
+     - layer RC of the flow's estimates
+   * - ``margins.txt``
+     - stage margin table of ``make stage-margins``, left out (and the manifest says so) where it has not been made
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the
-macros). The timing models are written from the functional constraints without the driving cell and the clock
-uncertainty, which the chip's own constraints give. ``make handoff`` reads the abstract back in OpenROAD and each
-timing model in OpenSTA against the netlist's ports, and keeps a view only when its check passes.
+The corners are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Macros
+     - Capacitance
+     - Resistance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 x nominal
+     - nominal
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88 x nominal
+     - nominal
+
+Parasitics
+~~~~~~~~~~
+
+One OpenROAD extraction of the routed DEF with the platform's ``rcx_patterns.rules``, the rules that sign-off reads,
+gives all three corners. ``adjust_rc`` scales the ground and coupling capacitance by the corner's factor and leaves
+the resistance nominal, as sign-off's own parasitics do. The factors are in the values, and every file keeps
+``*C_UNIT 1 PF``. The wire capacitance is 541.79 pF at typical, 606.80 pF at slow and 476.77 pF at fast, the same
+as sign-off's of run 006. Each file matches that run's parasitics within 0.001% net by net.
+
+Constraints
+~~~~~~~~~~~
+
+The project's mode constraints count each port budget from the clock arrival at a reference register near the mean
+of the tree, which ``at_mean_arrival`` of the sign-off installation finds. The hand-off SDCs need none of it. Each
+holds one mode and its common constraints in a single file with every comment, sources nothing, and gives each
+budget as a plain ``set_input_delay`` or ``set_output_delay`` against the clock. The value holds the reference
+register's arrival at that corner, late for ``-max`` and early for ``-min``, added for inputs and taken off for
+outputs. The register and both arrivals are named in a comment above the budgets. For ``clk`` at slow the register
+is ``u_dn_cdc.out_data[23]$_DFF_PP0_/CLK`` with 1.7682 and 1.9544 ns, the register that sign-off chose in run 006.
+A plain budget shares no clock path with the registers behind the port, so it gets no common path pessimism
+removal.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with the corner's parasitics, from the flow's constraints at that
+corner. There the scan enable is free, so the scan inputs and the enable itself get arcs, and ``dft_test_mode`` is
+held at 0. The driving cell, the clock uncertainty and the on-chip variation derates are left out, so the arcs carry
+none of them and the chip's own constraints add its own.
+
+Read-backs
+~~~~~~~~~~
+
+Each view is read back by another tool than the one that wrote it, and ``make handoff-check-case`` shows each check
+failing on a bad input (a pin dropped or moved by 0.48 um, an input without arcs, a setup arc 50 ps longer, a net
+left at typical capacitance in the slow SPEF, and an output budget 50 ps larger).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 15 25
+
+   * - View
+     - Check
+     - Tolerance
+     - Worst
+   * - LEF
+     - parsed against the routed DEF's pins for name, direction, layer, shape and edge, and read in OpenROAD
+     - exact
+     - 0 faults
+   * - SPEF
+     - each net's capacitance against typical times the corner's factor, resistance against typical
+     - 0.1%
+     - 0.0009%
+   * - SDC
+     - read in OpenSTA without a warning, the same constraints applied, and the same arrival at each input and
+       slack at each output as the mode's constraints read with sign-off's budgets
+     - 1 ps
+     - 0.043 ps
+   * - Liberty
+     - read as a black box in OpenSTA, against flat timing of the netlist with the corner's SPEF, setup and hold
+       slack at each of the 1281 timed port ends
+     - 10 ps
+     - see below
+
+.. list-table:: Timing model minus flat timing, worst slack difference (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - slow
+     - +1.7
+     - -2.1
+     - -3.0
+     - -3.0
+   * - typical
+     - +1.4
+     - +1.3
+     - -2.6
+     - -1.5
+   * - fast
+     - -1.4
+     - +1.4
+     - -1.3
+     - -1.2
+
+Five inputs have a setup that a model cannot hold, and the check shows them without holding them to the tolerance.
+``dft_scan_en``, ``loc_in_valid`` and ``loc_out_ready`` end at clock-gate latches, where flat timing borrows time and
+reads a slack of zero, and the model's setup arc gives 0.71 to 2.95 ns more. ``rst_n`` and ``dn_rx_rst_n`` are bound
+by ``set_max_delay -ignore_clock_latency``, while the model's recovery arcs count from the clock pin, so the model
+reads 0.70 ns (slow), 0.44 ns (typical) and 0.30 ns (fast) more slack than flat timing. The chip must allow for the
+block's clock latency on these two resets.
+
+The final netlist leaves out the 67 antenna diodes that the SPEF names. OpenSTA warns for each of their 198 mentions
+when it reads the two together, and their pin capacitance is then missing from flat timing, which moved input slacks
+by up to 3.2 ps at slow against timing of the DEF.
