@@ -15,7 +15,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # macro rows and strips, in um
 export MACRO_NORTH_STRIP = 120
 export MACRO_SOUTH_STRIP = 80
-export MACRO_CHANNEL = 60
+export MACRO_CHANNEL = 80
 export MACRO_MAP_GAP = 100
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
@@ -23,3 +23,19 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/keepouts.tcl
 
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
+
+# Metal5 straps over the rows, a VDD and VSS pair every 16 rows: about 8% of the Metal5 tracks, against
+# 20 to 41% that the central band's east-west wiring takes (doc/plan.rst, power grid)
+export ROW_HEIGHT = 3.78
+export CORE_STRAP_WIDTH = 1.6
+export CORE_STRAP_PITCH = 60.48
+
+# cells fill at most half of a 30 um strip along each map's side towards the band
+export MAP_SIDE_WIDTH = 30
+export MAP_SIDE_DENSITY = 50
+
+# no cells for 10 um beyond the halo in front of the uplink buffers' pin edges, whose read data
+# converges on the capture registers in the band's crowded north half
+export PIN_EDGE_KEEPOUT = 10
+export PIN_EDGE_KEEPOUT_ORIENT = R0

@@ -78,12 +78,12 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 
 # floorplan: outline, pins, scan swap, macros, keep-outs and power grid
 FLOORPLAN_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk floorplan.mk outline.tcl floorplan_post.tcl pins.tcl \
-  scan_swap.tcl tracks.tcl fastroute.tcl macros.tcl keepouts.tcl pdn.tcl) $(TOOLS_DIR)/tools.mk
+  scan_swap.tcl tracks.tcl fastroute.tcl macros.tcl keepouts.tcl pdn.tcl pdn_post.tcl) $(TOOLS_DIR)/tools.mk
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_INPUTS) $(KIT_SRAM_LEFS) $(KIT_FAST_LIBS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	@mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(LAYOUT_RESULTS)/[123]_*
+	rm -f $(LAYOUT_RESULTS)/[12]_*
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	echo "source $(FLOW_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	@start=$$(date +%s); $(LAYOUT_MAKE) do-1_synth do-floorplan && echo "floorplan took $$(( $$(date +%s) - start )) s"
@@ -134,7 +134,7 @@ ROUTE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk cts.mk route.mk track
 $(STAMPS)/route.sha: $(CTS_DB) $(LAYOUT_RESULTS)/4_cts.sdc $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(FINAL_GDS): $(STAMPS)/route.sha
-	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_* $(LAYOUT_RESULTS)/route.guide
+	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_* $(LAYOUT_RESULTS)/route.guide $(LAYOUT_REPORTS)/congestion*.rpt
 	@start=$$(date +%s); $(LAYOUT_MAKE) do-route do-finish do-gds && echo "routing took $$(( $$(date +%s) - start )) s"
 	$(call layout_pictures,$(FINAL_DEF),$(LAYOUT_REPORTS)/route)
 	@head -5 $(LAYOUT_REPORTS)/global_route_figures.txt; grep "^overflow" $(LAYOUT_REPORTS)/global_route_figures.txt
