@@ -125,7 +125,8 @@ def read_def(path, masters):
             if "PLACEMENT" in item:
                 box = re.search(r"RECT\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", item)
                 if box:
-                    blockages.append(([float(v) / units for v in box.groups()], "SOFT" in item))
+                    # soft and partial blockages let cells in
+                    blockages.append(([float(v) / units for v in box.groups()], "SOFT" in item or "PARTIAL" in item))
 
     nets = {}
     for item in def_section(text, "NETS"):
@@ -226,7 +227,7 @@ def check_macros(report, design, masters, settings, core):
     report.item(not outside and not crossing, "macro legality",
                 f"outside the core: {outside or 'none'}; overlapping: {crossing or 'none'}")
 
-    # keep-outs: halos are free of cells, channel blockages hold repair buffers only
+    # keep-outs: halos and hard blockages (channels, pin edges) are free of cells
     keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
     intruders = []
     in_channels = []
@@ -242,8 +243,8 @@ def check_macros(report, design, masters, settings, core):
             in_channels.append(name)
     report.item(not intruders, "macro halos", f"{len(intruders)} cells within {halo} um of a macro"
                 + (f", such as {intruders[0]}" if intruders else ""))
-    report.item(len(hard) >= 4 and not in_channels, "channel blockages",
-                f"{len(hard)} blockages over the channels, {len(in_channels)} cells in them"
+    report.item(len(hard) >= 4 and not in_channels, "hard blockages",
+                f"{len(hard)} hard blockages over the channels and pin edges, {len(in_channels)} cells in them"
                 + (f", such as {in_channels[0]}" if in_channels else ""))
 
 
