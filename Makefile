@@ -31,9 +31,15 @@ early: $(PLACED_DEF)
 OWN_CHECKS = layout-check layout-check-case cell-check cell-check-case equiv-place equiv-place-case scan-sim \
   scan-sim-case xsim xsim-case throughput-sizes throughput-sizes-case handoff-check-case rc-check rc-check-case \
   stage-margins stage-margins-case
-signoff: route handoff
+signoff: route handoff power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+# supply feed points of sign-off from the routed DEF; the generated file is committed
+.PHONY: power-sources
+power-sources: $(FINAL_DEF) signoff/power_sources.py
+	$(PYTHON) signoff/power_sources.py $(FINAL_DEF) signoff/power_sources.toml
+	@git diff --quiet -- signoff/power_sources.toml 2>/dev/null || echo "signoff/power_sources.toml changed: commit it with the layout"
 
 clean:
 	rm -rf build/*
