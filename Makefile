@@ -35,6 +35,14 @@ signoff: route handoff power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
+# the kit's extra DRC rules, which the whole run leaves out at this size, in a group run of their own
+.PHONY: drc-extra
+drc-extra: $(FINAL_GDS)
+	@mkdir -p build
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/rp3mux_extra_drc.toml
+	@grep -q '^extra_rules = true$$' build/rp3mux_extra_drc.toml || { echo "no extra_rules setting in $(SIGNOFF_CONFIG)"; exit 1; }
+	signoff run build/rp3mux_extra_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_extra
+
 # supply feed points of sign-off from the routed DEF; the generated file is committed
 .PHONY: power-sources
 power-sources: $(FINAL_DEF) signoff/power_sources.py
