@@ -80,8 +80,8 @@ The core is the cell and macro area over 0.52, drawn at 2.4:1 and rounded up to 
    utilization (cells and macros)                              51.9%
    core margin (um)                                            17.50
    die (width x height, um)                                    2943.32 x 1248.38
-   macro row with 60 um channels (um)                          2473.44
-   row ends left, both together (um)                           434.88
+   macro row with 80 um channels (um)                          2513.44
+   row ends left, both together (um)                           394.88
    central band height (um)                                    630.70
    band left beside the two maps (um)                          2075.04
    standard-cell density outside macros                        31.3%
@@ -139,7 +139,7 @@ Metal5 over the macro rows
 --------------------------
 
 The macros block Metal1 to Metal4, so only Metal5 carries signals over a macro row, and repeaters stand only in the
-60 um channels and at the row ends. The Metal5 power straps run over the macro rows only, 2.2 um wide, with one VDD
+80 um channels and at the row ends. The Metal5 power straps run over the macro rows only, 2.2 um wide, with one VDD
 and one VSS strap every 75.6 um (20 rows). They cross the macros' Metal4 supply pins and reach the TopMetal1 straps
 above, while the core is fed by its Metal1 rails under TopMetal1. A strap takes its own width, the 0.24 um wide-metal
 spacing on each side and one wire (``metal5.py``).
@@ -219,6 +219,16 @@ The loc buses would take 85% of the tracks over the uplink row on their own (74%
 shared between the row and the north strip. The central band carries the buffer, configuration and BIST buses with
 room to spare, and the Metal5 over the downlink row is kept free for the band's overflow.
 
+Metal5 straps over the rows
+---------------------------
+
+The grid also has Metal5 straps over the standard-cell rows, a VDD and VSS pair every 16 rows (60.48 um), 1.6 um wide.
+A strap blocks its width, a spacing and a wire on each side, six tracks of 0.42 um, so the pair takes 12 of 144
+tracks, 8.3%. The routed Metal5 of run 003 used 10 to 41% of the tracks across the central band (28.8 um bands
+averaged over the width), and the band's east-west buses above need 39% of the Metal3 and Metal5 tracks, so the
+straps leave the band at about half of its Metal5. The straps only add paths to the supply: each rail is fed through
+its own via stacks to TopMetal1, as without them, and the static drop stays far below the limit (run 009).
+
 SRAM read path
 --------------
 
@@ -265,7 +275,7 @@ Full-width crossing
 A net from a flop at one end of the core to a flop 2.7 mm away runs on Metal5 through the fastest chain of
 sg13g2_buf_4, sg13g2_buf_8 or sg13g2_buf_16 whose slew stays within the macros' input limit of 0.595 ns. The dense
 bus has a neighbour on each side at minimum spacing, with its capacitance taken from the platform's extraction
-rules. A spacing of at most 844 um leaves repeaters only in the channels and row ends (``crossing.py``).
+rules. A spacing of at most 864 um leaves repeaters only in the channels and row ends (``crossing.py``).
 
 .. table:: A 2.7 mm east-west net at slow, flop to flop (estimate)
 
@@ -273,17 +283,17 @@ rules. A spacing of at most 844 um leaves repeaters only in the channels and row
    wire                                            r ohm/um  c fF/um  buffer         buffers  spacing um  wire ns  ns/mm  slack ns
    ==============================================  ========  =======  =============  =======  ==========  =======  =====  ========
    Metal5, platform RC                             0.684     0.086    sg13g2_buf_16  1        2,700       0.356    0.132  6.518
-   Metal5, platform RC, spacing at most 844 um     0.684     0.086    sg13g2_buf_16  4        675.00      0.617    0.229  6.390
+   Metal5, platform RC, spacing at most 864 um     0.684     0.086    sg13g2_buf_16  4        675.00      0.617    0.229  6.390
    Metal5, technology LEF                          0.515     0.089    sg13g2_buf_16  1        2,700       0.322    0.119  6.588
-   Metal5, technology LEF, spacing at most 844 um  0.515     0.089    sg13g2_buf_16  4        675.00      0.597    0.221  6.412
+   Metal5, technology LEF, spacing at most 864 um  0.515     0.089    sg13g2_buf_16  4        675.00      0.597    0.221  6.412
    Metal5, dense bus                               0.684     0.253    sg13g2_buf_16  2        1,350       0.822    0.305  6.064
-   Metal5, dense bus, spacing at most 844 um       0.684     0.253    sg13g2_buf_16  4        675.00      0.929    0.344  6.039
+   Metal5, dense bus, spacing at most 864 um       0.684     0.253    sg13g2_buf_16  4        675.00      0.929    0.344  6.039
    ==============================================  ========  =======  =============  =======  ==========  =======  =====  ========
 
 The worst case is set out below, with all of the insertion delay derated because the two flops share little of the
 clock tree (``crossing.py``).
 
-.. table:: Dense bus with spacing at most 844 um (ns, estimate)
+.. table:: Dense bus with spacing at most 864 um (ns, estimate)
 
    =========================================  =====
    item                                       ns

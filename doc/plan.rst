@@ -191,7 +191,7 @@ first synthesis this gave a core of 2849.76 x 1190.70 um (run 001). The figure i
    * - North strip, 120 um
      - ``loc_*`` pins and their registers, ``u_loc_out``, the ``local_in`` skid register, east-west bus repeaters
    * - Uplink row
-     - ``ul_buf0..2`` at R0, pins facing south, under the strip, 60 um channels between them, ``ul_buf0`` at the west
+     - ``ul_buf0..2`` at R0, pins facing south, under the strip, 80 um channels between them, ``ul_buf0`` at the west
        end
    * - Central band
      - West: ``u_up_rx``, ``u_extract``, ``u_cfg``, ``u_up_tx``, ``u_ul_sched`` and ``ul_map`` (R0, 100 um under the
@@ -204,8 +204,12 @@ first synthesis this gave a core of 2849.76 x 1190.70 um (run 001). The figure i
      - ``u_mbist``, test logic, south pins
 
 ``flow/macros.tcl`` finds the macros by master and hierarchy, centres both rows east-west and places the maps, each
-with its pins towards the band. The macro halo is 10 um, and the channels between buffer macros carry hard placement
-blockages. ``flow/pins.tcl`` places each port on the edge that its prefix names (``up_`` and ``clk`` west, ``dn_`` east,
+with its pins towards the band. The macro halo is 10 um. The channels between buffer macros have no rows and carry
+hard placement blockages, so that no rail via stack takes their Metal2 and Metal4 tracks. Each channel is 80 um wide
+for the 126 to 132 nets that cross it (run 009), about 65% of its vertical tracks. A 30 um strip along each map's
+side towards the band takes cells at half density, so that the transmitter's gearbox does not crowd the map's
+corner, and the rows 10 um beyond the halo in front of the uplink buffers' pin edges take no cells, for the read
+data that converges on the capture registers (``flow/keepouts.tcl``). ``flow/pins.tcl`` places each port on the edge that its prefix names (``up_`` and ``clk`` west, ``dn_`` east,
 ``loc_`` north, the rest south), spread under the registers that it feeds, with ``clk`` at mid-height on the west edge
 and ``dn_rx_clk`` on the east edge.
 
@@ -229,6 +233,10 @@ Power grid
      - standard-cell rows
    * - Metal5
      - horizontal
+     - 1.6 um straps, a VDD and VSS pair every 60.48 um (16 rows), each in the middle of a row
+     - ties the rows to TopMetal1, about 8% of the Metal5 tracks over the rows
+   * - Metal5
+     - horizontal
      - 2.0 um straps, 30.24 um pitch, over each macro
      - crosses the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
    * - TopMetal1
@@ -241,9 +249,13 @@ Power grid
      - left free for the chip
 
 ``VDDARRAY!`` joins ``VDD``. The static IR drop is at most 3% of the supply on each of ``VDD`` and ``VSS``, fed at the
-crossings of the TopMetal1 straps with the chip's TopMetal2 straps at the pitch stated in the integration notes. Metal5
-straps over the standard-cell area, which the requirements list for the grid, are not in the grid yet: the grid
-generator stopped on them (PDN-0179), so the cell rows are joined to TopMetal1 by via stacks alone. This is open.
+crossings of the TopMetal1 straps with the chip's TopMetal2 straps at the pitch stated in the integration notes.
+
+Each rail reaches every TopMetal1 strap of its net through a via stack. The Metal5 straps over the rows run parallel
+to the rails, so they lie in mid-row, clear of both rails' stacks, and are tied to TopMetal1 only. Built together
+with the rails, they block the stacks of the rails beside them and the grid generator stops (PDN-0179), so
+``flow/pdn.tcl`` adds them to the finished rails in a second pass. The strap share follows the Metal5 demand of the
+central band, 10 to 41% of its tracks (run 009), and the static drop is far below the limit either way.
 
 Downlink pipeline and latency
 -----------------------------

@@ -32,7 +32,7 @@ MACROS = {hold.WIDE: 6, hold.NARROW: 2}
 # floorplan bands, north to south
 NORTH_STRIP_UM = 120.0
 SOUTH_STRIP_UM = 80.0
-CHANNEL_UM = 60.0
+CHANNEL_UM = 80.0
 
 
 def logic_cell_area():
@@ -139,7 +139,7 @@ def main():
             ("utilization (cells and macros)", f"{figures['utilization']:.1%}"),
             ("core margin (um)", figures["margin"]),
             ("die (width x height, um)", f"{figures['die_width']:.2f} x {figures['die_height']:.2f}"),
-            ("macro row with 60 um channels (um)", f"{row_length:.2f}"),
+            (f"macro row with {CHANNEL_UM:.0f} um channels (um)", f"{row_length:.2f}"),
             ("row ends left, both together (um)", f"{figures['width'] - row_length:.2f}"),
             ("central band height (um)", f"{band:.2f}"),
             ("band left beside the two maps (um)", f"{figures['width'] - 2 * narrow_width:.2f}"),
