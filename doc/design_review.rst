@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 it. Each row is a fault that was shown with a failing case, and how the plan answers it. A second set of cases
 (C1 to C6) was raised later by reading the plan, and is answered the same way. The last column names the test or run
 that covers the row. Every bench run named here passes on the RTL and, in sign-off's gate-level check, on the
-synthesized and final netlists (run 006).
+synthesized and final netlists (run 006, and again with the bench of commit 5bf5bb8, run 002).
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,9 @@ synthesized and final netlists (run 006).
      - One-sided FIFO reset lets the synchronizer pass a wrong Gray value, so stale words are read.
      - serious
      - Both resets clear both pointers, each side released by its own synchronizer; see C3 for the refined scheme.
-     - Bench runs ``core_reset`` and ``downstream_reset``.
+     - Bench runs ``core_reset`` and ``downstream_reset``: each reset alone in mid-traffic, a ``loc_in`` message
+       offered at the release and taken at the third rising edge, and ``dn_rx_*`` words at the first two
+       ``dn_rx_clk`` edges after the release that must be ignored (the rules in the specification's Resets).
    * - R7
      - The kit excludes its integrated clock gate cells, so the planned gate is not on the allowed list.
      - serious
@@ -84,7 +86,11 @@ synthesized and final netlists (run 006).
      - serious
      - The wrappers hold both enables low around each change; BIST clears ``MAP_VALID`` and the schedulers send empty
        slots until the maps are rewritten.
-     - Bench run ``bist``; assertion in the SRAM wrappers.
+     - Bench run ``bist``: the test started while a forwarded slot is under way, ``MAP_VALID`` written during the
+       test and cleared at its end, ``bist_start`` edges during the test and two cycles before ``bist_done`` ignored,
+       one in the cycle before restarting it, ``bist_done`` exactly 5,135 cycles after each edge, and every slot
+       empty from 5 cycles after the edge to 7 cycles after ``bist_done`` and no other. Assertion in the SRAM
+       wrappers.
    * - C1
      - At equal rates the transmit cadence, built from its own frame start, can be a rotation of the received
        pattern, so messages of one group leave one cycle apart in latency.
@@ -110,7 +116,8 @@ synthesized and final netlists (run 006).
      - serious
      - A read never delays later control messages: with no response space it is discarded and counted; writes always
        execute.
-     - Bench run ``config``.
+     - Bench run ``config``: two reads fill the response queue while the uplink local queue is full, the next two
+       are discarded and counted, and the map writes and ``MAP_VALID`` behind them execute.
    * - C5
      - An odd map length gives a fractional incoming base when the outgoing link is twice as fast.
      - moderate
