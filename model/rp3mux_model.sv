@@ -57,6 +57,10 @@ package rp3mux_model;
   localparam int BIST_FIRST_EMPTY = 6;
   localparam int BIST_LAST_EMPTY = 7;
 
+  // a loc_in message that leaves the skid register at once is steered by a STEER written this many cycles before it
+  // was accepted; the bench changes STEER only while neither local queue can be full
+  localparam int STEER_SEEN = 3;
+
   // a local message is in its queue this many cycles after it was accepted, and a local slot takes the queue as it
   // stands this many cycles before it leaves
   localparam int LOCAL_QUEUED = 2;
@@ -839,6 +843,7 @@ package rp3mux_model;
     int delay_race[2][DELAY_SEEN + 5];
     int queued[2][longint];
     int waiting_responses[longint];
+    int steer_race[STEER_SEEN + 4];
     int debug;
     bit trace_frames;
     longint up_bounds_seen;
@@ -1325,13 +1330,24 @@ package rp3mux_model;
 
     function void local_accept(msg_t m, longint c);
       local_item li;
+      bit [31:0] steer;
       bit [12:0] steer_addr;
       bit [12:0] steer_mask;
       li = new;
       li.msg = m;
       li.t = c;
-      steer_addr = cfg.regs[9][12:0];
-      steer_mask = cfg.regs[9][28:16];
+      steer = cfg.value_at(SPACE_REG, 9, c - STEER_SEEN);
+      steer_addr = steer[12:0];
+      steer_mask = steer[28:16];
+      foreach (cfg.history[i]) begin
+        cfg_change w;
+        bit [31:0] now;
+        w = cfg.history[i];
+        now = cfg.value_at(SPACE_REG, 9, w.t);
+        if (w.space == SPACE_REG && w.index == 9 && c - w.t >= 0 && c - w.t < STEER_SEEN + 4 &&
+            (((msg_addr(m) ^ w.old_value[12:0]) & w.old_value[28:16]) == 0) != (((msg_addr(m) ^ now[12:0]) & now[28:16]) == 0))
+          steer_race[c - w.t]++;
+      end
       if (((msg_addr(m) ^ steer_addr) & steer_mask) == 0)
         dl_local.push_back(li);
       else

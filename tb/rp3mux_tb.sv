@@ -1105,6 +1105,7 @@ module rp3mux_tb;
     map_writes_met(frame);
     wait_cycles(frame);
     reads_behind_writes();
+    steer_writes_met();
     valid_writes_met(frame);
     delay_writes_at_boundaries(frame);
 
@@ -1230,6 +1231,36 @@ module rp3mux_tb;
     send(wr(8'h03, 16'd6, ul_map[6]));
     send(rd(8'h03, 16'd6));
     wait_sent();
+  endtask
+
+  // STEER written while single loc_in messages arrive 0 to 5 cycles after it, each for the queue that the write
+  // takes it from; with both queues nearly empty every message leaves the skid register at once
+  task automatic steer_writes_met();
+    bit [31:0] steering[2];
+    int saved_mode;
+    steering[0] = STEER_SPLIT;
+    steering[1] = {3'b0, 13'h1F00, 3'b0, 13'h0C00};
+    saved_mode = loc_mode;
+    reads_auto = 0;
+    up_traffic.reads_ok = 0;
+    loc_mode = LOC_PLAN;
+    loc_plan.delete();
+    for (int i = 0; i < 24; i++) begin
+      longint arrival;
+      int lead;
+      lead = i % 6;
+      `WAIT_UNTIL(model.dl_local.size() == 0 && model.ul_local.size() == 0 && model.responses.size() == 0 &&
+                  !loc_pending && loc_plan.size() == 0 && up_traffic.inject.size() == 0 && up_gen.pos > 0, 4000,
+                  "local queues to drain")
+      arrival = up_traffic_arrival();
+      send(wr(8'h00, 16'd9, steering[(i + 1) % 2]));
+      `WAIT_UNTIL(cyc >= arrival + lead - 1, 400, "the cycle before the loc_in message")
+      loc_plan.push_back(local_message(1'b1));
+      wait_cycles(2);
+    end
+    `WAIT_UNTIL(model.dl_local.size() == 0 && model.ul_local.size() == 0 && !loc_pending && loc_plan.size() == 0, 4000,
+                "local queues to drain")
+    loc_mode = saved_mode;
   endtask
 
   // MAP_VALID bit 0 cleared and set again, each time a few cycles after the last, so that the first slot to see
@@ -1837,6 +1868,9 @@ module rp3mux_tb;
       if (model.delay_race[dir].sum() > 0)
         bench_log::note($sformatf("%s boundaries after a write of their delay, by cycles after the write:%s",
                                   dir == 0 ? "upstream" : "frm_sync", model.race_counts(model.delay_race[dir], 0)));
+    if (model.steer_race.sum() > 0)
+      bench_log::note($sformatf("loc_in messages that a STEER write moved to the other queue, by cycles after the write:%s",
+                                model.race_counts(model.steer_race, 0)));
     if (dl_check.local_checked + ul_check.local_checked > 0)
       bench_log::note($sformatf("empty local slots checked against their queues: %0d at dn_tx, %0d at up_tx",
                                 dl_check.local_checked, ul_check.local_checked));
