@@ -549,7 +549,8 @@ assertion that checks each rule.
      - A message is steered when it leaves the skid register, by the value of that cycle. A message accepted 3 or
        more cycles after the write arrived is steered by the new value. One accepted earlier is steered by the old
        value if it leaves the skid register at once, and by the new one if it waits there.
-     - Run ``config`` (steering changed while ``loc_in`` is idle only).
+     - Run ``config``: 24 writes, each met by one message accepted 0 to 5 cycles after it with both queues nearly
+       empty. A message that waits in the skid register while the value changes is not exercised.
    * - Forwarding buffer write and read of one memory in one cycle
      - The read goes first. The write waits in a staging register and, where a frame start event makes two reads of
        one slice in consecutive cycles, in a pre-stage, and is written in the next cycle without a read. A slot is

@@ -86,6 +86,9 @@ sides of each boundary (commits 65fc383 and 33b4099). The runs print how close t
    * - Delay write before a boundary (3 cycles)
      - 4 upstream boundaries at 0, 3 ``frm_sync`` pulses at 2
      - 4 upstream boundaries at 3, 3 ``frm_sync`` pulses at 6
+   * - ``STEER`` write before a ``loc_in`` message (3 cycles)
+     - 4 messages each at 0, 1 and 2 cycles after the write
+     - 4 messages each at 3, 4 and 5
    * - ``bist_start`` edge against a running test
      - edges mid-test and at ``X - 2`` ignored
      - edge at ``X - 1`` starts the next test; ``bist_done`` at 5,135 in all four tests
@@ -114,6 +117,10 @@ Each boundary was then moved by one cycle in a scratch copy of the model, outsid
      - 1,001 errors
    * - a delay not taken by a boundary 3 cycles after the write
      - 1,162 errors
+   * - ``STEER`` seen by a message accepted 2 cycles after the write
+     - 5,200 errors
+   * - ``STEER`` not seen by a message accepted 3 cycles after the write
+     - 5,031 errors
 
 The window of empty slots around a self-test was not moved in this way.
 
@@ -170,8 +177,9 @@ commit 5bf5bb8, RTL of fc881ea):
 The survivors are the same three, for the reasons given above. The twelve runs take 22.5 s together in the sign-off
 bench, against 16 s with the bench of commit 7fe3368. Sign-off's gate-level check (``--only gatesim``) passes all
 twelve runs from three random starts and from all ones, 24 of 24 items, on the synthesized netlist in
-``build/flow`` at the time (RTL of fc881ea) and on the final netlist of the routed layout (RTL of e762572). Not checked by a run: the ``STEER`` rule while
-``loc_in`` messages wait (the bench changes steering only while ``loc_in`` is idle), the same-cycle case of a read
-meeting a response that leaves the full response queue, the index and base at a change of map length while the map
-is valid, control accesses to the maps in the first and last cycles of a self-test, and a ``MAP_VALID`` write that
-arrives in the last four cycles of one.
+``build/flow`` at the time (RTL of fc881ea) and on the final netlist of the routed layout (RTL of e762572).
+
+Not checked by a run: a ``loc_in`` message that waits in the skid register while ``STEER`` changes, the same-cycle
+case of a read meeting a response that leaves the full response queue, the index and base at a change of map length
+while the map is valid, control accesses to the maps in the first and last cycles of a self-test, and a
+``MAP_VALID`` write that arrives in the last four cycles of one.
