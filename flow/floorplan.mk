@@ -26,7 +26,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 
 # Metal5 straps over the rows, a VDD and VSS pair every 16 rows: about 8% of the Metal5 tracks, against
-# 20 to 41% that the central band's east-west wiring takes (doc/plan.rst, power grid)
+# 10 to 41% that the central band's east-west wiring takes (doc/plan.rst, power grid)
 export ROW_HEIGHT = 3.78
 export CORE_STRAP_WIDTH = 1.6
 export CORE_STRAP_PITCH = 60.48
@@ -35,7 +35,6 @@ export CORE_STRAP_PITCH = 60.48
 export MAP_SIDE_WIDTH = 30
 export MAP_SIDE_DENSITY = 50
 
-# no cells for 10 um beyond the halo in front of the uplink buffers' pin edges, whose read data
-# converges on the capture registers in the band's crowded north half
+# no cells for 10 um beyond the halo in front of the pin edges of the uplink buffers and the maps
 export PIN_EDGE_KEEPOUT = 10
-export PIN_EDGE_KEEPOUT_ORIENT = R0
+export PIN_EDGE_KEEPOUT_MACROS = RM_IHPSG13_1P_512x64_*:R0 RM_IHPSG13_1P_512x32_*:MX RM_IHPSG13_1P_512x32_*:R0

@@ -45,25 +45,36 @@ foreach memory $memories {
   if {![string match RM_IHPSG13_1P_512x32_* [[$inst getMaster] getName]]} continue
   set centre [expr {([$core xMin] + [$core xMax]) / 2}]
   if {$x1 > $centre} {
-    set strip [odb::dbBlockage_create $block [expr {$x1 - $halo - $width}] [expr {$y1 - $halo}] [expr {$x1 - $halo}] [expr {$y2 + $halo}]]
+    set west [expr {$x1 - $halo - $width}]
+    set east [expr {$x1 - $halo}]
   } else {
-    set strip [odb::dbBlockage_create $block [expr {$x2 + $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo + $width}] [expr {$y2 + $halo}]]
+    set west [expr {$x2 + $halo}]
+    set east [expr {$x2 + $halo + $width}]
   }
+  set strip [odb::dbBlockage_create $block $west [expr {$y1 - $halo}] $east [expr {$y2 + $halo}]]
   $strip setMaxDensity $::env(MAP_SIDE_DENSITY)
   incr sides
 }
 utl::info FLW 941 "$sides map sides at $::env(MAP_SIDE_DENSITY)% density over $::env(MAP_SIDE_WIDTH) um"
 
-# The read data of a buffer leaves along its whole pin edge and converges on the capture registers near
-# its middle, so the rows in front of the pin edge keep a deeper strip free of cells for those wires.
+# The read data of an uplink buffer leaves along its whole pin edge and converges on the capture registers
+# near its middle, and a map's pins reach to its corners, so the rows in front of these pin edges keep a
+# deeper strip free of cells for the escapes. In front of the downlink buffers the same strip pushed the
+# band's logic against the downlink map.
 set keepout [expr {round($::env(PIN_EDGE_KEEPOUT) * $micron)}]
 set row_y [$core yMin]
 set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
 set edges 0
 foreach memory [expr {$keepout > 0 ? $memories : {}}] {
   lassign $memory inst x1 y1 x2 y2
-  if {![string match RM_IHPSG13_1P_512x64_* [[$inst getMaster] getName]]} continue
-  if {[$inst getOrient] ni $::env(PIN_EDGE_KEEPOUT_ORIENT)} continue
+  set chosen 0
+  foreach entry $::env(PIN_EDGE_KEEPOUT_MACROS) {
+    lassign [split $entry :] pattern orient
+    if {[string match $pattern [[$inst getMaster] getName]] && [$inst getOrient] eq $orient} {
+      set chosen 1
+    }
+  }
+  if {!$chosen} continue
   # the far edge goes out to a whole row, since the legalizer keeps a cell in a row that a blockage
   # covers only in part
   if {[$inst getOrient] eq "MX"} {
@@ -77,4 +88,4 @@ foreach memory [expr {$keepout > 0 ? $memories : {}}] {
   }
   incr edges
 }
-utl::info FLW 942 "$edges buffer pin edges kept free for $::env(PIN_EDGE_KEEPOUT) um beyond the halo"
+utl::info FLW 942 "$edges pin edges kept free for $::env(PIN_EDGE_KEEPOUT) um beyond the halo"
