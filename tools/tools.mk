@@ -17,5 +17,8 @@ LAYOUT_TOOL_SETTINGS = OPENROAD_EXE=$(LAYOUT_EXE)
 # a layout script outside the stock flow: $(1) is the script
 layout_run = $(LAYOUT_EXE) -threads $(THREADS) -exit $(1)
 
+# the layout tool's crowding-aware global-route estimates, compared by make rc-crowding
+RC_CROWDING_HOOK = $(TOOLS_DIR)/rc_crowding.tcl
+
 # equivalence of the placed netlist with the RTL
 include $(TOOLS_DIR)/eqcheck.mk
