@@ -28,14 +28,14 @@ rc_run = @mkdir -p $(RC_FIT_DIR); start=$$(date +%s); \
   RC_FIT_STEP=$(1) $(RC_SETTINGS) $(3) $(or $(4),$(call layout_run,$(LAYOUT_DIR)/rc_fit.tcl)) > $(RC_FIT_DIR)/$(2).log 2>&1 \
   || { tail -20 $(RC_FIT_DIR)/$(2).log; exit 1; }; echo "$(2) took $$(( $$(date +%s) - start )) s"
 
-# $(call rc_measure,LAYERS,STEM,ESTIMATE) writes the figures of an estimate with the RC of a file
+# $(call rc_measure,LAYERS,STEM,ESTIMATE[,SETTINGS]) writes the figures of an estimate with the RC of a file
 rc_measure = $(call rc_run,measure,$(notdir $(2)),RC_FIT_DB=$(GLOBAL_ROUTE_DB) RC_FIT_LAYERS=$(1) \
-  RC_FIT_ESTIMATE=$(3) RC_FIT_REFERENCE=$(RC_REFERENCE) RC_FIT_OUT=$(2))
+  RC_FIT_ESTIMATE=$(3) RC_FIT_REFERENCE=$(RC_REFERENCE) RC_FIT_OUT=$(2) $(4))
 
 rc_compare = $(PYTHON) $(LAYOUT_DIR)/rc_compare.py --extracted $(RC_REFERENCE)
 
-.PHONY: rc-fit rc-check rc-check-case
-rc-fit rc-check rc-check-case $(RC_FIT_DIR)/%: THREADS = $(RC_FIT_THREADS)
+.PHONY: rc-fit rc-check rc-check-case rc-crowding rc-net-caps
+rc-fit rc-check rc-check-case rc-crowding rc-net-caps $(RC_FIT_DIR)/%: THREADS = $(RC_FIT_THREADS)
 
 # reference: OpenRCX as sign-off runs it, on the routed DEF, then timed at slow with the scaled capacitance
 $(RC_FIT_DIR)/stamps/reference.sha: $(RC_INPUTS) FORCE
@@ -77,3 +77,46 @@ rc-check-case: $(RC_REFERENCE).ends $(RC_LAYERS) $(LAYOUT_DIR)/rc_compare.py
 	$(PYTHON) $(PROJECT_DIR)/tests/cases/scaled_layer_rc.py $(RC_LAYERS) 1.25 $(RC_SCALED).tcl
 	$(call rc_measure,$(RC_SCALED).tcl,$(RC_SCALED),global_routing)
 	$(call failing_check,$(rc_compare) --estimate $(RC_SCALED) --name scaled,$(RC_SCALED)_check,FAIL overall capacitance error)
+
+RC_CROWDING_DIR = $(RC_FIT_DIR)/crowding
+
+# the committed estimate with each net's capacitance set to its extraction: what is left is the part of
+# the difference that resistance and topology make
+RC_NET_CAPS = $(RC_CROWDING_DIR)/net_caps
+rc-net-caps: $(RC_REFERENCE).ends $(RC_LAYERS) $(addprefix $(LAYOUT_DIR)/,rc_compare.py rc_spef_scale.py)
+	$(rc_layout_check)
+	@mkdir -p $(RC_CROWDING_DIR)
+	$(call rc_measure,$(RC_LAYERS),$(RC_NET_CAPS)_estimate,global_routing,RC_FIT_SPEF=$(RC_NET_CAPS)_estimate.spef)
+	$(PYTHON) $(LAYOUT_DIR)/rc_spef_scale.py --spef $(RC_NET_CAPS)_estimate.spef --estimate $(RC_NET_CAPS)_estimate \
+	  --extracted $(RC_REFERENCE) --out $(RC_NET_CAPS).spef
+	$(call rc_measure,none,$(RC_NET_CAPS),spef,RC_FIT_SPEF=$(RC_NET_CAPS).spef)
+	@$(rc_compare) --estimate $(RC_NET_CAPS) --name "estimate with extracted net capacitance"
+
+# the layout tool's crowding-aware estimates against the same reference, on top of the committed values:
+# factors for a lone and a crowded wire of each signal layer (flow/config.mk), fitted by least squares
+# on this layout, and its estimate from the extraction rules with sign-off's slow scale. Only compared,
+# since neither met the requirement on the layouts of the record.
+RC_CROWDING_FITTED = Metal2 Metal3 Metal4 Metal5
+RC_CROWDING_SETTINGS = RC_CROWDING_LAYERS=$(RC_LAYERS) RC_CROWDING_FITTED="$(RC_CROWDING_FITTED)"
+rc-crowding: $(RC_REFERENCE).ends $(RC_LAYERS) $(RC_CROWDING_HOOK) $(addprefix $(LAYOUT_DIR)/,rc_compare.py \
+  rc_crowding_fit.py rc_rules_scale.py)
+	$(rc_layout_check)
+	$(call rc_measure,$(RC_LAYERS),$(RC_FIT_DIR)/committed,global_routing)
+	@mkdir -p $(RC_CROWDING_DIR)
+	@start=$$(date +%s); for layer in $(RC_CROWDING_FITTED); do for kind in lone crowded; do \
+	  RC_FIT_STEP=measure $(RC_SETTINGS) $(RC_CROWDING_SETTINGS) RC_CROWDING="share $$layer $$kind" \
+	  RC_FIT_DB=$(GLOBAL_ROUTE_DB) RC_FIT_LAYERS=$(RC_CROWDING_HOOK) RC_FIT_ESTIMATE=global_routing \
+	  RC_FIT_REFERENCE=$(RC_REFERENCE) RC_FIT_OUT=$(RC_CROWDING_DIR)/share_$${layer}_$$kind \
+	  $(call layout_run,$(LAYOUT_DIR)/rc_fit.tcl) > $(RC_CROWDING_DIR)/share_$${layer}_$$kind.log 2>&1 \
+	  || { tail -20 $(RC_CROWDING_DIR)/share_$${layer}_$$kind.log; exit 1; }; done; done; \
+	  echo "shares took $$(( $$(date +%s) - start )) s"
+	$(PYTHON) $(LAYOUT_DIR)/rc_crowding_fit.py --extracted $(RC_REFERENCE) --shares $(RC_CROWDING_DIR) \
+	  --layers "$(RC_CROWDING_FITTED)" --out $(RC_CROWDING_DIR)/factors.txt
+	$(call rc_measure,$(RC_CROWDING_HOOK),$(RC_CROWDING_DIR)/crowding,global_routing,$(RC_CROWDING_SETTINGS) \
+	  RC_CROWDING="factors $(RC_CROWDING_DIR)/factors.txt")
+	$(PYTHON) $(LAYOUT_DIR)/rc_rules_scale.py $(RC_RULES) $(RC_SLOW_SCALE) $(RC_CROWDING_DIR)/slow.rules
+	$(call rc_measure,$(RC_CROWDING_HOOK),$(RC_CROWDING_DIR)/rules,global_routing,$(RC_CROWDING_SETTINGS) \
+	  RC_CROWDING="rules $(RC_CROWDING_DIR)/slow.rules")
+	-@$(rc_compare) --estimate $(RC_FIT_DIR)/committed --name flow/layer_rc.tcl
+	-@$(rc_compare) --estimate $(RC_CROWDING_DIR)/crowding --name "fitted crowding"
+	-@$(rc_compare) --estimate $(RC_CROWDING_DIR)/rules --name "rules at the slow scale"

@@ -185,10 +185,18 @@ foreach {name slack} [read_figures $reference.ends] {
 }
 read_constraints
 
-# an estimate with the RC of a file
+# an estimate with the RC of a file, or parasitics read from a SPEF file
 if {$step eq "measure"} {
-  source $::env(RC_FIT_LAYERS)
-  estimate_parasitics -$::env(RC_FIT_ESTIMATE)
+  if {$::env(RC_FIT_ESTIMATE) eq "spef"} {
+    read_spef $::env(RC_FIT_SPEF)
+  } else {
+    source $::env(RC_FIT_LAYERS)
+    if {[info exists ::env(RC_FIT_SPEF)]} {
+      estimate_parasitics -$::env(RC_FIT_ESTIMATE) -spef_file $::env(RC_FIT_SPEF)
+    } else {
+      estimate_parasitics -$::env(RC_FIT_ESTIMATE)
+    }
+  }
   write_nets $out.nets
   write_ends $out.ends $ends
   utl::info FLW 983 "estimated figures in $out.nets and $out.ends"
