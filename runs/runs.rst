@@ -87,3 +87,33 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - n/a
      - 648,744 at synthesis
      - ``008_retimed_registers.rst``
+   * - 009
+     - f3fd014 to 7febb33
+     - global route and GDS, trial builds of the grid and floorplan
+     - +0.817 (trial g, flow figures)
+     - 0
+     - +0.237 / +0.061 (trial g)
+     - 0 edges (trials g, v4)
+     - 0
+     - 909,390 (trial g)
+     - ``009_grid_and_overflow.rst``
+   * - 010
+     - 933236c to 3b67ca5
+     - GDS (trial build), layer RC against sign-off's extraction
+     - +0.558 (global route), +0.552 (sign-off's extraction)
+     - 0
+     - +0.288 / +0.065
+     - 27 edges
+     - 0
+     - 905,257
+     - ``010_layer_rc.rst``
+   * - 012
+     - 7ed8cfe to afff642
+     - layer RC comparison with crowding on the routed blocks of run 010 (no new layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``012_rc_crowding.rst``
