@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 it. Each row is a fault that was shown with a failing case, and how the plan answers it. A second set of cases
 (C1 to C6) was raised later by reading the plan, and is answered the same way. The last column names the test or run
 that covers the row. Every bench run named here passes on the RTL and, in sign-off's gate-level check, on the
-synthesized and final netlists (run 006, and again with the bench of commit 5bf5bb8, run 002).
+synthesized and final netlists (run 006, and again with the bench of commit 691b433, run 002).
 
 .. list-table::
    :header-rows: 1

@@ -64,7 +64,7 @@ Requests that meet, and the pre-stage survivor
 The specification now states, for every pair of requests that can meet on one register, table entry, map entry,
 queue or memory, the outcome, or the window in which either outcome may be seen (its section on requests that meet,
 with Memory self-test and Resets). The model follows each rule to the cycle, and the bench places requests on both
-sides of each boundary (commits 65fc383 and 33b4099). The runs print how close the requests came. From the
+sides of each boundary (commits 65fc383, 33b4099 and 691b433). The runs print how close the requests came. From the
 ``config`` run (seed 6) and the ``bist`` run (seed 11):
 
 .. list-table::
@@ -152,15 +152,15 @@ In a scratch build, also outside the project, a monitor bound to both buffers wa
 twelve runs: the pre-stage held a write in 16 cycles (the cuts that ``downstream_stop`` places on writes), and the
 term decided the outcome in none of them.
 
-Mutants and coverage with this bench (``signoff run signoff/rp3mux.toml --only lock,design,bench,coverage,mutants``,
-commit 5bf5bb8, RTL of fc881ea):
+Mutants, coverage and the gate-level check with this bench (``signoff run signoff/rp3mux.toml --only
+lock,design,bench,coverage,mutants,gatesim``, commit 189262d, RTL of fc881ea):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Commit 50676f7
-     - Commit 5bf5bb8
+     - Commit 189262d
    * - Mutants over all modules
      - 28 of 30
      - 28 of 30
@@ -174,10 +174,10 @@ commit 5bf5bb8, RTL of fc881ea):
      - 99.11%
      - 99.11%
 
-The survivors are the same three, for the reasons given above. The twelve runs take 22.5 s together in the sign-off
-bench, against 16 s with the bench of commit 7fe3368. Sign-off's gate-level check (``--only gatesim``) passes all
-twelve runs from three random starts and from all ones, 24 of 24 items, on the synthesized netlist in
-``build/flow`` at the time (RTL of fc881ea) and on the final netlist of the routed layout (RTL of e762572).
+The survivors are the same three, for the reasons given above. The twelve runs take 21.7 s together in the sign-off
+bench, against 16 s with the bench of commit 7fe3368. Sign-off's gate-level check passes all twelve runs from three
+random starts and from all ones, 24 of 24 items, on the synthesized netlist in ``build/flow`` at the time (RTL of
+fc881ea) and on the final netlist of the routed layout (RTL of e762572).
 
 Not checked by a run: a ``loc_in`` message that waits in the skid register while ``STEER`` changes, the same-cycle
 case of a read meeting a response that leaves the full response queue, the index and base at a change of map length
