@@ -124,12 +124,12 @@ Each boundary was then moved by one cycle in a scratch copy of the model, outsid
 
 The window of empty slots around a self-test was not moved in this way.
 
-A local slot that goes out empty while its queue held a message long enough is now an error in every run (73 and
-389 such slots checked at dn_tx and up_tx in ``config``). Three checks were seen to fail on a bad design, each built
+A local slot that goes out empty while its queue held a message long enough is now an error in every run (73 and 389
+such slots checked at dn_tx and up_tx in ``config``). Three checks were seen to fail on a bad design, each built
 from a copy that a script in ``tests/cases`` writes: ``hidden_local_message.py`` (the downlink queue shows as empty
-in the cycle of a push; ``config`` fails with 186 errors, and the 40 it shows are local slots gone out empty), ``short_bist_lead.py`` (a lead of seven
-cycles; ``bist`` reports ``bist_done`` 5,134 cycles after the edge) and ``repeated_frame_start.py`` (below). The
-way to repeat each, with ``DIR`` a scratch folder::
+in the cycle of a push; ``config`` fails with 186 errors, and the 40 it shows are local slots gone out empty),
+``short_bist_lead.py`` (a lead of seven cycles; ``bist`` reports ``bist_done`` 5,134 cycles after the edge) and
+``repeated_frame_start.py`` (below). The way to repeat each, with ``DIR`` a scratch folder::
 
     python3 tests/cases/short_bist_lead.py rtl/mbist.sv DIR/mbist.sv
     # build the bench as the sign-off bench does, with DIR/mbist.sv in place of rtl/mbist.sv, then
