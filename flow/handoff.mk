@@ -38,7 +38,9 @@ HANDOFF_MODEL_TOLERANCE = 0.010
 HANDOFF_SPEF_TOLERANCE = 0.001
 
 # technology set-up, cell lists, layer RC of the flow and the stage margin table
-HANDOFF_LAYER_RC = $(or $(FLOW_LAYER_RC),$(LAYOUT_DIR)/layer_rc.tcl)
+# the layer RC that the stages source, as flow/config.mk names it
+FLOW_STAGE_RC := $(subst $$(FLOW_DIR),$(LAYOUT_DIR),$(shell sed -n 's/^export LAYER_PARASITICS_FILE *= *//p' $(LAYOUT_DIR)/config.mk))
+HANDOFF_LAYER_RC = $(or $(FLOW_LAYER_RC),$(FLOW_STAGE_RC),$(LAYOUT_DIR)/layer_rc.tcl)
 HANDOFF_MARGINS = $(PROJECT_DIR)/build/margins/margins.txt
 HANDOFF_TECH = $(KIT_TECH_LEF) $(HANDOFF_RULES) $(LAYOUT_DIR)/tracks.tcl
 HANDOFF_CELL_LISTS = $(addprefix $(CELL_LISTS)/,excluded.txt clock_tree.txt hold_fix.txt)
@@ -123,7 +125,7 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_STAMPS)/spef.sha
 	  HANDOFF_SCALES="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_SCALE_$(corner)))")
 	@for spef in $(HANDOFF_SPEFS); do mv -f $$spef.new $$spef; done
 
-# $(call handoff_constraints,NAME,CORNER,SDC,OUT,OPTIONS): the budgets from the mean clock arrival as sign-off reads
+# $(call handoff_constraints,NAME,CORNER,SDC,OUT): the budgets from the mean clock arrival as sign-off reads
 # them on the routed block at the corner, and a copy of the constraints with those budgets written out
 define handoff_constraints
 $(HANDOFF_STAMPS)/sdc_$(1)_$(2).sha: $(HANDOFF_STAMPS)/routed.sha $(HANDOFF_DIR)/rp3mux_$(2).spef $(3) \
@@ -137,7 +139,7 @@ $(HANDOFF_WORK)/sdc_$(1)_$(2).references: $(HANDOFF_STAMPS)/sdc_$(1)_$(2).sha
 	  HANDOFF_PORTS=$(HANDOFF_WORK)/sdc_$(1)_$(2)_mode.ports HANDOFF_REFERENCES=$$@.new)
 	@mv -f $$@.new $$@
 $(4): $(HANDOFF_WORK)/sdc_$(1)_$(2).references $(LAYOUT_DIR)/views_sdc.py
-	$(PYTHON) $(LAYOUT_DIR)/views_sdc.py $(3) $$< $(2) $$@.new $(5)
+	$(PYTHON) $(LAYOUT_DIR)/views_sdc.py $(3) $$< $(2) $$@.new
 	@mv -f $$@.new $$@
 endef
 handoff_mode_sdc = $(PROJECT_DIR)/constraints/rp3mux_$(1).sdc
