@@ -145,7 +145,10 @@ def placed_box(component, masters):
 
 
 def overlap(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+    # boxes that only abut do not overlap, also where the sum of an origin and a size lands a rounding step over
+    tolerance = 1e-6
+    return (first[0] < second[2] - tolerance and second[0] < first[2] - tolerance
+            and first[1] < second[3] - tolerance and second[1] < first[3] - tolerance)
 
 
 class Report:
