@@ -28,7 +28,7 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 575,700 before scan swap
      - ``001_first_placement.rst``
    * - 002
-     - 704716e to e762572
+     - 704716e to a1eee95
      - RTL testbench
      - n/a
      - n/a
