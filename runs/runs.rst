@@ -107,6 +107,16 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 905,257
      - ``010_layer_rc.rst``
+   * - 011
+     - 2063d18
+     - GDS (trial build), stage margins against sign-off's slack
+     - +0.777
+     - 0
+     - +0.087 fast (+0.082 sign-off)
+     - 1 edge
+     - 0
+     - 932,796
+     - ``011_stage_margins.rst``
    * - 012
      - 7ed8cfe to afff642
      - layer RC comparison with crowding on the routed blocks of run 010 (no new layout)
