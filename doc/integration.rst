@@ -1,27 +1,27 @@
 Integration notes
 =================
 
-rp3mux is one flat hard block of 2942.88 x 1243.62 um with eight SRAM macros (run 003). It is placed once per chip
+rp3mux is one flat hard block of 2939.52 x 1239.84 um with eight SRAM macros (run 013). It is placed once per chip
 without rotation or mirroring (R0), with the upstream link PCS to the west, the downstream link PCS to the east and
 the digital front end to the north. Test, BIST, frame strobe and reset pins are on the south edge. The chip provides
 the two clocks, the two resets, the supply straps on TopMetal2 and the connections below.
 
-Layout figures come from the routed layout of run 003, and sign-off figures from the whole sign-off of that layout,
-run 006. Each figure names its run.
+Layout figures come from the routed layout of run 013 (commit 4d43102), and sign-off figures from the whole sign-off
+of that layout, also run 013. Each figure names its run.
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline (run 003)
+.. list-table:: Outline (run 013)
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - Value
    * - Die
-     - 2942.88 x 1243.62 um, origin at the south-west corner
+     - 2939.52 x 1239.84 um, origin at the south-west corner
    * - Core
-     - 2923.68 x 1220.94 um, 9.60 um inside the west and east edges and 11.34 um inside the south and north edges
+     - 2920.32 x 1217.16 um, 9.60 um inside the west and east edges and 11.34 um inside the south and north edges
    * - Signal layers
      - Metal1 to Metal5
    * - Supply pins
@@ -37,8 +37,8 @@ Pins
 ----
 
 Positions are pin centres along the edge, in um from the south end (west and east edges) or from the west end (south
-and north edges). The bits of a bus are placed in index order, bit 0 nearest that end, about 8.25 um apart on the west
-and east edges and 9.56 um apart on the north edge. All positions are from run 003.
+and north edges). The bits of a bus are placed in index order, bit 0 nearest that end, about 8.22 um apart on the west
+and east edges and 9.54 um apart on the north edge. All positions are from run 013.
 
 .. list-table:: West edge, Metal3 (upstream link PCS)
    :header-rows: 1
@@ -59,37 +59,37 @@ and east edges and 9.56 um apart on the north edge. All positions are from run 0
    * - ``up_rx_k[7:0]``
      - 8
      - in
-     - 12.18 to 70.14
+     - 12.18 to 69.72
      - ``clk``
      - 3.3
    * - ``up_rx_data[63:0]``
      - 64
      - in
-     - 78.12 to 597.66
+     - 78.12 to 595.98
      - ``clk``
      - 3.3
    * - ``clk``
      - 1
      - in
-     - 622.02
+     - 619.92
      -
      -
    * - ``up_tx_data[63:0]``
      - 64
      - out
-     - 645.96 to 1165.50
+     - 643.86 to 1161.72
      - ``clk``
      - 3.3
    * - ``up_tx_k[7:0]``
      - 8
      - out
-     - 1173.48 to 1231.44
+     - 1170.12 to 1227.66
      - ``clk``
      - 3.3
    * - ``up_tx_valid``
      - 1
      - out
-     - 1239.42
+     - 1235.64
      - ``clk``
      - 3.3
 
@@ -112,43 +112,43 @@ and east edges and 9.56 um apart on the north edge. All positions are from run 0
    * - ``dn_tx_k[7:0]``
      - 8
      - out
-     - 12.18 to 70.14
+     - 12.18 to 69.72
      - ``clk``
      - 3.3
    * - ``dn_tx_data[63:0]``
      - 64
      - out
-     - 78.12 to 597.66
+     - 78.12 to 595.98
      - ``clk``
      - 3.3
    * - ``dn_rx_rst_n``
      - 1
      - in
-     - 617.40
+     - 615.72
      - asynchronous
      - 3.3
    * - ``dn_rx_clk``
      - 1
      - in
-     - 622.02
+     - 619.92
      -
      -
    * - ``dn_rx_data[63:0]``
      - 64
      - in
-     - 645.96 to 1165.50
+     - 643.86 to 1161.72
      - ``dn_rx_clk``
      - 3.3
    * - ``dn_rx_k[7:0]``
      - 8
      - in
-     - 1173.48 to 1231.44
+     - 1170.12 to 1227.66
      - ``dn_rx_clk``
      - 3.3
    * - ``dn_rx_valid``
      - 1
      - in
-     - 1239.42
+     - 1235.64
      - ``dn_rx_clk``
      - 3.3
 
@@ -165,37 +165,37 @@ and east edges and 9.56 um apart on the north edge. All positions are from run 0
    * - ``loc_out_data[151:0]``
      - 152
      - out
-     - 4.80 to 1447.68
+     - 4.80 to 1445.76
      - ``clk``
      - 4.4
    * - ``loc_out_valid``
      - 1
      - out
-     - 1457.28
+     - 1455.36
      - ``clk``
      - 4.4
    * - ``loc_out_ready``
      - 1
      - in
-     - 1466.88
+     - 1464.96
      - ``clk``
      - 4.4
    * - ``loc_in_data[151:0]``
      - 152
      - in
-     - 1476.00 to 2918.88
+     - 1474.56 to 2915.52
      - ``clk``
      - 4.4
    * - ``loc_in_valid``
      - 1
      - in
-     - 2928.48
+     - 2925.12
      - ``clk``
      - 4.4
    * - ``loc_in_ready``
      - 1
      - out
-     - 2938.08
+     - 2934.72
      - ``clk``
      - 4.4
 
@@ -212,13 +212,13 @@ and east edges and 9.56 um apart on the north edge. All positions are from run 0
    * - ``dft_scan_in[7:0]``
      - 8
      - in
-     - 181.44 to 2756.64, one every 367.68
+     - 181.44 to 2753.28, about 367.4 apart
      - ``clk``, bit 7 ``dn_rx_clk``
      - 3.7
    * - ``dft_scan_out[7:0]``
      - 8
      - out
-     - 186.24 to 2761.44, each 4.80 east of its scan input
+     - 186.24 to 2758.08, each 4.80 east of its scan input
      - ``clk``, bit 7 ``dn_rx_clk``
      - 3.7
    * - ``frm_sync``
@@ -230,49 +230,49 @@ and east edges and 9.56 um apart on the north edge. All positions are from run 0
    * - ``frm_rx``
      - 1
      - out
-     - 486.24
+     - 485.76
      - ``clk``
      - 3.7
    * - ``cfg_node_addr[12:0]``
      - 13
      - in
-     - 564.96 to 1511.04
+     - 564.48 to 1509.12
      - ``clk``
      - 3.7
    * - ``rst_n``
      - 1
      - in
-     - 1589.76
+     - 1587.84
      - asynchronous
      - 3.7
    * - ``bist_start``
      - 1
      - in
-     - 1668.48
+     - 1666.56
      - ``clk``
      - 3.7
    * - ``bist_done``
      - 1
      - out
-     - 1747.20
+     - 1745.28
      - ``clk``
      - 3.7
    * - ``bist_fail[7:0]``
      - 8
      - out
-     - 1826.40 to 2377.92
+     - 1824.00 to 2375.04
      - ``clk``
      - 3.7
    * - ``dft_scan_en``
      - 1
      - in
-     - 2456.64
+     - 2453.76
      - both
      - 3.7
    * - ``dft_test_mode``
      - 1
      - in
-     - 2535.84
+     - 2532.48
      - ``clk``
      - 3.7
 
@@ -292,22 +292,22 @@ asynchronously. In scan shift the same budgets apply within the 40 ns period.
 Clocks
 ------
 
-.. list-table:: Clocks (arrival figures from run 006)
+.. list-table:: Clocks (arrival figures from run 013)
    :header-rows: 1
    :widths: 14 22 30 34
 
    * - Clock
      - Frequency
      - Source
-     - Latest arrival at a register, slow / typical / fast (ns)
+     - Mean arrival at the registers, slow / typical / fast (ns)
    * - ``clk``
      - 122.88 MHz (8.138 ns)
      - recovered from the upstream link by the upstream PCS
-     - 1.86 / 1.20 / 0.82
+     - 1.65 / 1.06 / 0.73
    * - ``dn_rx_clk``
      - 122.88 MHz, asynchronous to ``clk``
      - receive clock of the downstream PCS
-     - 0.82 / 0.51 / 0.34
+     - 0.81 / 0.51 / 0.34
 
 ``clk`` clocks the whole core: the upstream receive and transmit interfaces, the downstream transmit interface, the
 local ports and every south pin except the scan pins of chain 7. Both PCS transmitters therefore take their words on the
@@ -315,8 +315,8 @@ recovered clock. ``dn_rx_clk`` clocks only the ``dn_rx_*`` input register, the w
 chain 7. It must stay within the link's frequency tolerance of ``clk``. The only crossing between the two clocks is
 the receive FIFO inside the block, and no port path runs from one clock to the other.
 
-Sign-off measured a clock skew of 0.25 ns at slow and kept the port registers within 0.13 ns of the mean arrival
-(run 006). The timing models include the insertion delay in their arcs, so the chip times its paths to the block
+Sign-off measured a clock skew of 0.18 ns at slow and kept the port registers within 0.11 ns of the mean arrival
+(run 013). The timing models include the insertion delay in their arcs, so the chip times its paths to the block
 against the models with its own clock uncertainty.
 
 Resets
@@ -432,7 +432,7 @@ When both links run at the same rate, every forwarded message leaves ``dn_tx`` e
 arrived at ``up_rx``, first word in to first word out. The specification's limit of 16 cycles is therefore met by any
 ``DL_DELAY`` from ``DL_DELAY_MIN`` to 16, and the reset value meets it at both rates. Across rates the latency of each
 map entry is the same in every frame. The bench measured 14 cycles at 6.144 Gbps and 16 at 3.072 Gbps with a spread of
-0 (run 006). The latency from line to line adds the receive and transmit latencies of the two PCS blocks.
+0 (run 013). The latency from line to line adds the receive and transmit latencies of the two PCS blocks.
 
 A new delay takes effect at the next frame start event, and slots in flight may go out empty. The uplink has no
 latency bound of its own, so ``UL_DELAY`` is set from the chip's frame timing.
@@ -441,9 +441,12 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, which run north-south over the whole core. ``VDDARRAY!`` of the
-macros is joined to ``VDD`` inside the block. The VDD and VSS straps alternate, 37.8 um apart.
+macros is joined to ``VDD`` inside the block. The VDD and VSS straps alternate, 37.8 um apart. Inside the block the
+Metal1 rails reach every TopMetal1 strap of their net through via stacks. Metal5 straps 1.6 um wide run east-west in
+the middle of the rows, a VDD and VSS pair every 60.48 um, and are tied to the TopMetal1 straps only. Each macro has
+Metal5 straps of its own across its supply pins.
 
-.. list-table:: Supply pins (run 003)
+.. list-table:: Supply pins (run 013)
    :header-rows: 1
    :widths: 10 24 10 10 26 20
 
@@ -458,13 +461,13 @@ macros is joined to ``VDD`` inside the block. The VDD and VSS straps alternate, 
      - 2.2
      - 75.6
      - 61.00 to 2858.20
-     - 11.12 to 1232.91
+     - 11.12 to 1228.72
    * - ``VSS``
-     - 39, and two short straps at x 1050.44 (y 78.75 to 299.25 and 902.79 to 1123.29)
+     - 39
      - 2.2
      - 75.6
      - 23.20 to 2896.00
-     - 10.71 to 1232.50
+     - 10.71 to 1229.13
 
 The chip must run TopMetal2 straps over the block as follows:
 
@@ -480,7 +483,7 @@ The specification's static IR-drop limit is 3% of the supply on each rail. The c
 crossings and the block's drop from the crossings to its cells add, so the limit is shared out. The block takes 0.5%
 of each rail, and the chip keeps 2.5% for its grid from the pads to the crossings.
 
-.. list-table:: Static IR drop of the block (run 006)
+.. list-table:: Static IR drop of the block (run 013)
    :header-rows: 1
 
    * - Rail
@@ -489,22 +492,22 @@ of each rail, and the chip keeps 2.5% for its grid from the pads to the crossing
      - Left to the chip
      - Limit
    * - ``VDD``
-     - 0.12% (1.47 mV)
+     - 0.11% (1.29 mV)
      - 0.5%
      - 2.5%
      - 3%
    * - ``VSS``
-     - 0.09% (1.03 mV)
+     - 0.10% (1.24 mV)
      - 0.5%
      - 2.5%
      - 3%
 
 Sign-off fed each rail at the crossings of its TopMetal1 straps with TopMetal2 straps 200 um apart, starting 100 um
-from the south end of each strap (228 VDD and 236 VSS points), at the typical corner (1.20 V) with the power of the
-workload, 49.5 mW.
+from the south end of each strap (228 VDD and 234 VSS points), at the typical corner (1.20 V) with the power of the
+workload, 51.3 mW.
 
 The strap width follows from the drop along a strap, which falls in the chip's share. The estimate below uses the
-power of run 006 and the kit's TopMetal2 sheet resistance, with the current of each rail shared evenly by its straps
+power of run 013 and the kit's TopMetal2 sheet resistance, with the current of each rail shared evenly by its straps
 and drawn evenly along them.
 
 .. list-table:: TopMetal2 strap across the block (estimate)
@@ -513,18 +516,18 @@ and drawn evenly along them.
 
    * - Item
      - Value
-   * - Current of one rail, 49.5 mW at 1.20 V (run 006)
-     - 41.3 mA
+   * - Current of one rail, 51.3 mW at 1.20 V (run 013)
+     - 42.8 mA
    * - Straps of one rail over the block, 200 um apart
      - 6
    * - Current of one strap
-     - 6.9 mA
+     - 7.1 mA
    * - Length and sheet resistance
-     - 2943 um, 0.0145 ohm/sq
+     - 2940 um, 0.0145 ohm/sq
    * - Drop along a 10 um strap, fed at both ends
-     - 3.7 mV (0.31%)
+     - 3.8 mV (0.32%)
    * - Drop along a 10 um strap, fed at one end
-     - 14.7 mV (1.22%)
+     - 15.2 mV (1.27%)
 
 A strap fed at one end alone would take half of the chip's share inside the block, so both ends must be fed.
 
@@ -557,7 +560,7 @@ functional operation, BIST included. The timing models hold ``dft_test_mode`` at
 ``dft_test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``dn_rx_rst_n`` reach the flip-flops directly
 and must be held high while shifting. ``dft_scan_en`` opens every clock gate.
 
-.. list-table:: Scan chains, counted in the routed netlist of run 003
+.. list-table:: Scan chains, counted in the routed netlist of run 013
    :header-rows: 1
 
    * - Chain
@@ -569,49 +572,49 @@ and must be held high while shifting. ``dft_scan_en`` opens every clock gate.
      - ``clk``
      - 181.44
      - 186.24
-     - 1,271
+     - 1,268
    * - 1
      - ``clk``
-     - 549.60
-     - 554.40
-     - 1,272
+     - 548.64
+     - 553.44
+     - 1,268
    * - 2
      - ``clk``
-     - 917.28
-     - 922.08
-     - 1,271
+     - 916.32
+     - 921.12
+     - 1,268
    * - 3
      - ``clk``
-     - 1284.96
-     - 1289.76
-     - 1,272
+     - 1283.52
+     - 1288.32
+     - 1,268
    * - 4
      - ``clk``
-     - 1653.12
-     - 1657.92
-     - 1,271
+     - 1651.20
+     - 1656.00
+     - 1,268
    * - 5
      - ``clk``
-     - 2020.80
-     - 2025.60
-     - 1,272
+     - 2018.40
+     - 2023.20
+     - 1,268
    * - 6
      - ``clk``
-     - 2388.48
-     - 2393.28
-     - 1,272
+     - 2386.08
+     - 2390.88
+     - 1,269
    * - 7
      - ``dn_rx_clk``
-     - 2756.64
-     - 2761.44
+     - 2753.28
+     - 2758.08
      - 669
    * - all
      -
      -
      -
-     - 9,570
+     - 9,546
 
-No chain inverts its data, and a full load takes 1,272 shift cycles (50.9 us at 25 MHz). The flow writes the order of
+No chain inverts its data, and a full load takes 1,269 shift cycles (50.8 us at 25 MHz). The flow writes the order of
 every chain next to the routed database (``scan_chains.tsv``).
 
 The memory self-test runs March C- on all eight macros at once, on ``clk``, in functional mode:
@@ -620,7 +623,7 @@ The memory self-test runs March C- on all eight macros at once, on ``clk``, in f
 #. Drive ``bist_start`` from low to high. The pin is registered, so the edge needs one cycle low and one cycle high.
    An edge while a test runs is ignored.
 #. ``bist_done`` is low from the second cycle after the edge (it is also low after reset).
-#. ``bist_done`` rises when the test ends, after 5,136 cycles (41.8 us) in the bench of run 006. ``bist_fail`` is then
+#. ``bist_done`` rises when the test ends, after 5,136 cycles (41.8 us) in the bench of run 013. ``bist_fail`` is then
    valid, and both hold until the next start edge.
 #. Rewrite both maps and set ``MAP_VALID`` again by control messages. Until then both links send the empty message.
 
@@ -652,7 +655,7 @@ Keep-outs
 The whole outline is a keep-out for the chip's cells and for its wiring on Metal1 to TopMetal1. Only TopMetal2 may
 cross the block. Inside, the layout keeps the regions below clear of standard cells.
 
-.. list-table:: Macros (run 003)
+.. list-table:: Macros (run 013)
    :header-rows: 1
    :widths: 22 30 12 36
 
@@ -663,47 +666,80 @@ cross the block. Inside, the layout keeps the regions below clear of standard ce
    * - ``ul_buf0``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R0
-     - 234.72, 918.54 to 1019.20, 1109.88
+     - 212.64, 914.76 to 997.12, 1106.10
    * - ``ul_buf1``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R0
-     - 1079.52, 918.54 to 1864.00, 1109.88
+     - 1077.12, 914.76 to 1861.60, 1106.10
    * - ``ul_buf2``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R0
-     - 1924.32, 918.54 to 2708.80, 1109.88
+     - 1941.60, 914.76 to 2726.08, 1106.10
    * - ``ul_map``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - R0
-     - 234.72, 623.70 to 651.36, 815.04
+     - 212.64, 619.92 to 629.28, 811.26
    * - ``dl_map``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - MX
-     - 2292.00, 389.34 to 2708.64, 580.68
+     - 2309.28, 389.34 to 2725.92, 580.68
    * - ``dl_buf2``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - MX
-     - 234.72, 94.50 to 1019.20, 285.84
+     - 212.64, 94.50 to 997.12, 285.84
    * - ``dl_buf1``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - MX
-     - 1079.52, 94.50 to 1864.00, 285.84
+     - 1077.12, 94.50 to 1861.60, 285.84
    * - ``dl_buf0``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - MX
-     - 1924.32, 94.50 to 2708.80, 285.84
+     - 1941.60, 94.50 to 2726.08, 285.84
 
-No standard-cell row lies within 10 um of a macro. Hard placement blockages fill the two 60 um channels of each buffer
-row less that halo, from x 1029.20 to 1069.52 and from 1874.00 to 1914.32 over the height of each row (run 003). They
-keep the channels for north-south wiring, because a soft blockage there still took cells at legalization.
+No standard-cell row lies within 10 um of a macro, and the two 80 um channels of each buffer row carry no rows, so
+that their Metal2 and Metal4 tracks are left to the north-south buses. Hard blockages cover the channels as well, so
+that no repair buffer is placed there, and keep the rows in front of the pin edges of the uplink buffers and the maps
+free for 10 um beyond the halo, rounded out to a whole row, for the pins' escapes. Beside the inner side of each map,
+cells may fill at most half of a 30 um strip, so that the transmitters' gearboxes, which gather there, spread out.
+
+.. list-table:: Placement blockages (run 013)
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Region
+     - Kind
+     - Lower-left to upper-right corner (um)
+   * - channels of the downlink buffers
+     - hard
+     - 1007.12, 94.50 to 1067.12, 285.84 and 1871.60, 94.50 to 1931.60, 285.84
+   * - channels of the uplink buffers
+     - hard
+     - 1007.12, 914.76 to 1067.12, 1106.10 and 1871.60, 914.76 to 1931.60, 1106.10
+   * - south of ``ul_buf0`` to ``ul_buf2``
+     - hard
+     - 212.64, 892.08 to 997.12, 904.76 and 1077.12, 892.08 to 1861.60, 904.76 and 1941.60, 892.08 to 2726.08,
+       904.76
+   * - south of ``ul_map``
+     - hard
+     - 212.64, 597.24 to 629.28, 609.92
+   * - north of ``dl_map``
+     - hard
+     - 2309.28, 590.68 to 2725.92, 601.02
+   * - east of ``ul_map``
+     - 50% density
+     - 639.28, 609.92 to 669.28, 821.26
+   * - west of ``dl_map``
+     - 50% density
+     - 2269.28, 379.34 to 2299.28, 590.68
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block into ``build/handoff``. It reads the layout where the flow left
 it in ``build/flow`` and never rebuilds it. Up to four sessions run at once, each on one thread, and the views took
-4 min 14 s from an empty folder (commit f1954c1, routed block of run 006). ``MANIFEST.txt`` names the commit, the
-stage databases of the layout and each file with its SHA-256 checksum, and ends with the verdict of each read-back.
+3 min 52 s from an empty folder for the routed block of run 013, whose read-backs are given below. ``MANIFEST.txt``
+names the commit, the stage databases of the layout and each file with its SHA-256 checksum, and ends with the verdict
+of each read-back.
 
 .. list-table::
    :header-rows: 1
@@ -765,8 +801,8 @@ Parasitics
 One OpenROAD extraction of the routed DEF with the platform's ``rcx_patterns.rules``, the rules that sign-off reads,
 gives all three corners. ``adjust_rc`` scales the ground and coupling capacitance by the corner's factor and leaves
 the resistance nominal, as sign-off's own parasitics do. The factors are in the values, and every file keeps
-``*C_UNIT 1 PF``. The wire capacitance is 541.79 pF at typical, 606.80 pF at slow and 476.77 pF at fast, the same
-as sign-off's of run 006. Each file matches that run's parasitics within 0.001% net by net.
+``*C_UNIT 1 PF``. The wire capacitance is 560.74 pF at typical, 628.03 pF at slow and 493.45 pF at fast, the same
+as sign-off's of run 013. Each file matches that run's parasitics within 0.001% net by net.
 
 Constraints
 ~~~~~~~~~~~
@@ -777,7 +813,7 @@ holds one mode and its common constraints in a single file with every comment, s
 budget as a plain ``set_input_delay`` or ``set_output_delay`` against the clock. The value holds the reference
 register's arrival at that corner, late for ``-max`` and early for ``-min``, added for inputs and taken off for
 outputs. The register and both arrivals are named in a comment above the budgets. For ``clk`` at slow the register
-is ``u_dn_cdc.out_data[23]$_DFF_PP0_/CLK`` with 1.7682 and 1.9544 ns, the register that sign-off chose in run 006.
+is ``u_extract.dec_seq[8]$_DFF_PP0_/CLK`` with 1.5637 and 1.7316 ns, the register that sign-off chose in run 013.
 A plain budget shares no clock path with the registers behind the port, so it gets no common path pessimism
 removal.
 
@@ -816,14 +852,14 @@ left at typical capacitance in the slow SPEF, and an output budget 50 ps larger)
      - read in OpenSTA without a warning, the same constraints applied, and the same arrival at each input and
        slack at each output as the mode's constraints read with sign-off's budgets
      - 1 ps
-     - 0.043 ps
+     - 0.046 ps
    * - Liberty
      - read as a black box in OpenSTA, against flat timing of the netlist with the corner's SPEF, setup and hold
        slack at each of the 1281 timed port ends
      - 10 ps
      - see below
 
-.. list-table:: Timing model minus flat timing, worst slack difference (ps)
+.. list-table:: Timing model minus flat timing, worst slack difference (ps, run 013)
    :header-rows: 1
 
    * - Corner
@@ -832,28 +868,28 @@ left at typical capacitance in the slow SPEF, and an output budget 50 ps larger)
      - Output setup
      - Output hold
    * - slow
-     - +1.7
-     - -2.1
-     - -3.0
-     - -3.0
-   * - typical
-     - +1.4
-     - +1.3
+     - -1.1
+     - +1.1
+     - -3.3
      - -2.6
-     - -1.5
-   * - fast
-     - -1.4
-     - +1.4
-     - -1.3
+   * - typical
      - -1.2
+     - +1.2
+     - -2.3
+     - -1.8
+   * - fast
+     - -0.9
+     - +0.9
+     - -1.6
+     - -0.9
 
 Five inputs have a setup that a model cannot hold, and the check shows them without holding them to the tolerance.
-``dft_scan_en``, ``loc_in_valid`` and ``loc_out_ready`` end at clock-gate latches, where flat timing borrows time and
-reads a slack of zero, and the model's setup arc gives 0.71 to 2.95 ns more. ``rst_n`` and ``dn_rx_rst_n`` are bound
-by ``set_max_delay -ignore_clock_latency``, while the model's recovery arcs count from the clock pin, so the model
-reads 0.70 ns (slow), 0.44 ns (typical) and 0.30 ns (fast) more slack than flat timing. The chip must allow for the
+``dft_scan_en``, ``loc_in_valid`` and ``loc_out_ready`` end at clock-gate latches, where flat timing borrows time,
+and the model's setup arc gives 1.29 to 3.04 ns more slack. ``rst_n`` and ``dn_rx_rst_n`` are bound by
+``set_max_delay -ignore_clock_latency``, while the model's recovery arcs count from the clock pin, so the model reads
+0.70 ns (slow), 0.45 ns (typical) and 0.315 ns (fast) more slack than flat timing. The chip must allow for the
 block's clock latency on these two resets.
 
-The final netlist leaves out the 67 antenna diodes that the SPEF names. OpenSTA warns for each of their 198 mentions
+The final netlist leaves out the 54 antenna diodes that the SPEF names. OpenSTA warns for each of their 142 mentions
 when it reads the two together, and their pin capacitance is then missing from flat timing, which moved input slacks
-by up to 3.2 ps at slow against timing of the DEF.
+by up to 1.2 ps at slow against timing of the DEF (run 013).
