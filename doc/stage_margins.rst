@@ -70,7 +70,8 @@ the sign-off command's figure.
      - 0
      - 011
 
-The least margins without misses on that layout are 0.65, 0.61 and 0.43 ns. On the layout before the floorplan's
+The final layout of run 013 gives the same figures, and ``make stage-margins`` passes on it against that run's
+sign-off. The least margins without misses on that layout are 0.65, 0.61 and 0.43 ns. On the layout before the floorplan's
 last change they were 0.85, 0.70 and 0.42 ns, so the margin after the tree keeps no more room than that. The
 endpoints below a margin are the reset synchronizers of ``u_dn_cdc`` fed from ``rst_n`` and eleven BIST data inputs
 of ``u_ul_map.u_ram.u_mem`` at placement, and the synchronizer ``u_dn_cdc.u_wr_rst`` at global route (0.538 ns).

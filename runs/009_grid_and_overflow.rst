@@ -100,6 +100,14 @@ Overflow, trial by trial
      - v1, with the strips beside the maps reaching 30 um past the pin-edge corner
      - 2 / 3
      - the same corner
+   * - w1
+     - v4 with the stage repairs of run 011 (commit c799ac2), each map's pin edge moved onto the global routing grid
+     - 6 / 9
+     - around the same corner
+   * - w2
+     - the same, each map's side towards the band moved onto that grid instead
+     - 6 / 6
+     - around the same corner
 
 Trial 1 showed the channels as the cause: each TopMetal1 strap that crosses a channel stands on a via stack at
 every rail there, although no cell can use those rails, and the channel's vertical capacity fell from 17 to 11
@@ -129,3 +137,9 @@ free as well (v4). Lower density beside the map or a strip reaching past the cor
 Sign-off's IR check on the routed layout of trial g, with feed points from that layout (``signoff run --only
 power,ir``): 0.117% (1.41 mV) worst drop at 51.2 mW, against 0.12% (1.47 mV) at 49.5 mW in run 006. The rails are fed
 through their own stacks in both grids, so the straps change the drop little.
+
+The stage repairs of run 011 place the cells differently again, and the final layout of run 013, built from v4's
+floorplan with those repairs, leaves one edge of one track at that corner (12 tracks, 13 used). Moving the maps onto
+the global routing grid (w1, w2) made it worse, so the floorplan of v4 stands, and the overflow stays open with that
+figure.
+

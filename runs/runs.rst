@@ -127,3 +127,13 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - n/a
      - n/a
      - ``012_rc_crowding.rst``
+   * - 013
+     - 4d43102
+     - sign-off, whole, SIGNOFF PASS
+     - +0.689 (flip-flops, recovery)
+     - 0
+     - +0.082 (fast)
+     - 1 edge
+     - 0
+     - 933,090
+     - ``013_final_signoff.rst``
