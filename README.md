@@ -11,62 +11,77 @@ macros hold the maps.
 
 ## Targets and results
 
-Figures come from the layout of commit 17497d7 (RTL frozen at e762572) and the whole sign-off run 006 on it (configuration of commit 0e1945b), unless a row says otherwise. "Sign-off" means the installed `signoff` command.
+Figures come from the final layout of commit 4d43102 (run 013: the routed block and its whole sign-off run), unless a
+row names another run. "Sign-off" means the installed `signoff` command.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, `clk` and `dn_rx_clk` | 122.88 MHz (8.138 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | setup met in both modes at every corner: worst flip-flop endpoint +0.43 ns at slow (clock-gate latches borrow time and read 0); hold +0.045 ns at fast | sign-off slack, 51 of 51 items | closed |
-| Scan shift | 25 MHz | +14.39 ns setup at slow in `shift` | sign-off slack | closed |
-| Uncertainty, port budgets, derates | 0.25 / 0.05 ns; 3.3, 4.4, 3.7 ns; 5% | as required | sign-off sdc, 21 of 21 | closed |
-| Throughput, each direction | at most 3.81 cycles per message, none lost | 3.8095 cycles, 0 lost, at 16 and 48 table entries | bench `workload`; `make throughput-sizes` | closed |
-| Downlink latency | constant, at most 16 cycles | 14 at 6.144 Gbps, 16 at 3.072 Gbps, spread 0 | bench `latency`, `latency_slow`, `mixed_*` | closed |
-| Address decision | registered one cycle after header assembly | assertion in `addr_extract`, never fails | bench, all runs | closed |
-| Size | about 32,000 cells (`TABLE_ENTRIES` 16 to 48) | 28,590 synthesized, 26,815 without buffers and ties, at 48 entries; 42,145 placed with scan, tree and hold cells | sign-off size | closed; planned size corrected, see below |
-| Outline | 2.4:1 along the data flow, 52% | core 2923.68 x 1220.94 um (2.39:1), die 2942.88 x 1243.62 um; 52% at the floorplan, 55.3% after routing | sign-off placement | closed |
-| Edges, macro orientation, layers | per the plan | checked | `make layout-check`, sign-off routing | closed |
-| Full scan, clock gating | eight chains, one per clock domain | 7 `clk` chains and one `dn_rx_clk` chain, shifted end to end | `make scan-sim` | closed |
-| Static IR drop | 3% per rail | 0.12% (1.47 mV), fed at the crossings with the chip's TopMetal2 straps every 200 um | sign-off ir | closed |
-| DRC, LVS | no violation, no waiver | 0 (main rules, whole run); main and extra rules clean on the same layout in a group run; LVS 11 of 11 | sign-off drc, lvs | closed |
-| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass; the units whose registers synthesis joins are listed as retimed, and the placed netlist is proved equal to the RTL from reset | sign-off equiv, rtl; `make equiv-place` | closed |
-| Global route | no overflow | 4 to 6 gcell edges, one track each; detailed routing clean | run 003 | open |
-| Layer RC fitted to extraction | capacitance within 10%, 200 worst endpoints within 0.2 ns | 0.0%; 13 endpoints beyond 0.2 ns (worst 0.353 ns) | `make rc-check`, run 004 | open |
-| Stage setup margins | no endpoint passing a stage misses sign-off by more than 0.1 ns | no endpoint fails sign-off; 945 (tree) and 1,638 (global route) lose more than the 0.3 ns margin plus 0.1 ns | `make stage-margins`, run 007 | open |
-| Power | reported | 49.5 mW on the workload at typical | sign-off power | reported |
+| Core clock, `clk` and `dn_rx_clk` | 122.88 MHz (8.138 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | setup met in both modes at every corner: worst flip-flop endpoint +0.689 ns at slow (clock-gate latches borrow time and read 0); hold +0.082 ns at fast | sign-off slack, 51 of 51 items, run 013 | closed |
+| Scan shift | 25 MHz | +14.09 ns setup at slow in `shift` | sign-off slack, run 013 | closed |
+| Uncertainty, port budgets, derates | 0.25 / 0.05 ns; 3.3, 4.4, 3.7 ns; 5% | as required | sign-off sdc, 21 of 21, run 013 | closed |
+| Throughput, each direction | at most 3.81 cycles per message, none lost | 3.8095 cycles, 0 lost, at 16 and 48 table entries | bench `workload` and `make throughput-sizes`, run 013 | closed |
+| Downlink latency | constant, at most 16 cycles | 14 at 6.144 Gbps, 16 at 3.072 Gbps, spread 0 | bench `latency`, `latency_slow`, `mixed_*`, run 013 | closed |
+| Address decision | registered one cycle after header assembly | assertion in `addr_extract`, never fails | bench, every run | closed |
+| Size | about 32,000 cells (`TABLE_ENTRIES` 16 to 48) | 28,248 synthesized (26,446 without buffers) at 48 entries; 40,989 placed with scan, tree and hold cells | sign-off size, run 013 | closed; planned size corrected, see below |
+| Outline | 2.4:1 along the data flow, 52%; die at most 3,660,000 um2 | core 2920.32 x 1217.16 um (2.40:1), die 2939.52 x 1239.84 um (3,644,534 um2); 52.0% at the floorplan, 56.1% after routing | sign-off placement and goals, run 013 | closed |
+| Edges, macro orientation, layers, keep-outs | per the plan | as planned, 9 hard blockages free of cells | `make layout-check`, sign-off routing, run 013 | closed |
+| Power grid | Metal1, Metal5 and TopMetal1; TopMetal2 free | Metal1 rails, Metal5 straps over the rows and the macros, TopMetal1 supply pins; each supply in one piece | sign-off grid, run 013; `doc/grid.png` | closed |
+| Full scan, clock gating | eight chains, one per clock domain | 7 `clk` chains of 1,268 to 1,269 and one `dn_rx_clk` chain of 669, shifted end to end | `make scan-sim`, run 013 | closed |
+| Static IR drop | 3% per rail | 0.108% (1.29 mV), fed at the crossings with the chip's TopMetal2 straps every 200 um | sign-off ir, run 013 | closed |
+| DRC, LVS | no violation, no waiver | 0 with the main rules, LVS 11 of 11 (run 013); extra rules in a group run, see below | sign-off drc, lvs; `make drc-extra` | closed for the main rules |
+| Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6 and rtl 6 of 6 with no register left to random runs; placed netlist proved equal to the RTL from reset | sign-off equiv, rtl, run 013; `make equiv-place` | closed |
+| Global route | no overflow | 1 gcell edge, one track over, at the downlink map's corner; 0 in trial builds of run 009; detailed routing clean | run 013, run 009 | open |
+| Layer RC fitted to extraction | capacitance within 10%, 200 worst endpoints within 0.2 ns | +0.2%; 9 endpoints beyond 0.2 ns (worst 0.233 ns) | `make rc-check`, run 013; runs 010 and 012 | open |
+| Stage setup margins | no endpoint passing a stage misses sign-off by more than 0.1 ns | placement 1.0, clock tree 0.7, global route 0.7 ns: 0 misses; least margins without misses 0.65, 0.61, 0.43 ns | `make stage-margins`, run 013; `doc/stage_margins.rst` | closed |
+| Power | reported | 51.3 mW on the workload at typical | sign-off power, run 013 | reported |
 
 ## What is closed and what is open
 
-The sign-off command gives **SIGNOFF PASS** on the routed block (run 006: 29 checks passed, none failed), but the
-block is **not signed off** as a whole: four targets that the command does not measure are open and stand in
-`signoff/pending`, each with its figure.
+The sign-off command gives **SIGNOFF PASS** on the final layout (run 013: 29 checks passed, none failed), but the
+block is **not signed off**: two targets that the command does not measure stay open in `signoff/pending`, each
+after at least three attempts, with its best figure and cause.
 
-Closed: the specification (`doc/interface.rst`) and plan, the full RTL with its self-checking testbench (twelve runs,
-all passing, coverage 99.2% of lines and 99.1% of branches, mutants 28 of 30 and 19 of 20 caught, the three survivors
-explained in `runs/002_bench_against_rtl.rst`), the flow from synthesis to a merged GDS with scan, clock gating, an
-early memory clock and hold repair, the hand-off views (`make handoff`: GDS, LEF, Liberty at three corners, netlist,
-SPEF, SDC by mode), and every check of the sign-off command: timing in both modes at every corner, electrical,
-clocks, crossings, gate-level simulation, equivalence with synthesis and with the RTL, power and IR drop, placement,
-routing, antennas, DRC and LVS.
+* Global route overflow: the final layout leaves one gcell edge one track over its capacity beside the downlink
+  map's north-west corner, where the map covers part of the gcell; detailed routing is clean. Trial builds of run 009
+  reached no overflow, but the repairs of the final flow place cells differently, and moving the maps onto the
+  routing grid made it worse.
+* Layer RC correlation: the fitted layer RC matches extracted capacitance within 0.2% but 9 of the 200 worst setup
+  endpoints differ from extracted slack by more than 0.2 ns. The residual is the coupling of single nets, which no
+  estimate from global routes follows (runs 010 and 012).
 
-Open (`signoff/pending`):
+Closed since the layout of run 003: the Metal5 straps over the rows (run 009), the stage setup margins, now repaired
+to in the flow and held on the final layout (runs 011 and 013), the redundant registers of the map ports and
+schedulers removed so that sign-off's RTL comparison needs no retimed units (run 008), the rules of the
+specification for requests that meet on one address or resource, each with a bench run or check (run 002), and the
+hand-off views at each corner with sign-off's parasitic scaling and read-backs (`make handoff`).
 
-* global route overflow on 4 to 6 gcell edges, one track each (detailed routing is clean); four attempts did not
-  clear it;
-* the layer RC fitted to extraction matches capacitance (0.0%) but 13 of the 200 worst setup endpoints differ by
-  more than 0.2 ns (`make rc-check` fails; run 004);
-* the stage setup margins: no endpoint misses sign-off at all, but 945 endpoints after the tree and 1,638 at global
-  route lose more than the 0.3 ns margin plus 0.1 ns on the way to sign-off (run 007; the data backs 0.9 and 1.6 ns);
-* the power grid has Metal5 straps over the macros only, not over the standard cells.
+Mutant survivors: 28 of 30 and 19 of 20 mutants are caught. Survivors 2 and 15 are registers without reset whose
+value never reaches an output before it is written; survivor 92 is a hold term of the forwarding buffer's pre-stage
+that no legal stimulus reaches, argued by a port-level check in every bench run (run 002). The kit's extra DRC rules
+are left out of the whole run, as at this size, and run on the final layout in a group run of their own (run 013).
 
-The kit's extra DRC rules are left out of the whole run, as at a release of this size, and passed on the same layout
-in a run of their own (run 003). The SPEF of the hand-off views is the same at every corner, since the flow has one
-set of extraction rules; sign-off scales it to maximum and minimum RC itself.
+## Release 1.0
 
-The RTL is frozen at commit e762572 (the design files have not changed since): 28,590 cells at synthesis (26,815
-without buffers and ties) with `TABLE_ENTRIES` = 48, the largest setting, which is the nearest to the planned 32,000.
-Every setting from 16 to 48 synthesizes below 32,000 (22,666, 23,744 and 25,519 cells without buffers at 16, 32 and
-48), so the planned size is corrected to about 28,600 cells. At 52% and 2.4:1 this gives a core of 2923.68 x 1220.94
-um and a die of 2942.88 x 1243.62 um. After the freeze an RTL change needs a reason from a report, a review finding
-or a failing test, named in its commit.
+Release 1.0 is the commit tagged `v1.0`. Its design, constraints, flow and tool scripts are those of commit 4d43102,
+whose final layout is run 013; the commits after it add only documents, run records, pictures and the recorded
+sign-off figures. The release holds that routed database's hand-off views (`make handoff`), the integration notes
+(`doc/integration.rst`) and the stage margin table. It goes out with the two items above open, so `signoff run
+--release` was not run, and the block is not signed off.
+
+## Size
+
+The RTL was frozen at commit e762572; commit fc881ea then removed redundant registers, a reason named in run 008.
+Every setting of `TABLE_ENTRIES` synthesizes below the planned 32,000 cells (synthesis of commit 15a33c1, the RTL of
+fc881ea):
+
+| `TABLE_ENTRIES` | Cells | Without buffers |
+|---|---|---|
+| 16 | 25,534 | 23,997 |
+| 32 | 26,796 | 25,115 |
+| 48 (built) | 28,248 | 26,446 |
+
+The block is built at 48, the nearest to the plan, and the planned size is corrected to about 28,250 cells. The
+outline follows from that synthesis at 52% and 2.4:1.
 
 ## Layout of the repository
 
@@ -76,10 +91,10 @@ or a failing test, named in its commit.
 | `model/`, `tb/` | reference model and the self-checking testbench (twelve runs) |
 | `tests/` | own checks: scan shift, four-state reset check, throughput at 16 and 48 table entries, and their failing cases |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own SDC |
-| `flow/` | floorplan, pins, macros, power grid, scan swap and stitch, clock tree, routing and report scripts, and the layout check |
+| `flow/` | floorplan, pins, macros, power grid, scan swap and stitch, placement repairs, clock tree, routing, hand-off and report scripts, the layout check, the layer RC fit and the stage margins |
 | `tools/` | the synthesis script and the commands of the team's tools (see `tools/README.rst`) |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification (`interface.rst`), plan (`plan.rst`), sizes and margins (`budgets.rst`), design review, integration notes |
+| `signoff/` | sign-off configuration, the locked limits, the supply feed points (generated) and the pending list |
+| `doc/` | specification (`interface.rst`), plan (`plan.rst`), sizes and margins (`budgets.rst`), stage margin table (`stage_margins.rst`), design review, integration notes, layout and grid pictures |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -93,9 +108,12 @@ checks, the flow through placement, the floorplan and scan check, the equivalenc
 early sign-off of the placed design, the scan shift simulation, the four-state reset check and the throughput at 16
 and 48 table entries, each own check also on its bad input, and ends with a line `ci: N passed, N failed`.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route` (to GDS), `handoff` (the hand-off views in
-`build/handoff`), `layout-picture`, `signoff` (every stage to GDS, the hand-off views, the whole sign-off run and
-then the own checks), `bench`, `early`, `equiv-place`, `scan-sim`, `xsim`, `throughput-sizes`, `cell-check`,
-`rc-fit` and `rc-check` (layer RC against extraction). Each own check has a `-case` target that shows it failing on
-a bad input. Every stage is rebuilt from committed files and restarts from the stage whose inputs changed; a
-run on 8 threads takes about 10 minutes to GDS and the whole sign-off about 27 minutes more.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route` (to GDS), `power-sources` (sign-off's supply feed
+points from the routed DEF), `handoff` (the hand-off views in `build/handoff`, with a manifest and read-backs),
+`layout-picture`, `grid-picture`, `signoff` (every stage to GDS, the hand-off views, the feed points, the whole
+sign-off run and then the own checks), `drc-extra` (the kit's extra DRC rules in a group run), `bench`, `early`,
+`equiv-place`, `scan-sim`, `xsim`, `throughput-sizes`, `cell-check`, `stage-margins`, `rc-fit` and `rc-check`
+(layer RC against extraction), `rc-crowding` and `rc-net-caps` (the comparisons of run 012). Each own check has a
+`-case` target that shows it failing on a bad input. Every stage is rebuilt from committed files and restarts from
+the stage whose inputs changed; on 8 threads the flow took about 12 minutes to GDS and the whole sign-off 33 minutes
+more (run 013). The commands of the team's tools and their versions are in `tools/` (`tools/README.rst`).
