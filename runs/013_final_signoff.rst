@@ -169,4 +169,12 @@ Own checks
 (worst +0.122 ns) but misses the capacitance by -11.4%. The refit is not committed, since the layout was built
 with the committed values. The correlation stays open after the three attempts of runs 004, 010 and 012.
 
-Not run on this layout: ``signoff run --release``, since two targets stay open.
+The kit's extra DRC rules ran on the same GDS in ``make drc-extra`` (sign-off's drc check with ``extra_rules`` set,
+109 minutes, the longest deck on one core for 97 of them)::
+
+   signoff 1.6d: rp3mux_extra_drc (block, ihp-sg13g2); logs in /var/cache/rp3mux-build/rel/signoff/drc_extra
+   PASS  drc          3 of 3 items passed, 6542 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Not run on this layout: ``signoff run --release``, since two targets stay open, and the density rules.

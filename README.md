@@ -28,7 +28,7 @@ row names another run. "Sign-off" means the installed `signoff` command.
 | Power grid | Metal1, Metal5 and TopMetal1; TopMetal2 free | Metal1 rails, Metal5 straps over the rows and the macros, TopMetal1 supply pins; each supply in one piece | sign-off grid, run 013; `doc/grid.png` | closed |
 | Full scan, clock gating | eight chains, one per clock domain | 7 `clk` chains of 1,268 to 1,269 and one `dn_rx_clk` chain of 669, shifted end to end | `make scan-sim`, run 013 | closed |
 | Static IR drop | 3% per rail | 0.108% (1.29 mV), fed at the crossings with the chip's TopMetal2 straps every 200 um | sign-off ir, run 013 | closed |
-| DRC, LVS | no violation, no waiver | 0 with the main rules, LVS 11 of 11 (run 013); extra rules in a group run, see below | sign-off drc, lvs; `make drc-extra` | closed for the main rules |
+| DRC, LVS | no violation, no waiver | 0 with the main rules and 0 with the kit's extra rules in a group run (density not checked); LVS 11 of 11 | sign-off drc, lvs and `make drc-extra`, run 013 | closed |
 | Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6 and rtl 6 of 6 with no register left to random runs; placed netlist proved equal to the RTL from reset | sign-off equiv, rtl, run 013; `make equiv-place` | closed |
 | Global route | no overflow | 1 gcell edge, one track over, at the downlink map's corner; 0 in trial builds of run 009; detailed routing clean | run 013, run 009 | open |
 | Layer RC fitted to extraction | capacitance within 10%, 200 worst endpoints within 0.2 ns | +0.2%; 9 endpoints beyond 0.2 ns (worst 0.233 ns) | `make rc-check`, run 013; runs 010 and 012 | open |
@@ -58,7 +58,8 @@ hand-off views at each corner with sign-off's parasitic scaling and read-backs (
 Mutant survivors: 28 of 30 and 19 of 20 mutants are caught. Survivors 2 and 15 are registers without reset whose
 value never reaches an output before it is written; survivor 92 is a hold term of the forwarding buffer's pre-stage
 that no legal stimulus reaches, argued by a port-level check in every bench run (run 002). The kit's extra DRC rules
-are left out of the whole run, as at this size, and run on the final layout in a group run of their own (run 013).
+are left out of the whole run, as at this size, and passed on the final layout in a group run of their own (run
+013).
 
 ## Release 1.0
 
