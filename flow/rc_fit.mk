@@ -13,7 +13,14 @@ RC_REFERENCE = $(RC_FIT_DIR)/reference
 # sign-off extracts with the nominal rules and scales all capacitance by this at the slow corner
 RC_SLOW_SCALE = 1.12
 
+# the timing step of the fit scales each layer's capacitance within these bounds, and holds the overall
+# capacitance within this band (percent) around extraction: half of the requirement's 10%
+RC_FIT_CAP_BAND = 5
+RC_FIT_SCALE_LOW = 0.7
+RC_FIT_SCALE_HIGH = 1.3
+
 RC_SETTINGS = RC_FIT_LIBS="$(KIT_SLOW_LIBS)" RC_FIT_SDC=$(PROJECT_DIR)/constraints/rp3mux_func.sdc \
+  RC_FIT_CAP_BAND=$(RC_FIT_CAP_BAND) RC_FIT_SCALE_LOW=$(RC_FIT_SCALE_LOW) RC_FIT_SCALE_HIGH=$(RC_FIT_SCALE_HIGH) \
   RC_FIT_SCALE=$(RC_SLOW_SCALE) RC_FIT_BASE=$(PLATFORM_RC) RC_FIT_RULES=$(RC_RULES) RC_FIT_TECH_LEF=$(KIT_TECH_LEF)
 RC_INPUTS = $(LAYOUT_DIR)/rc_fit.tcl $(KIT_SLOW_LIBS) $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS) $(RC_RULES) \
   $(PROJECT_DIR)/constraints/rp3mux_func.sdc $(PROJECT_DIR)/constraints/rp3mux_common.sdc /opt/signoff/sdc.tcl \
