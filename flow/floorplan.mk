@@ -38,3 +38,6 @@ export MAP_SIDE_DENSITY = 50
 # no cells for 10 um beyond the halo in front of the pin edges of the uplink buffers and the maps
 export PIN_EDGE_KEEPOUT = 10
 export PIN_EDGE_KEEPOUT_MACROS = RM_IHPSG13_1P_512x64_*:R0 RM_IHPSG13_1P_512x32_*:MX RM_IHPSG13_1P_512x32_*:R0
+# a map's free strip reaches this far past each end of its halo, so that no cell stands diagonal to the
+# map's corners
+export MAP_CORNER_KEEPOUT = 30

@@ -62,6 +62,7 @@ utl::info FLW 941 "$sides map sides at $::env(MAP_SIDE_DENSITY)% density over $:
 # deeper strip free of cells for the escapes. In front of the downlink buffers the same strip pushed the
 # band's logic against the downlink map.
 set keepout [expr {round($::env(PIN_EDGE_KEEPOUT) * $micron)}]
+set corner [expr {round($::env(MAP_CORNER_KEEPOUT) * $micron)}]
 set row_y [$core yMin]
 set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
 set edges 0
@@ -75,16 +76,25 @@ foreach memory [expr {$keepout > 0 ? $memories : {}}] {
     }
   }
   if {!$chosen} continue
+  # A map's strip also covers the rows over both ends of its halo: cells there, diagonal to the map's
+  # corner, drew the gearbox's vertical wires past that corner, through the gcell that the map covers in
+  # part (run 013).
+  set west $x1
+  set east $x2
+  if {[string match RM_IHPSG13_1P_512x32_* [[$inst getMaster] getName]]} {
+    set west [expr {$x1 - $halo - $corner}]
+    set east [expr {$x2 + $halo + $corner}]
+  }
   # the far edge goes out to a whole row, since the legalizer keeps a cell in a row that a blockage
   # covers only in part
   if {[$inst getOrient] eq "MX"} {
     set far [expr {$y2 + $halo + $keepout}]
     set far [expr {$row_y + int(ceil(double($far - $row_y) / $row_step)) * $row_step}]
-    odb::dbBlockage_create $block $x1 [expr {$y2 + $halo}] $x2 $far
+    odb::dbBlockage_create $block $west [expr {$y2 + $halo}] $east $far
   } else {
     set far [expr {$y1 - $halo - $keepout}]
     set far [expr {$row_y + int(floor(double($far - $row_y) / $row_step)) * $row_step}]
-    odb::dbBlockage_create $block $x1 $far $x2 [expr {$y1 - $halo}]
+    odb::dbBlockage_create $block $west $far $east [expr {$y1 - $halo}]
   }
   incr edges
 }
