@@ -515,12 +515,13 @@ foreach group $res_groups {
   }
 }
 
-# timing: the router gives the nets of late paths and the clocks more room than the average net (routed
-# without timing, the same global routes of run 013 put 15 of the 200 worst ends 0.2 to 0.47 ns too early,
-# and with timing the nets of the worst paths extract 18% under the layer values that fit all nets). The
-# fit of all nets is therefore scaled per layer to the slack of the reference's worst setup ends: the
-# scales go where the largest slack difference is least, by coordinate search on the estimate itself,
-# while the overall capacitance stays within the band around extraction.
+# timing: the router routes the nets of late paths and the clocks with more room than the average net.
+# On the layout of run 013 the nets of the 200 worst paths extract 11% under their estimate from the values
+# that fit all nets, and the clock nets 14%; the same global routes, routed again without timing, left 15
+# of their own 200 worst ends 0.2 to 0.47 ns under the estimate instead (run 014). The fit of all nets is therefore
+# scaled per layer for the slack of the reference's worst setup ends: the scales go where the largest
+# slack difference is least, by coordinate search on the estimate itself, while the overall capacitance
+# stays within the band around extraction.
 set band $::env(RC_FIT_CAP_BAND)
 set least_scale $::env(RC_FIT_SCALE_LOW)
 set most_scale $::env(RC_FIT_SCALE_HIGH)
