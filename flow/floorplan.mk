@@ -15,7 +15,9 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # macro rows and strips, in um
 export MACRO_NORTH_STRIP = 120
 export MACRO_SOUTH_STRIP = 80
-export MACRO_CHANNEL = 80
+# the channel between ul_buf1 and ul_buf2 carried 184 to 186 vertical wires in the global routes of runs 013
+# and 014, the 187 tracks that 80 um give on Metal2 and Metal4: 100 um give about 236
+export MACRO_CHANNEL = 100
 export MACRO_MAP_GAP = 100
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
