@@ -80,8 +80,8 @@ The core is the cell and macro area over 0.52, drawn at 2.4:1 and rounded up to 
    utilization (cells and macros)                              51.9%
    core margin (um)                                            17.50
    die (width x height, um)                                    2943.32 x 1248.38
-   macro row with 80 um channels (um)                          2513.44
-   row ends left, both together (um)                           394.88
+   macro row with 100 um channels (um)                         2553.44
+   row ends left, both together (um)                           354.88
    central band height (um)                                    630.70
    band left beside the two maps (um)                          2075.04
    standard-cell density outside macros                        31.3%
@@ -139,7 +139,7 @@ Metal5 over the macro rows
 --------------------------
 
 The macros block Metal1 to Metal4, so only Metal5 carries signals over a macro row, and repeaters stand only in the
-80 um channels and at the row ends. The Metal5 power straps run over the macro rows only, 2.2 um wide, with one VDD
+100 um channels and at the row ends. The Metal5 power straps run over the macro rows only, 2.2 um wide, with one VDD
 and one VSS strap every 75.6 um (20 rows). They cross the macros' Metal4 supply pins and reach the TopMetal1 straps
 above, while the core is fed by its Metal1 rails under TopMetal1. A strap takes its own width, the 0.24 um wide-metal
 spacing on each side and one wire (``metal5.py``).
@@ -249,7 +249,7 @@ The macro clock pins are driven from the clock tree ahead of the levels that fee
 the clock early by an offset. The offset is gained on the read path, lost on every path into the macro, and gives
 the hold credit used under Macro input hold. "Left before" is the time for logic and wire between a launching flop
 and the macro pin. The insertion columns give the least flop insertion delay that lets the farthest macro clock pin
-(2,646 um from the clock port) be early by the offset, over the platform's clock wire estimate and over a Metal5 trunk
+(2,686 um from the clock port) be early by the offset, over the platform's clock wire estimate and over a Metal5 trunk
 (``sram_read.py``).
 
 .. table:: Early macro clock at slow (ns, estimate)
@@ -257,15 +257,15 @@ and the macro pin. The insertion columns give the least flop insertion delay tha
    ======  ==========  =================  ==================  =================  ===========  =====================  =======================
    offset  read slack  left before A_DIN  left before A_ADDR  left before A_MEN  hold credit  insertion, clock wire  insertion, Metal5 trunk
    ======  ==========  =================  ==================  =================  ===========  =====================  =======================
-   0.000   0.748       7.891              7.679               6.731              -0.019       1.287                  0.549
-   0.500   1.223       7.391              7.179               6.231              0.456        1.787                  1.049
-   0.750   1.460       7.141              6.929               5.981              0.694        2.037                  1.299
-   1.000   1.698       6.891              6.679               5.731              0.931        2.287                  1.549
+   0.000   0.748       7.891              7.679               6.731              -0.019       1.307                  0.554
+   0.500   1.223       7.391              7.179               6.231              0.456        1.807                  1.054
+   0.750   1.460       7.141              6.929               5.981              0.694        2.057                  1.304
+   1.000   1.698       6.891              6.679               5.731              0.931        2.307                  1.554
    ======  ==========  =================  ==================  =================  ===========  =====================  =======================
 
 The planned offset is 0.5 ns at slow. It needs the clock trunk on Metal5 along the central band, where the farthest
 macro clock pin is reached in 0.55 ns and the flops then need at least 1.05 ns of insertion. On the platform's
-clock wire estimate the farthest macro alone needs 1.29 ns, which leaves at most 0.21 ns of offset within 1.5 ns. An offset of
+clock wire estimate the farthest macro alone needs 1.31 ns, which leaves at most 0.19 ns of offset within 1.5 ns. An offset of
 1.0 ns would need 1.55 ns of insertion and is not used. The write side keeps more than 7 ns before A_DIN and A_ADDR
 and 6.2 ns before the control pins at 0.5 ns.
 
@@ -275,7 +275,7 @@ Full-width crossing
 A net from a flop at one end of the core to a flop 2.7 mm away runs on Metal5 through the fastest chain of
 sg13g2_buf_4, sg13g2_buf_8 or sg13g2_buf_16 whose slew stays within the macros' input limit of 0.595 ns. The dense
 bus has a neighbour on each side at minimum spacing, with its capacitance taken from the platform's extraction
-rules. A spacing of at most 864 um leaves repeaters only in the channels and row ends (``crossing.py``).
+rules. A spacing of at most 884 um leaves repeaters only in the channels and row ends (``crossing.py``).
 
 .. table:: A 2.7 mm east-west net at slow, flop to flop (estimate)
 
@@ -283,17 +283,17 @@ rules. A spacing of at most 864 um leaves repeaters only in the channels and row
    wire                                            r ohm/um  c fF/um  buffer         buffers  spacing um  wire ns  ns/mm  slack ns
    ==============================================  ========  =======  =============  =======  ==========  =======  =====  ========
    Metal5, platform RC                             0.684     0.086    sg13g2_buf_16  1        2,700       0.356    0.132  6.518
-   Metal5, platform RC, spacing at most 864 um     0.684     0.086    sg13g2_buf_16  4        675.00      0.617    0.229  6.390
+   Metal5, platform RC, spacing at most 884 um     0.684     0.086    sg13g2_buf_16  4        675.00      0.617    0.229  6.390
    Metal5, technology LEF                          0.515     0.089    sg13g2_buf_16  1        2,700       0.322    0.119  6.588
-   Metal5, technology LEF, spacing at most 864 um  0.515     0.089    sg13g2_buf_16  4        675.00      0.597    0.221  6.412
+   Metal5, technology LEF, spacing at most 884 um  0.515     0.089    sg13g2_buf_16  4        675.00      0.597    0.221  6.412
    Metal5, dense bus                               0.684     0.253    sg13g2_buf_16  2        1,350       0.822    0.305  6.064
-   Metal5, dense bus, spacing at most 864 um       0.684     0.253    sg13g2_buf_16  4        675.00      0.929    0.344  6.039
+   Metal5, dense bus, spacing at most 884 um       0.684     0.253    sg13g2_buf_16  4        675.00      0.929    0.344  6.039
    ==============================================  ========  =======  =============  =======  ==========  =======  =====  ========
 
 The worst case is set out below, with all of the insertion delay derated because the two flops share little of the
 clock tree (``crossing.py``).
 
-.. table:: Dense bus with spacing at most 864 um (ns, estimate)
+.. table:: Dense bus with spacing at most 884 um (ns, estimate)
 
    =========================================  =====
    item                                       ns

@@ -191,8 +191,8 @@ first synthesis this gave a core of 2849.76 x 1190.70 um (run 001). The figure i
    * - North strip, 120 um
      - ``loc_*`` pins and their registers, ``u_loc_out``, the ``local_in`` skid register, east-west bus repeaters
    * - Uplink row
-     - ``ul_buf0..2`` at R0, pins facing south, under the strip, 80 um channels between them, ``ul_buf0`` at the west
-       end
+     - ``ul_buf0..2`` at R0, pins facing south, under the strip, 100 um channels between them, ``ul_buf0`` at the
+       west end
    * - Central band
      - West: ``u_up_rx``, ``u_extract``, ``u_cfg``, ``u_up_tx``, ``u_ul_sched`` and ``ul_map`` (R0, 100 um under the
        uplink row at its west end). East: ``u_dn_cdc``, ``u_dn_rx``, ``u_dn_tx``, ``u_dl_sched`` and ``dl_map`` (MX,
@@ -205,11 +205,14 @@ first synthesis this gave a core of 2849.76 x 1190.70 um (run 001). The figure i
 
 ``flow/macros.tcl`` finds the macros by master and hierarchy, centres both rows east-west and places the maps, each
 with its pins towards the band. The macro halo is 10 um. The channels between buffer macros have no rows and carry
-hard placement blockages, so that no rail via stack takes their Metal2 and Metal4 tracks. Each channel is 80 um wide
-for the 126 to 132 nets that cross it (run 009), about 65% of its vertical tracks. A 30 um strip along each map's
-side towards the band takes cells at half density, so that the transmitter's gearbox does not crowd the map's
-corner, and the rows 10 um beyond the halo in front of the uplink buffers' pin edges take no cells, for the read
-data that converges on the capture registers (``flow/keepouts.tcl``). ``flow/pins.tcl`` places each port on the edge that its prefix names (``up_`` and ``clk`` west, ``dn_`` east,
+hard placement blockages, so that no rail via stack takes their Metal2 and Metal4 tracks. Each channel is 100 um
+wide: the busier uplink channel, between ``ul_buf1`` and ``ul_buf2``, carried 184 to 186 vertical wires in the global
+routes, all 187 tracks that 80 um give on Metal2 and Metal4 after the adjustments, and 193 of about 236 at 100 um
+(run 014). A 30 um strip along each map's side towards the band takes cells at half density, so that the
+transmitter's gearbox does not crowd the map's corner. The rows 10 um beyond the halo in front of the uplink
+buffers' and the maps' pin edges take no cells, for the read data that converges on the capture registers and the
+maps' pin escapes; in front of a map the free rows reach 30 um past each end of its halo, so that no cell stands
+diagonal to the map's corner (``flow/keepouts.tcl``). ``flow/pins.tcl`` places each port on the edge that its prefix names (``up_`` and ``clk`` west, ``dn_`` east,
 ``loc_`` north, the rest south), spread under the registers that it feeds, with ``clk`` at mid-height on the west edge
 and ``dn_rx_clk`` on the east edge.
 

@@ -32,7 +32,7 @@ MACROS = {hold.WIDE: 6, hold.NARROW: 2}
 # floorplan bands, north to south
 NORTH_STRIP_UM = 120.0
 SOUTH_STRIP_UM = 80.0
-CHANNEL_UM = 80.0
+CHANNEL_UM = 100.0
 
 
 def logic_cell_area():
