@@ -95,7 +95,7 @@ $(LAYOUT_RESULTS)/2_floorplan.sdc: $(FLOORPLAN_DB)
 
 # placement: global placement, scan stitch, repair, detailed placement
 PLACE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk place.mk global_place_post.tcl scan_stitch.tcl port_buffers.tcl \
-  place_reports.tcl place_clock.tcl place_repair.tcl reset_tree.tcl layer_rc.tcl) $(TOOLS_DIR)/tools.mk
+  place_reports.tcl place_clock.tcl place_repair.tcl resize_pre.tcl reset_tree.tcl layer_rc.tcl) $(TOOLS_DIR)/tools.mk
 $(STAMPS)/place.sha: $(FLOORPLAN_DB) $(LAYOUT_RESULTS)/2_floorplan.sdc $(PLACE_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(PLACED_DEF): $(STAMPS)/place.sha

@@ -14,6 +14,11 @@ export SCAN_CHAINS_PER_CLOCK = 7 1
 export PORT_BUFFER_CELL = sg13g2_buf_1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
+# the design repair after global placement keeps transitions within 0.5 ns at slow, so that no small cell
+# drives a long net (flow/resize_pre.tcl)
+export PLACE_MAX_TRANSITION = 0.5
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
+
 # the reset distribution that repair_design buffered is kept from here on; the pins name the registers'
 # asynchronous inputs
 export RESET_PINS = RESET_B SET_B
