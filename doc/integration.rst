@@ -1,18 +1,19 @@
 Integration notes
 =================
 
-rp3mux is one flat hard block of 2939.52 x 1239.84 um with eight SRAM macros (run 013). It is placed once per chip
+rp3mux is one flat hard block of 2939.52 x 1239.84 um with eight SRAM macros (run 014). It is placed once per chip
 without rotation or mirroring (R0), with the upstream link PCS to the west, the downstream link PCS to the east and
 the digital front end to the north. Test, BIST, frame strobe and reset pins are on the south edge. The chip provides
 the two clocks, the two resets, the supply straps on TopMetal2 and the connections below.
 
-Layout figures come from the routed layout of run 013 (commit 4d43102), and sign-off figures from the whole sign-off
-of that layout, also run 013. Each figure names its run.
+Layout figures come from the final routed layout of run 014 (commit 44bce15), and sign-off figures from the whole
+sign-off of that layout, also run 014. Figures that run 014 left unchanged keep the run that first gave them, and each
+figure names its run.
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline (run 013)
+.. list-table:: Outline (run 014, as in run 013)
    :header-rows: 1
    :widths: 30 70
 
@@ -38,7 +39,7 @@ Pins
 
 Positions are pin centres along the edge, in um from the south end (west and east edges) or from the west end (south
 and north edges). The bits of a bus are placed in index order, bit 0 nearest that end, about 8.22 um apart on the west
-and east edges and 9.54 um apart on the north edge. All positions are from run 013.
+and east edges and 9.54 um apart on the north edge. All positions are from run 014 and the same as in run 013.
 
 .. list-table:: West edge, Metal3 (upstream link PCS)
    :header-rows: 1
@@ -292,7 +293,7 @@ asynchronously. In scan shift the same budgets apply within the 40 ns period.
 Clocks
 ------
 
-.. list-table:: Clocks (arrival figures from run 013)
+.. list-table:: Clocks (arrival figures from run 014)
    :header-rows: 1
    :widths: 14 22 30 34
 
@@ -303,11 +304,11 @@ Clocks
    * - ``clk``
      - 122.88 MHz (8.138 ns)
      - recovered from the upstream link by the upstream PCS
-     - 1.65 / 1.06 / 0.73
+     - 1.73 / 1.11 / 0.76
    * - ``dn_rx_clk``
      - 122.88 MHz, asynchronous to ``clk``
      - receive clock of the downstream PCS
-     - 0.81 / 0.51 / 0.34
+     - 0.88 / 0.55 / 0.37
 
 ``clk`` clocks the whole core: the upstream receive and transmit interfaces, the downstream transmit interface, the
 local ports and every south pin except the scan pins of chain 7. Both PCS transmitters therefore take their words on the
@@ -315,8 +316,8 @@ recovered clock. ``dn_rx_clk`` clocks only the ``dn_rx_*`` input register, the w
 chain 7. It must stay within the link's frequency tolerance of ``clk``. The only crossing between the two clocks is
 the receive FIFO inside the block, and no port path runs from one clock to the other.
 
-Sign-off measured a clock skew of 0.18 ns at slow and kept the port registers within 0.11 ns of the mean arrival
-(run 013). The timing models include the insertion delay in their arcs, so the chip times its paths to the block
+Sign-off measured a clock skew of 0.23 ns at slow and kept the port registers within 0.13 ns of the mean arrival
+(run 014). The timing models include the insertion delay in their arcs, so the chip times its paths to the block
 against the models with its own clock uncertainty.
 
 Resets
@@ -446,7 +447,7 @@ Metal1 rails reach every TopMetal1 strap of their net through via stacks. Metal5
 the middle of the rows, a VDD and VSS pair every 60.48 um, and are tied to the TopMetal1 straps only. Each macro has
 Metal5 straps of its own across its supply pins.
 
-.. list-table:: Supply pins (run 013)
+.. list-table:: Supply pins (run 014, as in run 013)
    :header-rows: 1
    :widths: 10 24 10 10 26 20
 
@@ -483,7 +484,7 @@ The specification's static IR-drop limit is 3% of the supply on each rail. The c
 crossings and the block's drop from the crossings to its cells add, so the limit is shared out. The block takes 0.5%
 of each rail, and the chip keeps 2.5% for its grid from the pads to the crossings.
 
-.. list-table:: Static IR drop of the block (run 013)
+.. list-table:: Static IR drop of the block (run 014)
    :header-rows: 1
 
    * - Rail
@@ -492,22 +493,22 @@ of each rail, and the chip keeps 2.5% for its grid from the pads to the crossing
      - Left to the chip
      - Limit
    * - ``VDD``
-     - 0.11% (1.29 mV)
+     - 0.089% (1.07 mV)
      - 0.5%
      - 2.5%
      - 3%
    * - ``VSS``
-     - 0.10% (1.24 mV)
+     - 0.095% (1.14 mV)
      - 0.5%
      - 2.5%
      - 3%
 
 Sign-off fed each rail at the crossings of its TopMetal1 straps with TopMetal2 straps 200 um apart, starting 100 um
 from the south end of each strap (228 VDD and 234 VSS points), at the typical corner (1.20 V) with the power of the
-workload, 51.3 mW.
+workload, 52.4 mW.
 
 The strap width follows from the drop along a strap, which falls in the chip's share. The estimate below uses the
-power of run 013 and the kit's TopMetal2 sheet resistance, with the current of each rail shared evenly by its straps
+power of run 014 and the kit's TopMetal2 sheet resistance, with the current of each rail shared evenly by its straps
 and drawn evenly along them.
 
 .. list-table:: TopMetal2 strap across the block (estimate)
@@ -516,18 +517,18 @@ and drawn evenly along them.
 
    * - Item
      - Value
-   * - Current of one rail, 51.3 mW at 1.20 V (run 013)
-     - 42.8 mA
+   * - Current of one rail, 52.4 mW at 1.20 V (run 014)
+     - 43.7 mA
    * - Straps of one rail over the block, 200 um apart
      - 6
    * - Current of one strap
-     - 7.1 mA
+     - 7.3 mA
    * - Length and sheet resistance
      - 2940 um, 0.0145 ohm/sq
    * - Drop along a 10 um strap, fed at both ends
-     - 3.8 mV (0.32%)
+     - 3.9 mV (0.32%)
    * - Drop along a 10 um strap, fed at one end
-     - 15.2 mV (1.27%)
+     - 15.5 mV (1.29%)
 
 A strap fed at one end alone would take half of the chip's share inside the block, so both ends must be fed.
 
@@ -560,7 +561,7 @@ functional operation, BIST included. The timing models hold ``dft_test_mode`` at
 ``dft_test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``dn_rx_rst_n`` reach the flip-flops directly
 and must be held high while shifting. ``dft_scan_en`` opens every clock gate.
 
-.. list-table:: Scan chains, counted in the routed netlist of run 013
+.. list-table:: Scan chains, counted in the routed netlist of run 014 (as in run 013)
    :header-rows: 1
 
    * - Chain
@@ -655,7 +656,7 @@ Keep-outs
 The whole outline is a keep-out for the chip's cells and for its wiring on Metal1 to TopMetal1. Only TopMetal2 may
 cross the block. Inside, the layout keeps the regions below clear of standard cells.
 
-.. list-table:: Macros (run 013)
+.. list-table:: Macros (run 014)
    :header-rows: 1
    :widths: 22 30 12 36
 
@@ -666,43 +667,44 @@ cross the block. Inside, the layout keeps the regions below clear of standard ce
    * - ``ul_buf0``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R0
-     - 212.64, 914.76 to 997.12, 1106.10
+     - 192.96, 914.76 to 977.44, 1106.10
    * - ``ul_buf1``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R0
-     - 1077.12, 914.76 to 1861.60, 1106.10
+     - 1077.60, 914.76 to 1862.08, 1106.10
    * - ``ul_buf2``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R0
-     - 1941.60, 914.76 to 2726.08, 1106.10
+     - 1962.24, 914.76 to 2746.72, 1106.10
    * - ``ul_map``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - R0
-     - 212.64, 619.92 to 629.28, 811.26
+     - 192.96, 619.92 to 609.60, 811.26
    * - ``dl_map``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - MX
-     - 2309.28, 389.34 to 2725.92, 580.68
+     - 2329.92, 389.34 to 2746.56, 580.68
    * - ``dl_buf2``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - MX
-     - 212.64, 94.50 to 997.12, 285.84
+     - 192.96, 94.50 to 977.44, 285.84
    * - ``dl_buf1``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - MX
-     - 1077.12, 94.50 to 1861.60, 285.84
+     - 1077.60, 94.50 to 1862.08, 285.84
    * - ``dl_buf0``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - MX
-     - 1941.60, 94.50 to 2726.08, 285.84
+     - 1962.24, 94.50 to 2746.72, 285.84
 
-No standard-cell row lies within 10 um of a macro, and the two 80 um channels of each buffer row carry no rows, so
+No standard-cell row lies within 10 um of a macro, and the two 100 um channels of each buffer row carry no rows, so
 that their Metal2 and Metal4 tracks are left to the north-south buses. Hard blockages cover the channels as well, so
 that no repair buffer is placed there, and keep the rows in front of the pin edges of the uplink buffers and the maps
-free for 10 um beyond the halo, rounded out to a whole row, for the pins' escapes. Beside the inner side of each map,
+free for 10 um beyond the halo, rounded out to a whole row, for the pins' escapes; in front of a map they reach 30 um
+past each end of its halo, so that no cell stands diagonal to the map's corners. Beside the inner side of each map,
 cells may fill at most half of a 30 um strip, so that the transmitters' gearboxes, which gather there, spread out.
 
-.. list-table:: Placement blockages (run 013)
+.. list-table:: Placement blockages (run 014)
    :header-rows: 1
    :widths: 34 12 54
 
@@ -711,33 +713,34 @@ cells may fill at most half of a 30 um strip, so that the transmitters' gearboxe
      - Lower-left to upper-right corner (um)
    * - channels of the downlink buffers
      - hard
-     - 1007.12, 94.50 to 1067.12, 285.84 and 1871.60, 94.50 to 1931.60, 285.84
+     - 987.44, 94.50 to 1067.60, 285.84 and 1872.08, 94.50 to 1952.24, 285.84
    * - channels of the uplink buffers
      - hard
-     - 1007.12, 914.76 to 1067.12, 1106.10 and 1871.60, 914.76 to 1931.60, 1106.10
+     - 987.44, 914.76 to 1067.60, 1106.10 and 1872.08, 914.76 to 1952.24, 1106.10
    * - south of ``ul_buf0`` to ``ul_buf2``
      - hard
-     - 212.64, 892.08 to 997.12, 904.76 and 1077.12, 892.08 to 1861.60, 904.76 and 1941.60, 892.08 to 2726.08,
+     - 192.96, 892.08 to 977.44, 904.76 and 1077.60, 892.08 to 1862.08, 904.76 and 1962.24, 892.08 to 2746.72,
        904.76
    * - south of ``ul_map``
      - hard
-     - 212.64, 597.24 to 629.28, 609.92
+     - 152.96, 597.24 to 649.60, 609.92
    * - north of ``dl_map``
      - hard
-     - 2309.28, 590.68 to 2725.92, 601.02
+     - 2289.92, 590.68 to 2786.56, 601.02
    * - east of ``ul_map``
      - 50% density
-     - 639.28, 609.92 to 669.28, 821.26
+     - 619.60, 609.92 to 649.60, 821.26
    * - west of ``dl_map``
      - 50% density
-     - 2269.28, 379.34 to 2299.28, 590.68
+     - 2289.92, 379.34 to 2319.92, 590.68
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block into ``build/handoff``. It reads the layout where the flow left
-it in ``build/flow`` and never rebuilds it. Up to four sessions run at once, each on one thread, and the views took
-3 min 52 s from an empty folder for the routed block of run 013, whose read-backs are given below. ``MANIFEST.txt``
+it in ``build/flow`` and never rebuilds it. Up to four sessions run at once, each on one thread; the views took
+3 min 52 s from an empty folder for the routed block of run 013. The read-backs below are those of the final layout
+of run 014, whose views were written beside its whole sign-off run. ``MANIFEST.txt``
 names the commit, the stage databases of the layout and each file with its SHA-256 checksum, and ends with the verdict
 of each read-back.
 
@@ -801,8 +804,8 @@ Parasitics
 One OpenROAD extraction of the routed DEF with the platform's ``rcx_patterns.rules``, the rules that sign-off reads,
 gives all three corners. ``adjust_rc`` scales the ground and coupling capacitance by the corner's factor and leaves
 the resistance nominal, as sign-off's own parasitics do. The factors are in the values, and every file keeps
-``*C_UNIT 1 PF``. The wire capacitance is 560.74 pF at typical, 628.03 pF at slow and 493.45 pF at fast, the same
-as sign-off's of run 013. Each file matches that run's parasitics within 0.001% net by net.
+``*C_UNIT 1 PF``. The wire capacitance is 572.43 pF at typical, 641.13 pF at slow and 503.74 pF at fast (run 014),
+and each corner's file matches typical times the corner's factor within 0.001% net by net.
 
 Constraints
 ~~~~~~~~~~~
@@ -813,7 +816,7 @@ holds one mode and its common constraints in a single file with every comment, s
 budget as a plain ``set_input_delay`` or ``set_output_delay`` against the clock. The value holds the reference
 register's arrival at that corner, late for ``-max`` and early for ``-min``, added for inputs and taken off for
 outputs. The register and both arrivals are named in a comment above the budgets. For ``clk`` at slow the register
-is ``u_extract.dec_seq[8]$_DFF_PP0_/CLK`` with 1.5637 and 1.7316 ns, the register that sign-off chose in run 013.
+is ``u_dl_buf.gen_slice[1].low[11]$_DFF_PP0_/CLK`` with 1.6396 and 1.8122 ns in run 014.
 A plain budget shares no clock path with the registers behind the port, so it gets no common path pessimism
 removal.
 
@@ -852,14 +855,14 @@ left at typical capacitance in the slow SPEF, and an output budget 50 ps larger)
      - read in OpenSTA without a warning, the same constraints applied, and the same arrival at each input and
        slack at each output as the mode's constraints read with sign-off's budgets
      - 1 ps
-     - 0.046 ps
+     - 0.050 ps
    * - Liberty
      - read as a black box in OpenSTA, against flat timing of the netlist with the corner's SPEF, setup and hold
        slack at each of the 1281 timed port ends
      - 10 ps
      - see below
 
-.. list-table:: Timing model minus flat timing, worst slack difference (ps, run 013)
+.. list-table:: Timing model minus flat timing, worst slack difference (ps, run 014)
    :header-rows: 1
 
    * - Corner
@@ -868,28 +871,29 @@ left at typical capacitance in the slow SPEF, and an output budget 50 ps larger)
      - Output setup
      - Output hold
    * - slow
-     - -1.1
      - +1.1
-     - -3.3
-     - -2.6
+     - +1.0
+     - -4.7
+     - +2.8
    * - typical
-     - -1.2
-     - +1.2
-     - -2.3
-     - -1.8
+     - -1.0
+     - +1.0
+     - -3.0
+     - -2.2
    * - fast
-     - -0.9
-     - +0.9
-     - -1.6
-     - -0.9
+     - -0.8
+     - +0.8
+     - -2.0
+     - -1.4
 
 Five inputs have a setup that a model cannot hold, and the check shows them without holding them to the tolerance.
 ``dft_scan_en``, ``loc_in_valid`` and ``loc_out_ready`` end at clock-gate latches, where flat timing borrows time,
-and the model's setup arc gives 1.29 to 3.04 ns more slack. ``rst_n`` and ``dn_rx_rst_n`` are bound by
+and the model's setup arc gives 1.32 to 3.04 ns more slack (run 014). ``rst_n`` and ``dn_rx_rst_n`` are bound by
 ``set_max_delay -ignore_clock_latency``, while the model's recovery arcs count from the clock pin, so the model reads
-0.70 ns (slow), 0.45 ns (typical) and 0.315 ns (fast) more slack than flat timing. The chip must allow for the
+0.764 ns (slow), 0.485 ns (typical) and 0.335 ns (fast) more slack than flat timing (run 014). The chip must allow for the
 block's clock latency on these two resets.
 
-The final netlist leaves out the 54 antenna diodes that the SPEF names. OpenSTA warns for each of their 142 mentions
-when it reads the two together, and their pin capacitance is then missing from flat timing, which moved input slacks
-by up to 1.2 ps at slow against timing of the DEF (run 013).
+The final netlist leaves out the antenna diodes that the SPEF names (55 in run 014, 54 in run 013). OpenSTA warns
+for their mentions when it reads the two together (193 warnings at slow in run 014), and their pin capacitance is
+then missing from flat timing, which moved input slacks by up to 1.2 ps at slow against timing of the DEF (run
+013).

@@ -4,8 +4,9 @@ Setup margins of the stages
 The flow times setup at the slow corner in the functional mode at three stages before routing: after placement,
 after the clock tree and at global route. Each stage repairs setup to a margin, and the margin is the slack that an
 endpoint can still lose on its way to sign-off. An endpoint passes a stage when its slack there is at least the
-margin, and it must then lose no more than the margin plus 0.1 ns by sign-off. The margins below hold on the layout
-of run 011, which was built with them, and ``make stage-margins`` checks them on any routed layout of the flow.
+margin, and it must then lose no more than the margin plus 0.1 ns by sign-off. The margins were set in run 011 and
+hold on the final layout of run 014, which was built with them; ``make stage-margins`` checks them on any routed
+layout of the flow.
 
 How each stage is timed
 -----------------------
@@ -20,6 +21,12 @@ Placement
    their budget counts from the reference register's clock arrival, which that option leaves in. Their late input
    delays therefore take the latency of their clock at placement. Timing-driven global placement keeps ideal clocks
    without latencies.
+
+   The design repair after global placement keeps every transition within 0.5 ns at slow (the library allows
+   2.5 ns), so that no small cell drives a long net whose delay the later routes move by a large amount. Without
+   it, ``sg13g2_a22oi_1`` and ``sg13g2_inv_1`` cells drove 65 to 98 fF at up to 1.1 ns, and ends of ``u_loc_in``'s
+   queues lost up to 1.5 ns from placement to sign-off (run 014). The later stages keep the library's limit, so
+   that their repairs do not rebuild long nets that meet timing.
 
    The reset distribution that placement buffers, from each reset synchronizer to the registers' asynchronous pins,
    is kept from placement on. Before detailed placement, setup is repaired to the placement margin and hold is
@@ -53,29 +60,28 @@ the sign-off command's figure.
      - Run
    * - Placement
      - 1.0
-     - 30,022
-     - -0.743
+     - 30,032
+     - -0.879
      - 0
-     - 011
+     - 014
    * - Clock tree
      - 0.7
-     - 30,037
-     - -0.706
+     - 30,033
+     - -0.522
      - 0
-     - 011
+     - 014
    * - Global route
      - 0.7
-     - 30,035
-     - -0.526
+     - 30,033
+     - -0.450
      - 0
-     - 011
+     - 014
 
-The final layout of run 013 gives the same figures, and ``make stage-margins`` passes on it against that run's
-sign-off. The least margins without misses on that layout are 0.65, 0.61 and 0.43 ns. On the layout before the floorplan's
-last change they were 0.85, 0.70 and 0.42 ns, so the margin after the tree keeps no more room than that. The
-endpoints below a margin are the reset synchronizers of ``u_dn_cdc`` fed from ``rst_n`` and eleven BIST data inputs
-of ``u_ul_map.u_ram.u_mem`` at placement, and the synchronizer ``u_dn_cdc.u_wr_rst`` at global route (0.538 ns).
-The next repair lifts them all.
+On the layout of run 011 the table read 30,022, 30,037 and 30,035 endpoints passing, with worst losses of -0.743,
+-0.706 and -0.526 ns. On the final layout of run 014 the least margins without misses are 0.78, 0.43 and 0.35 ns.
+The endpoints below a margin are the recovery checks of the reset synchronizers ``u_dn_cdc.u_wr_rst`` and
+``u_dn_cdc.u_store_rst``, fed from ``rst_n``, at every stage (0.30 to 0.60 ns), and ``u_rst_core.stage2`` at
+placement (0.99 ns); they pass sign-off.
 
 The placement margin is ``PLACE_SETUP_MARGIN`` in the placement settings, and the margin after the tree and at
 global route is ``TREE_SETUP_MARGIN`` in the clock tree settings. Both are the repairs' targets.
