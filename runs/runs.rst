@@ -137,3 +137,23 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 933,090
      - ``013_final_signoff.rst``
+   * - 014 (b1 to x1)
+     - e8ed0a3 to b73cdc4
+     - GDS, seven trial builds of the layer RC fit, the floorplan and the transition limit
+     - +0.434 to +0.754 (global route, flow)
+     - 0
+     - see record
+     - 1 to 3 edges; 0 in b3; 689 in v3
+     - 0 (router)
+     - 923,214 to 985,646
+     - ``014_closure.rst``
+   * - 014 (final)
+     - 44bce15
+     - sign-off, whole, SIGNOFF PASS
+     - +0.427 (recovery), +0.924 (flip-flop setup)
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 946,850
+     - ``014_closure.rst``
