@@ -2,7 +2,9 @@ Run 014: the worst paths in the layer RC fit, free map corners and 100 um channe
 ==================================================================================
 
 Run 013 left two targets open: 9 of the 200 worst setup ends more than 0.2 ns from their extracted slack
-(``make rc-check``), and one gcell edge one track over its capacity at ``dl_map``'s north-west corner. This run
+(``make rc-check``: the global-route estimate of ``5_1_grt.odb`` against the reference, which is OpenRCX with the
+nominal rules on the routed DEF, as sign-off extracts, with all capacitance scaled by 1.12 as sign-off does at the
+slow corner), and one gcell edge one track over its capacity at ``dl_map``'s north-west corner. This run
 finds the cause of the first in the routed layout of run 013, changes the layer RC fit for it, and then builds
 eight layouts (b1 to b4, v2, v3, x1 and x2) from the RTL of fc881ea, each in a worktree of its own with ``make
 route`` into an empty build folder. x2 met every target that the flow and the own checks measure; its flow, at
