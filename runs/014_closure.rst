@@ -277,3 +277,33 @@ Excerpt of the report::
    PASS  goals        7 of 7 items passed, 0 s
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS rp3mux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``make signoff`` from a clean clone of commit 4549e23 (the flow of 44bce15 with the recorded figures) rebuilt every
+stage into an empty build folder, built the hand-off views and the feed points, and gave the same layout:
+``SIGNOFF PASS rp3mux: 30 passed``, with the ``record`` check now comparing all 21 figures with
+``runs/signoff.csv``. Every own check then passed, and each failed on its bad input:
+
+.. list-table:: Own checks on the final layout (``make signoff``, clean clone of 4549e23)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make layout-check``
+     - 0 items failed: channels 100.0 um, 9 hard blockages with 0 cells in them, chains of 1,268 to 1,269 and 669
+   * - ``make cell-check``
+     - 42,593 instances of 57 cells, 0 barred
+   * - ``make equiv-place``
+     - equivalent, exit 0 after 7 s
+   * - ``make scan-sim``
+     - 8 chains, 0 wrong bits
+   * - ``make xsim``
+     - 0 unknown control samples after reset
+   * - ``make throughput-sizes``
+     - 3.8095 cycles per message, none lost, at 16 and 48 entries
+   * - ``make handoff`` read-backs
+     - 14 pass
+   * - ``make rc-check``
+     - capacitance -5.9%, every one of the 200 worst ends within 0.2 ns (worst -0.128 ns at ``u_rst_core.stage2``
+       recovery, mean of the size 0.023 ns)
+   * - ``make stage-margins``
+     - 1.0, 0.7 and 0.7 ns with 0 misses; least margins 0.78, 0.43 and 0.35 ns

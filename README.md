@@ -37,8 +37,10 @@ checks), unless a row names another run. "Sign-off" means the installed `signoff
 
 ## What is closed and what is open
 
-The sign-off command gives **SIGNOFF PASS** on the final layout (run 014: 29 checks passed, none failed), every own
-check passes on it, and `signoff/pending` is empty: the block is **signed off** at its targets.
+The sign-off command gives **SIGNOFF PASS** on the final layout (run 014: 29 checks passed in the recording run,
+none failed), and `make signoff` from a clean checkout of commit 4549e23 rebuilt the same layout, gave SIGNOFF PASS
+with 30 checks (the recorded figures compared) and passed every own check. `signoff/pending` is empty: the block is
+**signed off** at its targets.
 
 Closed in run 014: no global route overflow, with the free rows in front of each map's pin edge reaching past the
 ends of its halo, 100 um channels between the buffers and a Metal3 global-route adjustment of 0.35; the layer RC
