@@ -173,6 +173,9 @@ Builds
 ``make stage-margins`` failed on b3 (144 and 317 misses at placement and after the tree) and on b4 (2 misses
 after the tree), as described above.
 
+The trial commits of v2, v3, x1 and x2 stand on the branches ``try-side``, ``try-density``, ``try-m3side`` and
+``try-m3``; the others are on main.
+
 b1 shows that the timing step alone does not carry over to another layout: the ends of ``u_cfg.gen_resp`` sit
 behind long nets and weak drivers, and their difference follows the route. In b3 the largest difference is 0.111
 ns and the mean of the size 0.049 ns; on average the estimate gives 0.049 ns less slack than extraction.
