@@ -310,3 +310,11 @@ stage into an empty build folder, built the hand-off views and the feed points, 
        recovery, mean of the size 0.023 ns)
    * - ``make stage-margins``
      - 1.0, 0.7 and 0.7 ns with 0 misses; least margins 0.78, 0.43 and 0.35 ns
+
+The kit's extra DRC rules ran on the GDS of the clean clone of 44bce15 in ``make drc-extra`` (sign-off's drc check
+with ``extra_rules`` set, 77 minutes, beside the recording run)::
+
+   signoff 1.6d: rp3mux_extra_drc (block, ihp-sg13g2); logs in /var/cache/rp3mux-build/rel2/signoff/drc_extra
+   PASS  drc          3 of 3 items passed, 4628 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked

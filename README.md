@@ -28,7 +28,7 @@ checks), unless a row names another run. "Sign-off" means the installed `signoff
 | Power grid | Metal1, Metal5 and TopMetal1; TopMetal2 free | Metal1 rails, Metal5 straps over the rows and the macros, TopMetal1 supply pins; each supply in one piece | sign-off grid, run 014; `doc/grid.png` | closed |
 | Full scan, clock gating | eight chains, one per clock domain | 7 `clk` chains of 1,268 to 1,269 and one `dn_rx_clk` chain of 669, shifted end to end | `make scan-sim`, run 014 | closed |
 | Static IR drop | 3% per rail | 0.095% (1.14 mV), fed at the crossings with the chip's TopMetal2 straps every 200 um | sign-off ir, run 014 | closed |
-| DRC, LVS | no violation, no waiver | 0 with the main rules; LVS 11 of 11; the kit's extra rules in a group run: see below | sign-off drc, lvs and `make drc-extra`, run 014 | closed |
+| DRC, LVS | no violation, no waiver | 0 with the main rules and 0 with the kit's extra rules in a group run (density not checked); LVS 11 of 11 | sign-off drc, lvs and `make drc-extra`, run 014 | closed |
 | Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6 and rtl 6 of 6 with no register left to random runs; placed netlist proved equal to the RTL from reset | sign-off equiv, rtl, run 014; `make equiv-place` | closed |
 | Global route | no overflow | 0 gcell edges over their capacity after the last incremental route; detailed routing clean | flow, run 014 | closed |
 | Layer RC fitted to extraction | capacitance within 10%, 200 worst endpoints within 0.2 ns | -5.9%; every endpoint within 0.128 ns | `make rc-check`, run 014 | closed |
