@@ -318,3 +318,7 @@ with ``extra_rules`` set, 77 minutes, beside the recording run)::
    PASS  drc          3 of 3 items passed, 4628 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
            note: density was not checked
+
+``signoff run signoff/rp3mux.toml --release --out build/signoff/release`` on the same clean clone of 4549e23 then
+gave ``SIGNOFF PASS rp3mux: 30 passed`` with the release bars, the recorded figures compared (``record`` 21 of 21).
+The commit after this record is tagged ``v1.1``.

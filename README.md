@@ -57,10 +57,17 @@ that no legal stimulus reaches, argued by a port-level check in every bench run 
 are left out of the whole run, as at this size, and run on the final layout in a group run of their own
 (`make drc-extra`).
 
-## Release 1.0
+## Releases
+
+Release 1.1 is the commit tagged `v1.1`. Its design, constraints, flow and tool scripts are those of commit 44bce15,
+whose final layout is run 014; the commits after it add only documents, run records, pictures and the recorded
+sign-off figures. `signoff run signoff/rp3mux.toml --release` on a clean checkout of 4549e23 gave SIGNOFF PASS with
+30 checks. The release holds that routed database's hand-off views (`make handoff`: GDS, LEF, netlist, and Liberty,
+SPEF and SDC for each corner and mode), the integration notes (`doc/integration.rst`) and the stage margin table
+(`doc/stage_margins.rst`).
 
 Release 1.0 is the commit tagged `v1.0`, the layout of run 013 (commit 4d43102). It went out with the global route
-overflow and the layer RC correlation open and was not signed off. The signed-off layout is that of run 014.
+overflow and the layer RC correlation open and was not signed off.
 
 ## Size
 
