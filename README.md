@@ -54,14 +54,15 @@ read-backs (`make handoff`).
 Mutant survivors: 28 of 30 and 19 of 20 mutants are caught. Survivors 2 and 15 are registers without reset whose
 value never reaches an output before it is written; survivor 92 is a hold term of the forwarding buffer's pre-stage
 that no legal stimulus reaches, argued by a port-level check in every bench run (run 002). The kit's extra DRC rules
-are left out of the whole run, as at this size, and run on the final layout in a group run of their own
-(`make drc-extra`).
+are left out of the whole run, as at this size, and passed on the final layout in a group run of their own
+(`make drc-extra`). Open: nothing. Not checked: the density rules of the kit's decks, which sign-off's runs leave
+out.
 
 ## Releases
 
 Release 1.1 is the commit tagged `v1.1`. Its design, constraints, flow and tool scripts are those of commit 44bce15,
-whose final layout is run 014; the commits after it add only documents, run records, pictures and the recorded
-sign-off figures. `signoff run signoff/rp3mux.toml --release` on a clean checkout of 4549e23 gave SIGNOFF PASS with
+whose final layout is run 014; the commits after it add only documents, run records, pictures, the recorded
+sign-off figures and the emptied pending list. `signoff run signoff/rp3mux.toml --release` on a clean checkout of 4549e23 gave SIGNOFF PASS with
 30 checks. The release holds that routed database's hand-off views (`make handoff`: GDS, LEF, netlist, and Liberty,
 SPEF and SDC for each corner and mode), the integration notes (`doc/integration.rst`) and the stage margin table
 (`doc/stage_margins.rst`).
