@@ -433,6 +433,14 @@ Registers (space 0)
      - RW
      - 0
      - Control messages with an unknown opcode or space. Saturates; any write clears it.
+   * - 15
+     - ``REVISION[15:0]``
+     - RO
+     - ``16'h0102``
+     - Release number, major in bits 15 to 8 and minor in bits 7 to 0. Present from release 1.2.
+
+Release 1.1 has no register at index 15 and reads zero there, so software tells release 1.1 from later releases by
+a read of ``REVISION``.
 
 Address table (space 1)
   Index 0 to ``TABLE_ENTRIES - 1``. Bit 31 enable, bits 28 to 16 mask, bits 12 to 0 address; other bits read as
