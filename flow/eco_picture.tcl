@@ -1,0 +1,27 @@
+# picture of the ECO's cells over the placement: the patch's cells and repair buffers, the spare groups and
+# the revision's tie cells, each in a colour of its own, with routing hidden
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+gui::show {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::clear_highlights -1
+  foreach {pattern group} $::env(PICTURE_GROUPS) {
+    set insts [get_cells -quiet $pattern]
+    if {[llength $insts] == 0} {
+      utl::error FLW 831 "no cell matches $pattern"
+    }
+    foreach inst $insts {
+      gui::highlight_inst [get_full_name $inst] $group
+    }
+  }
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_STEM).png
+} false
