@@ -4,8 +4,11 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/fill_estimate.mk
 include flow/rc_fit.mk
 include flow/stage_margins.mk
+include flow/eco.mk
+include tests/eco_checks.mk
 include tests/tests.mk
 
 SIGNOFF_CONFIG := signoff/rp3mux.toml
@@ -34,6 +37,20 @@ OWN_CHECKS = layout-check layout-check-case cell-check cell-check-case equiv-pla
 signoff: route handoff power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	$(MAKE) --no-print-directory eco eco-handoff
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco
+	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS)
+
+# release 1.2: the functional ECO on release 1.1's routed database, its sign-off configuration and own checks;
+# stage-margins stays a figure of release 1.1, since the ECO reruns no stage
+ECO_SIGNOFF_CONFIG := signoff/rp3mux_eco.toml
+ECO_OWN_CHECKS = eco-own-checks
+
+# the metal-only round on release 1.2: its layout, the GDS layers that changed, and its sign-off
+METAL_SIGNOFF_CONFIG := signoff/rp3mux_metal.toml
+.PHONY: metal-round
+metal-round: eco-metal-layers eco-metal-layers-case
+	signoff run $(METAL_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/metal
 
 # the kit's extra DRC rules, which the whole run leaves out at this size, in a group run of their own
 .PHONY: drc-extra
@@ -42,6 +59,14 @@ drc-extra: $(FINAL_GDS)
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/rp3mux_extra_drc.toml
 	@grep -q '^extra_rules = true$$' build/rp3mux_extra_drc.toml || { echo "no extra_rules setting in $(SIGNOFF_CONFIG)"; exit 1; }
 	signoff run build/rp3mux_extra_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_extra
+
+# the kit's density rules, which hold only after fill and which the whole run leaves out, in a group run of their own
+.PHONY: drc-density
+drc-density: $(FINAL_GDS)
+	@mkdir -p build
+	sed -e '/^density = /d' -e '/^\[decks\]$$/a density = true' $(SIGNOFF_CONFIG) > build/rp3mux_density_drc.toml
+	@grep -q '^density = true$$' build/rp3mux_density_drc.toml || { echo "no [decks] table in $(SIGNOFF_CONFIG)"; exit 1; }
+	signoff run build/rp3mux_density_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_density
 
 # supply feed points of sign-off from the routed DEF; the generated file is committed
 .PHONY: power-sources

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets.
+"""Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets.
 
 Prints one PASS or FAIL line per item and exits 1 on any failure or on anything it cannot read.
 """
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -19,8 +20,9 @@ PREFIX_SIDES = [
 ]
 ORIENTATIONS = {"ul_buf": "N", "dl_buf": "FS", "ul_map": "N", "dl_map": "FS"}
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl])")
-PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv)_")
+PASS_THROUGH = re.compile(r"^sg13g2_((buf|inv)_|dlygate)")
 TIE = re.compile(r"^sg13g2_tie")
+TIE_LOW = "sg13g2_tielo"
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)")
 
 
@@ -161,16 +163,14 @@ class Report:
             self.failed += 1
 
 
-def check_outline(report, design, masters, settings):
+def core_box(design, masters):
     row_height = masters[next(c["master"] for c in design["components"].values()
                               if masters[c["master"]]["class"] == "CORE")]["height"]
-    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+    return (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + row_height)
-    width, height = core[2] - core[0], core[3] - core[1]
-    aspect = float(settings["OUTLINE_ASPECT"])
-    report.item(abs(width / height / aspect - 1) <= ASPECT_TOLERANCE, "aspect",
-                f"core {width:.2f} x {height:.2f} um, {width / height:.3f}:1 against {aspect}:1 within {ASPECT_TOLERANCE:.0%}")
 
+
+def utilization(design, masters, core):
     cells = macros = 0.0
     for component in design["components"].values():
         master = masters[component["master"]]
@@ -181,11 +181,29 @@ def check_outline(report, design, masters, settings):
             macros += area
         else:
             cells += area
+    percent = 100 * (cells + macros) / ((core[2] - core[0]) * (core[3] - core[1]))
+    return percent, f"{percent:.1f}% (cells {cells / 1e6:.3f} mm2, macros {macros / 1e6:.3f} mm2)"
+
+
+def check_outline(report, design, masters, settings, placed=None):
+    core = core_box(design, masters)
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect = float(settings["OUTLINE_ASPECT"])
+    report.item(abs(width / height / aspect - 1) <= ASPECT_TOLERANCE, "aspect",
+                f"core {width:.2f} x {height:.2f} um, {width / height:.3f}:1 against {aspect}:1 within {ASPECT_TOLERANCE:.0%}")
+
+    # the target is one of placement: a routed design is judged on the placed design it grew from, which
+    # must have the same outline, and its own figure is only reported
     target = 100 * float(settings["OUTLINE_UTILIZATION"])
-    utilization = 100 * (cells + macros) / (width * height)
-    report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
-                f"{utilization:.1f}% (cells {cells / 1e6:.3f} mm2, macros {macros / 1e6:.3f} mm2) against {target:.0f}% "
-                f"within {UTILIZATION_TOLERANCE} points")
+    judged = placed or design
+    judged_core = core_box(judged, masters)
+    percent, figures = utilization(judged, masters, judged_core)
+    same_outline = judged["die"] == design["die"] and judged_core == core
+    detail = f"{figures} against {target:.0f}% within {UTILIZATION_TOLERANCE} points"
+    if placed:
+        detail = (f"placed design {detail}, outline {'the same' if same_outline else 'not the same'}; "
+                  f"routed design {utilization(design, masters, core)[1]}, not judged")
+    report.item(abs(percent - target) <= UTILIZATION_TOLERANCE and same_outline, "utilization", detail)
     return core
 
 
@@ -327,12 +345,15 @@ class Netlist:
                 return self.net_of[(inst, pin)]
         return None
 
-    def reach(self, net):
-        """Loads of a net, seen through any tree of buffers and inverters behind it."""
+    def reach(self, net, passed=None):
+        """Loads of a net, seen through any tree of buffers, inverters and delay cells behind it."""
         ends = []
         pending = [net]
         while pending:
-            for load in self.loads.get(pending.pop(), []):
+            net = pending.pop()
+            if passed is not None:
+                passed.add(net)
+            for load in self.loads.get(net, []):
                 if load[0] != "PIN" and PASS_THROUGH.match(self.master(load[0])):
                     following = self.output_net(load[0])
                     if following:
@@ -342,7 +363,7 @@ class Netlist:
         return ends
 
     def source(self, net):
-        """The driver of a net, seen back through buffers and inverters."""
+        """The driver of a net, seen back through buffers, inverters and delay cells."""
         while True:
             driver = self.driver.get(net)
             if driver and driver[0] != "PIN" and PASS_THROUGH.match(self.master(driver[0])):
@@ -351,16 +372,17 @@ class Netlist:
             return driver
 
 
-def check_scan(report, design, masters, settings):
+def check_scan(report, design, masters, settings, netlist, spares):
     chains = int(settings["SCAN_CHAINS"])
     clocks = settings["SCAN_CLOCKS"].split()
     scan_in, scan_out = settings["SCAN_IN_PORT"], settings["SCAN_OUT_PORT"]
-    netlist = Netlist(design, masters)
 
     flops = {n for n, c in design["components"].items() if re.match(r"^sg13g2_sdf", c["master"])}
-    plain = [n for n, c in design["components"].items() if re.match(r"^sg13g2_df", c["master"])]
+    plain = [n for n, c in design["components"].items() if re.match(r"^sg13g2_df", c["master"]) and n not in spares]
+    spare_flops = [n for n in spares if re.match(r"^sg13g2_df", design["components"][n]["master"])]
     report.item(not plain, "scan flip-flops", f"{len(flops)} scan flip-flops, {len(plain)} without scan"
-                + (f", such as {plain[0]}" if plain else ""))
+                + (f", such as {plain[0]}" if plain else "")
+                + (f", {len(spare_flops)} spare flip-flops left to the spare check" if spares else ""))
 
     def clock_of(inst):
         net = netlist.net_of.get((inst, "CLK"))
@@ -383,6 +405,7 @@ def check_scan(report, design, masters, settings):
         return False
 
     seen = set()
+    chain_nets = set()
     problems = []
     lengths = []
     for chain in range(chains):
@@ -391,7 +414,7 @@ def check_scan(report, design, masters, settings):
         members = []
         end = None
         while net is not None:
-            loads = netlist.reach(net)
+            loads = netlist.reach(net, chain_nets)
             scan_loads = [(i, p) for i, p in loads if i != "PIN" and p == "SCD" and i in flops]
             ports = [p for i, p in loads if i == "PIN"]
             if f"{scan_out}[{chain}]" in ports:
@@ -423,6 +446,68 @@ def check_scan(report, design, masters, settings):
     report.item(not problems and missing == 0, "scan chains",
                 f"{chains} chains, lengths {lengths}, {missing} scan flip-flops in no chain"
                 + (f"; {'; '.join(problems[:4])}" if problems else ""))
+    return chain_nets
+
+
+def check_spares(report, design, masters, settings, netlist, spares, pattern, chain_nets):
+    """Spare cells wait for a metal fix: inputs on tie-low cells, outputs open, flip-flops off chains and clocks."""
+    if not spares:
+        report.item(False, "spare cells", f"no cell matches {pattern}")
+        return
+    mix = defaultdict(int)
+    for name in spares:
+        mix[netlist.master(name)] += 1
+    unplaced = [n for n in spares if design["components"][n]["x"] is None]
+    report.item(not unplaced, "spare cells",
+                f"{len(spares)} cells match {pattern}"
+                + (f", {len(unplaced)} unplaced such as {unplaced[0]}" if unplaced else "")
+                + ": " + ", ".join(f"{count} {master}" for master, count in sorted(mix.items())))
+
+    def pins_of(name, direction):
+        return [pin for pin, d in masters[netlist.master(name)]["pins"].items() if d == direction]
+
+    untied = []
+    driving = []
+    for name in sorted(spares):
+        tie = TIE.match(netlist.master(name))
+        if not tie:
+            for pin in pins_of(name, "INPUT"):
+                net = netlist.net_of.get((name, pin))
+                driver = netlist.driver.get(net) if net else None
+                if driver is None or driver[0] == "PIN" or netlist.master(driver[0]) != TIE_LOW:
+                    untied.append(f"{name} {pin} " + (f"on {net}" if net else "open"))
+        # a spare tie cell may hold spare inputs, every other spare output is open
+        for pin in pins_of(name, "OUTPUT"):
+            net = netlist.net_of.get((name, pin))
+            loads = [load for load in netlist.loads.get(net, [])
+                     if not (tie and load[0] in spares and not TIE.match(netlist.master(load[0])))]
+            if loads:
+                driving.append(f"{name} {pin} drives {' '.join(loads[0])}")
+    inputs = sum(len(pins_of(n, "INPUT")) for n in spares if not TIE.match(netlist.master(n)))
+    report.item(not untied, "spare inputs", f"{inputs} inputs, {len(untied)} not on a {TIE_LOW}"
+                + (f", such as {'; '.join(untied[:3])}" if untied else ""))
+    outputs = sum(len(pins_of(n, "OUTPUT")) for n in spares)
+    report.item(not driving, "spare outputs",
+                f"{outputs} outputs, {len(driving)} loaded (spare inputs on spare tie cells aside)"
+                + (f", such as {'; '.join(driving[:3])}" if driving else ""))
+
+    clocks = settings["SCAN_CLOCKS"].split()
+    flops = sorted(n for n in spares if SEQUENTIAL.match(netlist.master(n)))
+    wrong = []
+    for name in flops:
+        nets = {netlist.net_of.get((name, pin)) for pin in masters[netlist.master(name)]["pins"]} - {None}
+        if nets & chain_nets:
+            wrong.append(f"{name} on the scan net {sorted(nets & chain_nets)[0]}")
+        clock_net = netlist.net_of.get((name, "CLK"))
+        driver = netlist.driver.get(clock_net) if clock_net else None
+        reached = netlist.clocks(clock_net, clocks) if clock_net else set()
+        if reached:
+            wrong.append(f"{name} CLK on {clock_net} clocked by {'/'.join(sorted(reached))}")
+        elif driver is None or driver[0] == "PIN" or not TIE.match(netlist.master(driver[0])):
+            wrong.append(f"{name} CLK " + (f"on {clock_net}, not tied" if clock_net else "open"))
+    report.item(bool(flops) and not wrong, "spare flip-flops", f"{len(flops)} flip-flops"
+                + (f", {len(wrong)} wrong: {'; '.join(wrong[:3])}" if wrong
+                   else ", in no scan chain, clock pins on tie cells and reached by no clock port"))
 
 
 def check_layers(report, design, settings):
@@ -439,16 +524,28 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="cells named so are spare cells, held to the spare rules instead of the scan rules")
+    parser.add_argument("--placed", metavar="DEF",
+                        help="placed DEF of the same floorplan, on which the utilization target is judged")
     args = parser.parse_args()
     report = Report()
     try:
         settings = read_settings(args.config)
         masters = read_lef(args.lef)
         design = read_def(args.def_file, masters)
-        core = check_outline(report, design, masters, settings)
+        placed = read_def(args.placed, masters) if args.placed else None
+        core = check_outline(report, design, masters, settings, placed)
         check_macros(report, design, masters, settings, core)
         check_pins(report, design)
-        check_scan(report, design, masters, settings)
+        netlist = Netlist(design, masters)
+        spares = set()
+        if args.spares:
+            spares = {n for n, c in design["components"].items()
+                      if fnmatch.fnmatchcase(n, args.spares) and not PHYSICAL.match(c["master"])}
+        chain_nets = check_scan(report, design, masters, settings, netlist, spares)
+        if args.spares:
+            check_spares(report, design, masters, settings, netlist, spares, args.spares, chain_nets)
         check_layers(report, design, settings)
     except (OSError, KeyError, AttributeError, ValueError, IndexError, Unreadable) as error:
         print(f"FAIL check could not run: {type(error).__name__}: {error}")

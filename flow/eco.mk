@@ -53,8 +53,10 @@ $(ECO_PATCH_TCL): $(ECO_NETLIST) $(SYNTH_NETLIST) $(FINAL_NETLIST) $(LAYOUT_DIR)
 	@mv -f $@.new $@
 
 # spares: about 1% of the logic cells, in groups of the block's own cell kinds, by the density of the logic
+ECO_SETUP_MARGIN ?= 0.1
+ECO_PLACE_PASSES ?= 30
 ECO_SETTINGS = ECO_PATCH=$(ECO_PATCH_TCL) ECO_PREFIX=$(ECO_PREFIX) ECO_SPARE_SHARE=0.01 ECO_SPARE_BINS_X=8 \
-  ECO_SPARE_BINS_Y=4 ECO_REVISION_TIES='u_cfg.gen_revision*' ECO_SETUP_MARGIN=0.1
+  ECO_SPARE_BINS_Y=4 ECO_REVISION_TIES='u_cfg.gen_revision*' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PLACE_PASSES=$(ECO_PLACE_PASSES)
 
 # the ECO stage on the released routed database; every start cell stays where it is
 ECO_START = $(ECO_RESULTS)/6_0_eco_start.odb
@@ -171,3 +173,13 @@ ECO_FINAL_FILES = $(addprefix $(ECO_RESULTS)/,6_final.gds 6_final.odb 6_final.de
 eco-handoff: $(ECO_GDS)
 	$(MAKE) --no-print-directory handoff LAYOUT_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  HANDOFF_RUN="$(addprefix $(ECO_RESULTS)/,6_0_eco_start.odb 6_1_fill.odb 6_final.odb)" $(addprefix -o ,$(ECO_FINAL_FILES))
+
+# the comparison must fail on the functional ECO, which places cells
+.PHONY: eco-metal-layers-case
+eco-metal-layers-case: $(ECO_GDS)
+	@if $(PYTHON) $(LAYOUT_DIR)/gds_layers.py $(FINAL_GDS) $(ECO_GDS) --names $(KIT_PLATFORM)/sg13g2.map \
+	  --allowed $(METAL_LAYERS) > $(ECO_BUILD)/gds_layers_case.txt; then cat $(ECO_BUILD)/gds_layers_case.txt; \
+	  echo "the layer comparison passed the functional ECO"; exit 1; \
+	  elif grep "FAIL gds layers: [1-9][0-9]* cell placements differ" $(ECO_BUILD)/gds_layers_case.txt; then \
+	  echo "the layer comparison fails on cells placed by the functional ECO, as it must"; \
+	  else cat $(ECO_BUILD)/gds_layers_case.txt; echo "the layer comparison did not fail as expected"; exit 1; fi

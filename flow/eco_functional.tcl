@@ -94,9 +94,11 @@ proc eco_pin {inst_name pin kind args} {
 
 # an endpoint leaves its old cone; what then drives nothing is swept below
 set old_nets {}
+set endpoint_pins {}
 proc eco_endpoint {inst_name pin kind args} {
-  global block old_nets touched_nets
+  global block old_nets touched_nets endpoint_pins
   set inst [$block findInst $inst_name]
+  lappend endpoint_pins $inst_name/$pin
   if {$inst eq "NULL"} {
     utl::error FLW 803 "no register $inst_name in the database"
   }
@@ -179,9 +181,10 @@ set channel [open $::env(REPORTS_DIR)/eco_removed.txt w]
 puts $channel [join [lsort $swept_names] \n]
 close $channel
 
-# new cells start at the mean of the pins that they reach, found over a few passes for cells that only
-# reach each other
-foreach pass {1 2 3 4} {
+# new cells start at the mean of the pins that they reach. Repeated passes settle the cells that only reach
+# each other, as a force-directed placement would: four passes left the read multiplexer's inner cells at their
+# first places, 1.5 ns of the endpoints' slack less than thirty
+for {set pass 0} {$pass < $::env(ECO_PLACE_PASSES)} {incr pass} {
   foreach inst [new_insts] {
     set xs {}
     set ys {}
@@ -280,11 +283,21 @@ proc flop_slack {side corner} {
   }
   return $worst
 }
+proc patch_slack {} {
+  global endpoint_pins
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -corner slow -to [get_pins $endpoint_pins] -group_path_count 1 \
+      -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e9)}]
+  }
+  return $worst
+}
 proc timing_figures {label} {
   global figures timing_setup timing_hold
   set timing_setup [flop_slack max slow]
   set timing_hold [expr {min([flop_slack min slow], [flop_slack min fast])}]
-  puts $figures "$label: setup [format %.3f $timing_setup] ns at slow, hold [format %.3f $timing_hold] ns"
+  puts $figures "$label: setup [format %.3f $timing_setup] ns at slow, [format %.3f [patch_slack]] ns at the\
+    patch's endpoints, hold [format %.3f $timing_hold] ns"
   report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -format end
   report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -format end
 }

@@ -7,6 +7,7 @@ import time
 from pathlib import Path
 
 SIGNOFF_OUT = Path("build/signoff/ci")
+ECO_SIGNOFF_OUT = Path("build/signoff/ci_eco")
 
 STEPS = [
     ("lock, design, bench, coverage and mutants",
@@ -23,6 +24,9 @@ STEPS = [
     ("four-state check fails on a missing reset", ["make", "--no-print-directory", "xsim-case"]),
     ("throughput at 16 and 48 table entries", ["make", "--no-print-directory", "throughput-sizes"]),
     ("throughput judge fails on a slow workload", ["make", "--no-print-directory", "throughput-sizes-case"]),
+    ("patches of release 1.2 apply", ["make", "--no-print-directory", "eco-sources"]),
+    ("release 1.2: lock, design and bench",
+     ["signoff", "run", "signoff/rp3mux_eco.toml", "--only", "lock,design,bench", "--out", str(ECO_SIGNOFF_OUT)]),
 ]
 
 

@@ -61,11 +61,11 @@ reason = "FIFO words, read in clk only where the synchronized write pointer show
 extra_rules = false
 
 
-# bounds of the ECO from the patch's synthesis: 1,137 cells in the changed cones, 1,140 in the old ones, and
+# bounds of the ECO from the patch's synthesis: 1,141 cells in the changed cones, 1,140 in the old ones, and
 # 588 spare cells (52 groups of 11 and 16 tie cells); repair may add a tenth of the patch
 [[goal]]
 figure = "cells_added"
-max = 1839
+max = 1844
 
 [[goal]]
 figure = "cells_removed"
@@ -82,4 +82,4 @@ max = 0
 # the nets of the new and the old cones, each cell with one output and one input net of its own
 [[goal]]
 figure = "nets_rerouted"
-max = 4554
+max = 4562
