@@ -182,8 +182,8 @@ puts $channel [join [lsort $swept_names] \n]
 close $channel
 
 # new cells start at the mean of the pins that they reach. Repeated passes settle the cells that only reach
-# each other, as a force-directed placement would: four passes left the read multiplexer's inner cells at their
-# first places, 1.5 ns of the endpoints' slack less than thirty
+# each other, as a force-directed placement would: after four passes the read multiplexer's inner cells stayed
+# where the first pass put them, and its endpoints kept 0.13 ns at sign-off against 0.89 ns after thirty
 for {set pass 0} {$pass < $::env(ECO_PLACE_PASSES)} {incr pass} {
   foreach inst [new_insts] {
     set xs {}
@@ -252,6 +252,9 @@ proc hold_start {hold} {
     }
   }
 }
+# the patch's nets are held to the transition of placement's repair in the release: long nets behind 1x cells
+# otherwise left the layer RC estimate 0.5 to 0.9 ns above extraction at the patch's endpoints
+set_max_transition $::env(PLACE_MAX_TRANSITION) [current_design]
 proc repair_touched {} {
   global env
   hold_start 1

@@ -84,6 +84,8 @@ eco-scan-sim-case: $(ECO_SIM_NETLIST)
 
 # X simulation of the patched RTL; the design's files and includes come from the patched description
 eco-xsim eco-xsim-case: DESIGN_JSON = $(ECO_SOURCES)/design.json
+# the copy's design.json names its files from the project's root, as sign-off reads them
+eco-xsim eco-xsim-case: DESIGN_ROOT = $(PROJECT_DIR)
 eco-xsim:
 	$(eco_need_sources)
 	@test -n "$(DESIGN_FILES)" || { echo "xsim FAIL: no design sources in $(DESIGN_JSON)"; exit 1; }
