@@ -61,6 +61,7 @@ equiv-place-case: eqcheck-inputs
 .PHONY: eco-eqcheck-inputs eco-equiv eco-equiv-case
 eco-eqcheck-inputs eco-equiv eco-equiv-case: EQCHECK_DIR = $(ECO_CHECKS)/equivalence
 eco-eqcheck-inputs eco-equiv eco-equiv-case: DESIGN_JSON = $(ECO_SOURCES)/design.json
+eco-eqcheck-inputs eco-equiv eco-equiv-case: DESIGN_ROOT = $(PROJECT_DIR)
 
 # the layout is read where the ECO stage left it; the compared netlist keeps the spare cells
 eco-eqcheck-inputs:
