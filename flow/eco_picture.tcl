@@ -14,13 +14,17 @@ gui::show {
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::clear_highlights -1
+  set insts [[ord::get_db_block] getInsts]
   foreach {pattern group} $::env(PICTURE_GROUPS) {
-    set insts [get_cells -quiet $pattern]
-    if {[llength $insts] == 0} {
-      utl::error FLW 831 "no cell matches $pattern"
-    }
+    set found 0
     foreach inst $insts {
-      gui::highlight_inst [get_full_name $inst] $group
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        gui::highlight_inst [$inst getName] $group
+        incr found
+      }
+    }
+    if {$found == 0} {
+      utl::error FLW 831 "no cell matches $pattern"
     }
   }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_STEM).png
