@@ -18,3 +18,22 @@ rp3mux,setup_slack_ns,0
 rp3mux,synth_cells,28248
 rp3mux,timed_endpoints,72395
 rp3mux,wire_length_um,3.78499e+06
+rp3mux_eco,bench_dl_cycles_per_msg,3.8095
+rp3mux_eco,bench_dl_latency_cycles,14
+rp3mux_eco,bench_dl_latency_spread_cycles,0
+rp3mux_eco,bench_dl_lost_msgs,0
+rp3mux_eco,bench_ul_cycles_per_msg,3.8095
+rp3mux_eco,bench_ul_lost_msgs,0
+rp3mux_eco,cell_area_um2,959803
+rp3mux_eco,core_area_um2,3.5545e+06
+rp3mux_eco,die_area_um2,3.64453e+06
+rp3mux_eco,excepted_endpoints,40322
+rp3mux_eco,exceptions,11
+rp3mux_eco,hold_slack_ns,0.048198
+rp3mux_eco,max_delays_ns,48.138
+rp3mux_eco,period_ns,8.138
+rp3mux_eco,power_mw,52.541
+rp3mux_eco,setup_slack_ns,0
+rp3mux_eco,synth_cells,28142
+rp3mux_eco,timed_endpoints,72395
+rp3mux_eco,wire_length_um,3.9234e+06

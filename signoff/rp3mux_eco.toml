@@ -62,10 +62,11 @@ extra_rules = false
 
 
 # bounds of the ECO from the patch's synthesis: 1,141 cells in the changed cones, 1,140 in the old ones, and
-# 588 spare cells (52 groups of 11 and 16 tie cells); repair may add a tenth of the patch
+# 588 spare cells (52 groups of 11 and 16 tie cells). Repair may add a quarter of the patch: synthesis leaves the
+# buffers of its widest nets to layout (up to 49 pins), and the patch's nets are held to 0.5 ns transitions.
 [[goal]]
 figure = "cells_added"
-max = 1844
+max = 2015
 
 [[goal]]
 figure = "cells_removed"
