@@ -26,9 +26,18 @@ project_path_of = $(foreach file,$(1),$(if $(filter /%,$(file)),$(file),$(PROJEC
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 eco_design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
+# the copy is made again whenever a document or the bench changes, so synthesis goes by the content of the
+# copied design files
+ECO_DESIGN_COPIES = $(patsubst $(PROJECT_DIR)/%,$(ECO_SOURCES)/%,$(DESIGN_FILES))
+$(ECO_DESIGN_COPIES): $(ECO_SOURCES)/design.json
+	@test -f $@ || { echo "$@ is not in the patched copy"; exit 1; }
+$(ECO_BUILD)/stamps/synth.sha: $(ECO_SOURCES)/design.json $(ECO_DESIGN_COPIES) $(SYNTH_NETLIST) $(FLOW_SDC) \
+    $(TOOLS_DIR)/synth.tcl $(CELL_LIST_FILES) FORCE
+	$(call content_stamp,eco $(SYNTHESIS_VERSION))
+
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
-$(ECO_NETLIST): $(ECO_SOURCES)/design.json $(SYNTH_NETLIST) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(CELL_LIST_FILES)
+$(ECO_NETLIST): $(ECO_BUILD)/stamps/synth.sha
 	@mkdir -p $(ECO_SYNTH_DIR)
 	@printf '%s\n' $(call project_path_of,$(call eco_design_files,$(ECO_SOURCES)/design.json)) > $(ECO_SYNTH_DIR)/sources.f
 	@echo "synthesis of the patched design: log in $(ECO_SYNTH_DIR)/synth.log"
@@ -50,7 +59,7 @@ $(ECO_PATCH_TCL): $(ECO_NETLIST) $(SYNTH_NETLIST) $(FINAL_NETLIST) $(LAYOUT_DIR)
 	$(PYTHON) $(LAYOUT_DIR)/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
 	  --layout $(FINAL_NETLIST) \
 	  --prefix $(ECO_PREFIX) --out $(ECO_CONES) --tcl $@.new | tee $(ECO_BUILD)/cones.txt
-	@mv -f $@.new $@
+	@if cmp -s $@.new $@; then rm -f $@.new; touch $(ECO_CONES); else mv -f $@.new $@; fi
 
 # spares: about 1% of the logic cells, in groups of the block's own cell kinds, by the density of the logic
 ECO_SETUP_MARGIN ?= 0.1
@@ -116,7 +125,14 @@ $(METAL_SOURCES)/design.json: $(ECO_SOURCES)/design.json $(METAL_PATCHES)
 	cp $(DESIGN_JSON) $(METAL_SOURCES)/design.json
 	$(PYTHON) $(LAYOUT_DIR)/eco_design.py $(METAL_SOURCES)/design.json $(PROJECT_DIR)
 
-$(METAL_NETLIST): $(METAL_SOURCES)/design.json $(SYNTH_NETLIST) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(CELL_LIST_FILES)
+METAL_DESIGN_COPIES = $(patsubst $(PROJECT_DIR)/%,$(METAL_SOURCES)/%,$(DESIGN_FILES))
+$(METAL_DESIGN_COPIES): $(METAL_SOURCES)/design.json
+	@test -f $@ || { echo "$@ is not in the patched copy"; exit 1; }
+$(METAL_BUILD)/stamps/synth.sha: $(METAL_SOURCES)/design.json $(METAL_DESIGN_COPIES) $(SYNTH_NETLIST) $(FLOW_SDC) \
+    $(TOOLS_DIR)/synth.tcl $(CELL_LIST_FILES) FORCE
+	$(call content_stamp,metal $(SYNTHESIS_VERSION))
+
+$(METAL_NETLIST): $(METAL_BUILD)/stamps/synth.sha
 	@mkdir -p $(@D)
 	@printf '%s\n' $(call project_path_of,$(call eco_design_files,$(METAL_SOURCES)/design.json)) > $(@D)/sources.f
 	@$(call synthesis_run,$(@D)/sources.f,$(FLOW_SDC),$(CELL_LISTS),$(@D)) || { tail -20 $(@D)/synth.log; exit 1; }
