@@ -6,9 +6,10 @@ without rotation or mirroring (R0), with the upstream link PCS to the west, the 
 the digital front end to the north. Test, BIST, frame strobe and reset pins are on the south edge. The chip provides
 the two clocks, the two resets, the supply straps on TopMetal2 and the connections below.
 
-Layout figures come from the final routed layout of run 014 (commit 44bce15), and sign-off figures from the whole
-sign-off of that layout, also run 014. Figures that run 014 left unchanged keep the run that first gave them, and each
-figure names its run.
+These notes are those of release 1.2, the routed layout of release 1.1 (run 014, design commit 44bce15) changed by
+the ECO of run 015, which added the ``REVISION`` register and the spare cells and left the outline, pins, macros,
+supply grid, placement of every other cell and the clock tree as they were. Layout figures that the ECO left
+unchanged come from run 014, and each figure names its run.
 
 Outline and layers
 ------------------
@@ -650,6 +651,266 @@ local queues are not read and control accesses to the maps are ignored. Received
      - ``ul_map``
      - ``u_ul_map.u_ram.u_mem``
 
+Revision register
+-----------------
+
+From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0102`` for release 1.2,
+with the major number in bits 15 to 8 and the minor number in bits 7 to 0. It is read only, and a write to it is
+ignored. Release 1.1 reads zero at index 15, so software tells the releases apart by this read
+(``doc/interface.rst``).
+
+Each of the 16 bits comes from a tie cell of its own, ``u_cfg.gen_revision[N].gen_tie.u_tie``, which drives one pin
+of the read multiplexer. Beside each stands a spare tie cell of the other value, ``spare_revision_N``, with its output
+open, so that a later revision can change any bit in metal alone.
+
+Spare cells
+-----------
+
+Release 1.2 carries spare cells for fixes in metal. They were placed by the ECO stage in the free sites of the core,
+in groups of the kinds that the block's own logic uses most, and spread by the density of its logic. Every input is
+tied low by a tie cell of the group, and every output is open. The spare flip-flops are in no scan chain and off the
+clock tree, since their clock pins are tied as well.
+
+.. list-table:: Spare cells (run 015)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cells
+     - Count
+     - Names
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
+     - 52 each
+     - ``spare_X_Y_N_nand2``, ``_nor2``, ``_inv``, ``_buf``, ``_aoi21``, ``_oai21``, ``_mux2``
+   * - ``sg13g2_dfrbpq_1`` (flip-flop with reset)
+     - 52
+     - ``spare_X_Y_N_dff``
+   * - ``sg13g2_tielo`` holding the groups' inputs low
+     - 156
+     - ``spare_X_Y_N_tie_a`` to ``_tie_c``
+   * - ``sg13g2_tiehi`` or ``sg13g2_tielo`` beside each revision bit
+     - 16
+     - ``spare_revision_N``
+
+The 416 spare logic cells are 1% of the 41,973 logic cells of release 1.1's layout (fill, taps and tie cells aside).
+The core is divided into 8 by 4 bins of 365 x 304 um, numbered from the south-west corner, and each bin holds groups
+in proportion to its logic cells, centred on their centre of gravity. ``X`` and ``Y`` in a name give the bin, and
+``N`` the group in it. The bins over the macros and the channels hold few groups or none, and the band between the
+buffer rows holds most of them.
+
+.. list-table:: Spare groups by bin (run 015)
+   :header-rows: 1
+
+   * - Row
+     - X = 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Y = 3 (north)
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 0
+     - 2
+   * - Y = 2
+     - 1
+     - 1
+     - 2
+     - 3
+     - 4
+     - 3
+     - 3
+     - 3
+   * - Y = 1
+     - 4
+     - 3
+     - 4
+     - 4
+     - 4
+     - 3
+     - 2
+     - 1
+   * - Y = 0 (south)
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+``doc/eco.png`` shows the cells of the ECO over the placement: the changed logic and its repair buffers in green
+and the spare groups in yellow. The revision's tie cells are marked as well, but are too small to show at that
+scale; they lie among the green cells.
+
+Changes in metal
+----------------
+
+A fix that the spare cells can make is made in metal alone, on the routed database of the release, as a scripted
+stage of its own:
+
+#. The change is written as a patch of the RTL in ``eco/``, and the patched RTL is synthesized, so that the
+   equivalence checks have a reference.
+#. A script on the routed database reconnects the pins that the fix needs to spare cells near the changed logic
+   (``flow/eco_metal.tcl`` moves revision bits), and destroys the wires of each net whose pins changed.
+#. The nets are routed again incrementally (global route, then detailed route) on Metal1 to Metal5. No cell is
+   added, removed, resized or moved, and no antenna diode may be inserted, so an antenna violation fails the stage.
+#. The stock flow's final steps write the netlist, DEF, parasitics and GDS of a flow variant of its own.
+#. Sign-off runs with ``[frozen]`` keeping ``base_layers`` (the same cells in the same places, fill included),
+   ports, pins, pin order, outline, placement and the clock tree, and ``make eco-metal-layers`` lists the GDS
+   layers that changed, which must be metal and vias alone.
+
+``make metal-round`` runs this once on release 1.2 and moves ``REVISION`` to ``16'h0103`` (run 015). It is a
+demonstration, not a release: the chip receives release 1.2.
+
+Metal fill
+----------
+
+The block's GDS holds no fill, and the whole sign-off run leaves the kit's density rules out. Without fill the
+block breaks the minimum densities of Activ and of Metal1 to TopMetal1, so the chip fills these layers inside the
+outline as well as outside it, on the merged GDS.
+
+Density of the block
+~~~~~~~~~~~~~~~~~~~~
+
+``make drc-density`` runs the kit's density rules on the final GDS in a sign-off run of its own (``[decks] density
+= true``, drc only). On release 1.1's GDS it found no marker of the main rules and 92 density markers of 12 rules,
+in 2,225 s; the kit's own ``run_drc.py --density_only`` gave the same rules. The deck takes the layout's extent,
+the die, and steps windows of 800 x 800 um by 400 um, which gives 21 windows, all inside the block. The deck reports
+only windows that break a rule, so the lowest and highest window of each layer were read from the same windows by a
+short KLayout script, which agreed with every window that the deck reported.
+
+.. list-table:: Density without fill (release 1.1's GDS)
+   :header-rows: 1
+   :widths: 13 11 17 31 28
+
+   * - Layer
+     - Global
+     - 800 um windows
+     - Limits, global and window
+     - Rules broken
+   * - Activ
+     - 31.23%
+     - 31.08 to 33.33%
+     - 35 to 55%, 25 to 65%
+     - AFil.g
+   * - GatPoly
+     - 22.20%
+     - 21.46 to 23.18%
+     - at least 15%
+     - none
+   * - Metal1
+     - 26.42%
+     - 25.84 to 29.19%
+     - 35 to 60%, 25 to 75%
+     - M1.j
+   * - Metal2
+     - 15.53%
+     - 13.51 to 17.86%
+     - 35 to 60%, 25 to 75%
+     - M2.j, M2Fil.h in all 21 windows
+   * - Metal3
+     - 19.23%
+     - 18.31 to 22.00%
+     - 35 to 60%, 25 to 75%
+     - M3.j, M3Fil.h in all 21 windows
+   * - Metal4
+     - 17.70%
+     - 14.39 to 20.59%
+     - 35 to 60%, 25 to 75%
+     - M4.j, M4Fil.h in all 21 windows
+   * - Metal5
+     - 13.29%
+     - 11.41 to 16.55%
+     - 35 to 60%, 25 to 75%
+     - M5.j, M5Fil.h in all 21 windows
+   * - TopMetal1
+     - 5.66%
+     - 5.62 to 6.05%
+     - 25 to 70%
+     - TM1.c
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 25 to 70%
+     - TM2.c
+
+Release 1.2 adds 1,773 cells and their wires to the same layout and changes these figures by far less than the
+margins to the limits; its GDS was not measured again.
+
+Who fills
+~~~~~~~~~
+
+The chip fills Activ, GatPoly and Metal1 to TopMetal2 inside the block's outline, on the merged GDS, with the rest of
+the die. The abstract's obstructions are for the chip's placement and routing and do not stop a fill step that works
+on the GDS. Every window of Metal2 to Metal5 lies wholly inside the block and is under 25%, so fill outside the
+outline can't mend them.
+
+The kit's filler at its default spacings is not enough inside the block: on a copy of the GDS it left Metal1 to
+Metal5 at 24.6 to 29.3% and 65 windows of Metal2 to Metal5 under 25%. ``flow/fill_rules.json`` gives OpenROAD's
+``density_fill`` shapes of up to 5 um, 0.42 um from drawn metal and 1 um inside the outline, and reaches 37 to 40%
+on Metal1 to Metal5 with every window at 32.8% or more, and 29.9% on TopMetal1. The chip's fill inside the outline
+must reach at least the density of these rules, and at most that of the densest fill below, to stay within the
+timing estimate. Fill on Activ was not tried here: the kit's filler had not finished Activ and GatPoly on the block
+after 17 minutes and 14 GB.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+The timing views leave fill out. ``make fill-estimate`` estimates its effect on release 1.1's routed layout:
+``density_fill`` places the fill of ``flow/fill_rules.json``, the shapes become wires of ``VSS`` so that OpenRCX sees
+them, and the layout is extracted with sign-off's rules and corner scaling and timed in the functional mode with
+sign-off's constraints. Without fill the same session gives sign-off's slack on every end within 0.12 ps. Grounded
+fill adds more capacitance than floating fill, so the estimate errs on the slow side.
+
+.. list-table:: Worst slack with fill (functional mode, ns, release 1.1's layout)
+   :header-rows: 1
+
+   * - Check
+     - Without fill (sign-off)
+     - Kit's filler at its defaults
+     - ``flow/fill_rules.json``
+     - Densest fill tried
+   * - Wire capacitance added
+     -
+     - 3.0%
+     - 9.3%
+     - 13.0%
+   * - setup, slow
+     - +0.544
+     - +0.503
+     - +0.409
+     - +0.352
+   * - flip-flop setup, slow
+     - +0.924
+     - +0.915
+     - +0.901
+     - +0.899
+   * - recovery, slow
+     - +0.427
+     - +0.384
+     - +0.288
+     - +0.230
+   * - hold, fast
+     - +0.048
+     - +0.062
+     - +0.047
+     - +0.045
+
+Every end keeps a positive slack. The worst setup and recovery ends are the paths from ``rst_n`` to the reset
+synchronizers, whose long Metal5 wires lie under the TopMetal1 fill. Hold changes little, because fill slows launch
+and capture clocks alike: of 20,293 hold ends, 2,880 lose more than 1 ps with the fill of ``flow/fill_rules.json``,
+at most 28 ps, and each of those that lose more than 10 ps starts from at least +0.095 ns. The output arcs of the
+timing models lengthen by up to 0.17 ns at slow with fill.
+
 Keep-outs
 ---------
 
@@ -736,6 +997,11 @@ cells may fill at most half of a 30 um strip, so that the transmitters' gearboxe
 
 Hand-off views
 --------------
+
+Release 1.2's views are those of the ECO's routed database: ``make eco-handoff`` runs the same rules on the ECO's
+layout and writes them into ``build/handoff_eco``, where all 14 read-backs passed (run 015). The parasitics there
+cover 44,178 nets (603.4 pF at typical), and each corner's timing model stays within 4.7 ps of flat timing at every
+port. The figures below are those of release 1.1 unless they name run 015.
 
 ``make handoff`` writes the views of the routed block into ``build/handoff``. It reads the layout where the flow left
 it in ``build/flow`` and never rebuilds it. Up to four sessions run at once, each on one thread; the views took

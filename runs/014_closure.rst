@@ -173,8 +173,8 @@ Builds
 ``make stage-margins`` failed on b3 (144 and 317 misses at placement and after the tree) and on b4 (2 misses
 after the tree), as described above.
 
-The trial commits of v2, v3, x1 and x2 stand on the branches ``try-side``, ``try-density``, ``try-m3side`` and
-``try-m3``; the others are on main.
+The trial commits of v2, v3, x1 and x2 were made on side branches that did not land, so their hashes name nothing
+in the repository; the table gives the change of each. The commits of the other builds are on main.
 
 b1 shows that the timing step alone does not carry over to another layout: the ends of ``u_cfg.gen_resp`` sit
 behind long nets and weak drivers, and their difference follows the route. In b3 the largest difference is 0.111
@@ -321,4 +321,4 @@ with ``extra_rules`` set, 77 minutes, beside the recording run)::
 
 ``signoff run signoff/rp3mux.toml --release --out build/signoff/release`` on the same clean clone of 4549e23 then
 gave ``SIGNOFF PASS rp3mux: 30 passed`` with the release bars, the recorded figures compared (``record`` 21 of 21).
-The commit after this record is tagged ``v1.1``.
+Release 1.1 is commit c094dab, with the design, constraints and flow of 44bce15.
