@@ -37,3 +37,22 @@ rp3mux_eco,setup_slack_ns,0
 rp3mux_eco,synth_cells,28142
 rp3mux_eco,timed_endpoints,72395
 rp3mux_eco,wire_length_um,3.9234e+06
+rp3mux_metal,bench_dl_cycles_per_msg,3.8095
+rp3mux_metal,bench_dl_latency_cycles,14
+rp3mux_metal,bench_dl_latency_spread_cycles,0
+rp3mux_metal,bench_dl_lost_msgs,0
+rp3mux_metal,bench_ul_cycles_per_msg,3.8095
+rp3mux_metal,bench_ul_lost_msgs,0
+rp3mux_metal,cell_area_um2,959803
+rp3mux_metal,core_area_um2,3.5545e+06
+rp3mux_metal,die_area_um2,3.64453e+06
+rp3mux_metal,excepted_endpoints,40322
+rp3mux_metal,exceptions,11
+rp3mux_metal,hold_slack_ns,0.048198
+rp3mux_metal,max_delays_ns,48.138
+rp3mux_metal,period_ns,8.138
+rp3mux_metal,power_mw,52.5411
+rp3mux_metal,setup_slack_ns,0
+rp3mux_metal,synth_cells,28094
+rp3mux_metal,timed_endpoints,72395
+rp3mux_metal,wire_length_um,3.92341e+06

@@ -67,13 +67,15 @@ extra_rules = false
 start = "build/flow/orfs/results/ihp-sg13g2/rp3mux/eco12/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
+# bounds of one changed bit: its spare tie cell joins the logic and its own tie cell leaves it, both where they
+# stand; its net is routed again, and the router may move a neighbour's wire aside
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_resized"
@@ -82,3 +84,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2
