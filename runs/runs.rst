@@ -157,3 +157,23 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 946,850
      - ``014_closure.rst``
+   * - 015 (ECO)
+     - 81bbdef
+     - ECO on release 1.1's routed database, sign-off, whole, SIGNOFF PASS
+     - +0.413 (recovery), +0.793 (flip-flop setup)
+     - 0
+     - +0.048 (fast)
+     - incremental; detailed routing clean
+     - 0
+     - 959,803
+     - ``015_release_1_2.rst``
+   * - 015 (metal)
+     - 81bbdef
+     - metal-only round on the ECO's layout, sign-off, whole
+     - +0.413 (recovery), +0.793 (flip-flop setup)
+     - 0
+     - +0.048 (fast)
+     - incremental; detailed routing clean
+     - 0
+     - 959,803
+     - ``015_release_1_2.rst``

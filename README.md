@@ -11,64 +11,86 @@ macros hold the maps.
 
 ## Targets and results
 
-Figures come from the final layout of commit 44bce15 (run 014: the routed block, its whole sign-off run and the own
-checks), unless a row names another run. "Sign-off" means the installed `signoff` command.
+Release 1.2 is release 1.1's routed layout changed by a functional ECO (run 015): a read-only `REVISION` register
+(index 15 of space 0, `16'h0102`), 52 groups of spare cells and an ECO stage. Figures come from the ECO's layout
+(commit 81bbdef, run 015: the ECO stage, its whole sign-off run and the own checks) unless a row names another
+run; those that the ECO cannot change keep run 014 (design commit 44bce15). "Sign-off" means the installed
+`signoff` command.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, `clk` and `dn_rx_clk` | 122.88 MHz (8.138 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | setup met in both modes at every corner: worst flip-flop setup +0.924 ns and recovery +0.427 ns at slow (clock-gate latches borrow time and read 0); hold +0.048 ns at fast | sign-off slack, 51 of 51 items, run 014 | closed |
-| Scan shift | 25 MHz | +14.37 ns setup at slow in `shift` | sign-off slack, run 014 | closed |
-| Uncertainty, port budgets, derates | 0.25 / 0.05 ns; 3.3, 4.4, 3.7 ns; 5% | as required | sign-off sdc, 21 of 21, run 014 | closed |
-| Throughput, each direction | at most 3.81 cycles per message, none lost | 3.8095 cycles, 0 lost, at 16 and 48 table entries | bench `workload` and `make throughput-sizes`, run 014 | closed |
-| Downlink latency | constant, at most 16 cycles | 14 at 6.144 Gbps, 16 at 3.072 Gbps, spread 0 | bench `latency`, `latency_slow`, `mixed_*`, run 014 | closed |
+| Core clock, `clk` and `dn_rx_clk` | 122.88 MHz (8.138 ns) at slow 1.08 V 125 C with 5% OCV, hold also at fast | setup met in both modes at every corner: worst flip-flop setup +0.793 ns (at the patch's endpoint `u_cfg.gen_resp[0].data[2]`) and recovery +0.413 ns at slow (clock-gate latches borrow time and read 0); hold +0.048 ns at fast | sign-off slack, 51 of 51 items, run 015 | closed |
+| Scan shift | 25 MHz | +14.36 ns setup at slow in `shift` | sign-off slack, run 015 | closed |
+| Uncertainty, port budgets, derates | 0.25 / 0.05 ns; 3.3, 4.4, 3.7 ns; 5% | as required | sign-off sdc, 21 of 21, run 015 | closed |
+| Throughput, each direction | at most 3.81 cycles per message, none lost | 3.8095 cycles, 0 lost; at 16 and 48 table entries in run 014 | bench `workload`, run 015; `make throughput-sizes`, run 014 | closed |
+| Downlink latency | constant, at most 16 cycles | 14 at 6.144 Gbps, 16 at 3.072 Gbps, spread 0 | bench `latency`, `latency_slow`, `mixed_*`, run 015 | closed |
 | Address decision | registered one cycle after header assembly | assertion in `addr_extract`, never fails | bench, every run | closed |
-| Size | about 32,000 cells (`TABLE_ENTRIES` 16 to 48) | 28,248 synthesized (26,446 without buffers) at 48 entries; 42,640 placed with scan, tree and hold cells | sign-off size, run 014 | closed; planned size corrected, see below |
-| Outline | 2.4:1 along the data flow, 52%; die at most 3,660,000 um2 | core 2920.32 x 1217.16 um (2.40:1), die 2939.52 x 1239.84 um (3,644,534 um2); 52.0% at the floorplan, 56.5% after routing | sign-off placement and goals, run 014 | closed |
-| Edges, macro orientation, layers, keep-outs | per the plan | as planned, 100 um channels, 9 hard blockages free of cells | `make layout-check`, sign-off routing, run 014 | closed |
-| Power grid | Metal1, Metal5 and TopMetal1; TopMetal2 free | Metal1 rails, Metal5 straps over the rows and the macros, TopMetal1 supply pins; each supply in one piece | sign-off grid, run 014; `doc/grid.png` | closed |
-| Full scan, clock gating | eight chains, one per clock domain | 7 `clk` chains of 1,268 to 1,269 and one `dn_rx_clk` chain of 669, shifted end to end | `make scan-sim`, run 014 | closed |
-| Static IR drop | 3% per rail | 0.095% (1.14 mV), fed at the crossings with the chip's TopMetal2 straps every 200 um | sign-off ir, run 014 | closed |
-| DRC, LVS | no violation, no waiver | 0 with the main rules and 0 with the kit's extra rules in a group run (density not checked); LVS 11 of 11 | sign-off drc, lvs and `make drc-extra`, run 014 | closed |
-| Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6 and rtl 6 of 6 with no register left to random runs; placed netlist proved equal to the RTL from reset | sign-off equiv, rtl, run 014; `make equiv-place` | closed |
-| Global route | no overflow | 0 gcell edges over their capacity after the last incremental route; detailed routing clean | flow, run 014 | closed |
-| Layer RC fitted to extraction | capacitance within 10%, 200 worst endpoints within 0.2 ns | -5.9%; every endpoint within 0.128 ns | `make rc-check`, run 014 | closed |
-| Stage setup margins | no endpoint passing a stage misses sign-off by more than 0.1 ns | placement 1.0, clock tree 0.7, global route 0.7 ns: 0 misses; least margins without misses 0.78, 0.43, 0.35 ns | `make stage-margins`, run 014; `doc/stage_margins.rst` | closed |
-| Power | reported | 52.4 mW on the workload at typical | sign-off power, run 014 | reported |
+| `REVISION` register | reads `16'h0102`, read only; release 1.1 reads 0 | read and written in the `config` run; each bit from a tie cell of its own, with a spare tie cell of the other value beside it | bench 16 of 16 on the patched RTL, sign-off equiv and rtl, `make eco-equiv`, run 015 | closed |
+| ECO on the routed database | `ports`, `pins`, `pin_order`, `outline`, `placement`, `clock_tree` kept but for the ECO's cells; goals from the patch's synthesis | frozen 7 of 7; cells added 2,004 (at most 2,015), removed 772 (at most 1,140), resized 0, moved 0; nets rerouted 4,114 (at most 4,562) | sign-off frozen and goals, run 015 | closed |
+| Spare cells | about 1% of the logic, by its density, out of the scan chains and the clock tree | 416 logic cells in 52 groups (1% of 41,973 logic cells) with 156 tie cells, and 16 revision spares; inputs tied, outputs open | `make eco-layout-check`, run 015; `doc/eco.png` | closed |
+| Metal-only round | `REVISION` to `16'h0103` by tie cells alone, `base_layers` kept | bit 0 moved from its `sg13g2_tielo` to the `sg13g2_tiehi` beside it; Metal1 to Metal3, Via1 and Via2 changed, no cell placement; SIGNOFF PASS with 31 checks, `[frozen]` 7 of 7 with 0 changes to the base layers; 1 cell added and 1 removed in the netlist (the two tie cells, both in place), 2 nets rerouted | sign-off frozen, `make eco-metal-layers`, run 015 | closed |
+| Size | about 32,000 cells (`TABLE_ENTRIES` 16 to 48) | release 1.2: 28,142 synthesized (sign-off's `logic_cells` 26,321, without buffers and ties); 43,888 placed with scan, tree, hold, spare and fill-free cells | sign-off size and placement, run 015 | closed; planned size corrected, see below |
+| Outline | 2.4:1 along the data flow, 52%; die at most 3,660,000 um2 | core 2920.32 x 1217.16 um (2.40:1), die 2939.52 x 1239.84 um (3,644,534 um2); 52.0% at the floorplan and 56.5% after routing (run 014), 56.8% after the ECO | sign-off placement and goals, `make eco-layout-check`, run 015 | closed |
+| Edges, macro orientation, layers, keep-outs | per the plan | as planned, 100 um channels, 9 hard blockages free of cells | `make eco-layout-check`, sign-off routing, run 015 | closed |
+| Power grid | Metal1, Metal5 and TopMetal1; TopMetal2 free | Metal1 rails, Metal5 straps over the rows and the macros, TopMetal1 supply pins; each supply in one piece | sign-off grid, run 015; `doc/grid.png` (run 014) | closed |
+| Full scan, clock gating | eight chains, one per clock domain | 7 `clk` chains of 1,268 to 1,269 and one `dn_rx_clk` chain of 669, shifted end to end | `make eco-scan-sim`, run 015 | closed |
+| Static IR drop | 3% per rail | 0.095% (1.14 mV), fed at the crossings with the chip's TopMetal2 straps every 200 um | sign-off ir, run 015 | closed |
+| DRC, LVS | no violation, no waiver | 0 with the main rules; LVS 11 of 11; the kit's extra rules 0 on release 1.1 (`make drc-extra`, run 014) | sign-off drc, lvs, run 015 | closed |
+| Density | the kit's rules, after fill | the block holds no fill and breaks 12 density rules (92 markers), as measured on release 1.1; the chip fills inside the outline, and that fill keeps every end positive by estimate (worst setup +0.409 ns, hold +0.047 ns) | `make drc-density`, `make fill-estimate`, run 015; `doc/integration.rst` | closed for the block; the chip's fill is the chip's |
+| Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6 and rtl 6 of 6; the ECO's routed netlist proved equal to the patched RTL from reset | sign-off equiv, rtl, run 015; `make eco-equiv` | closed |
+| Global route | no overflow | 0 gcell edges after the last incremental route (run 014); the ECO's incremental routes left the detailed router clean | flow, runs 014 and 015 | closed |
+| Layer RC fitted to extraction | capacitance within 10%, 200 worst endpoints within 0.2 ns | release 1.1: -5.9%, every endpoint within 0.128 ns (run 014); the ECO's layout: -5.9%, but 19 ends beyond 0.2 ns, worst +0.488 ns at the patch's endpoints | `make rc-check` (run 014), `make eco-rc-check` (run 015) | **open** on the ECO's layout |
+| Stage setup margins | no endpoint passing a stage misses sign-off by more than 0.1 ns | placement 1.0, clock tree 0.7, global route 0.7 ns: 0 misses (release 1.1); the ECO reruns no stage | `make stage-margins`, run 014; `doc/stage_margins.rst` | closed (release 1.1's figure) |
+| Power | reported | 52.5 mW on the workload at typical | sign-off power, run 015 | reported |
 
 ## What is closed and what is open
 
-The sign-off command gives **SIGNOFF PASS** on the final layout (run 014: 29 checks passed in the recording run,
-none failed), and `make signoff` from a clean checkout of commit 4549e23 rebuilt the same layout, gave SIGNOFF PASS
-with 30 checks (the recorded figures compared) and passed every own check. `signoff/pending` is empty: the block is
-**signed off** at its targets.
+Release 1.2: `signoff run signoff/rp3mux_eco.toml --release` gives SIGNOFF PASS with 31 checks on the ECO's layout (run 015,
+`[frozen]` included), and `make signoff` from a clean checkout of 81bbdef (98 minutes on 8 threads) rebuilt both layouts with the same DEFs, gave SIGNOFF PASS for release 1.1 (30 checks) and for the ECO (31 checks), with the recorded figures compared, and passed every own check of both releases but `eco-rc-check`, so it ends with an error. The recording run before it passed 29 checks and failed one goal, the
+bound on added cells, which had allowed too little for the repair that the ECO stage now makes (run 015). Every own check passes on the ECO's database but one: `make eco-rc-check` finds 19 of the 200 worst setup
+ends more than 0.2 ns from extraction, all at the endpoints of the patch, whose nets were routed last into a full
+layout and extract 13% above the flow's layer RC, against 6% for the rest of the block (run 015). Three placements
+of the patch were tried; the item stays **open** with its best figure, worst +0.488 ns. It concerns the flow's
+estimate and not the sign-off's timing, which is met with +0.793 ns at those endpoints. `signoff/pending` is
+empty, since no sign-off item fails.
 
-Closed in run 014: no global route overflow, with the free rows in front of each map's pin edge reaching past the
-ends of its halo, 100 um channels between the buffers and a Metal3 global-route adjustment of 0.35; the layer RC
-correlation, with the fit of all nets scaled per layer for the slack of the worst setup ends and the design repair
-after global placement held to 0.5 ns transitions. Closed before: the Metal5 straps over the rows (run 009), the
-stage setup margins (runs 011 and 014), the redundant registers removed so that sign-off's RTL comparison needs no
-retimed units (run 008), the rules of the specification for requests that meet on one address or resource, each with
-a bench run or check (run 002), and the hand-off views at each corner with sign-off's parasitic scaling and
-read-backs (`make handoff`).
+The metal-only round (`make metal-round`, run 015) moved `REVISION` to `16'h0103` on the ECO's layout by tie cells
+alone, with `base_layers` kept; it is a demonstration and not a release.
 
-Mutant survivors: 28 of 30 and 19 of 20 mutants are caught. Survivors 2 and 15 are registers without reset whose
-value never reaches an output before it is written; survivor 92 is a hold term of the forwarding buffer's pre-stage
-that no legal stimulus reaches, argued by a port-level check in every bench run (run 002). The kit's extra DRC rules
-are left out of the whole run, as at this size, and passed on the final layout in a group run of their own
-(`make drc-extra`). Open: nothing. Not checked: the density rules of the kit's decks, which sign-off's runs leave
-out.
+Release 1.1 stays **signed off** at its targets (run 014): `make signoff` builds it first and passes on it as
+before. Closed in run 014: no global route overflow and the layer RC correlation. Mutant survivors: 28 of 30 and 19 of 20 mutants
+are caught on release 1.1's RTL. Survivors 2 and 15 are registers without reset whose value never
+reaches an output before it is written; survivor 92 is a hold term of the forwarding buffer's pre-stage that no legal
+stimulus reaches, argued by a port-level check in every bench run (run 002). The patched RTL of release 1.2 draws
+another set of mutants, of which 27 of 30 and 19 of 20 are caught: besides 2, 15 and 92, survivor 12 (the downlink
+scheduler's `take_forward` with `read_stage[1][0]` stuck at 1) is new, and is **open**: it has neither a better test
+nor an argument yet.
+
+The block's GDS holds no metal fill. The kit's density rules, which sign-off's runs leave out, fail on it
+(`make drc-density`: 12 rules, from Activ to TopMetal2), and the chip fills Activ, GatPoly and Metal1 to TopMetal2
+inside the outline as well; `doc/integration.rst` gives the densities, the fill that meets the rules and its
+estimated effect on timing.
+
+Cell counts: the size table below counts every kit cell of the synthesized netlist but buffers, so it includes the
+tie cells (10 in release 1.1, 26 in release 1.2); sign-off's `logic_cells` leaves out buffers and tie cells. Release
+1.1's synthesis thus gives 26,446 and 26,436.
 
 ## Releases
 
-Release 1.1 is the commit tagged `v1.1`. Its design, constraints, flow and tool scripts are those of commit 44bce15,
-whose final layout is run 014; the commits after it add only documents, run records, pictures, the recorded
-sign-off figures and the emptied pending list. `signoff run signoff/rp3mux.toml --release` on a clean checkout of 4549e23 gave SIGNOFF PASS with
-30 checks. The release holds that routed database's hand-off views (`make handoff`: GDS, LEF, netlist, and Liberty,
-SPEF and SDC for each corner and mode), the integration notes (`doc/integration.rst`) and the stage margin table
-(`doc/stage_margins.rst`).
+| Release | Release commit | Design commit | Layout | Rebuild |
+|---|---|---|---|---|
+| 1.2 | the commit that records run 015 | 81bbdef | run 015: release 1.1's routed database and the ECO (`make eco`) | `make signoff` on that commit |
+| 1.1 | c094dab | 44bce15 | run 014 | `git checkout c094dab && make signoff` |
+| 1.0 | 20689be | 4d43102 | run 013, not signed off | `git checkout 20689be && make route` |
 
-Release 1.0 is the commit tagged `v1.0`, the layout of run 013 (commit 4d43102). It went out with the global route
-overflow and the layer RC correlation open and was not signed off.
+The repository carries no tags: each release is named by its commits. A release commit adds only documents, run
+records, pictures and recorded figures to its design commit. `make signoff` on a release commit rebuilds every
+layout of that release from the committed files into an empty build folder and gives the same DEF.
+
+Release 1.2's hand-off views come from the ECO's database (`make eco-handoff`, in `build/handoff_eco`: GDS, LEF,
+netlist, and Liberty, SPEF and SDC for each corner and mode), with all 14 read-backs passing (run 015). Release 1.1's
+come from its own routed database (`make handoff`). The integration notes (`doc/integration.rst`) cover the new
+register, the spare cells and the procedure of a metal-only fix.
 
 ## Size
 
@@ -89,7 +111,8 @@ outline follows from that synthesis at 52% and 2.4:1.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; top `rp3mux` |
+| `rtl/` | SystemVerilog RTL of release 1.1, one module per file; top `rp3mux` |
+| `eco/` | patches of release 1.2 (`release_1_2`: RTL, model, testbench) and of the metal-only round (`metal_1_3`) |
 | `model/`, `tb/` | reference model and the self-checking testbench (twelve runs) |
 | `tests/` | own checks: scan shift, four-state reset check, throughput at 16 and 48 table entries, and their failing cases |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own SDC |
@@ -108,12 +131,17 @@ KLayout and the sign-off command `signoff`, which is the project's sign-off. Onl
 The test command is `make ci` (what `.ci/run` calls). It runs sign-off's lock, design, bench, coverage and mutant
 checks, the flow through placement, the floorplan and scan check, the equivalence check of the placed netlist, the
 early sign-off of the placed design, the scan shift simulation, the four-state reset check and the throughput at 16
-and 48 table entries, each own check also on its bad input, and ends with a line `ci: N passed, N failed`.
+and 48 table entries, each own check also on its bad input, then applies release 1.2's patches and runs sign-off's
+lock, design and bench checks on them, and ends with a line `ci: N passed, N failed`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route` (to GDS), `power-sources` (sign-off's supply feed
 points from the routed DEF), `handoff` (the hand-off views in `build/handoff`, with a manifest and read-backs),
-`layout-picture`, `grid-picture`, `signoff` (every stage to GDS, the hand-off views, the feed points, the whole
-sign-off run and then the own checks), `drc-extra` (the kit's extra DRC rules in a group run), `bench`, `early`,
+`layout-picture`, `grid-picture`, `signoff` (release 1.1: every stage to GDS, the hand-off views, the feed points,
+the whole sign-off run and the own checks; then release 1.2: the ECO, its hand-off views, its whole sign-off run and
+its own checks), `eco` (the patches applied to a copy in `build/eco`, the patched RTL synthesized and the ECO stage
+run on release 1.1's routed database), `eco-handoff`, `eco-own-checks`, `eco-picture`, `metal-round` (the metal-only
+round, the GDS layers it changed and its sign-off), `drc-extra` (the kit's extra DRC rules in a group run),
+`drc-density` (the kit's density rules in a group run), `fill-estimate` (timing with metal fill), `bench`, `early`,
 `equiv-place`, `scan-sim`, `xsim`, `throughput-sizes`, `cell-check`, `stage-margins`, `rc-fit` and `rc-check`
 (layer RC against extraction), `rc-crowding` and `rc-net-caps` (the comparisons of run 012). Each own check has a
 `-case` target that shows it failing on a bad input. Every stage is rebuilt from committed files and restarts from
