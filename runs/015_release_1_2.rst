@@ -310,7 +310,9 @@ Not run or open
 
 - ``make eco-rc-check`` fails on the ECO's layout: 19 of the 200 worst setup ends more than 0.2 ns from extraction,
   worst +0.488 ns, all at the patch's endpoints. Three placements of the patch were tried; the item stays open with
-  that figure. Sign-off's timing, on extraction, is met there with +0.793 ns.
+  that figure, as the row ``own:eco-rc-check`` of ``signoff/pending`` (sign-off takes a row of another name as the
+  project's own). Sign-off's timing, on extraction, is met there with +0.793 ns. The release run above ran before
+  the row was added.
 - Mutant 12 of the patched RTL's draw survives and has neither a better test nor an argument.
 - The random patterns of the cone comparison do not reach the new function; the equivalence proofs stand in for them.
 - The block holds no metal fill, and the density rules fail on it; the integration notes leave the fill inside the

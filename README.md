@@ -51,8 +51,8 @@ bound on added cells, which had allowed too little for the repair that the ECO s
 ends more than 0.2 ns from extraction, all at the endpoints of the patch, whose nets were routed last into a full
 layout and extract 13% above the flow's layer RC, against 6% for the rest of the block (run 015). Three placements
 of the patch were tried; the item stays **open** with its best figure, worst +0.488 ns. It concerns the flow's
-estimate and not the sign-off's timing, which is met with +0.793 ns at those endpoints. `signoff/pending` is
-empty, since no sign-off item fails.
+estimate and not the sign-off's timing, which is met with +0.793 ns at those endpoints. `signoff/pending` holds
+this item alone, as a row of the project's own (`own:eco-rc-check`); no sign-off item fails.
 
 The metal-only round (`make metal-round`, run 015) moved `REVISION` to `16'h0103` on the ECO's layout by tie cells
 alone, with `base_layers` kept; it is a demonstration and not a release.
