@@ -79,7 +79,7 @@ tie cells (10 in release 1.1, 26 in release 1.2); sign-off's `logic_cells` leave
 
 | Release | Release commit | Design commit | Layout | Rebuild |
 |---|---|---|---|---|
-| 1.2 | 1406ffd | 81bbdef | run 015: release 1.1's routed database and the ECO (`make eco`) | `git checkout 1406ffd && make signoff` (ends at the open `eco-rc-check`); `make metal-round` for the metal-only round |
+| 1.2 | b46e241 | 81bbdef | run 015: release 1.1's routed database and the ECO (`make eco`) | `git checkout b46e241 && make signoff` (ends at the open `eco-rc-check`); `make metal-round` for the metal-only round |
 | 1.1 | c094dab | 44bce15 | run 014 | `git checkout c094dab && make signoff` |
 | 1.0 | 20689be | 4d43102 | run 013, not signed off | `git checkout 20689be && make route` |
 
