@@ -29,7 +29,7 @@ run; those that the ECO cannot change keep run 014 (design commit 44bce15). "Sig
 | ECO on the routed database | `ports`, `pins`, `pin_order`, `outline`, `placement`, `clock_tree` kept but for the ECO's cells; goals from the patch's synthesis | frozen 7 of 7; cells added 2,004 (at most 2,015), removed 772 (at most 1,140), resized 0, moved 0; nets rerouted 4,114 (at most 4,562) | sign-off frozen and goals, run 015 | closed |
 | Spare cells | about 1% of the logic, by its density, out of the scan chains and the clock tree | 416 logic cells in 52 groups (1% of 41,973 logic cells) with 156 tie cells, and 16 revision spares; inputs tied, outputs open | `make eco-layout-check`, run 015; `doc/eco.png` | closed |
 | Metal-only round | `REVISION` to `16'h0103` by tie cells alone, `base_layers` kept | bit 0 moved from its `sg13g2_tielo` to the `sg13g2_tiehi` beside it; Metal1 to Metal3, Via1 and Via2 changed, no cell placement; SIGNOFF PASS with 31 checks, `[frozen]` 7 of 7 with 0 changes to the base layers; 1 cell added and 1 removed in the netlist (the two tie cells, both in place), 2 nets rerouted | sign-off frozen, `make eco-metal-layers`, run 015 | closed |
-| Size | about 32,000 cells (`TABLE_ENTRIES` 16 to 48) | release 1.2: 28,142 synthesized (sign-off's `logic_cells` 26,321, without buffers and ties); 43,888 placed with scan, tree, hold, spare and fill-free cells | sign-off size and placement, run 015 | closed; planned size corrected, see below |
+| Size | about 32,000 cells (`TABLE_ENTRIES` 16 to 48) | release 1.2: 28,142 synthesized (sign-off's `logic_cells` 26,321, without buffers and ties); 43,888 placed cells with scan, tree, hold and spare cells (fill aside) | sign-off size and placement, run 015 | closed; planned size corrected, see below |
 | Outline | 2.4:1 along the data flow, 52%; die at most 3,660,000 um2 | core 2920.32 x 1217.16 um (2.40:1), die 2939.52 x 1239.84 um (3,644,534 um2); 52.0% at the floorplan and 56.5% after routing (run 014), 56.8% after the ECO | sign-off placement and goals, `make eco-layout-check`, run 015 | closed |
 | Edges, macro orientation, layers, keep-outs | per the plan | as planned, 100 um channels, 9 hard blockages free of cells | `make eco-layout-check`, sign-off routing, run 015 | closed |
 | Power grid | Metal1, Metal5 and TopMetal1; TopMetal2 free | Metal1 rails, Metal5 straps over the rows and the macros, TopMetal1 supply pins; each supply in one piece | sign-off grid, run 015; `doc/grid.png` (run 014) | closed |
@@ -45,21 +45,27 @@ run; those that the ECO cannot change keep run 014 (design commit 44bce15). "Sig
 
 ## What is closed and what is open
 
-Release 1.2: `signoff run signoff/rp3mux_eco.toml --release` gives SIGNOFF PASS with 31 checks on the ECO's layout (run 015,
-`[frozen]` included), and `make signoff` from a clean checkout of 81bbdef (98 minutes on 8 threads) rebuilt both layouts with the same DEFs, gave SIGNOFF PASS for release 1.1 (30 checks) and for the ECO (31 checks), with the recorded figures compared, and passed every own check of both releases but `eco-rc-check`, so it ends with an error. The recording run before it passed 29 checks and failed one goal, the
-bound on added cells, which had allowed too little for the repair that the ECO stage now makes (run 015). Every own check passes on the ECO's database but one: `make eco-rc-check` finds 19 of the 200 worst setup
-ends more than 0.2 ns from extraction, all at the endpoints of the patch, whose nets were routed last into a full
-layout and extract 13% above the flow's layer RC, against 6% for the rest of the block (run 015). Three placements
-of the patch were tried; the item stays **open** with its best figure, worst +0.488 ns. It concerns the flow's
-estimate and not the sign-off's timing, which is met with +0.793 ns at those endpoints. `signoff/pending` holds
-this item alone, as a row of the project's own (`own:eco-rc-check`); no sign-off item fails.
+Release 1.2 is **signed off** on the ECO's layout: `signoff run signoff/rp3mux_eco.toml --release` gives SIGNOFF
+PASS with 31 checks, `[frozen]` included (run 015). An earlier recording run on the same layout passed 29 checks and
+failed one goal, the bound on added cells, which had allowed too little for the repair that the ECO stage makes.
+`make signoff` from a clean checkout of 81bbdef (98 minutes on 8 threads) rebuilt both layouts with the same DEFs,
+gave SIGNOFF PASS for release 1.1 (30 checks) and for the ECO (31 checks), with the recorded figures compared, and
+passed every own check of both releases but one.
+
+Open: `make eco-rc-check` finds 19 of the 200 worst setup ends of the ECO's layout more than 0.2 ns from
+extraction, all at the endpoints of the patch, whose nets were routed last into a full layout and extract 13% above
+the flow's layer RC, against 6% for the rest of the block (run 015). Three placements of the patch were tried, and
+the item stays **open** with its best figure, worst +0.488 ns; `make signoff` therefore ends with an error there.
+It concerns the flow's estimate, not sign-off's timing, which is met with +0.793 ns at those endpoints.
+`signoff/pending` holds this item alone, as a row of the project's own (`own:eco-rc-check`); no sign-off item
+fails.
 
 The metal-only round (`make metal-round`, run 015) moved `REVISION` to `16'h0103` on the ECO's layout by tie cells
 alone, with `base_layers` kept; it is a demonstration and not a release.
 
 Release 1.1 stays **signed off** at its targets (run 014): `make signoff` builds it first and passes on it as
-before. Closed in run 014: no global route overflow and the layer RC correlation. Mutant survivors: 28 of 30 and 19 of 20 mutants
-are caught on release 1.1's RTL. Survivors 2 and 15 are registers without reset whose value never
+before. Closed in run 014: no global route overflow and the layer RC correlation. Mutant survivors: 28 of 30 and
+19 of 20 mutants are caught on release 1.1's RTL. Survivors 2 and 15 are registers without reset whose value never
 reaches an output before it is written; survivor 92 is a hold term of the forwarding buffer's pre-stage that no legal
 stimulus reaches, argued by a port-level check in every bench run (run 002). The patched RTL of release 1.2 draws
 another set of mutants, of which 27 of 30 and 19 of 20 are caught: besides 2, 15 and 92, survivor 12 (the downlink
@@ -70,6 +76,9 @@ The block's GDS holds no metal fill. The kit's density rules, which sign-off's r
 (`make drc-density`: 12 rules, from Activ to TopMetal2), and the chip fills Activ, GatPoly and Metal1 to TopMetal2
 inside the outline as well; `doc/integration.rst` gives the densities, the fill that meets the rules and its
 estimated effect on timing.
+
+Not run on release 1.2's GDS: the kit's extra DRC rules and the density rules (both were run on release 1.1's), and
+`stage-margins`, since the ECO reruns no stage. Fill on Activ was not tried.
 
 Cell counts: the size table below counts every kit cell of the synthesized netlist but buffers, so it includes the
 tie cells (10 in release 1.1, 26 in release 1.2); sign-off's `logic_cells` leaves out buffers and tie cells. Release
