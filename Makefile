@@ -41,13 +41,13 @@ signoff: route handoff power-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco
 	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS)
 
-# release 1.2: the functional ECO on release 1.1's routed database, its sign-off configuration and own checks;
+# release 1.3: the functional ECO on release 1.1's routed database, its sign-off configuration and own checks;
 # stage-margins stays a figure of release 1.1, since the ECO reruns no stage
-ECO_SIGNOFF_CONFIG := signoff/rp3mux_eco.toml
+ECO_SIGNOFF_CONFIG := signoff/rp3mux_eco13.toml
 ECO_OWN_CHECKS = eco-own-checks
 
-# the metal-only round on release 1.2: its layout, the GDS layers that changed, and its sign-off
-METAL_SIGNOFF_CONFIG := signoff/rp3mux_metal.toml
+# the metal-only round on release 1.3: its layout, the GDS layers that changed, and its sign-off
+METAL_SIGNOFF_CONFIG := signoff/rp3mux_metal14.toml
 .PHONY: metal-round
 metal-round: eco-metal-layers eco-metal-layers-case
 	signoff run $(METAL_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/metal

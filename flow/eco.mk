@@ -3,7 +3,8 @@
 
 ECO_BUILD ?= $(PROJECT_DIR)/build/eco
 ECO_SOURCES = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/release_1_2/*.patch))
+ECO_RELEASE = release_1_3
+ECO_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/$(ECO_RELEASE)/*.patch))
 ECO_COPIED = design.json rtl model tb doc constraints
 
 .PHONY: eco-sources
@@ -12,7 +13,7 @@ eco-sources: $(ECO_SOURCES)/design.json
 # patched copy of the design, model and testbench
 $(ECO_SOURCES)/design.json: $(ECO_PATCHES) $(DESIGN_FILES) $(wildcard $(PROJECT_DIR)/model/* $(PROJECT_DIR)/tb/* \
     $(PROJECT_DIR)/doc/*.rst $(PROJECT_DIR)/constraints/*) $(DESIGN_JSON)
-	@test -n "$(ECO_PATCHES)" || { echo "no patches in eco/release_1_2"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "no patches in eco/$(ECO_RELEASE)"; exit 1; }
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cd $(PROJECT_DIR) && cp -r $(ECO_COPIED) $(ECO_SOURCES)/
 	@for patch in $(ECO_PATCHES); do echo "applying $$(basename $$patch)"; \
@@ -46,30 +47,50 @@ $(ECO_NETLIST): $(ECO_BUILD)/stamps/synth.sha
 	@awk '$$3 ~ /^sg13g2_buf_/ { buffers += $$1 } $$3 ~ /^sg13g2_/ { cells += $$1 } \
 	  END { printf "cells %d, without buffers %d\n", cells, cells - buffers }' $(ECO_SYNTH_DIR)/cell_usage.txt
 
-# the changed cones: endpoints of another function or behind cells that the patch instantiates
-ECO_VARIANT = eco12
-ECO_PREFIX = eco12_
+# the revision's value bit by bit, from the tie cells of a synthesis of the patched RTL
+revision_bits = grep -oE '^ *sg13g2_tie(hi|lo) \\u_cfg\.gen_revision\[[0-9]+\][^ ]*' $(1) \
+  | sed -E 's/.*tie(hi|lo) .*\[([0-9]+)\].*/\2 \1/; s/ hi$$/ 1/; s/ lo$$/ 0/' | sort -n > $(2).new \
+  && { test "$$(wc -l < $(2).new)" = 16 || { cat $(2).new; echo "no 16 revision tie cells in $(1)"; exit 1; }; } \
+  && mv -f $(2).new $(2)
+ECO_BITS = $(ECO_BUILD)/bits.txt
+$(ECO_BITS): $(ECO_NETLIST)
+	@$(call revision_bits,$<,$@)
+
+# the patch, and the screen that names the changed endpoints: those of another function on random patterns or
+# behind cells that the patched RTL instantiates
+ECO_VARIANT = eco13
+ECO_PREFIX = eco13_
 ECO_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/rp3mux/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/rp3mux/$(ECO_VARIANT)
+ECO_PATCH_TCL = $(LAYOUT_DIR)/eco_revision.tcl
 ECO_CONES = $(ECO_BUILD)/cones.json
-ECO_PATCH_TCL = $(ECO_BUILD)/patch.tcl
 ECO_LIBERTY = $(KIT_CELL_LIB)_slow_1p08V_125C.lib $(foreach sram,$(KIT_SRAMS),$(KIT_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 
-$(ECO_PATCH_TCL): $(ECO_NETLIST) $(SYNTH_NETLIST) $(FINAL_NETLIST) $(LAYOUT_DIR)/eco_cones.py
+$(ECO_CONES): $(ECO_NETLIST) $(SYNTH_NETLIST) $(LAYOUT_DIR)/eco_cones.py
 	$(PYTHON) $(LAYOUT_DIR)/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
-	  --layout $(FINAL_NETLIST) \
-	  --prefix $(ECO_PREFIX) --out $(ECO_CONES) --tcl $@.new | tee $(ECO_BUILD)/cones.txt
-	@if cmp -s $@.new $@; then rm -f $@.new; touch $(ECO_CONES); else mv -f $@.new $@; fi
+	  --out $@.new | tee $(ECO_BUILD)/cones.txt
+	@mv -f $@.new $@
+
+# the patch must reach exactly the endpoints of the screen
+.PHONY: eco-screen eco-screen-case
+eco-screen: $(ECO_CONES) $(ECO_RESULTS)/6_1_fill.odb
+	$(PYTHON) $(LAYOUT_DIR)/eco_screen.py $(ECO_CONES) $(ECO_REPORTS)/eco_endpoints.txt
+
+# a patch that leaves out the first endpoint
+eco-screen-case: $(ECO_CONES) $(ECO_RESULTS)/6_1_fill.odb
+	@mkdir -p $(ECO_BUILD)/cases
+	tail -n +2 $(ECO_REPORTS)/eco_endpoints.txt > $(ECO_BUILD)/cases/missed_endpoint.txt
+	$(call failing_check,$(PYTHON) $(LAYOUT_DIR)/eco_screen.py $(ECO_CONES) $(ECO_BUILD)/cases/missed_endpoint.txt,$(ECO_BUILD)/cases/missed_endpoint,FAIL eco screen: 32 changed endpoints)
 
 # spares: about 1% of the logic cells, in groups of the block's own cell kinds, by the density of the logic
 ECO_SETUP_MARGIN ?= 0.1
 ECO_PLACE_PASSES ?= 30
-ECO_SETTINGS = ECO_PATCH=$(ECO_PATCH_TCL) ECO_PREFIX=$(ECO_PREFIX) ECO_SPARE_SHARE=0.01 ECO_SPARE_BINS_X=8 \
+ECO_SETTINGS = ECO_PATCH=$(ECO_PATCH_TCL) ECO_REVISION_BITS=$(ECO_BITS) ECO_PREFIX=$(ECO_PREFIX) ECO_SPARE_SHARE=0.01 ECO_SPARE_BINS_X=8 \
   ECO_SPARE_BINS_Y=4 ECO_REVISION_TIES='u_cfg.gen_revision*' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PLACE_PASSES=$(ECO_PLACE_PASSES)
 
 # the ECO stage on the released routed database; every start cell stays where it is
 ECO_START = $(ECO_RESULTS)/6_0_eco_start.odb
-$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_GDS) $(FINAL_DB) $(ECO_PATCH_TCL) $(addprefix $(LAYOUT_DIR)/,eco_functional.tcl eco_spares.tcl)
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_GDS) $(FINAL_DB) $(ECO_PATCH_TCL) $(ECO_BITS) $(addprefix $(LAYOUT_DIR)/,eco_functional.tcl eco_spares.tcl)
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_*
 	cp $(FINAL_DB) $(ECO_START)
@@ -90,34 +111,22 @@ $(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb
 	$(call layout_pictures,$(ECO_DEF),$(ECO_REPORTS)/eco)
 	@head -5 $(ECO_REPORTS)/route_figures.txt
 
-# the [frozen] table of the ECO's sign-off names the cells that the stage removed; the generated file is
-# committed, and a stage that removes other cells fails here until it is committed again
-ECO_FROZEN = $(PROJECT_DIR)/signoff/rp3mux_eco_frozen.toml
-ECO_KEEP = ports pins pin_order outline placement clock_tree
-.PHONY: eco-frozen
-eco-frozen: $(ECO_RESULTS)/6_1_fill.odb $(LAYOUT_DIR)/eco_frozen.py
-	$(PYTHON) $(LAYOUT_DIR)/eco_frozen.py --removed $(ECO_REPORTS)/eco_removed.txt \
-	  --start build/flow/orfs/results/ihp-sg13g2/rp3mux/base/6_final.def --keep $(ECO_KEEP) --added 'spare_*_dff' \
-	  --out $(ECO_BUILD)/rp3mux_eco_frozen.toml
-	@cmp -s $(ECO_BUILD)/rp3mux_eco_frozen.toml $(ECO_FROZEN) || { diff $(ECO_FROZEN) $(ECO_BUILD)/rp3mux_eco_frozen.toml | head; \
-	  echo "$(ECO_FROZEN) differs from the ECO stage's: copy $(ECO_BUILD)/rp3mux_eco_frozen.toml there and commit it"; exit 1; }
-
 .PHONY: eco
-eco: $(ECO_GDS) eco-frozen
+eco: $(ECO_GDS) eco-screen
 
 # a metal-only round on the ECO's database: the revision bits that the second patch changes take their loads
 # over to the spare tie cells beside them
 METAL_BUILD ?= $(PROJECT_DIR)/build/eco_metal
 METAL_SOURCES = $(METAL_BUILD)/src
-METAL_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/metal_1_3/*.patch))
+METAL_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/metal_1_4/*.patch))
 METAL_NETLIST = $(METAL_BUILD)/synth/$(DESIGN_TOP).v
-METAL_VARIANT = metal13
+METAL_VARIANT = metal14
 METAL_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/rp3mux/$(METAL_VARIANT)
 METAL_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/rp3mux/$(METAL_VARIANT)
 METAL_GDS = $(METAL_RESULTS)/6_final.gds
 
 $(METAL_SOURCES)/design.json: $(ECO_SOURCES)/design.json $(METAL_PATCHES)
-	@test -n "$(METAL_PATCHES)" || { echo "no patches in eco/metal_1_3"; exit 1; }
+	@test -n "$(METAL_PATCHES)" || { echo "no patches in eco/metal_1_4"; exit 1; }
 	rm -rf $(METAL_SOURCES) && mkdir -p $(METAL_BUILD) && cp -r $(ECO_SOURCES) $(METAL_SOURCES)
 	@for patch in $(METAL_PATCHES); do echo "applying $$(basename $$patch)"; \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(METAL_SOURCES) < $$patch || exit 1; done
@@ -137,12 +146,8 @@ $(METAL_NETLIST): $(METAL_BUILD)/stamps/synth.sha
 	@printf '%s\n' $(call project_path_of,$(call eco_design_files,$(METAL_SOURCES)/design.json)) > $(@D)/sources.f
 	@$(call synthesis_run,$(@D)/sources.f,$(FLOW_SDC),$(CELL_LISTS),$(@D)) || { tail -20 $(@D)/synth.log; exit 1; }
 
-# the revision's value bit by bit, from the tie cells of the second patch's synthesis
 $(METAL_BUILD)/bits.txt: $(METAL_NETLIST)
-	@grep -oE '^ *sg13g2_tie(hi|lo) \\u_cfg\.gen_revision\[[0-9]+\][^ ]*' $< \
-	  | sed -E 's/.*tie(hi|lo) .*\[([0-9]+)\].*/\2 \1/; s/ hi$$/ 1/; s/ lo$$/ 0/' | sort -n > $@.new
-	@test "$$(wc -l < $@.new)" = 16 || { cat $@.new; echo "no 16 revision tie cells in $<"; exit 1; }
-	@mv -f $@.new $@
+	@$(call revision_bits,$<,$@)
 
 $(METAL_RESULTS)/6_1_fill.odb: $(ECO_GDS) $(METAL_BUILD)/bits.txt $(LAYOUT_DIR)/eco_metal.tcl
 	@mkdir -p $(METAL_RESULTS)

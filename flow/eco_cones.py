@@ -3,9 +3,8 @@
 
 Every net gets a structural signature: the gate that drives it and the signatures at that gate's inputs, down to
 register, latch and macro outputs, input ports and cells that the source instantiates by name. An endpoint (an
-input pin of a register, latch or macro, or an output port) changed if its signature did. The cells of the new
-netlist behind changed endpoints are written out as a patch, where a net whose signature the old netlist also has
-is taken from the old netlist instead of being built again.
+input pin of a register, latch or macro, or an output port) is built otherwise if its signature changed, and
+changed if its value differs on random patterns or a cell that the source instantiates lies in its cone.
 """
 import argparse
 import hashlib
@@ -201,36 +200,6 @@ class Netlist:
         return points
 
 
-def write_commands(path, prefix, new, patch, layout):
-    cells = patch["cells"]
-    reused = patch["reused_nets"]
-
-    # the database keeps the brackets of a flattened name escaped, as the netlist reader stores them
-    def escaped(name):
-        return name.replace("[", "\\[").replace("]", "\\]")
-
-    def cell_name(name):
-        return escaped(name) if new.is_named(name) else prefix + name.strip("_")
-
-    def net_source(net):
-        if net in reused:
-            source = reused[net]
-            if layout.ports.get(source) == "input":
-                return f"port {{{escaped(source)}}}"
-            return f"old {{{escaped(source)}}}"
-        return f"new {{{escaped(prefix + 'net_' + net.strip('_'))}}}"
-
-    with open(path, "w") as out:
-        for name in sorted(cells):
-            out.write(f"eco_cell {{{cell_name(name)}}} {cells[name]['master']}\n")
-        for name in sorted(cells):
-            for pin, net in sorted(cells[name]["pins"].items()):
-                out.write(f"eco_pin {{{cell_name(name)}}} {pin} {net_source(net)}\n")
-        for point, nets in sorted(patch["changed_endpoints"].items()):
-            inst, pin = point.rsplit("/", 1)
-            out.write(f"eco_endpoint {{{escaped(inst)}}} {pin} {net_source(nets['new'])}\n")
-
-
 def digest(value):
     return hashlib.sha1(repr(value).encode()).hexdigest()
 
@@ -243,9 +212,6 @@ def main():
     parser.add_argument("--boundary", nargs="+", default=[r"sg13g2_s?dfr\w+", r"sg13g2_dll\w+", r"RM_\w+"])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--tcl", help="commands that make the patch in the routed database")
-    parser.add_argument("--prefix", default="eco_")
-    parser.add_argument("--layout", required=True, help="netlist of the routed database, for the names it still has")
     args = parser.parse_args()
 
     outputs, functions = liberty_outputs(args.liberty)
@@ -291,83 +257,16 @@ def main():
     if unreached:
         raise SystemExit("instantiated cells that reach no endpoint: " + " ".join(unreached[:20]))
 
-    # nets of the old netlist by signature, to take over what is already built
-    old_by_signature = {}
-    for net in list(old.driver) + [p for p, d in old.ports.items() if d == "input"]:
-        old_by_signature.setdefault(old.signature(net), net)
-
-    # a net is taken over only where the routed database has a net of the same value: the driver's output, or a
-    # net of the same name, also before a buffer that the layout removed. The layout's netlist is simulated with
-    # the same draws, so that a gate that the layout rebuilt under its old name is not taken for the old one.
-    layout = Netlist(args.layout, outputs, functions, args.boundary)
-    layout_for = {}
-
-    def in_layout(net):
-        if net in layout_for:
-            return layout_for[net] is not None
-        wanted = old.value(net, draw)
-        found = None
-        source = net
-        while found is None:
-            candidates = []
-            if source in old.driver:
-                inst, pin = old.driver[source]
-                if inst in layout.cells and pin in layout.cells[inst][1]:
-                    candidates.append(layout.cells[inst][1][pin])
-            candidates.append(source)
-            for candidate in candidates:
-                if (candidate in layout.driver or layout.ports.get(candidate) == "input") \
-                        and layout.value(candidate, draw) == wanted:
-                    found = candidate
-                    break
-            if found or source not in old.driver:
-                break
-            kind, pins = old.cells[old.driver[source][0]]
-            if not re.fullmatch(r"sg13g2_buf_\d+", kind):
-                break
-            source = pins["A"]
-        layout_for[net] = found
-        return found is not None
-
-    # the new cone: gates behind the changed endpoints, down to nets that the old netlist has
-    cells = {}
-    reused = {}
-    stack = [new_points[p] for p in changed]
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        signature = new.signature(net)
-        if signature in old_by_signature and in_layout(old_by_signature[signature]):
-            reused[net] = layout_for[old_by_signature[signature]]
-            continue
-        if net not in new.driver:
-            raise SystemExit(f"net {net} of the new netlist has no driver and no match in the old one")
-        name, _ = new.driver[net]
-        if new.is_sequential(name):
-            raise SystemExit(f"register {name} is new or moved: the patch copies combinational logic only")
-        kind, pins = new.cells[name]
-        cells[name] = {"master": kind, "pins": pins}
-        stack.extend(n for _, n in new.inputs_of(name))
-
-    # old gates behind the changed endpoints, which the database sweeps where nothing else reads them
     old_cone = set().union(*[old.behind(old_points[p]) for p in changed]) if changed else set()
-    patch = {
+    screen = {
         "changed_endpoints": {p: {"old": old_points[p], "new": new_points[p]} for p in changed},
-        "cells": cells,
-        "reused_nets": reused,
         "old_cone_cells": len(old_cone),
         "new_named_cells": sorted(new_named),
     }
-    json.dump(patch, open(args.out, "w"), indent=1, sort_keys=True)
-    if args.tcl:
-        write_commands(args.tcl, args.prefix, new, patch, layout)
+    json.dump(screen, open(args.out, "w"), indent=1, sort_keys=True)
     print(f"endpoints: {len(new_points)}; {len(structural)} built otherwise, {len(functional)} of them with "
           f"another function on {PATTERNS} random patterns, {len(by_new_cell)} behind new instantiated cells")
-    print(f"patch: {len(changed)} endpoints, {len(cells)} cells, {len(reused)} nets taken over; "
-          f"{len(old_cone)} cells in the old cones")
+    print(f"changed: {len(changed)} endpoints, {len(old_cone)} cells in their old cones")
     return 0
 
 

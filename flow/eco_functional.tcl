@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set prefix $::env(ECO_PREFIX)
 set figures [open $::env(REPORTS_DIR)/eco_figures.txt w]
 
-# start cells carry a flag, since a cell of repair may take the name of one that the patch swept
+# start cells carry a flag, so that new cells are told apart whatever their names
 set start_insts {}
 set start_places {}
 foreach inst [$block getInsts] {
@@ -53,64 +53,10 @@ puts $figures "fill cells at the start [llength $fills]"
 
 global_route -start_incremental
 
-# the patch: cells of the new cones, their pins, and the changed endpoints
+# the patch: its cells, the nets that it takes from the registers, and the data pins that it feeds
 set touched_nets {}
-proc source_net {kind args} {
-  global block touched_nets
-  switch $kind {
-    new {
-      set name [lindex $args 0]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-      }
-    }
-    old {
-      set net [$block findNet [lindex $args 0]]
-      if {$net eq "NULL"} {
-        utl::error FLW 801 "no net [lindex $args 0] in the database"
-      }
-    }
-    port {
-      set net [[$block findBTerm [lindex $args 0]] getNet]
-    }
-  }
-  dict set touched_nets [$net getName] 1
-  return $net
-}
-proc eco_cell {name master_name} {
-  global block db
-  set master [$db findMaster $master_name]
-  if {[$block findInst $name] ne "NULL"} {
-    utl::error FLW 802 "the database already holds an instance $name"
-  }
-  odb::dbInst_create $block $master $name
-}
-proc eco_pin {inst_name pin kind args} {
-  global block
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  $iterm connect [source_net $kind {*}$args]
-}
-
-# an endpoint leaves its old cone; what then drives nothing is swept below
 set old_nets {}
 set endpoint_pins {}
-proc eco_endpoint {inst_name pin kind args} {
-  global block old_nets touched_nets endpoint_pins
-  set inst [$block findInst $inst_name]
-  lappend endpoint_pins $inst_name/$pin
-  if {$inst eq "NULL"} {
-    utl::error FLW 803 "no register $inst_name in the database"
-  }
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    lappend old_nets $old
-    dict set touched_nets [$old getName] 1
-    $iterm disconnect
-  }
-  $iterm connect [source_net $kind {*}$args]
-}
 source $::env(ECO_PATCH)
 
 proc new_insts {} {
@@ -121,65 +67,18 @@ proc new_insts {} {
   }
   return $found
 }
-# sweep: gates whose outputs no longer drive anything, back from the old endpoint nets
-proc loads_of {net} {
-  set loads [llength [$net getBTerms]]
+# every start cell stays: the nets that the patch took from the registers still drive its cells
+foreach net $old_nets {
+  set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { incr loads }
   }
-  return $loads
-}
-set swept 0
-set swept_names {}
-set queue $old_nets
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[catch {$net getName}] || [loads_of $net] > 0} continue
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  if {$loads == 0} {
+    utl::error FLW 805 "the patch leaves net [$net getName] without a load"
   }
-  if {$driver eq "NULL"} {
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-    }
-    continue
-  }
-  set master [$driver getMaster]
-  if {[$master isBlock] || [$master isSequential]} continue
-  set live 0
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads_of [$iterm getNet]] > 0} { set live 1 }
-  }
-  if {$live} continue
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    set input_net [$iterm getNet]
-    if {$input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} { lappend inputs $input_net }
-    dict set touched_nets [$input_net getName] 1
-  }
-  foreach iterm [$driver getITerms] {
-    set output_net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $output_net ne "NULL"} {
-      $iterm disconnect
-      if {[llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
-        dict unset touched_nets [$output_net getName]
-        odb::dbNet_destroy $output_net
-      }
-    }
-  }
-  if {[is_start $driver]} { lappend swept_names [$driver getName] }
-  odb::dbInst_destroy $driver
-  incr swept
-  lappend queue {*}$inputs
 }
 rename_new
-puts $figures "patch cells [llength [new_insts]], old cone cells swept $swept"
-set channel [open $::env(REPORTS_DIR)/eco_removed.txt w]
-puts $channel [join [lsort $swept_names] \n]
-close $channel
+puts $figures "patch cells [llength [new_insts]], start cells removed 0"
 
 # new cells start at the mean of the pins that they reach. Repeated passes settle the cells that only reach
 # each other, as a force-directed placement would: after four passes the read multiplexer's inner cells stayed

@@ -24,9 +24,9 @@ STEPS = [
     ("four-state check fails on a missing reset", ["make", "--no-print-directory", "xsim-case"]),
     ("throughput at 16 and 48 table entries", ["make", "--no-print-directory", "throughput-sizes"]),
     ("throughput judge fails on a slow workload", ["make", "--no-print-directory", "throughput-sizes-case"]),
-    ("patches of release 1.2 apply", ["make", "--no-print-directory", "eco-sources"]),
-    ("release 1.2: lock, design and bench",
-     ["signoff", "run", "signoff/rp3mux_eco.toml", "--only", "lock,design,bench", "--out", str(ECO_SIGNOFF_OUT)]),
+    ("patches of release 1.3 apply", ["make", "--no-print-directory", "eco-sources"]),
+    ("release 1.3: lock, design and bench",
+     ["signoff", "run", "signoff/rp3mux_eco13.toml", "--only", "lock,design,bench", "--out", str(ECO_SIGNOFF_OUT)]),
 ]
 
 

@@ -140,7 +140,7 @@ eco-rc-check-case: $(ECO_RC)/reference.ends $(ECO_RC_ROUTES) $(RC_LAYERS) $(LAYO
 	$(call failing_check,$(rc_compare) --estimate $(ECO_RC)/cases/scaled_layer_rc --name scaled,$(ECO_RC)/cases/scaled_layer_rc_check,FAIL overall capacitance error)
 
 # every check and its case, one after the other, so that no two equivalence jobs share the machine
-ECO_CHECK_TARGETS = eco-layout-check eco-layout-check-case eco-cell-check eco-cell-check-case eco-equiv eco-equiv-case \
+ECO_CHECK_TARGETS = eco-screen eco-screen-case eco-layout-check eco-layout-check-case eco-cell-check eco-cell-check-case eco-equiv eco-equiv-case \
   eco-scan-sim eco-scan-sim-case eco-xsim eco-xsim-case eco-rc-check eco-rc-check-case
 eco-own-checks:
 	$(MAKE) --no-print-directory -k -j1 $(ECO_CHECK_TARGETS)

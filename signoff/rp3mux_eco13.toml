@@ -1,11 +1,11 @@
-include = ["signoff/rp3mux.limits.toml", "signoff/power_sources.toml", "signoff/rp3mux_eco_frozen.toml"]
+include = ["signoff/rp3mux.limits.toml", "signoff/power_sources.toml"]
 design = "build/eco/src/design.json"
 patience = 3
 
 [files]
 synth = "build/eco/synth/rp3mux.v"
-def = "build/flow/orfs/results/ihp-sg13g2/rp3mux/eco12/6_final.def"
-gds = "build/flow/orfs/results/ihp-sg13g2/rp3mux/eco12/6_final.gds"
+def = "build/flow/orfs/results/ihp-sg13g2/rp3mux/eco13/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/rp3mux/eco13/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -61,16 +61,25 @@ reason = "FIFO words, read in clk only where the synchronized write pointer show
 extra_rules = false
 
 
-# bounds of the ECO from the patch's synthesis: 1,141 cells in the changed cones, 1,140 in the old ones, and
-# 588 spare cells (52 groups of 11 and 16 tie cells). Repair may add a quarter of the patch: synthesis leaves the
-# buffers of its widest nets to layout (up to 49 pins), and the patch's nets are held to 0.5 ns transitions.
+# release 1.1's routed layout stays as it was, but for the ECO's own cells. The spare flip-flops are new
+# registers, held outside the clock tree with their clocks tied low.
+[frozen]
+start = "build/flow/orfs/results/ihp-sg13g2/rp3mux/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*_dff"]
+reason = "spare flip-flops of the ECO, added unclocked for later metal-only fixes"
+
+# bounds of the ECO, from the patch in flow/eco_revision.tcl and the spare groups of flow/eco_spares.tcl:
+# 63 patch cells (16 revision tie cells, 15 decode and select gates, 32 AND-OR gates at the data inputs), 588 spare
+# cells (52 groups of 8 logic cells and 3 tie cells, and 16 revision spare ties), and one repair cell for each of
+# the 118 nets that the patch drives, takes from a register or moves off a data pin
 [[goal]]
 figure = "cells_added"
-max = 2015
+max = 769
 
 [[goal]]
 figure = "cells_removed"
-max = 1140
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -80,7 +89,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets of the new and the old cones, each cell with one output and one input net of its own
+# nets routed again by the stage: the patch's 118, 156 of the spare groups' ties and up to 118 of repair, 392 in
+# all. Detailed routing also moves neighbouring wires: run 015 counted 1.48 rerouted nets for each net that its ECO
+# routed again and 2 in its metal-only round, and the larger ratio is taken.
 [[goal]]
 figure = "nets_rerouted"
-max = 4562
+max = 784

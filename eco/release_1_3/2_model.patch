@@ -4,8 +4,8 @@
    localparam int SPACE_UL_MAP = 3;
    localparam int SPACE_BIST = 4;
  
-+  // taken from the design, so that a metal change of the revision is one line
-+  localparam bit [15:0] REVISION = rp3mux_pkg::REVISION;
++  // REVISION register: release 1.3
++  localparam bit [15:0] REVISION = 16'h0103;
 +
    // the bench programs only entries that exist for every table size
    localparam int TABLE_MIN = 16;

@@ -5,7 +5,7 @@
    localparam int GROUP_WORDS = 50;
  
 +  // REVISION register, major number in the upper byte
-+  localparam logic [15:0] REVISION = 16'h0102;
++  localparam logic [15:0] REVISION = 16'h0103;
 +
  endpackage
 --- a/rtl/cfg_ctrl.sv

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/eco_metal/synth/rp3mux.v"
-def = "build/flow/orfs/results/ihp-sg13g2/rp3mux/metal13/6_final.def"
-gds = "build/flow/orfs/results/ihp-sg13g2/rp3mux/metal13/6_final.gds"
+def = "build/flow/orfs/results/ihp-sg13g2/rp3mux/metal14/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/rp3mux/metal14/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -62,20 +62,21 @@ extra_rules = false
 
 
 
-# the ECO's layout, changed in metal alone: one revision bit moves to the spare tie cell beside its own
+# release 1.3's layout, changed in metal alone: 16'h0103 to 16'h0104 moves bits 0, 1 and 2 to the spare tie cells
+# beside their own
 [frozen]
-start = "build/flow/orfs/results/ihp-sg13g2/rp3mux/eco12/6_final.def"
+start = "build/flow/orfs/results/ihp-sg13g2/rp3mux/eco13/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# bounds of one changed bit: its spare tie cell joins the logic and its own tie cell leaves it, both where they
-# stand; its net is routed again, and the router may move a neighbour's wire aside
+# bounds of three changed bits: each bit's spare tie cell joins the logic and its own tie cell leaves it, both where
+# they stand; each bit's net is routed again, and the router may move a neighbour's wire aside
 [[goal]]
 figure = "cells_added"
-max = 1
+max = 3
 
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 3
 
 [[goal]]
 figure = "cells_resized"
@@ -87,4 +88,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2
+max = 6
