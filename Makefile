@@ -10,6 +10,7 @@ include flow/stage_margins.mk
 include flow/eco.mk
 include tests/eco_checks.mk
 include tests/tests.mk
+include tests/revision_mutants.mk
 
 SIGNOFF_CONFIG := signoff/rp3mux.toml
 SIGNOFF_OUT := build/signoff
@@ -52,21 +53,28 @@ METAL_SIGNOFF_CONFIG := signoff/rp3mux_metal14.toml
 metal-round: eco-metal-layers eco-metal-layers-case
 	signoff run $(METAL_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/metal
 
-# the kit's extra DRC rules, which the whole run leaves out at this size, in a group run of their own
-.PHONY: drc-extra
+# the kit's extra DRC rules, which the whole run leaves out at this size, in a group run of their own; the eco-
+# targets run them on release 1.3's GDS
+.PHONY: drc-extra eco-drc-extra
+drc_extra = @mkdir -p build && sed 's/^extra_rules = false$$/extra_rules = true/' $(1) > build/$(2).toml \
+  && { grep -q '^extra_rules = true$$' build/$(2).toml || { echo "no extra_rules setting in $(1)"; exit 1; }; }
 drc-extra: $(FINAL_GDS)
-	@mkdir -p build
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/rp3mux_extra_drc.toml
-	@grep -q '^extra_rules = true$$' build/rp3mux_extra_drc.toml || { echo "no extra_rules setting in $(SIGNOFF_CONFIG)"; exit 1; }
+	$(call drc_extra,$(SIGNOFF_CONFIG),rp3mux_extra_drc)
 	signoff run build/rp3mux_extra_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_extra
+eco-drc-extra: $(ECO_GDS)
+	$(call drc_extra,$(ECO_SIGNOFF_CONFIG),rp3mux_eco13_extra_drc)
+	signoff run build/rp3mux_eco13_extra_drc.toml --only drc --out $(SIGNOFF_OUT)/eco_drc_extra
 
 # the kit's density rules, which hold only after fill and which the whole run leaves out, in a group run of their own
-.PHONY: drc-density
+.PHONY: drc-density eco-drc-density
+drc_density = @mkdir -p build && sed -e '/^density = /d' -e '/^\[decks\]$$/a density = true' $(1) > build/$(2).toml \
+  && { grep -q '^density = true$$' build/$(2).toml || { echo "no [decks] table in $(1)"; exit 1; }; }
 drc-density: $(FINAL_GDS)
-	@mkdir -p build
-	sed -e '/^density = /d' -e '/^\[decks\]$$/a density = true' $(SIGNOFF_CONFIG) > build/rp3mux_density_drc.toml
-	@grep -q '^density = true$$' build/rp3mux_density_drc.toml || { echo "no [decks] table in $(SIGNOFF_CONFIG)"; exit 1; }
+	$(call drc_density,$(SIGNOFF_CONFIG),rp3mux_density_drc)
 	signoff run build/rp3mux_density_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_density
+eco-drc-density: $(ECO_GDS)
+	$(call drc_density,$(ECO_SIGNOFF_CONFIG),rp3mux_eco13_density_drc)
+	signoff run build/rp3mux_eco13_density_drc.toml --only drc --out $(SIGNOFF_OUT)/eco_drc_density
 
 # supply feed points of sign-off from the routed DEF; the generated file is committed
 .PHONY: power-sources

@@ -85,6 +85,7 @@ puts $figures "patch cells [llength [new_insts]], start cells removed 0"
 # where the first pass put them, and its endpoints kept 0.13 ns at sign-off against 0.89 ns after thirty
 for {set pass 0} {$pass < $::env(ECO_PLACE_PASSES)} {incr pass} {
   foreach inst [new_insts] {
+    if {[$inst getUserFlag2]} continue
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {

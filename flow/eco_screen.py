@@ -8,7 +8,7 @@ def main():
     if len(sys.argv) != 3:
         raise SystemExit("usage: eco_screen.py CONES.json PATCH_ENDPOINTS.txt")
     screen = set(json.load(open(sys.argv[1]))["changed_endpoints"])
-    patch = {line.strip() for line in open(sys.argv[2]) if line.strip()}
+    patch = {line.strip().replace("\\", "") for line in open(sys.argv[2]) if line.strip()}
     missed = sorted(screen - patch)
     extra = sorted(patch - screen)
     for name in missed:

@@ -70,12 +70,12 @@ except = ["spare_*_dff"]
 reason = "spare flip-flops of the ECO, added unclocked for later metal-only fixes"
 
 # bounds of the ECO, from the patch in flow/eco_revision.tcl and the spare groups of flow/eco_spares.tcl:
-# 63 patch cells (16 revision tie cells, 15 decode and select gates, 32 AND-OR gates at the data inputs), 588 spare
-# cells (52 groups of 8 logic cells and 3 tie cells, and 16 revision spare ties), and one repair cell for each of
-# the 118 nets that the patch drives, takes from a register or moves off a data pin
+# 127 patch cells (16 revision tie cells, 23 register taps, 15 decode and select gates, 32 term gates and 41 gates
+# on the inputs of the data inputs' o21ai cells), 588 spare cells (52 groups of 8 logic cells and 3 tie cells, and
+# 16 revision spare ties), and one repair cell for each of the 191 nets that the patch drives or takes from a pin
 [[goal]]
 figure = "cells_added"
-max = 769
+max = 906
 
 [[goal]]
 figure = "cells_removed"
@@ -89,9 +89,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# nets routed again by the stage: the patch's 118, 156 of the spare groups' ties and up to 118 of repair, 392 in
+# nets routed again by the stage: the patch's 191, 156 of the spare groups' ties and up to 191 of repair, 538 in
 # all. Detailed routing also moves neighbouring wires: run 015 counted 1.48 rerouted nets for each net that its ECO
 # routed again and 2 in its metal-only round, and the larger ratio is taken.
 [[goal]]
 figure = "nets_rerouted"
-max = 784
+max = 1076
