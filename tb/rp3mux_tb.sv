@@ -1935,6 +1935,8 @@ module rp3mux_tb;
     model.trace_frames = $test$plusargs("trace");
     if ($value$plusargs("show_errors=%d", bench_log::show_limit))
       bench_log::note($sformatf("showing up to %0d errors", bench_log::show_limit));
+    if ($value$plusargs("stop_errors=%d", bench_log::stop_limit))
+      bench_log::note($sformatf("stopping at %0d errors", bench_log::stop_limit));
     if (!$value$plusargs("dump_from=%d", dump_from))
       dump_from = -1;
     if (!$value$plusargs("dump_to=%d", dump_to))

@@ -6,6 +6,7 @@ package rp3mux_tb_pkg;
     static int errors;
     static int shown;
     static int show_limit = 40;
+    static int stop_limit = 0;
     static string test;
 
     static function void error(string text);
@@ -13,6 +14,10 @@ package rp3mux_tb_pkg;
       if (shown < show_limit) begin
         shown++;
         $display("BENCH ERROR [%s] cycle %0d: %s", test, cycle, text);
+      end
+      if (stop_limit > 0 && errors >= stop_limit) begin
+        $display("BENCH FAIL: %0d errors, stopped early", errors);
+        $finish;
       end
     endfunction
 
