@@ -79,8 +79,8 @@ eco-screen: $(ECO_CONES) $(ECO_RESULTS)/6_1_fill.odb
 # a patch that leaves out the first endpoint
 eco-screen-case: $(ECO_CONES) $(ECO_RESULTS)/6_1_fill.odb
 	@mkdir -p $(ECO_BUILD)/cases
-	tail -n +2 $(ECO_REPORTS)/eco_endpoints.txt > $(ECO_BUILD)/cases/missed_endpoint.txt
-	$(call failing_check,$(PYTHON) $(LAYOUT_DIR)/eco_screen.py $(ECO_CONES) $(ECO_BUILD)/cases/missed_endpoint.txt,$(ECO_BUILD)/cases/missed_endpoint,FAIL eco screen: 32 changed endpoints)
+	tail -n +2 $(ECO_REPORTS)/eco_endpoints.txt > $(ECO_BUILD)/cases/missed_endpoint.endpoints
+	$(call failing_check,$(PYTHON) $(LAYOUT_DIR)/eco_screen.py $(ECO_CONES) $(ECO_BUILD)/cases/missed_endpoint.endpoints,$(ECO_BUILD)/cases/missed_endpoint,FAIL eco screen: 32 changed endpoints. 31 patched. 1 missed)
 
 # spares: about 1% of the logic cells, in groups of the block's own cell kinds, by the density of the logic
 ECO_SETUP_MARGIN ?= 0.1

@@ -9,7 +9,7 @@
 proc register_inst {name} {
   global registers
   if {![dict exists $registers $name]} {
-    utl::error FLW 821 "no register $name in the database"
+    utl::error FLW 841 "no register $name in the database"
   }
   return [dict get $registers $name]
 }
@@ -55,7 +55,7 @@ proc data_driver {flop} {
     }
   }
   if {![info exists driver] || [[$driver getMaster] getName] ne "sg13g2_o21ai_1"} {
-    utl::error FLW 823 "the data input of [$flop getName] is not driven by an sg13g2_o21ai_1"
+    utl::error FLW 843 "the data input of [$flop getName] is not driven by an sg13g2_o21ai_1"
   }
   return $driver
 }
@@ -90,7 +90,7 @@ foreach {bit value} [read $channel] {
 }
 close $channel
 if {[dict size $bits] != 16} {
-  utl::error FLW 822 "$::env(ECO_REVISION_BITS) gives [dict size $bits] revision bits, not 16"
+  utl::error FLW 842 "$::env(ECO_REVISION_BITS) gives [dict size $bits] revision bits, not 16"
 }
 for {set bit 0} {$bit < 16} {incr bit} {
   set net [odb::dbNet_create $block "u_cfg.revision\\\[$bit\\\]"]
