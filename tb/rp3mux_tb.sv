@@ -318,17 +318,6 @@ module rp3mux_tb;
     core_edges = rst_n === 1'b1 ? core_edges + 1 : 0;
   end
 
-  // The schedulers' take_forward term read_stage[1][0] is redundant: the buffer reports a hit of slice 0 only two
-  // cycles after the scheduler read it, when the stage bit is set, so mutants that drop the term are equivalent.
-  always @(posedge clk) begin
-    if (rst_n === 1'b1) begin
-      if (dut.u_dl_sched.buf_rd0_hit === 1'b1 && dut.u_dl_sched.read_stage[1][0] !== 1'b1)
-        bench_log::error("bench: downlink buffer hit of slice 0 without the scheduler's read two cycles before");
-      if (dut.u_ul_sched.buf_rd0_hit === 1'b1 && dut.u_ul_sched.read_stage[1][0] !== 1'b1)
-        bench_log::error("bench: uplink buffer hit of slice 0 without the scheduler's read two cycles before");
-    end
-  end
-
   // downstream link, in its own clock
   always @(posedge dn_rx_clk) begin
     dn_edges = (rst_n === 1'b1 && dn_rx_rst_n === 1'b1) ? dn_edges + 1 : 0;

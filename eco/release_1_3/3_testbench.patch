@@ -1,6 +1,6 @@
 --- a/tb/rp3mux_tb.sv
 +++ b/tb/rp3mux_tb.sv
-@@ -1008,6 +1008,12 @@
+@@ -997,6 +997,12 @@
      wait_sent();
      wait_cycles(frame);
  
