@@ -34,7 +34,7 @@ early: $(PLACED_DEF)
 # the whole sign-off: every stage to GDS, the hand-off views, the command, then the own checks
 OWN_CHECKS = layout-check layout-check-case cell-check cell-check-case equiv-place equiv-place-case scan-sim \
   scan-sim-case xsim xsim-case throughput-sizes throughput-sizes-case handoff-check-case rc-check rc-check-case \
-  stage-margins stage-margins-case
+  stage-margins stage-margins-case mutant12-equiv mutant12-equiv-case
 signoff: route handoff power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
