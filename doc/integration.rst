@@ -6,10 +6,11 @@ without rotation or mirroring (R0), with the upstream link PCS to the west, the 
 the digital front end to the north. Test, BIST, frame strobe and reset pins are on the south edge. The chip provides
 the two clocks, the two resets, the supply straps on TopMetal2 and the connections below.
 
-These notes are those of release 1.2, the routed layout of release 1.1 (run 014, design commit 44bce15) changed by
-the ECO of run 015, which added the ``REVISION`` register and the spare cells and left the outline, pins, macros,
-supply grid, placement of every other cell and the clock tree as they were. Layout figures that the ECO left
-unchanged come from run 014, and each figure names its run.
+These notes are those of release 1.3, the routed layout of release 1.1 (run 014, design commit 44bce15) changed by
+the ECO of run 017, which added the ``REVISION`` register and the spare cells and left the outline, pins, macros,
+supply grid, every cell of release 1.1 in its place and the clock tree as they were. Release 1.3 supersedes
+release 1.2 (run 015). Layout figures that the ECO left unchanged come from run 014, and each figure names its
+run.
 
 Outline and layers
 ------------------
@@ -654,24 +655,61 @@ local queues are not read and control accesses to the maps are ignored. Received
 Revision register
 -----------------
 
-From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0102`` for release 1.2,
-with the major number in bits 15 to 8 and the minor number in bits 7 to 0. It is read only, and a write to it is
+From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0103`` for release 1.3
+(``16'h0102`` for release 1.2), with the major number in bits 15 to 8 and the minor number in bits 7 to 0. It is read only, and a write to it is
 ignored. Release 1.1 reads zero at index 15, so software tells the releases apart by this read
 (``doc/interface.rst``).
 
-Each of the 16 bits comes from a tie cell of its own, ``u_cfg.gen_revision[N].gen_tie.u_tie``, which drives one pin
-of the read multiplexer. Beside each stands a spare tie cell of the other value, ``spare_revision_N``, with its output
-open, so that a later revision can change any bit in metal alone.
+Each of the 16 bits comes from a tie cell of its own, ``u_cfg.gen_revision[N].gen_tie.u_tie``. Beside each stands a
+spare tie cell of the other value, ``spare_revision_N``, with its output open, so that a later revision can change
+any bit in metal alone.
+
+Release 1.3 adds the register by a patch of 127 cells (``flow/eco_revision.tcl``) at the data inputs of the two
+response entries, whose other logic is release 1.1's. Release 1.1's read logic gives zero on a read of index 15 of
+space 0, so each data bit takes its old value ORed with its revision bit while such a read is captured into the
+entry and no map read fills it. Synthesis ends every data input in an ``sg13g2_o21ai_1``, and the patch ANDs the
+inverted term into its ``B1`` input, or into both ``A1`` and ``A2`` where ``B1`` is the critical input, so that
+the release's critical paths keep their wires.
+
+.. list-table:: Cells of the patch (run 017)
+   :header-rows: 1
+   :widths: 42 18 40
+
+   * - Cells
+     - Count
+     - Function
+   * - ``u_cfg.gen_revision[N].gen_tie.u_tie``
+     - 16
+     - the revision bits
+   * - ``eco13_tap_*`` (``sg13g2_buf_1``, two of them sized to ``sg13g2_buf_2`` by repair)
+     - 23
+     - taps of ``cmd_index``, ``cmd_space``, ``resp_read_ptr``, ``resp_ready_flags`` and the maps' ``cfg_rvalid``,
+       placed against their registers
+   * - ``eco13_index_*``, ``eco13_space_regs``
+     - 6
+     - decode of space 0, index 15
+   * - ``eco13_map_rvalid``, ``eco13_head_ready``, ``eco13_fill_ptr``, ``eco13_fill_n0``, ``eco13_fill_n1``
+     - 5
+     - the entry that a map read fills
+   * - ``eco13_select0_0`` to ``eco13_select1_1``
+     - 4
+     - the read captured by each entry, one cell for each byte
+   * - ``eco13_term0_0`` to ``eco13_term1_15``
+     - 32
+     - each bit's term
+   * - ``eco13_gate0_N_B1``, ``_A1``, ``_A2`` and the same for entry 1
+     - 41
+     - the term ANDed into the inputs of each data input's gate (23 bits on ``B1``, 9 on ``A1`` and ``A2``)
 
 Spare cells
 -----------
 
-Release 1.2 carries spare cells for fixes in metal. They were placed by the ECO stage in the free sites of the core,
+Release 1.3 carries spare cells for fixes in metal. They were placed by the ECO stage in the free sites of the core,
 in groups of the kinds that the block's own logic uses most, and spread by the density of its logic. Every input is
 tied low by a tie cell of the group, and every output is open. The spare flip-flops are in no scan chain and off the
 clock tree, since their clock pins are tied as well.
 
-.. list-table:: Spare cells (run 015)
+.. list-table:: Spare cells (run 017)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -692,13 +730,13 @@ clock tree, since their clock pins are tied as well.
      - 16
      - ``spare_revision_N``
 
-The 416 spare logic cells are 1% of the 41,973 logic cells of release 1.1's layout (fill, taps and tie cells aside).
+The 416 spare logic cells are 1% of the 41,735 logic cells of the patched layout (fill, taps and tie cells aside).
 The core is divided into 8 by 4 bins of 365 x 304 um, numbered from the south-west corner, and each bin holds groups
 in proportion to its logic cells, centred on their centre of gravity. ``X`` and ``Y`` in a name give the bin, and
 ``N`` the group in it. The bins over the macros and the channels hold few groups or none, and the band between the
 buffer rows holds most of them.
 
-.. list-table:: Spare groups by bin (run 015)
+.. list-table:: Spare groups by bin (run 017, as in run 015)
    :header-rows: 1
 
    * - Row
@@ -747,9 +785,9 @@ buffer rows holds most of them.
      - 0
      - 0
 
-``doc/eco.png`` shows the cells of the ECO over the placement: the changed logic and its repair buffers in green
-and the spare groups in yellow. The revision's tie cells are marked as well, but are too small to show at that
-scale; they lie among the green cells.
+``doc/eco.png`` shows the cells of the ECO over the placement: the patch in green and the spare groups in yellow.
+The revision's tie cells are marked as well, but are too small to show at that scale; they lie among the green
+cells beside the response registers. The green cells apart from them are the taps at their registers.
 
 Changes in metal
 ----------------
@@ -768,8 +806,8 @@ stage of its own:
    ports, pins, pin order, outline, placement and the clock tree, and ``make eco-metal-layers`` lists the GDS
    layers that changed, which must be metal and vias alone.
 
-``make metal-round`` runs this once on release 1.2 and moves ``REVISION`` to ``16'h0103`` (run 015). It is a
-demonstration, not a release: the chip receives release 1.2.
+``make metal-round`` runs this once on release 1.3 and moves ``REVISION`` to ``16'h0104`` (run 017), which moves
+bits 0, 1 and 2. It is a demonstration, not a release: the chip receives release 1.3.
 
 Metal fill
 ----------
