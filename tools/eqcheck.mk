@@ -97,36 +97,39 @@ eco-equiv-case: eco-eqcheck-inputs
 
 # Mutant 12 of sign-off's draw, the schedulers' take_forward without its read_stage[1][0] term, against the RTL
 # from reset: the buffer reports a hit of slice 0 only two cycles after the read, when that term is already set,
-# so only exit 0, equal, passes. The case sticks the hit term at 1 instead, and only exit 1 passes.
+# so only exit 0, equal, passes. The case changes one gate of the mutant's netlist, and only exit 1 passes: a
+# mutant that sticks the hit term at 1 instead ended without an answer after 852 s.
 MUTANT_SOURCE = $(filter %/slot_sched.sv,$(DESIGN_FILES))
 MUTANT_TERM = assign take_forward = read_stage[1][0] & buf_rd0_hit & ~busy_recent;
-.PHONY: mutant12-equiv mutant12-equiv-case
-mutant12-equiv mutant12-equiv-case: EQCHECK_DIR = $(PROJECT_DIR)/build/eqcheck_mutant12
+MUTANT_12 = assign take_forward = 1'b1 & buf_rd0_hit & ~busy_recent;
+.PHONY: mutant12-inputs mutant12-equiv mutant12-equiv-case
+mutant12-inputs mutant12-equiv mutant12-equiv-case: EQCHECK_DIR = $(PROJECT_DIR)/build/eqcheck_mutant12
 
-# $(call mutant_equiv,NAME,NEW TERM) writes the reference, synthesizes the mutant, and runs the job
-define mutant_equiv
+# the reference of the released RTL, and the mutant's copy synthesized with the release's script
+mutant12-inputs: $(CELL_LIST_FILES)
 	@test -n "$(MUTANT_SOURCE)" || { echo "no slot_sched.sv among the design files"; exit 1; }
-	@rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/$(1)
-	@$(PYTHON) $(PROJECT_DIR)/tests/cases/mutant_copy.py $(MUTANT_SOURCE) $(EQCHECK_DIR)/$(1)/slot_sched.sv \
-	  '$(MUTANT_TERM)' "$(2)"
+	@rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/mutant && mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/mutant
+	@$(PYTHON) $(PROJECT_DIR)/tests/cases/mutant_copy.py $(MUTANT_SOURCE) $(EQCHECK_DIR)/mutant/slot_sched.sv \
+	  '$(MUTANT_TERM)' "$(MUTANT_12)"
 	@printf '%s\n' $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) > $(EQCHECK_DIR)/sources.f
-	@sed 's|^$(MUTANT_SOURCE)$$|$(EQCHECK_DIR)/$(1)/slot_sched.sv|' $(EQCHECK_DIR)/sources.f > $(EQCHECK_DIR)/$(1)/sources.f
-	@! cmp -s $(EQCHECK_DIR)/sources.f $(EQCHECK_DIR)/$(1)/sources.f || { echo "the mutant's copy is not among its sources"; exit 1; }
+	@sed 's|^$(MUTANT_SOURCE)$$|$(EQCHECK_DIR)/mutant/slot_sched.sv|' $(EQCHECK_DIR)/sources.f > $(EQCHECK_DIR)/mutant/sources.f
+	@! cmp -s $(EQCHECK_DIR)/sources.f $(EQCHECK_DIR)/mutant/sources.f || { echo "the mutant's copy is not among its sources"; exit 1; }
 	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) --findings $(EQCHECK_DIR)/ref_findings.txt \
 	  -o $(EQCHECK_DIR)/in/$(DESIGN_TOP)_ref.v -f $(EQCHECK_DIR)/sources.f > $(EQCHECK_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	@$(call synthesis_run,$(EQCHECK_DIR)/$(1)/sources.f,$(FLOW_SDC),$(CELL_LISTS),$(EQCHECK_DIR)/$(1)) \
-	  || { tail -20 $(EQCHECK_DIR)/$(1)/synth.log; exit 1; }
-	@cp $(EQCHECK_DIR)/$(1)/$(DESIGN_TOP).v $(EQCHECK_DIR)/in/$(DESIGN_TOP)_$(1).v
-	@$(call eqcheck_job,$(1),in/$(DESIGN_TOP)_$(1).v)
-	$(call eqcheck_run,$(1))
-endef
+	@$(call synthesis_run,$(EQCHECK_DIR)/mutant/sources.f,$(FLOW_SDC),$(CELL_LISTS),$(EQCHECK_DIR)/mutant) \
+	  || { tail -20 $(EQCHECK_DIR)/mutant/synth.log; exit 1; }
+	@cp $(EQCHECK_DIR)/mutant/$(DESIGN_TOP).v $(EQCHECK_DIR)/in/$(DESIGN_TOP)_mutant.v
 
-mutant12-equiv: $(CELL_LIST_FILES)
-	$(call mutant_equiv,mutant12,assign take_forward = 1'b1 & buf_rd0_hit & ~busy_recent;)
+mutant12-equiv: mutant12-inputs
+	@$(call eqcheck_job,mutant12,in/$(DESIGN_TOP)_mutant.v)
+	$(call eqcheck_run,mutant12)
 	@test "$$(cat $(EQCHECK_DIR)/mutant12.status)" = 0 || { echo "mutant 12 not proved equal to the RTL"; exit 1; }
 
-mutant12-equiv-case: $(CELL_LIST_FILES)
-	$(call mutant_equiv,hit_stuck,assign take_forward = read_stage[1][0] & 1'b1 & ~busy_recent;)
-	@if [ "$$(cat $(EQCHECK_DIR)/hit_stuck.status)" = 1 ]; then echo "eqcheck finds the stuck hit term, as it must"; \
-	  else echo "eqcheck did not report the stuck hit term as a difference"; exit 1; fi
+mutant12-equiv-case: mutant12-inputs
+	@$(PYTHON) $(PROJECT_DIR)/tests/cases/changed_gate.py $(EQCHECK_DIR)/in/$(DESIGN_TOP)_mutant.v \
+	  $(EQCHECK_DIR)/in/$(DESIGN_TOP)_changed_gate.v
+	@$(call eqcheck_job,case,in/$(DESIGN_TOP)_changed_gate.v)
+	$(call eqcheck_run,case)
+	@if [ "$$(cat $(EQCHECK_DIR)/case.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
+	  else echo "eqcheck did not report the changed gate as a difference"; exit 1; fi
