@@ -656,9 +656,9 @@ Revision register
 -----------------
 
 From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0103`` for release 1.3
-(``16'h0102`` for release 1.2), with the major number in bits 15 to 8 and the minor number in bits 7 to 0. It is read only, and a write to it is
-ignored. Release 1.1 reads zero at index 15, so software tells the releases apart by this read
-(``doc/interface.rst``).
+(``16'h0102`` for release 1.2), with the major number in bits 15 to 8 and the minor number in bits 7 to 0. It is
+read only, and a write to it is ignored. Release 1.1 reads zero at index 15, so software tells the releases apart by
+this read (``doc/interface.rst``).
 
 Each of the 16 bits comes from a tie cell of its own, ``u_cfg.gen_revision[N].gen_tie.u_tie``. Beside each stands a
 spare tie cell of the other value, ``spare_revision_N``, with its output open, so that a later revision can change
@@ -881,8 +881,9 @@ short KLayout script, which agreed with every window that the deck reported.
      - 25 to 70%
      - TM2.c
 
-Release 1.2 adds 1,773 cells and their wires to the same layout and changes these figures by far less than the
-margins to the limits; its GDS was not measured again.
+Release 1.3 adds 715 cells and their wires to the same layout. On its GDS the density rules break exactly as on
+release 1.1's, the same 12 rules with the same 92 markers (``make eco-drc-density``, run 017); the table was not
+measured again layer by layer.
 
 Who fills
 ~~~~~~~~~
@@ -1036,10 +1037,10 @@ cells may fill at most half of a 30 um strip, so that the transmitters' gearboxe
 Hand-off views
 --------------
 
-Release 1.2's views are those of the ECO's routed database: ``make eco-handoff`` runs the same rules on the ECO's
-layout and writes them into ``build/handoff_eco``, where all 14 read-backs passed (run 015). The parasitics there
-cover 44,178 nets (603.4 pF at typical), and each corner's timing model stays within 4.7 ps of flat timing at every
-port. The figures below are those of release 1.1 unless they name run 015.
+Release 1.3's views are those of the ECO's routed database: ``make eco-handoff`` runs the same rules on the ECO's
+layout and writes them into ``build/handoff_eco``, where all 14 read-backs passed (run 017). The parasitics there
+cover 43,649 nets (575.3 pF at typical), and each corner's timing model stays within 4.7 ps of flat timing at every
+port. The figures below are those of release 1.1 unless they name run 017.
 
 ``make handoff`` writes the views of the routed block into ``build/handoff``. It reads the layout where the flow left
 it in ``build/flow`` and never rebuilds it. Up to four sessions run at once, each on one thread; the views took
