@@ -37,6 +37,25 @@ rp3mux_eco,setup_slack_ns,0
 rp3mux_eco,synth_cells,28142
 rp3mux_eco,timed_endpoints,72395
 rp3mux_eco,wire_length_um,3.9234e+06
+rp3mux_eco13,bench_dl_cycles_per_msg,3.8095
+rp3mux_eco13,bench_dl_latency_cycles,14
+rp3mux_eco13,bench_dl_latency_spread_cycles,0
+rp3mux_eco13,bench_dl_lost_msgs,0
+rp3mux_eco13,bench_ul_cycles_per_msg,3.8095
+rp3mux_eco13,bench_ul_lost_msgs,0
+rp3mux_eco13,cell_area_um2,955104
+rp3mux_eco13,core_area_um2,3.5545e+06
+rp3mux_eco13,die_area_um2,3.64453e+06
+rp3mux_eco13,excepted_endpoints,40322
+rp3mux_eco13,exceptions,11
+rp3mux_eco13,hold_slack_ns,0.036867
+rp3mux_eco13,max_delays_ns,48.138
+rp3mux_eco13,period_ns,8.138
+rp3mux_eco13,power_mw,52.4525
+rp3mux_eco13,setup_slack_ns,0
+rp3mux_eco13,synth_cells,28094
+rp3mux_eco13,timed_endpoints,72395
+rp3mux_eco13,wire_length_um,3.79736e+06
 rp3mux_metal,bench_dl_cycles_per_msg,3.8095
 rp3mux_metal,bench_dl_latency_cycles,14
 rp3mux_metal,bench_dl_latency_spread_cycles,0
@@ -56,3 +75,22 @@ rp3mux_metal,setup_slack_ns,0
 rp3mux_metal,synth_cells,28094
 rp3mux_metal,timed_endpoints,72395
 rp3mux_metal,wire_length_um,3.92341e+06
+rp3mux_metal14,bench_dl_cycles_per_msg,3.8095
+rp3mux_metal14,bench_dl_latency_cycles,14
+rp3mux_metal14,bench_dl_latency_spread_cycles,0
+rp3mux_metal14,bench_dl_lost_msgs,0
+rp3mux_metal14,bench_ul_cycles_per_msg,3.8095
+rp3mux_metal14,bench_ul_lost_msgs,0
+rp3mux_metal14,cell_area_um2,955104
+rp3mux_metal14,core_area_um2,3.5545e+06
+rp3mux_metal14,die_area_um2,3.64453e+06
+rp3mux_metal14,excepted_endpoints,40322
+rp3mux_metal14,exceptions,11
+rp3mux_metal14,hold_slack_ns,0.036867
+rp3mux_metal14,max_delays_ns,48.138
+rp3mux_metal14,period_ns,8.138
+rp3mux_metal14,power_mw,52.4524
+rp3mux_metal14,setup_slack_ns,0
+rp3mux_metal14,synth_cells,28602
+rp3mux_metal14,timed_endpoints,72395
+rp3mux_metal14,wire_length_um,3.79736e+06
