@@ -65,9 +65,10 @@ inside the design (``bench/inside``, 4 places), so it was taken out again.
 The argument stands instead as an own formal check, ``make mutant12-equiv`` (``tools/eqcheck.mk``): the mutant's
 RTL is synthesized and proved equal to the released RTL from reset, with every input free but the scan enable and
 test mode, which functional operation holds at 0. It passed with exit 0 after 432 s of proof (7.5 minutes with
-synthesis, 4 threads). ``make mutant12-equiv-case`` sticks the hit term at 1 instead, a mutant that does change the
-outputs, and passes only if the proof finds the difference (exit 1). Both run with the own checks of ``make
-signoff``.
+synthesis, 4 threads). ``make mutant12-equiv-case`` changes one gate of the mutant's netlist and passes only if the
+proof finds the difference (exit 1, after 5 s). A first case with the hit term stuck at 1, a mutant that does change
+the outputs, ended without an answer after 852 s, since its difference shows only after a forwarded message. Both
+targets run with the own checks of ``make signoff``.
 
 On a quiet machine sign-off's proof takes 7 to 9 s of its 21 s limit. On a loaded one the mutant can again be counted
 as a survivor, and it is then this mutant, whose proof is recorded here and in ``make mutant12-equiv``.

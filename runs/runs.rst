@@ -177,3 +177,33 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 959,803
      - ``015_release_1_2.rst``
+   * - 016
+     - 82f5294
+     - mutants of the patched RTL, ``REVISION`` faults, mutant 12 proved equivalent
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``016_survivor_12.rst``
+   * - 017 (ECO)
+     - 605f25b
+     - minimal ECO on release 1.1's routed database, sign-off, whole, SIGNOFF PASS
+     - +0.426 (recovery), +0.921 (flip-flop setup)
+     - 0
+     - +0.037 (fast)
+     - incremental; detailed routing clean
+     - 0
+     - 955,104
+     - ``017_release_1_3.rst``
+   * - 017 (metal)
+     - 605f25b
+     - metal-only round on release 1.3's layout, sign-off, whole
+     - +0.423 (recovery)
+     - 0
+     - +0.037 (fast)
+     - incremental; detailed routing clean
+     - 0
+     - 955,104
+     - ``017_release_1_3.rst``
