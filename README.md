@@ -90,7 +90,7 @@ cells. Release 1.1's synthesis thus gives 26,446 and 26,436.
 
 | Release | Release commit | Design commit | Layout | Rebuild |
 |---|---|---|---|---|
-| 1.3 | @RELEASE@ | 605f25b | run 017: release 1.1's routed database and the ECO (`make eco`) | `git checkout @RELEASE@ && make signoff`; `make metal-round` for the metal-only round |
+| 1.3 | 0b56b60 | 605f25b | run 017: release 1.1's routed database and the ECO (`make eco`) | `git checkout 0b56b60 && make signoff`; `make metal-round` for the metal-only round |
 | 1.2 | b46e241 | 81bbdef | run 015: release 1.1's routed database and the ECO (`make eco`) | `git checkout b46e241 && make signoff` (ends at the open `eco-rc-check`); `make metal-round` for the metal-only round |
 | 1.1 | c094dab | 44bce15 | run 014 | `git checkout c094dab && make signoff` |
 | 1.0 | 20689be | 4d43102 | run 013, not signed off | `git checkout 20689be && make route` |
