@@ -13,4 +13,7 @@ package rp3mux_pkg;
   localparam int GROUP_MSGS = 21;
   localparam int GROUP_WORDS = 50;
 
+  // REVISION register, major number in the upper byte
+  localparam logic [15:0] REVISION = 16'h0104;
+
 endpackage

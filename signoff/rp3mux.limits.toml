@@ -84,3 +84,8 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 3660000
+
+# power on the workload at typical: at most 47.0 mW, 10% under the 52.44 mW of the signed-off layout
+[[goal]]
+figure = "power_mw"
+max = 47.0
