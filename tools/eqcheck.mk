@@ -133,3 +133,41 @@ mutant12-equiv-case: mutant12-inputs
 	$(call eqcheck_run,case)
 	@if [ "$$(cat $(EQCHECK_DIR)/case.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
 	  else echo "eqcheck did not report the changed gate as a difference"; exit 1; fi
+
+# The synthesized netlist of this RTL against release 1.3's RTL, with that copy's REVISION at this release's
+# value, from reset: the clock gates that this release adds may change no output. The copy is rtl/ with
+# tests/equiv/release_1_3.patch applied (written by make release13-patch from the history). Only exit 0 passes.
+RELEASE13_PATCH = $(abspath $(TOOLS_DIR)/../tests/equiv/release_1_3.patch)
+.PHONY: release13-inputs release13-equiv release13-equiv-case
+release13-inputs release13-equiv release13-equiv-case: EQCHECK_DIR = $(PROJECT_DIR)/build/eqcheck_release13
+
+# the synthesis netlist's path is set by flow/flow.mk, which is read after this file
+.SECONDEXPANSION:
+release13-inputs: $$(SYNTH_NETLIST) $(RELEASE13_PATCH)
+	@rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/release13 && mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/release13
+	@cp -r $(PROJECT_DIR)/rtl $(EQCHECK_DIR)/release13/
+	@cd $(EQCHECK_DIR)/release13 && patch -p1 --batch --forward --no-backup-if-mismatch < $(RELEASE13_PATCH) > patch.log \
+	  || { cat patch.log; echo "release 1.3's RTL does not come from this rtl/ by $(RELEASE13_PATCH)"; exit 1; }
+	@! find $(EQCHECK_DIR)/release13 -name '*.rej' -o -name '*.orig' | grep . || { echo "the patch did not apply cleanly"; exit 1; }
+	@grep -q "REVISION = 16'h0104" $(EQCHECK_DIR)/release13/rtl/rp3mux_pkg.sv || { echo "the copy's REVISION is not 16'h0104"; exit 1; }
+	@printf '%s\n' $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) | sed 's|^$(PROJECT_DIR)/rtl/|$(EQCHECK_DIR)/release13/rtl/|' \
+	  > $(EQCHECK_DIR)/sources.f
+	@! grep -q '^$(PROJECT_DIR)/rtl/' $(EQCHECK_DIR)/sources.f || { echo "a source of this release is left in the reference"; exit 1; }
+	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) --findings $(EQCHECK_DIR)/ref_findings.txt \
+	  -o $(EQCHECK_DIR)/in/$(DESIGN_TOP)_ref.v -f $(EQCHECK_DIR)/sources.f > $(EQCHECK_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	@cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/in/$(DESIGN_TOP)_synth.v
+
+release13-equiv: release13-inputs
+	@$(call eqcheck_job,release13,in/$(DESIGN_TOP)_synth.v)
+	$(call eqcheck_run,release13)
+	@test "$$(cat $(EQCHECK_DIR)/release13.status)" = 0 || { echo "this RTL is not proved equal to release 1.3's"; exit 1; }
+
+# one gate changed in the synthesized netlist: only exit 1, a difference found, passes
+release13-equiv-case: release13-inputs
+	@$(PYTHON) $(PROJECT_DIR)/tests/cases/changed_gate.py $(EQCHECK_DIR)/in/$(DESIGN_TOP)_synth.v \
+	  $(EQCHECK_DIR)/in/$(DESIGN_TOP)_changed_gate.v
+	@$(call eqcheck_job,case,in/$(DESIGN_TOP)_changed_gate.v)
+	$(call eqcheck_run,case)
+	@if [ "$$(cat $(EQCHECK_DIR)/case.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
+	  else echo "eqcheck did not report the changed gate as a difference"; exit 1; fi

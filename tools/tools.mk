@@ -11,8 +11,10 @@ synthesis_run = SYNTH_TOP=$(DESIGN_TOP) SYNTH_SOURCES=$(1) SYNTH_SDC=$(2) SYNTH_
   SYNTH_LIBS="$(KIT_SLOW_LIBS)" SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" \
   SYNTH_THREADS=$(THREADS) gatesyn --run-record $(4)/run.json $(TOOLS_DIR)/synth.tcl > $(4)/synth.log 2>&1
 
-# the stock flow's steps run in laypnr, which takes OpenROAD's commands
-LAYOUT_TOOL_SETTINGS = OPENROAD_EXE=$(LAYOUT_EXE)
+# the stock flow's steps run in laypnr, which takes OpenROAD's commands; its tree builder makes no copies of
+# the design's clock gates, so that each gate drives a tree of its own that the gate stops too
+LAYOUT_CTS_OPTIONS = -no_gate_clones
+LAYOUT_TOOL_SETTINGS = OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
 
 # a layout script outside the stock flow: $(1) is the script
 layout_run = $(LAYOUT_EXE) -threads $(THREADS) -exit $(1)
