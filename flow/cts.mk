@@ -1,6 +1,10 @@
 # clock trees: leaves of eight at most, the fanout limit of the kit's Liberty, which binds clocks too
 export CTS_CLUSTER_SIZE = 8
 
+# the tree builder's arguments, with the layout tool's own options; behind each clock gate a tree of its own
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -buf_list {$(CTS_BUF_LIST)} $(LAYOUT_CTS_OPTIONS)
+
 # timing repair waits for the port budgets, which follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
