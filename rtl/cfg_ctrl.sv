@@ -208,12 +208,24 @@ module cfg_ctrl #(
   assign ulm_addr = map_addr;
   assign ulm_wdata = map_wdata;
 
-  // registers
+  // registers, clocked only by a register write
   logic [15:0] loc_out_drops;
   logic [15:0] read_discards;
   logic [15:0] ctrl_errors;
+  logic        regs_clk;
+  logic        valid_clk;
+  logic        drops_clk;
+  logic        discards_clk;
+  logic        errors_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_regs_gate (
+    .clk     (clk),
+    .en      (reg_write),
+    .test_en (scan_en),
+    .gclk    (regs_clk)
+  );
+
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       dl_delay <= 21'd16;
       ul_delay <= 21'd16;
@@ -247,7 +259,14 @@ module cfg_ctrl #(
   end
 
   // bist end clears both map valid bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_valid_gate (
+    .clk     (clk),
+    .en      (bist_end | reg_write),
+    .test_en (scan_en),
+    .gclk    (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       dl_map_valid <= 1'b0;
       ul_map_valid <= 1'b0;
@@ -260,28 +279,55 @@ module cfg_ctrl #(
     end
   end
 
-  // saturating counters, cleared by any write
-  always_ff @(posedge clk or negedge rst_n) begin
+  // saturating counters, cleared by any write; each clocked on a write or a count
+  clock_gate u_drops_gate (
+    .clk     (clk),
+    .en      (reg_write | loc_out_drop),
+    .test_en (scan_en),
+    .gclk    (drops_clk)
+  );
+
+  clock_gate u_discards_gate (
+    .clk     (clk),
+    .en      (reg_write | read_discard),
+    .test_en (scan_en),
+    .gclk    (discards_clk)
+  );
+
+  clock_gate u_errors_gate (
+    .clk     (clk),
+    .en      (reg_write | (execute & cmd_error)),
+    .test_en (scan_en),
+    .gclk    (errors_clk)
+  );
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       loc_out_drops <= '0;
+    end else if (reg_write & (cmd_index[3:0] == 4'd12)) begin
+      loc_out_drops <= '0;
+    end else if (loc_out_drop & ~&loc_out_drops) begin
+      loc_out_drops <= loc_out_drops + 16'd1;
+    end
+  end
+
+  always_ff @(posedge discards_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_discards <= '0;
+    end else if (reg_write & (cmd_index[3:0] == 4'd13)) begin
+      read_discards <= '0;
+    end else if (read_discard & ~&read_discards) begin
+      read_discards <= read_discards + 16'd1;
+    end
+  end
+
+  always_ff @(posedge errors_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ctrl_errors <= '0;
-    end else begin
-      if (reg_write & (cmd_index[3:0] == 4'd12)) begin
-        loc_out_drops <= '0;
-      end else if (loc_out_drop & ~&loc_out_drops) begin
-        loc_out_drops <= loc_out_drops + 16'd1;
-      end
-      if (reg_write & (cmd_index[3:0] == 4'd13)) begin
-        read_discards <= '0;
-      end else if (read_discard & ~&read_discards) begin
-        read_discards <= read_discards + 16'd1;
-      end
-      if (reg_write & (cmd_index[3:0] == 4'd14)) begin
-        ctrl_errors <= '0;
-      end else if (execute & cmd_error & ~&ctrl_errors) begin
-        ctrl_errors <= ctrl_errors + 16'd1;
-      end
+    end else if (reg_write & (cmd_index[3:0] == 4'd14)) begin
+      ctrl_errors <= '0;
+    end else if (execute & cmd_error & ~&ctrl_errors) begin
+      ctrl_errors <= ctrl_errors + 16'd1;
     end
   end
 

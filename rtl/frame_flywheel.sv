@@ -1,9 +1,12 @@
 module frame_flywheel #(
   parameter int COUNT_W = 21,
-  parameter bit MARK_FIRST = 1'b1
+  parameter bit MARK_FIRST = 1'b1,
+  // 1: the registers are clocked on a tick or a clear only (ticks come seldom)
+  parameter bit GATED = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic               tick,
   input  logic               mark,
@@ -40,6 +43,20 @@ module frame_flywheel #(
 
   assign in_frame = (state == LOCKED);
 
+  // flywheel registers, clocked on a tick or a clear
+  logic unit_clk;
+
+  if (GATED) begin : gen_gate
+    clock_gate u_unit_gate (
+      .clk     (clk),
+      .en      (tick | clear),
+      .test_en (scan_en),
+      .gclk    (unit_clk)
+    );
+  end else begin : gen_free
+    assign unit_clk = clk;
+  end
+
   if (MARK_FIRST) begin : gen_mark_first
     assign boundary = tick && framed;
     assign unit_in_frame = (locked && !lost) || (checking && expected && mark);
@@ -47,7 +64,7 @@ module frame_flywheel #(
     logic pending;
 
     // the frame starts with the unit after the marked one
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         pending <= 1'b0;
       end else if (tick) begin
@@ -61,7 +78,7 @@ module frame_flywheel #(
     assign unit_in_frame = locked && !lost;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEARCH;
       misses <= 2'd0;

@@ -200,7 +200,25 @@ module fwd_buffer (
   assign watch_cut = watch & ~watch_done & ((watch_count == 5'd0) | write_valid[0]);
   assign clear_write = clear_due & ~stage_pending[0] & ~rd_en[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // watch and clear registers, clocked while they may change
+  logic watch_clk;
+  logic clear_clk;
+
+  clock_gate u_watch_gate (
+    .clk     (clk),
+    .en      (bist_busy | write_valid[0] | watch),
+    .test_en (scan_en),
+    .gclk    (watch_clk)
+  );
+
+  clock_gate u_clear_gate (
+    .clk     (clk),
+    .en      (bist_busy | watch_cut | clear_write),
+    .test_en (scan_en),
+    .gclk    (clear_clk)
+  );
+
+  always_ff @(posedge watch_clk or negedge rst_n) begin
     if (!rst_n) begin
       watch <= 1'b0;
       watch_count <= '0;
@@ -218,7 +236,7 @@ module fwd_buffer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_due <= 1'b0;
       clear_entry <= '0;

@@ -85,15 +85,30 @@ module link_rx
   logic        s2_clk;
   logic        base_clk;
 
-  // input register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // input register; the word is clocked only with a valid flag, since nothing reads it without one
+  logic in_clk;
+
+  clock_gate u_in_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (in_clk)
+  );
+
+  always_ff @(posedge in_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_data <= '0;
       word_k <= '0;
-      word_valid <= 1'b0;
     end else begin
       word_data <= in_data;
       word_k <= in_k;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
       word_valid <= in_valid;
     end
   end
@@ -137,8 +152,17 @@ module link_rx
     end
   end
 
-  // byte position state, k of message byte per lane for the next word
-  always_ff @(posedge clk or negedge rst_n) begin
+  // byte position state, k of message byte per lane for the next word; clocked by a valid word or a clear
+  logic align_clk;
+
+  clock_gate u_align_gate (
+    .clk     (clk),
+    .en      (link_clear | detect | active),
+    .test_en (scan_en),
+    .gclk    (align_clk)
+  );
+
+  always_ff @(posedge align_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_aligned <= 1'b0;
       comma_lane <= 3'd0;
@@ -230,6 +254,7 @@ module link_rx
   ) u_flywheel (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (frame_clear),
     .tick          (tick),
     .mark          (mark),

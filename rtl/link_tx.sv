@@ -74,8 +74,17 @@ module link_tx
   assign start_now = start_pending & start_count_zero;
 
   // a sync while one is pending is ignored: with a delay above the frame length the free-running
-  // frames land on the later events anyway
-  always_ff @(posedge clk or negedge rst_n) begin
+  // frames land on the later events anyway; the count is clocked on a sync or while one is pending
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk     (clk),
+    .en      (sync | start_pending),
+    .test_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
       start_count <= '0;
@@ -101,8 +110,17 @@ module link_tx
   logic [4:0]  record_index;
   logic        recorded;
   logic [15:0] pattern;
+  logic        record_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clocked through the first 16 cycles of each source frame
+  clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (rx_frame_start | ~record_index[4]),
+    .test_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       recorded_pattern <= '0;
       record_index <= 5'd16;
@@ -155,7 +173,17 @@ module link_tx
   assign byte3_now = valid_now & (word0_now ? (lane_now <= 3'd3) : ((first_now <= 5'd3) | (first_now >= 5'd15)));
   assign byte11_now = valid_now & ~word0_now & (first_now >= 5'd4) & (first_now <= 5'd11);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // comma lane, clocked when one is taken up
+  logic lane_clk;
+
+  clock_gate u_lane_gate (
+    .clk     (clk),
+    .en      (lane_take),
+    .test_en (scan_en),
+    .gclk    (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_ahead <= '0;
     end else if (lane_take) begin
@@ -305,18 +333,42 @@ module link_tx
   logic            select_last;
 
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the selects and the gearbox word are clocked in valid words only, and the output register zeroes the
+  // others, as the idle select did
+  logic select_clk;
+  logic gear_clk;
+
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .en      (stage_valid[STAGE_LOAD]),
+    .test_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  clock_gate u_gear_gate (
+    .clk     (clk),
+    .en      (select_valid),
+    .test_en (scan_en),
+    .gclk    (gear_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < 8; l++) begin
         lane_select[l] <= CODE_IDLE;
       end
+    end else begin
+      for (int l = 0; l < 8; l++) begin
+        lane_select[l] <= lane_code(stage_first[STAGE_LOAD], stage_word0[STAGE_LOAD], stage_lane[STAGE_LOAD], 3'(l));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       select_valid <= 1'b0;
       select_last <= 1'b0;
     end else begin
-      for (int l = 0; l < 8; l++) begin
-        lane_select[l] <= stage_valid[STAGE_LOAD] ? lane_code(stage_first[STAGE_LOAD], stage_word0[STAGE_LOAD], stage_lane[STAGE_LOAD], 3'(l))
-                                                : CODE_IDLE;
-      end
       select_valid <= stage_valid[STAGE_LOAD];
       select_last <= stage_last[STAGE_LOAD];
     end
@@ -342,22 +394,28 @@ module link_tx
     lane_byte[CODE_K] = select_last ? K28_7 : K28_5;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gear_clk or negedge rst_n) begin
     if (!rst_n) begin
       gear_data <= '0;
       gear_k <= '0;
-      gear_valid <= 1'b0;
-      tx_data <= '0;
-      tx_k <= '0;
-      tx_valid <= 1'b0;
     end else begin
       for (int l = 0; l < 8; l++) begin
         gear_data[8*l +: 8] <= lane_byte[lane_select[l]];
         gear_k[l] <= (lane_select[l] == CODE_K);
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gear_valid <= 1'b0;
+      tx_data <= '0;
+      tx_k <= '0;
+      tx_valid <= 1'b0;
+    end else begin
       gear_valid <= select_valid;
-      tx_data <= gear_data;
-      tx_k <= gear_k;
+      tx_data <= gear_valid ? gear_data : '0;
+      tx_k <= gear_valid ? gear_k : '0;
       tx_valid <= gear_valid;
     end
   end

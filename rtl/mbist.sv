@@ -1,6 +1,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   output logic        done,
   output logic [7:0]  fail,
@@ -89,7 +90,17 @@ module mbist (
   // one background value for every data bit
   assign bist_din = {64{data_one}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sequencer, clocked while the test runs, starts or ends a pulse
+  logic sequencer_clk;
+
+  clock_gate u_sequencer_gate (
+    .clk     (clk),
+    .en      ((phase != IDLE) | start_edge | bist_clear | bist_end),
+    .test_en (scan_en),
+    .gclk    (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       element <= '0;

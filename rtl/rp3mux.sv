@@ -267,10 +267,12 @@ module rp3mux
   end
 
   frame_flywheel #(
-    .COUNT_W (22)
+    .COUNT_W (22),
+    .GATED   (1'b0)
   ) u_frm_check (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .scan_en       (dft_scan_en),
     .clear         (1'b0),
     .tick          (1'b1),
     .mark          (frm_sync_pin),
@@ -764,6 +766,7 @@ module rp3mux
   mbist u_mbist (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .scan_en         (dft_scan_en),
     .start           (bist_start),
     .done            (bist_done),
     .fail            (bist_fail),

@@ -66,15 +66,30 @@ module rx_cdc_fifo (
     .rst_sync_n (store_rst_n)
   );
 
-  // input register
-  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+  // input register; the word is clocked only with a valid flag, since the store takes no other
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk     (wr_clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge wr_side_rst_n) begin
     if (!wr_side_rst_n) begin
       held_data <= '0;
       held_k <= '0;
-      held_valid <= 1'b0;
     end else begin
       held_data <= in_data;
       held_k <= in_k;
+    end
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+    if (!wr_side_rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
       held_valid <= in_valid;
     end
   end

@@ -80,18 +80,32 @@ module slot_sched
   assign map_rd_en = slot_start_map;
   assign map_rd_addr = map_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // map index, clocked at slot and frame starts
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk     (clk),
+    .en      (slot_start_map | frame_start_map),
+    .test_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_index <= '0;
+    end else if (slot_start_map) begin
+      next_index <= map_wrap ? 9'd0 : map_index + 9'd1;
+    end else if (frame_start_map) begin
+      next_index <= '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       wrap_stage[0] <= 1'b0;
       wrap_stage[1] <= 1'b0;
       wrap_stage[2] <= 1'b0;
     end else begin
-      if (slot_start_map) begin
-        next_index <= map_wrap ? 9'd0 : map_index + 9'd1;
-      end else if (frame_start_map) begin
-        next_index <= '0;
-      end
       wrap_stage[0] <= slot_start_map & map_wrap;
       wrap_stage[1] <= wrap_stage[0];
       wrap_stage[2] <= wrap_stage[1];
