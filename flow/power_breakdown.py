@@ -16,7 +16,7 @@ CLOCK_PERIOD_NS = 1000.0 / 122.88
 EDGES_PER_S = 2 * 122.88e6
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|sdf)")
 GATE_PART = re.compile(r"^(.*_gate|.*u_gate)\.u_(latch|and)$")
-BUFFER = re.compile(r"^sg13g2_(buf|dlygate|inv)_")
+BUFFER = re.compile(r"^sg13g2_(buf_|dlygate|inv_)")
 REPAIR_PREFIX = re.compile(r"^(load_slew|rebuffer|hold|fanout|input|output|split|wire|clkgate_enable|place|max_cap|"
                            r"max_length|gain|clone)\d+$")
 CLOCK_TREE = re.compile(r"^(clkbuf|clkload)")
@@ -106,6 +106,15 @@ def main():
         match = GATE_PART.match(name)
         if match:
             gate_of[name] = match.group(1)
+    # copies of a gate's AND that the tree builder made at the leaves: clone_N_ and the AND's name with
+    # '.', '[' and ']' written as '_'
+    flat_gate = {re.sub(r"[.\[\]]", "_", name): gate for name, gate in gate_of.items()}
+    copies = 0
+    for name in cells:
+        match = re.match(r"^clone_\d+_(.*)$", name)
+        if match and match.group(1) in flat_gate:
+            gate_of[name] = flat_gate[match.group(1)]
+            copies += 1
 
     # clock root of a net: through buffers and inverters back to a port, a clock gate or another driver
     root_cache = {}
@@ -167,7 +176,7 @@ def main():
             return "buffer: synthesis"
         if cell.startswith(("sg13g2_tie", "sg13g2_antenna", "sg13g2_fill", "sg13g2_decap")):
             return "tie, antenna, fill"
-        if cell.startswith("sg13g2_dl"):
+        if cell.startswith(("sg13g2_dll", "sg13g2_dlh")):
             return "latch"
         return "logic"
 
@@ -252,14 +261,16 @@ def main():
     # clock gates
     print("\n## clock gates: enable share of cycles, flops below, power of the gate\n")
     gates = sorted(set(gate_of.values()))
+    out["gate_copies"] = copies
     out["gates"] = {}
     for gate in gates:
         gclk = activity.get(f"{gate}.u_and.X")
         if gclk is None:
             sys.exit(f"no activity on {gate}.u_and.X")
-        mw = sum(power.get(f"{gate}.u_{p}", ("", 0, 0, 0, 0))[4] for p in ("latch", "and")) * 1e3
+        mw = sum(power[n][4] for n, g in gate_of.items() if g == gate and n in power) * 1e3
         out["gates"][gate] = {"enable": gclk / EDGES_PER_S, "flops": len(gate_flops[gate]), "mw": mw}
-    print(f"{len(gates)} gates, {sum(len(v) for v in gate_flops.values())} flops below them, "
+    print(f"{len(gates)} gates ({copies} copies of their AND at the tree's leaves), "
+          f"{sum(len(v) for v in gate_flops.values())} flops below them, "
           f"{sum(g['mw'] for g in out['gates'].values()):.3f} mW in the gates")
     for gate, row in sorted(out["gates"].items(), key=lambda x: -x[1]["flops"])[:25]:
         print(f"  {gate:48s} enable {row['enable']:6.3f}  flops {row['flops']:4d}  {row['mw']:.4f} mW")
