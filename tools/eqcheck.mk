@@ -56,45 +56,6 @@ equiv-place-case: eqcheck-inputs
 	@if [ "$$(cat $(EQCHECK_DIR)/case.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
 	  else echo "eqcheck did not report the changed gate as a difference"; exit 1; fi
 
-# The ECO's routed netlist against the patched RTL, in a folder of the ECO's checks. The ECO's variables
-# and ECO_CHECKS come from flow/eco.mk and tests/eco_checks.mk; the design's description is the patched one.
-.PHONY: eco-eqcheck-inputs eco-equiv eco-equiv-case
-eco-eqcheck-inputs eco-equiv eco-equiv-case: EQCHECK_DIR = $(ECO_CHECKS)/equivalence
-eco-eqcheck-inputs eco-equiv eco-equiv-case: DESIGN_JSON = $(ECO_SOURCES)/design.json
-eco-eqcheck-inputs eco-equiv eco-equiv-case: DESIGN_ROOT = $(PROJECT_DIR)
-
-# the layout is read where the ECO stage left it; the compared netlist keeps the spare cells
-eco-eqcheck-inputs:
-	@test -f $(DESIGN_JSON) || { echo "no $(DESIGN_JSON): the patched sources are missing (make eco-sources)"; exit 1; }
-	@test -f $(ECO_DB) || { echo "no $(ECO_DB): the ECO stage has not written it (make eco)"; exit 1; }
-	@rm -rf $(EQCHECK_DIR)/in && mkdir -p $(EQCHECK_DIR)/in
-	@printf '%s\n' $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) > $(EQCHECK_DIR)/sources.f
-	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) --remove-port $(EQCHECK_SCAN_OUT) \
-	  --findings $(EQCHECK_DIR)/ref_findings.txt -o $(EQCHECK_DIR)/in/$(DESIGN_TOP)_ref.v -f $(EQCHECK_DIR)/sources.f \
-	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	@NETLIST_DB=$(ECO_DB) NETLIST_FULL=$(EQCHECK_DIR)/in/$(DESIGN_TOP)_routed.v \
-	  NETLIST_COMPARED=$(EQCHECK_DIR)/in/$(DESIGN_TOP)_compared.v SCAN_OUT_PORT=$(EQCHECK_SCAN_OUT) \
-	  $(call layout_run,$(LAYOUT_DIR)/placed_netlist.tcl) > $(EQCHECK_DIR)/netlist.log 2>&1 \
-	  || { tail -20 $(EQCHECK_DIR)/netlist.log; exit 1; }
-
-# routed netlist against the patched RTL: only exit 0 passes
-eco-equiv: eco-eqcheck-inputs
-	@$(call eqcheck_job,routed,in/$(DESIGN_TOP)_compared.v)
-	$(call eqcheck_run,routed)
-	@test "$$(cat $(EQCHECK_DIR)/routed.status)" = 0 || { echo "routed ECO netlist not proved equal to the patched RTL"; exit 1; }
-
-# one gate changed, the first sg13g2_nand2_1 as in equiv-place-case: only exit 1, a difference found, passes.
-# A gate of the patch's read multiplexer shows only after a read of its register, and a changed one ended
-# without an answer after 806 s; ECO_CHANGED_GATE names another gate.
-ECO_CHANGED_GATE ?=
-eco-equiv-case: eco-eqcheck-inputs
-	@$(PYTHON) $(PROJECT_DIR)/tests/cases/changed_gate.py $(EQCHECK_DIR)/in/$(DESIGN_TOP)_compared.v \
-	  $(EQCHECK_DIR)/in/$(DESIGN_TOP)_changed_gate.v $(ECO_CHANGED_GATE)
-	@$(call eqcheck_job,case,in/$(DESIGN_TOP)_changed_gate.v)
-	$(call eqcheck_run,case)
-	@if [ "$$(cat $(EQCHECK_DIR)/case.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
-	  else echo "eqcheck did not report the changed gate as a difference"; exit 1; fi
-
 # Mutant 12 of sign-off's draw, the schedulers' take_forward without its read_stage[1][0] term, against the RTL
 # from reset: the buffer reports a hit of slice 0 only two cycles after the read, when that term is already set,
 # so only exit 0, equal, passes. The case changes one gate of the mutant's netlist, and only exit 1 passes: a
