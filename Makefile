@@ -8,7 +8,6 @@ include flow/fill_estimate.mk
 include flow/rc_fit.mk
 include flow/stage_margins.mk
 include flow/eco.mk
-include tests/eco_checks.mk
 include tests/tests.mk
 include tests/revision_mutants.mk
 
@@ -31,50 +30,46 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off: every stage to GDS, the hand-off views, the command, then the own checks
+# the whole sign-off: every stage to GDS, the hand-off views, the command, the own checks, then the metal-only round
 OWN_CHECKS = layout-check layout-check-case cell-check cell-check-case equiv-place equiv-place-case scan-sim \
   scan-sim-case xsim xsim-case throughput-sizes throughput-sizes-case handoff-check-case rc-check rc-check-case \
-  stage-margins stage-margins-case mutant12-equiv mutant12-equiv-case
+  stage-margins stage-margins-case mutant12-equiv mutant12-equiv-case revision-mutants revision-mutants-case \
+  release13-equiv release13-equiv-case
 signoff: route handoff power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
-	$(MAKE) --no-print-directory eco eco-handoff
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco
-	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS)
+	$(MAKE) --no-print-directory metal-round
 
-# release 1.3: the functional ECO on release 1.1's routed database, its sign-off configuration and own checks;
-# stage-margins stays a figure of release 1.1, since the ECO reruns no stage
-ECO_SIGNOFF_CONFIG := signoff/rp3mux_eco13.toml
-ECO_OWN_CHECKS = eco-own-checks
-
-# the metal-only round on release 1.3: its layout, the GDS layers that changed, and its sign-off
-METAL_SIGNOFF_CONFIG := signoff/rp3mux_metal14.toml
+# the metal-only round on release 1.4: its layout, the GDS layers that changed, and its sign-off
+METAL_SIGNOFF_CONFIG := signoff/rp3mux_metal15.toml
 .PHONY: metal-round
 metal-round: eco-metal-layers eco-metal-layers-case
 	signoff run $(METAL_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/metal
 
-# the kit's extra DRC rules, which the whole run leaves out at this size, in a group run of their own; the eco-
-# targets run them on release 1.3's GDS
-.PHONY: drc-extra eco-drc-extra
+# the kit's extra DRC rules, which the whole run leaves out at this size, in a group run of their own
+.PHONY: drc-extra
 drc_extra = @mkdir -p build && sed 's/^extra_rules = false$$/extra_rules = true/' $(1) > build/$(2).toml \
   && { grep -q '^extra_rules = true$$' build/$(2).toml || { echo "no extra_rules setting in $(1)"; exit 1; }; }
 drc-extra: $(FINAL_GDS)
 	$(call drc_extra,$(SIGNOFF_CONFIG),rp3mux_extra_drc)
 	signoff run build/rp3mux_extra_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_extra
-eco-drc-extra: $(ECO_GDS)
-	$(call drc_extra,$(ECO_SIGNOFF_CONFIG),rp3mux_eco13_extra_drc)
-	signoff run build/rp3mux_eco13_extra_drc.toml --only drc --out $(SIGNOFF_OUT)/eco_drc_extra
 
 # the kit's density rules, which hold only after fill and which the whole run leaves out, in a group run of their own
-.PHONY: drc-density eco-drc-density
+.PHONY: drc-density
 drc_density = @mkdir -p build && sed -e '/^density = /d' -e '/^\[decks\]$$/a density = true' $(1) > build/$(2).toml \
   && { grep -q '^density = true$$' build/$(2).toml || { echo "no [decks] table in $(1)"; exit 1; }; }
 drc-density: $(FINAL_GDS)
 	$(call drc_density,$(SIGNOFF_CONFIG),rp3mux_density_drc)
 	signoff run build/rp3mux_density_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_density
-eco-drc-density: $(ECO_GDS)
-	$(call drc_density,$(ECO_SIGNOFF_CONFIG),rp3mux_eco13_density_drc)
-	signoff run build/rp3mux_eco13_density_drc.toml --only drc --out $(SIGNOFF_OUT)/eco_drc_density
+
+# where the power goes: sign-off's per-instance power and pin activity of the whole run, by kind, unit,
+# flip-flop, clock gate and tree root
+.PHONY: power-report
+power-report:
+	@test -f $(SIGNOFF_OUT)/full/power/instances.tsv || { echo "no power figures: run make signoff first"; exit 1; }
+	$(PYTHON) $(LAYOUT_DIR)/power_breakdown.py --power $(SIGNOFF_OUT)/full/power/instances.tsv \
+	  --activity $(SIGNOFF_OUT)/full/activity/activity.tcl --netlist $(FINAL_NETLIST) --json build/power.json > build/power.txt
+	@head -20 build/power.txt
 
 # supply feed points of sign-off from the routed DEF; the generated file is committed
 .PHONY: power-sources

@@ -20,7 +20,7 @@ foreach {bit value} [exec cat $::env(METAL_BITS)] {
   set own NULL
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[string match $::env(ECO_REVISION_TIES) $name] && [string first "\[$bit\]" $name] >= 0} {
+    if {[string match $::env(REVISION_TIES) $name] && [string first "\[$bit\]" $name] >= 0} {
       set own $inst
     }
   }
@@ -39,6 +39,9 @@ foreach {bit value} [exec cat $::env(METAL_BITS)] {
   }
   set now [expr {[[$driver getMaster] getName] eq "sg13g2_tiehi"}]
   if {$now == $value} continue
+
+  # the layout keeps both tie cells and the bit's net under dont_touch, which the move lifts and then restores
+  foreach object [list $own $spare $net] { $object setDoNotTouch 0 }
   if {$driver eq $own} {
     $own_output disconnect
     $spare_output connect $net
@@ -46,6 +49,7 @@ foreach {bit value} [exec cat $::env(METAL_BITS)] {
     $spare_output disconnect
     $own_output connect $net
   }
+  foreach object [list $own $spare $net] { $object setDoNotTouch 1 }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   lappend changed $bit

@@ -1,5 +1,5 @@
-# picture of the ECO's cells over the placement: the patch's cells and repair buffers, the spare groups and
-# the revision's tie cells, each in a colour of its own, with routing hidden
+# picture of the spare cells over the placement: the spare groups with the revision's spare tie cells, and the
+# revision's own tie cells, each in a colour of its own, with routing hidden
 
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef

@@ -2,6 +2,8 @@
 export OUTLINE_UTILIZATION = 0.52
 export OUTLINE_ASPECT = 2.4
 export OUTLINE_MARGIN = 9.6 11.34
+# the core of release 1.1 (die 2939.52 x 1239.84 um), which later releases keep with its edges and floorplan
+export OUTLINE_CORE = 2920.32 1217.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 
 # flip-flops and their scan twins, swapped once the outline stands

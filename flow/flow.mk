@@ -39,7 +39,8 @@ FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_DIR)/config.mk \
   FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=$(THREADS) $(LAYOUT_TOOL_SETTINGS)
 
-.PHONY: synth floorplan place cts route layout-check layout-check-case cell-check cell-check-case flow-clean FORCE
+.PHONY: synth floorplan place cts route layout-check layout-check-case layout-check-placed layout-check-placed-case \
+  cell-check cell-check-case flow-clean FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_DEF)
@@ -127,10 +128,11 @@ $(CTS_DEF): $(STAMPS)/cts.sha
 $(CTS_DB) $(LAYOUT_RESULTS)/4_cts.sdc: $(CTS_DEF)
 	@test -f $@
 
-# routing: global route with repair and antenna repair, detailed route, fill, final netlist, DEF, SDC
+# routing: spare cells, global route with repair and antenna repair, detailed route, fill, final netlist, DEF, SDC
 # and the merged GDS
 ROUTE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk cts.mk route.mk tracks.tcl fastroute.tcl global_route_pre.tcl \
-  global_route_post.tcl macro_hold.tcl final_reports.tcl stage_reports.tcl macro_timing.tcl picture.tcl layer_rc.tcl) $(TOOLS_DIR)/tools.mk
+  spares.tcl global_route_post.tcl macro_hold.tcl final_reports.tcl stage_reports.tcl macro_timing.tcl picture.tcl \
+  layer_rc.tcl) $(TOOLS_DIR)/tools.mk
 $(STAMPS)/route.sha: $(CTS_DB) $(LAYOUT_RESULTS)/4_cts.sdc $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(FINAL_GDS): $(STAMPS)/route.sha
@@ -144,20 +146,37 @@ $(FINAL_GDS): $(STAMPS)/route.sha
 $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_RESULTS)/6_final.sdc: $(FINAL_GDS)
 	@test -f $@
 
-# floorplan and scan targets held against the placed design
-layout-check: $(PLACED_DEF)
-	$(PYTHON) $(LAYOUT_DIR)/check_layout.py --def $(PLACED_DEF) --config $(LAYOUT_DIR)/config.mk \
-	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)
+# floorplan, scan and spare targets held against the routed design. Placement's utilization target is judged on
+# the placed design, which has the same outline and no spare cells yet.
+LAYOUT_CHECK = $(PYTHON) $(LAYOUT_DIR)/check_layout.py --config $(LAYOUT_DIR)/config.mk \
+  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)
+SPARE_CELLS = spare_*
+layout-check: $(FINAL_DEF) $(PLACED_DEF)
+	$(LAYOUT_CHECK) --def $(FINAL_DEF) --placed $(PLACED_DEF) --spares '$(SPARE_CELLS)'
+
+# floorplan and scan targets of the placed design alone, for the landing checks
+layout-check-placed: $(PLACED_DEF)
+	$(LAYOUT_CHECK) --def $(PLACED_DEF)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
-# the layout check must fail on a placed design with one buffer macro mirrored
-layout-check-case: $(PLACED_DEF)
+# the layout check must fail on the routed design with one buffer macro mirrored, and on one with a spare
+# flip-flop clocked from a leaf of the clock tree
+LAYOUT_CASES = $(FLOW_BUILD)/layout_cases
+layout-check-case: $(FINAL_DEF) $(PLACED_DEF)
+	@mkdir -p $(LAYOUT_CASES)
+	$(PYTHON) $(PROJECT_DIR)/tests/cases/flipped_macro.py $(FINAL_DEF) $(LAYOUT_CASES)/flipped_macro.def
+	$(call failing_check,$(LAYOUT_CHECK) --def $(LAYOUT_CASES)/flipped_macro.def --placed $(PLACED_DEF) \
+	  --spares '$(SPARE_CELLS)',$(LAYOUT_CASES)/flipped_macro,FAIL macro orientation)
+	$(PYTHON) $(PROJECT_DIR)/tests/cases/clocked_spare.py $(FINAL_DEF) $(LAYOUT_CASES)/clocked_spare.def
+	$(call failing_check,$(LAYOUT_CHECK) --def $(LAYOUT_CASES)/clocked_spare.def --placed $(PLACED_DEF) \
+	  --spares '$(SPARE_CELLS)',$(LAYOUT_CASES)/clocked_spare,FAIL spare flip-flops: .* CLK on .* clocked by clk)
+
+# the placed check must fail on a placed design with one buffer macro mirrored
+layout-check-placed-case: $(PLACED_DEF)
 	$(PYTHON) $(PROJECT_DIR)/tests/cases/flipped_macro.py $(PLACED_DEF) $(FLOW_BUILD)/flipped_macro.def
-	@if $(PYTHON) $(LAYOUT_DIR)/check_layout.py --def $(FLOW_BUILD)/flipped_macro.def --config $(LAYOUT_DIR)/config.mk \
-	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS) | grep "FAIL macro orientation"; then \
-	  echo "layout check fails on the mirrored macro, as it must"; else echo "layout check passed a mirrored macro"; exit 1; fi
+	$(call failing_check,$(LAYOUT_CHECK) --def $(FLOW_BUILD)/flipped_macro.def,$(FLOW_BUILD)/flipped_macro,FAIL macro orientation)
 
 # picture of the final layout for the documents
 .PHONY: layout-picture

@@ -7,14 +7,13 @@ import time
 from pathlib import Path
 
 SIGNOFF_OUT = Path("build/signoff/ci")
-ECO_SIGNOFF_OUT = Path("build/signoff/ci_eco")
 
 STEPS = [
     ("lock, design, bench, coverage and mutants",
      ["signoff", "run", "signoff/rp3mux.toml", "--only", "lock,design,bench,coverage,mutants", "--out", str(SIGNOFF_OUT)]),
     ("synthesis and placement", ["make", "--no-print-directory", "place"]),
-    ("floorplan and scan targets", ["make", "--no-print-directory", "layout-check"]),
-    ("floorplan check fails on a mirrored macro", ["make", "--no-print-directory", "layout-check-case"]),
+    ("floorplan and scan targets", ["make", "--no-print-directory", "layout-check-placed"]),
+    ("floorplan check fails on a mirrored macro", ["make", "--no-print-directory", "layout-check-placed-case"]),
     ("placed netlist equal to the RTL", ["make", "--no-print-directory", "equiv-place"]),
     ("equivalence check fails on a changed gate", ["make", "--no-print-directory", "equiv-place-case"]),
     ("early sign-off of the placed design", ["make", "--no-print-directory", "early"]),
@@ -24,9 +23,6 @@ STEPS = [
     ("four-state check fails on a missing reset", ["make", "--no-print-directory", "xsim-case"]),
     ("throughput at 16 and 48 table entries", ["make", "--no-print-directory", "throughput-sizes"]),
     ("throughput judge fails on a slow workload", ["make", "--no-print-directory", "throughput-sizes-case"]),
-    ("patches of release 1.3 apply", ["make", "--no-print-directory", "eco-sources"]),
-    ("release 1.3: lock, design and bench",
-     ["signoff", "run", "signoff/rp3mux_eco13.toml", "--only", "lock,design,bench", "--out", str(ECO_SIGNOFF_OUT)]),
 ]
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs one bench run on the patched RTL and on six copies with a fault in the REVISION logic."""
+"""Runs one bench run on the RTL and on six copies of it with a fault in the REVISION logic."""
 import argparse
 import json
 import re
@@ -52,14 +52,14 @@ def make_copy(sources, folder, edits):
     target.write_text(text)
 
 
-def write_sources(design, root, sources, folder, models):
+def write_sources(design, root, folder, models):
     copied = []
     for name in design["files"]:
         path = (root / name).resolve()
         try:
-            inside = path.relative_to(sources / "rtl")
+            inside = path.relative_to(root / "rtl")
         except ValueError:
-            raise CannotRun(f"{name} is not in {sources / 'rtl'}")
+            raise CannotRun(f"{name} is not in {root / 'rtl'}")
         copied.append(folder / "rtl" / inside)
     includes = [root / name for name in design.get("inc") or []]
     includes += sorted({(root / name).parent for name in design["bench"]["files"]})
@@ -91,8 +91,7 @@ def simulate(command, folder, top, plusargs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", required=True, help="design.json of the patched copy")
-    parser.add_argument("--root", required=True, help="folder that the design's paths start from")
+    parser.add_argument("--design", required=True, help="design.json, whose paths start from its own folder")
     parser.add_argument("--out", required=True)
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--command", required=True)
@@ -101,8 +100,7 @@ def main():
     args = parser.parse_args()
 
     design_json = Path(args.design).resolve()
-    sources = design_json.parent
-    root = Path(args.root).resolve()
+    root = design_json.parent
     out = Path(args.out).resolve()
     design = json.loads(design_json.read_text())
     runs = [entry for entry in design["bench"]["plusargs"] if f"+{args.run}" in entry.split()]
@@ -118,8 +116,8 @@ def main():
     for name, change, edits in copies:
         folder = out / name
         try:
-            make_copy(sources, folder, edits)
-            write_sources(design, root, sources, folder, args.models)
+            make_copy(root, folder, edits)
+            write_sources(design, root, folder, args.models)
         except CannotRun as error:
             print(f"revision mutant {name} ({change}): cannot run, {error}")
             return 1

@@ -1,5 +1,15 @@
-# spare cell groups for later metal-only fixes, spread by the density of the logic. Sourced by the ECO stage
-# with block, db and figures set.
+# spare cell groups for later metal-only fixes, spread by the density of the logic, and a spare tie cell of the
+# other value beside each revision bit's own. Sourced before global route, once the clock tree stands.
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set figures [open $::env(REPORTS_DIR)/spare_figures.txt w]
+
+# every cell of the block keeps its place while the spares are placed
+set start_status {}
+foreach inst [$block getInsts] {
+  lappend start_status $inst [$inst getPlacementStatus]
+}
 
 set spare_kinds {
   nand2 sg13g2_nand2_1
@@ -11,9 +21,9 @@ set spare_kinds {
   mux2 sg13g2_mux2_1
   dff sg13g2_dfrbpq_1
 }
-set spare_share $::env(ECO_SPARE_SHARE)
-set bins_x $::env(ECO_SPARE_BINS_X)
-set bins_y $::env(ECO_SPARE_BINS_Y)
+set spare_share 0.01
+set bins_x 8
+set bins_y 4
 
 # logic cells in each bin of the core
 set core [$block getCoreArea]
@@ -99,10 +109,11 @@ foreach bin [lsort [dict keys $shares]] {
 }
 
 # beside each revision bit's tie cell, one of the other value
+set revision_ties {u_cfg.gen_revision*}
 set revision_spares 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match $::env(ECO_REVISION_TIES) $name]} continue
+  if {![string match $revision_ties $name]} continue
   if {![regexp {\[(\d+)\\?\]} $name -> bit]} {
     utl::error FLW 811 "no bit index in the revision tie cell $name"
   }
@@ -114,6 +125,34 @@ foreach inst [$block getInsts] {
   incr revision_spares
 }
 if {$revision_spares != 16} {
-  utl::error FLW 812 "$revision_spares revision tie cells found by $::env(ECO_REVISION_TIES), not 16"
+  utl::error FLW 812 "$revision_spares revision tie cells found by $revision_ties, not 16"
 }
 puts $figures "revision spare tie cells $revision_spares"
+
+# The spares and their tie nets are held under dont_touch, so that the repairs after global route neither merge
+# the tie cells of a group nor take the open cells away. The metal-only round lifts it where it rewires.
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 1 }
+  }
+  incr spares
+}
+
+foreach {inst status} $start_status {
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach {inst status} $start_status {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+global_connect
+puts $figures "spare cells placed $spares"
+close $figures
+utl::info FLW 813 "$spares spare cells placed, $placed_groups groups and $revision_spares revision spare tie cells"

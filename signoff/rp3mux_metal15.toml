@@ -1,11 +1,11 @@
 include = ["signoff/rp3mux.limits.toml", "signoff/power_sources.toml"]
-design = "build/eco/src/design.json"
+design = "build/metal/src/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/synth/rp3mux.v"
-def = "build/flow/orfs/results/ihp-sg13g2/rp3mux/eco13/6_final.def"
-gds = "build/flow/orfs/results/ihp-sg13g2/rp3mux/eco13/6_final.gds"
+synth = "build/metal/synth/rp3mux.v"
+def = "build/flow/orfs/results/ihp-sg13g2/rp3mux/metal15/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/rp3mux/metal15/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -60,26 +60,22 @@ reason = "FIFO words, read in clk only where the synchronized write pointer show
 [decks]
 extra_rules = false
 
-
-# release 1.1's routed layout stays as it was, but for the ECO's own cells. The spare flip-flops are new
-# registers, held outside the clock tree with their clocks tied low.
+# release 1.4's layout, changed in metal alone: 16'h0104 to 16'h0105 sets bit 0, whose loads move from its own
+# sg13g2_tielo to the spare sg13g2_tiehi beside it
 [frozen]
 start = "build/flow/orfs/results/ihp-sg13g2/rp3mux/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*_dff"]
-reason = "spare flip-flops of the ECO, added unclocked for later metal-only fixes"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# bounds of the ECO, from the patch in flow/eco_revision.tcl and the spare groups of flow/eco_spares.tcl:
-# 127 patch cells (16 revision tie cells, 23 register taps, 15 decode and select gates, 32 term gates and 41 gates
-# on the inputs of the data inputs' o21ai cells), 588 spare cells (52 groups of 8 logic cells and 3 tie cells, and
-# 16 revision spare ties), and one repair cell for each of the 191 nets that the patch drives or takes from a pin
+# bounds of one changed bit: its spare tie cell joins the logic and its own tie cell leaves it, both where they
+# stand, so one cell is added and one removed and none is resized or moved. The bit's net is routed again, and
+# the metal-only round of run 015 rerouted two nets for each net that it routed again.
 [[goal]]
 figure = "cells_added"
-max = 906
+max = 1
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_resized"
@@ -89,9 +85,6 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# nets routed again by the stage: the patch's 191, 156 of the spare groups' ties and up to 191 of repair, 538 in
-# all. Detailed routing also moves neighbouring wires: run 015 counted 1.48 rerouted nets for each net that its ECO
-# routed again and 2 in its metal-only round, and the larger ratio is taken.
 [[goal]]
 figure = "nets_rerouted"
-max = 1076
+max = 2
