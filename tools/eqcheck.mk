@@ -6,6 +6,8 @@ EQCHECK_WALL ?= 900
 EQCHECK_SCAN_OUT = dft_scan_out
 
 eqcheck_comma := ,
+# prerequisites that flow/flow.mk sets, since it is read after this file, are written $$(NAME)
+.SECONDEXPANSION:
 eqcheck_space := $(subst ,, )
 
 # job file $(1).yaml for the candidate $(2), a path below the working folder
@@ -56,44 +58,57 @@ equiv-place-case: eqcheck-inputs
 	@if [ "$$(cat $(EQCHECK_DIR)/case.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
 	  else echo "eqcheck did not report the changed gate as a difference"; exit 1; fi
 
-# Mutant 12 of sign-off's draw, the schedulers' take_forward without its read_stage[1][0] term, against the RTL
-# from reset: the buffer reports a hit of slice 0 only two cycles after the read, when that term is already set,
-# so only exit 0, equal, passes. The case changes one gate of the mutant's netlist, and only exit 1 passes: a
-# mutant that sticks the hit term at 1 instead ended without an answer after 852 s.
-MUTANT_SOURCE = $(filter %/slot_sched.sv,$(DESIGN_FILES))
-MUTANT_TERM = assign take_forward = read_stage[1][0] & buf_rd0_hit & ~busy_recent;
-MUTANT_12 = assign take_forward = 1'b1 & buf_rd0_hit & ~busy_recent;
-.PHONY: mutant12-inputs mutant12-equiv mutant12-equiv-case
-mutant12-inputs mutant12-equiv mutant12-equiv-case: EQCHECK_DIR = $(PROJECT_DIR)/build/eqcheck_mutant12
+# Mutants of sign-off's draw that survive the bench and are equivalent to the RTL from reset, each proved so:
+# the mutant's copy of one source is synthesized with the release's script and compared with the RTL, and only
+# exit 0, equal, passes. Each case changes one gate of the mutant's netlist, and only exit 1 passes.
+# Mutant 12, the schedulers' take_forward without its read_stage[1][0] term: the buffer reports a hit of slice 0
+# only two cycles after the read, when that term is already set. A mutant that sticks the hit term at 1 instead
+# ended without an answer after 852 s.
+MUTANT_12_SOURCE = slot_sched.sv
+MUTANT_12_TERM = assign take_forward = read_stage[1][0] & buf_rd0_hit & ~busy_recent;
+MUTANT_12_NEW = assign take_forward = 1'b1 & buf_rd0_hit & ~busy_recent;
+# Mutant 27, the forwarding buffer's slice-0 tag bit not cleared by the self-test: the test also clears the
+# staged write and the watch, and every later write of the staging register loads the tag first.
+MUTANT_27_SOURCE = fwd_buffer.sv
+MUTANT_27_TERM = end else if (stage_write[0] || bist_busy) begin
+MUTANT_27_NEW = end else if (stage_write[0] || 1'b0) begin
 
-# the reference of the released RTL, and the mutant's copy synthesized with the release's script
-mutant12-inputs: $(CELL_LIST_FILES)
-	@test -n "$(MUTANT_SOURCE)" || { echo "no slot_sched.sv among the design files"; exit 1; }
-	@rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/mutant && mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/mutant
-	@$(PYTHON) $(PROJECT_DIR)/tests/cases/mutant_copy.py $(MUTANT_SOURCE) $(EQCHECK_DIR)/mutant/slot_sched.sv \
-	  '$(MUTANT_TERM)' "$(MUTANT_12)"
-	@printf '%s\n' $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) > $(EQCHECK_DIR)/sources.f
-	@sed 's|^$(MUTANT_SOURCE)$$|$(EQCHECK_DIR)/mutant/slot_sched.sv|' $(EQCHECK_DIR)/sources.f > $(EQCHECK_DIR)/mutant/sources.f
-	@! cmp -s $(EQCHECK_DIR)/sources.f $(EQCHECK_DIR)/mutant/sources.f || { echo "the mutant's copy is not among its sources"; exit 1; }
-	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) --findings $(EQCHECK_DIR)/ref_findings.txt \
-	  -o $(EQCHECK_DIR)/in/$(DESIGN_TOP)_ref.v -f $(EQCHECK_DIR)/sources.f > $(EQCHECK_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	@$(call synthesis_run,$(EQCHECK_DIR)/mutant/sources.f,$(FLOW_SDC),$(CELL_LISTS),$(EQCHECK_DIR)/mutant) \
-	  || { tail -20 $(EQCHECK_DIR)/mutant/synth.log; exit 1; }
-	@cp $(EQCHECK_DIR)/mutant/$(DESIGN_TOP).v $(EQCHECK_DIR)/in/$(DESIGN_TOP)_mutant.v
+# $(call mutant_equiv,N): the targets mutantN-inputs, mutantN-equiv and mutantN-equiv-case
+define mutant_equiv
+.PHONY: mutant$(1)-inputs mutant$(1)-equiv mutant$(1)-equiv-case
+mutant$(1)-inputs mutant$(1)-equiv mutant$(1)-equiv-case: EQCHECK_DIR = $$(PROJECT_DIR)/build/eqcheck_mutant$(1)
+mutant$(1)-inputs mutant$(1)-equiv mutant$(1)-equiv-case: MUTANT_SOURCE = $$(filter %/$$(MUTANT_$(1)_SOURCE),$$(DESIGN_FILES))
 
-mutant12-equiv: mutant12-inputs
-	@$(call eqcheck_job,mutant12,in/$(DESIGN_TOP)_mutant.v)
-	$(call eqcheck_run,mutant12)
-	@test "$$(cat $(EQCHECK_DIR)/mutant12.status)" = 0 || { echo "mutant 12 not proved equal to the RTL"; exit 1; }
+mutant$(1)-inputs: $$$$(CELL_LIST_FILES)
+	@test -n "$$(MUTANT_SOURCE)" || { echo "no $$(MUTANT_$(1)_SOURCE) among the design files"; exit 1; }
+	@rm -rf $$(EQCHECK_DIR)/in $$(EQCHECK_DIR)/mutant && mkdir -p $$(EQCHECK_DIR)/in $$(EQCHECK_DIR)/mutant
+	@$$(PYTHON) $$(PROJECT_DIR)/tests/cases/mutant_copy.py $$(MUTANT_SOURCE) $$(EQCHECK_DIR)/mutant/$$(MUTANT_$(1)_SOURCE) \
+	  '$$(MUTANT_$(1)_TERM)' "$$(MUTANT_$(1)_NEW)"
+	@printf '%s\n' $$(DESIGN_FILES) $$(addprefix +incdir+,$$(DESIGN_INCLUDES)) > $$(EQCHECK_DIR)/sources.f
+	@sed 's|^$$(MUTANT_SOURCE)$$$$|$$(EQCHECK_DIR)/mutant/$$(MUTANT_$(1)_SOURCE)|' $$(EQCHECK_DIR)/sources.f > $$(EQCHECK_DIR)/mutant/sources.f
+	@! cmp -s $$(EQCHECK_DIR)/sources.f $$(EQCHECK_DIR)/mutant/sources.f || { echo "the mutant's copy is not among its sources"; exit 1; }
+	@gatesyn ref --top $$(DESIGN_TOP) $$(addprefix --lib ,$$(KIT_SLOW_LIBS)) --findings $$(EQCHECK_DIR)/ref_findings.txt \
+	  -o $$(EQCHECK_DIR)/in/$$(DESIGN_TOP)_ref.v -f $$(EQCHECK_DIR)/sources.f > $$(EQCHECK_DIR)/ref.log 2>&1 \
+	  || { tail -20 $$(EQCHECK_DIR)/ref.log; exit 1; }
+	@$$(call synthesis_run,$$(EQCHECK_DIR)/mutant/sources.f,$$(FLOW_SDC),$$(CELL_LISTS),$$(EQCHECK_DIR)/mutant) \
+	  || { tail -20 $$(EQCHECK_DIR)/mutant/synth.log; exit 1; }
+	@cp $$(EQCHECK_DIR)/mutant/$$(DESIGN_TOP).v $$(EQCHECK_DIR)/in/$$(DESIGN_TOP)_mutant.v
 
-mutant12-equiv-case: mutant12-inputs
-	@$(PYTHON) $(PROJECT_DIR)/tests/cases/changed_gate.py $(EQCHECK_DIR)/in/$(DESIGN_TOP)_mutant.v \
-	  $(EQCHECK_DIR)/in/$(DESIGN_TOP)_changed_gate.v
-	@$(call eqcheck_job,case,in/$(DESIGN_TOP)_changed_gate.v)
-	$(call eqcheck_run,case)
-	@if [ "$$(cat $(EQCHECK_DIR)/case.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
+mutant$(1)-equiv: mutant$(1)-inputs
+	@$$(call eqcheck_job,mutant$(1),in/$$(DESIGN_TOP)_mutant.v)
+	$$(call eqcheck_run,mutant$(1))
+	@test "$$$$(cat $$(EQCHECK_DIR)/mutant$(1).status)" = 0 || { echo "mutant $(1) not proved equal to the RTL"; exit 1; }
+
+mutant$(1)-equiv-case: mutant$(1)-inputs
+	@$$(PYTHON) $$(PROJECT_DIR)/tests/cases/changed_gate.py $$(EQCHECK_DIR)/in/$$(DESIGN_TOP)_mutant.v \
+	  $$(EQCHECK_DIR)/in/$$(DESIGN_TOP)_changed_gate.v
+	@$$(call eqcheck_job,case,in/$$(DESIGN_TOP)_changed_gate.v)
+	$$(call eqcheck_run,case)
+	@if [ "$$$$(cat $$(EQCHECK_DIR)/case.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
 	  else echo "eqcheck did not report the changed gate as a difference"; exit 1; fi
+endef
+$(eval $(call mutant_equiv,12))
+$(eval $(call mutant_equiv,27))
 
 # The synthesized netlist of this RTL against release 1.3's RTL, with that copy's REVISION at this release's
 # value, from reset: the clock gates that this release adds may change no output. The copy is rtl/ with
@@ -103,7 +118,6 @@ RELEASE13_PATCH = $(abspath $(TOOLS_DIR)/../tests/equiv/release_1_3.patch)
 release13-inputs release13-equiv release13-equiv-case: EQCHECK_DIR = $(PROJECT_DIR)/build/eqcheck_release13
 
 # the synthesis netlist's path is set by flow/flow.mk, which is read after this file
-.SECONDEXPANSION:
 release13-inputs: $$(SYNTH_NETLIST) $(RELEASE13_PATCH)
 	@rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/release13 && mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/release13
 	@cp -r $(PROJECT_DIR)/rtl $(EQCHECK_DIR)/release13/
