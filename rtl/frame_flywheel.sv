@@ -1,12 +1,14 @@
 module frame_flywheel #(
   parameter int COUNT_W = 21,
   parameter bit MARK_FIRST = 1'b1,
-  // 1: the registers are clocked on a tick or a clear only (ticks come seldom)
+  // 1: the registers are clocked only in the cycles that wake marks, a set of cycles that holds every tick and
+  // every clear and comes straight from registers
   parameter bit GATED = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               wake,
   input  logic               clear,
   input  logic               tick,
   input  logic               mark,
@@ -43,13 +45,13 @@ module frame_flywheel #(
 
   assign in_frame = (state == LOCKED);
 
-  // flywheel registers, clocked on a tick or a clear
+  // flywheel registers, clocked in the cycles that wake marks
   logic unit_clk;
 
   if (GATED) begin : gen_gate
     clock_gate u_unit_gate (
       .clk     (clk),
-      .en      (tick | clear),
+      .en      (wake),
       .test_en (scan_en),
       .gclk    (unit_clk)
     );

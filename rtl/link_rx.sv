@@ -152,12 +152,13 @@ module link_rx
     end
   end
 
-  // byte position state, k of message byte per lane for the next word; clocked by a valid word or a clear
+  // byte position state, k of message byte per lane for the next word; clocked by a valid word or a clear,
+  // which every detect and every active word needs, so that the gate's enable comes straight from registers
   logic align_clk;
 
   clock_gate u_align_gate (
     .clk     (clk),
-    .en      (link_clear | detect | active),
+    .en      (link_clear | word_valid),
     .test_en (scan_en),
     .gclk    (align_clk)
   );
@@ -255,6 +256,7 @@ module link_rx
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .wake          (link_clear | word_valid),
     .clear         (frame_clear),
     .tick          (tick),
     .mark          (mark),

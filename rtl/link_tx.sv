@@ -112,10 +112,11 @@ module link_tx
   logic [15:0] pattern;
   logic        record_clk;
 
-  // clocked through the first 16 cycles of each source frame
+  // clocked through the first 16 cycles of each source frame, and with each valid word of the source receiver,
+  // which every frame start comes with, so that the gate's enable comes straight from registers
   clock_gate u_record_gate (
     .clk     (clk),
-    .en      (rx_frame_start | ~record_index[4]),
+    .en      (rx_word_valid | ~record_index[4]),
     .test_en (scan_en),
     .gclk    (record_clk)
   );

@@ -273,6 +273,7 @@ module rp3mux
     .clk           (clk),
     .rst_n         (rst_core_n),
     .scan_en       (dft_scan_en),
+    .wake          (1'b1),
     .clear         (1'b0),
     .tick          (1'b1),
     .mark          (frm_sync_pin),
