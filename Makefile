@@ -71,6 +71,17 @@ power-report:
 	  --activity $(SIGNOFF_OUT)/full/activity/activity.tcl --netlist $(FINAL_NETLIST) --json build/power.json > build/power.txt
 	@head -20 build/power.txt
 
+# the data buffers of the routed layout by the repair that made them, with their slack, transitions and power
+.PHONY: buffer-report
+buffer-report: $(FINAL_DEF)
+	@test -f $(SIGNOFF_OUT)/full/power/instances.tsv || { echo "no power figures: run make signoff first"; exit 1; }
+	BUFFER_DB=$(FINAL_DEF) BUFFER_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" \
+	  BUFFER_SPEF=$(LAYOUT_RESULTS)/6_final.spef BUFFER_SDC=$(LAYOUT_RESULTS)/6_final.sdc BUFFER_LIBS="$(KIT_SLOW_LIBS)" \
+	  BUFFER_OUT=build/buffers.tsv openroad -no_init -threads $(THREADS) -exit $(LAYOUT_DIR)/buffer_report.tcl \
+	  > build/buffers.log 2>&1 || { tail -5 build/buffers.log; exit 1; }
+	$(PYTHON) $(LAYOUT_DIR)/buffer_report.py --buffers build/buffers.tsv --power $(SIGNOFF_OUT)/full/power/instances.tsv \
+	  --liberty $(KIT_CELL_LIB)_slow_1p08V_125C.lib | tee build/buffers.txt
+
 # supply feed points of sign-off from the routed DEF; the generated file is committed
 .PHONY: power-sources
 power-sources: $(FINAL_DEF) signoff/power_sources.py
