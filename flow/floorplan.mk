@@ -35,8 +35,10 @@ export ROW_HEIGHT = 3.78
 export CORE_STRAP_WIDTH = 1.6
 export CORE_STRAP_PITCH = 60.48
 
-# cells fill at most half of a 30 um strip along each map's side towards the band
-export MAP_SIDE_WIDTH = 30
+# cells fill at most half of a 60 um strip along each map's side towards the band. At 30 um the gearbox
+# of release 1.4, with the clock gates of its select and data words, still sent one vertical wire too many
+# past the downlink map's north-west corner at global route (1 gcell edge over by 1 track)
+export MAP_SIDE_WIDTH = 60
 export MAP_SIDE_DENSITY = 50
 
 # no cells for 10 um beyond the halo in front of the pin edges of the uplink buffers and the maps

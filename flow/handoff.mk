@@ -255,9 +255,9 @@ define failing_check
 endef
 
 # the checks must fail on an abstract without the pin frm_rx and on one whose pin frm_rx moved along its edge,
-# on a slow view whose input up_rx_valid lost its arcs and on one whose setup to up_rx_valid grew by 50 ps,
-# on slow parasitics with one net left at the typical capacitance, and on a functional SDC whose core output
-# budget grew by 50 ps
+# on a slow view whose input up_rx_valid lost its arcs and on one whose setup to frm_sync grew by 50 ps
+# (up_rx_valid now ends at a clock gate's latch, whose setup the model check leaves out), on slow parasitics
+# with one net left at the typical capacitance, and on a functional SDC whose core output budget grew by 50 ps
 HANDOFF_CASES = $(HANDOFF_WORK)/cases
 handoff-check-case: $(HANDOFF_DIR)/rp3mux.lef $(HANDOFF_DIR)/rp3mux_slow.lib $(HANDOFF_WORK)/rp3mux_views_slow_read.sdc \
     $(HANDOFF_DIR)/rp3mux.v $(HANDOFF_SPEFS) $(HANDOFF_WORK)/flat_slow.ports $(HANDOFF_WORK)/rp3mux_chip.v \
@@ -269,8 +269,8 @@ handoff-check-case: $(HANDOFF_DIR)/rp3mux.lef $(HANDOFF_DIR)/rp3mux_slow.lib $(H
 	$(call failing_check,$(call lef_check_run,$(HANDOFF_CASES)/moved_pin.lef,$(HANDOFF_CASES)/moved_pin),$(HANDOFF_CASES)/moved_pin,FAIL pin frm_rx has shapes)
 	$(PYTHON) $(PROJECT_DIR)/tests/cases/untimed_port.py $(HANDOFF_DIR)/rp3mux_slow.lib up_rx_valid $(HANDOFF_CASES)/untimed_port.lib
 	$(call failing_check,$(call lib_check_run,$(HANDOFF_CASES)/untimed_port.lib,$(HANDOFF_WORK)/rp3mux_views_slow_read.sdc,$(HANDOFF_CASES)/untimed_port),$(HANDOFF_CASES)/untimed_port,FAIL input up_rx_valid)
-	$(PYTHON) $(PROJECT_DIR)/tests/cases/shifted_arc.py $(HANDOFF_DIR)/rp3mux_slow.lib up_rx_valid setup_rising 0.05 $(HANDOFF_CASES)/shifted_arc.lib
-	$(call failing_check,$(call model_check_run,$(HANDOFF_CASES)/shifted_arc.lib,slow,$(HANDOFF_CASES)/shifted_arc),$(HANDOFF_CASES)/shifted_arc,FAIL input up_rx_valid: setup)
+	$(PYTHON) $(PROJECT_DIR)/tests/cases/shifted_arc.py $(HANDOFF_DIR)/rp3mux_slow.lib frm_sync setup_rising 0.05 $(HANDOFF_CASES)/shifted_arc.lib
+	$(call failing_check,$(call model_check_run,$(HANDOFF_CASES)/shifted_arc.lib,slow,$(HANDOFF_CASES)/shifted_arc),$(HANDOFF_CASES)/shifted_arc,FAIL input frm_sync: setup)
 	$(PYTHON) $(PROJECT_DIR)/tests/cases/unscaled_net.py $(HANDOFF_DIR)/rp3mux_slow.spef $(HANDOFF_DIR)/rp3mux_typical.spef clk $(HANDOFF_CASES)/unscaled_net.spef
 	$(call failing_check,$(call spef_check_run,slow,$(HANDOFF_CASES)/unscaled_net.spef,unscaled_net.spef),$(HANDOFF_CASES)/unscaled_net,FAIL slow: the capacitance of net clk)
 	$(PYTHON) $(PROJECT_DIR)/tests/cases/shifted_budget.py $(HANDOFF_DIR)/rp3mux_func_slow.sdc set_output_delay -max 0.05 $(HANDOFF_CASES)/rp3mux_func_slow.sdc

@@ -3,17 +3,17 @@
 # sign-off's factor at the slow corner, and serves every corner, since the router's global-route estimate
 # leaves its own routes when the corners differ. Each line ends with its factors on the rules' (layers)
 # and the LEF's (vias) resistance and on the capacitance of the platform's setRC.tcl. The layers'
-# capacitance is the fit of all nets scaled for the slack of the 200 worst setup ends (Metal2 x0.87, Metal3 x0.92, Metal4 x1.00, Metal5 x1.00).
+# capacitance is the fit of all nets scaled for the slack of the 200 worst setup ends (Metal2 x0.86, Metal3 x0.92, Metal4 x1.00, Metal5 x1.00).
 set_layer_rc -layer Metal1 -resistance 6.87500E-04 -capacitance 1.12000E-10 ;# R x1.000, C x1.000
-set_layer_rc -layer Metal2 -resistance 4.40000E-04 -capacitance 1.34552E-04 ;# R x1.000, C x0.710
-set_layer_rc -layer Metal3 -resistance 4.40000E-04 -capacitance 1.63233E-04 ;# R x1.000, C x0.797
-set_layer_rc -layer Metal4 -resistance 4.40000E-04 -capacitance 1.50735E-04 ;# R x1.000, C x0.809
-set_layer_rc -layer Metal5 -resistance 4.40000E-04 -capacitance 1.67707E-04 ;# R x1.000, C x1.746
-set_layer_rc -via Via1 -resistance 1.72320E-02 ;# R x0.862
-set_layer_rc -via Via2 -resistance 1.72320E-02 ;# R x0.862
-set_layer_rc -via Via3 -resistance 1.72320E-02 ;# R x0.862
-set_layer_rc -via Via4 -resistance 1.72320E-02 ;# R x0.862
-set_layer_rc -via TopVia1 -resistance 3.44640E-03 ;# R x0.862
-set_layer_rc -via TopVia2 -resistance 1.89552E-03 ;# R x0.862
-set_wire_rc -signal -h_resistance 4.40000E-04 -h_capacitance 1.80654E-04 -v_resistance 4.40000E-04 -v_capacitance 1.56804E-04
-set_wire_rc -clock -h_resistance 4.40000E-04 -h_capacitance 1.80654E-04 -v_resistance 4.40000E-04 -v_capacitance 1.56804E-04
+set_layer_rc -layer Metal2 -resistance 4.40000E-04 -capacitance 1.28153E-04 ;# R x1.000, C x0.677
+set_layer_rc -layer Metal3 -resistance 4.40000E-04 -capacitance 1.59599E-04 ;# R x1.000, C x0.779
+set_layer_rc -layer Metal4 -resistance 4.40000E-04 -capacitance 1.61929E-04 ;# R x1.000, C x0.869
+set_layer_rc -layer Metal5 -resistance 4.40000E-04 -capacitance 1.75491E-04 ;# R x1.000, C x1.827
+set_layer_rc -via Via1 -resistance 1.70834E-02 ;# R x0.854
+set_layer_rc -via Via2 -resistance 1.70834E-02 ;# R x0.854
+set_layer_rc -via Via3 -resistance 1.70834E-02 ;# R x0.854
+set_layer_rc -via Via4 -resistance 1.70834E-02 ;# R x0.854
+set_layer_rc -via TopVia1 -resistance 3.41669E-03 ;# R x0.854
+set_layer_rc -via TopVia2 -resistance 1.87918E-03 ;# R x0.854
+set_wire_rc -signal -h_resistance 4.40000E-04 -h_capacitance 1.83800E-04 -v_resistance 4.40000E-04 -v_capacitance 1.61225E-04
+set_wire_rc -clock -h_resistance 4.40000E-04 -h_capacitance 1.83800E-04 -v_resistance 4.40000E-04 -v_capacitance 1.61225E-04

@@ -161,6 +161,8 @@ def main():
         return unit
 
     def kind_of(name, cell):
+        if name.startswith("spare_"):
+            return "spare cells"
         if cell.startswith("RM_"):
             return "macro"
         if name in gate_of:
@@ -225,7 +227,7 @@ def main():
     gate_flops = defaultdict(list)
     unannotated = 0
     for name, cell in cells.items():
-        if not SEQUENTIAL.match(cell) or name not in power:
+        if not SEQUENTIAL.match(cell) or name not in power or name.startswith("spare_"):
             continue
         clk_key, q_key = f"{name}.CLK", f"{name}.Q"
         if clk_key not in activity or q_key not in activity:
