@@ -121,6 +121,11 @@ puts $channel [join {name master class slack_ns in_slew_ns out_slew_ns load_pf f
 set unconnected 0
 foreach cell $buffers {
   set name [get_full_name $cell]
+  # spare cells drive nothing and are not data buffers
+  if {[string match spare_* $name]} {
+    incr unconnected
+    continue
+  }
   set master [get_property $cell ref_name]
   set input [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
   set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
