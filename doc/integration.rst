@@ -1,21 +1,21 @@
 Integration notes
 =================
 
-rp3mux is one flat hard block of 2939.52 x 1239.84 um with eight SRAM macros (run 014). It is placed once per chip
+rp3mux is one flat hard block of 2939.52 x 1239.84 um with eight SRAM macros. It is placed once per chip
 without rotation or mirroring (R0), with the upstream link PCS to the west, the downstream link PCS to the east and
 the digital front end to the north. Test, BIST, frame strobe and reset pins are on the south edge. The chip provides
 the two clocks, the two resets, the supply straps on TopMetal2 and the connections below.
 
-These notes are those of release 1.3, the routed layout of release 1.1 (run 014, design commit 44bce15) changed by
-the ECO of run 017, which added the ``REVISION`` register and the spare cells and left the outline, pins, macros,
-supply grid, every cell of release 1.1 in its place and the clock tree as they were. Release 1.3 supersedes
-release 1.2 (run 015). Layout figures that the ECO left unchanged come from run 014, and each figure names its
-run.
+These notes are those of release 1.4, a new layout of the whole block (run 019, design commit 955f62e). Its RTL has
+release 1.3's function, holds the ``REVISION`` register itself and adds 28 clock gates, and the layout keeps release
+1.1's outline, edges, pins, macro places and floorplan. Release 1.4 supersedes releases 1.2 and 1.3, which
+were release 1.1's routed layout (run 014) changed by an ECO (runs 015 and 017). Figures that the new layout left
+unchanged keep the run that measured them and say that they hold for release 1.4, and each figure names its run.
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline (run 014, as in run 013)
+.. list-table:: Outline (run 014, the same in release 1.4's layout, run 019)
    :header-rows: 1
    :widths: 30 70
 
@@ -41,7 +41,8 @@ Pins
 
 Positions are pin centres along the edge, in um from the south end (west and east edges) or from the west end (south
 and north edges). The bits of a bus are placed in index order, bit 0 nearest that end, about 8.22 um apart on the west
-and east edges and 9.54 um apart on the north edge. All positions are from run 014 and the same as in run 013.
+and east edges and 9.54 um apart on the north edge. All positions are from run 014 and hold for release 1.4, which
+places its pins with release 1.1's floorplan.
 
 .. list-table:: West edge, Metal3 (upstream link PCS)
    :header-rows: 1
@@ -295,7 +296,7 @@ asynchronously. In scan shift the same budgets apply within the 40 ns period.
 Clocks
 ------
 
-.. list-table:: Clocks (arrival figures from run 014)
+.. list-table:: Clocks (arrival figures from run 019)
    :header-rows: 1
    :widths: 14 22 30 34
 
@@ -306,11 +307,11 @@ Clocks
    * - ``clk``
      - 122.88 MHz (8.138 ns)
      - recovered from the upstream link by the upstream PCS
-     - 1.73 / 1.11 / 0.76
+     - 1.83 / 1.20 / 0.83
    * - ``dn_rx_clk``
      - 122.88 MHz, asynchronous to ``clk``
      - receive clock of the downstream PCS
-     - 0.88 / 0.55 / 0.37
+     - 0.93 / 0.58 / 0.39
 
 ``clk`` clocks the whole core: the upstream receive and transmit interfaces, the downstream transmit interface, the
 local ports and every south pin except the scan pins of chain 7. Both PCS transmitters therefore take their words on the
@@ -318,9 +319,64 @@ recovered clock. ``dn_rx_clk`` clocks only the ``dn_rx_*`` input register, the w
 chain 7. It must stay within the link's frequency tolerance of ``clk``. The only crossing between the two clocks is
 the receive FIFO inside the block, and no port path runs from one clock to the other.
 
-Sign-off measured a clock skew of 0.23 ns at slow and kept the port registers within 0.13 ns of the mean arrival
-(run 014). The timing models include the insertion delay in their arcs, so the chip times its paths to the block
-against the models with its own clock uncertainty.
+Sign-off measured a clock skew of 0.148 ns at slow (release 1.1: 0.233 ns, run 014) and kept the port registers
+within 0.078 ns (``clk``) and 0.021 ns (``dn_rx_clk``) of the mean arrival at slow (run 019). The timing models
+include the insertion delay in their arcs, so the chip times its paths to the block against the models with its own
+clock uncertainty.
+
+The block gates its own clocks. Its RTL holds 157 clock gates, each a latch (``sg13g2_dllrq_1``) that is open while
+the clock is low and an AND, with ``dft_scan_en`` as the test enable, so that scan shifts through every gated
+register. The clock tree step makes no copies of a gate, and each gate drives a tree of its own. In release 1.4, 8,806
+of the 9,546 flip-flops are behind a gate, 1,573 tree cells are behind gates and the free ``clk`` tree has 241 cells
+(``make power-report`` on the recording run, run 019). Sign-off gives 7.68 mW of clock power on the workload
+(run 019).
+
+Release 1.1 had 129 gates. Release 1.4 adds the 28 below, on registers that load in few of the cycles (run 018
+ranks them). Names are relative to the top, and a gate listed for both links or both directions stands once in
+each unit.
+
+.. list-table:: Clock gates added in release 1.4
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Gate
+     - Registers
+     - Open on
+   * - ``u_cfg.u_regs_gate``
+     - configuration registers
+     - a register write
+   * - ``u_cfg.u_valid_gate``, ``u_drops_gate``, ``u_discards_gate``, ``u_errors_gate``
+     - ``MAP_VALID`` and the three error counters
+     - a register write or a count (for ``MAP_VALID``, the self-test's end)
+   * - ``u_mbist.u_sequencer_gate``
+     - self-test sequencer
+     - a running test, its start or its end
+   * - ``u_up_rx.u_in_gate``, ``u_dn_rx.u_in_gate``
+     - input words of the receivers
+     - a valid input word
+   * - ``u_up_rx`` and ``u_dn_rx``: ``u_align_gate``, ``u_flywheel.gen_gate.u_unit_gate``
+     - alignment state, frame flywheel
+     - a valid word or a clear
+   * - ``u_dn_cdc.u_held_gate``
+     - input word of the receive FIFO
+     - ``dn_rx_valid``
+   * - ``u_up_tx`` and ``u_dn_tx``: ``u_start_gate``, ``u_lane_gate``
+     - frame start count, comma lane
+     - a frame strobe or a pending start, a lane taken up
+   * - ``u_up_tx`` and ``u_dn_tx``: ``u_select_gate``, ``u_gear_gate``
+     - lane selects, gearbox word
+     - a valid stage, a valid select
+   * - ``u_dn_tx.u_record_gate``
+     - record registers
+     - a valid word of the source receiver, and the first 16 cycles of each source frame
+   * - ``u_dl_sched.u_index_gate``, ``u_ul_sched.u_index_gate``
+     - map index of the schedulers
+     - a slot or frame start
+   * - ``u_dl_buf`` and ``u_ul_buf``: ``u_watch_gate``, ``u_clear_gate``
+     - watch and clear registers of the forwarding buffers
+     - a write, a watch or a clear, and the self-test
+
+``u_up_tx`` has no record gate, because synthesis removes its record registers, which nothing reads.
 
 Resets
 ------
@@ -387,7 +443,10 @@ Neither transmit interface has a ready input, so each PCS transmitter must take 
 which it is offered. When both links run at the same rate, ``dn_tx`` repeats the valid pattern that the upstream
 receiver saw. Otherwise a transmitter sends valid words in the cycles 0, 2, 3, 5 and 6 of every 8 (6.144 Gbps) or
 0, 3, 6, 9 and 12 of every 16 (3.072 Gbps), counted from its frame start. Cycles without a valid word have ``valid``,
-``data`` and ``k`` all zero.
+``data`` and ``k`` all zero. From release 1.4 the transmitters' output registers load the zero word themselves
+(``tx_data`` and ``tx_k`` take the gearbox word only with ``gear_valid``), where release 1.3 zeroed it in the idle
+select. The ports behave as before: ``make release13-equiv`` proves the synthesized netlist equal to release 1.3's RTL,
+with its ``REVISION`` at the same value, from reset.
 
 Frame strobes and strap
 -----------------------
@@ -449,7 +508,7 @@ Metal1 rails reach every TopMetal1 strap of their net through via stacks. Metal5
 the middle of the rows, a VDD and VSS pair every 60.48 um, and are tied to the TopMetal1 straps only. Each macro has
 Metal5 straps of its own across its supply pins.
 
-.. list-table:: Supply pins (run 014, as in run 013)
+.. list-table:: Supply pins (run 014, the same in release 1.4's layout)
    :header-rows: 1
    :widths: 10 24 10 10 26 20
 
@@ -482,11 +541,37 @@ The chip must run TopMetal2 straps over the block as follows:
 
 The block holds no TopMetal2, so the chip's straps and fill must also meet the TopMetal2 density rule over it.
 
+Sign-off gives the power of the held bench's ``workload`` run in the functional mode at the typical corner
+(1.20 V), as in every release.
+
+.. list-table:: Power on the workload, typical corner
+   :header-rows: 1
+
+   * - Release
+     - Layout
+     - Power (mW)
+     - Run
+   * - 1.1
+     - release 1.1's (run 014)
+     - 52.44
+     - 018
+   * - 1.3
+     - release 1.1's, changed by an ECO
+     - 52.45
+     - 017
+   * - 1.4
+     - new, from release 1.4's RTL
+     - 43.57
+     - 019
+
+The saving comes from the clock tree, which now stops at each clock gate, and from the gates that release 1.4
+adds (run 019).
+
 The specification's static IR-drop limit is 3% of the supply on each rail. The chip's drop from its supply pads to the
 crossings and the block's drop from the crossings to its cells add, so the limit is shared out. The block takes 0.5%
 of each rail, and the chip keeps 2.5% for its grid from the pads to the crossings.
 
-.. list-table:: Static IR drop of the block (run 014)
+.. list-table:: Static IR drop of the block (run 019)
    :header-rows: 1
 
    * - Rail
@@ -495,23 +580,25 @@ of each rail, and the chip keeps 2.5% for its grid from the pads to the crossing
      - Left to the chip
      - Limit
    * - ``VDD``
-     - 0.089% (1.07 mV)
+     - 0.058% (0.694 mV)
      - 0.5%
      - 2.5%
      - 3%
    * - ``VSS``
-     - 0.095% (1.14 mV)
+     - 0.091% (1.10 mV)
      - 0.5%
      - 2.5%
      - 3%
 
 Sign-off fed each rail at the crossings of its TopMetal1 straps with TopMetal2 straps 200 um apart, starting 100 um
-from the south end of each strap (228 VDD and 234 VSS points), at the typical corner (1.20 V) with the power of the
-workload, 52.4 mW.
+from the south end of each strap (228 VDD and 234 VSS points, ``signoff/power_sources.toml``), at the typical corner
+(1.20 V) with the power of the workload, 43.57 mW (run 019). Release 1.1's layout gave 0.089% on VDD and 0.095% on
+VSS with 52.4 mW at the same points (run 014).
 
 The strap width follows from the drop along a strap, which falls in the chip's share. The estimate below uses the
-power of run 014 and the kit's TopMetal2 sheet resistance, with the current of each rail shared evenly by its straps
-and drawn evenly along them.
+power of run 019 and the kit's TopMetal2 sheet resistance, with the current of each rail shared evenly by its straps
+and drawn evenly along them. A strap of resistance R that carries a current I drawn evenly along it drops I R / 8 at
+its middle when fed at both ends, and I R / 2 at its far end when fed at one end.
 
 .. list-table:: TopMetal2 strap across the block (estimate)
    :header-rows: 1
@@ -519,20 +606,23 @@ and drawn evenly along them.
 
    * - Item
      - Value
-   * - Current of one rail, 52.4 mW at 1.20 V (run 014)
-     - 43.7 mA
+   * - Current of one rail, 43.57 mW / 1.20 V (run 019)
+     - 36.3 mA
    * - Straps of one rail over the block, 200 um apart
      - 6
-   * - Current of one strap
-     - 7.3 mA
+   * - Current of one strap, 36.3 mA / 6
+     - 6.05 mA
    * - Length and sheet resistance
      - 2940 um, 0.0145 ohm/sq
-   * - Drop along a 10 um strap, fed at both ends
-     - 3.9 mV (0.32%)
-   * - Drop along a 10 um strap, fed at one end
-     - 15.5 mV (1.29%)
+   * - Resistance of a 10 um strap, 0.0145 ohm/sq x 2940 um / 10 um
+     - 4.26 ohm
+   * - Drop along a 10 um strap, fed at both ends, 6.05 mA x 4.26 ohm / 8
+     - 3.2 mV (0.27% of 1.20 V)
+   * - Drop along a 10 um strap, fed at one end, 6.05 mA x 4.26 ohm / 2
+     - 12.9 mV (1.07% of 1.20 V)
 
-A strap fed at one end alone would take half of the chip's share inside the block, so both ends must be fed.
+A strap fed at one end alone would take over 40% of the chip's 2.5% share inside the block, so both ends must be
+fed.
 
 Test
 ----
@@ -561,9 +651,9 @@ functional operation, BIST included. The timing models hold ``dft_test_mode`` at
      - both at 25 MHz from their own pins
 
 ``dft_test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``dn_rx_rst_n`` reach the flip-flops directly
-and must be held high while shifting. ``dft_scan_en`` opens every clock gate.
+and must be held high while shifting. ``dft_scan_en`` opens every clock gate (157 in release 1.4).
 
-.. list-table:: Scan chains, counted in the routed netlist of run 014 (as in run 013)
+.. list-table:: Scan chains, counted in the routed netlist of run 019 (as in run 014)
    :header-rows: 1
 
    * - Chain
@@ -655,61 +745,32 @@ local queues are not read and control accesses to the maps are ignored. Received
 Revision register
 -----------------
 
-From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0103`` for release 1.3
-(``16'h0102`` for release 1.2), with the major number in bits 15 to 8 and the minor number in bits 7 to 0. It is
-read only, and a write to it is ignored. Release 1.1 reads zero at index 15, so software tells the releases apart by
-this read (``doc/interface.rst``).
+From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0104`` for release 1.4
+(``16'h0103`` for release 1.3, ``16'h0102`` for release 1.2), with the major number in bits 15 to 8 and the minor
+number in bits 7 to 0. It is read only, and a write to it is ignored. Release 1.1 reads zero at index 15, so software
+tells the releases apart by this read (``doc/interface.rst``).
 
-Each of the 16 bits comes from a tie cell of its own, ``u_cfg.gen_revision[N].gen_tie.u_tie``. Beside each stands a
-spare tie cell of the other value, ``spare_revision_N``, with its output open, so that a later revision can change
-any bit in metal alone.
+Each of the 16 bits comes from a tie cell of its own in the RTL, ``u_cfg.gen_revision[N].gen_tie.u_tie``, which
+synthesis and the layout keep, and the register read logic takes the bits as signals. Beside each stands a spare
+tie cell of the other value, ``spare_revision_N``, with its output open, so that a later revision can change any bit
+in metal alone. In release 1.3 the same register was a patch of 127 cells on release 1.1's routed layout (run 017),
+and release 1.4 has it in its RTL instead.
 
-Release 1.3 adds the register by a patch of 127 cells (``flow/eco_revision.tcl``) at the data inputs of the two
-response entries, whose other logic is release 1.1's. Release 1.1's read logic gives zero on a read of index 15 of
-space 0, so each data bit takes its old value ORed with its revision bit while such a read is captured into the
-entry and no map read fills it. Synthesis ends every data input in an ``sg13g2_o21ai_1``, and the patch ANDs the
-inverted term into its ``B1`` input, or into both ``A1`` and ``A2`` where ``B1`` is the critical input, so that
-the release's critical paths keep their wires.
-
-.. list-table:: Cells of the patch (run 017)
-   :header-rows: 1
-   :widths: 42 18 40
-
-   * - Cells
-     - Count
-     - Function
-   * - ``u_cfg.gen_revision[N].gen_tie.u_tie``
-     - 16
-     - the revision bits
-   * - ``eco13_tap_*`` (``sg13g2_buf_1``, two of them sized to ``sg13g2_buf_2`` by repair)
-     - 23
-     - taps of ``cmd_index``, ``cmd_space``, ``resp_read_ptr``, ``resp_ready_flags`` and the maps' ``cfg_rvalid``,
-       placed against their registers
-   * - ``eco13_index_*``, ``eco13_space_regs``
-     - 6
-     - decode of space 0, index 15
-   * - ``eco13_map_rvalid``, ``eco13_head_ready``, ``eco13_fill_ptr``, ``eco13_fill_n0``, ``eco13_fill_n1``
-     - 5
-     - the entry that a map read fills
-   * - ``eco13_select0_0`` to ``eco13_select1_1``
-     - 4
-     - the read captured by each entry, one cell for each byte
-   * - ``eco13_term0_0`` to ``eco13_term1_15``
-     - 32
-     - each bit's term
-   * - ``eco13_gate0_N_B1``, ``_A1``, ``_A2`` and the same for entry 1
-     - 41
-     - the term ANDed into the inputs of each data input's gate (23 bits on ``B1``, 9 on ``A1`` and ``A2``)
+The next metal-only change takes ``16'h0105``, the next number not released. The metal-only round of run 017 gave
+``16'h0104`` to a copy of release 1.3 that was never released, and release 1.4 is the only release that reads
+``16'h0104``.
 
 Spare cells
 -----------
 
-Release 1.3 carries spare cells for fixes in metal. They were placed by the ECO stage in the free sites of the core,
-in groups of the kinds that the block's own logic uses most, and spread by the density of its logic. Every input is
-tied low by a tie cell of the group, and every output is open. The spare flip-flops are in no scan chain and off the
-clock tree, since their clock pins are tied as well.
+Release 1.4 carries spare cells for fixes in metal. The main flow places them once the clock tree stands, before
+global route (``flow/spares.tcl``), in groups of the kinds that the block's own logic uses most, spread by the
+density of its logic. Every input is tied low by one of the three tie cells of its group, and every output is open.
+The spare flip-flops are in no scan chain and off the clock tree, since their clock pins are tied as well. The spare
+cells and their tie nets are kept under ``dont_touch``, so that the repairs after global route neither merge the tie
+cells nor remove the open cells.
 
-.. list-table:: Spare cells (run 017)
+.. list-table:: Spare cells (``make layout-check``, run 019)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -718,25 +779,28 @@ clock tree, since their clock pins are tied as well.
      - Names
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_a21oi_1``,
        ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
-     - 52 each
+     - 51 each
      - ``spare_X_Y_N_nand2``, ``_nor2``, ``_inv``, ``_buf``, ``_aoi21``, ``_oai21``, ``_mux2``
    * - ``sg13g2_dfrbpq_1`` (flip-flop with reset)
-     - 52
+     - 51
      - ``spare_X_Y_N_dff``
    * - ``sg13g2_tielo`` holding the groups' inputs low
-     - 156
+     - 153
      - ``spare_X_Y_N_tie_a`` to ``_tie_c``
-   * - ``sg13g2_tiehi`` or ``sg13g2_tielo`` beside each revision bit
+   * - ``sg13g2_tiehi`` (14) or ``sg13g2_tielo`` (2) beside each revision bit
      - 16
      - ``spare_revision_N``
+   * - all
+     - 577
+     -
 
-The 416 spare logic cells are 1% of the 41,735 logic cells of the patched layout (fill, taps and tie cells aside).
-The core is divided into 8 by 4 bins of 365 x 304 um, numbered from the south-west corner, and each bin holds groups
-in proportion to its logic cells, centred on their centre of gravity. ``X`` and ``Y`` in a name give the bin, and
-``N`` the group in it. The bins over the macros and the channels hold few groups or none, and the band between the
-buffer rows holds most of them.
+The 408 spare logic cells are 1% of the 40,494 logic cells that stand before global route (fill, taps and tie cells
+aside). The core is divided into 8 by 4 bins of 365 x 304 um, numbered from the south-west corner, and each bin
+holds groups in proportion to its logic cells, centred on their centre of gravity. ``X`` and ``Y`` in a name give
+the bin, and ``N`` the group in it. The bins over the macros and the channels hold few groups or none, and the band
+between the buffer rows holds most of them.
 
-.. list-table:: Spare groups by bin (run 017, as in run 015)
+.. list-table:: Spare groups by bin (run 019)
    :header-rows: 1
 
    * - Row
@@ -749,18 +813,18 @@ buffer rows holds most of them.
      - 6
      - 7
    * - Y = 3 (north)
-     - 1
      - 0
      - 0
+     - 0
      - 1
-     - 1
+     - 0
      - 1
      - 0
      - 2
    * - Y = 2
-     - 1
-     - 1
      - 2
+     - 1
+     - 3
      - 3
      - 4
      - 3
@@ -771,7 +835,7 @@ buffer rows holds most of them.
      - 3
      - 4
      - 4
-     - 4
+     - 3
      - 3
      - 2
      - 1
@@ -785,9 +849,9 @@ buffer rows holds most of them.
      - 0
      - 0
 
-``doc/eco.png`` shows the cells of the ECO over the placement: the patch in green and the spare groups in yellow.
-The revision's tie cells are marked as well, but are too small to show at that scale; they lie among the green
-cells beside the response registers. The green cells apart from them are the taps at their registers.
+``doc/eco.png`` shows the spare groups in yellow over release 1.4's placement (``make eco-picture``). The revision's
+own tie cells are marked in green and show only as a few dots in the middle of the band, with their spare tie cells
+beside them.
 
 Changes in metal
 ----------------
@@ -795,19 +859,27 @@ Changes in metal
 A fix that the spare cells can make is made in metal alone, on the routed database of the release, as a scripted
 stage of its own:
 
-#. The change is written as a patch of the RTL in ``eco/``, and the patched RTL is synthesized, so that the
+#. The change is written as a patch of the RTL and of the reference model in ``eco/``, which is applied to a copy of
+   the design. The copy is synthesized with the release's script, constraints and cell lists, so that the
    equivalence checks have a reference.
-#. A script on the routed database reconnects the pins that the fix needs to spare cells near the changed logic
-   (``flow/eco_metal.tcl`` moves revision bits), and destroys the wires of each net whose pins changed.
+#. A script on the routed database reconnects the pins that the fix needs to spare cells near the changed logic,
+   and destroys the wires of each net whose pins changed. ``flow/eco_metal.tcl`` moves revision bits: each bit whose
+   value changes hands its loads from its own tie cell to the spare tie cell beside it, and ``dont_touch`` is lifted
+   for the move and set again after it.
 #. The nets are routed again incrementally (global route, then detailed route) on Metal1 to Metal5. No cell is
    added, removed, resized or moved, and no antenna diode may be inserted, so an antenna violation fails the stage.
-#. The stock flow's final steps write the netlist, DEF, parasitics and GDS of a flow variant of its own.
-#. Sign-off runs with ``[frozen]`` keeping ``base_layers`` (the same cells in the same places, fill included),
-   ports, pins, pin order, outline, placement and the clock tree, and ``make eco-metal-layers`` lists the GDS
-   layers that changed, which must be metal and vias alone.
+#. The flow's final steps write the netlist, DEF, parasitics and GDS of a flow variant of its own.
+#. Sign-off runs with a configuration of its own, whose ``[frozen]`` table keeps ``base_layers`` (the same cells in
+   the same places, fill included), ports, pins, pin order, outline, placement and the clock tree of the release's
+   routed DEF. Its goals allow one cell added and one removed for a revision bit (the spare tie cell that joins the
+   logic and the tie cell that leaves it, both where they stand), none resized or moved, and at most two nets routed
+   again. ``make eco-metal-layers`` lists the GDS layers that changed, which must be metal and vias alone.
 
-``make metal-round`` runs this once on release 1.3 and moves ``REVISION`` to ``16'h0104`` (run 017), which moves
-bits 0, 1 and 2. It is a demonstration, not a release: the chip receives release 1.3.
+``make metal-round`` runs this on release 1.4's routed database with ``eco/metal_1_5/1_value.patch``, which sets
+``REVISION`` to ``16'h0105``. Only bit 0 changes, and its loads move from its own ``sg13g2_tielo`` to
+``spare_revision_0``, a ``sg13g2_tiehi``. The round is signed off with ``signoff/rp3mux_metal15.toml``, and its
+figures are in run 019. The round tries the procedure on this release and is not a release: the chip receives
+release 1.4.
 
 Metal fill
 ----------
@@ -881,25 +953,27 @@ short KLayout script, which agreed with every window that the deck reported.
      - 25 to 70%
      - TM2.c
 
-Release 1.3 adds 715 cells and their wires to the same layout. On its GDS the density rules break exactly as on
-release 1.1's, the same 12 rules with the same 92 markers (``make eco-drc-density``, run 017); the table was not
-measured again layer by layer.
+Release 1.3 added 715 cells and their wires to release 1.1's layout, and its GDS broke the same 12 rules with the
+same 92 markers (run 017). Release 1.4 is a new layout, and the table above, which shows release 1.1's, was not
+measured again layer by layer. On release 1.4's GDS, ``make drc-density`` breaks the same 12 rules with 92 markers
+(run 019): the global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (one marker each) and
+the 800 x 800 um coverage of Metal2 to Metal5 (21 windows each).
 
 Who fills
 ~~~~~~~~~
 
 The chip fills Activ, GatPoly and Metal1 to TopMetal2 inside the block's outline, on the merged GDS, with the rest of
 the die. The abstract's obstructions are for the chip's placement and routing and do not stop a fill step that works
-on the GDS. Every window of Metal2 to Metal5 lies wholly inside the block and is under 25%, so fill outside the
-outline can't mend them.
+on the GDS. Every window of Metal2 to Metal5 lies wholly inside the block and was under 25% on release 1.1's GDS, so
+fill outside the outline can't mend them.
 
-The kit's filler at its default spacings is not enough inside the block: on a copy of the GDS it left Metal1 to
-Metal5 at 24.6 to 29.3% and 65 windows of Metal2 to Metal5 under 25%. ``flow/fill_rules.json`` gives OpenROAD's
-``density_fill`` shapes of up to 5 um, 0.42 um from drawn metal and 1 um inside the outline, and reaches 37 to 40%
-on Metal1 to Metal5 with every window at 32.8% or more, and 29.9% on TopMetal1. The chip's fill inside the outline
-must reach at least the density of these rules, and at most that of the densest fill below, to stay within the
-timing estimate. Fill on Activ was not tried here: the kit's filler had not finished Activ and GatPoly on the block
-after 17 minutes and 14 GB.
+The kit's filler at its default spacings is not enough inside the block: on a copy of release 1.1's GDS it left
+Metal1 to Metal5 at 24.6 to 29.3% and 65 windows of Metal2 to Metal5 under 25%. ``flow/fill_rules.json`` gives
+OpenROAD's ``density_fill`` shapes of up to 5 um, 0.42 um from drawn metal and 1 um inside the outline, and reaches
+37 to 40% on Metal1 to Metal5 with every window at 32.8% or more, and 29.9% on TopMetal1. The chip's fill inside
+the outline must reach at least the density of these rules, and at most that of the densest fill below, to stay
+within the timing estimate. Fill on Activ was not tried here: the kit's filler had not finished Activ and GatPoly on
+the block after 17 minutes and 14 GB.
 
 Timing with fill
 ~~~~~~~~~~~~~~~~
@@ -950,13 +1024,19 @@ and capture clocks alike: of 20,293 hold ends, 2,880 lose more than 1 ps with th
 at most 28 ps, and each of those that lose more than 10 ps starts from at least +0.095 ns. The output arcs of the
 timing models lengthen by up to 0.17 ns at slow with fill.
 
+The estimate was not made again on release 1.4's layout. Without fill, its sign-off gives a worst flip-flop setup
+slack of +1.053 ns (``u_dn_rx.seq_next[38]``) and a recovery slack of +0.570 ns at slow, and a hold slack of
++0.078 ns at fast (``up_rx_k[3]`` to ``u_up_rx.word_k[3]``) (run 019), against +0.924, +0.427 and +0.048 ns for
+release 1.1 in the table above. In the shift mode the worst setup slack is +14.175 ns at slow, and the worst hold
+slack is that of the functional mode.
+
 Keep-outs
 ---------
 
 The whole outline is a keep-out for the chip's cells and for its wiring on Metal1 to TopMetal1. Only TopMetal2 may
 cross the block. Inside, the layout keeps the regions below clear of standard cells.
 
-.. list-table:: Macros (run 014)
+.. list-table:: Macros (run 014, at the same places in release 1.4's layout)
    :header-rows: 1
    :widths: 22 30 12 36
 
@@ -1002,9 +1082,11 @@ that their Metal2 and Metal4 tracks are left to the north-south buses. Hard bloc
 that no repair buffer is placed there, and keep the rows in front of the pin edges of the uplink buffers and the maps
 free for 10 um beyond the halo, rounded out to a whole row, for the pins' escapes; in front of a map they reach 30 um
 past each end of its halo, so that no cell stands diagonal to the map's corners. Beside the inner side of each map,
-cells may fill at most half of a 30 um strip, so that the transmitters' gearboxes, which gather there, spread out.
+cells may fill at most half of a 60 um strip, so that the transmitters' gearboxes, which gather there, spread out.
+Release 1.4 widened the strip from 30 um, because its gearboxes with their new clock gates still sent one vertical
+wire too many past the downlink map's north-west corner at global route (run 019).
 
-.. list-table:: Placement blockages (run 014)
+.. list-table:: Placement blockages (run 019; the same as in run 014 but for the map sides)
    :header-rows: 1
    :widths: 34 12 54
 
@@ -1029,25 +1111,20 @@ cells may fill at most half of a 30 um strip, so that the transmitters' gearboxe
      - 2289.92, 590.68 to 2786.56, 601.02
    * - east of ``ul_map``
      - 50% density
-     - 619.60, 609.92 to 649.60, 821.26
+     - 619.60, 609.92 to 679.60, 821.26
    * - west of ``dl_map``
      - 50% density
-     - 2289.92, 379.34 to 2319.92, 590.68
+     - 2259.92, 379.34 to 2319.92, 590.68
 
 Hand-off views
 --------------
 
-Release 1.3's views are those of the ECO's routed database: ``make eco-handoff`` runs the same rules on the ECO's
-layout and writes them into ``build/handoff_eco``, where all 14 read-backs passed (run 017). The parasitics there
-cover 43,649 nets (575.3 pF at typical), and each corner's timing model stays within 4.7 ps of flat timing at every
-port. The figures below are those of release 1.1 unless they name run 017.
-
 ``make handoff`` writes the views of the routed block into ``build/handoff``. It reads the layout where the flow left
 it in ``build/flow`` and never rebuilds it. Up to four sessions run at once, each on one thread; the views took
-3 min 52 s from an empty folder for the routed block of run 013. The read-backs below are those of the final layout
-of run 014, whose views were written beside its whole sign-off run. ``MANIFEST.txt``
-names the commit, the stage databases of the layout and each file with its SHA-256 checksum, and ends with the verdict
-of each read-back.
+3 min 52 s from an empty folder for the routed block of run 013. Release 1.4's views are those of its routed
+database (run 019), and its read-backs are those of ``make handoff`` on it, whose results are in run 019. The
+figures below that name run 014 are those of release 1.1's layout. ``MANIFEST.txt`` names the commit, the stage
+databases of the layout and each file with its SHA-256 checksum, and ends with the verdict of each read-back.
 
 .. list-table::
    :header-rows: 1
@@ -1109,8 +1186,9 @@ Parasitics
 One OpenROAD extraction of the routed DEF with the platform's ``rcx_patterns.rules``, the rules that sign-off reads,
 gives all three corners. ``adjust_rc`` scales the ground and coupling capacitance by the corner's factor and leaves
 the resistance nominal, as sign-off's own parasitics do. The factors are in the values, and every file keeps
-``*C_UNIT 1 PF``. The wire capacitance is 572.43 pF at typical, 641.13 pF at slow and 503.74 pF at fast (run 014),
-and each corner's file matches typical times the corner's factor within 0.001% net by net.
+``*C_UNIT 1 PF``. On release 1.4's layout the parasitics cover 43,234 nets, with a wire capacitance of 568.91 pF at
+typical, 637.18 pF at slow and 500.64 pF at fast (run 019), the same as sign-off's own extraction. Release 1.1's
+layout gave 572.43 pF at typical (run 014).
 
 Constraints
 ~~~~~~~~~~~
@@ -1121,7 +1199,8 @@ holds one mode and its common constraints in a single file with every comment, s
 budget as a plain ``set_input_delay`` or ``set_output_delay`` against the clock. The value holds the reference
 register's arrival at that corner, late for ``-max`` and early for ``-min``, added for inputs and taken off for
 outputs. The register and both arrivals are named in a comment above the budgets. For ``clk`` at slow the register
-is ``u_dl_buf.gen_slice[1].low[11]$_DFF_PP0_/CLK`` with 1.6396 and 1.8122 ns in run 014.
+is ``u_ul_buf.gen_slice[1].low[28]$_DFF_PP0_/CLK`` with 1.7361 and 1.9267 ns, and for ``dn_rx_clk``
+``u_dn_cdc.held_data[27]$_DFF_PP0_/CLK`` with 0.8782 and 0.9740 ns, on release 1.4's layout (run 019).
 A plain budget shares no clock path with the registers behind the port, so it gets no common path pessimism
 removal.
 
@@ -1163,11 +1242,11 @@ left at typical capacitance in the slow SPEF, and an output budget 50 ps larger)
      - 0.050 ps
    * - Liberty
      - read as a black box in OpenSTA, against flat timing of the netlist with the corner's SPEF, setup and hold
-       slack at each of the 1281 timed port ends
+       slack at each timed port end
      - 10 ps
      - see below
 
-.. list-table:: Timing model minus flat timing, worst slack difference (ps, run 014)
+.. list-table:: Timing model minus flat timing, worst slack difference (ps, release 1.1's layout, run 014)
    :header-rows: 1
 
    * - Corner
@@ -1191,14 +1270,17 @@ left at typical capacitance in the slow SPEF, and an output budget 50 ps larger)
      - -2.0
      - -1.4
 
-Five inputs have a setup that a model cannot hold, and the check shows them without holding them to the tolerance.
+Some inputs have a setup that a model cannot hold, and the check shows them without holding them to the tolerance.
 ``dft_scan_en``, ``loc_in_valid`` and ``loc_out_ready`` end at clock-gate latches, where flat timing borrows time,
-and the model's setup arc gives 1.32 to 3.04 ns more slack (run 014). ``rst_n`` and ``dn_rx_rst_n`` are bound by
-``set_max_delay -ignore_clock_latency``, while the model's recovery arcs count from the clock pin, so the model reads
-0.764 ns (slow), 0.485 ns (typical) and 0.335 ns (fast) more slack than flat timing (run 014). The chip must allow for the
-block's clock latency on these two resets.
+and in release 1.4 ``up_rx_valid`` and ``dn_rx_valid`` do as well, since they open the gates of the input words. On
+release 1.1's layout the model's setup arc gave 1.32 to 3.04 ns more slack at these inputs (run 014).
 
-The final netlist leaves out the antenna diodes that the SPEF names (55 in run 014, 54 in run 013). OpenSTA warns
-for their mentions when it reads the two together (193 warnings at slow in run 014), and their pin capacitance is
-then missing from flat timing, which moved input slacks by up to 1.2 ps at slow against timing of the DEF (run
-013).
+``rst_n`` and ``dn_rx_rst_n`` are bound by ``set_max_delay -ignore_clock_latency``, while the model's recovery arcs
+count from the clock pin, so the model reads more slack than flat timing: 0.764 ns (slow), 0.485 ns (typical) and
+0.335 ns (fast) on release 1.1's layout (run 014). The chip must allow for the block's clock latency on these two
+resets.
+
+The final netlist leaves out the antenna diodes that the SPEF names (52 in release 1.4's layout, run 019; 55 in run
+014). OpenSTA warns for their mentions when it reads the two together (186 warnings at slow in run 019), and their
+pin capacitance is then missing from flat timing, which moved input slacks by up to 1.2 ps at slow against timing of
+the DEF (run 013).

@@ -436,9 +436,9 @@ Registers (space 0)
    * - 15
      - ``REVISION[15:0]``
      - RO
-     - ``16'h0103``
-     - Release number, major in bits 15 to 8 and minor in bits 7 to 0. Present from release 1.2, which reads
-       ``16'h0102``.
+     - ``16'h0104``
+     - Release number, major in bits 15 to 8 and minor in bits 7 to 0, ``16'h0104`` for release 1.4. Present from
+       release 1.2. Release 1.2 reads ``16'h0102`` and release 1.3 ``16'h0103``.
 
 Release 1.1 has no register at index 15 and reads zero there, so software tells release 1.1 from later releases by
 a read of ``REVISION``.
