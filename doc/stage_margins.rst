@@ -5,8 +5,8 @@ The flow times setup at the slow corner in the functional mode at three stages b
 after the clock tree and at global route. Each stage repairs setup to a margin, and the margin is the slack that an
 endpoint can still lose on its way to sign-off. An endpoint passes a stage when its slack there is at least the
 margin, and it must then lose no more than the margin plus 0.1 ns by sign-off. The margins were set in run 011 and
-hold on the final layout of run 014, which was built with them; ``make stage-margins`` checks them on any routed
-layout of the flow.
+hold on the final layouts of run 014 and of release 1.4 (run 019), which were built with them; ``make stage-margins``
+checks them on any routed layout of the flow.
 
 How each stage is timed
 -----------------------
@@ -60,25 +60,27 @@ the sign-off command's figure.
      - Run
    * - Placement
      - 1.0
-     - 30,032
-     - -0.879
+     - 30,033
+     - -0.842
      - 0
-     - 014
+     - 019
    * - Clock tree
      - 0.7
-     - 30,033
-     - -0.522
+     - 30,035
+     - -0.671
      - 0
-     - 014
+     - 019
    * - Global route
      - 0.7
      - 30,033
-     - -0.450
+     - -0.411
      - 0
-     - 014
+     - 019
 
 On the layout of run 011 the table read 30,022, 30,037 and 30,035 endpoints passing, with worst losses of -0.743,
--0.706 and -0.526 ns. On the final layout of run 014 the least margins without misses are 0.78, 0.43 and 0.35 ns.
+-0.706 and -0.526 ns; on the final layout of run 014, 30,032, 30,033 and 30,033 with -0.879, -0.522 and -0.450 ns,
+and least margins without misses of 0.78, 0.43 and 0.35 ns. On release 1.4's layout (run 019) the least margins
+without misses are 0.75, 0.58 and 0.32 ns.
 The endpoints below a margin are the recovery checks of the reset synchronizers ``u_dn_cdc.u_wr_rst`` and
 ``u_dn_cdc.u_store_rst``, fed from ``rst_n``, at every stage (0.30 to 0.60 ns), and ``u_rst_core.stage2`` at
 placement (0.99 ns); they pass sign-off.

@@ -207,3 +207,93 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 955,104
      - ``017_release_1_3.rst``
+   * - 018
+     - f416c6c
+     - route (release 1.1's layout rebuilt), sign-off power, ir and clocks only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - as run 014
+     - ``018_power_analysis.rst``
+   * - 019a
+     - 557c4f6
+     - route, sign-off power only
+     - +0.565 (route figures)
+     - 0
+     - +0.084 (fast, route figures)
+     - not read
+     - 0 router violations
+     - not read
+     - ``019_release_1_4.rst``
+   * - 019b
+     - 021bb19 (gates on seldom-loading registers)
+     - route, sign-off power only
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``019_release_1_4.rst``
+   * - 019c
+     - 021bb19
+     - route, sign-off power only
+     - +0.994 (route figures)
+     - 0
+     - +0.077 (fast, route figures)
+     - 1 edge
+     - 0 router violations
+     - 935,258
+     - ``019_release_1_4.rst``
+   * - 019d
+     - 5e29597
+     - route, sign-off, whole (record failed on old figures)
+     - +0.664 (route figures)
+     - 0
+     - +0.068 (fast, sign-off)
+     - 1 edge
+     - 0
+     - 948,810
+     - ``019_release_1_4.rst``
+   * - 019e
+     - f28036a
+     - route, sign-off, whole, SIGNOFF PASS (``--record``); rc-check failed
+     - +0.762 (route figures)
+     - 0
+     - +0.084 (fast, sign-off)
+     - 0
+     - 0
+     - 943,280
+     - ``019_release_1_4.rst``
+   * - 019f
+     - f28036a with a new layer RC fit
+     - route, rc-check passed
+     - +0.741 (route figures)
+     - 0
+     - +0.089 (fast, route figures)
+     - 1 edge
+     - 0 router violations
+     - 957,169
+     - ``019_release_1_4.rst``
+   * - 019 (release 1.4)
+     - 955f62e
+     - route, sign-off, whole, SIGNOFF PASS (``--record`` and ``--release``)
+     - +0.570 (recovery), +1.053 (flip-flop setup)
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0
+     - 944,399
+     - ``019_release_1_4.rst``
+   * - 019 (metal)
+     - c1ce662
+     - metal-only round on release 1.4's layout, sign-off, whole, SIGNOFF PASS
+     - +0.570 (recovery)
+     - 0
+     - +0.078 (fast)
+     - incremental; detailed routing clean
+     - 0
+     - 944,399
+     - ``019_release_1_4.rst``
