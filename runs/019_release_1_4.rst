@@ -252,4 +252,7 @@ CI and the clean checkout
 -------------------------
 
 ``.ci/run`` on a clean clone of 955f62e with an empty HOME passed 13 of 13 in 10 minutes.
-CLEAN-TBD
+``make signoff`` from a clean clone of c1ce662, with an empty HOME and an empty build folder, took 39 minutes on eight
+threads. It rebuilt the layout and the metal-only round with DEFs identical to those of the recording runs, gave
+SIGNOFF PASS rp3mux with 30 checks and SIGNOFF PASS rp3mux_metal15 with 31 checks (the recorded figures compared),
+and passed every own check, each case failing as it must.

@@ -50,7 +50,10 @@ recording sign-off run and the own checks on it, unless a row names another run.
 Release 1.4 is **signed off**: the recording run (`signoff run signoff/rp3mux.toml --record`, 8 threads, 13 minutes)
 gave SIGNOFF PASS with 29 checks and the power goal of 47.0 mW met at 43.57 mW, and every own check passed on the
 same layout, each also failing on its bad input (run 019). `signoff run signoff/rp3mux.toml --release` on that layout
-gave SIGNOFF PASS with 30 checks, the recorded figures compared. CLEAN-TBD CI (`.ci/run` on a clean clone of
+gave SIGNOFF PASS with 30 checks, the recorded figures compared. `make signoff` from a clean checkout of c1ce662 (39 minutes on 8 threads, empty HOME) rebuilt the
+layout and its metal-only round with DEFs identical to the recording runs', gave SIGNOFF PASS for the block (30 checks)
+and for the metal-only round (31 checks), the recorded figures compared, and passed every own check, each also
+failing on its bad input. CI (`.ci/run` on a clean clone of
 955f62e, empty HOME) passed 13 of 13 in 10 minutes. `signoff/pending` is empty.
 
 Power, before and after (sign-off power, typical corner, workload):
@@ -86,7 +89,7 @@ tie cells; sign-off's `logic_cells` leaves out buffers and tie cells.
 
 | Release | Release commit | Design commit | Layout | Rebuild |
 |---|---|---|---|---|
-| 1.4 | REL14-TBD | 955f62e | run 019: a new layout from main's RTL, release 1.1's floorplan | `git checkout REL14-TBD && make signoff` (the metal-only round to `16'h0105` included) |
+| 1.4 | (this commit) | 955f62e | run 019: a new layout from main's RTL, release 1.1's floorplan | `make signoff` on this commit (the metal-only round to `16'h0105` included) |
 | 1.3 | 0b56b60 | 605f25b | run 017: release 1.1's routed database and the ECO (`make eco`) | `git checkout 0b56b60 && make signoff`; `make metal-round` for the metal-only round |
 | 1.2 | b46e241 | 81bbdef | run 015: release 1.1's routed database and the ECO (`make eco`) | `git checkout b46e241 && make signoff` (ends at the open `eco-rc-check`); `make metal-round` for the metal-only round |
 | 1.1 | c094dab | 44bce15 | run 014 | `git checkout c094dab && make signoff` |
