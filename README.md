@@ -14,9 +14,9 @@ macros hold the maps.
 Release 1.4 is a new layout of the whole block with release 1.1's outline, edges, macro places and floorplan, and
 release 1.3's function with `REVISION` at `16'h0104`. It recovers power: 43.57 mW on the workload against 52.45 mW
 for release 1.3 (run 017), by clock gates on the registers that load in a fraction of the cycles and a clock tree
-that each gate stops (runs 018 and 019). Figures come from run 019, the layout of design commit 955f62e, its
-recording sign-off run and the own checks on it, unless a row names another run. "Sign-off" means the installed
-`signoff` command.
+that each gate stops (runs 018 and 019). Release 1.4 is commit 05593e9. Figures come from run 019, the layout of
+design commit 955f62e, its recording sign-off run and the own checks on it, unless a row names another run.
+"Sign-off" means the installed `signoff` command.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -89,7 +89,7 @@ tie cells; sign-off's `logic_cells` leaves out buffers and tie cells.
 
 | Release | Release commit | Design commit | Layout | Rebuild |
 |---|---|---|---|---|
-| 1.4 | (this commit) | 955f62e | run 019: a new layout from main's RTL, release 1.1's floorplan | `make signoff` on this commit (the metal-only round to `16'h0105` included) |
+| 1.4 | 05593e9 | 955f62e | run 019: a new layout from main's RTL, release 1.1's floorplan | `git checkout 05593e9 && make signoff` (the metal-only round to `16'h0105` included) |
 | 1.3 | 0b56b60 | 605f25b | run 017: release 1.1's routed database and the ECO (`make eco`) | `git checkout 0b56b60 && make signoff`; `make metal-round` for the metal-only round |
 | 1.2 | b46e241 | 81bbdef | run 015: release 1.1's routed database and the ECO (`make eco`) | `git checkout b46e241 && make signoff` (ends at the open `eco-rc-check`); `make metal-round` for the metal-only round |
 | 1.1 | c094dab | 44bce15 | run 014 | `git checkout c094dab && make signoff` |
