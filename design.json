@@ -14,7 +14,7 @@
     "rtl/local_in.sv",
     "rtl/local_out.sv",
     "rtl/mbist.sv",
-    "rtl/sram_512x64.sv",
+    "rtl/sram_buffer.sv",
     "rtl/sram_512x32.sv",
     "rtl/fwd_buffer.sv",
     "rtl/slot_map.sv",

@@ -121,6 +121,7 @@ module cfg_ctrl #(
   logic        do_write;
   logic        do_read;
   logic        index_is_reg;
+  logic        index_is_features;
   logic        index_in_table;
   logic        index_in_map;
   logic        reg_write;
@@ -139,6 +140,7 @@ module cfg_ctrl #(
   assign do_read = execute & cmd_read;
 
   assign index_is_reg = (cmd_index[15:4] == 12'd0);
+  assign index_is_features = (cmd_index == 16'd16);
   assign index_in_table = (cmd_index < 16'(TABLE_ENTRIES));
   assign index_in_map = (cmd_index[15:9] == 7'd0);
 
@@ -369,7 +371,7 @@ module cfg_ctrl #(
   always_comb begin
     read_data = '0;
     if (cmd_space == SPACE_REGS) begin
-      read_data = index_is_reg ? reg_rdata : '0;
+      read_data = index_is_reg ? reg_rdata : (index_is_features ? 32'(rp3mux_pkg::FEATURES) : '0);
     end else if (cmd_space == SPACE_TABLE) begin
       read_data = index_in_table ? tbl_rdata : '0;
     end

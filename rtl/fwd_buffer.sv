@@ -1,17 +1,19 @@
-module fwd_buffer (
+module fwd_buffer
+  import rp3mux_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        wr0_valid,
   input  logic [63:0] wr0_data,
   input  logic        wr1_valid,
-  input  logic [8:0]  wr1_entry,
+  input  logic [ENTRY_W-1:0] wr1_entry,
   input  logic [63:0] wr1_data,
   input  logic        wr2_valid,
-  input  logic [8:0]  wr2_entry,
+  input  logic [ENTRY_W-1:0] wr2_entry,
   input  logic [63:0] wr2_data,
   input  logic [2:0]  rd_en,
-  input  logic [8:0]  rd_entry,
+  input  logic [ENTRY_W-1:0] rd_entry,
   input  logic [38:0] rd_seq,
   output logic [23:0] rd0_header,
   output logic        rd0_hit,
@@ -22,7 +24,7 @@ module fwd_buffer (
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
-  input  logic [8:0]  bist_addr,
+  input  logic [ENTRY_W-1:0] bist_addr,
   input  logic [63:0] bist_din,
   input  logic        bist_check,
   input  logic        bist_expect_one,
@@ -31,24 +33,24 @@ module fwd_buffer (
 );
 
   logic        write_valid [3];
-  logic [8:0]  write_entry [3];
+  logic [ENTRY_W-1:0] write_entry [3];
   logic [63:0] write_data [3];
   logic        stage_pending [3];
-  logic [8:0]  stage_entry [3];
+  logic [ENTRY_W-1:0] stage_entry [3];
   logic [63:0] stage_data [3];
   logic        stage_write [3];
   logic        pre_valid [2];
-  logic [8:0]  pre_entry [2];
+  logic [ENTRY_W-1:0] pre_entry [2];
   logic [63:0] pre_data [2];
   logic [63:0] read_data [3];
   logic [2:0]  macro_men;
   logic [2:0]  macro_wen;
-  logic [8:0]  macro_addr [3];
+  logic [ENTRY_W-1:0] macro_addr [3];
   logic        clear_write;
-  logic [8:0]  clear_entry;
+  logic [ENTRY_W-1:0] clear_entry;
 
   assign write_valid[0] = wr0_valid & ~bist_busy;
-  assign write_entry[0] = wr0_data[8:0];
+  assign write_entry[0] = wr0_data[ENTRY_W-1:0];
   assign write_data[0] = wr0_data;
   assign write_valid[1] = wr1_valid & ~bist_busy;
   assign write_entry[1] = wr1_entry;
@@ -63,9 +65,9 @@ module fwd_buffer (
   for (genvar s = 0; s < 3; s++) begin : gen_slice
     logic        stage_clk;
     logic        stage_load;
-    logic [8:0]  source_entry;
+    logic [ENTRY_W-1:0] source_entry;
     logic [63:0] source_data;
-    logic [8:0]  entry;
+    logic [ENTRY_W-1:0] entry;
     logic [63:40] field;
     logic [38:0] low;
     logic        bit39;
@@ -76,7 +78,7 @@ module fwd_buffer (
       logic        pre_clk;
       logic        pre_load;
       logic        stage_free;
-      logic [8:0]  held_entry;
+      logic [ENTRY_W-1:0] held_entry;
       logic [63:0] held_data;
 
       assign stage_free = ~stage_pending[s] | stage_write[s];
@@ -191,7 +193,7 @@ module fwd_buffer (
 
   logic       watch;
   logic [4:0] watch_count;
-  logic [8:0] watch_entry;
+  logic [ENTRY_W-1:0] watch_entry;
   logic       watch_done;
   logic       watch_cut;
   logic       clear_due;
@@ -228,7 +230,7 @@ module fwd_buffer (
     end else if (write_valid[0]) begin
       watch <= wr0_data[39];
       watch_count <= WATCH_CYCLES - 5'd1;
-      watch_entry <= wr0_data[8:0];
+      watch_entry <= wr0_data[ENTRY_W-1:0];
     end else if (watch_done || watch_cut) begin
       watch <= 1'b0;
     end else if (watch) begin
@@ -251,7 +253,7 @@ module fwd_buffer (
   end
 
   // one macro per slice
-  sram_512x64 u_buf0 (
+  sram_buffer u_buf0 (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -274,7 +276,7 @@ module fwd_buffer (
     .bist_fail       (bist_fail[0])
   );
 
-  sram_512x64 u_buf1 (
+  sram_buffer u_buf1 (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -297,7 +299,7 @@ module fwd_buffer (
     .bist_fail       (bist_fail[1])
   );
 
-  sram_512x64 u_buf2 (
+  sram_buffer u_buf2 (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),

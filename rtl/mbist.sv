@@ -1,4 +1,6 @@
-module mbist (
+module mbist
+  import rp3mux_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -11,11 +13,13 @@ module mbist (
   output logic        bist_men,
   output logic        bist_wen,
   output logic        bist_ren,
-  output logic [8:0]  bist_addr,
+  output logic [ENTRY_W-1:0] bist_addr,
   output logic [63:0] bist_din,
   output logic        bist_check,
   output logic        bist_expect_one,
   output logic        bist_clear,
+  output logic        map_access,
+  output logic        map_compare,
   input  logic [7:0]  macro_fail,
   output logic        bist_end
 );
@@ -55,20 +59,20 @@ module mbist (
 
   // march c- sequencer: the element, address and step of the operation at the pins
   logic [2:0] element;
-  logic [8:0] address;
+  logic [ENTRY_W-1:0] address;
   logic       step;
   logic       descending;
   logic       two_step;
   logic       element_end;
   logic       march_last;
   logic [2:0] next_element;
-  logic [8:0] next_address;
+  logic [ENTRY_W-1:0] next_address;
   logic       next_step;
   logic       data_one;
 
   assign descending = (element == 3'd3) | (element == 3'd4);
   assign two_step = (element != 3'd0) & (element != 3'd5);
-  assign element_end = descending ? (address == 9'd0) : (address == 9'd511);
+  assign element_end = descending ? (address == '0) : (address == '1);
   assign march_last = (element == 3'd5) & element_end;
 
   always_comb begin
@@ -79,11 +83,11 @@ module mbist (
       next_step = 1'b1;
     end else if (element_end) begin
       next_element = element + 3'd1;
-      next_address = ((element == 3'd2) | (element == 3'd3)) ? 9'd511 : 9'd0;
+      next_address = ((element == 3'd2) | (element == 3'd3)) ? '1 : '0;
     end else if (descending) begin
-      next_address = address - 9'd1;
+      next_address = address - 1'b1;
     end else begin
-      next_address = address + 9'd1;
+      next_address = address + 1'b1;
     end
   end
 
@@ -146,12 +150,12 @@ module mbist (
         ENABLE_IN: begin
           phase <= MARCH;
           element <= 3'd0;
-          address <= 9'd0;
+          address <= '0;
           step <= 1'b0;
           bist_men <= 1'b1;
           bist_wen <= 1'b1;
           bist_ren <= 1'b0;
-          bist_addr <= 9'd0;
+          bist_addr <= '0;
           data_one <= 1'b0;
         end
         MARCH: begin
@@ -205,6 +209,26 @@ module mbist (
       bist_check <= check_stage;
       bist_expect_one <= expect_stage;
     end
+  end
+
+  // the maps hold 512 words, so with deeper buffers they take an access and its compare only below address 512;
+  // above it they would see words 0 to 511 again and fail on good parts
+  if (ENTRY_W > 9) begin : gen_map_window
+    logic [1:0] low_stage;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_stage <= '0;
+      end else begin
+        low_stage <= {low_stage[0], ~|bist_addr[ENTRY_W-1:9]};
+      end
+    end
+
+    assign map_access = ~|bist_addr[ENTRY_W-1:9];
+    assign map_compare = low_stage[1];
+  end else begin : gen_map_whole
+    assign map_access = 1'b1;
+    assign map_compare = 1'b1;
   end
 
 endmodule

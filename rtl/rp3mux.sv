@@ -1,4 +1,8 @@
+`ifdef RP3MUX_DEEP
+module rp3mux_deep
+`else
 module rp3mux
+`endif
   import rp3mux_pkg::*;
 #(
   parameter int TABLE_ENTRIES = 48
@@ -138,12 +142,14 @@ module rp3mux
   logic        bist_men;
   logic        bist_wen;
   logic        bist_ren;
-  logic [8:0]  bist_addr;
+  logic [ENTRY_W-1:0] bist_addr;
   logic [63:0] bist_din;
   logic        bist_check;
   logic        bist_expect_one;
   logic        bist_clear;
   logic        bist_end;
+  logic        map_access;
+  logic        map_compare;
   logic [2:0]  dl_buf_fail;
   logic [2:0]  ul_buf_fail;
   logic        dl_map_fail;
@@ -459,7 +465,7 @@ module rp3mux
 
   // downlink: buffer, map, scheduler and transmitter
   logic [2:0]       dl_buf_rd_en;
-  logic [8:0]       dl_buf_rd_entry;
+  logic [ENTRY_W-1:0] dl_buf_rd_entry;
   logic [SEQ_W-1:0] dl_buf_rd_seq;
   logic [23:0]      dl_buf_rd0_header;
   logic             dl_buf_rd0_hit;
@@ -490,10 +496,10 @@ module rp3mux
     .wr0_valid       (dec_valid),
     .wr0_data        ({dec_hdr, dec_fwd & dec_in_frame, dec_seq}),
     .wr1_valid       (up_s1_valid),
-    .wr1_entry       (up_s1_seq[8:0]),
+    .wr1_entry       (up_s1_seq[ENTRY_W-1:0]),
     .wr1_data        (up_s1_data),
     .wr2_valid       (up_s2_valid),
-    .wr2_entry       (up_s2_seq[8:0]),
+    .wr2_entry       (up_s2_seq[ENTRY_W-1:0]),
     .wr2_data        (up_s2_data),
     .rd_en           (dl_buf_rd_en),
     .rd_entry        (dl_buf_rd_entry),
@@ -531,12 +537,12 @@ module rp3mux
     .cfg_rdata       (dlm_rdata),
     .bist_busy       (bist_busy),
     .bist_en         (bist_en),
-    .bist_men        (bist_men),
+    .bist_men        (bist_men & map_access),
     .bist_wen        (bist_wen),
     .bist_ren        (bist_ren),
-    .bist_addr       (bist_addr),
+    .bist_addr       (bist_addr[8:0]),
     .bist_din        (bist_din[31:0]),
-    .bist_check      (bist_check),
+    .bist_check      (bist_check & map_compare),
     .bist_expect_one (bist_expect_one),
     .bist_clear      (bist_clear),
     .bist_fail       (dl_map_fail),
@@ -611,7 +617,7 @@ module rp3mux
 
   // uplink: buffer, map, scheduler and transmitter
   logic [2:0]       ul_buf_rd_en;
-  logic [8:0]       ul_buf_rd_entry;
+  logic [ENTRY_W-1:0] ul_buf_rd_entry;
   logic [SEQ_W-1:0] ul_buf_rd_seq;
   logic [23:0]      ul_buf_rd0_header;
   logic             ul_buf_rd0_hit;
@@ -642,10 +648,10 @@ module rp3mux
     .wr0_valid       (dn_hdr_valid),
     .wr0_data        ({dn_hdr, dn_hdr_in_frame, dn_hdr_seq}),
     .wr1_valid       (dn_s1_valid),
-    .wr1_entry       (dn_s1_seq[8:0]),
+    .wr1_entry       (dn_s1_seq[ENTRY_W-1:0]),
     .wr1_data        (dn_s1_data),
     .wr2_valid       (dn_s2_valid),
-    .wr2_entry       (dn_s2_seq[8:0]),
+    .wr2_entry       (dn_s2_seq[ENTRY_W-1:0]),
     .wr2_data        (dn_s2_data),
     .rd_en           (ul_buf_rd_en),
     .rd_entry        (ul_buf_rd_entry),
@@ -683,12 +689,12 @@ module rp3mux
     .cfg_rdata       (ulm_rdata),
     .bist_busy       (bist_busy),
     .bist_en         (bist_en),
-    .bist_men        (bist_men),
+    .bist_men        (bist_men & map_access),
     .bist_wen        (bist_wen),
     .bist_ren        (bist_ren),
-    .bist_addr       (bist_addr),
+    .bist_addr       (bist_addr[8:0]),
     .bist_din        (bist_din[31:0]),
-    .bist_check      (bist_check),
+    .bist_check      (bist_check & map_compare),
     .bist_expect_one (bist_expect_one),
     .bist_clear      (bist_clear),
     .bist_fail       (ul_map_fail),
@@ -782,6 +788,8 @@ module rp3mux
     .bist_check      (bist_check),
     .bist_expect_one (bist_expect_one),
     .bist_clear      (bist_clear),
+    .map_access      (map_access),
+    .map_compare     (map_compare),
     .macro_fail      ({ul_map_fail, dl_map_fail, ul_buf_fail, dl_buf_fail}),
     .bist_end        (bist_end)
   );

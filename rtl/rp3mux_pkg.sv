@@ -3,6 +3,16 @@ package rp3mux_pkg;
   localparam int MSG_W = 152;
   localparam int SEQ_W = 39;
 
+  // forwarding buffer entry index: 512 messages per direction, 1,024 in rp3mux_deep
+`ifdef RP3MUX_DEEP
+  localparam int ENTRY_W = 10;
+`else
+  localparam int ENTRY_W = 9;
+`endif
+
+  // FEATURES register, bit 0 for 1,024-entry buffers
+  localparam logic [15:0] FEATURES = {15'd0, ENTRY_W == 10};
+
   // link characters
   localparam logic [7:0] K28_5 = 8'hBC;
   localparam logic [7:0] K28_7 = 8'hFC;

@@ -32,7 +32,7 @@ module slot_sched
   input  logic [31:0]  map_rd_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [2:0]   buf_rd_en,
-  output logic [8:0]   buf_rd_entry,
+  output logic [ENTRY_W-1:0] buf_rd_entry,
   output logic [38:0]  buf_rd_seq,
   input  logic [23:0]  buf_rd0_header,
   input  logic         buf_rd0_hit,
@@ -219,7 +219,7 @@ module slot_sched
     end
   end
 
-  assign buf_rd_entry = buf_rd_seq[8:0];
+  assign buf_rd_entry = buf_rd_seq[ENTRY_W-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

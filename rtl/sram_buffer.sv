@@ -1,11 +1,13 @@
-module sram_512x64 (
+module sram_buffer
+  import rp3mux_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
-  input  logic [8:0]  addr,
+  input  logic [ENTRY_W-1:0] addr,
   input  logic [63:0] din,
   output logic [63:0] rdata,
   input  logic        bist_busy,
@@ -13,7 +15,7 @@ module sram_512x64 (
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
-  input  logic [8:0]  bist_addr,
+  input  logic [ENTRY_W-1:0] bist_addr,
   input  logic [63:0] bist_din,
   input  logic        bist_check,
   input  logic        bist_expect_one,
@@ -29,7 +31,12 @@ module sram_512x64 (
   // functional port off while the self-test owns the macro
   assign macro_men = men & ~bist_busy;
 
+  // the macro of the block's depth
+`ifdef RP3MUX_DEEP
+  RM_IHPSG13_1P_1024x64_c2_bm_bist u_mem (
+`else
   RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
+`endif
     .A_CLK       (clk),
     .A_MEN       (macro_men),
     .A_WEN       (wen),
