@@ -1,5 +1,5 @@
 # gatesyn script: flat netlist of the top at the slow corner
-# environment: SYNTH_TOP, SYNTH_SOURCES (a file of sources, one a line, and +incdir+ lines),
+# environment: SYNTH_TOP, SYNTH_SOURCES (a file of sources, one a line, and +incdir+ and +define+ lines),
 # SYNTH_LIBS (standard cells first, macros last), SYNTH_LEFS, SYNTH_SDC, SYNTH_CELLS, SYNTH_OUT, SYNTH_THREADS
 
 proc lines_of {path} {
@@ -29,20 +29,18 @@ set_dont_use $barred
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # sources
-set includes {}
+set source_args {}
 set sources {}
 foreach word [lines_of $::env(SYNTH_SOURCES)] {
   if {[string match +incdir+* $word]} {
-    lappend includes [string range $word 8 end]
+    lappend source_args -include [string range $word 8 end]
+  } elseif {[string match +define+* $word]} {
+    lappend source_args -define [string range $word 8 end]
   } else {
     lappend sources $word
   }
 }
-set include_args {}
-foreach dir $includes {
-  lappend include_args -include $dir
-}
-read_rtl -top $::env(SYNTH_TOP) {*}$include_args {*}$sources
+read_rtl -top $::env(SYNTH_TOP) {*}$source_args {*}$sources
 
 # registers keep their names and stay, also constant and equal ones, and hold the value of the source
 set_register_policy keep
