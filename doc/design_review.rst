@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through
 it. Each row is a fault that was shown with a failing case, and how the plan answers it. A second set of cases
 (C1 to C6) was raised later by reading the plan, and is answered the same way. The last column names the test or run
-that covers the row. Every bench run named here passes on the RTL and, in sign-off's gate-level check, on the
-synthesized and final netlists (run 006, and again with the bench of commit 691b433, run 002).
+that covers the row. Every bench run named in rows R1 to C6 passes on the RTL and, in sign-off's gate-level check,
+on the synthesized and final netlists (run 006, and again with the bench of commit 691b433, run 002).
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +129,70 @@ synthesized and final netlists (run 006, and again with the bench of commit 691b
      - serious
      - ``UL_DELAY`` spans a whole frame (21 bits); the 512-slot limit applies to each message's time in the buffer.
      - Bench run ``downstream_stop`` (offset downstream boundary, eight delay steps).
+
+rp3mux_deep
+-----------
+
+The plan of rp3mux_deep (design plan, section rp3mux_deep) was reviewed before its design work, with failing cases
+worked through it, and rows D1 to D4 are what the review found. The bench runs in the last column are those of the
+two blocks' design descriptions, and ``make signoff`` is that of main. None of them has been run for these rows yet,
+so no result is given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - One March sequencer drives a shared address to all eight macros, and the 512x32 maps see only its low nine
+       bits. At address 512 of element (r0,w1) a map's word 0 already holds 1, so ``bist_fail`` of both maps is set
+       on good parts (2,048 miscompares). Blocking the map's access alone still leaves its compare reading stale
+       data.
+     - serious
+     - The maps take a BIST access, and the compare of its read, only while the address is below 512. ``bist_done``
+       rises about 10 x 1,024 cycles after the start.
+     - Bench run ``bist`` on rp3mux_deep: ``bist_done`` in its cycle, no fail bit, and the return to traffic.
+   * - D2
+     - The planned shared source moves rp3mux. Depth and ``REVISION`` as parameters rewrite the line that the
+       metal-only round's value patch changes, so ``make signoff`` fails at that round, and rp3mux's layout would no
+       longer be release 1.4's.
+     - serious
+     - ``REVISION`` stays a localparam. The source without the define gives release 1.4's RTL, proved equal to it
+       from reset, and release 1.4's DEF byte for byte, so release 1.4's figures and its metal-only round still
+       apply. rp3mux is signed off again only where no form of the source gives that DEF, with the reason written
+       down. A repository of its own for the derivative was proposed and not taken, because the derivative shares
+       the source and main builds both blocks.
+     - ``make signoff`` on main: rp3mux's DEF compared with run 019's, the metal-only round, and the equivalence
+       with release 1.4's RTL with its failing case.
+   * - D3
+     - The bench fixes the design. It instantiates ``rp3mux``, waits 9,000 cycles for BIST (5,135 are needed at 512
+       words, about 10,255 at 1,024), and its model takes an entry as overwritten 512 slots later. A gate-level run
+       of a rp3mux_deep netlist would find no module ``rp3mux``.
+     - serious
+     - One define gives the depth and the top's name to the RTL, the model and the bench. The bench's waits follow
+       the depth.
+     - Every bench run on both blocks, on the RTL and on the netlists.
+   * - D4
+     - The planned ``REVISION`` of ``16'h0204`` reads as major 2, minor 4 in the specification's encoding. A later
+       rp3mux 2.4 would read the same value, and software could not tell whether ``DL_DELAY`` may go beyond
+       rp3mux's bounds.
+     - lesser
+     - ``REVISION`` keeps its meaning. A read-only ``FEATURES`` register, at an index that rp3mux reads as zero, has
+       bit 0 set for 1,024-entry buffers.
+     - Bench run ``config`` on both blocks (``FEATURES`` and ``REVISION`` read).
+
+The review also checked the following and found it to hold. The 1024x64 macro has its pins at the same places on its
+bottom edge as the 512x64, blocks Metal1 to Metal4 and has Metal4 supply pins over its whole height. Its input setup and
+hold tables equal the 512x64's, so a clock 1.0 ns early gives 0.93 ns of hold credit at slow and 0.47 ns at fast. Its
+clock to output is 7.33 ns against 6.46 ns, and the read capture slack is -0.16 ns with no offset and +0.55 ns at the
+0.744 ns that rp3mux achieved (run 003). The core comes to about 4.89 mm2 (3,429 x 1,429 um) with a central band of
+557 um. About 640 free Metal5 tracks over each row take the 306 nets that cross it, and a 3.4 mm crossing takes about
+1.17 ns. The access energy is about 1.35 times the 512x64's, about 4 mW more, and the supply current of each strap stays
+within its limit. ``DL_DELAY`` can reach 3,901 cycles at 6.144 Gbps and 7,802 at 3.072 Gbps less the staging wait,
+within its 21 bits, and the 16-bit map offsets and the 39-bit sequence tag are unchanged. All of these are estimates
+from the kit's views and the models of the document Sizes and margins, made before any synthesis or layout of
+rp3mux_deep.

@@ -12,6 +12,9 @@ release 1.3's function, holds the ``REVISION`` register itself and adds 28 clock
 were release 1.1's routed layout (run 014) changed by an ECO (runs 015 and 017). Figures that the new layout left
 unchanged keep the run that measured them and say that they hold for release 1.4, and each figure names its run.
 
+A second block, rp3mux_deep, has forwarding buffers of 1,024 messages per direction and fits the same socket. The
+last section says how it differs.
+
 Outline and layers
 ------------------
 
@@ -1284,3 +1287,46 @@ The final netlist leaves out the antenna diodes that the SPEF names (52 in relea
 014). OpenSTA warns for their mentions when it reads the two together (186 warnings at slow in run 019), and their
 pin capacitance is then missing from flat timing, which moved input slacks by up to 1.2 ps at slow against timing of
 the DEF (run 013).
+
+rp3mux_deep
+-----------
+
+rp3mux_deep is built from the same RTL as rp3mux and holds 1,024 messages per direction in its forwarding buffers,
+six RM_IHPSG13_1P_1024x64_c2_bm_bist in place of the 512x64 macros. It sits in the same socket as rp3mux, with the
+same neighbours on each edge, the same ports (names, directions, clocks and budgets), the same pin order along each
+edge, the same supply scheme with TopMetal2 left to the chip, and the same reset, scan, BIST and bring-up procedures.
+
+.. list-table:: What differs in rp3mux_deep
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - rp3mux
+     - rp3mux_deep
+   * - Cell name
+     - ``rp3mux``
+     - ``rp3mux_deep``, in every hand-off view of its own layout
+   * - ``FEATURES`` (space 0, index 16)
+     - reads ``16'h0000``
+     - reads ``16'h0001``
+   * - ``REVISION`` (space 0, index 15)
+     - ``16'h0104``
+     - ``16'h0104``
+   * - ``DL_DELAY`` range
+     - ``DL_DELAY_MIN`` to 1,900 cycles at 6.144 Gbps or 3,800 at 3.072 Gbps
+     - ``DL_DELAY_MIN`` to 3,850 cycles at 6.144 Gbps or 7,700 at 3.072 Gbps
+   * - ``UL_DELAY``
+     - each uplink message read within 512 incoming slots of its write
+     - within 1,024 incoming slots (about 3,900 cycles at 6.144 Gbps)
+   * - Self-test
+     - ``bist_done`` 5,136 cycles (41.8 us) after the start edge in the bench of run 013
+     - about 10,255 cycles (83.5 us) after the start edge (the exact cycle is in the specification, section rp3mux_deep)
+
+``DL_DELAY_MIN`` and the latency of 14 cycles at 6.144 Gbps and 16 at 3.072 Gbps are the same in both blocks.
+``FEATURES`` is read only, and rp3mux reads zero at index 16, so software that reads it before it programs a longer
+delay runs on both blocks.
+
+The outline of rp3mux_deep is larger, because its macro rows are 336.46 um high instead of 191.34 um. The design
+plan estimates its core at about 3,430 x 1,430 um (section rp3mux_deep), and its first synthesis fixes it. Every
+other figure of these notes is rp3mux's. The outline, pin positions, clock arrivals, power and IR drop of
+rp3mux_deep, and its hand-off views, come from its own layout, and none of them exists yet.

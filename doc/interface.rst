@@ -5,6 +5,10 @@ rp3mux forwards OBSAI RP3-01 messages between the upstream link (west), the down
 front end (north). This document states what is seen at its ports and at its programmer-visible registers, fully
 enough to verify the block from. Sizes, floorplan and clocking are in the plan (``plan.rst``).
 
+The same text specifies rp3mux_deep, a derivative with forwarding buffers of 1,024 messages per direction. Everything
+here applies to both blocks, except the items listed under rp3mux_deep at the end, whose values there replace those
+given for rp3mux.
+
 Conventions
 -----------
 
@@ -439,9 +443,18 @@ Registers (space 0)
      - ``16'h0104``
      - Release number, major in bits 15 to 8 and minor in bits 7 to 0, ``16'h0104`` for release 1.4. Present from
        release 1.2. Release 1.2 reads ``16'h0102`` and release 1.3 ``16'h0103``.
+   * - 16
+     - ``FEATURES[15:0]``
+     - RO
+     - ``16'h0000``, rp3mux_deep ``16'h0001``
+     - Options of the block. Bit 0 is set for forwarding buffers of 1,024 entries. Bits 15 to 1 are zero. Every
+       release of rp3mux reads zero here.
 
 Release 1.1 has no register at index 15 and reads zero there, so software tells release 1.1 from later releases by
 a read of ``REVISION``.
+
+``REVISION`` is the revision of the RTL source and reads ``16'h0104`` in rp3mux_deep as well. Software tells the two
+blocks apart by ``FEATURES`` bit 0, and with it the range of ``DL_DELAY`` and ``UL_DELAY``.
 
 Address table (space 1)
   Index 0 to ``TABLE_ENTRIES - 1``. Bit 31 enable, bits 28 to 16 mask, bits 12 to 0 address; other bits read as
@@ -619,3 +632,55 @@ Throughput
 
 Each direction sustains 6.144 Gbps with every slot full: one message per 3.81 cycles (21 messages in 80 cycles), none
 lost, with any ``TABLE_ENTRIES`` from 16 to 48.
+
+rp3mux_deep
+-----------
+
+rp3mux_deep is rp3mux with forwarding buffers of 1,024 messages per direction. It has the ports, clocks, resets,
+registers and message formats of rp3mux. Both blocks are built from one RTL source, in which the define
+``RP3MUX_DEEP``, given without a value, selects rp3mux_deep. Without the define the source is rp3mux.
+
+.. list-table:: Items in which rp3mux_deep differs
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - rp3mux
+     - rp3mux_deep
+   * - Top module
+     - ``rp3mux``
+     - ``rp3mux_deep``
+   * - Forwarding buffer entry
+     - incoming sequence number mod 512, overwritten by the message 512 slots later
+     - incoming sequence number mod 1,024, overwritten by the message 1,024 slots later
+   * - Forwarded slot
+     - entry ``(base + e.offset) mod 512``, sent if its tag is valid and equal to ``base + e.offset``
+     - entry ``(base + e.offset) mod 1024``, with the same tag check
+   * - Largest ``DL_DELAY``
+     - 1,900 cycles at 6.144 Gbps, 3,800 at 3.072 Gbps
+     - 3,850 cycles at 6.144 Gbps, 7,700 at 3.072 Gbps
+   * - ``UL_DELAY``
+     - each message read within 512 incoming slots of its write
+     - each message read within 1,024 incoming slots of its write
+   * - ``FEATURES``
+     - ``16'h0000``
+     - ``16'h0001``
+   * - Memory self-test
+     - March C- over the 512 words of every memory, ``X = p + 5,135``
+     - March C- over 1,024 words of the buffers and the 512 words of the maps, ``X = p + 10,255``
+
+The rate in the ``DL_DELAY`` row is that of the upstream link. A slot takes 80 / 21 = 3.8095 cycles at 6.144 Gbps, so
+the 1,024 slots until an entry is overwritten take 3,900.95 cycles, and 7,801.9 cycles at 3.072 Gbps. The staging
+wait and a margin take about 51 and 101 cycles of that, as they do of rp3mux's 512 slots (1,950.5 and 3,901 cycles,
+for bounds of 1,900 and 3,800), which leaves 3,850 and 7,700 cycles. ``DL_DELAY`` keeps its 21 bits.
+``DL_DELAY_MIN`` (14 and 16 cycles) and the latency bound of 16 cycles are those of rp3mux, because nothing is added
+between the buffer read and the output register.
+
+The tag keeps the whole 39-bit sequence number and the map entry keeps its 16-bit offset, so no register or map field
+changes. Only the entry is taken mod 1,024.
+
+One March C- sequencer drives all eight memories with one address, which runs from 0 to 1,023 in rp3mux_deep. A map
+takes a self-test access, and the compare of its read, only while that address is below 512. Each map is therefore
+tested over its 512 words in every element of the test, and the steps at addresses 512 to 1,023 leave it untouched.
+The ``X`` of rp3mux_deep is ten operations on each of 1,024 addresses and the same 15 cycles as in rp3mux. Every rule
+under Memory self-test holds with it, and ``bist_fail`` keeps its bits.

@@ -9,6 +9,7 @@ latency. Uplink messages enter from the downstream link, are buffered and sent o
 end's messages and configuration responses in the slots that the uplink map gives them. The behaviour at the ports
 and registers is specified in ``interface.rst``. This plan describes how the block is built: its units, pipeline,
 memories, clocks, test structures, floorplan and power grid. The sizes and margins are derived in ``budgets.rst``.
+The last section plans the derivative rp3mux_deep, whose forwarding buffers hold 1,024 messages per direction.
 
 Units
 -----
@@ -49,7 +50,7 @@ Every unit is one module in one file under ``rtl/``. A unit that appears twice i
    * - ``fwd_buffer``
      - ``u_dl_buf``, ``u_ul_buf``
      - ``clk``
-     - Three ``sram_512x64`` (slices 0, 1, 2), write staging, read capture.
+     - Three ``sram_buffer`` (slices 0, 1, 2), write staging, read capture.
    * - ``slot_sched``
      - ``u_dl_sched``, ``u_ul_sched``
      - ``clk``
@@ -80,7 +81,7 @@ Every unit is one module in one file under ``rtl/``. A unit that appears twice i
      - ``u_mbist``
      - ``clk``
      - March C- on all eight macros in parallel through their BIST ports.
-   * - ``sram_512x64``, ``sram_512x32``
+   * - ``sram_buffer``, ``sram_512x32``
      - in ``fwd_buffer``, ``slot_map``
      - ``clk``
      - Macro wrappers: tie-offs, BIST port, capture register, BIST compare, enable rule assertion.
@@ -333,3 +334,185 @@ A message cut short after its header (its last slice missing for 16 cycles, or t
 
 BIST takes the memories eight cycles after it holds the schedulers, so that a slot already decided finishes its
 reads and leaves whole.
+
+rp3mux_deep
+-----------
+
+rp3mux_deep holds 1,024 messages per direction in its forwarding buffers. It keeps rp3mux's socket, ports, edges,
+clocks, modes and targets, and is built from the same RTL with the define ``RP3MUX_DEEP``, which also names its top
+``rp3mux_deep``. The specification lists what it shows at its ports and registers (Interface specification, section
+rp3mux_deep).
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Item
+     - rp3mux
+     - rp3mux_deep
+   * - Buffer macros
+     - six RM_IHPSG13_1P_512x64_c2_bm_bist
+     - six RM_IHPSG13_1P_1024x64_c2_bm_bist at the same instance paths (``u_dl_buf.u_buf0.u_mem`` to
+       ``u_ul_buf.u_buf2.u_mem``)
+   * - Buffer entry
+     - incoming sequence number mod 512 (``ENTRY_W`` = 9)
+     - mod 1024 (``ENTRY_W`` = 10)
+   * - Slot read
+     - entry (base + offset) mod 512, tag equal to base + offset
+     - entry (base + offset) mod 1024, with the same tag check
+   * - Map entry offset
+     - 16 bits
+     - 16 bits, used mod 1024
+   * - Maps
+     - two RM_IHPSG13_1P_512x32_c2_bm_bist
+     - unchanged
+   * - BIST
+     - March C- over the 512 words of every macro, one sequencer, shared address
+     - March C- over 1,024 words of the buffers, the maps only while the address is below 512, ``bist_done`` about
+       10 x 1,024 cycles after the start
+   * - ``FEATURES``
+     - ``16'h0000``
+     - ``16'h0001``
+
+``rp3mux_pkg`` sets ``ENTRY_W`` and ``FEATURES`` from the define. Every entry index in ``fwd_buffer``, ``slot_sched``
+and the BIST address is ``ENTRY_W`` bits wide, and ``sram_buffer`` instantiates the macro of the block's depth. The
+tag keeps the full 39-bit sequence number, so no configuration field moves. Nothing is added between the buffer read
+and the output register, so the read side under Downlink pipeline and latency, ``DL_DELAY_MIN`` of 14 and 16 cycles
+and the latency bound of 16 cycles stay as they are. The largest ``DL_DELAY`` follows from 1,024 slots less the
+staging wait and margin, 3,850 cycles at 6.144 Gbps and 7,700 at 3.072 Gbps.
+
+``REVISION`` stays a localparam at ``16'h0104`` in both blocks, because it is the revision of the source. The source
+without the define must give release 1.4's RTL, and release 1.4's DEF byte for byte, so that release 1.4's figures
+and its metal-only round, whose value patch edits the ``REVISION`` line, still apply. Software tells the blocks apart
+by ``FEATURES``, a read-only register at index 16 of space 0, which rp3mux reads as zero.
+
+The BIST sequencer drives one ``ENTRY_W``-bit address to all eight macros, and the maps take its low nine bits. At
+address 512 and above a map would meet its words 0 to 511 again inside one March element and fail on good parts
+(in element (r0,w1), word 0 already holds 1 when address 512 reads it). A map therefore takes a BIST access only while
+the address is below 512, and its compare is gated by the same condition two cycles later, when the data of that
+read is compared. Gating the access alone would leave the compare reading stale data. The test makes ten
+operations on each of 1,024 addresses and ends about 10,255 cycles after the start, against 5,135 in rp3mux.
+
+Floorplan estimate
+~~~~~~~~~~~~~~~~~~
+
+The floorplan is rp3mux's with taller macro rows: the same edges and pin sides, slice order, map places and
+orientations, strips and keep-out rules. The core is sized in the same way, from the first synthesis of rp3mux_deep
+at 52% and 2.4:1, and is frozen with the RTL. Until then the estimate below stands.
+
+.. list-table:: Floorplan of rp3mux_deep (estimate)
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Item
+     - Value
+     - Basis
+   * - Buffer macros
+     - 6 x 263,947 um2
+     - 784.48 x 336.46 um each, from the macro's LEF
+   * - Maps
+     - 2 x 79,720 um2
+     - 416.64 x 191.34 um each, as in rp3mux
+   * - Macros
+     - 1.743 mm2
+     -
+   * - Standard cells
+     - about 0.80 mm2
+     - rp3mux's standard-cell area with one more index bit in each buffer and scheduler
+   * - Core at 52%
+     - about 4.90 mm2
+     - (1.743 + 0.80) / 0.52
+   * - Core at 2.4:1
+     - about 3,430 x 1,430 um
+     -
+   * - Macro rows
+     - 336.46 um high
+     - uplink row north at R0, downlink row south at MX, pins towards the band
+   * - Macro width in each row
+     - 2,353 um
+     - 3 x 784.48 um
+   * - Channels
+     - up to about 200 um
+     - about 1,077 um of the width left for two channels and the row ends
+   * - North and south strips
+     - 120 and 80 um
+     - as rp3mux
+   * - Central band
+     - about 560 um
+     - 1,430 - 120 - 80 - 2 x 336.46 um
+   * - Full-width crossing
+     - about 3.4 mm for each 152-bit bus
+     - one register-to-register cycle
+
+The 1024x64 blocks Metal1 to Metal4 like the 512x64. Its signal pins lie at the same places along its bottom edge and
+its Metal4 supply pins run over its whole height, so the capture and staging flip-flops stand under its pins and the
+Metal5 straps cross it as in rp3mux. North-south wiring passes through the channels and the row ends, which also hold
+the repeaters. East-west buses over the rows use Metal5 alone, and about 640 tracks stay free over each row for the
+306 nets of the two ``loc`` buses. A full-width crossing takes about 1.17 ns, in one cycle.
+
+The 1024x64's access energy is about 1.35 times the 512x64's, and the supply current of each Metal5 strap stays
+within its limit. On the workload the macros' 12.11 mW of rp3mux (run 019) would become about 16.3 mW, which takes the
+block from 43.57 mW to about 47.8 mW before the longer wires of the larger core are counted. That is above rp3mux's
+power target of 47.0 mW, so power is the target most at risk.
+
+Buffer read path
+~~~~~~~~~~~~~~~~
+
+The 1024x64's clock to output at slow is 7.27 to 7.41 ns over the loads and slews of the capture path, against 6.42 to
+6.56 ns for the 512x64. With the 5% late derate that is about 7.7 ns of the 8.138 - 0.25 = 7.89 ns left after the
+setup uncertainty, and the capture flip-flop's setup does not fit in the rest. The read capture register therefore
+stays at the macro's pins with no logic in front of it, and the six buffer macros are clocked earlier than the
+capture registers by a designed offset of about 1.0 ns. The offset is a separate branch of the clock tree, as rp3mux's
+memories have a tree of their own (0.744 ns early at slow in run 003). The table applies the model of Sizes and
+margins (section SRAM read path) to the 1024x64's Liberty.
+
+.. list-table:: Buffer read path at slow (ns, estimate)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - No offset
+     - 0.744 ns
+     - 1.0 ns
+   * - Period less setup uncertainty
+     - 7.888
+     - 7.888
+     - 7.888
+   * - Clock to ``A_DOUT``
+     - 7.328
+     - 7.328
+     - 7.328
+   * - Late derate, 5%
+     - 0.366
+     - 0.366
+     - 0.366
+   * - Capture flip-flop setup
+     - 0.336
+     - 0.336
+     - 0.336
+   * - Clock derate
+     - 0.019
+     - 0.056
+     - 0.069
+   * - Macro clock offset
+     - 0
+     - 0.744
+     - 1.000
+   * - Slack
+     - -0.161
+     - +0.546
+     - +0.789
+
+The offset is taken from the paths into the macro, whose input setup at slow is small: negative on ``A_ADDR`` and
+``A_DIN``, 0.3 to 0.85 ns on ``A_MEN`` and ``A_WEN``. The 1024x64's input tables equal the 512x64's, so the figures of
+Sizes and margins for an offset of 1.0 ns hold: 6.89 ns are left before ``A_DIN``, 6.68 ns before ``A_ADDR`` and
+5.73 ns before ``A_MEN``. The early clock also eases the inputs' hold (about 1.05 ns on ``A_DIN`` at slow),
+with a credit of 0.93 ns at slow and 0.47 ns at fast. The registers' insertion must exceed that of the macro branch
+by the offset, and the first clock tree of rp3mux_deep will show what the larger core needs for it.
+
+A two-cycle read is not used. It would add a cycle to the read side, and at 3.072 Gbps the latency is already at its
+bound of 16 cycles. It could only come in with the read issued a cycle earlier and the latency unchanged, and then as
+a multicycle path with a proof.
