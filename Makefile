@@ -1,4 +1,5 @@
-# rp3mux: every result is rebuilt from the committed files and the installed tools
+# rp3mux and rp3mux_deep: every result is rebuilt from the committed files and the installed tools.
+# BLOCK picks the block (make BLOCK=rp3mux_deep place); rp3mux is the default.
 .DEFAULT_GOAL := ci
 
 include tools/tools.mk
@@ -11,8 +12,8 @@ include flow/eco.mk
 include tests/tests.mk
 include tests/revision_mutants.mk
 
-SIGNOFF_CONFIG := signoff/rp3mux.toml
-SIGNOFF_OUT := build/signoff
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+SIGNOFF_OUT := build/signoff$(BLOCK_SUFFIX)
 
 .PHONY: ci lint bench early signoff clean
 
@@ -21,7 +22,7 @@ ci:
 	$(PYTHON) scripts/ci_steps.py
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module rp3mux \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $(DESIGN_TOP) $(DEFINE_LINES) \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(DESIGN_FILES)
 
 bench:
@@ -30,15 +31,23 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off: every stage to GDS, the hand-off views, the command, the own checks, then the metal-only round
+# the whole sign-off: every stage to GDS, the hand-off views, the command, the own checks, then for rp3mux the
+# metal-only round
 OWN_CHECKS = layout-check layout-check-case cell-check cell-check-case equiv-place equiv-place-case scan-sim \
   scan-sim-case xsim xsim-case throughput-sizes throughput-sizes-case handoff-check-case rc-check rc-check-case \
-  stage-margins stage-margins-case mutant12-equiv mutant12-equiv-case revision-mutants revision-mutants-case \
-  release13-equiv release13-equiv-case
+  stage-margins stage-margins-case
+
+# proofs and faults of rp3mux's releases, and its metal-only round
+ifeq ($(BLOCK),rp3mux)
+OWN_CHECKS += mutant12-equiv mutant12-equiv-case revision-mutants revision-mutants-case release13-equiv \
+  release13-equiv-case
+RELEASE_ROUNDS = metal-round
+endif
+
 signoff: route handoff power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
-	$(MAKE) --no-print-directory metal-round
+	$(if $(RELEASE_ROUNDS),$(MAKE) --no-print-directory $(RELEASE_ROUNDS))
 
 # the metal-only round on release 1.4: its layout, the GDS layers that changed, and its sign-off
 METAL_SIGNOFF_CONFIG := signoff/rp3mux_metal15.toml
@@ -51,16 +60,16 @@ metal-round: eco-metal-layers eco-metal-layers-case
 drc_extra = @mkdir -p build && sed 's/^extra_rules = false$$/extra_rules = true/' $(1) > build/$(2).toml \
   && { grep -q '^extra_rules = true$$' build/$(2).toml || { echo "no extra_rules setting in $(1)"; exit 1; }; }
 drc-extra: $(FINAL_GDS)
-	$(call drc_extra,$(SIGNOFF_CONFIG),rp3mux_extra_drc)
-	signoff run build/rp3mux_extra_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_extra
+	$(call drc_extra,$(SIGNOFF_CONFIG),$(DESIGN_TOP)_extra_drc)
+	signoff run build/$(DESIGN_TOP)_extra_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_extra
 
 # the kit's density rules, which hold only after fill and which the whole run leaves out, in a group run of their own
 .PHONY: drc-density
 drc_density = @mkdir -p build && sed -e '/^density = /d' -e '/^\[decks\]$$/a density = true' $(1) > build/$(2).toml \
   && { grep -q '^density = true$$' build/$(2).toml || { echo "no [decks] table in $(1)"; exit 1; }; }
 drc-density: $(FINAL_GDS)
-	$(call drc_density,$(SIGNOFF_CONFIG),rp3mux_density_drc)
-	signoff run build/rp3mux_density_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_density
+	$(call drc_density,$(SIGNOFF_CONFIG),$(DESIGN_TOP)_density_drc)
+	signoff run build/$(DESIGN_TOP)_density_drc.toml --only drc --out $(SIGNOFF_OUT)/drc_density
 
 # where the power goes: sign-off's per-instance power and pin activity of the whole run, by kind, unit,
 # flip-flop, clock gate and tree root
@@ -82,11 +91,15 @@ buffer-report: $(FINAL_DEF)
 	$(PYTHON) $(LAYOUT_DIR)/buffer_report.py --buffers build/buffers.tsv --power $(SIGNOFF_OUT)/full/power/instances.tsv \
 	  --liberty $(KIT_CELL_LIB)_slow_1p08V_125C.lib | tee build/buffers.txt
 
-# supply feed points of sign-off from the routed DEF; the generated file is committed
+# supply feed points of sign-off from the routed DEF; the generated file is committed. The TopMetal1 straps stand
+# from the floorplan on, so a block not yet routed takes them from its placed DEF (POWER_SOURCES_DEF=...).
+POWER_SOURCES = signoff/power_sources$(BLOCK_SUFFIX).toml
+POWER_SOURCES_DEF ?= $(FINAL_DEF)
+POWER_SOURCES_LAYOUT = $(if $(filter $(PLACED_DEF),$(POWER_SOURCES_DEF)),placed,routed)
 .PHONY: power-sources
-power-sources: $(FINAL_DEF) signoff/power_sources.py
-	$(PYTHON) signoff/power_sources.py $(FINAL_DEF) signoff/power_sources.toml
-	@git diff --quiet -- signoff/power_sources.toml 2>/dev/null || echo "signoff/power_sources.toml changed: commit it with the layout"
+power-sources: $(POWER_SOURCES_DEF) signoff/power_sources.py
+	$(PYTHON) signoff/power_sources.py --layout $(POWER_SOURCES_LAYOUT) $(POWER_SOURCES_DEF) $(POWER_SOURCES)
+	@git diff --quiet -- $(POWER_SOURCES) 2>/dev/null || echo "$(POWER_SOURCES) changed: commit it with the layout"
 
 clean:
 	rm -rf build/*

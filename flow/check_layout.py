@@ -30,15 +30,15 @@ class Unreadable(Exception):
     pass
 
 
-def read_settings(config_mk):
-    """Literal `export NAME = value` settings of the flow, following its includes."""
+def read_settings(config_mk, block):
+    """Literal `export NAME = value` settings of the flow, following its includes and the block's settings."""
     settings = {}
     path = Path(config_mk)
     for line in path.read_text().splitlines():
         line = line.strip()
         include = re.match(r"^include\s+\$\(FLOW_DIR\)/(\S+)$", line)
         if include:
-            settings.update(read_settings(path.parent / include.group(1)))
+            settings.update(read_settings(path.parent / include.group(1).replace("$(BLOCK)", block), block))
             continue
         match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*)$", line)
         if match and "$(" not in match.group(2):
@@ -523,6 +523,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--block", default="rp3mux", help="the block whose settings the flow includes")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--spares", metavar="PATTERN",
                         help="cells named so are spare cells, held to the spare rules instead of the scan rules")
@@ -531,7 +532,7 @@ def main():
     args = parser.parse_args()
     report = Report()
     try:
-        settings = read_settings(args.config)
+        settings = read_settings(args.config, args.block)
         masters = read_lef(args.lef)
         design = read_def(args.def_file, masters)
         placed = read_def(args.placed, masters) if args.placed else None

@@ -1,14 +1,20 @@
-export DESIGN_NAME = rp3mux
-export DESIGN_NICKNAME = rp3mux
-export PLATFORM = ihp-sg13g2
-
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
-FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+
+# the block's own settings: design description, build folder, macros, outline and floorplan
+BLOCK ?= rp3mux
+include $(FLOW_DIR)/blocks/$(BLOCK).mk
+DESIGN_TOP ?= $(BLOCK)
+
+export DESIGN_NAME = $(DESIGN_TOP)
+export DESIGN_NICKNAME = $(DESIGN_TOP)
+export PLATFORM = ihp-sg13g2
+
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow$(BLOCK_SUFFIX)
 export WORK_HOME = $(FLOW_BUILD)/orfs
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/rp3mux.v
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 export SDC_FILE = $(PROJECT_DIR)/constraints/rp3mux_flow.sdc
 
 # memories and corners: setup at slow, hold also at fast

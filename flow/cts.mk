@@ -12,9 +12,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 
 # memories are clocked early: their clock pins get a tree of their own, whose root buffer hangs on the
-# register tree's net at this depth (1: the net of the root buffer)
+# register tree's net at the block's MACRO_CLOCK_TAP_DEPTH (1: the net of the root buffer)
 export MACRO_CLOCK_PINS = A_CLK A_BIST_CLK
-export MACRO_CLOCK_TAP_DEPTH = 1
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 
 # repair at both corners; the memories' data and address inputs need the hold margin, and their clock
@@ -33,6 +32,6 @@ export SKIP_PIN_SWAP = 1
 export TREE_SETUP_MARGIN = 0.7
 
 # clock tree design and its figures
-export CTS_DEF = $(FLOW_BUILD)/rp3mux_cts.def
+export CTS_DEF = $(FLOW_BUILD)/$(DESIGN_NAME)_cts.def
 export HOLD_FIX_CELLS = $(shell cat $(CELL_LISTS)/hold_fix.txt)
 export CLOCK_ARRIVAL_TCL = /opt/signoff/sdc.tcl

@@ -1,22 +1,35 @@
-# Synthesis and layout of rp3mux up to placement. Include after tools/tools.mk.
+# Synthesis and layout of a block up to placement. Include after tools/tools.mk.
 # Each stage restarts only when the content of its inputs or settings changed.
 
 LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(LAYOUT_DIR)/..)
-FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-DESIGN_JSON ?= $(PROJECT_DIR)/design.json
 THREADS ?= 8
 PYTHON ?= python3
 
+# the block: rp3mux or rp3mux_deep, each with its settings in flow/blocks/
+BLOCK ?= rp3mux
+BLOCK_SETTINGS = $(LAYOUT_DIR)/blocks/$(BLOCK).mk
+ifeq ($(wildcard $(BLOCK_SETTINGS)),)
+$(error no settings for the block $(BLOCK) in $(LAYOUT_DIR)/blocks)
+endif
+include $(BLOCK_SETTINGS)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow$(BLOCK_SUFFIX)
+DESIGN_JSON ?= $(PROJECT_DIR)/$(BLOCK_DESIGN)
+
 include $(LAYOUT_DIR)/kit.mk
 
-# design sources, from the design's description; relative paths count from its folder
-DESIGN_ROOT = $(abspath $(dir $(DESIGN_JSON)))
-project_path = $(foreach file,$(1),$(if $(filter /%,$(file)),$(file),$(DESIGN_ROOT)/$(file)))
+# design sources, from the design's description; relative paths count from the project's root
+project_path = $(foreach file,$(1),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file)))
 design_field = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(value if isinstance(value, str) else " ".join(value))' $(DESIGN_JSON) $(1) 2>/dev/null)
-DESIGN_TOP = $(or $(call design_field,top),rp3mux)
-DESIGN_FILES = $(call project_path,$(call design_field,files))
-DESIGN_INCLUDES = $(call project_path,$(call design_field,inc))
+DESIGN_TOP := $(or $(call design_field,top),$(BLOCK))
+DESIGN_FILES := $(call project_path,$(call design_field,files))
+DESIGN_INCLUDES := $(call project_path,$(call design_field,inc))
+
+# defines of the RTL, as NAME or NAME=VALUE, and the lines that give them in a file of sources
+DESIGN_DEFINES := $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get("defines") or []; \
+  value = [value] if isinstance(value, str) else value; \
+  print(" ".join(f"{k}={v}" for k, v in value.items()) if isinstance(value, dict) else " ".join(value))' $(DESIGN_JSON) 2>/dev/null)
+DEFINE_LINES = $(addprefix +define+,$(DESIGN_DEFINES))
 
 FLOW_SDC = $(PROJECT_DIR)/constraints/rp3mux_flow.sdc
 SDC_FILES = $(FLOW_SDC) $(PROJECT_DIR)/constraints/rp3mux_common.sdc /opt/signoff/sdc.tcl
@@ -25,19 +38,21 @@ STAMPS = $(FLOW_BUILD)/stamps
 CELL_LISTS = $(FLOW_BUILD)/cells
 SYNTH_DIR = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
-LAYOUT_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/rp3mux/base
+LAYOUT_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
 FLOORPLAN_DB = $(LAYOUT_RESULTS)/2_floorplan.odb
 PLACE_DB = $(LAYOUT_RESULTS)/3_place.odb
-PLACED_DEF = $(FLOW_BUILD)/rp3mux_placed.def
-LAYOUT_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/rp3mux/base
+PLACED_DEF = $(FLOW_BUILD)/$(DESIGN_TOP)_placed.def
+LAYOUT_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN_TOP)/base
+LAYOUT_LOGS = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN_TOP)/base
 CTS_DB = $(LAYOUT_RESULTS)/4_cts.odb
-CTS_DEF = $(FLOW_BUILD)/rp3mux_cts.def
+CTS_DEF = $(FLOW_BUILD)/$(DESIGN_TOP)_cts.def
 FINAL_GDS = $(LAYOUT_RESULTS)/6_final.gds
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_DIR)/config.mk \
-  FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=$(THREADS) $(LAYOUT_TOOL_SETTINGS)
+  BLOCK=$(BLOCK) DESIGN_TOP=$(DESIGN_TOP) FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=$(THREADS) \
+  $(LAYOUT_TOOL_SETTINGS)
 
 .PHONY: synth floorplan place cts route layout-check layout-check-case layout-check-placed layout-check-placed-case \
   cell-check cell-check-case flow-clean FORCE
@@ -65,11 +80,11 @@ CELL_LIST_FILES = $(CELL_LISTS)/excluded.txt
 # synthesis
 $(STAMPS)/synth.sha: $(DESIGN_FILES) $(wildcard $(DESIGN_JSON)) $(SDC_FILES) $(TOOLS_DIR)/synth.tcl $(KIT_SLOW_LIBS) \
     $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS) $(CELL_LIST_FILES) FORCE
-	$(call content_stamp,$(DESIGN_TOP) $(DESIGN_INCLUDES) $(SYNTHESIS_VERSION))
+	$(call content_stamp,$(DESIGN_TOP) $(DESIGN_INCLUDES) $(DESIGN_DEFINES) $(SYNTHESIS_VERSION))
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@test -n "$(DESIGN_FILES)" || { echo "no design sources: $(DESIGN_JSON) is missing or lists no files"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
-	@printf '%s\n' $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) > $(SYNTH_DIR)/sources.f
+	@printf '%s\n' $(DEFINE_LINES) $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) > $(SYNTH_DIR)/sources.f
 	@echo "synthesis of $(DESIGN_TOP): log in $(SYNTH_DIR)/synth.log"
 	@start=$$(date +%s); $(call synthesis_run,$(SYNTH_DIR)/sources.f,$(FLOW_SDC),$(CELL_LISTS),$(SYNTH_DIR)) \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; echo "synthesis took $$(( $$(date +%s) - start )) s"
@@ -78,8 +93,9 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	  cells, cells - buffers, area, macros, macro_area }' $(SYNTH_DIR)/cell_usage.txt | tee $(SYNTH_DIR)/summary.txt
 
 # floorplan: outline, pins, scan swap, macros, keep-outs and power grid
-FLOORPLAN_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk floorplan.mk outline.tcl floorplan_post.tcl pins.tcl \
-  scan_swap.tcl tracks.tcl fastroute.tcl macros.tcl keepouts.tcl pdn.tcl pdn_post.tcl) $(TOOLS_DIR)/tools.mk
+FLOORPLAN_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk blocks/$(BLOCK).mk kit.mk floorplan.mk outline.tcl \
+  floorplan_post.tcl pins.tcl scan_swap.tcl tracks.tcl fastroute.tcl macros.tcl keepouts.tcl pdn.tcl pdn_post.tcl) \
+  $(TOOLS_DIR)/tools.mk
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_INPUTS) $(KIT_SRAM_LEFS) $(KIT_FAST_LIBS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
@@ -88,21 +104,22 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	echo "source $(FLOW_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	@start=$$(date +%s); $(LAYOUT_MAKE) do-1_synth do-floorplan && echo "floorplan took $$(( $$(date +%s) - start )) s"
-	@! grep -E "not found|does nothing" $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/rp3mux/base/1_synth.log \
+	@! grep -E "not found|does nothing" $(LAYOUT_LOGS)/1_synth.log \
 	  || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
 
 $(LAYOUT_RESULTS)/2_floorplan.sdc: $(FLOORPLAN_DB)
 	@test -f $@
 
 # placement: global placement, scan stitch, repair, detailed placement
-PLACE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk place.mk global_place_post.tcl scan_stitch.tcl port_buffers.tcl \
-  place_reports.tcl place_clock.tcl place_repair.tcl resize_pre.tcl reset_tree.tcl layer_rc.tcl) $(TOOLS_DIR)/tools.mk
+PLACE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk blocks/$(BLOCK).mk kit.mk place.mk global_place_post.tcl \
+  scan_stitch.tcl port_buffers.tcl place_reports.tcl place_clock.tcl place_repair.tcl resize_pre.tcl reset_tree.tcl \
+  layer_rc.tcl) $(TOOLS_DIR)/tools.mk
 $(STAMPS)/place.sha: $(FLOORPLAN_DB) $(LAYOUT_RESULTS)/2_floorplan.sdc $(PLACE_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(PLACED_DEF): $(STAMPS)/place.sha
 	rm -f $(LAYOUT_RESULTS)/3_* $(PLACED_DEF)
 	@start=$$(date +%s); $(LAYOUT_MAKE) do-place && echo "placement took $$(( $$(date +%s) - start )) s"
-	@grep -A3 "worst slack\|^tns" $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/rp3mux/base/place_figures.txt || true
+	@grep -A3 "worst slack\|^tns" $(LAYOUT_REPORTS)/place_figures.txt || true
 
 $(PLACE_DB) $(LAYOUT_RESULTS)/3_place.sdc: $(PLACED_DEF)
 	@test -f $@
@@ -115,8 +132,8 @@ layout_pictures = PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)
   -exit $(LAYOUT_DIR)/picture.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
 
 # clock tree: trees of both clocks, early memory clock, setup and hold repair at both corners
-CTS_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk cts.mk cts_pre.tcl cts_post.tcl macro_clock.tcl macro_hold.tcl \
-  stage_reports.tcl macro_timing.tcl picture.tcl layer_rc.tcl) $(TOOLS_DIR)/tools.mk
+CTS_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk blocks/$(BLOCK).mk kit.mk cts.mk cts_pre.tcl cts_post.tcl \
+  macro_clock.tcl macro_hold.tcl stage_reports.tcl macro_timing.tcl picture.tcl layer_rc.tcl) $(TOOLS_DIR)/tools.mk
 $(STAMPS)/cts.sha: $(PLACE_DB) $(LAYOUT_RESULTS)/3_place.sdc $(SDC_FILES) $(CELL_LIST_FILES) $(CTS_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(CTS_DEF): $(STAMPS)/cts.sha
@@ -130,9 +147,9 @@ $(CTS_DB) $(LAYOUT_RESULTS)/4_cts.sdc: $(CTS_DEF)
 
 # routing: spare cells, global route with repair and antenna repair, detailed route, fill, final netlist, DEF, SDC
 # and the merged GDS
-ROUTE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk kit.mk cts.mk route.mk tracks.tcl fastroute.tcl global_route_pre.tcl \
-  spares.tcl global_route_post.tcl macro_hold.tcl final_reports.tcl stage_reports.tcl macro_timing.tcl picture.tcl \
-  layer_rc.tcl) $(TOOLS_DIR)/tools.mk
+ROUTE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk blocks/$(BLOCK).mk kit.mk cts.mk route.mk tracks.tcl fastroute.tcl \
+  global_route_pre.tcl spares.tcl global_route_post.tcl macro_hold.tcl final_reports.tcl stage_reports.tcl \
+  macro_timing.tcl picture.tcl layer_rc.tcl) $(TOOLS_DIR)/tools.mk
 $(STAMPS)/route.sha: $(CTS_DB) $(LAYOUT_RESULTS)/4_cts.sdc $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(FINAL_GDS): $(STAMPS)/route.sha
@@ -148,7 +165,7 @@ $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_RESULTS)/6_final.sdc: $(FINAL_GDS)
 
 # floorplan, scan and spare targets held against the routed design. Placement's utilization target is judged on
 # the placed design, which has the same outline and no spare cells yet.
-LAYOUT_CHECK = $(PYTHON) $(LAYOUT_DIR)/check_layout.py --config $(LAYOUT_DIR)/config.mk \
+LAYOUT_CHECK = $(PYTHON) $(LAYOUT_DIR)/check_layout.py --config $(LAYOUT_DIR)/config.mk --block $(BLOCK) \
   --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)
 SPARE_CELLS = spare_*
 layout-check: $(FINAL_DEF) $(PLACED_DEF)

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   lappend memories [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[string match RM_IHPSG13_1P_512x64_* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getName] eq $::env(BUFFER_MACRO)} {
     dict lappend buffers [$box yMin] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
@@ -42,7 +42,7 @@ set width [expr {round($::env(MAP_SIDE_WIDTH) * $micron)}]
 set sides 0
 foreach memory $memories {
   lassign $memory inst x1 y1 x2 y2
-  if {![string match RM_IHPSG13_1P_512x32_* [[$inst getMaster] getName]]} continue
+  if {[[$inst getMaster] getName] ne $::env(MAP_MACRO)} continue
   set centre [expr {([$core xMin] + [$core xMax]) / 2}]
   if {$x1 > $centre} {
     set west [expr {$x1 - $halo - $width}]
@@ -81,7 +81,7 @@ foreach memory [expr {$keepout > 0 ? $memories : {}}] {
   # part (run 013).
   set west $x1
   set east $x2
-  if {[string match RM_IHPSG13_1P_512x32_* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getName] eq $::env(MAP_MACRO)} {
     set west [expr {$x1 - $halo - $corner}]
     set east [expr {$x2 + $halo + $corner}]
   }

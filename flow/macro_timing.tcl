@@ -95,12 +95,27 @@ set mean_fast [mean_clock_arrival clk fast]
 puts $channel ""
 puts $channel [format "registers of clk, mean arrival: %.3f ns at slow, %.3f ns at fast" $mean_slow $mean_fast]
 puts $channel [format "%-26s %12s %12s %11s %11s" memory "arrival slow" "arrival fast" "offset slow" "offset fast"]
+set offsets {}
 foreach inst [lsort -unique $clock_pins] {
   set pin [get_pins "[$inst getName]/[lindex $::env(MACRO_CLOCK_PINS) 0]"]
   set slow [clock_arrival $pin slow]
   set fast [clock_arrival $pin fast]
   puts $channel [format "%-26s %12.3f %12.3f %11.3f %11.3f" [$inst getName] $slow $fast \
     [expr {$mean_slow - $slow}] [expr {$mean_fast - $fast}]]
+  lappend offsets [expr {$mean_slow - $slow}]
+}
+
+# the block's designed offset at slow, as target and tolerance
+if {[info exists ::env(MACRO_CLOCK_OFFSET)] && $::env(MACRO_CLOCK_OFFSET) ne ""} {
+  lassign $::env(MACRO_CLOCK_OFFSET) target tolerance
+  set low [tcl::mathfunc::min {*}$offsets]
+  set high [tcl::mathfunc::max {*}$offsets]
+  set outside [llength [lmap offset $offsets { expr {abs($offset - $target) > $tolerance ? 1 : [continue]} }]]
+  puts $channel [format "designed offset %.2f +/- %.2f ns at slow: %.3f to %.3f ns, spread %.3f ns, %d memories outside" \
+    $target $tolerance $low $high [expr {$high - $low}] $outside]
+  if {$outside > 0} {
+    utl::warn FLW 992 "$outside memories are clocked outside the designed offset of $target +/- $tolerance ns"
+  }
 }
 close $channel
 utl::info FLW 991 "memory pin timing in $::env(REPORTS_DIR)/${stage}_macros.txt"

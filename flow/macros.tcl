@@ -17,10 +17,10 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} continue
   set name [$inst getName]
   if {[regexp {^u_(dl|ul)_buf[./][^0-9]*([0-9]+).*[./]u_mem$} $name -> direction slice]
-      && [string match RM_IHPSG13_1P_512x64_* [$master getName]]} {
+      && [$master getName] eq $::env(BUFFER_MACRO)} {
     dict set buffers $direction $slice $inst
   } elseif {[regexp {^u_(dl|ul)_map[./].*u_mem$} $name -> direction]
-      && [string match RM_IHPSG13_1P_512x32_* [$master getName]]} {
+      && [$master getName] eq $::env(MAP_MACRO)} {
     dict set maps $direction $inst
   } else {
     utl::error FLW 930 "macro $name ([$master getName]) has no place in the floorplan"

@@ -30,7 +30,7 @@ add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # memories: Metal5 straps across their Metal4 supply pins, tied to the TopMetal1 straps above
 define_pdn_grid -name memories -macro -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} \
-  -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+  -cells [list $::env(BUFFER_MACRO) $::env(MAP_MACRO)]
 add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -pitch 30.24 -offset 10.08
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}

@@ -27,19 +27,16 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
 # placement timing after global placement takes the clocks at the tree's latencies at slow: clk and
 # dn_rx_clk at the mean of their registers, the memories earlier (1.82 to 1.87, 0.90 and 1.00 to 1.12 ns
 # in run 011). Timing-driven global placement keeps ideal clocks, as with the latencies the global routes
-# overflowed on 326 to 500 gcell edges in place of 58.
-export PLACE_CLOCK_LATENCY = clk 1.84 dn_rx_clk 0.90
-export PLACE_MACRO_CLOCK_LATENCY = 1.03
+# overflowed on 326 to 500 gcell edges in place of 58. The latencies are the block's settings
+# (PLACE_CLOCK_LATENCY, PLACE_MACRO_CLOCK_LATENCY and their fast twins).
 
 # setup and hold are repaired before detailed placement: setup to the placement margin, and hold with the
 # clocks at their latencies at fast (0.84 to 0.88, 0.42 and 0.48 to 0.55 ns in run 011) and the margin of
 # the repair after the tree
 export PLACE_SETUP_MARGIN = 1.0
-export PLACE_FAST_CLOCK_LATENCY = clk 0.86 dn_rx_clk 0.42
-export PLACE_FAST_MACRO_CLOCK_LATENCY = 0.50
 export PLACE_HOLD_MARGIN = 0.1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # placed design and its figures
-export PLACED_DEF = $(FLOW_BUILD)/rp3mux_placed.def
+export PLACED_DEF = $(FLOW_BUILD)/$(DESIGN_NAME)_placed.def
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl

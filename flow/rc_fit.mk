@@ -2,7 +2,7 @@
 # corner. Include after flow/flow.mk and flow/handoff.mk. make rc-fit rewrites flow/layer_rc.tcl, which
 # every layout stage sources in place of the platform's setRC.tcl.
 
-RC_FIT_DIR ?= $(PROJECT_DIR)/build/rcfit
+RC_FIT_DIR ?= $(PROJECT_DIR)/build/rcfit$(BLOCK_SUFFIX)
 RC_FIT_THREADS ?= 4
 RC_LAYERS = $(LAYOUT_DIR)/layer_rc.tcl
 PLATFORM_RC = $(KIT_PLATFORM)/setRC.tcl

@@ -1,28 +1,27 @@
 # Setup margins of placement, the clock tree and global route against the routed block's extracted timing.
 # Include after tools/tools.mk and flow/flow.mk. The four timing runs go side by side on a thread each.
 
-MARGINS_DIR ?= $(PROJECT_DIR)/build/margins
+MARGINS_DIR ?= $(PROJECT_DIR)/build/margins$(BLOCK_SUFFIX)
 
 # the margins that the flow repairs with: placement's, and the one after the tree and at global route
 flow_setting = $(shell sed -n 's/^export $(1) = //p' $(LAYOUT_DIR)/$(2))
 PLACE_MARGIN ?= $(call flow_setting,PLACE_SETUP_MARGIN,place.mk)
 TREE_MARGIN ?= $(call flow_setting,TREE_SETUP_MARGIN,cts.mk)
 ROUTE_MARGIN ?= $(TREE_MARGIN)
-SIGNOFF_TIMING ?= $(PROJECT_DIR)/build/signoff/full/timing/func/slow_1p08V_125C/sta.tsv
+SIGNOFF_TIMING ?= $(PROJECT_DIR)/build/signoff$(BLOCK_SUFFIX)/full/timing/func/slow_1p08V_125C/sta.tsv
 
 MARGIN_DATABASES = place:3_place.odb cts:4_cts.odb grt:5_1_grt.odb final:6_final.odb
 MARGIN_STAGES = $(foreach entry,$(MARGIN_DATABASES),$(firstword $(subst :, ,$(entry))))
 margin_db = $(LAYOUT_RESULTS)/$(lastword $(subst :, ,$(filter $(1):%,$(MARGIN_DATABASES))))
 # the stages' estimates take the flow's layer RC
 MARGIN_RC = $(LAYOUT_DIR)/layer_rc.tcl
-MARGIN_INPUTS = $(LAYOUT_DIR)/stage_margins.tcl $(LAYOUT_DIR)/place_clock.tcl $(LAYOUT_DIR)/place.mk $(MARGIN_RC) \
-  $(KIT_SLOW_LIBS) $(PROJECT_DIR)/constraints/rp3mux_func.sdc $(PROJECT_DIR)/constraints/rp3mux_common.sdc \
+MARGIN_INPUTS = $(LAYOUT_DIR)/stage_margins.tcl $(LAYOUT_DIR)/place_clock.tcl $(LAYOUT_DIR)/place.mk $(BLOCK_SETTINGS) \
+  $(MARGIN_RC) $(KIT_SLOW_LIBS) $(PROJECT_DIR)/constraints/rp3mux_func.sdc $(PROJECT_DIR)/constraints/rp3mux_common.sdc \
   /opt/signoff/sdc.tcl $(TOOLS_DIR)/tools.mk
 
-# placement's clock estimate, as the flow sets it
-MARGIN_PLACE_CLOCK = PLACE_CLOCK_LATENCY="$(call flow_setting,PLACE_CLOCK_LATENCY,place.mk)" \
-  PLACE_MACRO_CLOCK_LATENCY="$(call flow_setting,PLACE_MACRO_CLOCK_LATENCY,place.mk)" \
-  MACRO_CLOCK_PINS="$(call flow_setting,MACRO_CLOCK_PINS,cts.mk)" STAGE_MARGINS_PLACE_CLOCK=$(LAYOUT_DIR)/place_clock.tcl
+# placement's clock estimate, as the block's settings give it
+MARGIN_PLACE_CLOCK = PLACE_CLOCK_LATENCY="$(PLACE_CLOCK_LATENCY)" \
+  PLACE_MACRO_CLOCK_LATENCY="$(PLACE_MACRO_CLOCK_LATENCY)" MACRO_CLOCK_PINS="$(call flow_setting,MACRO_CLOCK_PINS,cts.mk)" STAGE_MARGINS_PLACE_CLOCK=$(LAYOUT_DIR)/place_clock.tcl
 
 margin_compare = $(PYTHON) $(LAYOUT_DIR)/stage_margins.py --ends $(MARGINS_DIR) --signoff $(SIGNOFF_TIMING)
 
@@ -49,3 +48,19 @@ stage-margins: $(foreach stage,$(MARGIN_STAGES),$(MARGINS_DIR)/$(stage).ends) $(
 # the check must fail with a clock tree margin of -1 ns
 stage-margins-case: $(foreach stage,$(MARGIN_STAGES),$(MARGINS_DIR)/$(stage).ends) $(LAYOUT_DIR)/stage_margins.py
 	$(call failing_check,$(margin_compare) --margin place=$(PLACE_MARGIN) --margin cts=-1 --margin grt=$(ROUTE_MARGIN),$(MARGINS_DIR)/case,FAIL clock tree)
+
+# worst setup by path class at placement or after the tree (PATH_STAGE=cts), and the worst paths' ends;
+# crossings start and end at least PATH_SPAN of the core's width apart
+PATH_STAGE ?= place
+PATH_SPAN ?= 0.5
+PATH_COUNT ?= 10
+PATH_CLASSES = $(LAYOUT_REPORTS)/$(PATH_STAGE)_classes.txt
+.PHONY: path-classes
+path-classes: $(if $(filter cts,$(PATH_STAGE)),$(CTS_DEF),$(PLACED_DEF)) $(LAYOUT_DIR)/path_classes.tcl
+	PATH_CLASSES_STAGE=$(PATH_STAGE) PATH_CLASSES_OUT=$(PATH_CLASSES) PATH_CLASSES_LIBS="$(KIT_SLOW_LIBS)" \
+	  PATH_CLASSES_DB=$(LAYOUT_RESULTS)/$(if $(filter cts,$(PATH_STAGE)),4_cts,3_place).odb PATH_CLASSES_RC=$(MARGIN_RC) \
+	  PATH_CLASSES_SDC=$(PROJECT_DIR)/constraints/rp3mux_func.sdc PATH_CLASSES_SPAN=$(PATH_SPAN) PATH_CLASSES_COUNT=$(PATH_COUNT) \
+	  PATH_CLASSES_PLACE_CLOCK=$(LAYOUT_DIR)/place_clock.tcl $(MARGIN_PLACE_CLOCK) \
+	  $(call layout_run,$(LAYOUT_DIR)/path_classes.tcl) > $(PATH_CLASSES:.txt=.log) 2>&1 \
+	  || { tail -20 $(PATH_CLASSES:.txt=.log); exit 1; }
+	@cat $(PATH_CLASSES)

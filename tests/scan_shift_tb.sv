@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT_TOP
+`define DUT_TOP rp3mux
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -38,7 +42,7 @@ module scan_shift_tb;
   logic [7:0]   dft_scan_in;
   logic [7:0]   dft_scan_out;
 
-  rp3mux dut (.*);
+  `DUT_TOP dut (.*);
 
   // clocks: the receive clock runs slightly slower, so that the two drift against each other
   realtime clk_half = 4.069ns;

@@ -3,7 +3,7 @@
 TESTS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(TOOLS_DIR)/simulation.mk
 
-DFT_BUILD ?= $(PROJECT_DIR)/build/dft
+DFT_BUILD ?= $(PROJECT_DIR)/build/dft$(BLOCK_SUFFIX)
 
 # models: cells from the kit's Liberty for the netlist, the kit's Verilog for the cells that the RTL
 # instantiates, and the memories' functional models
@@ -11,8 +11,8 @@ KIT_CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM_MODELS = $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach sram,$(KIT_SRAMS),$(KIT_SRAM_DIR)/verilog/$(sram).v)
 CELL_MODELS = $(DFT_BUILD)/sg13g2_cells.v
-PLACED_NETLIST = $(DFT_BUILD)/rp3mux_placed.v
-SCAN_CHAIN_LIST = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/rp3mux/base/scan_chains.txt
+PLACED_NETLIST = $(DFT_BUILD)/$(DESIGN_TOP)_placed.v
+SCAN_CHAIN_LIST = $(LAYOUT_REPORTS)/scan_chains.txt
 SCAN_CHAIN_MEMBERS = $(LAYOUT_RESULTS)/scan_chains.tsv
 SCAN_MARGIN ?= 100
 XSIM_CYCLES ?= 400
@@ -32,8 +32,9 @@ $(PLACED_NETLIST): $(PLACED_DEF) $(TESTS_DIR)/write_netlist.tcl
 	  > $(DFT_BUILD)/placed_netlist.log 2>&1 || { tail -20 $(DFT_BUILD)/placed_netlist.log; exit 1; }
 	@mv -f $@.new $@
 
-# $(call sim_sources,FILE,NETLIST OR SOURCES) lists the models and the design for the simulator
-sim_sources = printf '%s\n' +define+FUNCTIONAL $(2) > $(1)
+# $(call sim_sources,FILE,NETLIST OR SOURCES) lists the models and the design for the simulator; the benches
+# instantiate the block's top by DUT_TOP
+sim_sources = printf '%s\n' +define+FUNCTIONAL +define+DUT_TOP=$(DESIGN_TOP) $(DEFINE_LINES) $(2) > $(1)
 
 # $(call judged_simulation,CHECK,SOURCES,TOP,PLUSARGS,LOG) passes on exit 0 with the bench's PASS line, and
 # fails on anything else: a FAIL line, an error, a crash or no verdict
@@ -65,9 +66,9 @@ scan-sim: $(CELL_MODELS) $(PLACED_NETLIST)
 # the scan inputs of position 100 of chain 2 and position 300 of chain 5 swapped
 scan-sim-case: $(CELL_MODELS) $(PLACED_NETLIST)
 	@$(PYTHON) $(TESTS_DIR)/cases/swapped_scan.py $(PLACED_NETLIST) $(SCAN_CHAIN_MEMBERS) \
-	  $(DFT_BUILD)/rp3mux_swapped_scan.v 2:100 5:300
+	  $(DFT_BUILD)/$(DESIGN_TOP)_swapped_scan.v 2:100 5:300
 	@$(call sim_sources,$(DFT_BUILD)/scan_sim_case.f,$(CELL_MODELS) $(KIT_SRAM_MODELS) \
-	  $(DFT_BUILD)/rp3mux_swapped_scan.v $(TESTS_DIR)/scan_shift_tb.sv)
+	  $(DFT_BUILD)/$(DESIGN_TOP)_swapped_scan.v $(TESTS_DIR)/scan_shift_tb.sv)
 	$(call failing_simulation,scan-sim,$(DFT_BUILD)/scan_sim_case.f,scan_shift_tb,+chains=$(SCAN_CHAIN_LIST) \
 	  +margin=$(SCAN_MARGIN),$(DFT_BUILD)/scan_sim_case.log,chains 2 5 wrong)
 
@@ -93,7 +94,7 @@ xsim-case:
 	$(call failing_simulation,xsim,$(DFT_BUILD)/xsim_case.f,xsim_tb,+cycles=$(XSIM_CYCLES),$(DFT_BUILD)/xsim_case.log,bist_done)
 
 # workload throughput at the smallest and largest table, from a copy of the top with the other default
-SIZES_BUILD ?= $(PROJECT_DIR)/build/sizes
+SIZES_BUILD ?= $(PROJECT_DIR)/build/sizes$(BLOCK_SUFFIX)
 TABLE_SIZES ?= 16 48
 BENCH_FILES = $(PROJECT_DIR)/model/rp3mux_model.sv $(PROJECT_DIR)/tb/rp3mux_tb_pkg.sv $(PROJECT_DIR)/tb/rp3mux_tb.sv
 

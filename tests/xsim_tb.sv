@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT_TOP
+`define DUT_TOP rp3mux
+`endif
+
 module xsim_tb;
 
   logic         clk;
@@ -35,7 +39,7 @@ module xsim_tb;
   logic [7:0]   dft_scan_in;
   logic [7:0]   dft_scan_out;
 
-  rp3mux dut (.*);
+  `DUT_TOP dut (.*);
 
   realtime clk_half = 4.069ns;
   realtime dn_half = 4.311ns;
