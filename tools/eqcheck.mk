@@ -1,7 +1,7 @@
 # eqcheck proves the placed netlist equal to the RTL. Included by tools.mk; the design, kit and layout
 # variables come from flow/flow.mk and are read when the recipes run.
 
-EQCHECK_DIR ?= $(abspath $(TOOLS_DIR)/../build/eqcheck)
+EQCHECK_DIR ?= $(abspath $(TOOLS_DIR)/../build/eqcheck$(BLOCK_SUFFIX))
 EQCHECK_WALL ?= 900
 EQCHECK_SCAN_OUT = dft_scan_out
 
@@ -31,7 +31,7 @@ endef
 # edited since synthesis would read as a difference, so the sources must still be those of the synthesis stamp.
 eqcheck-inputs: place
 	@rm -rf $(EQCHECK_DIR)/in && mkdir -p $(EQCHECK_DIR)/in
-	@printf '%s\n' $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) > $(EQCHECK_DIR)/sources.f
+	@printf '%s\n' $(DEFINE_LINES) $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) > $(EQCHECK_DIR)/sources.f
 	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) --remove-port $(EQCHECK_SCAN_OUT) \
 	  --findings $(EQCHECK_DIR)/ref_findings.txt -o $(EQCHECK_DIR)/in/$(DESIGN_TOP)_ref.v -f $(EQCHECK_DIR)/sources.f \
 	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
@@ -84,7 +84,7 @@ mutant$(1)-inputs: $$$$(CELL_LIST_FILES)
 	@rm -rf $$(EQCHECK_DIR)/in $$(EQCHECK_DIR)/mutant && mkdir -p $$(EQCHECK_DIR)/in $$(EQCHECK_DIR)/mutant
 	@$$(PYTHON) $$(PROJECT_DIR)/tests/cases/mutant_copy.py $$(MUTANT_SOURCE) $$(EQCHECK_DIR)/mutant/$$(MUTANT_$(1)_SOURCE) \
 	  '$$(MUTANT_$(1)_TERM)' "$$(MUTANT_$(1)_NEW)"
-	@printf '%s\n' $$(DESIGN_FILES) $$(addprefix +incdir+,$$(DESIGN_INCLUDES)) > $$(EQCHECK_DIR)/sources.f
+	@printf '%s\n' $$(DEFINE_LINES) $$(DESIGN_FILES) $$(addprefix +incdir+,$$(DESIGN_INCLUDES)) > $$(EQCHECK_DIR)/sources.f
 	@sed 's|^$$(MUTANT_SOURCE)$$$$|$$(EQCHECK_DIR)/mutant/$$(MUTANT_$(1)_SOURCE)|' $$(EQCHECK_DIR)/sources.f > $$(EQCHECK_DIR)/mutant/sources.f
 	@! cmp -s $$(EQCHECK_DIR)/sources.f $$(EQCHECK_DIR)/mutant/sources.f || { echo "the mutant's copy is not among its sources"; exit 1; }
 	@gatesyn ref --top $$(DESIGN_TOP) $$(addprefix --lib ,$$(KIT_SLOW_LIBS)) --findings $$(EQCHECK_DIR)/ref_findings.txt \
@@ -125,7 +125,7 @@ release13-inputs: $$(SYNTH_NETLIST) $(RELEASE13_PATCH)
 	  || { cat patch.log; echo "release 1.3's RTL does not come from this rtl/ by $(RELEASE13_PATCH)"; exit 1; }
 	@! find $(EQCHECK_DIR)/release13 -name '*.rej' -o -name '*.orig' | grep . || { echo "the patch did not apply cleanly"; exit 1; }
 	@grep -q "REVISION = 16'h0104" $(EQCHECK_DIR)/release13/rtl/rp3mux_pkg.sv || { echo "the copy's REVISION is not 16'h0104"; exit 1; }
-	@printf '%s\n' $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) | sed 's|^$(PROJECT_DIR)/rtl/|$(EQCHECK_DIR)/release13/rtl/|' \
+	@printf '%s\n' $(DEFINE_LINES) $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) | sed 's|^$(PROJECT_DIR)/rtl/|$(EQCHECK_DIR)/release13/rtl/|' \
 	  > $(EQCHECK_DIR)/sources.f
 	@! grep -q '^$(PROJECT_DIR)/rtl/' $(EQCHECK_DIR)/sources.f || { echo "a source of this release is left in the reference"; exit 1; }
 	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) --findings $(EQCHECK_DIR)/ref_findings.txt \
