@@ -40,10 +40,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
-      "+test=latency_slow +seed=3",
-      "+test=mixed_up_fast +seed=4",
-      "+test=mixed_dn_fast +seed=5",
+      "+test=latency +seed=2 +long",
+      "+test=latency_slow +seed=3 +long",
+      "+test=mixed_up_fast +seed=4 +long",
+      "+test=mixed_dn_fast +seed=5 +long",
       "+test=config +seed=6",
       "+test=local +seed=7",
       "+test=core_reset +seed=8",

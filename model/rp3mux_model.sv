@@ -23,6 +23,13 @@ package rp3mux_model;
   // REVISION register: release 1.4
   localparam bit [15:0] REVISION = 16'h0104;
 
+  // forwarding buffer entries per direction, 512 or 1,024 as the define gives the depth
+  localparam int SLOTS = 1 << rp3mux_pkg::ENTRY_W;
+
+  // received messages kept for lookups and loss counts, and cycles of upstream valid pattern kept for the replay
+  localparam int KEPT_MSGS = 4 * SLOTS;
+  localparam int KEPT_CYCLES = 16 * SLOTS;
+
   // the bench programs only entries that exist for every table size
   localparam int TABLE_MIN = 16;
   localparam int TABLE_MAX = 48;
@@ -299,7 +306,7 @@ package rp3mux_model;
         current.tc_first = tc;
         current.group_slot = group_slot_base < 0 ? -1 : group_slot_base + (pos - 1) / 19;
         msgs[current.seq] = current;
-        while (prune_seq < seq - 1400) begin
+        while (prune_seq < seq - KEPT_MSGS) begin
           if (msgs.exists(prune_seq))
             msgs.delete(prune_seq);
           prune_seq++;
@@ -554,6 +561,8 @@ package rp3mux_model;
             value = status;
           else if (index == 15)
             value = 32'(REVISION);
+          else if (index == 16)
+            value = 32'(rp3mux_pkg::FEATURES);
           else if (index < 15)
             value = regs[index];
         end
@@ -934,8 +943,8 @@ package rp3mux_model;
       bit [12:0] headers[$];
       now = c;
       up_valid[c] = valid;
-      if (up_valid.exists(c - 4096))
-        up_valid.delete(c - 4096);
+      if (up_valid.exists(c - KEPT_CYCLES))
+        up_valid.delete(c - KEPT_CYCLES);
       if (!valid)
         return;
       up_rx.word(data, k, real'(c), int'(cfg.regs[4][13:0]) == 0 ? 16384 : int'(cfg.regs[4][13:0]));
@@ -1109,14 +1118,14 @@ package rp3mux_model;
         if (!r.complete || real'(c) - r.tc_last < UL_READ_SAFE)
           result = 3;
       end
-      if (rx.msgs.exists(s + 512)) begin
+      if (rx.msgs.exists(s + SLOTS)) begin
         real later;
-        later = real'(c) - rx.msgs[s + 512].tc_first;
+        later = real'(c) - rx.msgs[s + SLOTS].tc_first;
         if (later >= OVERWRITE_SAFE)
           return 0;
         if (later > 0 && result != 3)
           result = 2;
-      end else if (s + 512 < rx.seq) begin
+      end else if (s + SLOTS < rx.seq) begin
         return 0;
       end
       // nothing is written while BIST runs, and its end clears every tag

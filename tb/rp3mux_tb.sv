@@ -24,8 +24,13 @@ module rp3mux_tb;
 
   localparam int FRM_RX_DELAY = 2;
 
-  // cycles from the first cycle with bist_start high to the first with bist_done high
-  localparam int BIST_CYCLES = 5135;
+  // cycles from the first cycle with bist_start high to the first with bist_done high: ten operations on each
+  // buffer address and 15 more
+  localparam int BIST_CYCLES = 10 * SLOTS + 15;
+  localparam int BIST_WAIT = BIST_CYCLES * 7 / 4;
+
+  // largest DL_DELAY: the buffer's slots at 6.144 Gbps less the staging wait and margin, twice that at 3.072 Gbps
+  localparam int DL_DELAY_MAX = SLOTS * 80 / 21 - 50;
 
   // cycles from the dn_rx_clk edge that samples the last byte of a buffer slice to its write in the uplink buffer,
   // as measured; it only aims the cuts of the downstream_stop run and no check uses it
@@ -64,7 +69,11 @@ module rp3mux_tb;
   logic [7:0] dft_scan_in;
   logic [7:0] dft_scan_out;
 
+`ifdef RP3MUX_DEEP
+  rp3mux_deep dut (
+`else
   rp3mux dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .up_rx_data    (up_rx_data),
@@ -195,6 +204,8 @@ module rp3mux_tb;
   bit print_latency;
   bit print_spread;
   bit spread_all;
+  bit long_delays;
+  latency_stats figure_latency;
 
   int window_groups;
   longint dump_from;
@@ -432,7 +443,7 @@ module rp3mux_tb;
       end
     end else if (bist_done !== 1'b0) begin
       bench_log::error("bist_done unknown while BIST runs");
-    end else if (cyc - bist_edge > 9000) begin
+    end else if (cyc - bist_edge > BIST_WAIT) begin
       bench_log::error("BIST never finished");
       bist_running = 0;
     end
@@ -642,11 +653,13 @@ module rp3mux_tb;
     real boundary;
     real first;
     int frame;
+    int limit;
+    frame = model.frame_cycles();
+    limit = 6 * frame > 30000 ? 6 * frame : 30000;
     up_gen.start_framing(setup.up_groups);
     dn_gen.start_framing(setup.dn_groups);
-    `WAIT_UNTIL(model.up_rx.in_frame && model.dn_rx.in_frame && model.dn_rx.bounds.size() > 0, 30000,
+    `WAIT_UNTIL(model.up_rx.in_frame && model.dn_rx.in_frame && model.dn_rx.bounds.size() > 0, limit,
                 "both receivers in frame")
-    frame = model.frame_cycles();
     boundary = model.dn_rx.bounds[model.dn_rx.bounds.size() - 1].tc;
     first = boundary + setup.ul_latency - setup.ul_delay;
     while (first < real'(cyc + 8))
@@ -654,7 +667,7 @@ module rp3mux_tb;
     sync_period = frame;
     sync_next = longint'(first);
     sync_on = 1;
-    `WAIT_UNTIL(model.sync_fly.in_frame && model.tx[0].locked && model.tx[1].locked, 30000, "both transmitters framed")
+    `WAIT_UNTIL(model.sync_fly.in_frame && model.tx[0].locked && model.tx[1].locked, limit, "both transmitters framed")
 
     // the maps go valid only once both transmitters run on their frame events, so that no slot is read early
     send(wr(8'h00, 16'd8, 32'd3));
@@ -749,6 +762,35 @@ module rp3mux_tb;
                 model.hit_q.size() == 0 && !loc_pending, 6000, "local queues and hits to drain")
     wait_cycles(200);
   endtask
+
+  // largest delays
+
+  function automatic int delay_limit(bit rate);
+    return rate ? 2 * DL_DELAY_MAX : DL_DELAY_MAX;
+  endfunction
+
+  // Upstream frames just longer than the largest DL_DELAY at their rate, because a boundary that comes while the
+  // frame start of the one before is due makes no event. The groups are even, so that a downstream link at the other
+  // rate frames in the same time.
+  function automatic void long_setup();
+    int frame;
+    setup.up_groups = delay_limit(setup.up_rate) / (setup.up_rate ? 160 : 80) + 2;
+    setup.up_groups += setup.up_groups % 2;
+    frame = setup.up_groups * (setup.up_rate ? 160 : 80);
+    setup.dn_groups = frame / (setup.dn_rate ? 160 : 80);
+    setup.dl_delay = delay_limit(setup.up_rate);
+    setup.ul_latency = delay_limit(setup.dn_rate) < frame - 150 ? delay_limit(setup.dn_rate) : frame - 150;
+  endfunction
+
+  // the oldest forwarded messages lie within 32 slots of the buffer's depth
+  function automatic void check_depth_reached(bit uplink);
+    bench_log::note($sformatf("oldest forwarded message %0d slots at dn_tx, %0d at up_tx, of %0d entries",
+                              dl_check.oldest, ul_check.oldest, SLOTS));
+    if (dl_check.oldest < SLOTS - 32)
+      bench_log::error($sformatf("dn_tx forwarded messages at most %0d slots old", dl_check.oldest));
+    if (uplink && ul_check.oldest < SLOTS - 32)
+      bench_log::error($sformatf("up_tx forwarded messages at most %0d slots old", ul_check.oldest));
+  endfunction
 
   // tests
 
@@ -918,6 +960,81 @@ module rp3mux_tb;
     print_latency = 1;
     print_spread = 1;
     spread_all = 1;
+    if (long_delays) begin
+      default_setup();
+      setup.up_rate = rate;
+      setup.dn_rate = rate;
+      up_traffic.forced = 21'b0;
+      up_traffic.forced[9] = 1;
+      dn_traffic.blank = 21'b0;
+      dn_traffic.blank[5] = 1;
+      dn_traffic.blank[13] = 1;
+      long_delay_tail();
+    end
+  endtask
+
+  // After a core reset the links run with the maps and rates of the run at the largest DL_DELAY, with frames just
+  // longer than it, for one upstream frame. At equal rates every forwarded message leaves exactly DL_DELAY cycles
+  // after it arrived and none is lost either way; across rates each map entry keeps its latency.
+  task automatic long_delay_tail();
+    int frame;
+    bit equal;
+    longint first_seq;
+    longint last_seq;
+    longint dn_first;
+    longint dn_last;
+    int lost;
+    int dn_lost;
+    drain();
+    figure_latency = dl_check.latency;
+    dl_check.latency = new;
+    long_setup();
+    equal = setup.up_rate == setup.dn_rate;
+    core_reset(6, (3 * seed + 5) % 8, 0, 0);
+    `WAIT_UNTIL(model.up_rx.aligned, 2000, "upstream group alignment")
+    configure();
+    frame_links();
+    frame = model.frame_cycles();
+    dl_check.oldest = 0;
+    ul_check.oldest = 0;
+    busy_traffic();
+    loc_mode = LOC_RANDOM;
+    ready_mode = READY_RANDOM;
+    `WAIT_UNTIL(model.up_rx.bounds.size() > 0 && model.up_rx.bounds[model.up_rx.bounds.size() - 1].tc == real'(cyc), 2 * frame,
+                "an upstream frame boundary")
+    first_seq = model.up_rx.bounds[model.up_rx.bounds.size() - 1].base;
+    dn_first = model.dn_rx.bounds[model.dn_rx.bounds.size() - 1].base;
+    wait_cycles(frame);
+    last_seq = model.up_rx.bounds[model.up_rx.bounds.size() - 1].base;
+    dn_last = model.dn_rx.bounds[model.dn_rx.bounds.size() - 1].base;
+    wait_cycles(frame + 200);
+
+    lost = 0;
+    for (longint s = first_seq; s < last_seq; s++)
+      if (!model.up_rx.msgs.exists(s) || (model.up_rx.msgs[s].kind == KIND_FORWARD && !model.up_rx.msgs[s].seen))
+        lost++;
+    dn_lost = 0;
+    for (longint s = dn_first; s < dn_last; s++)
+      if (!model.dn_rx.msgs.exists(s) || (model.dn_rx.msgs[s].msg != empty_msg() && !model.dn_rx.msgs[s].seen))
+        dn_lost++;
+    drain();
+    bench_log::note($sformatf("DL_DELAY %0d, uplink latency %0d: %0d upstream and %0d downstream messages, latency %0d to %0d over %0d",
+                              setup.dl_delay, setup.ul_latency, last_seq - first_seq, dn_last - dn_first,
+                              dl_check.latency.all_lo, dl_check.latency.all_hi, dl_check.latency.count));
+    if (last_seq - first_seq != 21 * setup.up_groups || dn_last - dn_first != 21 * setup.dn_groups)
+      bench_log::error("the window holds no whole frame");
+    if (dl_check.latency.count == 0)
+      bench_log::error("no downlink latency measured");
+    if (equal) begin
+      if (lost != 0 || dn_lost != 0)
+        bench_log::error($sformatf("%0d upstream and %0d downstream messages lost", lost, dn_lost));
+      if (dl_check.latency.all_lo != setup.dl_delay || dl_check.latency.all_hi != setup.dl_delay)
+        bench_log::error($sformatf("downlink latency %0d to %0d, expected DL_DELAY %0d", dl_check.latency.all_lo,
+                                   dl_check.latency.all_hi, setup.dl_delay));
+    end else if (dl_check.latency.spread_per_entry() != 0) begin
+      bench_log::error($sformatf("downlink latency of a map entry spread over %0d cycles", dl_check.latency.spread_per_entry()));
+    end
+    check_depth_reached(setup.ul_latency == delay_limit(setup.dn_rate));
   endtask
 
   task automatic test_mixed(bit up_fast);
@@ -975,6 +1092,8 @@ module rp3mux_tb;
     drain();
     print_spread = 1;
     spread_all = 0;
+    if (long_delays)
+      long_delay_tail();
   endtask
 
   task automatic test_config();
@@ -1001,6 +1120,19 @@ module rp3mux_tb;
     send_read(8'h00, 16'd15);
     send(wr(8'h00, 16'd15, ~32'(REVISION)));
     send_read(8'h00, 16'd15);
+    wait_sent();
+
+    // FEATURES reads 16'h0001 with the 1,024-entry buffers that the define selects, else zero, and a write of its
+    // complement leaves it
+`ifdef RP3MUX_DEEP
+    if (SLOTS != 1024 || rp3mux_pkg::FEATURES != 16'h0001)
+`else
+    if (SLOTS != 512 || rp3mux_pkg::FEATURES != 16'h0000)
+`endif
+      bench_log::error($sformatf("bench: the package gives %0d buffer entries and FEATURES %h", SLOTS, rp3mux_pkg::FEATURES));
+    send_read(8'h00, 16'd16);
+    send(wr(8'h00, 16'd16, ~32'(rp3mux_pkg::FEATURES)));
+    send_read(8'h00, 16'd16);
     wait_sent();
 
     // steering changes only while the local ports are quiet
@@ -1144,7 +1276,7 @@ module rp3mux_tb;
     for (int i = 0; i < 8; i++)
       loc_plan.push_back(local_message(0));
     loc_mode = LOC_PLAN;
-    `WAIT_UNTIL(!bist_running, 9000, "BIST to finish")
+    `WAIT_UNTIL(!bist_running, BIST_WAIT, "BIST to finish")
     wait_cycles(100);
     // two responses and two messages fill the uplink queue, two more wait in the skid register
     if (8 - loc_plan.size() - loc_pending != 4)
@@ -1415,7 +1547,7 @@ module rp3mux_tb;
 
   // bist_start high for ten cycles from the given cycle on
   task automatic pulse_bist_start(longint first);
-    `WAIT_UNTIL(cyc >= first - 1, 10000, "the cycle before a bist_start pulse")
+    `WAIT_UNTIL(cyc >= first - 1, BIST_WAIT, "the cycle before a bist_start pulse")
     if (cyc != first - 1)
       bench_log::error($sformatf("bench: bist_start pulse planned for cycle %0d, now %0d", first, cyc));
     bist_level = 1;
@@ -1647,9 +1779,9 @@ module rp3mux_tb;
     // edges while the test runs are ignored, up to two cycles before bist_done rises
     wait_cycles(1000);
     pulse_bist_start(cyc + 1);
-    `WAIT_UNTIL(cyc == bist_edge + BIST_CYCLES - 2, 9000, "the end of the test")
+    `WAIT_UNTIL(cyc == bist_edge + BIST_CYCLES - 2, BIST_WAIT, "the end of the test")
     pulse_bist_start(bist_edge + BIST_CYCLES - 1);
-    `WAIT_UNTIL(!bist_running, 9000, "BIST to finish")
+    `WAIT_UNTIL(!bist_running, BIST_WAIT, "BIST to finish")
     wait_cycles(20);
     if (bist_done !== 1'b1)
       bench_log::error("bist_done fell after an edge two cycles before it rose");
@@ -1665,13 +1797,13 @@ module rp3mux_tb;
     up_traffic.reads_ok = 0;
     `WAIT_UNTIL(model.responses.size() == 0, 3000, "responses to drain")
     start_bist();
-    `WAIT_UNTIL(cyc == bist_edge + BIST_CYCLES - 1, 9000, "the end of the test")
+    `WAIT_UNTIL(cyc == bist_edge + BIST_CYCLES - 1, BIST_WAIT, "the end of the test")
     bist_restart = 1;
     pulse_bist_start(bist_edge + BIST_CYCLES);
     wait_cycles(2);
     if (bist_done !== 1'b0)
       bench_log::error("bist_done still high after an edge in the cycle before it rose");
-    `WAIT_UNTIL(!bist_running, 9000, "the restarted BIST to finish")
+    `WAIT_UNTIL(!bist_running, BIST_WAIT, "the restarted BIST to finish")
     wait_cycles(frame);
     write_maps();
     send(wr(8'h00, 16'd8, 32'd3));
@@ -1845,10 +1977,13 @@ module rp3mux_tb;
 
   task automatic finish();
     int spread;
-    spread = spread_all ? dl_check.latency.spread_all() : dl_check.latency.spread_per_entry();
+    latency_stats figure;
+    // a run with a tail at the largest delay takes its figures from before the tail
+    figure = figure_latency != null ? figure_latency : dl_check.latency;
+    spread = spread_all ? figure.spread_all() : figure.spread_per_entry();
     if (print_latency)
-      $display("FIGURE dl_latency_cycles %0d", dl_check.latency.all_hi);
-    if (print_spread && dl_check.latency.count > 0)
+      $display("FIGURE dl_latency_cycles %0d", figure.all_hi);
+    if (print_spread && figure.count > 0)
       $display("FIGURE dl_latency_spread_cycles %0d", spread);
     bench_log::note($sformatf("dn_tx: %0d slots checked, %0d full, %0d forwarded, %0d local; latency %0d to %0d over %0d messages",
                               dl_check.slots_checked, dl_check.slots_full, dl_check.forwarded, dl_check.local_sent,
@@ -1933,6 +2068,7 @@ module rp3mux_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    long_delays = $test$plusargs("long");
     dice::seed(seed);
     bench_log::test = test;
     model = new(NODE);

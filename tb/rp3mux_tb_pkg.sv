@@ -322,6 +322,7 @@ package rp3mux_tb_pkg;
     tx_frame frame;
     int slot;
     longint t_out;
+    longint seq_out;
     slot_prediction prediction;
     bit [7:0] got[19];
     bit unknown[19];
@@ -383,6 +384,7 @@ package rp3mux_tb_pkg;
     longint local_checked;
     longint responses_sent;
     longint forwarded;
+    longint oldest;
     longint young_reads;
     int loose_pos;
     bit [7:0] loose_bytes[19];
@@ -530,6 +532,9 @@ package rp3mux_tb_pkg;
         if (r.prediction.sources[i] != null) begin
           r.prediction.sources[i].seen = 1;
           forwarded++;
+          // incoming slots between the message and the newest one received when its slot left
+          if (r.seq_out - r.prediction.sources[i].seq > oldest)
+            oldest = r.seq_out - r.prediction.sources[i].seq;
           // a frame whose base the bench cannot tell apart from a void one is no latency sample
           if (dir == 0 && r.frame.base_state == BASE_VALID)
             latency.add(r.prediction.entry, int'(real'(r.t_out) - r.prediction.sources[i].tc_first));
@@ -597,6 +602,7 @@ package rp3mux_tb_pkg;
         r.frame = f;
         r.slot = slot;
         r.t_out = c;
+        r.seq_out = dir == 0 ? model.up_rx.seq : model.dn_rx.seq;
         r.prediction = model.predict(dir, f, slot, c);
         open_slots[key] = r;
       end else if (!open_slots.exists(key)) begin
