@@ -110,39 +110,46 @@ endef
 $(eval $(call mutant_equiv,12))
 $(eval $(call mutant_equiv,27))
 
-# The synthesized netlist of this RTL against release 1.3's RTL, with that copy's REVISION at this release's
-# value, from reset: the clock gates that this release adds may change no output. The copy is rtl/ with
-# tests/equiv/release_1_3.patch applied (written by make release13-patch from the history). Only exit 0 passes.
-RELEASE13_PATCH = $(abspath $(TOOLS_DIR)/../tests/equiv/release_1_3.patch)
-.PHONY: release13-inputs release13-equiv release13-equiv-case
-release13-inputs release13-equiv release13-equiv-case: EQCHECK_DIR = $(PROJECT_DIR)/build/eqcheck_release13
+# Earlier releases' RTL against this source's synthesized netlist of rp3mux, from reset. Each reference is rtl/
+# with tests/equiv/release_N.patch applied, and its sources are those of tests/equiv/release_N.files (both written
+# by make releaseN-patch from the history). Only exit 0 passes; each case changes one gate of the
+# netlist, and only exit 1 passes.
 
-# the synthesis netlist's path is set by flow/flow.mk, which is read after this file
-release13-inputs: $$(SYNTH_NETLIST) $(RELEASE13_PATCH)
-	@rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/release13 && mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/release13
-	@cp -r $(PROJECT_DIR)/rtl $(EQCHECK_DIR)/release13/
-	@cd $(EQCHECK_DIR)/release13 && patch -p1 --batch --forward --no-backup-if-mismatch < $(RELEASE13_PATCH) > patch.log \
-	  || { cat patch.log; echo "release 1.3's RTL does not come from this rtl/ by $(RELEASE13_PATCH)"; exit 1; }
-	@! find $(EQCHECK_DIR)/release13 -name '*.rej' -o -name '*.orig' | grep . || { echo "the patch did not apply cleanly"; exit 1; }
-	@grep -q "REVISION = 16'h0104" $(EQCHECK_DIR)/release13/rtl/rp3mux_pkg.sv || { echo "the copy's REVISION is not 16'h0104"; exit 1; }
-	@printf '%s\n' $(DEFINE_LINES) $(DESIGN_FILES) $(addprefix +incdir+,$(DESIGN_INCLUDES)) | sed 's|^$(PROJECT_DIR)/rtl/|$(EQCHECK_DIR)/release13/rtl/|' \
-	  > $(EQCHECK_DIR)/sources.f
-	@! grep -q '^$(PROJECT_DIR)/rtl/' $(EQCHECK_DIR)/sources.f || { echo "a source of this release is left in the reference"; exit 1; }
-	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) --findings $(EQCHECK_DIR)/ref_findings.txt \
-	  -o $(EQCHECK_DIR)/in/$(DESIGN_TOP)_ref.v -f $(EQCHECK_DIR)/sources.f > $(EQCHECK_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	@cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/in/$(DESIGN_TOP)_synth.v
+# $(call release_equiv,NAME,RELEASE): the targets NAME-inputs, NAME-equiv and NAME-equiv-case
+define release_equiv
+$(1)_PATCH = $$(abspath $$(TOOLS_DIR)/../tests/equiv/$(subst .,_,release_$(2)).patch)
+$(1)_FILES = $$(abspath $$(TOOLS_DIR)/../tests/equiv/$(subst .,_,release_$(2)).files)
+.PHONY: $(1)-inputs $(1)-equiv $(1)-equiv-case
+$(1)-inputs $(1)-equiv $(1)-equiv-case: EQCHECK_DIR = $$(PROJECT_DIR)/build/eqcheck_$(1)
 
-release13-equiv: release13-inputs
-	@$(call eqcheck_job,release13,in/$(DESIGN_TOP)_synth.v)
-	$(call eqcheck_run,release13)
-	@test "$$(cat $(EQCHECK_DIR)/release13.status)" = 0 || { echo "this RTL is not proved equal to release 1.3's"; exit 1; }
+$(1)-inputs: $$$$(SYNTH_NETLIST) $$($(1)_PATCH) $$($(1)_FILES)
+	@test "$$(DESIGN_TOP)" = rp3mux || { echo "release $(2) is of rp3mux, not $$(DESIGN_TOP)"; exit 1; }
+	@rm -rf $$(EQCHECK_DIR)/in $$(EQCHECK_DIR)/reference && mkdir -p $$(EQCHECK_DIR)/in $$(EQCHECK_DIR)/reference
+	@cp -r $$(PROJECT_DIR)/rtl $$(EQCHECK_DIR)/reference/
+	@cd $$(EQCHECK_DIR)/reference && patch -p1 --batch --forward --no-backup-if-mismatch < $$($(1)_PATCH) > patch.log \
+	  || { cat patch.log; echo "release $(2)'s RTL does not come from this rtl/ by $$($(1)_PATCH)"; exit 1; }
+	@! find $$(EQCHECK_DIR)/reference -name '*.rej' -o -name '*.orig' | grep . || { echo "the patch did not apply cleanly"; exit 1; }
+	@grep -q "REVISION = 16'h0104" $$(EQCHECK_DIR)/reference/rtl/rp3mux_pkg.sv || { echo "the copy's REVISION is not 16'h0104"; exit 1; }
+	@grep -v '^#' $$($(1)_FILES) | sed 's|^|$$(EQCHECK_DIR)/reference/|' > $$(EQCHECK_DIR)/sources.f
+	@test -s $$(EQCHECK_DIR)/sources.f || { echo "no sources listed for release $(2)"; exit 1; }
+	@xargs -a $$(EQCHECK_DIR)/sources.f ls > /dev/null || { echo "a source of release $(2) is missing from the copy"; exit 1; }
+	@gatesyn ref --top rp3mux $$(addprefix --lib ,$$(KIT_SLOW_LIBS)) --findings $$(EQCHECK_DIR)/ref_findings.txt \
+	  -o $$(EQCHECK_DIR)/in/rp3mux_ref.v -f $$(EQCHECK_DIR)/sources.f > $$(EQCHECK_DIR)/ref.log 2>&1 \
+	  || { tail -20 $$(EQCHECK_DIR)/ref.log; exit 1; }
+	@cp $$(SYNTH_NETLIST) $$(EQCHECK_DIR)/in/rp3mux_synth.v
 
-# one gate changed in the synthesized netlist: only exit 1, a difference found, passes
-release13-equiv-case: release13-inputs
-	@$(PYTHON) $(PROJECT_DIR)/tests/cases/changed_gate.py $(EQCHECK_DIR)/in/$(DESIGN_TOP)_synth.v \
-	  $(EQCHECK_DIR)/in/$(DESIGN_TOP)_changed_gate.v
-	@$(call eqcheck_job,case,in/$(DESIGN_TOP)_changed_gate.v)
-	$(call eqcheck_run,case)
-	@if [ "$$(cat $(EQCHECK_DIR)/case.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
+$(1)-equiv: $(1)-inputs
+	@$$(call eqcheck_job,$(1),in/rp3mux_synth.v)
+	$$(call eqcheck_run,$(1))
+	@test "$$$$(cat $$(EQCHECK_DIR)/$(1).status)" = 0 || { echo "this RTL is not proved equal to release $(2)'s"; exit 1; }
+
+$(1)-equiv-case: $(1)-inputs
+	@$$(PYTHON) $$(PROJECT_DIR)/tests/cases/changed_gate.py $$(EQCHECK_DIR)/in/rp3mux_synth.v \
+	  $$(EQCHECK_DIR)/in/rp3mux_changed_gate.v
+	@$$(call eqcheck_job,case,in/rp3mux_changed_gate.v)
+	$$(call eqcheck_run,case)
+	@if [ "$$$$(cat $$(EQCHECK_DIR)/case.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
 	  else echo "eqcheck did not report the changed gate as a difference"; exit 1; fi
+endef
+$(eval $(call release_equiv,release13,1.3))
+$(eval $(call release_equiv,release14,1.4))
