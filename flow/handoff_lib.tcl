@@ -8,4 +8,4 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 write_sdc $::env(HANDOFF_SDC_READ)
 
-write_timing_model -library_name rp3mux_$::env(HANDOFF_CORNER) -cell_name rp3mux $::env(HANDOFF_LIB)
+write_timing_model -library_name $::env(HANDOFF_CELL)_$::env(HANDOFF_CORNER) -cell_name $::env(HANDOFF_CELL) $::env(HANDOFF_LIB)

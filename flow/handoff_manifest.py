@@ -29,6 +29,7 @@ def git(project, *words):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.strip().splitlines()[0])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cell", required=True)
     parser.add_argument("--project", required=True)
     parser.add_argument("--run", nargs="+", required=True)
     parser.add_argument("--views", required=True)
@@ -44,7 +45,7 @@ def main():
         changed = [line.split(maxsplit=1)[1]
                    for line in git(args.project, "status", "--porcelain", "--untracked-files=no").splitlines()]
         lines = [
-            "rp3mux hand-off views",
+            f"{args.cell} hand-off views",
             f"written {time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())}",
             f"commit {commit} ({subject[:72]})",
             ("local changes to tracked files: " + " ".join(changed)) if changed else "no local changes to tracked files",

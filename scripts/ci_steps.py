@@ -25,6 +25,21 @@ STEPS = [
     ("throughput judge fails on a slow workload", ["make", "--no-print-directory", "throughput-sizes-case"]),
 ]
 
+# the derivative: the same checks of its design, bench and placed layout
+DEEP = ["make", "--no-print-directory", "BLOCK=rp3mux_deep"]
+STEPS += [
+    ("rp3mux_deep: lock, design, bench, coverage and mutants",
+     ["signoff", "run", "signoff/rp3mux_deep.toml", "--only", "lock,design,bench,coverage,mutants", "--out",
+      str(SIGNOFF_OUT) + "_deep"]),
+    ("rp3mux_deep: synthesis and placement", DEEP + ["place"]),
+    ("rp3mux_deep: floorplan and scan targets", DEEP + ["layout-check-placed"]),
+    ("rp3mux_deep: placed netlist equal to the RTL", DEEP + ["equiv-place"]),
+    ("rp3mux_deep: early sign-off of the placed design", DEEP + ["early"]),
+    ("rp3mux_deep: scan shift through every chain", DEEP + ["scan-sim"]),
+    ("rp3mux_deep: no unknown control output after reset", DEEP + ["xsim"]),
+    ("rp3mux_deep: throughput at 16 and 48 table entries", DEEP + ["throughput-sizes"]),
+]
+
 
 def verdict(output):
     lines = [line.strip() for line in output.splitlines() if line.strip().startswith("SIGNOFF ")]
@@ -40,7 +55,7 @@ def main():
         sys.stdout.write(result.stdout)
         seconds = time.time() - start
         ok = result.returncode == 0
-        if command[0] == "signoff" or name.startswith("early"):
+        if command[0] == "signoff" or "early sign-off" in name:
             found = verdict(result.stdout)
             ok = ok and found.split(" ")[:2] in (["SIGNOFF", "PARTIAL"], ["SIGNOFF", "OPEN"], ["SIGNOFF", "PASS"])
         if ok:

@@ -9,11 +9,11 @@
 +  // REVISION register: metal-only change of release 1.4
 +  localparam bit [15:0] REVISION = 16'h0105;
  
-   // the bench programs only entries that exist for every table size
-   localparam int TABLE_MIN = 16;
+   // forwarding buffer entries per direction, 512 or 1,024 as the define gives the depth
+   localparam int SLOTS = 1 << rp3mux_pkg::ENTRY_W;
 --- a/rtl/rp3mux_pkg.sv
 +++ b/rtl/rp3mux_pkg.sv
-@@ -14,6 +14,6 @@
+@@ -24,6 +24,6 @@
    localparam int GROUP_WORDS = 50;
  
    // REVISION register, major number in the upper byte
