@@ -32,8 +32,8 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off: every stage to GDS, the hand-off views, the command, the own checks, then for rp3mux the
-# metal-only round
+# the whole sign-off of a block: every stage to GDS, the hand-off views, the command, the own checks, then for rp3mux
+# the metal-only round
 OWN_CHECKS = layout-check layout-check-case cell-check cell-check-case equiv-place equiv-place-case scan-sim \
   scan-sim-case xsim xsim-case throughput-sizes throughput-sizes-case handoff-check-case rc-check rc-check-case \
   stage-margins stage-margins-case mutant27-proof mutant27-proof-case
@@ -45,7 +45,13 @@ OWN_CHECKS += mutant12-equiv mutant12-equiv-case revision-mutants revision-mutan
 RELEASE_ROUNDS = metal-round
 endif
 
-signoff: route handoff power-sources
+# both blocks, rp3mux first; each goes on whatever the other gave
+.PHONY: signoff-block
+signoff:
+	@status=0; $(MAKE) --no-print-directory BLOCK=rp3mux signoff-block || status=1; \
+	  $(MAKE) --no-print-directory BLOCK=rp3mux_deep signoff-block || status=1; exit $$status
+
+signoff-block: route handoff power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 	$(if $(RELEASE_ROUNDS),$(MAKE) --no-print-directory $(RELEASE_ROUNDS))

@@ -484,3 +484,66 @@ flop count are assumptions until the first synthesis. The clock insertion, the l
 assumptions until the tree is built. Bus capacitance is bounded by the dense-bus case, and layer RC has still to be
 fitted to extraction on this block. Routing demand is counted by bus, not measured by global routing. The static IR
 drop of the proposed straps is not computed here.
+
+rp3mux_deep outline
+-------------------
+
+rp3mux_deep's core is derived as rp3mux's was, from its first synthesis with ``TABLE_ENTRIES`` 48 (commit c992711,
+28,488 cells against the planned 29,000): standard cells with every flip-flop at the area of its scan twin, and the
+macros, over the core at 52% utilization, drawn at 2.4:1 and rounded up to whole rows of 3.78 um and sites of 0.48 um
+(``flow/outline.tcl``). The die adds the platform's margins of 9.60 um east and west and 11.34 um north and south.
+The figures are frozen with the RTL, as ``OUTLINE_CORE`` in the derivative's flow settings.
+
+.. table:: Outline of rp3mux_deep
+
+   ==========================================================  =================
+   item                                                        value
+   ==========================================================  =================
+   standard cells at scan size (um2)                           791,619
+   macros: 6 x 1024x64 and 2 x 512x32 (um2)                    1,743,117
+   cells and macros (um2)                                      2,534,736
+   core at 52% (um2)                                           4,874,492
+   core (width x height, um)                                   3420.48 x 1428.84
+   core area (mm2)                                             4.887
+   rows of 3.78 um                                             378
+   aspect                                                      2.394:1
+   utilization (cells and macros)                              51.9%
+   die (width x height, um)                                    3439.68 x 1451.52
+   die area (um2)                                              4,992,764
+   macro row with 120 um channels, as placed (um)              2594.08
+   row ends left, each side, as placed (um)                    413
+   macro rows (height, um)                                     336.46
+   central band between the rows, as placed (um)               551.84
+   ==========================================================  =================
+
+The first synthesis came 1.8% under the planned 29,000 cells, within the estimate, so the planned size stands. The
+standard cells at scan size take 0.792 mm2, against about 0.80 mm2 in the plan. The macros take 69% of the cells and
+macros together, so the core follows the macro area more than the logic. The placed figures (row, row ends, band) are
+those of run 020.
+
+Metal5 over the taller rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024x64 macros block Metal1 to Metal4 as the 512x64 do, so only Metal5 crosses a macro row, and the taller row
+gives it more tracks. The counts below are at the 0.42 um pitch of ``flow/tracks.tcl``, with each memory strap (2.0 um,
+every 30.24 um) taking its width, its spacing and half a wire. They were counted on placed layouts with the same
+floorplan as the final ones: run 019's for rp3mux and the derivative's trial build of run 020.
+
+.. table:: Metal5 tracks over one macro row
+
+   ====================================  ============  ================
+   item                                  rp3mux        rp3mux_deep
+   ====================================  ============  ================
+   row height (um)                       191.34        336.46
+   Metal5 tracks across the row          456           802
+   memory straps over the row            12            22
+   tracks taken by the straps            84            154
+   free tracks                           372           648
+   loc_in and loc_out buses (nets)       306           306
+   share of the free tracks              82%           47%
+   ====================================  ============  ================
+
+The repeaters of these crossings stand where the rows leave room: in the north strip and at the row ends, 413 um on
+each side. The channels between the buffers carry hard blockages and take none. On the trial build the repair and
+repeater buffers (clock, hold and port buffers aside) stood 11,416 in the band, 765 at the row ends, 619 in the north
+strip and 52 in the south strip.
