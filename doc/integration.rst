@@ -1326,7 +1326,14 @@ edge, the same supply scheme with TopMetal2 left to the chip, and the same reset
 ``FEATURES`` is read only, and rp3mux reads zero at index 16, so software that reads it before it programs a longer
 delay runs on both blocks.
 
-The outline of rp3mux_deep is larger, because its macro rows are 336.46 um high instead of 191.34 um. The design
-plan estimates its core at about 3,430 x 1,430 um (section rp3mux_deep), and its first synthesis fixes it. Every
-other figure of these notes is rp3mux's. The outline, pin positions, clock arrivals, power and IR drop of
-rp3mux_deep, and its hand-off views, come from its own layout, and none of them exists yet.
+The outline of rp3mux_deep is larger, because its macro rows are 336.46 um high instead of 191.34 um: core 3420.48 x
+1428.84 um, die 3439.68 x 1451.52 um (4,992,764 um2), with rp3mux's edges, pin sides and pin order. Its first layout
+(run 020) draws 47.58 mW on the workload at typical (rp3mux 43.57 mW), 3.7 mW of it more in the 1024x64 macros'
+accesses; static IR drop is 0.070% on VDD and 0.065% on VSS with the same feed points as rp3mux, at the crossings
+with the chip's TopMetal2 straps. Its hand-off views are ``rp3mux_deep.gds``, ``.lef``, ``.v``, and ``.lib``,
+``.spef`` and ``.sdc`` for each corner and mode (``make BLOCK=rp3mux_deep handoff``); all 14 read-backs pass. The
+first layout is not a release, and the other figures of these notes are rp3mux's.
+
+A ``DL_DELAY`` beyond the bound is not only late: just past it (3,911 to 3,912 cycles at 6.144 Gbps, 7,811 to 7,814
+at 3.072 Gbps in a probe of rp3mux_deep) the block can send a message whose header and payload come from different
+messages, instead of the empty message. Software must keep ``DL_DELAY`` within the bound that ``FEATURES`` gives.

@@ -401,7 +401,9 @@ Floorplan estimate
 
 The floorplan is rp3mux's with taller macro rows: the same edges and pin sides, slice order, map places and
 orientations, strips and keep-out rules. The core is sized in the same way, from the first synthesis of rp3mux_deep
-at 52% and 2.4:1, and is frozen with the RTL. Until then the estimate below stands.
+at 52% and 2.4:1, and is frozen with the RTL. That synthesis (28,488 cells) gave a core of 3420.48 x 1428.84 um and
+a die of 3439.68 x 1451.52 um, derived in the sizes and margins document (section rp3mux_deep outline); the estimate
+below was made before it.
 
 .. list-table:: Floorplan of rp3mux_deep (estimate)
    :header-rows: 1

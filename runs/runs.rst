@@ -297,3 +297,34 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 944,399
      - ``019_release_1_4.rst``
+   * - 020 (rp3mux_deep, tree)
+     - bc217b7
+     - clock tree, before routing
+     - +0.319 (recovery), +0.581 (read capture)
+     - 0
+     - +0.013 (fast)
+     - not run
+     - not run
+     - 938,143
+     - ``020_deep_first_pass.rst``
+   * - 020 (rp3mux_deep)
+     - 88e480d
+     - route, sign-off, whole: SIGNOFF FAIL on ``record`` alone (no row yet), then SIGNOFF PASS with ``--record``
+     - +0.346 (recovery), +0.570 (read capture)
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 955,276
+     - ``020_deep_first_pass.rst``
+   * - 020 (rp3mux)
+     - 95509a6
+     - route from the shared source, DEF identical to run 019's, sign-off, whole, SIGNOFF PASS; metal-only round
+       SIGNOFF PASS
+     - +0.570 (recovery), +1.053 (flip-flop setup)
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0
+     - 944,399
+     - ``020_deep_first_pass.rst``

@@ -1,4 +1,4 @@
-# rp3mux
+# rp3mux and rp3mux_deep
 
 rp3mux is the OBSAI RP3-01 forwarding multiplexer of a remote radio chip, a hard block on IHP SG13G2 at
 122.88 MHz. It receives messages from the upstream link, drops those addressed to the local front end through an
@@ -7,9 +7,23 @@ latency. In the other direction it forwards the downstream link's messages and t
 upstream link, slot by slot as two programmable maps say. Six 512x64 SRAM macros buffer the messages and two 512x32
 macros hold the maps.
 
+rp3mux_deep is its derivative for longer link delays: the same socket, ports, edges, clocks, modes and targets, with
+forwarding buffers of 1,024 messages per direction on six 1024x64 macros, so that `DL_DELAY` reaches 3,850 cycles at
+6.144 Gbps (1,900 in rp3mux). Both blocks come from one RTL source: the define `RP3MUX_DEEP` sets the buffer depth,
+the read-only `FEATURES` register and the top's name, and without it the source is release 1.4 of rp3mux.
+
 <img src="doc/layout.png" width="480" alt="rp3mux layout">
 
-## Targets and results
+rp3mux, release 1.4 (above); rp3mux_deep's layout is `doc/layout_deep.png` and its grid `doc/grid_deep.png`.
+
+## Status
+
+| Block | State | Figures from |
+|---|---|---|
+| rp3mux | **signed off**, release 1.4 (commit 05593e9); main's source rebuilds its layout byte for byte | run 019, layout of 955f62e; checked again in run 020 |
+| rp3mux_deep | RTL frozen at commit c992711; first whole pass routed and **SIGNOFF PASS** (recording run); not released, closure and release to follow | run 020, commit 88e480d |
+
+## rp3mux: targets and results
 
 Release 1.4 is a new layout of the whole block with release 1.1's outline, edges, macro places and floorplan, and
 release 1.3's function with `REVISION` at `16'h0104`. It recovers power: 43.57 mW on the workload against 52.45 mW
@@ -45,7 +59,7 @@ design commit 955f62e, its recording sign-off run and the own checks on it, unle
 | Stage setup margins | no endpoint passing a stage misses sign-off by more than 0.1 ns | placement 1.0, clock tree 0.7, global route 0.7 ns: 0 misses; least margins 0.75 / 0.58 / 0.32 ns | `make stage-margins`, run 019; `doc/stage_margins.rst` | closed |
 | Coverage, mutants | lines and branches at least 90%; mutants 85% and 70% | lines 99.2%, branches 97.6%; 26 of 30 and 19 of 20 caught, one more proved equivalent by sign-off | sign-off coverage and mutants, run 019 | closed |
 
-## What is closed and what is open
+## rp3mux: what is closed and what is open
 
 Release 1.4 is **signed off**: the recording run (`signoff run signoff/rp3mux.toml --record`, 8 threads, 13 minutes)
 gave SIGNOFF PASS with 29 checks and the power goal of 47.0 mW met at 43.57 mW, and every own check passed on the
@@ -55,6 +69,14 @@ layout and its metal-only round with DEFs identical to the recording runs', gave
 and for the metal-only round (31 checks), the recorded figures compared, and passed every own check, each also
 failing on its bad input. CI (`.ci/run` on a clean clone of
 955f62e, empty HOME) passed 13 of 13 in 10 minutes. `signoff/pending` is empty.
+
+From the shared source (run 020): without the define the RTL synthesizes to release 1.4's netlist byte for byte, and
+the flow gives release 1.4's final DEF byte for byte (`make final-def-check`, with its case), so release 1.4's figures
+and its metal-only round hold for main. `make release14-equiv` proves the synthesized netlist equal to release 1.4's
+RTL from reset (exit 0; its case exit 1). `make signoff` on main gave SIGNOFF PASS for rp3mux (30 checks, the
+recorded figures compared) and for the metal-only round (31 checks), with every own check passing and failing on its
+bad input. The bench now also forwards at the specification's largest `DL_DELAY` (1,900 and 3,800 cycles) and reads
+`FEATURES` (zero in rp3mux); rp3mux's figures are unchanged.
 
 Power, before and after (sign-off power, typical corner, workload):
 
@@ -73,10 +95,10 @@ read or write them; the free `clk` tree (241 cells) takes 4.5 mW for the flip-fl
 the memories; the transmitters' and receivers' data words load in every valid cycle; the data buffers' own power
 is about 1.1 mW, of which the rules would free some 0.2 mW (run 018).
 
-Open weaknesses: mutant survivor 27 (the forwarding buffer's slice-0 tag bit kept through a self-test) is new in
-this release's draw; it is argued unobservable at the block's ports in run 019, and the equivalence check ended
-without an answer on it (`make mutant27-equiv`, exit 2 after 640 s), so it stays a listed survivor without a
-proof. Survivors 2 and 15 are registers without reset whose value never reaches an output before it is written;
+Open weaknesses: mutant survivor 27 (the forwarding buffer's slice-0 tag bit kept through a self-test) is now proved
+to change no output with the macros taken at their function (`make mutant27-proof`, sby k-induction, exit 0 in about
+12 s; its case fails at the written data, run 020); sign-off's own analysis still lists it as a survivor, since it
+compares the macros at their pins. Survivors 2 and 15 are registers without reset whose value never reaches an output before it is written;
 survivor 92 is argued by a port-level check in every bench run (run 002); survivor 12 is proved equivalent by
 `make mutant12-equiv` (exit 0 in 227 s, run 019). The block's GDS holds no metal fill: the chip fills inside the
 outline, and the timing estimate with fill (`make fill-estimate`) was not run again on release 1.4. Fill on Activ
@@ -84,6 +106,48 @@ was not tried.
 
 Cell counts: the size table below counts every kit cell of the synthesized netlist but buffers, so it includes the
 tie cells; sign-off's `logic_cells` leaves out buffers and tie cells.
+
+## rp3mux_deep: targets and results
+
+The derivative's targets are rp3mux's (`signoff/rp3mux_deep.limits.toml`: clocks, port budgets, IR drop, layers and
+the bench's goals) with a ceiling of 58,000 cells; its die goal joins at this RTL freeze, from the outline derived in
+`doc/budgets.rst` (section rp3mux_deep outline). Figures come from run 020: the layout of commit 88e480d (RTL of
+c992711), its recording sign-off run and the own checks on it.
+
+| Target | Required | Measured | Source | State |
+|---|---|---|---|---|
+| Core clock, `clk` and `dn_rx_clk` | 8.138 ns at slow with 5% OCV, hold also at fast | worst flip-flop setup +0.570 ns (read capture of `u_dl_buf.u_buf0`), recovery +0.346 ns at slow; hold +0.048 ns at fast; clock-gate latches borrow time and read 0 | sign-off slack, 51 of 51, run 020 | met in the first pass |
+| Scan shift | 25 MHz | +32.41 ns flip-flop setup at slow in `shift` (+13.99 ns at a clock gate's latch) | sign-off slack, run 020 | met |
+| Port budgets, uncertainty, derates | as rp3mux | as required | sign-off sdc 21 of 21, constrained 19 of 19, run 020 | met |
+| Throughput, latency | 3.81 cycles per message, none lost; constant latency of at most 16 | 3.8095 cycles, 0 lost, also at 16 and 48 entries; 14 and 16 cycles, spread 0 | bench; `make throughput-sizes`, run 020 | met |
+| Largest `DL_DELAY` | 3,850 cycles at 6.144 Gbps, 7,700 at 3.072 Gbps (specification, section rp3mux_deep) | every message at exactly its delay and none lost at both bounds and across rates; a probe was clean up to 3,908 and 7,808 cycles | bench tails of `latency`, `latency_slow`, `mixed_*`, run 020 | met |
+| `FEATURES`, `REVISION` | `16'h0001`, `16'h0104`, read only | read, written with the complement, read again | bench `config`, run 020 | met |
+| Self-test over 1,024 words | no fail bit on good macros, maps below address 512 | `bist_done` 10,255 cycles after the start edge, no fail bit, traffic returns | bench `bist`, run 020 | met |
+| Size | at most 58,000 cells; planned about 29,000 | 28,488 synthesized (sign-off's `logic_cells` 26,624); 44,081 placed with scan, tree, hold and spare cells | sign-off size, run 020 | met; the plan holds within 2% |
+| Outline | 52%, 2.4:1, rp3mux's edges and floorplan with the taller rows | core 3420.48 x 1428.84 um (2.394:1, 51.9%), die 3439.68 x 1451.52 um (4,992,764 um2); 53.8% placed, 55.2% routed | `make layout-check`, run 020 | derived and frozen; the goal is not in the limits yet |
+| Memory clock offset | about 1.0 ns, on an early branch of the tree | 0.890 to 0.901 ns at slow (spread 0.011 ns), 0.406 to 0.421 ns at fast | flow's tree report, run 020 | short by 0.1 ns; read capture keeps +0.570 ns |
+| Static IR drop | 3% per rail | VDD 0.070%, VSS 0.065%, fed at the chip's TopMetal2 crossings | sign-off ir, run 020 | met |
+| DRC, LVS, antennas | none | 0 with the main rules, LVS 11 of 11; extra and density rules not run | sign-off drc, lvs, antenna, run 020 | met for the main rules |
+| Global route | no overflow | 0 gcell edges; detailed route 0 violations | flow, run 020 | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL | sign-off; `make BLOCK=rp3mux_deep equiv-place`, run 020 | met |
+| Layer RC, stage margins | within 10% and 0.2 ns; no miss | -4.8%, worst end 0.142 ns; 0 misses, least margins 0.98 / 0.65 / 0.40 ns (fits of rp3mux) | `make rc-check`, `stage-margins`, run 020 | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.2% / 97.6%; 27 of 30 and 19 of 20 | sign-off, run 020 | met |
+| Power | no goal in the derivative's limits | 47.58 mW on the workload (release 1.4: 43.57 mW); the 1024x64 macros add 3.7 mW | sign-off power, `make power-report`, run 020 | recorded |
+
+## rp3mux_deep: what is closed and what is open
+
+The derivative's RTL is **frozen at commit c992711**: later changes to it need a reason from a report, a review or a
+failing test. Its first whole pass (run 020) routed with 0 overflow and 0 router violations, and `signoff run
+signoff/rp3mux_deep.toml` passed every check but `record` (no row yet); the recording run on the same layout gave
+SIGNOFF PASS with 29 checks. Every own check passed on its layout and failed on its bad input, and the 14 hand-off
+read-backs of its views (`rp3mux_deep.gds`, `.lef`, `.v`, `.lib`, `.spef`, `.sdc`) passed. `signoff/pending` holds
+nothing for it. It is not a release: the die goal, a `--release` run and the release's own records follow.
+
+Open: the memory clock offset is 0.89 to 0.90 ns rather than the designed 1.0 ns; the kit's extra DRC rules, the
+density rules and the fill estimate were not run on its GDS; the layer RC and stage margins keep rp3mux's fits (both
+checks pass on the derivative). A fault that moves the maps' BIST compare by one cycle passes the bench, since good
+memories never fail; the compare's timing is not checked at the ports. A `DL_DELAY` beyond the bound can send a
+header with another message's payload, which the specification's bound excludes.
 
 ## Releases
 
@@ -98,7 +162,8 @@ tie cells; sign-off's `logic_cells` leaves out buffers and tie cells.
 The repository carries no tags: each release is named by its commits. A release commit adds only documents, run
 records, pictures and recorded figures to its design commit. `make signoff` on a release commit rebuilds every
 layout of that release from the committed files into an empty build folder and gives the same DEF. Main's `make
-signoff` builds release 1.4; releases 1.3, 1.2 and 1.1 are rebuilt from their own commits.
+signoff` builds and signs off rp3mux (release 1.4's layout, byte for byte) and then rp3mux_deep; releases 1.4, 1.3,
+1.2 and 1.1 also rebuild from their own commits.
 
 Release 1.4's hand-off views come from its routed database (`make handoff`, in `build/handoff`: GDS, LEF,
 netlist, and Liberty, SPEF and SDC for each corner and mode), with all 14 read-backs passing (run 019). The integration notes
@@ -119,21 +184,26 @@ fc881ea):
 
 The block is built at 48, the nearest to the plan, and the planned size is corrected to about 28,250 cells.
 Release 1.4's RTL, with the revision register and 28 more clock gates, synthesizes to 28,442 cells at 48 entries
-(run 019). Since release 1.4 the outline is release 1.1's, fixed in `flow/floorplan.mk` (`OUTLINE_CORE`), whatever
-the synthesized area; the synthesized area alone would now ask for a slightly larger core (run 019).
+(run 019). Since release 1.4 the outline is release 1.1's, fixed in the block's flow settings (`OUTLINE_CORE` in
+`flow/blocks/rp3mux.mk`), whatever the synthesized area; the synthesized area alone would now ask for a slightly
+larger core (run 019).
+
+rp3mux_deep's first synthesis at 48 entries gave 28,488 cells (26,650 without buffers) against the planned 29,000,
+1.8% under, so its planned size stands (run 020).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.4, one module per file; top `rp3mux` |
+| `rtl/` | SystemVerilog RTL of both blocks, one module per file; top `rp3mux`, or `rp3mux_deep` with the define `RP3MUX_DEEP` |
+| `designs/` | the derivative's design description (`rp3mux_deep.json`; rp3mux's is `design.json`) |
 | `eco/` | the value patch of the metal-only round (`metal_1_5`: `REVISION` to `16'h0105`) |
-| `model/`, `tb/` | reference model and the self-checking testbench (twelve runs; the testbench as released in 1.3) |
-| `tests/` | own checks: scan shift, four-state reset check, throughput at 16 and 48 table entries, faults of `REVISION`, the mutant copies of the mutant proofs, the patch that gives back release 1.3's RTL, and the failing cases |
+| `model/`, `tb/` | reference model and the self-checking testbench (twelve runs), both taking the top's name and the depth from the define |
+| `tests/` | own checks: scan shift, four-state reset check, throughput at 16 and 48 table entries, faults of `REVISION`, the mutant copies of the mutant proofs, the proof of mutant 27, the patches that give back releases 1.3's and 1.4's RTL, and the failing cases |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own SDC |
-| `flow/` | floorplan, pins, macros, power grid, scan swap and stitch, placement repairs, clock tree, spare cells, routing, the metal-only round, hand-off and report scripts, the layout check, the layer RC fit, the stage margins and the power and buffer reports |
+| `flow/` | each block's settings (`flow/blocks/`), floorplan, pins, macros, power grid, scan swap and stitch, placement repairs, clock tree, spare cells, routing, the metal-only round, hand-off and report scripts, the layout check, the layer RC fit, the stage margins and the power and buffer reports |
 | `tools/` | the synthesis script and the commands of the team's tools (see `tools/README.rst`) |
-| `signoff/` | sign-off configurations (the block and its metal-only round), the locked limits, the supply feed points (generated) and the pending list |
+| `signoff/` | sign-off configurations (rp3mux, its metal-only round, rp3mux_deep), the locked limits, the supply feed points (generated) and the pending list |
 | `doc/` | specification (`interface.rst`), plan (`plan.rst`), sizes and margins (`budgets.rst`), stage margin table (`stage_margins.rst`), design review, integration notes, layout, grid and spare cell pictures |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -143,20 +213,25 @@ The block needs the tools of this machine: the synthesis, layout, simulation and
 `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Yosys,
 KLayout and the sign-off command `signoff`, which is the project's sign-off. Only `SIGNOFF PASS` from it is signed off.
 
-The test command is `make ci` (what `.ci/run` calls). It runs sign-off's lock, design, bench, coverage and mutant
-checks, the flow through placement, the floorplan and scan check of the placed design, the equivalence check of the
-placed netlist, the early sign-off of the placed design, the scan shift simulation, the four-state reset check and
-the throughput at 16 and 48 table entries, each own check also on its bad input, and ends with a line
-`ci: N passed, N failed`.
+The test command is `make ci` (what `.ci/run` calls). For rp3mux it runs sign-off's lock, design, bench, coverage
+and mutant checks, the flow through placement, the floorplan and scan check of the placed design, the equivalence
+check of the placed netlist, the early sign-off of the placed design, the scan shift simulation, the four-state reset
+check and the throughput at 16 and 48 table entries, each own check also on its bad input. It then runs the same
+checks of rp3mux_deep, without the cases, and ends with a line `ci: N passed, N failed`.
+
+`BLOCK` picks the block of every target below: `make BLOCK=rp3mux_deep route` builds the derivative in
+`build/flow_deep`; rp3mux is the default.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route` (to GDS), `power-sources` (sign-off's supply feed
 points from the routed DEF), `handoff` (the hand-off views in `build/handoff`, with a manifest and read-backs),
-`layout-picture`, `grid-picture`, `eco-picture` (the spare cells), `signoff` (every stage to GDS, the hand-off
-views, the feed points, the whole sign-off run, the own checks, then the metal-only round and its sign-off),
+`layout-picture`, `grid-picture`, `eco-picture` (the spare cells), `signoff` (both blocks, rp3mux first: every stage
+to GDS, the hand-off views, the feed points, the whole sign-off run, the own checks, then for rp3mux the metal-only
+round and its sign-off; `signoff-block` for the block of `BLOCK` alone),
 `metal-round`, `drc-extra` (the kit's extra DRC rules in a group run), `drc-density` (the kit's density rules in a
 group run), `power-report` (power by kind, unit, flip-flop, gate and tree root from the whole run's power check),
-`buffer-report` (the data buffers by the repair that made them), `release13-equiv`, `mutant12-equiv` and
-`mutant27-equiv`, `revision-mutants`, `fill-estimate` (timing with metal fill), `bench`, `early`, `equiv-place`,
+`buffer-report` (the data buffers by the repair that made them), `path-classes` (setup by path class at placement,
+or after the tree with `PATH_STAGE=cts`), `release13-equiv`, `release14-equiv`, `final-def-check`, `mutant12-equiv`,
+`mutant27-equiv` and `mutant27-proof`, `revision-mutants`, `fill-estimate` (timing with metal fill), `bench`, `early`, `equiv-place`,
 `scan-sim`, `xsim`, `throughput-sizes`, `layout-check`, `cell-check`, `stage-margins`, `rc-fit` and `rc-check`
 (layer RC against extraction), `rc-crowding` and `rc-net-caps` (the comparisons of run 012). Each own check has a
 `-case` target that shows it failing on a bad input. Every stage is rebuilt from committed files and restarts from
