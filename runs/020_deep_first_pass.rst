@@ -22,6 +22,22 @@ through route and gave SIGNOFF PASS rp3mux with 30 checks, the recorded figures 
 failed on its bad input; the metal-only round to ``16'h0105`` gave SIGNOFF PASS rp3mux_metal15 with 31 checks. The
 round's value patch had applied with fuzz after the model gained the depth, and was rewritten on the new context.
 
+Clean checkout
+--------------
+
+``make signoff`` in a clean clone of commit 88e480d (8 threads, empty HOME, an empty build folder) ran 67 minutes and
+exited 0. It rebuilt rp3mux with release 1.4's DEF byte for byte and rp3mux_deep with the DEF of this run's layout
+byte for byte, and gave::
+
+    SIGNOFF PASS rp3mux: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rp3mux_metal15: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS rp3mux_deep: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with the recorded figures compared for all three (``record`` passed). The lock check has nothing to compare in a clone
+outside the project's home, and passed (2 of 2) in the runs on main. Every own check of both blocks passed there and
+failed on its bad input. CI (``.ci/run``) on another clean clone of 88e480d, with an empty HOME, passed 21 of 21 in 15
+minutes, the derivative's checks included.
+
 Synthesis and outline
 ---------------------
 
@@ -117,8 +133,10 @@ hold, flip-flops             ``u_up_rx.word_data[5]`` from ``up_rx_data[5]`` (fa
 =========================== ========================================================= ========== ==========
 
 Clock-gate latches borrow time and read 0 ns of setup, as in rp3mux. Static IR drop passed with the supply feed
-points taken from the routed DEF (315 VDD, 322 VSS); DRC and LVS passed with the main rules; the kit's extra rules
-and density were not run on this layout.
+points taken from the routed DEF (315 VDD, 322 VSS); DRC and LVS passed with the main rules. ``make BLOCK=rp3mux_deep
+drc-density`` (31 minutes) finds 13 density rules broken with 103 markers, against rp3mux's 12 and 92: the block
+holds no fill, and the global density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 and the 800 um window
+rules of Metal1 to Metal5 fail, as in rp3mux, since the chip fills inside the outline.
 
 Own checks on the derivative's layout (``make BLOCK=rp3mux_deep``): layout-check (outline, 53.8% placed and 55.2%
 routed against 52% within 3 points, edges, keep-outs, 577 spare cells, chains of 7 x 1,271 and 669), cell-check,
@@ -173,7 +191,8 @@ Open
 
 * The memory clock offset is 0.89 to 0.90 ns at slow, not the designed 1.0 ns. The read capture keeps +0.57 ns, so it
   was left as built.
-* The kit's extra DRC rules and the density rules were not run on the derivative's GDS; the fill estimate was not run.
+* The kit's extra DRC rules had not finished on the derivative's GDS when this record was written (see the README);
+  the fill estimate was not run.
 * A fault that moves the maps' BIST compare by one cycle (``map_compare`` from the first stage) passed the bench in a
   scratch copy, because good memories never fail: the compare's timing is not checked at the ports.
 * The layer RC and the stage margins were fitted on rp3mux and not fitted again for the derivative; both checks pass.
