@@ -136,7 +136,8 @@ Clock-gate latches borrow time and read 0 ns of setup, as in rp3mux. Static IR d
 points taken from the routed DEF (315 VDD, 322 VSS); DRC and LVS passed with the main rules. ``make BLOCK=rp3mux_deep
 drc-density`` (31 minutes) finds 13 density rules broken with 103 markers, against rp3mux's 12 and 92: the block
 holds no fill, and the global density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 and the 800 um window
-rules of Metal1 to Metal5 fail, as in rp3mux, since the chip fills inside the outline.
+rules of Metal1 to Metal5 fail, as in rp3mux, since the chip fills inside the outline. ``make BLOCK=rp3mux_deep
+drc-extra`` passed with the kit's extra rules, 0 violations (43 minutes).
 
 Own checks on the derivative's layout (``make BLOCK=rp3mux_deep``): layout-check (outline, 53.8% placed and 55.2%
 routed against 52% within 3 points, edges, keep-outs, 577 spare cells, chains of 7 x 1,271 and 669), cell-check,
@@ -191,8 +192,7 @@ Open
 
 * The memory clock offset is 0.89 to 0.90 ns at slow, not the designed 1.0 ns. The read capture keeps +0.57 ns, so it
   was left as built.
-* The kit's extra DRC rules had not finished on the derivative's GDS when this record was written (see the README);
-  the fill estimate was not run.
+* The fill estimate was not run on the derivative.
 * A fault that moves the maps' BIST compare by one cycle (``map_compare`` from the first stage) passed the bench in a
   scratch copy, because good memories never fail: the compare's timing is not checked at the ports.
 * The layer RC and the stage margins were fitted on rp3mux and not fitted again for the derivative; both checks pass.

@@ -26,7 +26,8 @@ rp3mux, release 1.4 (above); rp3mux_deep's layout is `doc/layout_deep.png` and i
 `make signoff` from a clean checkout of 88e480d (67 minutes on 8 threads, empty HOME) rebuilt both blocks, rp3mux
 with release 1.4's DEF byte for byte, and gave SIGNOFF PASS for rp3mux, its metal-only round and rp3mux_deep, with the
 recorded figures compared and every own check passing (run 020). CI (`.ci/run`) on a clean clone of 88e480d passed 21
-of 21 in 15 minutes. Later commits change only documents and records.
+of 21 in 15 minutes, and again on a clean clone of 8287a84 in 13 minutes. Later commits change only documents and
+records.
 
 ## rp3mux: targets and results
 
@@ -132,7 +133,7 @@ c992711), its recording sign-off run and the own checks on it.
 | Outline | 52%, 2.4:1, rp3mux's edges and floorplan with the taller rows | core 3420.48 x 1428.84 um (2.394:1, 51.9%), die 3439.68 x 1451.52 um (4,992,764 um2); 53.8% placed, 55.2% routed | `make layout-check`, run 020 | derived and frozen; the goal is not in the limits yet |
 | Memory clock offset | about 1.0 ns, on an early branch of the tree | 0.890 to 0.901 ns at slow (spread 0.011 ns), 0.406 to 0.421 ns at fast | flow's tree report, run 020 | short by 0.1 ns; read capture keeps +0.570 ns |
 | Static IR drop | 3% per rail | VDD 0.070%, VSS 0.065%, fed at the chip's TopMetal2 crossings | sign-off ir, run 020 | met |
-| DRC, LVS, antennas | none | 0 with the main rules, LVS 11 of 11; the block holds no fill and breaks 13 density rules (103 markers; rp3mux 12 and 92); the extra rules not run to the end | sign-off drc, lvs, antenna; `make BLOCK=rp3mux_deep drc-density`, run 020 | met for the main rules |
+| DRC, LVS, antennas | none | 0 with the main rules, LVS 11 of 11; the kit's extra rules 0 (`make BLOCK=rp3mux_deep drc-extra`, 43 minutes); the block holds no fill and breaks 13 density rules (103 markers; rp3mux 12 and 92) | sign-off drc, lvs, antenna; `make BLOCK=rp3mux_deep drc-extra`, `drc-density`, run 020 | met; density is the chip's fill |
 | Global route | no overflow | 0 gcell edges; detailed route 0 violations | flow, run 020 | met |
 | Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL | sign-off; `make BLOCK=rp3mux_deep equiv-place`, run 020 | met |
 | Layer RC, stage margins | within 10% and 0.2 ns; no miss | -4.8%, worst end 0.142 ns; 0 misses, least margins 0.98 / 0.65 / 0.40 ns (fits of rp3mux) | `make rc-check`, `stage-margins`, run 020 | met |
@@ -148,8 +149,8 @@ SIGNOFF PASS with 29 checks. Every own check passed on its layout and failed on 
 read-backs of its views (`rp3mux_deep.gds`, `.lef`, `.v`, `.lib`, `.spef`, `.sdc`) passed. `signoff/pending` holds
 nothing for it. It is not a release: the die goal, a `--release` run and the release's own records follow.
 
-Open: the memory clock offset is 0.89 to 0.90 ns rather than the designed 1.0 ns; the kit's extra DRC rules and the
-fill estimate were not run to the end on its GDS, and it breaks the density rules as rp3mux does, for the chip's fill; the layer RC and stage margins keep rp3mux's fits (both
+Open: the memory clock offset is 0.89 to 0.90 ns rather than the designed 1.0 ns; the fill estimate was not run on
+its GDS, which breaks the density rules as rp3mux's does, for the chip's fill; the layer RC and stage margins keep rp3mux's fits (both
 checks pass on the derivative). A fault that moves the maps' BIST compare by one cycle passes the bench, since good
 memories never fail; the compare's timing is not checked at the ports. A `DL_DELAY` beyond the bound can send a
 header with another message's payload, which the specification's bound excludes.
