@@ -48,7 +48,7 @@ design commit 955f62e, its recording sign-off run and the own checks on it, unle
 | Downlink latency | constant, at most 16 cycles | 14 at 6.144 Gbps, 16 at 3.072 Gbps, spread 0 | bench `latency`, `latency_slow`, `mixed_*`, run 019 | closed |
 | Address decision | registered one cycle after header assembly | assertion in `addr_extract`, never fails | bench, every run | closed |
 | Function | release 1.3's, apart from `REVISION` | the synthesized netlist proved equal to release 1.3's RTL (`REVISION` set to `16'h0104`) from reset, registers free, exit 0 in 112 s; its case (one gate changed) exit 1 | `make release13-equiv`, run 019 | closed |
-| `REVISION` register | reads `16'h0104`, read only | read, written with its complement and read again in the held bench's `config` run; six hand-made faults each fail that run; each bit from a tie cell of its own, with a spare tie cell of the other value beside it | bench 16 of 16; `make revision-mutants`, run 019 | closed |
+| `REVISION` register | reads `16'h0104`, read only | read, written with its complement and read again in the bench's `config` run (which also reads `FEATURES`, zero in rp3mux); six hand-made faults each fail that run; each bit from a tie cell of its own, with a spare tie cell of the other value beside it | bench 16 of 16; `make revision-mutants`, run 019 | closed |
 | Spare cells | about 1% of the logic, by its density, out of the scan chains and the clock tree | 51 groups placed by the flow before global route: 408 logic cells and 153 tie cells, and 16 revision spare tie cells (577 cells); inputs tied, outputs open, spare flip-flops clocked by tie cells | `make layout-check`, run 019; `doc/eco.png` | closed |
 | Metal-only round | `REVISION` to `16'h0105` by tie cells alone, `base_layers` kept; recorded, not released | bit 0 moved to the spare tie cell beside its own; Metal1 to Metal3 and Via1 to Via2 changed, no cell placement; SIGNOFF PASS with 30 checks, `[frozen]` 7 of 7 with 0 changes to the base layers; 1 cell added and 1 removed in the netlist (the tie cells, both in place), 2 nets rerouted | sign-off frozen, `make eco-metal-layers`, run 019 | closed (recorded, not released) |
 | Size | about 32,000 cells (`TABLE_ENTRIES` 16 to 48) | 28,442 synthesized (sign-off's `logic_cells` 26,586, without buffers and ties); 42,881 placed cells with scan, tree, hold and spare cells (fill aside) | sign-off size, run 019 | closed; planned size corrected, see below |
