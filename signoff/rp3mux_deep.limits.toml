@@ -1,5 +1,4 @@
-# rp3mux_deep: the specification's limits, at the slow corner (1.08 V, 125 C) with OCV, hold also at fast;
-# the outline goal joins at the derivative's RTL freeze
+# rp3mux_deep: the specification's limits, at the slow corner (1.08 V, 125 C) with OCV, hold also at fast
 kind = "block"
 kit = "ihp-sg13g2"
 
@@ -79,3 +78,10 @@ max = 16
 [[goal]]
 figure = "bench_max_dl_latency_spread_cycles"
 max = 0
+
+# outline: 2.4:1 along the data flow at 52% utilization of the frozen RTL's cells (flip-flops at
+# their scan size) and the eight macros; core 3420.48 x 1428.84 um inside the platform's core margin,
+# die 3439.68 x 1451.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 5000000
