@@ -2,9 +2,9 @@
 # The fill of flow/fill_rules.json meets the kit's density rules on Metal1 to TopMetal1 with about two points to
 # spare, and the routed layout is read where it lies.
 
-FILL_BUILD ?= $(PROJECT_DIR)/build/fill
+FILL_BUILD ?= $(PROJECT_DIR)/build/fill$(BLOCK_SUFFIX)
 FILL_CORNERS = slow fast
-FILL_INPUTS = $(LAYOUT_DIR)/fill_estimate.tcl $(LAYOUT_DIR)/fill_rules.json $(HANDOFF_RULES) \
+FILL_INPUTS = $(HANDOFF_STAMPS)/routed.sha $(LAYOUT_DIR)/fill_estimate.tcl $(LAYOUT_DIR)/fill_rules.json $(HANDOFF_RULES) \
   $(PROJECT_DIR)/constraints/rp3mux_func.sdc $(PROJECT_DIR)/constraints/rp3mux_common.sdc
 
 # $(call fill_session,CORNER,RUN,RULES) times the routed block at one corner, with fill from RULES or none
