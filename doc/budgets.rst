@@ -547,3 +547,26 @@ The repeaters of these crossings stand where the rows leave room: in the north s
 each side. The channels between the buffers carry hard blockages and take none. On the trial build the repair and
 repeater buffers (clock, hold and port buffers aside) stood 11,416 in the band, 765 at the row ends, 619 in the north
 strip and 52 in the south strip.
+
+Memory clock of rp3mux_deep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six 1024x64 buffers are clocked ahead of their capture registers by a designed offset of 1.0 ns at slow, with a
+tolerance of 0.15 ns either way, on a branch of the clock tree of their own. The lower end keeps the read capture
+above +0.5 ns after extraction, and the upper end keeps every macro input above 3 ns of setup at slow and the
+macro inputs' hold at fast within what the delay cells of the flow already give. The table gives the built offset
+with the margins that it leaves, from the layout of run 020 and its sign-off.
+
+.. table:: Memory clock of rp3mux_deep (run 020)
+
+   =======================================  ========================
+   item                                     value
+   =======================================  ========================
+   designed offset at slow (ns)             1.0, within 0.85 to 1.15
+   built offset at slow, six buffers (ns)   0.890 to 0.901
+   built offset at fast, six buffers (ns)   0.406 to 0.421
+   read capture setup at slow (ns)          +0.570
+   least macro input setup at slow (ns)     +3.23 (``A_BIST_DIN``)
+   least functional macro input setup (ns)  +3.37 (``A_MEN``)
+   least macro input hold at fast (ns)      +0.19 (``A_DIN``)
+   =======================================  ========================

@@ -1027,11 +1027,64 @@ and capture clocks alike: of 20,293 hold ends, 2,880 lose more than 1 ps with th
 at most 28 ps, and each of those that lose more than 10 ps starts from at least +0.095 ns. The output arcs of the
 timing models lengthen by up to 0.17 ns at slow with fill.
 
-The estimate was not made again on release 1.4's layout. Without fill, its sign-off gives a worst flip-flop setup
-slack of +1.053 ns (``u_dn_rx.seq_next[38]``) and a recovery slack of +0.570 ns at slow, and a hold slack of
-+0.078 ns at fast (``up_rx_k[3]`` to ``u_up_rx.word_k[3]``) (run 019), against +0.924, +0.427 and +0.048 ns for
-release 1.1 in the table above. In the shift mode the worst setup slack is +14.175 ns at slow, and the worst hold
-slack is that of the functional mode.
+The estimate was made again on release 1.4's layout and on rp3mux_deep's first layout, with the fill of
+``flow/fill_rules.json`` (run 021). The columns without fill equal sign-off's figures of runs 019 and 020.
+
+.. list-table:: Worst slack with and without fill (functional mode, ns, run 021)
+   :header-rows: 1
+
+   * - Check
+     - rp3mux, without
+     - rp3mux, with fill
+     - rp3mux_deep, without
+     - rp3mux_deep, with fill
+   * - flip-flop setup, slow
+     - +1.053
+     - +0.971
+     - +0.570
+     - +0.602
+   * - reset bypass, ``rst_n`` bound, slow
+     - +0.667
+     - +0.526
+     - +0.491
+     - +0.316
+   * - recovery, slow
+     - +0.570
+     - +0.429
+     - +0.347
+     - +0.166
+   * - macro input setup, slow
+     - +3.226
+     - +2.931
+     - +3.231
+     - +2.877
+   * - flip-flop setup, fast
+     - +2.567
+     - +2.537
+     - +2.713
+     - +2.712
+   * - recovery, fast
+     - +2.720
+     - +2.661
+     - +2.635
+     - +2.564
+   * - hold, slow
+     - +0.296
+     - +0.303
+     - +0.230
+     - +0.252
+   * - hold, fast
+     - +0.078
+     - +0.089
+     - +0.048
+     - +0.050
+
+Every end keeps a positive slack with fill. The ends that lose most are again the reset paths: the ``rst_n`` bound
+at the reset bypass multiplexers and the recovery of the reset synchronizers ``u_dn_cdc.u_wr_rst``, whose long wires
+lie under the TopMetal1 fill; in rp3mux_deep they lose up to 0.18 ns. The read capture of rp3mux_deep gains a little,
+because fill delays the capture registers' clock more than the memories'. Hold improves at both corners. In the
+shift mode the worst setup slack without fill is +14.175 ns at slow for rp3mux (run 019) and +32.41 ns for
+rp3mux_deep (run 020), and the fill estimate was not run in that mode.
 
 Keep-outs
 ---------
@@ -1326,13 +1379,112 @@ edge, the same supply scheme with TopMetal2 left to the chip, and the same reset
 ``FEATURES`` is read only, and rp3mux reads zero at index 16, so software that reads it before it programs a longer
 delay runs on both blocks.
 
+Outline and pins
+~~~~~~~~~~~~~~~~
+
 The outline of rp3mux_deep is larger, because its macro rows are 336.46 um high instead of 191.34 um: core 3420.48 x
-1428.84 um, die 3439.68 x 1451.52 um (4,992,764 um2), with rp3mux's edges, pin sides and pin order. Its first layout
-(run 020) draws 47.58 mW on the workload at typical (rp3mux 43.57 mW), 3.7 mW of it more in the 1024x64 macros'
-accesses; static IR drop is 0.070% on VDD and 0.065% on VSS with the same feed points as rp3mux, at the crossings
-with the chip's TopMetal2 straps. Its hand-off views are ``rp3mux_deep.gds``, ``.lef``, ``.v``, and ``.lib``,
-``.spef`` and ``.sdc`` for each corner and mode (``make BLOCK=rp3mux_deep handoff``); all 14 read-backs pass. The
-first layout is not a release, and the other figures of these notes are rp3mux's.
+1428.84 um, die 3439.68 x 1451.52 um (4,992,764 um2). Every signal pin stays on its edge and layer and in its order
+along the edge, and the pins are spread over the longer edges, so their coordinates differ. The LEF of the
+derivative's layout (``rp3mux_deep.lef``) is the reference for them.
+
+.. list-table:: Signal pins by edge (hand-off LEFs of runs 019 and 020, pin centres in um)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - rp3mux, first to last
+     - rp3mux_deep, first to last
+   * - West
+     - 147
+     - Metal3
+     - 4.20 (``up_rx_valid``) to 1235.64 (``up_tx_valid``)
+     - 5.04 to 1446.48
+   * - East
+     - 148
+     - Metal3
+     - 4.20 (``dn_tx_valid``) to 1235.64 (``dn_rx_valid``)
+     - 5.04 to 1446.48
+   * - South
+     - 44
+     - Metal2
+     - 181.44 (``dft_scan_in[0]``) to 2758.08 (``dft_scan_out[7]``)
+     - 212.64 to 3227.04
+   * - North
+     - 308
+     - Metal2
+     - 4.80 (``loc_out_data[0]``) to 2934.72 (``loc_in_ready``)
+     - 5.76 to 3433.92
+
+Supply
+~~~~~~
+
+The TopMetal1 straps keep rp3mux's width, pitch and x positions and run further: 45 VDD straps (centres 61.00 to
+3387.40 um) and 46 VSS straps (23.20 to 3425.20 um), from y = 11.12 um to 1440.40 um. The chip's TopMetal2 straps
+follow the rule given under Power, at most 200 um apart and no more than 100 um from the ends of the TopMetal1
+straps, which over the derivative's 1,429 um takes at least eight straps of each net (seven over rp3mux). Sign-off
+fed the grid at the crossings of the TopMetal1 straps with TopMetal2 straps every 200 um from y = 111 um
+(``signoff/power_sources_deep.toml``), seven rows that leave the northern 129 um unfed, so the drop below is on the
+safe side of the rule.
+
+.. list-table:: Power and supply of rp3mux_deep (run 020, typical corner, workload)
+   :header-rows: 1
+
+   * - Item
+     - rp3mux (release 1.4)
+     - rp3mux_deep
+   * - Power (mW)
+     - 43.57
+     - 47.58
+   * - Mean supply current at 1.20 V (mA)
+     - 36.3
+     - 39.7
+   * - Static IR drop, VDD and VSS
+     - 0.058% and 0.091% (run 019)
+     - 0.070% and 0.065%
+
+The derivative's extra 4.0 mW are almost all in the 1024x64 macros' accesses (15.83 mW against 12.11 mW).
+
+Clocks, self-test and delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six buffer macros are clocked ahead of their capture registers by 0.890 to 0.901 ns at slow (0.406 to 0.421 ns
+at fast), within the designed 1.0 ns and its tolerance of 0.15 ns. The chip sees the clock ports only, with the
+same budgets as rp3mux. The self-test ends with ``bist_done`` in cycle ``p + 10,255`` (83.5 us at 122.88 MHz), where
+``p`` is the first cycle with ``bist_start`` high, and ``bist_fail`` keeps rp3mux's bit order.
+
+.. list-table:: Delay bounds of rp3mux_deep
+   :header-rows: 1
+
+   * - Register
+     - 6.144 Gbps
+     - 3.072 Gbps
+   * - ``DL_DELAY``
+     - ``DL_DELAY_MIN`` (14) to 3,850 cycles
+     - ``DL_DELAY_MIN`` (16) to 7,700 cycles
+   * - ``UL_DELAY``
+     - at least 16, each uplink message read within 1,024 incoming slots (3,900 cycles)
+     - at least 16, within 1,024 incoming slots (7,801 cycles)
+
+Software tells the blocks apart by ``FEATURES`` bit 0 and takes the bounds from it. A message read after the entry
+was overwritten by the message 1,024 slots later fails the tag check, and its slot leaves as the empty message.
+Just past the ``DL_DELAY`` bound the read can meet the overwrite, as the next paragraph states. ``UL_DELAY`` reads
+the uplink buffer the same way, and its behaviour just past its bound was not probed.
+
+Spare cells and changes in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rp3mux_deep carries the same 577 spare cells as rp3mux, of the same kinds and counts and with the same names,
+spread in 8 by 4 bins over its larger core. The procedure of Changes in metal applies to it as written, with
+``BLOCK=rp3mux_deep``, but it was not recorded on the derivative: ``make metal-round`` and its sign-off
+configuration serve rp3mux's release 1.4 database only.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The hand-off views are ``rp3mux_deep.gds``, ``.lef``, ``.v``, and ``.lib``, ``.spef`` and ``.sdc`` for each corner and
+mode (``make BLOCK=rp3mux_deep handoff``), each timing view written in a session with its corner alone. All 14
+read-backs pass. The other figures of these notes are rp3mux's.
 
 A ``DL_DELAY`` beyond the bound is not only late: just past it (3,911 to 3,912 cycles at 6.144 Gbps, 7,811 to 7,814
 at 3.072 Gbps in a probe of rp3mux_deep) the block can send a message whose header and payload come from different

@@ -515,6 +515,13 @@ Sizes and margins for an offset of 1.0 ns hold: 6.89 ns are left before ``A_DIN`
 with a credit of 0.93 ns at slow and 0.47 ns at fast. The registers' insertion must exceed that of the macro branch
 by the offset, and the first clock tree of rp3mux_deep will show what the larger core needs for it.
 
+The designed offset of the early memory branch is 1.0 ns with a tolerance of 0.15 ns either way at slow. At
+0.85 ns the estimate above keeps +0.64 ns of read slack, and at 1.15 ns the paths into the macros keep more than
+5.5 ns before the control pins, so any offset in the band meets timing with room. The first tree of rp3mux_deep
+(run 020) gave 0.890 to 0.901 ns at slow and 0.406 to 0.421 ns at fast, inside the band. Sign-off of that layout
+reads +0.570 ns on the read capture (the block's worst setup), at least 3.23 ns of setup on every macro input at
+slow, and at least 0.19 ns of hold on the macro inputs at fast (``A_DIN`` of the buffers).
+
 A two-cycle read is not used. It would add a cycle to the read side, and at 3.072 Gbps the latency is already at its
 bound of 16 cycles. It could only come in with the read issued a cycle earlier and the latency unchanged, and then as
 a multicycle path with a proof.

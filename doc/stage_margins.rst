@@ -85,6 +85,50 @@ The endpoints below a margin are the recovery checks of the reset synchronizers 
 ``u_dn_cdc.u_store_rst``, fed from ``rst_n``, at every stage (0.30 to 0.60 ns), and ``u_rst_core.stage2`` at
 placement (0.99 ns); they pass sign-off.
 
+rp3mux_deep
+~~~~~~~~~~~
+
+rp3mux_deep is built with the same margins and the same fitted layer RC, which were set on rp3mux. The table comes
+from its own layout and sign-off run (run 020), with 30,109 endpoints.
+
+.. list-table:: Setup margins of rp3mux_deep, slow corner, functional mode
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ns)
+     - Endpoints passing
+     - Worst loss (ns)
+     - Misses
+     - Least margin without misses (ns)
+     - Run
+   * - Placement
+     - 1.0
+     - 29,719
+     - -1.071
+     - 0
+     - 0.98
+     - 020
+   * - Clock tree
+     - 0.7
+     - 29,720
+     - -0.744
+     - 0
+     - 0.65
+     - 020
+   * - Global route
+     - 0.7
+     - 29,719
+     - -0.500
+     - 0
+     - 0.40
+     - 020
+
+The endpoints below a margin are mostly the 384 read capture registers of the six 1024x64 buffers, whose clock to
+output is 0.85 ns longer than the 512x64's. They stand at 0.55 to 0.80 ns at every stage and at +0.570 ns and more
+at sign-off. The others are the recovery checks of the reset synchronizers ``u_dn_cdc.u_wr_rst``,
+``u_dn_cdc.u_store_rst`` and ``u_rst_core``, as in rp3mux. The worst loss at placement, 1.071 ns, is within the
+margin plus 0.1 ns.
+
 The placement margin is ``PLACE_SETUP_MARGIN`` in the placement settings, and the margin after the tree and at
 global route is ``TREE_SETUP_MARGIN`` in the clock tree settings. Both are the repairs' targets.
 
