@@ -33,7 +33,7 @@
   ],
   "bench": {
     "top": "rp3mux_tb",
-    "files": ["model/rp3mux_model.sv", "tb/rp3mux_tb_pkg.sv", "tb/rp3mux_tb.sv"],
+    "files": ["tb/mem_fault.sv", "model/rp3mux_model.sv", "tb/rp3mux_tb_pkg.sv", "tb/rp3mux_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -35,7 +35,7 @@
   "bench": {
     "top": "rp3mux_tb",
     "defines": ["RP3MUX_DEEP"],
-    "files": ["model/rp3mux_model.sv", "tb/rp3mux_tb_pkg.sv", "tb/rp3mux_tb.sv"],
+    "files": ["tb/mem_fault.sv", "model/rp3mux_model.sv", "tb/rp3mux_tb_pkg.sv", "tb/rp3mux_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -17,9 +17,11 @@ sdc = ["constraints/rp3mux_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # clock gates
 [[allow]]
@@ -59,3 +61,12 @@ reason = "FIFO words, read in clk only where the synchronized write pointer show
 
 [decks]
 extra_rules = false
+
+# self-test faults, each caught by the bist run on a faulty memory
+[[fault]]
+patch = "tests/faults/buffer_compare_dropped.patch"
+fails = "bench:run/test=bist,seed=11"
+
+[[fault]]
+patch = "tests/faults/map_fail_swapped.patch"
+fails = "bench:run/test=bist,seed=11"

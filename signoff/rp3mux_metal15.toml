@@ -17,9 +17,11 @@ sdc = ["constraints/rp3mux_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # clock gates
 [[allow]]

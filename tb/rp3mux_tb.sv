@@ -29,6 +29,9 @@ module rp3mux_tb;
   localparam int BIST_CYCLES = 10 * SLOTS + 15;
   localparam int BIST_WAIT = BIST_CYCLES * 7 / 4;
 
+  // messages forwarded in each direction over the three frames after a self-test on a faulty memory
+  localparam int FLOW_MIN = 40;
+
   // largest DL_DELAY: the buffer's slots at 6.144 Gbps less the staging wait and margin, twice that at 3.072 Gbps
   localparam int DL_DELAY_MAX = SLOTS * 80 / 21 - 50;
 
@@ -194,6 +197,7 @@ module rp3mux_tb;
   longint bist_edge;
   bit bist_running;
   bit bist_restart;
+  bit [7:0] bist_expected_fail;
   bit dn_restart_armed;
   int dn_restart_lane;
   int dn_restart_group;
@@ -429,8 +433,8 @@ module rp3mux_tb;
       bist_running = 0;
       model.bist_end(cyc);
       bench_log::note($sformatf("BIST done after %0d cycles, bist_fail %b", cyc - bist_edge, bist_fail));
-      if (bist_fail !== 8'h00)
-        bench_log::error($sformatf("bist_fail is %b", bist_fail));
+      if (bist_fail !== bist_expected_fail)
+        bench_log::error($sformatf("bist_fail is %b, expected %b", bist_fail, bist_expected_fail));
       if (cyc != bist_edge + 1 + BIST_CYCLES)
         bench_log::error($sformatf("bist_done rose %0d cycles after the edge at bist_start, expected %0d",
                                    cyc - bist_edge - 1, BIST_CYCLES));
@@ -1811,7 +1815,86 @@ module rp3mux_tb;
     reads_auto = 1;
     wait_cycles(2 * frame);
     drain();
+    memory_faults(frame);
     spread_all = 1;
+  endtask
+
+  typedef struct {
+    string memory;
+    int fail_bit;
+    int word;
+    int data_bit;
+    bit value;
+    int aggressor;
+  } memory_fault_t;
+
+  // A stuck bit is read wrong in four elements of March C-, so one lost compare hides it. The coupling fault in dl_map
+  // word 511, set again by the write of 0 to word 510 in the fourth element, is read wrong only by the final element,
+  // where in rp3mux_deep the step after word 511 already lies outside the maps' window.
+  function automatic void fault_list(ref memory_fault_t faults[$]);
+    faults.push_back('{"u_dl_buf.u_buf1", 1, 300, 37, 1'b0, -1});
+    faults.push_back('{"u_dl_map", 6, 511, 30, 1'b1, -1});
+    faults.push_back('{"u_ul_map", 7, 0, 5, 1'b0, -1});
+    faults.push_back('{"u_dl_map", 6, 511, 12, 1'b1, 510});
+`ifdef RP3MUX_DEEP
+    faults.push_back('{"u_ul_buf.u_buf2", 5, 512, 63, 1'b1, -1});
+    faults.push_back('{"u_dl_buf.u_buf0", 0, 1023, 0, 1'b0, -1});
+`endif
+  endfunction
+
+  // one self-test for each faulty memory, then traffic on rewritten maps
+  task automatic memory_faults(int frame);
+    memory_fault_t faults[$];
+    if (mem_fault::memories != 8) begin
+      bench_log::error($sformatf("%0d of the eight memory models take a fault", mem_fault::memories));
+      return;
+    end
+    fault_list(faults);
+    foreach (faults[i]) begin
+      string name;
+      longint dl_forwarded;
+      longint ul_forwarded;
+      name = $sformatf("%s word %0d bit %0d", faults[i].memory, faults[i].word, faults[i].data_bit);
+      if (faults[i].aggressor < 0)
+        name = {name, $sformatf(" stuck at %0d", faults[i].value)};
+      else
+        name = {name, $sformatf(" set to %0d by word %0d", faults[i].value, faults[i].aggressor)};
+
+      // with MAP_VALID low every slot goes out empty, so the fault cannot reach a link before the test
+      drain();
+      send(wr(8'h00, 16'd8, 32'd0));
+      wait_sent();
+      wait_cycles(100);
+      mem_fault::memory = faults[i].memory;
+      mem_fault::word = faults[i].word;
+      mem_fault::data_bit = faults[i].data_bit;
+      mem_fault::value = faults[i].value;
+      mem_fault::aggressor = faults[i].aggressor;
+      mem_fault::enabled = 1;
+      bist_expected_fail = 8'h01 << faults[i].fail_bit;
+      bench_log::note({"fault in ", name});
+      start_bist();
+      `WAIT_UNTIL(!bist_running, BIST_WAIT, "BIST to finish")
+      mem_fault::enabled = 0;
+      bist_expected_fail = 8'h00;
+
+      write_maps();
+      send(wr(8'h00, 16'd8, 32'd3));
+      wait_sent();
+      busy_traffic();
+      loc_mode = LOC_ALTERNATE;
+      ready_mode = READY_RANDOM;
+      dl_forwarded = dl_check.forwarded;
+      ul_forwarded = ul_check.forwarded;
+      wait_cycles(3 * frame);
+      dl_forwarded = dl_check.forwarded - dl_forwarded;
+      ul_forwarded = ul_check.forwarded - ul_forwarded;
+      bench_log::note($sformatf("%0d messages forwarded at dn_tx and %0d at up_tx in three frames", dl_forwarded,
+                                ul_forwarded));
+      if (dl_forwarded < FLOW_MIN || ul_forwarded < FLOW_MIN)
+        bench_log::error($sformatf("traffic did not resume after the self-test with %s", name));
+    end
+    drain();
   endtask
 
   task automatic test_downstream_stop();
@@ -2054,6 +2137,8 @@ module rp3mux_tb;
     bist_edge = 0;
     bist_running = 0;
     bist_restart = 0;
+    bist_expected_fail = 8'h00;
+    mem_fault::enabled = 0;
     dn_restart_armed = 0;
     dn_restart_lane = 0;
     dn_restart_group = 0;

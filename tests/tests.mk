@@ -96,7 +96,7 @@ xsim-case:
 # workload throughput at the smallest and largest table, from a copy of the top with the other default
 SIZES_BUILD ?= $(PROJECT_DIR)/build/sizes$(BLOCK_SUFFIX)
 TABLE_SIZES ?= 16 48
-BENCH_FILES = $(PROJECT_DIR)/model/rp3mux_model.sv $(PROJECT_DIR)/tb/rp3mux_tb_pkg.sv $(PROJECT_DIR)/tb/rp3mux_tb.sv
+BENCH_FILES = $(PROJECT_DIR)/tb/mem_fault.sv $(PROJECT_DIR)/model/rp3mux_model.sv $(PROJECT_DIR)/tb/rp3mux_tb_pkg.sv $(PROJECT_DIR)/tb/rp3mux_tb.sv
 
 .PHONY: throughput-sizes
 throughput-sizes:
