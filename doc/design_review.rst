@@ -158,7 +158,11 @@ every bench run passes on both blocks in sign-off's bench and gate-level checks;
      - serious
      - The maps take a BIST access, and the compare of its read, only while the address is below 512. ``bist_done``
        rises about 10 x 1,024 cycles after the start.
-     - Bench run ``bist`` on rp3mux_deep: ``bist_done`` in its cycle, no fail bit, and the return to traffic.
+     - Bench run ``bist`` on rp3mux_deep: ``bist_done`` in its cycle, no fail bit, and the return to traffic. The
+       same run on failing memories (run 021): a bit that the bench makes fail in a buffer at words 300, 512 and
+       1,023 and in a map at words 511 and 0 sets that memory's fail bit alone, with ``bist_done`` in its cycle and
+       traffic after it, at RTL and on both netlists. Sign-off's faults move the maps' compare one cycle early and
+       limit a buffer's compare to addresses below 512, and the run fails on each.
    * - D2
      - The planned shared source moves rp3mux. Depth and ``REVISION`` as parameters rewrite the line that the
        metal-only round's value patch changes, so ``make signoff`` fails at that round, and rp3mux's layout would no

@@ -583,6 +583,12 @@ assertion that checks each rule.
    * - BIST start and a running test, BIST and traffic
      - See Memory self-test.
      - Runs ``bist`` and ``config``.
+   * - A memory that fails its self-test
+     - ``bist_fail`` sets the bit of that memory alone, ``bist_done`` rises in its cycle, and the block returns to
+       traffic once the maps are written again.
+     - Run ``bist``: one bit that the bench makes fail in the macro models, in turn in a buffer word below 512, map
+       words 511 and 0 (stuck at 0 or 1, and a bit that a write to the neighbouring word sets), and in rp3mux_deep
+       buffer words 512 and 1,023. Each is on for one test only.
    * - A reset of one clock domain during a transfer
      - See Resets.
      - Runs ``core_reset`` and ``downstream_reset``.

@@ -89,7 +89,8 @@ rp3mux_deep
 ~~~~~~~~~~~
 
 rp3mux_deep is built with the same margins and the same fitted layer RC, which were set on rp3mux. The table comes
-from its own layout and sign-off run (run 020), with 30,109 endpoints.
+from its own layout (run 020) and the recording sign-off run of release 2.0 on it (run 021), with 30,109
+endpoints. ``make BLOCK=rp3mux_deep stage-margins`` gave the same figures on both runs.
 
 .. list-table:: Setup margins of rp3mux_deep, slow corner, functional mode
    :header-rows: 1
@@ -107,21 +108,21 @@ from its own layout and sign-off run (run 020), with 30,109 endpoints.
      - -1.071
      - 0
      - 0.98
-     - 020
+     - 021
    * - Clock tree
      - 0.7
      - 29,720
      - -0.744
      - 0
      - 0.65
-     - 020
+     - 021
    * - Global route
      - 0.7
      - 29,719
      - -0.500
      - 0
      - 0.40
-     - 020
+     - 021
 
 The endpoints below a margin are mostly the 384 read capture registers of the six 1024x64 buffers, whose clock to
 output is 0.85 ns longer than the 512x64's. They stand at 0.55 to 0.80 ns at every stage and at +0.570 ns and more

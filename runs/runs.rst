@@ -328,3 +328,24 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 944,399
      - ``020_deep_first_pass.rst``
+   * - 021 (rp3mux_deep)
+     - 3a31d35
+     - release 2.0: run 020's layout, sign-off with the die goal and the failing-memory bench, SIGNOFF PASS, with
+       ``--record`` and with ``--release``
+     - +0.346 (recovery), +0.570 (read capture)
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 955,276
+     - ``021_release_2_0.rst``
+   * - 021 (rp3mux)
+     - 3a31d35
+     - release 1.4's layout, ``--release`` with the failing-memory bench, SIGNOFF PASS
+     - +0.570 (recovery), +1.053 (flip-flop setup)
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0
+     - 944,399
+     - ``021_release_2_0.rst``
