@@ -11,23 +11,25 @@ rp3mux_deep is its derivative for longer link delays: the same socket, ports, ed
 forwarding buffers of 1,024 messages per direction on six 1024x64 macros, so that `DL_DELAY` reaches 3,850 cycles at
 6.144 Gbps (1,900 in rp3mux). Both blocks come from one RTL source: the define `RP3MUX_DEEP` sets the buffer depth,
 the read-only `FEATURES` register and the top's name, and without it the source is release 1.4 of rp3mux.
+rp3mux_deep is released as 2.0.
 
 <img src="doc/layout.png" width="480" alt="rp3mux layout">
 
-rp3mux, release 1.4 (above); rp3mux_deep's layout is `doc/layout_deep.png` and its grid `doc/grid_deep.png`.
+rp3mux, release 1.4 (above); rp3mux_deep's layout (release 2.0) is `doc/layout_deep.png` and its grid
+`doc/grid_deep.png`.
 
 ## Status
 
 | Block | State | Figures from |
 |---|---|---|
-| rp3mux | **signed off**, release 1.4 (commit 05593e9); main's source rebuilds its layout byte for byte | run 019, layout of 955f62e; checked again in run 020 |
-| rp3mux_deep | RTL frozen at commit c992711; first whole pass routed and **SIGNOFF PASS** (recording run, then again from a clean checkout); not released, closure and release to follow | run 020, commit 88e480d |
+| rp3mux | **signed off**, release 1.4 (commit 05593e9); main's source rebuilds its layout byte for byte, and `--release` passes on main with the bench of release 2.0 | run 019, layout of 955f62e; run 021 for the bench, the fill estimate and the `--release` run on main |
+| rp3mux_deep | **signed off, release 2.0** (release commit: this commit, design commit 3a31d35); RTL frozen at c992711, the layout of run 020 | layout: run 020; sign-off with the die goal, bench, margins, fill and hand-off: run 021 |
 
-`make signoff` from a clean checkout of 88e480d (67 minutes on 8 threads, empty HOME) rebuilt both blocks, rp3mux
-with release 1.4's DEF byte for byte, and gave SIGNOFF PASS for rp3mux, its metal-only round and rp3mux_deep, with the
-recorded figures compared and every own check passing (run 020). CI (`.ci/run`) on a clean clone of 88e480d passed 21
-of 21 in 15 minutes, and again on a clean clone of 8287a84 in 13 minutes. Later commits change only documents and
-records.
+`make signoff` from a clean checkout of design commit 3a31d35 (86 minutes on 8 threads beside other runs, empty
+HOME) rebuilt rp3mux with release 1.4's DEF and rp3mux_deep with run 020's DEF, both byte for byte, and gave SIGNOFF
+PASS for rp3mux, its metal-only round and rp3mux_deep, with the recorded figures compared and every own check of both
+blocks passing and failing on its bad input (run 021). CI (`.ci/run`) on a clean clone of 3a31d35 passed 21 of 21 in
+21 minutes. Later commits change only documents and records.
 
 ## rp3mux: targets and results
 
@@ -84,6 +86,13 @@ recorded figures compared) and for the metal-only round (31 checks), with every 
 bad input. The bench now also forwards at the specification's largest `DL_DELAY` (1,900 and 3,800 cycles) and reads
 `FEATURES` (zero in rp3mux); rp3mux's figures are unchanged.
 
+With release 2.0's bench (run 021), whose `bist` run also meets failing memories, `signoff run signoff/rp3mux.toml
+--release` on main gave SIGNOFF PASS with 31 checks (goals 8 of 8, the two self-test faults of `[[fault]]` caught,
+the recorded figures compared). Lines and branches rose to 99.6% and 98.1%; mutants stay at 26 of 30 and 19 of 20.
+The fill estimate on release 1.4's layout keeps every end positive: flip-flop setup +0.971 ns and recovery +0.429 ns
+at slow, hold +0.089 ns at fast, with the fill of `flow/fill_rules.json` (`doc/integration.rst`, section Timing with
+fill).
+
 Power, before and after (sign-off power, typical corner, workload):
 
 | Kind | Release 1.1's layout (run 018) | Release 1.4 (run 019) |
@@ -107,8 +116,8 @@ to change no output with the macros taken at their function (`make mutant27-proo
 compares the macros at their pins. Survivors 2 and 15 are registers without reset whose value never reaches an output before it is written;
 survivor 92 is argued by a port-level check in every bench run (run 002); survivor 12 is proved equivalent by
 `make mutant12-equiv` (exit 0 in 227 s, run 019). The block's GDS holds no metal fill: the chip fills inside the
-outline, and the timing estimate with fill (`make fill-estimate`) was not run again on release 1.4. Fill on Activ
-was not tried.
+outline; the timing estimate with fill (`make fill-estimate`) keeps every end positive on release 1.4's layout (run
+021). Fill on Activ was not tried.
 
 Cell counts: the size table below counts every kit cell of the synthesized netlist but buffers, so it includes the
 tie cells; sign-off's `logic_cells` leaves out buffers and tie cells.
@@ -116,9 +125,9 @@ tie cells; sign-off's `logic_cells` leaves out buffers and tie cells.
 ## rp3mux_deep: targets and results
 
 The derivative's targets are rp3mux's (`signoff/rp3mux_deep.limits.toml`: clocks, port budgets, IR drop, layers and
-the bench's goals) with a ceiling of 58,000 cells; its die goal joins at this RTL freeze, from the outline derived in
-`doc/budgets.rst` (section rp3mux_deep outline). Figures come from run 020: the layout of commit 88e480d (RTL of
-c992711), its recording sign-off run and the own checks on it.
+the bench's goals) with a ceiling of 58,000 cells and a die of at most 5,000,000 um2, from the outline derived in
+`doc/budgets.rst` (section rp3mux_deep outline). Release 2.0 is the layout of run 020 (commit 88e480d, RTL of
+c992711); the figures come from that run unless a row names run 021, the release's sign-off on design commit 3a31d35.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -128,37 +137,40 @@ c992711), its recording sign-off run and the own checks on it.
 | Throughput, latency | 3.81 cycles per message, none lost; constant latency of at most 16 | 3.8095 cycles, 0 lost, also at 16 and 48 entries; 14 and 16 cycles, spread 0 | bench; `make throughput-sizes`, run 020 | met |
 | Largest `DL_DELAY` | 3,850 cycles at 6.144 Gbps, 7,700 at 3.072 Gbps (specification, section rp3mux_deep) | every message at exactly its delay and none lost at both bounds and across rates; a probe was clean up to 3,908 and 7,808 cycles | bench tails of `latency`, `latency_slow`, `mixed_*`, run 020 | met |
 | `FEATURES`, `REVISION` | `16'h0001`, `16'h0104`, read only | read, written with the complement, read again | bench `config`, run 020 | met |
-| Self-test over 1,024 words | no fail bit on good macros, maps below address 512 | `bist_done` 10,255 cycles after the start edge, no fail bit, traffic returns | bench `bist`, run 020 | met |
+| Self-test over 1,024 words | no fail bit on good macros, maps below address 512; a failing memory named alone | `bist_done` 10,255 cycles after the start edge, no fail bit, traffic returns; with one bit failing in turn in buffer words 300, 512 and 1,023 and map words 511 and 0 (stuck at 0, at 1, and set by a write to the word beside it), the fail bit of that memory alone, `bist_done` in its cycle and traffic after it, at RTL and on both netlists; a maps' compare one cycle early and a buffer compare below 512 only each fail the run | bench `bist`, sign-off gatesim and faults 2 of 2, run 021 | met |
 | Size | at most 58,000 cells; planned about 29,000 | 28,488 synthesized (sign-off's `logic_cells` 26,624); 44,081 placed with scan, tree, hold and spare cells | sign-off size, run 020 | met; the plan holds within 2% |
-| Outline | 52%, 2.4:1, rp3mux's edges and floorplan with the taller rows | core 3420.48 x 1428.84 um (2.394:1, 51.9%), die 3439.68 x 1451.52 um (4,992,764 um2); 53.8% placed, 55.2% routed | `make layout-check`, run 020 | derived and frozen; the goal is not in the limits yet |
-| Memory clock offset | about 1.0 ns, on an early branch of the tree | 0.890 to 0.901 ns at slow (spread 0.011 ns), 0.406 to 0.421 ns at fast | flow's tree report, run 020 | short by 0.1 ns; read capture keeps +0.570 ns |
+| Outline | 52%, 2.4:1, rp3mux's edges and floorplan with the taller rows | core 3420.48 x 1428.84 um (2.394:1, 51.9%), die 3439.68 x 1451.52 um (4,992,764 um2); 53.8% placed, 55.2% routed | `make layout-check`, run 020; sign-off goals 7 of 7, run 021 | met: die goal at most 5,000,000 um2 |
+| Memory clock offset | 1.0 ns with a tolerance of 0.15 ns at slow, on an early branch of the tree (`doc/budgets.rst`, `doc/plan.rst`) | 0.890 to 0.901 ns at slow (spread 0.011 ns), 0.406 to 0.421 ns at fast; read capture +0.570 ns, macro inputs at least +3.23 ns setup at slow and +0.19 ns hold at fast | flow's tree report, run 020; sign-off slack, run 021 | met, within the tolerance |
 | Static IR drop | 3% per rail | VDD 0.070%, VSS 0.065%, fed at the chip's TopMetal2 crossings | sign-off ir, run 020 | met |
 | DRC, LVS, antennas | none | 0 with the main rules, LVS 11 of 11; the kit's extra rules 0 (`make BLOCK=rp3mux_deep drc-extra`, 43 minutes); the block holds no fill and breaks 13 density rules (103 markers; rp3mux 12 and 92) | sign-off drc, lvs, antenna; `make BLOCK=rp3mux_deep drc-extra`, `drc-density`, run 020 | met; density is the chip's fill |
 | Global route | no overflow | 0 gcell edges; detailed route 0 violations | flow, run 020 | met |
 | Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL | sign-off; `make BLOCK=rp3mux_deep equiv-place`, run 020 | met |
-| Layer RC, stage margins | within 10% and 0.2 ns; no miss | -4.8%, worst end 0.142 ns; 0 misses, least margins 0.98 / 0.65 / 0.40 ns (fits of rp3mux) | `make rc-check`, `stage-margins`, run 020 | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.2% / 97.6%; 27 of 30 and 19 of 20 | sign-off, run 020 | met |
+| Layer RC, stage margins | within 10% and 0.2 ns; no miss | -4.8%, worst end 0.142 ns; 0 misses, least margins 0.98 / 0.65 / 0.40 ns; the fit and the margins were made on rp3mux and checked on the derivative | `make BLOCK=rp3mux_deep rc-check`, `stage-margins`, run 021; `doc/stage_margins.rst` | met |
+| Timing with fill | every end positive with the chip's fill | flip-flop setup +0.602 ns, recovery +0.166 ns at slow, hold +0.050 ns at fast with the fill of `flow/fill_rules.json` | `make BLOCK=rp3mux_deep fill-estimate`, run 021 | met (estimate, functional mode) |
+| Hand-off views | GDS, LEF, netlist, and Liberty, SPEF and SDC per corner and mode, each timing view with one corner loaded | written, 14 of 14 read-backs pass | `make BLOCK=rp3mux_deep handoff`, run 021 | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.6% / 98.1%; 27 of 30 and 19 of 20 | sign-off, run 021 | met |
 | Power | no goal in the derivative's limits | 47.58 mW on the workload (release 1.4: 43.57 mW); the 1024x64 macros add 3.7 mW | sign-off power, `make power-report`, run 020 | recorded |
 
 ## rp3mux_deep: what is closed and what is open
 
-The derivative's RTL is **frozen at commit c992711**: later changes to it need a reason from a report, a review or a
-failing test. Its first whole pass (run 020) routed with 0 overflow and 0 router violations, and `signoff run
-signoff/rp3mux_deep.toml` passed every check but `record` (no row yet); the recording run on the same layout gave
-SIGNOFF PASS with 29 checks. Every own check passed on its layout and failed on its bad input, and the 14 hand-off
-read-backs of its views (`rp3mux_deep.gds`, `.lef`, `.v`, `.lib`, `.spef`, `.sdc`) passed. `signoff/pending` holds
-nothing for it. It is not a release: the die goal, a `--release` run and the release's own records follow.
+Release 2.0 is **signed off**. The derivative's RTL is frozen at commit c992711, and its layout is that of run 020.
+On design commit 3a31d35, with the die goal in the limits and the bench's failing memories, `signoff run
+signoff/rp3mux_deep.toml` gave SIGNOFF PASS with 31 checks, and so did the run with `--record` (30 checks, 19 figures
+written, the same as run 020's) and the run with `--release` (31 checks, the recorded figures
+compared). Every own check passed on its layout and failed on its bad input, and the 14 hand-off read-backs passed
+(run 021). `signoff/pending` holds nothing for it.
 
-Open: the memory clock offset is 0.89 to 0.90 ns rather than the designed 1.0 ns; the fill estimate was not run on
-its GDS, which breaks the density rules as rp3mux's does, for the chip's fill; the layer RC and stage margins keep rp3mux's fits (both
-checks pass on the derivative). A fault that moves the maps' BIST compare by one cycle passes the bench, since good
-memories never fail; the compare's timing is not checked at the ports. A `DL_DELAY` beyond the bound can send a
-header with another message's payload, which the specification's bound excludes.
+Open: a `DL_DELAY` just past the bound can send a header with another message's payload, which the specification's
+bound excludes and the integration notes warn of; `UL_DELAY` just past its bound was not probed. The bench's memory
+faults are on for one self-test each, so a memory that fails in traffic is not modelled. The metal-only procedure was
+not recorded on the derivative. The fill estimate covers the functional mode only; the block holds no fill and breaks
+the density rules as rp3mux's does, for the chip's fill.
 
 ## Releases
 
 | Release | Release commit | Design commit | Layout | Rebuild |
 |---|---|---|---|---|
+| 2.0 (rp3mux_deep) | (this commit) | 3a31d35 | run 020, signed off in run 021 | `make signoff` on this commit (both blocks; rp3mux at release 1.4's layout with its metal-only round) |
 | 1.4 | 05593e9 | 955f62e | run 019: a new layout from main's RTL, release 1.1's floorplan | `git checkout 05593e9 && make signoff` (the metal-only round to `16'h0105` included) |
 | 1.3 | 0b56b60 | 605f25b | run 017: release 1.1's routed database and the ECO (`make eco`) | `git checkout 0b56b60 && make signoff`; `make metal-round` for the metal-only round |
 | 1.2 | b46e241 | 81bbdef | run 015: release 1.1's routed database and the ECO (`make eco`) | `git checkout b46e241 && make signoff` (ends at the open `eco-rc-check`); `make metal-round` for the metal-only round |
@@ -204,8 +216,8 @@ rp3mux_deep's first synthesis at 48 entries gave 28,488 cells (26,650 without bu
 | `rtl/` | SystemVerilog RTL of both blocks, one module per file; top `rp3mux`, or `rp3mux_deep` with the define `RP3MUX_DEEP` |
 | `designs/` | the derivative's design description (`rp3mux_deep.json`; rp3mux's is `design.json`) |
 | `eco/` | the value patch of the metal-only round (`metal_1_5`: `REVISION` to `16'h0105`) |
-| `model/`, `tb/` | reference model and the self-checking testbench (twelve runs), both taking the top's name and the depth from the define |
-| `tests/` | own checks: scan shift, four-state reset check, throughput at 16 and 48 table entries, faults of `REVISION`, the mutant copies of the mutant proofs, the proof of mutant 27, the patches that give back releases 1.3's and 1.4's RTL, and the failing cases |
+| `model/`, `tb/` | reference model and the self-checking testbench (twelve runs), both taking the top's name and the depth from the define; the macro models through which the bench makes a memory bit fail (`tb/sram_models`, `tb/mem_fault.sv`) |
+| `tests/` | own checks: scan shift, four-state reset check, throughput at 16 and 48 table entries, faults of `REVISION`, the mutant copies of the mutant proofs, the proof of mutant 27, the patches that give back releases 1.3's and 1.4's RTL, the self-test faults that sign-off plants (`tests/faults`), and the failing cases |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own SDC |
 | `flow/` | each block's settings (`flow/blocks/`), floorplan, pins, macros, power grid, scan swap and stitch, placement repairs, clock tree, spare cells, routing, the metal-only round, hand-off and report scripts, the layout check, the layer RC fit, the stage margins and the power and buffer reports |
 | `tools/` | the synthesis script and the commands of the team's tools (see `tools/README.rst`) |
