@@ -23,7 +23,7 @@ rp3mux, release 1.4 (above); rp3mux_deep's layout (release 2.0) is `doc/layout_d
 | Block | State | Figures from |
 |---|---|---|
 | rp3mux | **signed off**, release 1.4 (commit 05593e9); main's source rebuilds its layout byte for byte, and `--release` passes on main with the bench of release 2.0 | run 019, layout of 955f62e; run 021 for the bench, the fill estimate and the `--release` run on main |
-| rp3mux_deep | **signed off, release 2.0** (release commit: this commit, design commit 3a31d35); RTL frozen at c992711, the layout of run 020 | layout: run 020; sign-off with the die goal, bench, margins, fill and hand-off: run 021 |
+| rp3mux_deep | **signed off, release 2.0** (release commit 910bf34, design commit 3a31d35); RTL frozen at c992711, the layout of run 020 | layout: run 020; sign-off with the die goal, bench, margins, fill and hand-off: run 021 |
 
 `make signoff` from a clean checkout of design commit 3a31d35 (86 minutes on 8 threads beside other runs, empty
 HOME) rebuilt rp3mux with release 1.4's DEF and rp3mux_deep with run 020's DEF, both byte for byte, and gave SIGNOFF
@@ -170,7 +170,7 @@ the density rules as rp3mux's does, for the chip's fill.
 
 | Release | Release commit | Design commit | Layout | Rebuild |
 |---|---|---|---|---|
-| 2.0 (rp3mux_deep) | (this commit) | 3a31d35 | run 020, signed off in run 021 | `make signoff` on this commit (both blocks; rp3mux at release 1.4's layout with its metal-only round) |
+| 2.0 (rp3mux_deep) | 910bf34 | 3a31d35 | run 020, signed off in run 021 | `git checkout 910bf34 && make signoff` (both blocks; rp3mux at release 1.4's layout with its metal-only round) |
 | 1.4 | 05593e9 | 955f62e | run 019: a new layout from main's RTL, release 1.1's floorplan | `git checkout 05593e9 && make signoff` (the metal-only round to `16'h0105` included) |
 | 1.3 | 0b56b60 | 605f25b | run 017: release 1.1's routed database and the ECO (`make eco`) | `git checkout 0b56b60 && make signoff`; `make metal-round` for the metal-only round |
 | 1.2 | b46e241 | 81bbdef | run 015: release 1.1's routed database and the ECO (`make eco`) | `git checkout b46e241 && make signoff` (ends at the open `eco-rc-check`); `make metal-round` for the metal-only round |
