@@ -93,7 +93,9 @@ xsim-case:
 	@$(call xsim_sources,$(DFT_BUILD)/xsim_case.f,$(patsubst $(XSIM_CASE_SOURCE),$(XSIM_CASE_COPY),$(DESIGN_FILES)))
 	$(call failing_simulation,xsim,$(DFT_BUILD)/xsim_case.f,xsim_tb,+cycles=$(XSIM_CYCLES),$(DFT_BUILD)/xsim_case.log,bist_done)
 
-# workload throughput at the smallest and largest table, from a copy of the top with the other default
+# workload throughput at the smallest and largest table, from a copy of the top with the other default. The kit's
+# models come last because their timescale directive would otherwise carry over into the bench, whose clocks then
+# lose their picosecond offset.
 SIZES_BUILD ?= $(PROJECT_DIR)/build/sizes$(BLOCK_SUFFIX)
 TABLE_SIZES ?= 16 48
 BENCH_FILES = $(PROJECT_DIR)/tb/mem_fault.sv $(PROJECT_DIR)/model/rp3mux_model.sv $(PROJECT_DIR)/tb/rp3mux_tb_pkg.sv $(PROJECT_DIR)/tb/rp3mux_tb.sv
@@ -107,9 +109,8 @@ throughput-sizes:
 	    $(PROJECT_DIR)/rtl/rp3mux.sv > $(SIZES_BUILD)/$$size/rp3mux.sv; \
 	  grep -q "TABLE_ENTRIES = $$size" $(SIZES_BUILD)/$$size/rp3mux.sv \
 	    || { echo "throughput-sizes FAIL: no TABLE_ENTRIES default in rtl/rp3mux.sv"; exit 1; }; \
-	  $(call sim_sources,$(SIZES_BUILD)/$$size/sources.f,$(XSIM_MODELS) +incdir+$(PROJECT_DIR)/model \
-	    +incdir+$(PROJECT_DIR)/tb $(filter-out %/rp3mux.sv,$(DESIGN_FILES)) $(SIZES_BUILD)/$$size/rp3mux.sv \
-	    $(BENCH_FILES)); \
+	  $(call sim_sources,$(SIZES_BUILD)/$$size/sources.f,+incdir+$(PROJECT_DIR)/model +incdir+$(PROJECT_DIR)/tb \
+	    $(filter-out %/rp3mux.sv,$(DESIGN_FILES)) $(SIZES_BUILD)/$$size/rp3mux.sv $(BENCH_FILES) $(XSIM_MODELS)); \
 	done
 	@$(PYTHON) $(TESTS_DIR)/throughput_sizes.py --build $(SIZES_BUILD) --sizes $(TABLE_SIZES) \
 	  --command '$(call simulation_run,SOURCES,rp3mux_tb,LOG,+test=workload +seed=1 +period_ns=8.138)'
