@@ -32,18 +32,18 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off of a block: every stage to GDS, the hand-off views, the command, the own checks, then for rp3mux
-# the metal-only round
+# the whole sign-off of a block: every stage to GDS, the hand-off views, the command, the own checks, then the
+# metal-only round
 OWN_CHECKS = layout-check layout-check-case cell-check cell-check-case equiv-place equiv-place-case scan-sim \
   scan-sim-case xsim xsim-case throughput-sizes throughput-sizes-case handoff-check-case rc-check rc-check-case \
   stage-margins stage-margins-case mutant27-proof mutant27-proof-case
 
-# proofs and faults of rp3mux's releases, and its metal-only round
+# proofs and faults of rp3mux's releases
 ifeq ($(BLOCK),rp3mux)
 OWN_CHECKS += mutant12-equiv mutant12-equiv-case revision-mutants revision-mutants-case release13-equiv \
   release13-equiv-case release14-equiv release14-equiv-case final-def-check final-def-check-case
-RELEASE_ROUNDS = metal-round
 endif
+RELEASE_ROUNDS = metal-round
 
 # both blocks, rp3mux first; each goes on whatever the other gave
 .PHONY: signoff-block
@@ -72,8 +72,9 @@ final-def-check-case: $(FINAL_DEF)
 	@if $(call final_def_compare,build/cases/moved_cell.def); then echo "the DEF check passed a moved cell"; exit 1; \
 	  else echo "the DEF check fails on a moved cell, as it must"; fi
 
-# the metal-only round on release 1.4: its layout, the GDS layers that changed, and its sign-off
-METAL_SIGNOFF_CONFIG := signoff/rp3mux_metal15.toml
+# the metal-only round on the block's released layout (rp3mux's release 1.4, rp3mux_deep's release 2.0): its
+# layout, the GDS layers that changed, and its sign-off
+METAL_SIGNOFF_CONFIG := signoff/$(BLOCK)_metal15.toml
 .PHONY: metal-round
 metal-round: eco-metal-layers eco-metal-layers-case
 	signoff run $(METAL_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/metal

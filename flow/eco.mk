@@ -1,14 +1,14 @@
-# Metal-only round on the release's routed database. Include after flow/flow.mk and flow/handoff.mk.
+# Metal-only round on a block's routed database. Include after flow/flow.mk and flow/handoff.mk.
 # The design's own files stay as released; the round's value change is a patch applied to a copy.
 
 METAL_ROUND = metal_1_5
 METAL_VARIANT = metal15
-METAL_BUILD ?= $(PROJECT_DIR)/build/metal
+METAL_BUILD ?= $(PROJECT_DIR)/build/metal$(BLOCK_SUFFIX)
 METAL_SOURCES = $(METAL_BUILD)/src
 METAL_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/$(METAL_ROUND)/*.patch))
 METAL_COPIED = design.json rtl model tb doc constraints
-METAL_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/rp3mux/$(METAL_VARIANT)
-METAL_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/rp3mux/$(METAL_VARIANT)
+METAL_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/$(METAL_VARIANT)
+METAL_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN_TOP)/$(METAL_VARIANT)
 METAL_GDS = $(METAL_RESULTS)/6_final.gds
 METAL_NETLIST = $(METAL_BUILD)/synth/$(DESIGN_TOP).v
 REVISION_TIES = u_cfg.gen_revision*
@@ -21,6 +21,7 @@ $(METAL_SOURCES)/design.json: $(METAL_PATCHES) $(DESIGN_FILES) $(wildcard $(PROJ
 	@test -n "$(METAL_PATCHES)" || { echo "no patches in eco/$(METAL_ROUND)"; exit 1; }
 	rm -rf $(METAL_SOURCES) && mkdir -p $(METAL_SOURCES)
 	cd $(PROJECT_DIR) && cp -r $(METAL_COPIED) $(METAL_SOURCES)/
+	cp $(DESIGN_JSON) $(METAL_SOURCES)/design.json
 	@for patch in $(METAL_PATCHES); do echo "applying $$(basename $$patch)"; \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(METAL_SOURCES) < $$patch || exit 1; done
 	@! find $(METAL_SOURCES) -name '*.rej' -o -name '*.orig' | grep . || { echo "a patch did not apply cleanly"; exit 1; }
@@ -35,11 +36,12 @@ $(METAL_DESIGN_COPIES): $(METAL_SOURCES)/design.json
 	@test -f $@ || { echo "$@ is not in the patched copy"; exit 1; }
 $(METAL_BUILD)/stamps/synth.sha: $(METAL_SOURCES)/design.json $(METAL_DESIGN_COPIES) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl \
     $(CELL_LIST_FILES) FORCE
-	$(call content_stamp,metal $(SYNTHESIS_VERSION))
+	$(call content_stamp,metal $(DESIGN_DEFINES) $(SYNTHESIS_VERSION))
 
 $(METAL_NETLIST): $(METAL_BUILD)/stamps/synth.sha
 	@mkdir -p $(@D)
-	@printf '%s\n' $(call project_path_of,$(call copied_design_files,$(METAL_SOURCES)/design.json)) > $(@D)/sources.f
+	@printf '%s\n' $(DEFINE_LINES) $(call project_path_of,$(call copied_design_files,$(METAL_SOURCES)/design.json)) \
+	  > $(@D)/sources.f
 	@echo "synthesis of the patched design: log in $(@D)/synth.log"
 	@$(call synthesis_run,$(@D)/sources.f,$(FLOW_SDC),$(CELL_LISTS),$(@D)) || { tail -20 $(@D)/synth.log; exit 1; }
 
