@@ -37,6 +37,25 @@ rp3mux_deep,setup_slack_ns,0
 rp3mux_deep,synth_cells,28488
 rp3mux_deep,timed_endpoints,70415
 rp3mux_deep,wire_length_um,3.97274e+06
+rp3mux_deep_metal15,bench_dl_cycles_per_msg,3.8095
+rp3mux_deep_metal15,bench_dl_latency_cycles,14
+rp3mux_deep_metal15,bench_dl_latency_spread_cycles,0
+rp3mux_deep_metal15,bench_dl_lost_msgs,0
+rp3mux_deep_metal15,bench_ul_cycles_per_msg,3.8095
+rp3mux_deep_metal15,bench_ul_lost_msgs,0
+rp3mux_deep_metal15,cell_area_um2,955276
+rp3mux_deep_metal15,core_area_um2,4.88732e+06
+rp3mux_deep_metal15,die_area_um2,4.99276e+06
+rp3mux_deep_metal15,excepted_endpoints,40458
+rp3mux_deep_metal15,exceptions,11
+rp3mux_deep_metal15,hold_slack_ns,0.04779
+rp3mux_deep_metal15,max_delays_ns,48.138
+rp3mux_deep_metal15,period_ns,8.138
+rp3mux_deep_metal15,power_mw,47.581
+rp3mux_deep_metal15,setup_slack_ns,0
+rp3mux_deep_metal15,synth_cells,28513
+rp3mux_deep_metal15,timed_endpoints,70415
+rp3mux_deep_metal15,wire_length_um,3.97274e+06
 rp3mux_metal15,bench_dl_cycles_per_msg,3.8095
 rp3mux_metal15,bench_dl_latency_cycles,14
 rp3mux_metal15,bench_dl_latency_spread_cycles,0
