@@ -502,6 +502,41 @@ map entry is the same in every frame. The bench measured 14 cycles at 6.144 Gbps
 A new delay takes effect at the next frame start event, and slots in flight may go out empty. The uplink has no
 latency bound of its own, so ``UL_DELAY`` is set from the chip's frame timing.
 
+The 512-slot bound of ``UL_DELAY`` leaves a margin of a few cycles only, and just past it messages are corrupted
+rather than dropped. The tag check covers the header's slice alone, and the payload slices are read in later
+cycles. When the message 512 slots later overwrites the entry between these reads, the uplink sends the header of
+one message with part or all of the payload of the other. Only a few cycles further on does every late read fail
+the tag check and leave as the empty message. A probe of the uplink read latency (run 022, ``frm_sync`` at the
+downstream frame boundary, three seeds) found:
+
+.. list-table:: ``UL_DELAY`` past its bound in rp3mux (run 022)
+   :header-rows: 1
+
+   * - Downstream and upstream rate
+     - Bound
+     - Last delay with every message correct
+     - Header and payload from different messages
+     - Every late message empty from
+   * - 6.144 Gbps
+     - 1,950 cycles
+     - 1,962 to 1,963
+     - 1,965 to 1,968
+     - 1,970 to 1,971
+   * - 3.072 Gbps
+     - 3,901 cycles
+     - 3,914 to 3,917
+     - 3,918 to 3,925
+     - 3,926 to 3,928
+   * - 3.072 Gbps into 6.144 Gbps
+     - 3,901 cycles
+     - 3,915 to 3,918
+     - 3,921 to 3,923
+     - 3,928 to 3,929
+
+The RTL's assertions on the uplink buffer fire from the first failing delay, and in the bench only. ``DL_DELAY`` past
+its bound behaves the same way (below, section rp3mux_deep). Software must keep the uplink read latency within 512
+incoming slots, and a ``frm_sync`` offset from the downstream frame boundary counts against the same bound.
+
 Power
 -----
 
@@ -882,7 +917,7 @@ stage of its own:
 ``REVISION`` to ``16'h0105``. Only bit 0 changes, and its loads move from its own ``sg13g2_tielo`` to
 ``spare_revision_0``, a ``sg13g2_tiehi``. The round is signed off with ``signoff/rp3mux_metal15.toml``, and its
 figures are in run 019. The round tries the procedure on this release and is not a release: the chip receives
-release 1.4.
+release 1.4. The same round runs on rp3mux_deep (section rp3mux_deep), and ``make signoff`` runs both.
 
 Metal fill
 ----------
@@ -1466,18 +1501,49 @@ same budgets as rp3mux. The self-test ends with ``bist_done`` in cycle ``p + 10,
      - at least 16, each uplink message read within 1,024 incoming slots (3,900 cycles)
      - at least 16, within 1,024 incoming slots (7,801 cycles)
 
-Software tells the blocks apart by ``FEATURES`` bit 0 and takes the bounds from it. A message read after the entry
-was overwritten by the message 1,024 slots later fails the tag check, and its slot leaves as the empty message.
-Just past the ``DL_DELAY`` bound the read can meet the overwrite, as the next paragraph states. ``UL_DELAY`` reads
-the uplink buffer the same way, and its behaviour just past its bound was not probed.
+Software tells the blocks apart by ``FEATURES`` bit 0 and takes the bounds from it. A message read well after its
+entry was overwritten by the message 1,024 slots later fails the tag check, and its slot leaves as the empty
+message. Just past either bound the read can straddle the overwrite instead, as in rp3mux (section Bring-up and
+delay programming), and the message leaves with the header of one message and the payload of the other. For
+``DL_DELAY`` a probe of run 020 found this at 3,911 to 3,912 cycles at 6.144 Gbps and 7,811 to 7,814 at 3.072 Gbps.
+For ``UL_DELAY`` the probe of run 022 found, with ``frm_sync`` at the downstream frame boundary and three seeds:
+
+.. list-table:: ``UL_DELAY`` past its bound in rp3mux_deep (run 022)
+   :header-rows: 1
+
+   * - Downstream and upstream rate
+     - Bound
+     - Last delay with every message correct
+     - Header and payload from different messages
+     - Every late message empty from
+   * - 6.144 Gbps
+     - 3,900 cycles
+     - 3,914 to 3,916
+     - 3,917 to 3,921
+     - 3,922 to 3,924
+   * - 3.072 Gbps
+     - 7,801 cycles
+     - 7,817 to 7,819
+     - 7,820 to 7,830
+     - 7,831 to 7,834
+   * - 3.072 Gbps into 6.144 Gbps
+     - 7,801 cycles
+     - 7,819 to 7,821
+     - 7,822 to 7,828 (not seen with one seed)
+     - 7,832 to 7,834
+
+Software must keep ``DL_DELAY`` and the uplink read latency within the bounds that ``FEATURES`` gives.
 
 Spare cells and changes in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-rp3mux_deep carries the same 577 spare cells as rp3mux, of the same kinds and counts and with the same names,
-spread in 8 by 4 bins over its larger core. The procedure of Changes in metal applies to it as written, with
-``BLOCK=rp3mux_deep``, but it was not recorded on the derivative: ``make metal-round`` and its sign-off
-configuration serve rp3mux's release 1.4 database only.
+rp3mux_deep carries the same 577 spare cells as rp3mux, of the same kinds and counts and with the same names, spread
+in 8 by 4 bins over its larger core. The procedure of Changes in metal applies to it as written. ``make
+BLOCK=rp3mux_deep metal-round`` runs the round of ``eco/metal_1_5`` on release 2.0's routed database and signs it off
+with ``signoff/rp3mux_deep_metal15.toml``. Bit 0 moved to ``spare_revision_0``, Metal1 to Metal4 and Via1 to Via3
+changed, and no cell moved. Sign-off gave SIGNOFF PASS with ``[frozen]`` 7 of 7 (0 changes to the base layers), one
+cell added and one removed, none resized or moved, and two nets routed again, with the release's slack (run 022). The
+round is recorded and not released: the chip receives release 2.0.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -1485,7 +1551,3 @@ Hand-off views
 The hand-off views are ``rp3mux_deep.gds``, ``.lef``, ``.v``, and ``.lib``, ``.spef`` and ``.sdc`` for each corner and
 mode (``make BLOCK=rp3mux_deep handoff``), each timing view written in a session with its corner alone. All 14
 read-backs pass. The other figures of these notes are rp3mux's.
-
-A ``DL_DELAY`` beyond the bound is not only late: just past it (3,911 to 3,912 cycles at 6.144 Gbps, 7,811 to 7,814
-at 3.072 Gbps in a probe of rp3mux_deep) the block can send a message whose header and payload come from different
-messages, instead of the empty message. Software must keep ``DL_DELAY`` within the bound that ``FEATURES`` gives.

@@ -349,3 +349,23 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 944,399
      - ``021_release_2_0.rst``
+   * - 022 (rp3mux_deep, metal)
+     - 3223c4c
+     - metal-only round on release 2.0's layout, sign-off, whole, SIGNOFF PASS (``--record``)
+     - +0.346 (recovery)
+     - 0
+     - +0.048 (fast)
+     - incremental; detailed routing clean
+     - 0
+     - 955,276
+     - ``022_uplink_bound_and_deep_metal.rst``
+   * - 022 (both, new machine)
+     - 9b2b1c6
+     - ``make signoff`` from an empty build folder: both DEFs as released, three SIGNOFF PASS
+     - as runs 019 and 020
+     - 0
+     - as runs 019 and 020
+     - 0
+     - 0
+     - 944,399 and 955,276
+     - ``022_uplink_bound_and_deep_metal.rst``

@@ -23,13 +23,20 @@ rp3mux, release 1.4 (above); rp3mux_deep's layout (release 2.0) is `doc/layout_d
 | Block | State | Figures from |
 |---|---|---|
 | rp3mux | **signed off**, release 1.4 (commit 05593e9); main's source rebuilds its layout byte for byte, and `--release` passes on main with the bench of release 2.0 | run 019, layout of 955f62e; run 021 for the bench, the fill estimate and the `--release` run on main |
-| rp3mux_deep | **signed off, release 2.0** (release commit 910bf34, design commit 3a31d35); RTL frozen at c992711, the layout of run 020 | layout: run 020; sign-off with the die goal, bench, margins, fill and hand-off: run 021 |
+| rp3mux_deep | **signed off, release 2.0** (release commit 910bf34, design commit 3a31d35); RTL frozen at c992711, the layout of run 020; metal-only round recorded on main | layout: run 020; sign-off with the die goal, bench, margins, fill and hand-off: run 021; metal-only round and `UL_DELAY` probe: run 022 |
 
 `make signoff` from a clean checkout of design commit 3a31d35 (86 minutes on 8 threads beside other runs, empty
 HOME) rebuilt rp3mux with release 1.4's DEF and rp3mux_deep with run 020's DEF, both byte for byte, and gave SIGNOFF
 PASS for rp3mux, its metal-only round and rp3mux_deep, with the recorded figures compared and every own check of both
 blocks passing and failing on its bad input (run 021). CI (`.ci/run`) on a clean clone of 3a31d35 passed 21 of 21 in
-21 minutes. Later commits change only documents and records.
+21 minutes.
+
+After the release (run 022): on a new machine, `make signoff` in a checkout of
+9b2b1c6 with an empty build folder rebuilt both DEFs byte for byte and gave the same three SIGNOFF PASS verdicts
+(63 minutes), and CI passed 21 of 21 in 694 s. The metal-only round now runs on either block, and `make signoff`
+ends each block with it: rp3mux_deep's round on commit 3223c4c gave SIGNOFF PASS with `[frozen]` 7 of 7. A probe of `UL_DELAY` past
+its bound found the bounds held with 12 to 20 cycles of margin and torn messages just past them (integration notes,
+section Bring-up and delay programming). `make throughput-sizes` now runs its bench at 1 ps, as sign-off does.
 
 ## rp3mux: targets and results
 
@@ -117,7 +124,9 @@ compares the macros at their pins. Survivors 2 and 15 are registers without rese
 survivor 92 is argued by a port-level check in every bench run (run 002); survivor 12 is proved equivalent by
 `make mutant12-equiv` (exit 0 in 227 s, run 019). The block's GDS holds no metal fill: the chip fills inside the
 outline; the timing estimate with fill (`make fill-estimate`) keeps every end positive on release 1.4's layout (run
-021). Fill on Activ was not tried.
+021). Fill on Activ was not tried. Just past the 512-slot bound of `UL_DELAY` (12 to 17 cycles beyond it, run 022)
+and of `DL_DELAY`, the block can send a header with another message's payload before late messages leave empty;
+the specification's bounds exclude it, and the integration notes give the figures.
 
 Cell counts: the size table below counts every kit cell of the synthesized netlist but buffers, so it includes the
 tie cells; sign-off's `logic_cells` leaves out buffers and tie cells.
@@ -136,6 +145,8 @@ c992711); the figures come from that run unless a row names run 021, the release
 | Port budgets, uncertainty, derates | as rp3mux | as required | sign-off sdc 21 of 21, constrained 19 of 19, run 020 | met |
 | Throughput, latency | 3.81 cycles per message, none lost; constant latency of at most 16 | 3.8095 cycles, 0 lost, also at 16 and 48 entries; 14 and 16 cycles, spread 0 | bench; `make throughput-sizes`, run 020 | met |
 | Largest `DL_DELAY` | 3,850 cycles at 6.144 Gbps, 7,700 at 3.072 Gbps (specification, section rp3mux_deep) | every message at exactly its delay and none lost at both bounds and across rates; a probe was clean up to 3,908 and 7,808 cycles | bench tails of `latency`, `latency_slow`, `mixed_*`, run 020 | met |
+| `UL_DELAY` bound | each uplink message read within 1,024 incoming slots (3,900 cycles at 6.144 Gbps, 7,801 at 3.072 Gbps) | a probe with `frm_sync` at the downstream boundary was clean up to 3,914 to 3,916 and 7,817 to 7,819 cycles (3.072 into 6.144 Gbps: 7,819 to 7,821); torn messages follow for a few cycles, then empty ones | probe outside the repository, three seeds, run 022 | bound holds, 14 to 20 cycles of margin |
+| Metal-only round | `REVISION` to `16'h0105` by tie cells alone, `base_layers` kept; recorded, not released | bit 0 on the spare tie cell beside its own; Metal1 to Metal4 and Via1 to Via3 changed, no cell placement; SIGNOFF PASS with 30 checks, `[frozen]` 7 of 7, 1 cell added and 1 removed, 2 nets rerouted | `make BLOCK=rp3mux_deep metal-round`, run 022 | recorded, not released |
 | `FEATURES`, `REVISION` | `16'h0001`, `16'h0104`, read only | read, written with the complement, read again | bench `config`, run 020 | met |
 | Self-test over 1,024 words | no fail bit on good macros, maps below address 512; a failing memory named alone | `bist_done` 10,255 cycles after the start edge, no fail bit, traffic returns; with one bit failing in turn in buffer words 300, 512 and 1,023 and map words 511 and 0 (stuck at 0, at 1, and set by a write to the word beside it), the fail bit of that memory alone, `bist_done` in its cycle and traffic after it, at RTL and on both netlists; a maps' compare one cycle early and a buffer compare below 512 only each fail the run | bench `bist`, sign-off gatesim and faults 2 of 2, run 021 | met |
 | Size | at most 58,000 cells; planned about 29,000 | 28,488 synthesized (sign-off's `logic_cells` 26,624); 44,081 placed with scan, tree, hold and spare cells | sign-off size, run 020 | met; the plan holds within 2% |
@@ -160,11 +171,12 @@ written, the same as run 020's) and the run with `--release` (31 checks, the rec
 compared). Every own check passed on its layout and failed on its bad input, and the 14 hand-off read-backs passed
 (run 021). `signoff/pending` holds nothing for it.
 
-Open: a `DL_DELAY` just past the bound can send a header with another message's payload, which the specification's
-bound excludes and the integration notes warn of; `UL_DELAY` just past its bound was not probed. The bench's memory
-faults are on for one self-test each, so a memory that fails in traffic is not modelled. The metal-only procedure was
-not recorded on the derivative. The fill estimate covers the functional mode only; the block holds no fill and breaks
-the density rules as rp3mux's does, for the chip's fill.
+Open: a `DL_DELAY` or `UL_DELAY` just past its bound can send a header with another message's payload for a few
+cycles before late messages leave empty (runs 020 and 022). The specification's bounds exclude it, and the
+integration notes give the figures and warn of it. The bench's memory faults are on for one self-test each, so a
+memory that fails in traffic is not modelled. The fill estimate covers the functional mode only; the block holds no
+fill and breaks the density rules as rp3mux's does, for the chip's fill. The metal-only round was recorded on the
+derivative in run 022 and is not released.
 
 ## Releases
 
@@ -180,7 +192,8 @@ the density rules as rp3mux's does, for the chip's fill.
 The repository carries no tags: each release is named by its commits. A release commit adds only documents, run
 records, pictures and recorded figures to its design commit. `make signoff` on a release commit rebuilds every
 layout of that release from the committed files into an empty build folder and gives the same DEF. Main's `make
-signoff` builds and signs off rp3mux (release 1.4's layout, byte for byte) and then rp3mux_deep; releases 1.4, 1.3,
+signoff` builds and signs off rp3mux (release 1.4's layout, byte for byte) and then rp3mux_deep, each with its
+metal-only round; releases 1.4, 1.3,
 1.2 and 1.1 also rebuild from their own commits.
 
 Release 1.4's hand-off views come from its routed database (`make handoff`, in `build/handoff`: GDS, LEF,
