@@ -143,6 +143,20 @@ derivative's layer RC at -4.8% and a worst end of 0.142 ns as in run 021. CI (``
 9b2b1c6 with an empty HOME passed 21 of 21 in 694 s. The metal-only round of rp3mux_deep above was built in a
 second checkout on the same machine, whose rebuilt release layout was also byte for byte run 020's.
 
+``make signoff`` in a clean clone of 2f4fec4, the commit that adds these records, with an empty build folder and an
+empty HOME, took 83 minutes on eight threads beside CI and exited 0. It rebuilt both release DEFs byte for byte, and
+both metal-only rounds with the DEFs of their recording runs (rp3mux ``657aab60...``, rp3mux_deep ``ce20f50c...``),
+and gave::
+
+    SIGNOFF PASS rp3mux: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS rp3mux_metal15: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rp3mux_deep: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS rp3mux_deep_metal15: 31 passed; not applicable: rebuilt, levels, faults
+
+each with ``record`` 21 of 21, the recorded figures compared. Every own check of both blocks passed and failed on
+its bad input, as did both rounds' GDS layer checks. CI on another clean clone of 2f4fec4 with an empty HOME passed
+21 of 21 in 878 s, beside that run. Later commits change only documents.
+
 Open
 ----
 

@@ -37,6 +37,10 @@ After the release (run 022): on a new machine, `make signoff` in a checkout of
 ends each block with it: rp3mux_deep's round on commit 3223c4c gave SIGNOFF PASS with `[frozen]` 7 of 7. A probe of `UL_DELAY` past
 its bound found the bounds held with 12 to 20 cycles of margin and torn messages just past them (integration notes,
 section Bring-up and delay programming). `make throughput-sizes` now runs its bench at 1 ps, as sign-off does.
+`make signoff` from a clean clone of 2f4fec4 (83 minutes, empty HOME) rebuilt both releases and both metal-only rounds
+with the recorded DEFs and gave SIGNOFF PASS for rp3mux, rp3mux_metal15, rp3mux_deep and rp3mux_deep_metal15, the
+recorded figures compared, with every own check passing and failing on its bad input; CI on a clean clone of
+2f4fec4 passed 21 of 21 in 878 s. Later commits change only documents.
 
 ## rp3mux: targets and results
 
