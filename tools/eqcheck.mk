@@ -153,3 +153,88 @@ $(1)-equiv-case: $(1)-inputs
 endef
 $(eval $(call release_equiv,release13,1.3))
 $(eval $(call release_equiv,release14,1.4))
+
+# The late-read guard's layout against the patched RTL of eco/late_read, from reset, with the job above. The
+# LATE_ variables come from flow/eco_late.mk and flow/eco_late_checks.mk; the layout is read where the stage
+# left it. The netlist is written from the stage's database without the scan outputs, and the spare cells stay in
+# it. Only exit 0 passes.
+LATE_EQUIV_DB = $(LATE_RESULTS)/6_final.odb
+.PHONY: late-eqcheck-inputs late-equiv late-equiv-case late-equiv-gate-case late-equiv-synth late-equiv-synth-case
+late-eqcheck-inputs late-equiv late-equiv-gate-case: EQCHECK_DIR = $(LATE_CHECKS)/equivalence
+late-equiv-case: EQCHECK_DIR = $(LATE_CHECKS)/equivalence_case
+late-equiv-case: LATE_EQUIV_DB = $(FINAL_DB)
+
+# $(call late_reference,OPTIONS) writes the reference of the patched RTL
+late_reference = $(if $(strip $(LATE_DESIGN_FILES)),,{ echo "no design files in $(LATE_SOURCES)/design.json"; exit 1; }; ) \
+  printf '%s\n' $(DEFINE_LINES) $(LATE_DESIGN_FILES) > $(EQCHECK_DIR)/sources.f \
+  && gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) $(1) --findings $(EQCHECK_DIR)/ref_findings.txt \
+  -o $(EQCHECK_DIR)/in/$(DESIGN_TOP)_ref.v -f $(EQCHECK_DIR)/sources.f > $(EQCHECK_DIR)/ref.log 2>&1 \
+  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+
+late_eqcheck_inputs = @test -f $(LATE_EQUIV_DB) || { echo "no $(LATE_EQUIV_DB): $(1)"; exit 1; }; \
+  rm -rf $(EQCHECK_DIR)/in && mkdir -p $(EQCHECK_DIR)/in; \
+  $(call late_reference,--remove-port $(EQCHECK_SCAN_OUT)); \
+  NETLIST_DB=$(LATE_EQUIV_DB) NETLIST_FULL=$(EQCHECK_DIR)/in/$(DESIGN_TOP)_routed.v \
+  NETLIST_COMPARED=$(EQCHECK_DIR)/in/$(DESIGN_TOP)_compared.v SCAN_OUT_PORT=$(EQCHECK_SCAN_OUT) \
+  $(call layout_run,$(LAYOUT_DIR)/placed_netlist.tcl) > $(EQCHECK_DIR)/netlist.log 2>&1 \
+  || { tail -20 $(EQCHECK_DIR)/netlist.log; exit 1; }
+
+# The case's verdict, job $(1) on $(2). A netlist without the guard differs at the read_cleared registers of both
+# buffers, but only after a buffer has taken nearly its depth of slots, so no trace reaches a port within the
+# budget: on the release's synthesis eqcheck ended with exit 2 after 692 s and named these two data inputs among
+# its suspects. That verdict counts as the failure that the case asks for, and so does exit 1.
+LATE_GUARD_POINTS = u_dl_buf.read_cleared u_ul_buf.read_cleared
+define late_case_verdict
+	@status=$$(cat $(EQCHECK_DIR)/$(1).status); \
+	  if [ "$$status" = 1 ]; then echo "eqcheck finds $(2) unlike the patched RTL, as it must"; \
+	  elif [ "$$status" = 2 ] && grep -q "Found difference: NOT VERIFIED" $(EQCHECK_DIR)/$(1).out \
+	    && $(foreach point,$(LATE_GUARD_POINTS),grep -q "suspect: $(point)[$$ ]" $(EQCHECK_DIR)/$(1).out &&) true; then \
+	    grep "suspect: " $(EQCHECK_DIR)/$(1).out | sed 's/.*diagnosis: //'; \
+	    echo "eqcheck fails $(2) without a trace, at the read_cleared registers of the guard, as it must"; \
+	  else echo "eqcheck did not report $(2) as unlike the patched RTL (exit $$status)"; exit 1; fi
+endef
+
+late-eqcheck-inputs: $$(LATE_SOURCES)/design.json
+	$(call late_eqcheck_inputs,the stage has not written it (make eco-late-read))
+
+late-equiv: late-eqcheck-inputs
+	@$(call eqcheck_job,late,in/$(DESIGN_TOP)_compared.v)
+	$(call eqcheck_run,late)
+	@test "$$(cat $(EQCHECK_DIR)/late.status)" = 0 || { echo "the late-read layout is not proved equal to the patched RTL"; exit 1; }
+
+# the released layout, which lacks the change
+late-equiv-case: $$(LATE_SOURCES)/design.json
+	$(call late_eqcheck_inputs,the released layout is missing (make route))
+	@$(call eqcheck_job,case,in/$(DESIGN_TOP)_compared.v)
+	$(call eqcheck_run,case)
+	$(call late_case_verdict,case,the released layout)
+
+# one gate of the stage's netlist changed, the first sg13g2_nand2_1 as in equiv-place-case: only exit 1 passes
+late-equiv-gate-case: late-eqcheck-inputs
+	@$(PYTHON) $(PROJECT_DIR)/tests/cases/changed_gate.py $(EQCHECK_DIR)/in/$(DESIGN_TOP)_compared.v \
+	  $(EQCHECK_DIR)/in/$(DESIGN_TOP)_changed_gate.v
+	@$(call eqcheck_job,gate,in/$(DESIGN_TOP)_changed_gate.v)
+	$(call eqcheck_run,gate)
+	@if [ "$$(cat $(EQCHECK_DIR)/gate.status)" = 1 ]; then echo "eqcheck finds the changed gate, as it must"; \
+	  else echo "eqcheck did not report the changed gate as a difference"; exit 1; fi
+
+# The patched synthesis, the stage's reference netlist, against the same RTL with the scan outputs kept, since
+# both tie them low. Its case is the release's synthesis.
+late-equiv-synth late-equiv-synth-case: EQCHECK_DIR = $(LATE_CHECKS)/equivalence_synth
+late-equiv-synth: LATE_EQUIV_NETLIST = $(LATE_NETLIST)
+late-equiv-synth-case: LATE_EQUIV_NETLIST = $(SYNTH_NETLIST)
+late_equiv_synth = @test -f $(LATE_EQUIV_NETLIST) || { echo "no $(LATE_EQUIV_NETLIST): make $(1) first"; exit 1; }; \
+  rm -rf $(EQCHECK_DIR)/in && mkdir -p $(EQCHECK_DIR)/in; $(call late_reference,); \
+  cp $(LATE_EQUIV_NETLIST) $(EQCHECK_DIR)/in/$(DESIGN_TOP)_synth.v
+
+late-equiv-synth: $$(LATE_SOURCES)/design.json
+	$(call late_equiv_synth,late-synth)
+	@$(call eqcheck_job,synth,in/$(DESIGN_TOP)_synth.v)
+	$(call eqcheck_run,synth)
+	@test "$$(cat $(EQCHECK_DIR)/synth.status)" = 0 || { echo "the patched synthesis is not proved equal to the patched RTL"; exit 1; }
+
+late-equiv-synth-case: $$(LATE_SOURCES)/design.json
+	$(call late_equiv_synth,synth)
+	@$(call eqcheck_job,case,in/$(DESIGN_TOP)_synth.v)
+	$(call eqcheck_run,case)
+	$(call late_case_verdict,case,the release's synthesis)
