@@ -9,6 +9,7 @@ include flow/fill_estimate.mk
 include flow/rc_fit.mk
 include flow/stage_margins.mk
 include flow/eco.mk
+include flow/eco_late.mk
 include tests/tests.mk
 include tests/revision_mutants.mk
 include tests/mutant27.mk
@@ -43,7 +44,9 @@ ifeq ($(BLOCK),rp3mux)
 OWN_CHECKS += mutant12-equiv mutant12-equiv-case revision-mutants revision-mutants-case release13-equiv \
   release13-equiv-case release14-equiv release14-equiv-case final-def-check final-def-check-case
 endif
-RELEASE_ROUNDS = metal-round
+# after the release: the late-read guard on its layout (releases 1.5 and 2.1); the metal-only round of REVISION
+# alone stays reachable as make metal-round
+RELEASE_ROUNDS = late-round
 
 # both blocks, rp3mux first; each goes on whatever the other gave
 .PHONY: signoff-block
@@ -78,6 +81,14 @@ METAL_SIGNOFF_CONFIG := signoff/$(BLOCK)_metal15.toml
 .PHONY: metal-round
 metal-round: eco-metal-layers eco-metal-layers-case
 	signoff run $(METAL_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/metal
+
+# the late-read guard on the block's released layout: the stage, its picture, the sign-off of its level and its
+# own checks
+.PHONY: late-round
+late-round: eco-late-read
+	$(MAKE) --no-print-directory eco-late-picture
+	signoff run $(LATE_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(LATE_VARIANT)
+	$(MAKE) --no-print-directory late-own-checks
 
 # the kit's extra DRC rules, which the whole run leaves out at this size, in a group run of their own
 .PHONY: drc-extra

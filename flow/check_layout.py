@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets.
 
-Prints one PASS or FAIL line per item and exits 1 on any failure or on anything it cannot read.
+Prints one PASS or FAIL line per item and exits 1 on any failure or on anything it cannot read. On the layout of a
+change that wires in spare cells, --used-spares names them: these are held to their new connections, and the other
+spares to the release's spare rules.
 """
 import argparse
 import fnmatch
@@ -24,6 +26,11 @@ PASS_THROUGH = re.compile(r"^sg13g2_((buf|inv)_|dlygate)")
 TIE = re.compile(r"^sg13g2_tie")
 TIE_LOW = "sg13g2_tielo"
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)")
+BUFFER = re.compile(r"^sg13g2_(buf_|dlygate)")
+SCAN_MUX = re.compile(r"^sg13g2_mux2_")
+CORE_CLOCK = "clk"
+# rst_core_n leaves the core reset synchronizer through the test-mode multiplexer on this register's output
+CORE_RESET_STAGE = "u_rst_core.stage2"
 
 
 class Unreadable(Exception):
@@ -362,6 +369,26 @@ class Netlist:
                     ends.append(load)
         return ends
 
+    def tree_source(self, net):
+        """The driver of a net, seen back through buffers and delay cells alone, as along a clock or reset tree."""
+        while True:
+            driver = self.driver.get(net)
+            if driver and driver[0] != "PIN" and BUFFER.match(self.master(driver[0])):
+                net = self.inputs_of(driver[0])[0]
+                continue
+            return driver
+
+    def true_source(self, net):
+        """The driver of a net through buffers, inverters and delay cells, and whether an odd count inverts it."""
+        inverted = False
+        while True:
+            driver = self.driver.get(net)
+            if driver and driver[0] != "PIN" and PASS_THROUGH.match(self.master(driver[0])):
+                inverted ^= self.master(driver[0]).startswith("sg13g2_inv_")
+                net = self.inputs_of(driver[0])[0]
+                continue
+            return driver, inverted
+
     def source(self, net):
         """The driver of a net, seen back through buffers, inverters and delay cells."""
         while True:
@@ -372,17 +399,39 @@ class Netlist:
             return driver
 
 
-def check_scan(report, design, masters, settings, netlist, spares):
+def check_scan(report, design, masters, settings, netlist, spares, used=None):
+    used = used or set()
     chains = int(settings["SCAN_CHAINS"])
     clocks = settings["SCAN_CLOCKS"].split()
     scan_in, scan_out = settings["SCAN_IN_PORT"], settings["SCAN_OUT_PORT"]
 
     flops = {n for n, c in design["components"].items() if re.match(r"^sg13g2_sdf", c["master"])}
-    plain = [n for n, c in design["components"].items() if re.match(r"^sg13g2_df", c["master"]) and n not in spares]
-    spare_flops = [n for n in spares if re.match(r"^sg13g2_df", design["components"][n]["master"])]
+    used_flops = {n for n in used if n in design["components"] and SEQUENTIAL.match(design["components"][n]["master"])}
+    plain = [n for n, c in design["components"].items()
+             if re.match(r"^sg13g2_df", c["master"]) and n not in spares and n not in used]
+    spare_flops = [n for n in spares if re.match(r"^sg13g2_df", design["components"][n]["master"]) and n not in used]
     report.item(not plain, "scan flip-flops", f"{len(flops)} scan flip-flops, {len(plain)} without scan"
                 + (f", such as {plain[0]}" if plain else "")
-                + (f", {len(spare_flops)} spare flip-flops left to the spare check" if spares else ""))
+                + (f", {len(spare_flops)} spare flip-flops left to the spare check" if spares else "")
+                + (f", {len(used_flops)} used spare flip-flops held to their new connections" if used else ""))
+
+    # a used spare flip-flop takes its scan data through a used spare multiplexer selected by scan enable
+    enable = ("PIN", settings["SCAN_ENABLE_PORT"]) if used else None
+
+    def through_scan_mux(loads):
+        found = []
+        for inst, pin in loads:
+            if inst not in used or pin != "A1" or not SCAN_MUX.match(netlist.master(inst)):
+                continue
+            select = netlist.net_of.get((inst, "S"))
+            if select is None or netlist.true_source(select) != (enable, False):
+                continue
+            output = netlist.output_net(inst)
+            if output is None:
+                continue
+            chain_nets.add(output)
+            found += [(i, p) for i, p in netlist.reach(output, chain_nets) if i in used_flops and p == "D"]
+        return found
 
     def clock_of(inst):
         net = netlist.net_of.get((inst, "CLK"))
@@ -416,6 +465,8 @@ def check_scan(report, design, masters, settings, netlist, spares):
         while net is not None:
             loads = netlist.reach(net, chain_nets)
             scan_loads = [(i, p) for i, p in loads if i != "PIN" and p == "SCD" and i in flops]
+            if used_flops:
+                scan_loads += through_scan_mux(loads)
             ports = [p for i, p in loads if i == "PIN"]
             if f"{scan_out}[{chain}]" in ports:
                 end = members[-1] if members else None
@@ -442,11 +493,11 @@ def check_scan(report, design, masters, settings, netlist, spares):
             problems.append(f"chain {chain} ends on the first stage {end}")
         report.item(end is not None and len(domains) == 1 and not first_stage(end), f"chain {chain}",
                     f"{len(members)} flip-flops on {'/'.join(sorted(domains)) or 'no clock'}, last {end}")
-    missing = len(flops - seen)
+    missing = len((flops | used_flops) - seen)
     report.item(not problems and missing == 0, "scan chains",
                 f"{chains} chains, lengths {lengths}, {missing} scan flip-flops in no chain"
                 + (f"; {'; '.join(problems[:4])}" if problems else ""))
-    return chain_nets
+    return chain_nets, seen
 
 
 def check_spares(report, design, masters, settings, netlist, spares, pattern, chain_nets):
@@ -510,6 +561,91 @@ def check_spares(report, design, masters, settings, netlist, spares, pattern, ch
                    else ", in no scan chain, clock pins on tie cells and reached by no clock port"))
 
 
+def read_used_spares(path):
+    """The `spare NAME` lines of the change's cell list, each a spare that it used under its name in the layout."""
+    used = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "spare":
+            if len(words) != 2:
+                raise Unreadable(f"spare line without one name in {path}: {line.strip()}")
+            used.add(words[1])
+    if not used:
+        raise Unreadable(f"no spare line in {path}")
+    return used
+
+
+def core_reset_root(netlist):
+    """The cell that drives the rst_core_n tree: the logic load of the synchronizer's last stage."""
+    roots = [inst for inst, pin in netlist.loads.get(CORE_RESET_STAGE, [])
+             if inst != "PIN" and not SEQUENTIAL.match(netlist.master(inst))]
+    if len(roots) != 1:
+        raise Unreadable(f"{len(roots)} logic loads on {CORE_RESET_STAGE}, one expected")
+    return (roots[0], next(pin for pin, d in netlist.masters[netlist.master(roots[0])]["pins"].items()
+                           if d == "OUTPUT"))
+
+
+def check_used_spares(report, design, masters, netlist, used, chained):
+    """Spare cells wired in by a change: inputs off the tie cells, outputs loaded, flip-flops on the ungated clk
+    tree, the rst_core_n tree and a scan chain."""
+    # a used spare flip-flop may carry the name of the register that it now holds
+    missing = sorted(n for n in used if n not in design["components"] or PHYSICAL.match(netlist.master(n)))
+    present = sorted(set(used) - set(missing))
+    report.item(not missing, "used spares listed",
+                f"{len(used)} used spares: " + ", ".join(f"{n} {netlist.master(n)}" for n in present)
+                + (f"; not in the layout: {', '.join(missing)}" if missing else ""))
+
+    def pins_of(name, direction):
+        return [pin for pin, d in masters[netlist.master(name)]["pins"].items() if d == direction]
+
+    tied = []
+    for name in present:
+        for pin in pins_of(name, "INPUT"):
+            net = netlist.net_of.get((name, pin))
+            driver = netlist.driver.get(net) if net else None
+            if driver is None:
+                tied.append(f"{name} {pin} " + (f"on {net} without a driver" if net else "open"))
+            elif driver[0] != "PIN" and TIE.match(netlist.master(driver[0])):
+                tied.append(f"{name} {pin} on the tie net {net} of {driver[0]}")
+    inputs = sum(len(pins_of(n, "INPUT")) for n in present)
+    report.item(not tied, "used spare inputs", f"{inputs} inputs, {len(tied)} open or on a tie cell"
+                + (f", such as {'; '.join(tied[:3])}" if tied else ""))
+
+    unloaded = []
+    for name in present:
+        for pin in pins_of(name, "OUTPUT"):
+            net = netlist.net_of.get((name, pin))
+            if net is None or not netlist.loads.get(net):
+                unloaded.append(f"{name} {pin} " + (f"on {net} without a load" if net else "open"))
+    outputs = sum(len(pins_of(n, "OUTPUT")) for n in present)
+    report.item(not unloaded, "used spare outputs", f"{outputs} outputs, {len(unloaded)} without a load"
+                + (f", such as {'; '.join(unloaded[:3])}" if unloaded else ""))
+
+    flops = [n for n in present if SEQUENTIAL.match(netlist.master(n))]
+    if not flops:
+        return
+    reset_root = core_reset_root(netlist)
+    wrong = []
+    for name in flops:
+        clock_net = netlist.net_of.get((name, "CLK"))
+        clock = netlist.tree_source(clock_net) if clock_net else None
+        if clock != ("PIN", CORE_CLOCK):
+            origin = " ".join(clock) if clock else "nothing"
+            wrong.append(f"{name} CLK " + (f"on {clock_net} from {origin}, not the ungated {CORE_CLOCK} tree"
+                                           if clock_net else "open"))
+        reset_net = netlist.net_of.get((name, "RESET_B"))
+        reset = netlist.tree_source(reset_net) if reset_net else None
+        if reset != reset_root:
+            origin = " ".join(reset) if reset else "nothing"
+            wrong.append(f"{name} RESET_B " + (f"on {reset_net} from {origin}, not the rst_core_n tree"
+                                               if reset_net else "open"))
+        if name not in chained:
+            wrong.append(f"{name} in no scan chain")
+    report.item(not wrong, "used spare flip-flops", f"{len(flops)} flip-flops"
+                + (f", {len(wrong)} faults: {'; '.join(wrong[:4])}" if wrong
+                   else f", on the ungated {CORE_CLOCK} tree, the rst_core_n tree from {reset_root[0]} and a scan chain"))
+
+
 def check_layers(report, design, settings):
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     allowed = [f"Metal{n}" for n in range(1, 6)]
@@ -529,6 +665,8 @@ def main():
                         help="cells named so are spare cells, held to the spare rules instead of the scan rules")
     parser.add_argument("--placed", metavar="DEF",
                         help="placed DEF of the same floorplan, on which the utilization target is judged")
+    parser.add_argument("--used-spares", metavar="FIGURES",
+                        help="cell list of a change in metal, whose `spare NAME` lines name the spares it used")
     args = parser.parse_args()
     report = Report()
     try:
@@ -544,9 +682,17 @@ def main():
         if args.spares:
             spares = {n for n, c in design["components"].items()
                       if fnmatch.fnmatchcase(n, args.spares) and not PHYSICAL.match(c["master"])}
-        chain_nets = check_scan(report, design, masters, settings, netlist, spares)
+        used = set()
+        if args.used_spares:
+            if not args.spares:
+                raise Unreadable("--used-spares needs --spares")
+            used = read_used_spares(args.used_spares)
+        chain_nets, chained = check_scan(report, design, masters, settings, netlist, spares, used)
+        if used:
+            check_used_spares(report, design, masters, netlist, used, chained)
         if args.spares:
-            check_spares(report, design, masters, settings, netlist, spares, args.spares, chain_nets)
+            check_spares(report, design, masters, settings, netlist, spares - used,
+                         f"{args.spares} less the used ones" if used else args.spares, chain_nets)
         check_layers(report, design, settings)
     except (OSError, KeyError, AttributeError, ValueError, IndexError, Unreadable) as error:
         print(f"FAIL check could not run: {type(error).__name__}: {error}")
