@@ -203,3 +203,72 @@ within its limit. ``DL_DELAY`` can reach 3,901 cycles at 6.144 Gbps and 7,802 at
 within its 21 bits, and the 16-bit map offsets and the 39-bit sequence tag are unchanged. All of these are estimates
 from the kit's views and the models of the document Sizes and margins, made before any synthesis or layout of
 rp3mux_deep.
+
+Late-read guard (releases 1.5 and 2.1)
+--------------------------------------
+
+The plan of the late-read guard (design plan, section Late-read guard) was reviewed before its design work against
+the specification's buffer, transmit, frame start and register sections, the RTL of the buffers, schedulers and
+configuration, the integration notes on delays, the spare-cell and metal-only scripts and the layout check. Rows E1 to
+E5 are what the review found; the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The released bounds are not a lateness. With 6.144 Gbps in, 3.072 Gbps out and a 512-entry map whose entry k
+       has offset k, entry 511 is read ``DL_DELAY`` + 1,947 cycles after its write, past the 1,950-cycle overwrite,
+       at the allowed ``DL_DELAY`` of 14. On the uplink at the same rates a read 511 slots late can be whole or
+       torn, so no threshold keeps every read that the stated bounds allow and drops every torn one.
+     - serious
+     - Both bounds are restated as a read lateness in incoming slots (delay, ``frm_sync`` offset and map lag) with
+       a derived margin below the depth. The guard drops only outside it, the dropped band is stated, and the
+       integration notes give the rule for map offsets across rates.
+     - Bench run ``late_read`` at both mixed rate pairs and with a lagging map, on both blocks.
+   * - E2
+     - The late bit misses real lateness. Past the torn window every late read fails the tag check before a guard
+       is consulted, so at ``UL_DELAY`` 2,000 every uplink slot leaves empty with the bit clear. A distance of the
+       index width plus one bit also reads an early read (after ``dn_rx_rst_n``) as late and a read 1,312 slots
+       late as fresh.
+     - serious
+     - A read is late when the guard drops it or when slice 0 holds a newer message than expected. Early reads set
+       nothing. The specification states the range covered.
+     - ``late_read``: several depths past the bound, and an early read after ``dn_rx_rst_n``.
+   * - E3
+     - The layout check fails every ECO layout. It requires each ``spare_*`` cell to be tied, unclocked and open
+       at its outputs, and its clocked-spare case fails exactly as a used spare flip-flop will.
+     - serious
+     - An ECO layout check takes the list of used spares and holds them to their new connections, with a case.
+       The release's check stays as it is.
+     - The ECO layout check on both ECO layouts, and its case.
+   * - E4
+     - The new flip-flops break full scan and the clock tree. As non-scan cells they break full scan; a leaf of the
+       tree is clustered to 8 sinks against a fanout limit of 8; a gated leaf (such as the register gate that opens
+       only on writes) would lose sets; ``[frozen]`` ``clock_tree`` counts sinks.
+     - serious
+     - A spare ``mux2_1`` on each D input, stitched into the nearest ``clk`` chain; an ungated leaf with at most
+       seven sinks; reset from ``rst_core_n``; the flip-flops under ``[frozen]`` ``except`` with the reason.
+     - ``make late-scan-sim`` with the new chain lengths; sign-off electrical, clocks and frozen on both ECO levels.
+   * - E5
+     - A clear on the delay write races the running frame. A new delay applies only from the next frame start
+       event, so after a corrected ``UL_DELAY`` is written the old frame (up to 10 ms) sets the bit again at once.
+     - serious
+     - The specification defines the clear as a write of ``STATUS`` with a one in the bit, made after the frame
+       start that takes up the corrected delay, and states what the running frame does before it.
+     - ``late_read``: the bit after a corrected delay, cleared before and after the frame start that takes it up.
+
+The review also checked the following and found it to hold: the slice layout and the torn mechanism (the tag is on
+slice 0 alone); the spare kinds and counts (51 of each kind, 153 tie cells and 16 revision spares) in both blocks;
+``STATUS`` bits 17 and 18 free; ``16'h0105`` as the next number and the revision tie-cell move; the 39-bit sequence
+counting every header through losses of alignment, so that a modular distance survives the wrap; the guard's
+decision reaching the read through the existing void registers, with no gate added on the read-capture path; no
+stale newest value after the self-test. Lesser points taken into the plan: the reference model must also predict the
+guard and the late bits; the fallback with placed cells needs its own ``[frozen]`` and goals; the router moves
+neighbours, so the rerouted-net goal needs an allowance; a subtract-and-compare of 10 or 11 bits is some tens of
+cells per direction while a group's spares sit about 300 um from the next, so metal-only reach is not assured.

@@ -483,14 +483,15 @@ specification states under Control messages. ``MAP_VALID`` is set only after bot
    * - ``DL_DELAY[20:0]``
      - 0
      - 16
-     - ``DL_DELAY_MIN`` (14 cycles at 6.144 Gbps, 16 at 3.072 Gbps) to 1,900 cycles at 6.144 Gbps or 3,800 at
-       3.072 Gbps
+     - ``DL_DELAY_MIN`` (14 cycles at 6.144 Gbps, 16 at 3.072 Gbps) up to the bound of the read lateness: 1,920
+       cycles at 6.144 Gbps and 3,840 at 3.072 Gbps with a lag-free map (specified as 1,900 and 3,800 up to release
+       1.4)
      - Cycles from the upstream receive frame boundary word at ``up_rx_*`` to the ``dn_tx`` frame start.
    * - ``UL_DELAY[20:0]``
      - 1
      - 16
-     - At least 16, and chosen so that each uplink message is read within 512 incoming slots of its write
-       (512 slots take about 1,950 cycles at 6.144 Gbps)
+     - At least 16, and ``UL_DELAY`` + F (the cycles from the downstream receive frame boundary to the
+       ``frm_sync`` boundary) at most 1,928 cycles at 6.144 Gbps and 3,848 at 3.072 Gbps with a lag-free map
      - Cycles from the ``frm_sync`` pulse of a flywheel boundary to the ``up_tx`` frame start.
 
 When both links run at the same rate, every forwarded message leaves ``dn_tx`` exactly ``DL_DELAY`` cycles after it
@@ -502,40 +503,73 @@ map entry is the same in every frame. The bench measured 14 cycles at 6.144 Gbps
 A new delay takes effect at the next frame start event, and slots in flight may go out empty. The uplink has no
 latency bound of its own, so ``UL_DELAY`` is set from the chip's frame timing.
 
-The 512-slot bound of ``UL_DELAY`` leaves a margin of a few cycles only, and just past it messages are corrupted
-rather than dropped. The tag check covers the header's slice alone, and the payload slices are read in later
-cycles. When the message 512 slots later overwrites the entry between these reads, the uplink sends the header of
-one message with part or all of the payload of the other. Only a few cycles further on does every late read fail
-the tag check and leave as the empty message. A probe of the uplink read latency (run 022, ``frm_sync`` at the
-downstream frame boundary, three seeds) found:
+Both delays are bounded through the read lateness, the incoming slots between a message's header and the newest
+header staged when slice 0 of its slot is read (Interface specification, section Read lateness). It must stay at or
+below ``LATE_MAX``, 503 slots in rp3mux. Across rates a map adds the lag ``e x r - e.offset`` of each entry ``e``, where
+r is 2 with 6.144 Gbps in and 3.072 Gbps out, 1/2 the other way and 1 at equal rates. Maps whose offsets are
+``2e`` and ``2e + 1`` (incoming link faster) or ``floor(e / 2)`` (outgoing link faster) have no lag. A map with offset
+``e`` from 6.144 Gbps into 3.072 Gbps lags 511 slots at entry 511 and breaks the bound at any ``DL_DELAY``: its last
+entries then leave empty. On the uplink, a ``frm_sync`` boundary later than the downstream receive boundary counts
+against the same bound.
 
-.. list-table:: ``UL_DELAY`` past its bound in rp3mux (run 022)
+From release 1.5 a read past the bound leaves as the empty message and sets ``STATUS`` bit 17 (downlink) or 18
+(uplink). To correct a delay, software writes the new value, waits for the next frame start event of that
+transmitter, and then writes ``STATUS`` with ones in bits 17 and 18. A bit cleared before that frame start is set
+again by the frame that still runs on the old delay. Release 1.4 has no guard and no late bits. Just past the bound
+its reads can straddle the overwrite of their entry and send the header of one message with part of the payload of
+the next one there, and only further on does every late read leave empty (the probes of runs 020 and 022 found this
+from 1 cycle past the last correct delay, in windows of up to 13 cycles).
+
+The bench's run ``late_read`` (in the patches ``eco/late_read``, on the RTL in every sign-off of the levels
+``rp3mux_eco15`` and ``rp3mux_deep_eco21`` and on their netlists) programs both delays from past the bound down to
+within it, at every rate pair, with lag-free maps and, across rates, with a map whose offsets lag one slot per entry,
+``frm_sync`` at the downstream boundary. The lateness is that of the latest map entry, as the model counts it at the
+read of slice 0. Every message leaves whole or empty, none torn:
+
+.. list-table:: Delays past the bound in rp3mux release 1.5 (run ``late_read``, seed 13)
    :header-rows: 1
 
-   * - Downstream and upstream rate
-     - Bound
-     - Last delay with every message correct
-     - Header and payload from different messages
-     - Every late message empty from
-   * - 6.144 Gbps
-     - 1,950 cycles
-     - 1,962 to 1,963
-     - 1,965 to 1,968
-     - 1,970 to 1,971
-   * - 3.072 Gbps
-     - 3,901 cycles
-     - 3,914 to 3,917
-     - 3,918 to 3,925
-     - 3,926 to 3,928
-   * - 3.072 Gbps into 6.144 Gbps
-     - 3,901 cycles
-     - 3,915 to 3,918
-     - 3,921 to 3,923
-     - 3,928 to 3,929
+   * - Rates and maps
+     - ``DL_DELAY``, ``UL_DELAY`` (cycles)
+     - Lateness (slots)
+     - Late bits
+   * - 6.144 Gbps, lag-free
+     - 2,052, 2,060
+     - 535 to 537
+     - set
+   * - 6.144 Gbps, lag-free
+     - 1,961, 1,970 and 1,960, 1,969 (inside the former torn windows)
+     - 511 to 513
+     - set
+   * - 6.144 Gbps, lag-free
+     - 1,937, 1,945
+     - 505 to 506
+     - set
+   * - 6.144 Gbps, lag-free
+     - 1,915, 1,923
+     - 499 to 501
+     - clear, whole messages
+   * - 3.072 Gbps, lag-free
+     - 3,880, 3,888
+     - 507 to 508
+     - set
+   * - 3.072 Gbps, lag-free
+     - 3,820, 3,828
+     - 499 to 500
+     - clear, whole messages
+   * - 6.144 Gbps into 3.072 Gbps, lagging downlink map
+     - ``DL_DELAY`` 3,755 / 1,789 / 1,758
+     - 982 to 1,024 / 467 to 507 / 458 to 499
+     - set / set / clear
+   * - 6.144 Gbps into 3.072 Gbps, lagging uplink map
+     - ``UL_DELAY`` 3,763 / 1,797 / 1,766
+     - 983 to 1,024 / 467 to 508 / 459 to 500
+     - set / set / clear
 
-The RTL's assertions on the uplink buffer fire from the first failing delay, and in the bench only. ``DL_DELAY`` past
-its bound behaves the same way (below, section rp3mux_deep). Software must keep the uplink read latency within 512
-incoming slots, and a ``frm_sync`` offset from the downstream frame boundary counts against the same bound.
+In each rate pair the delays are then corrected: a bit cleared before the frame start that takes up the corrected
+delay is set again, and one cleared after it stays clear. With the downstream link stopped, reads ahead of their
+messages (lateness -66 to 29) leave empty and set nothing. On release 1.4's RTL the same run sends 359 torn messages
+(``make late-read-case``, which must see them).
 
 Power
 -----
@@ -1398,14 +1432,17 @@ edge, the same supply scheme with TopMetal2 left to the chip, and the same reset
      - reads ``16'h0000``
      - reads ``16'h0001``
    * - ``REVISION`` (space 0, index 15)
-     - ``16'h0104``
-     - ``16'h0104``
-   * - ``DL_DELAY`` range
-     - ``DL_DELAY_MIN`` to 1,900 cycles at 6.144 Gbps or 3,800 at 3.072 Gbps
-     - ``DL_DELAY_MIN`` to 3,850 cycles at 6.144 Gbps or 7,700 at 3.072 Gbps
-   * - ``UL_DELAY``
-     - each uplink message read within 512 incoming slots of its write
-     - within 1,024 incoming slots (about 3,900 cycles at 6.144 Gbps)
+     - ``16'h0104`` in release 1.4, ``16'h0105`` in release 1.5
+     - ``16'h0104`` in release 2.0, ``16'h0105`` in release 2.1
+   * - Read lateness, ``LATE_MAX``
+     - 503 slots
+     - 1,015 slots
+   * - ``DL_DELAY`` range, lag-free map
+     - ``DL_DELAY_MIN`` to 1,920 cycles at 6.144 Gbps or 3,840 at 3.072 Gbps
+     - ``DL_DELAY_MIN`` to 3,870 cycles at 6.144 Gbps or 7,730 at 3.072 Gbps
+   * - ``UL_DELAY`` + F, lag-free map
+     - at most 1,928 cycles at 6.144 Gbps or 3,848 at 3.072 Gbps
+     - at most 3,878 cycles at 6.144 Gbps or 7,738 at 3.072 Gbps
    * - Self-test
      - ``bist_done`` 5,136 cycles (41.8 us) after the start edge in the bench of run 013
      - about 10,255 cycles (83.5 us) after the start edge (the exact cycle is in the specification, section rp3mux_deep)
@@ -1488,51 +1525,55 @@ at fast), within the designed 1.0 ns and its tolerance of 0.15 ns. The chip sees
 same budgets as rp3mux. The self-test ends with ``bist_done`` in cycle ``p + 10,255`` (83.5 us at 122.88 MHz), where
 ``p`` is the first cycle with ``bist_start`` high, and ``bist_fail`` keeps rp3mux's bit order.
 
-.. list-table:: Delay bounds of rp3mux_deep
+Software tells the blocks apart by ``FEATURES`` bit 0 and takes the bound of the read lateness from it, 1,015 slots
+here. The rules of section Bring-up and delay programming hold with that bound: the lag of a map across rates, the
+``frm_sync`` offset, and from release 2.1 the guard that sends a read past the bound as the empty message and sets
+``STATUS`` bit 17 or 18. Release 2.0 has no guard: just past the bound its reads can send the header of one message
+with the payload of the message 1,024 slots later (probes of runs 020 and 022, up to 13 cycles wide).
+
+.. list-table:: Delays past the bound in rp3mux_deep release 2.1 (run ``late_read``, seed 13)
    :header-rows: 1
 
-   * - Register
-     - 6.144 Gbps
-     - 3.072 Gbps
-   * - ``DL_DELAY``
-     - ``DL_DELAY_MIN`` (14) to 3,850 cycles
-     - ``DL_DELAY_MIN`` (16) to 7,700 cycles
-   * - ``UL_DELAY``
-     - at least 16, each uplink message read within 1,024 incoming slots (3,900 cycles)
-     - at least 16, within 1,024 incoming slots (7,801 cycles)
+   * - Rates and maps
+     - ``DL_DELAY``, ``UL_DELAY`` (cycles)
+     - Lateness (slots)
+     - Late bits
+   * - 6.144 Gbps, lag-free
+     - 4,002, 4,010
+     - 1,047 to 1,048
+     - set
+   * - 6.144 Gbps, lag-free
+     - 3,912, 3,921 and 3,911, 3,920 (inside the former torn windows)
+     - 1,023 to 1,025
+     - set
+   * - 6.144 Gbps, lag-free
+     - 3,903, 3,911 and 3,888, 3,896
+     - 1,017 to 1,022
+     - set
+   * - 6.144 Gbps, lag-free
+     - 3,865, 3,873
+     - 1,011 to 1,012
+     - clear, whole messages
+   * - 3.072 Gbps, lag-free
+     - 7,782, 7,790
+     - 1,019 to 1,020
+     - set
+   * - 3.072 Gbps, lag-free
+     - 7,721, 7,729
+     - 1,011 to 1,012
+     - clear, whole messages
+   * - 6.144 Gbps into 3.072 Gbps, lagging downlink map
+     - ``DL_DELAY`` 7,656 / 3,739 / 3,709
+     - 2,007 to 2,048 / 979 to 1,019 / 971 to 1,012
+     - set / set / clear
+   * - 6.144 Gbps into 3.072 Gbps, lagging uplink map
+     - ``UL_DELAY`` 7,664 / 3,747 / 3,717
+     - 2,007 to 2,048 / 979 to 1,019 / 970 to 1,011
+     - set / set / clear
 
-Software tells the blocks apart by ``FEATURES`` bit 0 and takes the bounds from it. A message read well after its
-entry was overwritten by the message 1,024 slots later fails the tag check, and its slot leaves as the empty
-message. Just past either bound the read can straddle the overwrite instead, as in rp3mux (section Bring-up and
-delay programming), and the message leaves with the header of one message and the payload of the other. For
-``DL_DELAY`` a probe of run 020 found this at 3,911 to 3,912 cycles at 6.144 Gbps and 7,811 to 7,814 at 3.072 Gbps.
-For ``UL_DELAY`` the probe of run 022 found, with ``frm_sync`` at the downstream frame boundary and three seeds:
-
-.. list-table:: ``UL_DELAY`` past its bound in rp3mux_deep (run 022)
-   :header-rows: 1
-
-   * - Downstream and upstream rate
-     - Bound
-     - Last delay with every message correct
-     - Header and payload from different messages
-     - Every late message empty from
-   * - 6.144 Gbps
-     - 3,900 cycles
-     - 3,914 to 3,916
-     - 3,917 to 3,921
-     - 3,922 to 3,924
-   * - 3.072 Gbps
-     - 7,801 cycles
-     - 7,817 to 7,819
-     - 7,820 to 7,830
-     - 7,831 to 7,834
-   * - 3.072 Gbps into 6.144 Gbps
-     - 7,801 cycles
-     - 7,819 to 7,821
-     - 7,822 to 7,828 (not seen with one seed)
-     - 7,832 to 7,834
-
-Software must keep ``DL_DELAY`` and the uplink read latency within the bounds that ``FEATURES`` gives.
+No message left torn. On release 2.0's RTL the same run sends 1,165 torn messages (``make BLOCK=rp3mux_deep
+late-read-case``). Software must keep ``DL_DELAY``, the map offsets and the uplink's ``frm_sync`` timing within the
+bound of the read lateness that ``FEATURES`` gives.
 
 Spare cells and changes in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

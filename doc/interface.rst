@@ -273,8 +273,8 @@ Slot contents
   For outgoing slot ``j`` with map entry ``e``:
 
   * forwarded: the buffer entry ``(base + e.offset) mod 512`` is sent if the base is valid, the map is valid
-    (``MAP_VALID``), BIST is not running, and the entry's tag is valid and equal to ``base + e.offset``. Otherwise the
-    empty message is sent.
+    (``MAP_VALID``), BIST is not running, the entry's tag is valid and equal to ``base + e.offset``, and the read is
+    not late (Late-read guard below). Otherwise the empty message is sent.
   * local: the head of the direction's local queue is sent and removed, or the empty message if the queue is empty.
     A local slot cut short by a frame start event keeps its message at the head of the queue, and a later local slot
     sends it whole.
@@ -287,9 +287,61 @@ Latency
   When both links run at 6.144 Gbps or both at 3.072 Gbps, the downlink transmitter reproduces the received byte
   positions, so every forwarded message leaves ``dn_tx`` exactly ``DL_DELAY`` cycles after it arrived at ``up_rx``
   (first word in to first word out). ``DL_DELAY`` must be at least ``DL_DELAY_MIN``, which is 14 cycles at 6.144 Gbps
-  and 16 cycles at 3.072 Gbps (the plan derives it), and at most 1,900 cycles at 6.144 Gbps or 3,800 at 3.072 Gbps, so that each entry is read
-  before it is overwritten. Across rates the latency of each map entry is the same in every frame. The uplink has
-  no latency bound; ``UL_DELAY`` must be chosen so that each message is read within 512 incoming slots of its write.
+  and 16 cycles at 3.072 Gbps (the plan derives it). Across rates the latency of each map entry is the same in every
+  frame. The uplink has no latency bound. On both links the delay, the map offsets and, on the uplink, the
+  ``frm_sync`` timing must keep every read within the bound of its lateness (Read lateness below).
+
+Read lateness
+  The lateness of a forwarded read is counted in incoming slots in the cycle in which slice 0 of its entry is read.
+  It is the sequence number of the newest header that the buffer has staged (in the stage of slice 0, or in its
+  pre-stage while that holds a write), less the expected ``base + e.offset``, taken modulo 2^39. It adds up the
+  delay, the receive and read pipelines, on the uplink the time from the downstream receive frame boundary to the
+  ``frm_sync`` boundary that starts the transmit frame, and the lag of the map entry across rates (Map offsets across
+  rates below). Every read must come at a lateness of at most ``LATE_MAX``, which is 503 slots, the depth less 9.
+  Within it a message is read whole: between the read of slice 0 and the read of slice 2 (at most 8 cycles) at most
+  three more headers reach the staging, and the message one depth later can write no payload before it.
+
+  With equal rates and each map offset equal to its entry, the lateness is (``DL_DELAY`` - 10) / c on the downlink
+  and (``UL_DELAY`` + F - 18) / c on the uplink, to within one slot, where c is the cycles per slot of the incoming
+  link (80 / 21 at 6.144 Gbps, 160 / 21 at 3.072 Gbps) and F the cycles from the downstream receive frame boundary to
+  the ``frm_sync`` boundary (negative when ``frm_sync`` comes first). ``LATE_MAX`` then gives these largest delays,
+  which hold the released limits of 1,900 and 3,800 cycles:
+
+  .. list-table:: Largest delays with lag-free maps
+     :header-rows: 1
+
+     * - Incoming link
+       - ``DL_DELAY``
+       - ``UL_DELAY`` + F
+     * - 6.144 Gbps
+       - 1,920 cycles
+       - 1,928 cycles
+     * - 3.072 Gbps
+       - 3,840 cycles
+       - 3,848 cycles
+
+Map offsets across rates
+  Outgoing slot ``j`` uses entry ``e = j mod MAP_LEN``, and the base advances by the incoming slots of one map
+  period. An entry therefore adds ``lag_e = e x r - e.offset`` incoming slots to the lateness above, where r is the
+  cycles per outgoing slot over the cycles per incoming slot: 1 at equal rates, 2 with 6.144 Gbps in and 3.072 Gbps
+  out, and 1/2 with 3.072 Gbps in and 6.144 Gbps out. A map whose offsets are ``2e`` (and ``2e + 1`` for the second
+  slot of each pair) or ``floor(e / 2)`` has no lag. The bound applies to the entry with the largest lag, so the
+  largest delay above is reduced by that lag times c. A map with offset ``e`` at 6.144 Gbps in and 3.072 Gbps out
+  lags by ``e`` slots, 511 at entry 511 (1,947 cycles), and exceeds the bound at any ``DL_DELAY``. An entry with a
+  negative lag reads ahead of its message: the slot leaves as the empty message and nothing is flagged.
+
+Late-read guard
+  A forwarded read whose lateness is at least ``GUARD_SLOTS`` (504, one more than ``LATE_MAX``) and below 2^38
+  leaves as the empty message, whatever its tag, and sets the late bit of its direction: ``STATUS`` bit 17 for
+  ``dn_tx``, bit 18 for ``up_tx``. The decision is made when slice 0 is read, so no message can leave with the header
+  of one message and the payload of another at any delay. The dropped band therefore starts at the first lateness
+  past the bound and reaches every lateness that a 21-bit delay, a ``frm_sync`` offset of up to a frame and any map
+  can give. A read whose message has not yet been received (a lateness of 2^38 or more, which is below zero modulo
+  2^39), as after the downstream link stopped or ``dn_rx_rst_n`` reset its receiver, or with an entry ahead of its
+  base, sets nothing, and its slot leaves as the empty message by the tag check. Release 1.4 of rp3mux and release
+  2.0 of rp3mux_deep have no guard and no late bits: there a read from about one slot below the depth to a few slots
+  beyond it can leave with the header of its message and part of the payload of the message one depth later, and
+  later reads leave empty.
 
 The PCS must deliver valid words in a pattern that repeats every 8 cycles (6.144 Gbps) or 16 cycles (3.072 Gbps),
 with at most 2 (or 4) cycles between valid words. The latency is constant only under that condition.
@@ -421,7 +473,8 @@ Registers (space 0)
      -
      - Bit 0 upstream group aligned, bit 1 upstream in frame, bits 4 to 2 upstream comma lane, bit 8 downstream
        group aligned, bit 9 downstream in frame, bits 12 to 10 downstream comma lane, bit 16 ``frm_sync`` in frame,
-       bit 24 BIST running.
+       bit 17 downlink read late, bit 18 uplink read late, bit 24 BIST running. Bits 17 and 18 are cleared by a
+       write of one (see below); the other bits ignore writes.
    * - 12
      - ``LOC_OUT_DROPS[15:0]``
      - RW
@@ -440,9 +493,9 @@ Registers (space 0)
    * - 15
      - ``REVISION[15:0]``
      - RO
-     - ``16'h0104``
-     - Release number, major in bits 15 to 8 and minor in bits 7 to 0, ``16'h0104`` for release 1.4. Present from
-       release 1.2. Release 1.2 reads ``16'h0102`` and release 1.3 ``16'h0103``.
+     - ``16'h0105``
+     - Release number, major in bits 15 to 8 and minor in bits 7 to 0, ``16'h0105`` for release 1.5. Present from
+       release 1.2. Release 1.2 reads ``16'h0102``, release 1.3 ``16'h0103`` and release 1.4 ``16'h0104``.
    * - 16
      - ``FEATURES[15:0]``
      - RO
@@ -453,8 +506,18 @@ Registers (space 0)
 Release 1.1 has no register at index 15 and reads zero there, so software tells release 1.1 from later releases by
 a read of ``REVISION``.
 
-``REVISION`` is the revision of the RTL source and reads ``16'h0104`` in rp3mux_deep as well. Software tells the two
-blocks apart by ``FEATURES`` bit 0, and with it the range of ``DL_DELAY`` and ``UL_DELAY``.
+``REVISION`` is the revision of the RTL source and reads the same in rp3mux_deep: ``16'h0104`` in its release 2.0 and
+``16'h0105`` in its release 2.1. Software tells the two blocks apart by ``FEATURES`` bit 0, and with it the bound of
+the read lateness. A ``REVISION`` of ``16'h0105`` or later tells that the late-read guard and ``STATUS`` bits 17 and 18
+are present.
+
+``STATUS`` bits 17 and 18 are set by a late read (Late-read guard) and stay set until a write of ``STATUS`` with a
+one in the bit, or a reset by ``rst_n``. A late read in the cycle of the write keeps its bit set. A corrected
+``DL_DELAY`` or ``UL_DELAY`` applies only from the next frame start event of its transmitter, and the frame that runs
+until then keeps the old delay and can set the bit again. Software therefore clears the bit after that frame start:
+it writes the corrected delay, waits for the transmitter's next frame start event (at most one transmit frame,
+``FRAME_GROUPS`` groups), and then writes ``STATUS`` with the bit set. From then on the bit stays clear as long as
+the new delay keeps every read within its bound.
 
 Address table (space 1)
   Index 0 to ``TABLE_ENTRIES - 1``. Bit 31 enable, bits 28 to 16 mask, bits 12 to 0 address; other bits read as
@@ -531,6 +594,15 @@ assertion that checks each rule.
        due keeps the delay it was set with.
      - Run ``downstream_stop`` (writes between boundaries), run ``config``: writes that arrive 0 and 3 cycles before
        an upstream boundary word, 2 and 6 cycles before a ``frm_sync`` pulse.
+   * - A read past the bound of its lateness (release 1.5 and 2.1)
+     - The slot leaves as the empty message and sets ``STATUS`` bit 17 (``dn_tx``) or 18 (``up_tx``), from a lateness
+       of ``GUARD_SLOTS`` to 2^38 - 1. A read ahead of its message sets nothing.
+     - Run ``late_read``: both delays swept from the bound across the former torn window to several depths past it,
+       at both rates and both mixed rate pairs, with lag-free and lagging maps; every message leaves whole or empty.
+   * - A late read and a ``STATUS`` write that clears its bit, in one cycle
+     - The bit stays set. A clear written before the frame start that takes up a corrected delay can be undone by
+       the frame that runs until then.
+     - Run ``late_read``: the bit cleared before and after the frame start that takes up the corrected delay.
    * - A frame boundary while the frame start of an earlier one is still due
      - A boundary whose word (pulse) is at the pins 12 or more cycles before the frame start of an earlier boundary
        leaves makes no frame start event, whatever the delay then. With a steady delay longer than a frame, the
@@ -662,12 +734,15 @@ registers and message formats of rp3mux. Both blocks are built from one RTL sour
    * - Forwarded slot
      - entry ``(base + e.offset) mod 512``, sent if its tag is valid and equal to ``base + e.offset``
      - entry ``(base + e.offset) mod 1024``, with the same tag check
-   * - Largest ``DL_DELAY``
-     - 1,900 cycles at 6.144 Gbps, 3,800 at 3.072 Gbps
-     - 3,850 cycles at 6.144 Gbps, 7,700 at 3.072 Gbps
-   * - ``UL_DELAY``
-     - each message read within 512 incoming slots of its write
-     - each message read within 1,024 incoming slots of its write
+   * - ``LATE_MAX`` and ``GUARD_SLOTS``
+     - 503 and 504 slots
+     - 1,015 and 1,016 slots
+   * - Largest ``DL_DELAY`` with a lag-free map
+     - 1,920 cycles at 6.144 Gbps, 3,840 at 3.072 Gbps (released limits 1,900 and 3,800)
+     - 3,870 cycles at 6.144 Gbps, 7,730 at 3.072 Gbps (released limits 3,850 and 7,700)
+   * - Largest ``UL_DELAY`` + F with a lag-free map
+     - 1,928 cycles at 6.144 Gbps, 3,848 at 3.072 Gbps
+     - 3,878 cycles at 6.144 Gbps, 7,738 at 3.072 Gbps
    * - ``FEATURES``
      - ``16'h0000``
      - ``16'h0001``
@@ -675,10 +750,10 @@ registers and message formats of rp3mux. Both blocks are built from one RTL sour
      - March C- over the 512 words of every memory, ``X = p + 5,135``
      - March C- over 1,024 words of the buffers and the 512 words of the maps, ``X = p + 10,255``
 
-The rate in the ``DL_DELAY`` row is that of the upstream link. A slot takes 80 / 21 = 3.8095 cycles at 6.144 Gbps, so
-the 1,024 slots until an entry is overwritten take 3,900.95 cycles, and 7,801.9 cycles at 3.072 Gbps. The staging
-wait and a margin take about 51 and 101 cycles of that, as they do of rp3mux's 512 slots (1,950.5 and 3,901 cycles,
-for bounds of 1,900 and 3,800), which leaves 3,850 and 7,700 cycles. ``DL_DELAY`` keeps its 21 bits.
+The rate in the delay rows is that of the incoming link. ``LATE_MAX`` is the depth less 9 slots in both blocks,
+because the margin comes from the staging and the read order, which the depth does not change. The released limits
+of 3,850 and 7,700 cycles were set as 1,024 slots (3,900.95 and 7,801.9 cycles) less the staging wait and a margin
+of about 51 and 101 cycles, and lie within the bound. ``DL_DELAY`` keeps its 21 bits.
 ``DL_DELAY_MIN`` (14 and 16 cycles) and the latency bound of 16 cycles are those of rp3mux, because nothing is added
 between the buffer read and the output register.
 
