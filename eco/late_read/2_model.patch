@@ -18,7 +18,7 @@
    // received messages kept for lookups and loss counts, and cycles of upstream valid pattern kept for the replay
    localparam int KEPT_MSGS = 4 * SLOTS;
    localparam int KEPT_CYCLES = 16 * SLOTS;
-@@ -56,6 +59,14 @@
+@@ -56,6 +59,15 @@
    // a slot sees MAP_VALID as written this many cycles before it left
    localparam int VALID_SEEN = 10;
  
@@ -27,13 +27,14 @@
 +  localparam int LATE_SEEN[2] = '{10, 13};
 +  localparam int LATE_UNSURE = 1;
 +
-+  // a late read whose slot leaves within this many cycles of a STATUS write may come before the write
-+  localparam int LATE_CLEAR_RACE = 16;
++  // a late read sets its bit when its slot's first word leaves this many cycles or more after a STATUS write that
++  // clears it (the write's own cycle in the block, where the read wins), and is cleared by the write when earlier
++  localparam int LATE_CLEAR_SEEN = 8;
 +
    // a frame boundary takes a DL_DELAY or UL_DELAY written this many cycles before its word or pulse
    localparam int DELAY_SEEN = 3;
  
-@@ -401,6 +412,10 @@
+@@ -401,6 +413,10 @@
      bit [31:0] maps[2][512];
      bit map_written[2][512];
      bit [31:0] status;
@@ -44,19 +45,19 @@
      bit bist_running;
      int discard_next;
      cfg_change history[$];
-@@ -432,6 +447,11 @@
+@@ -432,6 +448,11 @@
        bist_running = 0;
        discard_next = 0;
        history.delete();
 +      foreach (late[d]) begin
 +        late[d] = 0;
 +        late_unsure[d] = 0;
-+        late_cleared[d] = -LATE_CLEAR_RACE;
++        late_cleared[d] = -LATE_CLEAR_SEEN;
 +      end
      endfunction
  
      function bit [31:0] reg_mask(int index);
-@@ -528,6 +548,7 @@
+@@ -528,6 +549,7 @@
        written_reg = -1;
        response = '0;
        last_probe = 0;
@@ -64,7 +65,7 @@
        if (!(opcode inside {8'h01, 8'h02}) || space > 8'h03) begin
          bump(14, t);
          return 0;
-@@ -542,6 +563,16 @@
+@@ -542,6 +564,16 @@
                  change(SPACE_REG, index, data & reg_mask(index), t);
                written_reg = index;
              end
@@ -81,7 +82,7 @@
            end
            8'h01: begin
              if (table_index(index))
-@@ -557,8 +588,11 @@
+@@ -557,8 +589,11 @@
        value = 0;
        case (space)
          8'h00: begin
@@ -94,7 +95,7 @@
            else if (index == 15)
              value = 32'(REVISION);
            else if (index == 16)
-@@ -643,6 +677,7 @@
+@@ -643,6 +678,7 @@
      bit local_slot;
      int local_views;
      int entry;
@@ -102,7 +103,7 @@
    endclass
  
    class local_item;
-@@ -650,6 +685,7 @@
+@@ -650,6 +686,7 @@
      longint t;
      bit response;
      bit probe;
@@ -110,16 +111,18 @@
      msg_t alternative;
      int index;
    endclass
-@@ -864,6 +900,8 @@
+@@ -864,6 +901,10 @@
      longint up_boundary_cycles[$];
      longint sync_boundary_cycles[$];
      int ctrl_count;
 +    longint lateness_hi[2];
++    longint entry_left[2][512];
++    longint late_met[2];
 +    longint lateness_lo[2];
  
      function new(bit [12:0] node);
        cfg = new;
-@@ -935,6 +973,8 @@
+@@ -935,6 +976,8 @@
        cfg.status[9] = dn_rx.in_frame;
        cfg.status[12:10] = dn_rx.found_comma ? dn_rx.lane[2:0] : 3'd0;
        cfg.status[16] = sync_fly.in_frame;
@@ -128,7 +131,7 @@
        cfg.status[24] = cfg.bist_running;
      endfunction
  
-@@ -983,6 +1023,11 @@
+@@ -983,6 +1026,11 @@
              li.index = cfg.last_probe_index;
              li.alternative = response;
              li.alternative[95:64] = 32'h0;
@@ -140,7 +143,7 @@
              responses.push_back(li);
            end
            if (written inside {2, 3, 5})
-@@ -1094,9 +1139,13 @@
+@@ -1094,9 +1142,13 @@
        real age;
        int safe;
        int result;
@@ -155,7 +158,7 @@
          return 0;
        r = rx.msgs[s];
        if (!r.in_frame || r.kind != KIND_FORWARD || r.dropped)
-@@ -1146,11 +1195,62 @@
+@@ -1146,11 +1198,67 @@
          if (result != 3)
            result = 2;
        end
@@ -208,18 +211,35 @@
 +      end
 +    endfunction
 +
-+    // STATUS late bit of a late read; one close to a STATUS write may be cleared by it
++    // STATUS late bit of a late read, unless a STATUS write after the read cleared it
 +    function void note_late(int dir, longint c, bit sure);
-+      if (sure && c >= cfg.late_cleared[dir] + LATE_CLEAR_RACE)
-+        cfg.late[dir] = 1;
-+      else
++      if (c < cfg.late_cleared[dir] + LATE_CLEAR_SEEN)
++        return;
++      if (!sure) begin
 +        cfg.late_unsure[dir] = 1;
++        return;
++      end
++      cfg.late[dir] = 1;
++      if (c == cfg.late_cleared[dir] + LATE_CLEAR_SEEN)
++        late_met[dir] = c;
 +    endfunction
 +
      function slot_prediction predict(int dir, tx_frame f, int j, longint c);
        slot_prediction p;
        longint views[2];
-@@ -1200,7 +1300,13 @@
+@@ -1189,8 +1297,10 @@
+         else
+           adv = len / 2;
+         p.entry = j % len;
+-        if (v == 1)
++        if (v == 1) begin
+           note_map_race(dir, p.entry, c);
++          entry_left[dir][p.entry] = c;
++        end
+         for (int seen = 0; seen < 2; seen++) begin
+           entry = cfg.value_at(dir == 0 ? SPACE_DL_MAP : SPACE_UL_MAP, j % len, c - MAP_SEEN + seen * MAP_WAIT);
+           case (entry[31:30])
+@@ -1200,7 +1310,13 @@
                end else begin
                  rx_msg r;
                  int found;

@@ -74,7 +74,7 @@
    endtask
  
    task automatic power_on();
-@@ -1960,6 +1971,198 @@
+@@ -1960,6 +1971,276 @@
      spread_all = 1;
    endtask
  
@@ -242,6 +242,81 @@
 +                                 dl_check.latency.all_lo, dl_check.latency.all_hi, dl_check.latency.count, dl_delays[last]));
 +  endtask
 +
++  // A STATUS write in the cycle of a late read leaves the read's bit set. One map entry per period is swapped with
++  // the entry lag slots before it, so that it alone reads past the guard, and the write is timed to its read. The
++  // entry is picked so that some upstream message executes its write in that cycle.
++  task automatic late_write_met(bit dir, int lag);
++    int period;
++    int len;
++    longint exec_lag;
++    longint arrival;
++    longint left;
++    bit reached[80];
++    int picked;
++    int waited;
++    bit [31:0] map[$];
++    period = 2 * 80;
++    len = 2 * GROUP_MSGS;
++    map = dir == 0 ? dl_map : ul_map;
++    if (setup.up_rate || setup.dn_rate || map.size() != len)
++      bench_log::error("bench: late_write_met needs 6.144 Gbps links and maps of two groups");
++
++    // cycles from the arrival of a message to the execution of its write
++    wait_sent();
++    `WAIT_UNTIL(up_gen.pos > 0, 400, "the upstream generator")
++    arrival = up_traffic_arrival();
++    send(wr(8'h00, 16'd11, 32'h0006_0000));
++    wait_sent();
++    exec_lag = model.cfg.late_cleared[dir] - arrival;
++
++    // execution cycles that upstream messages can reach, within a group
++    for (int i = 0; i < 100; i++) begin
++      @(tick_done);
++      if (up_gen.pos > 0)
++        reached[modulo(up_traffic_arrival() + exec_lag, 80)] = 1;
++    end
++    picked = -1;
++    for (int e = len - 1; e >= lag && picked < 0; e--) begin
++      left = model.entry_left[dir][e];
++      if (map[e][31:30] == 2'b01 && map[e - lag][31:30] == 2'b01 && left > 0 &&
++          reached[modulo(left - LATE_CLEAR_SEEN, 80)])
++        picked = e;
++    end
++    if (picked < 0) begin
++      bench_log::error($sformatf("bench: no %s map entry whose read meets an upstream write", dir == 0 ? "dn_tx" : "up_tx"));
++      return;
++    end
++
++    // the picked entry reads lag slots further back
++    send(wr(dir == 0 ? 8'h02 : 8'h03, 16'(picked), {map[picked][31:16], 16'(picked - lag)}));
++    send(wr(dir == 0 ? 8'h02 : 8'h03, 16'(picked - lag), {map[picked - lag][31:16], 16'(picked)}));
++    wait_sent();
++    wait_cycles(2 * period);
++
++    // the write executes in the cycle of the entry's read, and the read back comes before the next one
++    left = model.entry_left[dir][picked];
++    waited = 0;
++    while (waited < 2 * period && !(up_gen.pos > 0 && up_traffic.inject.size() == 0 &&
++                                    modulo(up_traffic_arrival() + exec_lag + LATE_CLEAR_SEEN - left, period) == 0)) begin
++      @(tick_done);
++      waited++;
++    end
++    send(wr(8'h00, 16'd11, 32'h0006_0000));
++    send_read(8'h00, 16'd11);
++    wait_sent();
++    bench_log::note($sformatf("STATUS write in the cycle of the late read of %s map entry %0d: late bit %0d",
++                              dir == 0 ? "dn_tx" : "up_tx", picked, model.cfg.late[dir]));
++    if (model.late_met[dir] != model.cfg.late_cleared[dir] + LATE_CLEAR_SEEN)
++      bench_log::error($sformatf("bench: the STATUS write of cycle %0d missed the late read of %s map entry %0d",
++                                 model.cfg.late_cleared[dir], dir == 0 ? "dn_tx" : "up_tx", picked));
++
++    // maps as before
++    send(wr(dir == 0 ? 8'h02 : 8'h03, 16'(picked), map[picked]));
++    send(wr(dir == 0 ? 8'h02 : 8'h03, 16'(picked - lag), map[picked - lag]));
++    wait_sent();
++    wait_cycles(period);
++  endtask
++
 +  task automatic test_late_read();
 +    int depth;
 +    int frame;
@@ -250,6 +325,9 @@
 +    // the second and third points lie in the windows where the released RTL sent torn messages, a cycle or two wide
 +    late_rates(0, 0, 0, '{depth + 24, depth, depth, depth - 2, depth - 6, GUARD_SLOTS - 4},
 +               '{depth + 24, depth, depth, depth - 2, depth - 6, GUARD_SLOTS - 4}, 1, '{0, 1, 0}, '{0, 2, 1});
++    late_write_met(0, 12);
++    late_write_met(1, 12);
++    check_late_bits(0, 0, "maps restored");
 +
 +    // reads of messages that have not come, while the downstream link is stopped
 +    frame = model.frame_cycles();
@@ -273,7 +351,7 @@
    // The cut slot and slot 0 of the new frame read one buffer slice in consecutive cycles. Each cut is placed so that
    // two downstream messages write that slice one cycle before the first read and during the second, and the later
    // write must wait in the pre-stage. Latencies of 60 cycles and more keep every forwarded slot checked in full.
-@@ -2059,6 +2262,18 @@
+@@ -2059,6 +2340,18 @@
    endtask
  
    task automatic finish();
@@ -292,7 +370,7 @@
      int spread;
      latency_stats figure;
      // a run with a tail at the largest delay takes its figures from before the tail
-@@ -2102,17 +2317,10 @@
+@@ -2102,17 +2395,10 @@
        if (model.map_race[dir].sum() > 0)
          bench_log::note($sformatf("%s slots of a rewritten map entry, by cycles after the write:%s", dir == 0 ? "dn_tx" : "up_tx",
                                    model.race_counts(model.map_race[dir], MAP_SEEN - MAP_WAIT - 4)));
@@ -312,7 +390,7 @@
      cyc = 0;
      core_edges = 0;
      dn_edges = 0;
-@@ -2149,11 +2357,10 @@
+@@ -2149,11 +2435,10 @@
      print_latency = 0;
      print_spread = 0;
      spread_all = 0;
@@ -327,7 +405,7 @@
      dice::seed(seed);
      bench_log::test = test;
      model = new(NODE);
-@@ -2190,7 +2397,9 @@
+@@ -2190,7 +2475,9 @@
      loc_out_ready = 0;
      up_rx_valid = 0;
      dn_rx_valid = 0;
@@ -338,7 +416,7 @@
      case (test)
        "workload": test_workload();
        "latency": test_latency(0);
-@@ -2204,8 +2413,38 @@
+@@ -2204,8 +2491,38 @@
        "kflip": test_kflip();
        "bist": test_bist();
        "downstream_stop": test_downstream_stop();
