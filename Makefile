@@ -13,6 +13,7 @@ include flow/eco_late.mk
 include tests/tests.mk
 include tests/revision_mutants.mk
 include tests/mutant27.mk
+include tests/late_read.mk
 
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff$(BLOCK_SUFFIX)
