@@ -24,7 +24,7 @@
  
 +  // the guard of a slot counts a header that was at the receiver's pins this many cycles before the slot's first
 +  // word left (downlink, uplink), and may count one up to LATE_UNSURE cycles either side of that
-+  localparam int LATE_SEEN[2] = '{10, 13};
++  localparam int LATE_SEEN[2] = '{9, 13};
 +  localparam int LATE_UNSURE = 1;
 +
 +  // a late read sets its bit when its slot's first word leaves this many cycles or more after a STATUS write that

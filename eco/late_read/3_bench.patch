@@ -17,7 +17,15 @@
    "spec": "doc/interface.rst",
 --- a/tb/rp3mux_tb.sv
 +++ b/tb/rp3mux_tb.sv
-@@ -147,6 +147,7 @@
+@@ -1,3 +1,7 @@
++// the clocks need 1 ps steps, so the bench keeps its own time precision instead of taking that of the cell models
++// read before it
++`timescale 1ns/1ps
++
+ module rp3mux_tb;
+   import rp3mux_model::*;
+   import rp3mux_tb_pkg::*;
+@@ -147,6 +151,7 @@
  
    string test;
    int seed;
@@ -25,7 +33,7 @@
    real period_ns;
    real dn_period_ns;
    real first_edge;
-@@ -314,17 +315,27 @@
+@@ -314,21 +319,34 @@
      // dn_rx_clk runs 1 ps per period slower than clk (about 120 ppm at 122.88 MHz), so that the crossing sees every
      // phase; a smaller offset would vanish in the 1 ps rounding of the half periods
      dn_period_ns = period_ns + 0.001;
@@ -56,7 +64,14 @@
  
    always @(posedge clk) begin
      if (cyc == 0)
-@@ -653,7 +664,7 @@
+       first_edge = $realtime;
++    // the model times the downstream words by the nominal period
++    if (cyc == 1 && ($realtime - first_edge > period_ns + 0.0001 || $realtime - first_edge < period_ns - 0.0001))
++      bench_log::error($sformatf("bench: clock period %.4f ns, not the %.4f ns of +period_ns", $realtime - first_edge, period_ns));
+     cyc = cyc + 1;
+     core_edges = rst_n === 1'b1 ? core_edges + 1 : 0;
+   end
+@@ -653,7 +671,7 @@
    endtask
  
    // frame both links, then place frm_sync so that up_tx starts ul_latency cycles after a downstream boundary
@@ -65,7 +80,7 @@
      real boundary;
      real first;
      int frame;
-@@ -676,7 +687,7 @@
+@@ -676,7 +694,7 @@
      // the maps go valid only once both transmitters run on their frame events, so that no slot is read early
      send(wr(8'h00, 16'd8, 32'd3));
      wait_sent();
@@ -74,7 +89,7 @@
    endtask
  
    task automatic power_on();
-@@ -1960,6 +1971,276 @@
+@@ -1960,6 +1978,276 @@
      spread_all = 1;
    endtask
  
@@ -351,7 +366,7 @@
    // The cut slot and slot 0 of the new frame read one buffer slice in consecutive cycles. Each cut is placed so that
    // two downstream messages write that slice one cycle before the first read and during the second, and the later
    // write must wait in the pre-stage. Latencies of 60 cycles and more keep every forwarded slot checked in full.
-@@ -2059,6 +2340,18 @@
+@@ -2059,6 +2347,18 @@
    endtask
  
    task automatic finish();
@@ -370,7 +385,7 @@
      int spread;
      latency_stats figure;
      // a run with a tail at the largest delay takes its figures from before the tail
-@@ -2102,17 +2395,10 @@
+@@ -2102,17 +2402,10 @@
        if (model.map_race[dir].sum() > 0)
          bench_log::note($sformatf("%s slots of a rewritten map entry, by cycles after the write:%s", dir == 0 ? "dn_tx" : "up_tx",
                                    model.race_counts(model.map_race[dir], MAP_SEEN - MAP_WAIT - 4)));
@@ -390,7 +405,7 @@
      cyc = 0;
      core_edges = 0;
      dn_edges = 0;
-@@ -2149,11 +2435,10 @@
+@@ -2149,11 +2442,10 @@
      print_latency = 0;
      print_spread = 0;
      spread_all = 0;
@@ -405,7 +420,7 @@
      dice::seed(seed);
      bench_log::test = test;
      model = new(NODE);
-@@ -2190,7 +2475,9 @@
+@@ -2190,7 +2482,9 @@
      loc_out_ready = 0;
      up_rx_valid = 0;
      dn_rx_valid = 0;
@@ -416,7 +431,7 @@
      case (test)
        "workload": test_workload();
        "latency": test_latency(0);
-@@ -2204,8 +2491,38 @@
+@@ -2204,8 +2498,38 @@
        "kflip": test_kflip();
        "bist": test_bist();
        "downstream_stop": test_downstream_stop();
