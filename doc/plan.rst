@@ -525,3 +525,30 @@ slow, and at least 0.19 ns of hold on the macro inputs at fast (``A_DIN`` of the
 A two-cycle read is not used. It would add a cycle to the read side, and at 3.072 Gbps the latency is already at its
 bound of 16 cycles. It could only come in with the read issued a cycle earlier and the latency unchanged, and then as
 a multicycle path with a proof.
+
+Late-read guard
+---------------
+
+Releases 1.5 of rp3mux and 2.1 of rp3mux_deep add a guard against reads past the bound of their lateness
+(Interface specification, section Read lateness). It is an ECO on the released routed databases, with the RTL,
+model and bench change as patches in ``eco/late_read``, so that the frozen source still builds releases 1.4 and 2.0.
+
+The guard sits in ``fwd_buffer``, where the newest staged sequence number is at hand: the slice-0 stage register, or
+the pre-stage while that holds a write. At the read of slice 0, ``read_guard`` subtracts the expected number over
+all 39 bits and compares the distance with ``GUARD_SLOTS``. Its result is ORed into the data of ``read_cleared``,
+the register that already voids a cut message, so the decision reaches the output through the existing void path
+and nothing is added between the read data and its capture. The same result, taken with the slice-0 read enable,
+sets the sticky late bit of the direction in ``cfg_ctrl``. The bits sit on an ungated ``clk`` with reset from
+``rst_core_n``, because a gated leaf such as the register clock, which runs only on writes, would lose a set.
+
+The margin below the depth comes from the read order and the staging. Slice 2 is read at most 8 cycles after slice 0,
+and a slice staged in cycle c is written at the end of c + 1 at the earliest. At 6.144 Gbps at most three headers
+reach the staging in those 8 cycles, and the payload of a header not yet staged at the slice-0 read cannot be
+written before its slices are read, so the exact count needs a margin of 2 with 6.144 Gbps in and 3.072 Gbps out and
+1 otherwise. ``GUARD_SLOTS`` is the depth less 8: the earlier runs read at most 497 slots late (1,009 in rp3mux_deep),
+which leaves room for 14, and 8 keeps a few slots above the exact count.
+
+The change is first mapped onto the spare cells. A subtract-and-compare of 39 bits is some 250 cells per buffer,
+while a spare group holds eight and the groups near each buffer's staging are 100 to 300 um apart, so only the late
+flip-flops with their scan multiplexers and the revision tie cell come from spares, and the guard's cells are placed
+among the locked start cells (``make eco-late-spares`` gives the count).

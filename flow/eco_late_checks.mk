@@ -135,6 +135,6 @@ late-drc-density:
 
 # every check and its case, one after the other, so that no two equivalence jobs share the machine
 LATE_CHECK_TARGETS = late-layout-check late-layout-check-case late-equiv late-equiv-case late-equiv-gate-case \
-  late-scan-sim late-scan-sim-case late-rc-check late-rc-check-case late-fill-estimate
+  late-scan-sim late-scan-sim-case late-rc-check late-rc-check-case late-fill-estimate late-read-mutants late-read-case
 late-own-checks:
 	$(MAKE) --no-print-directory -k -j1 $(LATE_CHECK_TARGETS)

@@ -13,6 +13,12 @@ forwarding buffers of 1,024 messages per direction on six 1024x64 macros, so tha
 the read-only `FEATURES` register and the top's name, and without it the source is release 1.4 of rp3mux.
 rp3mux_deep is released as 2.0.
 
+Releases 1.5 of rp3mux and 2.1 of rp3mux_deep add the late-read guard as an ECO on the released routed databases: a
+read that comes later than the bound of its lateness (503 incoming slots, 1,015 in rp3mux_deep) leaves as the empty
+message and sets `STATUS` bit 17 or 18, where releases 1.4 and 2.0 could send a header with another message's
+payload. `REVISION` reads `16'h0105`. The change lives as patches in `eco/late_read` and a scripted stage on each
+released database (`make BLOCK=... eco-late-read`), at the levels `rp3mux_eco15` and `rp3mux_deep_eco21`.
+
 <img src="doc/layout.png" width="480" alt="rp3mux layout">
 
 rp3mux, release 1.4 (above); rp3mux_deep's layout (release 2.0) is `doc/layout_deep.png` and its grid
@@ -24,6 +30,8 @@ rp3mux, release 1.4 (above); rp3mux_deep's layout (release 2.0) is `doc/layout_d
 |---|---|---|
 | rp3mux | **signed off**, release 1.4 (commit 05593e9); main's source rebuilds its layout byte for byte, and `--release` passes on main with the bench of release 2.0 | run 019, layout of 955f62e; run 021 for the bench, the fill estimate and the `--release` run on main |
 | rp3mux_deep | **signed off, release 2.0** (release commit 910bf34, design commit 3a31d35); RTL frozen at c992711, the layout of run 020; metal-only round recorded on main | layout: run 020; sign-off with the die goal, bench, margins, fill and hand-off: run 021; metal-only round and `UL_DELAY` probe: run 022 |
+| rp3mux_eco15 (rp3mux 1.5) | **SIGNOFF PASS** on its recording run; not signed off as a whole, since two own checks are open (`signoff/pending`): the layer RC check at the guard's paths and one surviving fault of the guard | run 023 |
+| rp3mux_deep_eco21 (rp3mux_deep 2.1) | **SIGNOFF PASS** on its recording run; the same two own checks open; the new paths keep +0.034 ns at slow | run 023 |
 
 `make signoff` from a clean checkout of design commit 3a31d35 (86 minutes on 8 threads beside other runs, empty
 HOME) rebuilt rp3mux with release 1.4's DEF and rp3mux_deep with run 020's DEF, both byte for byte, and gave SIGNOFF
@@ -129,8 +137,8 @@ survivor 92 is argued by a port-level check in every bench run (run 002); surviv
 `make mutant12-equiv` (exit 0 in 227 s, run 019). The block's GDS holds no metal fill: the chip fills inside the
 outline; the timing estimate with fill (`make fill-estimate`) keeps every end positive on release 1.4's layout (run
 021). Fill on Activ was not tried. Just past the 512-slot bound of `UL_DELAY` (12 to 17 cycles beyond it, run 022)
-and of `DL_DELAY`, the block can send a header with another message's payload before late messages leave empty;
-the specification's bounds exclude it, and the integration notes give the figures.
+and of `DL_DELAY`, release 1.4 can send a header with another message's payload before late messages leave empty;
+release 1.5 drops every such read and flags it (run 023).
 
 Cell counts: the size table below counts every kit cell of the synthesized netlist but buffers, so it includes the
 tie cells; sign-off's `logic_cells` leaves out buffers and tie cells.
@@ -175,17 +183,41 @@ written, the same as run 020's) and the run with `--release` (31 checks, the rec
 compared). Every own check passed on its layout and failed on its bad input, and the 14 hand-off read-backs passed
 (run 021). `signoff/pending` holds nothing for it.
 
-Open: a `DL_DELAY` or `UL_DELAY` just past its bound can send a header with another message's payload for a few
-cycles before late messages leave empty (runs 020 and 022). The specification's bounds exclude it, and the
-integration notes give the figures and warn of it. The bench's memory faults are on for one self-test each, so a
+Open in release 2.0: a `DL_DELAY` or `UL_DELAY` just past its bound can send a header with another message's payload
+for a few cycles before late messages leave empty (runs 020 and 022); release 2.1 drops and flags every such read
+(run 023). The bench's memory faults are on for one self-test each, so a
 memory that fails in traffic is not modelled. The fill estimate covers the functional mode only; the block holds no
 fill and breaks the density rules as rp3mux's does, for the chip's fill. The metal-only round was recorded on the
 derivative in run 022 and is not released.
+
+## Releases 1.5 and 2.1: the late-read guard
+
+Both bounds of the delays are restated as a read lateness (Interface specification, section Read lateness), and a
+guard at the read of slice 0 drops every read past it. The change is a functional ECO on each released routed
+database: the guard's subtract-and-compare (247 cells per buffer) is far more than the spare groups near it hold (8
+cells each, 2 to 5 groups within 300 um), so its cells are placed among the locked start cells, while the two late
+flip-flops and their scan multiplexers are spare cells and bit 0 of `REVISION` moves to its spare tie cell. Figures
+come from run 023 (`runs/023_late_read_guard.rst`), on the layouts of commit 228e101.
+
+| Target | Required | rp3mux_eco15 | rp3mux_deep_eco21 | State |
+|---|---|---|---|---|
+| No torn message at any delay; late reads flagged | every message whole or empty; `STATUS` 17 and 18 set past the bound, clear within it, early reads set nothing, a clear after the frame start holds | bench `late_read` passes (0 torn); on the released RTL it sends 359 torn messages (`make late-read-case`) | passes (0 torn); 1,165 torn on release 2.0's RTL | closed at RTL and on both netlists (sign-off gatesim) |
+| Earlier runs unchanged | same output slot by slot | 167,609 slots identical apart from the 8 `REVISION` responses | bench 16 of 16 | closed |
+| Function of the layout | the ECO netlist equal to the patched RTL from reset | `make late-equiv` exit 0 (cases: one gate changed exit 1; the released netlist exit 2 naming both `read_cleared` inputs) | the same | closed |
+| Sign-off | SIGNOFF PASS, `--record` and `--release` | `--record`: SIGNOFF PASS, 30 checks, `[frozen]` 7 of 7 (0 moved, 0 resized), goals 13 of 13 | `--record`: SIGNOFF PASS | see the status table |
+| Timing against the release | the release's margins, or the loss stated | new paths +0.571 ns at slow (`u_cfg.ul_late`; release 1.4: +1.053 ns), recovery +0.570 ns, hold +0.078 ns at fast | new paths +0.034 ns at slow (`u_cfg.ul_late`; release 2.0: +0.570 ns), recovery +0.322 ns, hold +0.047 ns | met; rp3mux_deep's new paths are its thinnest ends |
+| Power, IR | recorded | 43.68 mW (1.4: 43.57); VDD 0.058%, VSS 0.091% | 47.74 mW (2.0: 47.58); VDD 0.070%, VSS 0.066% | recorded |
+| Scan | full scan, the new flip-flops in `clk` chains | chains 2 and 5 at 1,269, `make late-scan-sim` 0 wrong | chains 2 and 4 at 1,272, 0 wrong | closed |
+| Layout check of the ECO | used spares held to their new connections, with a case | `make late-layout-check` passes, its case fails | passes, case fails | closed |
+| Layer RC | within 10% and 0.2 ns | -5.0%, 4 ends beyond 0.2 ns (worst +0.535 ns, the guard's paths) | -4.9%, 2 ends (worst -0.597 ns) | **open** (`signoff/pending`) |
+| Faults of the new logic | each caught by the bench | 5 of 6 caught by `late_read` (`make late-read-mutants`); the guard that ignores the pre-stage survives | the same | **open** (`signoff/pending`) |
+| Timing with fill | every end positive | setup +0.483 ns, recovery +0.427 ns at slow, hold +0.089 ns at fast | see run 023 | met (estimate) |
 
 ## Releases
 
 | Release | Release commit | Design commit | Layout | Rebuild |
 |---|---|---|---|---|
+| 2.1 (rp3mux_deep) and 1.5 | see the status table | 228e101 (layouts) | run 023: the ECO on the routed databases of releases 2.0 and 1.4 | `make signoff` on main (each block's release layout, then its late-read level) |
 | 2.0 (rp3mux_deep) | 910bf34 | 3a31d35 | run 020, signed off in run 021 | `git checkout 910bf34 && make signoff` (both blocks; rp3mux at release 1.4's layout with its metal-only round) |
 | 1.4 | 05593e9 | 955f62e | run 019: a new layout from main's RTL, release 1.1's floorplan | `git checkout 05593e9 && make signoff` (the metal-only round to `16'h0105` included) |
 | 1.3 | 0b56b60 | 605f25b | run 017: release 1.1's routed database and the ECO (`make eco`) | `git checkout 0b56b60 && make signoff`; `make metal-round` for the metal-only round |
@@ -196,8 +228,9 @@ derivative in run 022 and is not released.
 The repository carries no tags: each release is named by its commits. A release commit adds only documents, run
 records, pictures and recorded figures to its design commit. `make signoff` on a release commit rebuilds every
 layout of that release from the committed files into an empty build folder and gives the same DEF. Main's `make
-signoff` builds and signs off rp3mux (release 1.4's layout, byte for byte) and then rp3mux_deep, each with its
-metal-only round; releases 1.4, 1.3,
+signoff` builds and signs off rp3mux (release 1.4's layout, byte for byte) and then rp3mux_deep, each followed by
+its late-read level (releases 1.5 and 2.1); the REVISION-only metal rounds stay reachable as `make metal-round`;
+releases 1.4, 1.3,
 1.2 and 1.1 also rebuild from their own commits.
 
 Release 1.4's hand-off views come from its routed database (`make handoff`, in `build/handoff`: GDS, LEF,
@@ -232,7 +265,7 @@ rp3mux_deep's first synthesis at 48 entries gave 28,488 cells (26,650 without bu
 |---|---|
 | `rtl/` | SystemVerilog RTL of both blocks, one module per file; top `rp3mux`, or `rp3mux_deep` with the define `RP3MUX_DEEP` |
 | `designs/` | the derivative's design description (`rp3mux_deep.json`; rp3mux's is `design.json`) |
-| `eco/` | the value patch of the metal-only round (`metal_1_5`: `REVISION` to `16'h0105`) |
+| `eco/` | the patches of the late-read guard (`late_read`: RTL, model and bench) and the value patch of the REVISION-only metal round (`metal_1_5`) |
 | `model/`, `tb/` | reference model and the self-checking testbench (twelve runs), both taking the top's name and the depth from the define; the macro models through which the bench makes a memory bit fail (`tb/sram_models`, `tb/mem_fault.sv`) |
 | `tests/` | own checks: scan shift, four-state reset check, throughput at 16 and 48 table entries, faults of `REVISION`, the mutant copies of the mutant proofs, the proof of mutant 27, the patches that give back releases 1.3's and 1.4's RTL, the self-test faults that sign-off plants (`tests/faults`), and the failing cases |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own SDC |
