@@ -68,7 +68,10 @@ LATE_STAGE_INPUTS = $(FINAL_DB) $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/
 # the repair's setup margin on the stage's estimates. At 0.5 ns the new paths of rp3mux_deep kept +0.23 ns on the
 # extraction of sign-off's settings, where the global-route estimate read 0.28 ns more.
 LATE_SETUP_MARGIN = 1.0
-LATE_SETTINGS = LATE_SETUP_MARGIN=$(LATE_SETUP_MARGIN) LATE_BITS=$(LATE_BUILD)/bits.txt LATE_REGISTERS=$(LATE_BUILD)/registers.txt LATE_LOGIC=$(LATE_LOGIC) \
+# the least setup slack of the new registers on extracted wires, below which the stage repairs once more after
+# routing; the chip's fill took 0.31 ns from the guard's path on rp3mux_deep
+LATE_ROUTED_MARGIN = 0.4
+LATE_SETTINGS = LATE_SETUP_MARGIN=$(LATE_SETUP_MARGIN) LATE_ROUTED_MARGIN=$(LATE_ROUTED_MARGIN) LATE_RC_SCALE=$(RC_SLOW_SCALE) LATE_BITS=$(LATE_BUILD)/bits.txt LATE_REGISTERS=$(LATE_BUILD)/registers.txt LATE_LOGIC=$(LATE_LOGIC) \
   LATE_GUARD_NETLIST=$(GUARD_NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) REVISION_TIES='$(REVISION_TIES)' SCAN_CHAIN_LIST=$(LAYOUT_REPORTS)/scan_chains.txt \
   SCAN_CHAIN_MEMBERS=$(LAYOUT_RESULTS)/scan_chains.tsv
 

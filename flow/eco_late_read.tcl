@@ -159,6 +159,18 @@ proc extracted_parasitics {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+
+  # sign-off's slow corner scales all of the extracted capacitance
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::env(LATE_RC_SCALE) PF" text]} {
+    utl::error FLW 857 "$spef gives no capacitance unit of 1 PF"
+  }
+  set channel [open $spef w]
+  puts -nonewline $channel $text
+  close $channel
+  unset text
   read_spef $spef
   file delete $spef
 }
@@ -679,6 +691,61 @@ proc worst_through {side corner pins} {
     }
   }
   return $worst
+}
+
+# The new registers' data ends, on the extraction that sign-off makes. Where one keeps less than the routed margin,
+# the new cells are repaired again on those wires and their nets routed again: on rp3mux_deep the guard's path to
+# u_cfg.ul_late kept +0.034 ns at slow after the repair on global routes, and -0.28 ns with the chip's fill.
+proc new_ends_worst {} {
+  global flop_cells
+  set ends {}
+  foreach name {u_dl_buf.read_cleared u_ul_buf.read_cleared} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match "$name\$*" [$inst getName]]} { lappend ends [sta::find_pin [$inst getName]/D] }
+    }
+  }
+  foreach inst $flop_cells {
+    if {[$inst findITerm D] ne "NULL"} { lappend ends [sta::find_pin [$inst getName]/D] }
+  }
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -corner slow -to $ends -group_path_count [llength $ends] \
+      -endpoint_path_count 1] {
+    set slack [expr {[$path slack] * 1e9}]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 855 "no timed path ends at the new registers"
+  }
+  return $worst
+}
+extracted_parasitics
+set routed_worst [new_ends_worst]
+puts $figures [format "new registers' data at slow on extracted wires: %.3f ns" $routed_worst]
+if {$routed_worst < $::env(LATE_ROUTED_MARGIN)} {
+  global_route -start_incremental
+  set kept [hold_start]
+  lock_start 1
+  repair_timing -setup -setup_margin $::env(LATE_ROUTED_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_remap \
+    -skip_cell_moves -skip_placing_again -skip_last_gasp
+  foreach entry $kept {
+    lassign $entry find name hold
+    set object [$block $find $name]
+    if {$object ne "NULL"} { $object setDoNotTouch $hold }
+  }
+  detailed_placement
+  lock_start 0
+  start_changes "setup repair on extracted wires"
+  global_connect
+  touch_new_nets
+  destroy_touched_wires
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  set antennas [check_antennas]
+  if {$antennas} {
+    utl::error FLW 856 "$antennas antenna violations after the repair on extracted wires"
+  }
+  extracted_parasitics
+  puts $figures [format "after the repair on extracted wires: %.3f ns" [new_ends_worst]]
 }
 
 extracted_parasitics
