@@ -951,7 +951,24 @@ stage of its own:
 ``REVISION`` to ``16'h0105``. Only bit 0 changes, and its loads move from its own ``sg13g2_tielo`` to
 ``spare_revision_0``, a ``sg13g2_tiehi``. The round is signed off with ``signoff/rp3mux_metal15.toml``, and its
 figures are in run 019. The round tries the procedure on this release and is not a release: the chip receives
-release 1.4. The same round runs on rp3mux_deep (section rp3mux_deep), and ``make signoff`` runs both.
+release 1.4. The same round runs on rp3mux_deep (section rp3mux_deep), and ``make metal-round`` runs either.
+
+Release 1.5, the late-read guard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is release 1.4's routed database with the late-read guard (``make eco-late-read``, level
+``rp3mux_eco15``). The guard's subtract-and-compare is far more than the spare groups near each buffer hold, so its
+cells (651 in rp3mux, 723 in rp3mux_deep) are placed among the locked start cells, and fill is taken out under them
+and given back in the gaps. No start cell moved or changed its size, and the ports, pins, outline and clock tree of
+the release are kept. Spare cells carry the rest: the two late flip-flops are the spare ``dfrbpq_1`` cells of two
+groups, with the ``mux2_1`` of the same group as scan multiplexer, each clocked from an ungated ``clk`` leaf (seven
+sinks at most) and reset from ``rst_core_n``, and ``REVISION`` bit 0 moves to ``spare_revision_0`` as in the round
+above. Two ``clk`` scan chains are one flip-flop longer (chains 2 and 5 at 1,269 in rp3mux, chains 2 and 4 at 1,272 in
+rp3mux_deep), and the ATPG of the chip must take the new chain lengths and the new logic from the ECO's netlist.
+Each spare group that lent a cell has its other cells left, 49 of 51 flip-flops and multiplexers remain, and every
+other spare is tied as before. The figures are in run 023, and ``make signoff`` builds the level after each release.
+The GDS and netlist for the chip are the level's (``build/flow/orfs/results/ihp-sg13g2/rp3mux/eco15/``); the other
+hand-off views were not written again for it.
 
 Metal fill
 ----------

@@ -98,7 +98,31 @@ its data gate, with that group's ``mux2_1`` as its scan multiplexer. The first r
 response registers, 1.2 mm from the guards, and missed by 0.6 ns on rp3mux_deep. With the bits beside the guards and
 the guard synthesized for 1.9 ns (it had taken 9.7 ns placed), the new cells are repaired for setup on the global
 routes, the start cells held, with a margin of 1.0 ns. A repair that may move cells moved 20 start cells by one site
-and was stopped by the stage's check; the repair now moves no cell and leaves the clock tree alone.
+and was stopped by the stage's check; the repair now moves no cell and leaves the clock tree alone. After routing,
+the stage times the new registers' data ends on extraction scaled as sign-off scales it, and below 0.4 ns it
+repairs the new cells once more on those wires. rp3mux keeps +0.547 ns there and is not repaired again (its DEF
+stayed byte for byte, sha256 ``983c5667...``); on rp3mux_deep the guard's path to ``u_cfg.ul_late`` went from
++0.019 to +0.131 ns in the stage's timing.
+
+.. list-table:: rp3mux_deep's guard path to ``u_cfg.ul_late`` at slow, sign-off's extraction (``make late-fill-estimate``)
+   :header-rows: 1
+
+   * - Attempt
+     - Without fill
+     - With fill
+   * - repair on global routes, margin 0.5 ns
+     - +0.034 ns
+     - not run
+   * - the same, margin 1.0 ns
+     - +0.034 ns
+     - -0.279 ns
+   * - then a repair on extracted wires (the layout signed off)
+     - +0.109 ns
+     - -0.078 ns
+
+The path starts at ``u_ul_buf.pre_valid[0]``, whose 39 multiplexer selects take 0.9 ns of buffers, and crosses
+the guard's ten levels, whose cells spread along the busy band around the uplink buffer (wires of 0.05 to 0.1 pF on
+drive-1 cells). Fill costs it 0.19 ns, so the estimate with the chip's fill misses by 0.078 ns, which stays open.
 
 .. list-table:: The patch
    :header-rows: 1
@@ -157,10 +181,13 @@ Proof and own checks
      - 8 chains, 0 wrong; case fails on chains 2 and 4
    * - ``make late-rc-check``
      - **fails**: -5.0% capacitance, 4 ends beyond 0.2 ns, worst +0.535 ns (``u_ul_buf.read_cleared``)
-     - **fails**: -4.9%, 2 ends beyond 0.2 ns, worst -0.597 ns (``u_cfg.ul_late``)
-   * - ``make late-fill-estimate``: setup / recovery at slow, hold at fast, without and with fill
+     - **fails**: -5.1%, 2 ends beyond 0.2 ns, worst +0.374 ns (``u_cfg.dl_late``)
+   * - ``make late-fill-estimate``: setup and recovery at slow, hold at fast, without / with fill
      - +0.572 / +0.483, +0.570 / +0.427, +0.078 / +0.089 ns
-     - see below
+     - +0.109 / **-0.078**, +0.333 / +0.156, +0.048 / +0.051 ns
+   * - ``make late-drc-extra``: the kit's extra rules on the GDS
+     - 0 violations (41 minutes)
+     - see the README
 
 Only the guard's own paths differ from extraction by more than 0.2 ns: their nets were routed again around the
 buffers' busy bands, which the layer fit of the release did not see. Stage margins do not apply to a patch, since no
@@ -185,11 +212,11 @@ configurations, ``signoff run signoff/rp3mux_eco15.toml --record`` gave::
      - rp3mux_eco15
      - Release 2.0
      - rp3mux_deep_eco21
-   * - Worst new path, setup at slow (extraction of the rc-check)
-     - 
-     - +0.571 ns, ``u_cfg.ul_late``
-     - 
-     - +0.034 ns, ``u_cfg.ul_late``
+   * - Worst flip-flop setup at slow, sign-off's extraction (``late-fill-estimate``)
+     - +1.053 ns
+     - +0.572 ns, ``u_cfg.ul_late`` (new path)
+     - +0.570 ns
+     - +0.109 ns, ``u_cfg.ul_late`` (new path)
    * - Recovery at slow
      - +0.570 ns
      - +0.570 ns
@@ -229,6 +256,7 @@ configurations, ``signoff run signoff/rp3mux_eco15.toml --record`` gave::
 What failed or was not checked
 ------------------------------
 
-``late-rc-check`` fails on both levels at the guard's paths. The four-state simulator's ``late_read`` fails on the
-unmutated patched RTL in one mixed-rate scenario, so ``make late-read-mutants`` fails as a whole, and the pre-stage
-fault survives. The new paths of rp3mux_deep keep +0.034 ns at slow against the release's +0.570 ns read capture.
+``late-rc-check`` fails on both levels at the guard's paths. On rp3mux_deep the estimate with the chip's fill misses
+setup by 0.078 ns on the guard's path. ``make late-read-mutants`` fails on the surviving pre-stage fault. The new
+paths of rp3mux_deep keep +0.109 ns at slow against the release's +0.570 ns read capture. ``make signoff`` from a
+clean clone was not run for these levels in this run. Each stays in ``signoff/pending``.

@@ -369,3 +369,23 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 944,399 and 955,276
      - ``022_uplink_bound_and_deep_metal.rst``
+   * - 023 (rp3mux_eco15)
+     - b622504
+     - ECO on release 1.4's routed database: SIGNOFF PASS with ``--record`` and ``--release``
+     - +0.547 (new paths; release 1.4's ends unchanged)
+     - 0
+     - +0.078 (fast)
+     - incremental; detailed routing clean
+     - 0
+     - 951,306
+     - ``023_late_read_guard.rst``
+   * - 023 (rp3mux_deep_eco21)
+     - b622504
+     - ECO on release 2.0's routed database: SIGNOFF PASS with ``--record`` and ``--release``
+     - +0.131 (new paths)
+     - 0
+     - +0.047 (fast)
+     - incremental; detailed routing clean
+     - 0
+     - 962,810
+     - ``023_late_read_guard.rst``
