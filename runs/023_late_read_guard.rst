@@ -198,11 +198,25 @@ Sign-off
 
 ``signoff run signoff/rp3mux_deep_eco21.toml`` (the first run of either level) failed ``[frozen]`` on its except
 list alone: fill cells are not counted as changes, and ``FILLER_*`` matched none. With that name taken out of both
-configurations, ``signoff run signoff/rp3mux_eco15.toml --record`` gave::
+configurations, ``signoff run signoff/rp3mux_eco15.toml --record`` (16 minutes) gave::
 
     PASS  frozen       7 of 7 items passed
     PASS  goals        13 of 13 items passed
     SIGNOFF PASS rp3mux_eco15: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and, on rp3mux_deep's layout after its repair on extracted wires, ``signoff run signoff/rp3mux_deep_eco21.toml
+--record`` (15 minutes)::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 2 changes
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  bench        16 of 16 items passed
+    SIGNOFF PASS rp3mux_deep_eco21: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Both recording runs used the final patches (commit 05e90bb) and wrote their figures to ``runs/signoff.csv``. The
+goals were derived from the stage's figures before the first run of either level and were not changed; rp3mux_deep's
+layout changed after that first run (the repair on extracted wires) and stays within them. The bench's 12 runs took
+36.4 s of the 40 s allowed on rp3mux_deep, with other runs beside it.
 
 .. list-table:: Against the releases (sign-off, slow for setup and recovery, fast for hold, typical for power)
    :header-rows: 1
@@ -221,12 +235,12 @@ configurations, ``signoff run signoff/rp3mux_eco15.toml --record`` gave::
      - +0.570 ns
      - +0.570 ns
      - +0.346 ns
-     - +0.322 ns
+     - +0.333 ns
    * - Hold at fast
      - +0.078 ns
      - +0.078 ns
      - +0.048 ns
-     - +0.047 ns
+     - +0.048 ns
    * - Slew, capacitance, fanout
      - 0 over
      - 0 over
@@ -236,7 +250,7 @@ configurations, ``signoff run signoff/rp3mux_eco15.toml --record`` gave::
      - 43.57 mW
      - 43.68 mW
      - 47.58 mW
-     - 47.74 mW
+     - 47.73 mW
    * - IR drop VDD / VSS
      - 0.058 / 0.091%
      - 0.058 / 0.091%
@@ -246,7 +260,7 @@ configurations, ``signoff run signoff/rp3mux_eco15.toml --record`` gave::
      - 
      - 654 / 3 / 0 / 0, 1,140
      - 
-     - 726 / 3 / 0 / 0, 1,394
+     - 726 / 3 / 0 / 0, 1,436
    * - Mutants
      - 26 of 30, 19 of 20
      - 27 of 30, 19 of 20

@@ -372,7 +372,7 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
    * - 023 (rp3mux_eco15)
      - b622504
      - ECO on release 1.4's routed database: SIGNOFF PASS with ``--record`` and ``--release``
-     - +0.547 (new paths; release 1.4's ends unchanged)
+     - +0.572 (new paths, sign-off extraction)
      - 0
      - +0.078 (fast)
      - incremental; detailed routing clean
@@ -382,10 +382,10 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
    * - 023 (rp3mux_deep_eco21)
      - b622504
      - ECO on release 2.0's routed database: SIGNOFF PASS with ``--record`` and ``--release``
-     - +0.131 (new paths)
+     - +0.109 (new paths, sign-off extraction)
      - 0
      - +0.047 (fast)
      - incremental; detailed routing clean
      - 0
-     - 962,810
+     - 962,927
      - ``023_late_read_guard.rst``

@@ -31,7 +31,7 @@ rp3mux, release 1.4 (above); rp3mux_deep's layout (release 2.0) is `doc/layout_d
 | rp3mux | **signed off**, release 1.4 (commit 05593e9); main's source rebuilds its layout byte for byte, and `--release` passes on main with the bench of release 2.0 | run 019, layout of 955f62e; run 021 for the bench, the fill estimate and the `--release` run on main |
 | rp3mux_deep | **signed off, release 2.0** (release commit 910bf34, design commit 3a31d35); RTL frozen at c992711, the layout of run 020; metal-only round recorded on main | layout: run 020; sign-off with the die goal, bench, margins, fill and hand-off: run 021; metal-only round and `UL_DELAY` probe: run 022 |
 | rp3mux_eco15 (rp3mux 1.5) | **SIGNOFF PASS** on its recording run; not signed off as a whole, since two own checks are open (`signoff/pending`): the layer RC check at the guard's paths and one surviving fault of the guard | run 023 |
-| rp3mux_deep_eco21 (rp3mux_deep 2.1) | **SIGNOFF PASS** on its recording run; the same two own checks open; the new paths keep +0.034 ns at slow | run 023 |
+| rp3mux_deep_eco21 (rp3mux_deep 2.1) | **SIGNOFF PASS** on its recording run; not signed off as a whole: the same two own checks open, and with the chip's fill the estimate misses setup by 0.078 ns on the guard's path (`signoff/pending`) | run 023 |
 
 `make signoff` from a clean checkout of design commit 3a31d35 (86 minutes on 8 threads beside other runs, empty
 HOME) rebuilt rp3mux with release 1.4's DEF and rp3mux_deep with run 020's DEF, both byte for byte, and gave SIGNOFF
@@ -197,27 +197,28 @@ guard at the read of slice 0 drops every read past it. The change is a functiona
 database: the guard's subtract-and-compare (247 cells per buffer) is far more than the spare groups near it hold (8
 cells each, 2 to 5 groups within 300 um), so its cells are placed among the locked start cells, while the two late
 flip-flops and their scan multiplexers are spare cells and bit 0 of `REVISION` moves to its spare tie cell. Figures
-come from run 023 (`runs/023_late_read_guard.rst`), on the layouts of commit 228e101.
+come from run 023 (`runs/023_late_read_guard.rst`), on the layouts that commit b622504 builds (patches of 05e90bb).
 
 | Target | Required | rp3mux_eco15 | rp3mux_deep_eco21 | State |
 |---|---|---|---|---|
 | No torn message at any delay; late reads flagged | every message whole or empty; `STATUS` 17 and 18 set past the bound, clear within it, early reads set nothing, a clear after the frame start holds | bench `late_read` passes (0 torn); on the released RTL it sends 359 torn messages (`make late-read-case`) | passes (0 torn); 1,165 torn on release 2.0's RTL | closed at RTL and on both netlists (sign-off gatesim) |
 | Earlier runs unchanged | same output slot by slot | 167,609 slots identical apart from the 8 `REVISION` responses | bench 16 of 16 | closed |
 | Function of the layout | the ECO netlist equal to the patched RTL from reset | `make late-equiv` exit 0 (cases: one gate changed exit 1; the released netlist exit 2 naming both `read_cleared` inputs) | the same | closed |
-| Sign-off | SIGNOFF PASS, `--record` and `--release` | `--record`: SIGNOFF PASS, 30 checks, `[frozen]` 7 of 7 (0 moved, 0 resized), goals 13 of 13 | `--record`: SIGNOFF PASS | see the status table |
-| Timing against the release | the release's margins, or the loss stated | new paths +0.571 ns at slow (`u_cfg.ul_late`; release 1.4: +1.053 ns), recovery +0.570 ns, hold +0.078 ns at fast | new paths +0.034 ns at slow (`u_cfg.ul_late`; release 2.0: +0.570 ns), recovery +0.322 ns, hold +0.047 ns | met; rp3mux_deep's new paths are its thinnest ends |
-| Power, IR | recorded | 43.68 mW (1.4: 43.57); VDD 0.058%, VSS 0.091% | 47.74 mW (2.0: 47.58); VDD 0.070%, VSS 0.066% | recorded |
+| Sign-off | SIGNOFF PASS, `--record` and `--release` | `--record`: SIGNOFF PASS, 30 checks, `[frozen]` 7 of 7 (0 moved, 0 resized), goals 13 of 13 | `--record`: SIGNOFF PASS, 30 checks, `[frozen]` 7 of 7, goals 13 of 13 | see the status table |
+| Timing against the release | the release's margins, or the loss stated | new paths +0.571 ns at slow (`u_cfg.ul_late`; release 1.4: +1.053 ns), recovery +0.570 ns, hold +0.078 ns at fast | new paths +0.109 ns at slow (`u_cfg.ul_late`; release 2.0: +0.570 ns), recovery +0.333 ns, hold +0.048 ns | met; rp3mux_deep's new paths are its thinnest ends |
+| Power, IR | recorded | 43.68 mW (1.4: 43.57); VDD 0.058%, VSS 0.091% | 47.73 mW (2.0: 47.58); VDD 0.070%, VSS 0.066% | recorded |
 | Scan | full scan, the new flip-flops in `clk` chains | chains 2 and 5 at 1,269, `make late-scan-sim` 0 wrong | chains 2 and 4 at 1,272, 0 wrong | closed |
 | Layout check of the ECO | used spares held to their new connections, with a case | `make late-layout-check` passes, its case fails | passes, case fails | closed |
-| Layer RC | within 10% and 0.2 ns | -5.0%, 4 ends beyond 0.2 ns (worst +0.535 ns, the guard's paths) | -4.9%, 2 ends (worst -0.597 ns) | **open** (`signoff/pending`) |
+| Layer RC | within 10% and 0.2 ns | -5.0%, 4 ends beyond 0.2 ns (worst +0.535 ns, the guard's paths) | -5.1%, 2 ends (worst +0.374 ns) | **open** (`signoff/pending`) |
 | Faults of the new logic | each caught by the bench | 5 of 6 caught by `late_read` (`make late-read-mutants`); the guard that ignores the pre-stage survives | the same | **open** (`signoff/pending`) |
-| Timing with fill | every end positive | setup +0.483 ns, recovery +0.427 ns at slow, hold +0.089 ns at fast | see run 023 | met (estimate) |
+| Timing with fill | every end positive | setup +0.483 ns, recovery +0.427 ns at slow, hold +0.089 ns at fast | setup **-0.078 ns** at `u_cfg.ul_late` (+0.109 without fill), recovery +0.156 ns, hold +0.051 ns | rp3mux met; rp3mux_deep **open** after three repairs (`signoff/pending`) |
+| DRC with the kit's extra rules | none | 0 (`make late-drc-extra`, 41 minutes) | see run 023 | rp3mux met |
 
 ## Releases
 
 | Release | Release commit | Design commit | Layout | Rebuild |
 |---|---|---|---|---|
-| 2.1 (rp3mux_deep) and 1.5 | see the status table | 228e101 (layouts) | run 023: the ECO on the routed databases of releases 2.0 and 1.4 | `make signoff` on main (each block's release layout, then its late-read level) |
+| 2.1 (rp3mux_deep) and 1.5, not signed off as a whole | see the status table | b622504 | run 023: the ECO on the routed databases of releases 2.0 and 1.4 | `make signoff` on main (each block's release layout, then its late-read level) |
 | 2.0 (rp3mux_deep) | 910bf34 | 3a31d35 | run 020, signed off in run 021 | `git checkout 910bf34 && make signoff` (both blocks; rp3mux at release 1.4's layout with its metal-only round) |
 | 1.4 | 05593e9 | 955f62e | run 019: a new layout from main's RTL, release 1.1's floorplan | `git checkout 05593e9 && make signoff` (the metal-only round to `16'h0105` included) |
 | 1.3 | 0b56b60 | 605f25b | run 017: release 1.1's routed database and the ECO (`make eco`) | `git checkout 0b56b60 && make signoff`; `make metal-round` for the metal-only round |
@@ -285,7 +286,8 @@ The test command is `make ci` (what `.ci/run` calls). For rp3mux it runs sign-of
 and mutant checks, the flow through placement, the floorplan and scan check of the placed design, the equivalence
 check of the placed netlist, the early sign-off of the placed design, the scan shift simulation, the four-state reset
 check and the throughput at 16 and 48 table entries, each own check also on its bad input. It then runs the same
-checks of rp3mux_deep, without the cases, and ends with a line `ci: N passed, N failed`.
+checks of rp3mux_deep, without the cases, then the patched copy, lock, design and bench of both late-read levels, and
+ends with a line `ci: N passed, N failed`.
 
 `BLOCK` picks the block of every target below: `make BLOCK=rp3mux_deep route` builds the derivative in
 `build/flow_deep`; rp3mux is the default.
@@ -293,8 +295,11 @@ checks of rp3mux_deep, without the cases, and ends with a line `ci: N passed, N 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route` (to GDS), `power-sources` (sign-off's supply feed
 points from the routed DEF), `handoff` (the hand-off views in `build/handoff`, with a manifest and read-backs),
 `layout-picture`, `grid-picture`, `eco-picture` (the spare cells), `signoff` (both blocks, rp3mux first: every stage
-to GDS, the hand-off views, the feed points, the whole sign-off run, the own checks, then for rp3mux the metal-only
-round and its sign-off; `signoff-block` for the block of `BLOCK` alone),
+to GDS, the hand-off views, the feed points, the whole sign-off run, the own checks, then the block's late-read
+level: the stage, its picture, its sign-off and its own checks; `signoff-block` for the block of `BLOCK` alone),
+`late-round`, `eco-late-read` (the late-read stage on the released database), `eco-late-picture`, `eco-late-spares`
+(the spare map), `late-own-checks` (`late-layout-check`, `late-equiv` and its cases, `late-scan-sim`, `late-rc-check`,
+`late-fill-estimate`, `late-read-mutants`, `late-read-case`), `late-drc-extra`, `late-drc-density`,
 `metal-round`, `drc-extra` (the kit's extra DRC rules in a group run), `drc-density` (the kit's density rules in a
 group run), `power-report` (power by kind, unit, flip-flop, gate and tree root from the whole run's power check),
 `buffer-report` (the data buffers by the repair that made them), `path-classes` (setup by path class at placement,
