@@ -187,7 +187,10 @@ Proof and own checks
      - +0.109 / **-0.078**, +0.333 / +0.156, +0.048 / +0.051 ns
    * - ``make late-drc-extra``: the kit's extra rules on the GDS
      - 0 violations (41 minutes)
-     - see the README
+     - 0 violations (39 minutes)
+   * - ``make late-drc-density``: the kit's density rules (the block holds no fill)
+     - 12 rules, 92 markers, as release 1.4
+     - not run
 
 Only the guard's own paths differ from extraction by more than 0.2 ns: their nets were routed again around the
 buffers' busy bands, which the layer fit of the release did not see. Stage margins do not apply to a patch, since no
@@ -212,6 +215,9 @@ and, on rp3mux_deep's layout after its repair on extracted wires, ``signoff run 
             note: clock_tree: frozen.except allows 4 changes
     PASS  bench        16 of 16 items passed
     SIGNOFF PASS rp3mux_deep_eco21: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``signoff run ... --release`` then gave SIGNOFF PASS with 31 checks on each level (rp3mux_eco15 in 742 s,
+rp3mux_deep_eco21 in 781 s), the recorded figures compared.
 
 Both recording runs used the final patches (commit 05e90bb) and wrote their figures to ``runs/signoff.csv``. The
 goals were derived from the stage's figures before the first run of either level and were not changed; rp3mux_deep's

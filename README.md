@@ -30,8 +30,8 @@ rp3mux, release 1.4 (above); rp3mux_deep's layout (release 2.0) is `doc/layout_d
 |---|---|---|
 | rp3mux | **signed off**, release 1.4 (commit 05593e9); main's source rebuilds its layout byte for byte, and `--release` passes on main with the bench of release 2.0 | run 019, layout of 955f62e; run 021 for the bench, the fill estimate and the `--release` run on main |
 | rp3mux_deep | **signed off, release 2.0** (release commit 910bf34, design commit 3a31d35); RTL frozen at c992711, the layout of run 020; metal-only round recorded on main | layout: run 020; sign-off with the die goal, bench, margins, fill and hand-off: run 021; metal-only round and `UL_DELAY` probe: run 022 |
-| rp3mux_eco15 (rp3mux 1.5) | **SIGNOFF PASS** on its recording run; not signed off as a whole, since two own checks are open (`signoff/pending`): the layer RC check at the guard's paths and one surviving fault of the guard | run 023 |
-| rp3mux_deep_eco21 (rp3mux_deep 2.1) | **SIGNOFF PASS** on its recording run; not signed off as a whole: the same two own checks open, and with the chip's fill the estimate misses setup by 0.078 ns on the guard's path (`signoff/pending`) | run 023 |
+| rp3mux_eco15 (rp3mux 1.5) | **SIGNOFF PASS** with `--record` (30 checks) and `--release` (31 checks); not signed off as a whole, since two own checks are open (`signoff/pending`): the layer RC check at the guard's paths and one surviving fault of the guard | run 023 |
+| rp3mux_deep_eco21 (rp3mux_deep 2.1) | **SIGNOFF PASS** with `--record` (30 checks) and `--release` (31 checks); not signed off as a whole: the same two own checks open, and with the chip's fill the estimate misses setup by 0.078 ns on the guard's path (`signoff/pending`) | run 023 |
 
 `make signoff` from a clean checkout of design commit 3a31d35 (86 minutes on 8 threads beside other runs, empty
 HOME) rebuilt rp3mux with release 1.4's DEF and rp3mux_deep with run 020's DEF, both byte for byte, and gave SIGNOFF
@@ -204,7 +204,7 @@ come from run 023 (`runs/023_late_read_guard.rst`), on the layouts that commit b
 | No torn message at any delay; late reads flagged | every message whole or empty; `STATUS` 17 and 18 set past the bound, clear within it, early reads set nothing, a clear after the frame start holds | bench `late_read` passes (0 torn); on the released RTL it sends 359 torn messages (`make late-read-case`) | passes (0 torn); 1,165 torn on release 2.0's RTL | closed at RTL and on both netlists (sign-off gatesim) |
 | Earlier runs unchanged | same output slot by slot | 167,609 slots identical apart from the 8 `REVISION` responses | bench 16 of 16 | closed |
 | Function of the layout | the ECO netlist equal to the patched RTL from reset | `make late-equiv` exit 0 (cases: one gate changed exit 1; the released netlist exit 2 naming both `read_cleared` inputs) | the same | closed |
-| Sign-off | SIGNOFF PASS, `--record` and `--release` | `--record`: SIGNOFF PASS, 30 checks, `[frozen]` 7 of 7 (0 moved, 0 resized), goals 13 of 13 | `--record`: SIGNOFF PASS, 30 checks, `[frozen]` 7 of 7, goals 13 of 13 | see the status table |
+| Sign-off | SIGNOFF PASS, `--record` and `--release` | `--record`: SIGNOFF PASS, 30 checks, `[frozen]` 7 of 7 (0 moved, 0 resized), goals 13 of 13; `--release`: SIGNOFF PASS, 31 checks | the same | closed for sign-off; own checks open below |
 | Timing against the release | the release's margins, or the loss stated | new paths +0.571 ns at slow (`u_cfg.ul_late`; release 1.4: +1.053 ns), recovery +0.570 ns, hold +0.078 ns at fast | new paths +0.109 ns at slow (`u_cfg.ul_late`; release 2.0: +0.570 ns), recovery +0.333 ns, hold +0.048 ns | met; rp3mux_deep's new paths are its thinnest ends |
 | Power, IR | recorded | 43.68 mW (1.4: 43.57); VDD 0.058%, VSS 0.091% | 47.73 mW (2.0: 47.58); VDD 0.070%, VSS 0.066% | recorded |
 | Scan | full scan, the new flip-flops in `clk` chains | chains 2 and 5 at 1,269, `make late-scan-sim` 0 wrong | chains 2 and 4 at 1,272, 0 wrong | closed |
@@ -212,7 +212,7 @@ come from run 023 (`runs/023_late_read_guard.rst`), on the layouts that commit b
 | Layer RC | within 10% and 0.2 ns | -5.0%, 4 ends beyond 0.2 ns (worst +0.535 ns, the guard's paths) | -5.1%, 2 ends (worst +0.374 ns) | **open** (`signoff/pending`) |
 | Faults of the new logic | each caught by the bench | 5 of 6 caught by `late_read` (`make late-read-mutants`); the guard that ignores the pre-stage survives | the same | **open** (`signoff/pending`) |
 | Timing with fill | every end positive | setup +0.483 ns, recovery +0.427 ns at slow, hold +0.089 ns at fast | setup **-0.078 ns** at `u_cfg.ul_late` (+0.109 without fill), recovery +0.156 ns, hold +0.051 ns | rp3mux met; rp3mux_deep **open** after three repairs (`signoff/pending`) |
-| DRC with the kit's extra rules | none | 0 (`make late-drc-extra`, 41 minutes) | see run 023 | rp3mux met |
+| DRC with the kit's extra rules | none | 0 (`make late-drc-extra`, 41 minutes); density 12 rules, 92 markers as release 1.4 (no fill) | 0 (39 minutes); density not run | met |
 
 ## Releases
 
