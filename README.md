@@ -192,6 +192,9 @@ derivative in run 022 and is not released.
 
 ## Releases 1.5 and 2.1: the late-read guard
 
+CI (`.ci/run`) on a clean clone of 4e31d64 with an empty HOME passed 25 of 25 in 19 minutes. `make signoff` from a
+clean clone was not run for these levels.
+
 Both bounds of the delays are restated as a read lateness (Interface specification, section Read lateness), and a
 guard at the read of slice 0 drops every read past it. The change is a functional ECO on each released routed
 database: the guard's subtract-and-compare (247 cells per buffer) is far more than the spare groups near it hold (8
