@@ -17,6 +17,7 @@
     "rtl/mbist.sv",
     "rtl/sram_buffer.sv",
     "rtl/sram_512x32.sv",
+    "rtl/read_guard.sv",
     "rtl/fwd_buffer.sv",
     "rtl/slot_map.sv",
     "rtl/slot_sched.sv",
@@ -48,11 +49,11 @@
       "+test=mixed_dn_fast +seed=5 +long",
       "+test=config +seed=6",
       "+test=local +seed=7",
-      "+test=core_reset +seed=8",
-      "+test=downstream_reset +seed=9",
+      "+test=core_reset +seed=8 +then=downstream_reset +then_seed=9",
       "+test=kflip +seed=10",
       "+test=bist +seed=11",
-      "+test=downstream_stop +seed=12"
+      "+test=downstream_stop +seed=12",
+      "+test=late_read +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -44,6 +44,8 @@ module cfg_ctrl #(
   output logic [12:0]  steer_mask,
   output logic [2:0]   up_tx_lane,
   input  logic [31:0]  status,
+  input  logic         dl_read_late,
+  input  logic         ul_read_late,
   input  logic         loc_out_drop,
   input  logic         bist_end
 );
@@ -333,6 +335,23 @@ module cfg_ctrl #(
     end
   end
 
+  // late reads, sticky until STATUS is written with a one in their bit. A late read in the same cycle wins.
+  logic dl_late;
+  logic ul_late;
+  logic status_write;
+
+  assign status_write = reg_write & (cmd_index[3:0] == 4'd11);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dl_late <= 1'b0;
+      ul_late <= 1'b0;
+    end else begin
+      dl_late <= dl_read_late | (dl_late & ~(status_write & cmd_wdata[17]));
+      ul_late <= ul_read_late | (ul_late & ~(status_write & cmd_wdata[18]));
+    end
+  end
+
   // revision number
   // Every bit has a tie cell of its own that synthesis keeps, so that a metal change can move any bit to a spare
   // tie cell of the other value. The read logic sees the bits as signals, never as constants.
@@ -359,7 +378,7 @@ module cfg_ctrl #(
       4'd8: reg_rdata = {30'd0, ul_map_valid, dl_map_valid};
       4'd9: reg_rdata = {3'd0, steer_mask, 3'd0, steer_addr};
       4'd10: reg_rdata = 32'(up_tx_lane);
-      4'd11: reg_rdata = status;
+      4'd11: reg_rdata = {status[31:19], ul_late, dl_late, status[16:0]};
       4'd12: reg_rdata = 32'(loc_out_drops);
       4'd13: reg_rdata = 32'(read_discards);
       4'd14: reg_rdata = 32'(ctrl_errors);

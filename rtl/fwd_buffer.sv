@@ -19,6 +19,7 @@ module fwd_buffer
   output logic        rd0_hit,
   output logic [63:0] rd1_data,
   output logic [63:0] rd2_data,
+  output logic        rd_late,
   input  logic        bist_busy,
   input  logic        bist_en,
   input  logic        bist_men,
@@ -38,6 +39,7 @@ module fwd_buffer
   logic        stage_pending [3];
   logic [ENTRY_W-1:0] stage_entry [3];
   logic [63:0] stage_data [3];
+  logic [38:0] stage_seq;
   logic        stage_write [3];
   logic        pre_valid [2];
   logic [ENTRY_W-1:0] pre_entry [2];
@@ -143,6 +145,10 @@ module fwd_buffer
     end
 
     assign stage_entry[s] = entry;
+
+    if (s == 0) begin : gen_newest
+      assign stage_seq = low;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -322,6 +328,22 @@ module fwd_buffer
     .bist_fail       (bist_fail[2])
   );
 
+  // late-read guard: the read of slice 0 is compared with the newest header written or staged, so that no
+  // read can meet the payload of the message that overwrites its entry. A late read is voided through the
+  // same registers as a cut message.
+  logic [38:0] newest_seq;
+  logic        read_late;
+
+  assign newest_seq = pre_valid[0] ? pre_data[0][38:0] : stage_seq;
+
+  read_guard u_guard (
+    .newest_seq (newest_seq),
+    .read_seq   (rd_seq),
+    .late       (read_late)
+  );
+
+  assign rd_late = rd_en[0] & read_late;
+
   // reads that the self-test kept from the macro give no hit and zero payload
   logic [2:0] read_live;
   logic [2:0] capture_live;
@@ -358,7 +380,7 @@ module fwd_buffer
       read_cleared <= 1'b0;
     end else begin
       read_seq <= rd_seq;
-      read_cleared <= clear_due & (rd_entry == clear_entry);
+      read_cleared <= (clear_due & (rd_entry == clear_entry)) | read_late;
     end
   end
 
@@ -385,7 +407,8 @@ module fwd_buffer
   assign rd2_data = read_data[2] & {64{capture_live[2]}};
 
   // write order: a read never meets a staged write that waits for the third cycle, and a forwardable
-  // header, or the payload of the header still awaiting its last slice, is written before it is read
+  // header, or the payload of the header still awaiting its last slice, is written before it is read. A read
+  // that the guard or a cut voids may meet the payload of the message one depth later.
   // the checks sample the reset, which the lint counts as a synchronous use
   /* verilator lint_off SYNCASYNCNET */
   property input_taken(int s);
@@ -402,7 +425,7 @@ module fwd_buffer
 
   property payload_written_before_read(int s);
     @(posedge clk) disable iff (!rst_n)
-      (rd_en[s] && watch && (watch_entry == rd_entry))
+      (rd_en[s] && watch && (watch_entry == rd_entry) && !(rd_en[0] ? read_late : read_cleared))
         |-> !((stage_pending[s] && (stage_entry[s] == rd_entry))
               || ((s == 1) && pre_valid[1] && (pre_entry[1] == rd_entry))
               || (write_valid[s] && (write_entry[s] == rd_entry)));

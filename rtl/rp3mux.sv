@@ -61,6 +61,8 @@ module rp3mux
   logic [12:0] steer_mask;
   logic [2:0]  up_tx_lane;
   logic [31:0] status;
+  logic        dl_buf_rd_late;
+  logic        ul_buf_rd_late;
 
   // upstream receiver
   logic             up_hdr_valid;
@@ -402,6 +404,8 @@ module rp3mux
     .steer_mask      (steer_mask),
     .up_tx_lane      (up_tx_lane),
     .status          (status),
+    .dl_read_late    (dl_buf_rd_late),
+    .ul_read_late    (ul_buf_rd_late),
     .loc_out_drop    (loc_out_drop),
     .bist_end        (bist_end)
   );
@@ -508,6 +512,7 @@ module rp3mux
     .rd0_hit         (dl_buf_rd0_hit),
     .rd1_data        (dl_buf_rd1_data),
     .rd2_data        (dl_buf_rd2_data),
+    .rd_late         (dl_buf_rd_late),
     .bist_busy       (bist_busy),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
@@ -660,6 +665,7 @@ module rp3mux
     .rd0_hit         (ul_buf_rd0_hit),
     .rd1_data        (ul_buf_rd1_data),
     .rd2_data        (ul_buf_rd2_data),
+    .rd_late         (ul_buf_rd_late),
     .bist_busy       (bist_busy),
     .bist_en         (bist_en),
     .bist_men        (bist_men),

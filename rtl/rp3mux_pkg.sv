@@ -23,7 +23,13 @@ package rp3mux_pkg;
   localparam int GROUP_MSGS = 21;
   localparam int GROUP_WORDS = 50;
 
+  // late-read guard: a read whose message is this many incoming slots old, or older, is dropped. The margin
+  // below the depth covers the headers that can reach the buffer's staging between the read of slice 0 and the
+  // read of the last slice.
+  localparam int GUARD_MARGIN = 8;
+  localparam logic [38:0] GUARD_SLOTS = 39'((1 << ENTRY_W) - GUARD_MARGIN);
+
   // REVISION register, major number in the upper byte
-  localparam logic [15:0] REVISION = 16'h0104;
+  localparam logic [15:0] REVISION = 16'h0105;
 
 endpackage

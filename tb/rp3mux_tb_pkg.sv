@@ -8,6 +8,7 @@ package rp3mux_tb_pkg;
     static int show_limit = 40;
     static int stop_limit = 0;
     static string test;
+    static bit show_slots;
 
     static function void error(string text);
       errors++;
@@ -386,6 +387,8 @@ package rp3mux_tb_pkg;
     longint forwarded;
     longint oldest;
     longint young_reads;
+    longint torn;
+    longint late_empty;
     int loose_pos;
     bit [7:0] loose_bytes[19];
     msg_t cut_local;
@@ -421,7 +424,8 @@ package rp3mux_tb_pkg;
         return 1;
       end
       if (model.responses.size() > 0 && (model.responses[0].msg == m ||
-                                         (model.responses[0].probe && model.responses[0].alternative == m))) begin
+                                         ((model.responses[0].probe || model.responses[0].either) &&
+                                          model.responses[0].alternative == m))) begin
         if (model.responses[0].probe)
           model.cfg.probe_present[model.responses[0].index] = model.responses[0].msg == m;
         void'(model.responses.pop_front());
@@ -502,6 +506,8 @@ package rp3mux_tb_pkg;
       got = '0;
       for (int i = 0; i < 19; i++)
         got = set_byte(got, i, i < r.count ? r.got[i] : 8'h00);
+      if (bench_log::show_slots)
+        $display("SLOT %s cycle %0d frame %0d slot %0d bytes %0d %s", name, r.t_out, r.frame.id, r.slot, r.count, hex_msg(got));
       slots_checked++;
       is_empty = r.count == 19 && got == empty_msg();
       if (!is_empty)
@@ -563,7 +569,8 @@ package rp3mux_tb_pkg;
             return;
           end
           if (model.responses.size() > 0 && (prefix_equal(model.responses[0].msg, r) ||
-                                             (model.responses[0].probe && prefix_equal(model.responses[0].alternative, r)))) begin
+                                             ((model.responses[0].probe || model.responses[0].either) &&
+                                              prefix_equal(model.responses[0].alternative, r)))) begin
             hold_cut_local(r, prefix_equal(model.responses[0].msg, r) ? model.responses[0].msg : model.responses[0].alternative);
             if (model.responses[0].probe)
               model.cfg.probe_present[model.responses[0].index] = prefix_equal(model.responses[0].msg, r);
@@ -572,6 +579,15 @@ package rp3mux_tb_pkg;
             return;
           end
         end
+      end
+      // the header of the expected message with a payload that is not its own
+      if (r.prediction.target != null && r.count == 19 && got[151:128] == r.prediction.target.msg[151:128] &&
+          got[127:0] != r.prediction.target.msg[127:0]) begin
+        torn++;
+        bench_log::error($sformatf("%s frame %0d slot %0d (first word in cycle %0d): torn message, header of incoming slot %0d with payload %h, its own %h",
+                                   name, r.frame.id, r.slot, r.t_out, r.prediction.target.seq, got[127:0],
+                                   r.prediction.target.msg[127:0]));
+        return;
       end
       for (int i = 0; i < r.count; i++)
         if (r.unknown[i])
