@@ -8,12 +8,9 @@ include flow/handoff.mk
 include flow/fill_estimate.mk
 include flow/rc_fit.mk
 include flow/stage_margins.mk
-include flow/eco.mk
-include flow/eco_late.mk
 include tests/tests.mk
 include tests/revision_mutants.mk
 include tests/mutant27.mk
-include tests/late_read.mk
 
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff$(BLOCK_SUFFIX)
@@ -34,20 +31,15 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off of a block: every stage to GDS, the hand-off views, the command, the own checks, then the
-# metal-only round
+# the whole sign-off of a block: every stage to GDS, the hand-off views, the command, then the own checks
 OWN_CHECKS = layout-check layout-check-case cell-check cell-check-case equiv-place equiv-place-case scan-sim \
   scan-sim-case xsim xsim-case throughput-sizes throughput-sizes-case handoff-check-case rc-check rc-check-case \
   stage-margins stage-margins-case mutant27-proof mutant27-proof-case
 
-# proofs and faults of rp3mux's releases
+# proofs and faults that rp3mux alone has
 ifeq ($(BLOCK),rp3mux)
-OWN_CHECKS += mutant12-equiv mutant12-equiv-case revision-mutants revision-mutants-case release13-equiv \
-  release13-equiv-case release14-equiv release14-equiv-case final-def-check final-def-check-case
+OWN_CHECKS += mutant12-equiv mutant12-equiv-case revision-mutants revision-mutants-case
 endif
-# after the release: the late-read guard on its layout (releases 1.5 and 2.1); the metal-only round of REVISION
-# alone stays reachable as make metal-round
-RELEASE_ROUNDS = late-round
 
 # both blocks, rp3mux first; each goes on whatever the other gave
 .PHONY: signoff-block
@@ -58,38 +50,6 @@ signoff:
 signoff-block: route handoff power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
-	$(if $(RELEASE_ROUNDS),$(MAKE) --no-print-directory $(RELEASE_ROUNDS))
-
-# rp3mux's final DEF against release 1.4's (run 019), byte for byte, so that the release's figures and its metal-only
-# round hold for the layout that this source builds; the case changes one placement and must fail
-RELEASE14_DEF_SHA256 = e7daca3e258f9a3cd3e20887ea31e6ad8fb1236a03eead3b337f39692704bd12
-.PHONY: final-def-check final-def-check-case
-final_def_compare = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = $(RELEASE14_DEF_SHA256)
-final-def-check: $(FINAL_DEF)
-	@$(call final_def_compare,$(FINAL_DEF)) || { echo "$(FINAL_DEF) differs from release 1.4's DEF"; exit 1; }
-	@echo "the final DEF is release 1.4's, byte for byte"
-final-def-check-case: $(FINAL_DEF)
-	@mkdir -p build/cases
-	@awk '!done && / PLACED \( [0-9]+ [0-9]+ \) N ;/ { sub(/ PLACED \( [0-9]+/, "&0"); done = 1 } { print }' $(FINAL_DEF) \
-	  > build/cases/moved_cell.def
-	@! cmp -s $(FINAL_DEF) build/cases/moved_cell.def || { echo "the case changed nothing"; exit 1; }
-	@if $(call final_def_compare,build/cases/moved_cell.def); then echo "the DEF check passed a moved cell"; exit 1; \
-	  else echo "the DEF check fails on a moved cell, as it must"; fi
-
-# the metal-only round on the block's released layout (rp3mux's release 1.4, rp3mux_deep's release 2.0): its
-# layout, the GDS layers that changed, and its sign-off
-METAL_SIGNOFF_CONFIG := signoff/$(BLOCK)_metal15.toml
-.PHONY: metal-round
-metal-round: eco-metal-layers eco-metal-layers-case
-	signoff run $(METAL_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/metal
-
-# the late-read guard on the block's released layout: the stage, its picture, the sign-off of its level and its
-# own checks
-.PHONY: late-round
-late-round: eco-late-read
-	$(MAKE) --no-print-directory eco-late-picture
-	signoff run $(LATE_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(LATE_VARIANT)
-	$(MAKE) --no-print-directory late-own-checks
 
 # the kit's extra DRC rules, which the whole run leaves out at this size, in a group run of their own
 .PHONY: drc-extra

@@ -40,15 +40,6 @@ STEPS += [
     ("rp3mux_deep: throughput at 16 and 48 table entries", DEEP + ["throughput-sizes"]),
 ]
 
-# the late-read guard of releases 1.5 and 2.1: the patched copy of each block, its design and its bench
-for block, level in (("rp3mux", "rp3mux_eco15"), ("rp3mux_deep", "rp3mux_deep_eco21")):
-    STEPS += [
-        (f"{level}: patched copy of the design and bench",
-         ["make", "--no-print-directory", f"BLOCK={block}", "late-sources"]),
-        (f"{level}: lock, design and bench",
-         ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench", "--out", str(SIGNOFF_OUT) + f"_{level}"]),
-    ]
-
 
 def verdict(output):
     lines = [line.strip() for line in output.splitlines() if line.strip().startswith("SIGNOFF ")]
