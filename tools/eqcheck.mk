@@ -155,7 +155,8 @@ $(eval $(call release_equiv,release13,1.3))
 $(eval $(call release_equiv,release14,1.4))
 
 # The late-read guard's layout against the patched RTL of eco/late_read, from reset, with the job above. The
-# LATE_ variables come from flow/eco_late.mk and flow/eco_late_checks.mk; the layout is read where the stage
+# LATE_ variables come from flow/eco_late.mk and flow/eco_late_checks.mk, which the Makefile includes only up
+# to commit e6f550d: these targets run there, on the released layouts. The layout is read where the stage
 # left it. The netlist is written from the stage's database without the scan outputs, and the spare cells stay in
 # it. Only exit 0 passes.
 LATE_EQUIV_DB = $(LATE_RESULTS)/6_final.odb
