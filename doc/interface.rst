@@ -176,8 +176,9 @@ Group alignment
   The receiver hunts for a byte with its K flag set and value K28.5 or K28.7. The first one found sets the comma
   lane and starts a group. From then on the receiver expects a K character in the comma lane every 50 valid words.
   When three expected K characters in a row are missing (a byte without K flag or of another value), the receiver
-  returns to the hunt. Messages are assembled from the first group onwards; a group cut short by the hunt is
-  discarded from its first incomplete message on.
+  returns to the hunt, which starts in the lanes after the comma lane of the word with the third missing one.
+  Messages are assembled from the first group onwards; a group cut short by the hunt is discarded from its first
+  incomplete message on.
 
 Frame alignment (flywheel)
   The flywheel counts groups, ``FRAME_GROUPS`` per frame (a register per link), and decides at the start of each
@@ -231,6 +232,11 @@ Cadence and comma lane
   ``{0, 2, 3, 5, 6}`` of every 8 (6.144 Gbps) or ``{0, 3, 6, 9, 12}`` of every 16 (3.072 Gbps), counted from its frame
   start.
 
+  ``dn_tx`` repeats all 16 recorded cycles. A changed upstream pattern is taken up cycle by cycle as it is recorded,
+  so the ``dn_tx`` frame that runs meanwhile can follow neither pattern until its next frame start. Until the
+  upstream receiver has had a frame boundary since ``rst_n``, ``dn_tx`` sends the fixed pattern. ``up_tx`` always
+  sends the fixed pattern.
+
 Frame start
   ``dn_tx`` starts a frame ``DL_DELAY`` cycles after the cycle in which the upstream receiver's frame boundary word
   (the word with the first byte of the frame's first group) was at ``up_rx_*``; the K character of that group is at
@@ -244,7 +250,8 @@ Frame start
   ``frm_sync`` is checked like the K28.7 of a receiver. Its frame is ``FRAME_GROUPS`` x 80 cycles (6.144 Gbps) or x
   160 cycles (3.072 Gbps) of the upstream link. Two pulses one frame apart bring it in frame; in frame, a boundary is
   made every frame whether or not the pulse came, pulses at other times are ignored, and three missing pulses in a
-  row take it out of frame. Boundaries are made only in frame.
+  row take it out of frame. Boundaries are made only in frame. The second of the two pulses that bring it in frame is
+  its first boundary.
 
 Slot map
   Outgoing slot ``j`` of a transmit frame uses map entry ``j mod MAP_LEN``.
@@ -287,7 +294,9 @@ Latency
   When both links run at 6.144 Gbps or both at 3.072 Gbps, the downlink transmitter reproduces the received byte
   positions, so every forwarded message leaves ``dn_tx`` exactly ``DL_DELAY`` cycles after it arrived at ``up_rx``
   (first word in to first word out). ``DL_DELAY`` must be at least ``DL_DELAY_MIN``, which is 14 cycles at 6.144 Gbps
-  and 16 cycles at 3.072 Gbps (the plan derives it). Across rates the latency of each map entry is the same in every
+  and 16 cycles at 3.072 Gbps (the plan derives it). With a ``DL_DELAY`` longer than a frame, each ``dn_tx`` frame
+  start takes the base of the latest upstream boundary, so the latency is ``DL_DELAY`` less the whole frames it spans,
+  and that remainder must be at least ``DL_DELAY_MIN``. Across rates the latency of each map entry is the same in every
   frame. The uplink has no latency bound. On both links the delay, the map offsets and, on the uplink, the
   ``frm_sync`` timing must keep every read within the bound of its lateness (Read lateness below).
 
@@ -355,6 +364,7 @@ Local ports
   ``loc_out_ready`` may change in any cycle. A hit that finds the queue full is dropped and counted in
   ``LOC_OUT_DROPS``. The queue drains at one message per cycle, so a front end that is ready at least one cycle in
   three loses nothing at full link rate.
+  The queue holds 8 messages besides the output register, so 9 hits are held before one is dropped.
 
 ``loc_in_*``
   A message is accepted in every cycle in which ``loc_in_valid`` and ``loc_in_ready`` are both high.
@@ -436,17 +446,17 @@ Registers (space 0)
      - ``UP_FRAME_GROUPS[13:0]``
      - RW
      - 15,360
-     - Groups per frame on the upstream link and for ``frm_sync``.
+     - Groups per frame on the upstream link and for ``frm_sync``, 1 to 16,383 (0 is not allowed).
    * - 5
      - ``DN_FRAME_GROUPS[13:0]``
      - RW
      - 15,360
-     - Groups per frame on the downstream link.
+     - Groups per frame on the downstream link, 1 to 16,383 (0 is not allowed).
    * - 6
      - ``DL_MAP_LEN[9:0]``
      - RW
      - 0
-     - Downlink map length, 1 to 511, and 0 for 512.
+     - Downlink map length, 1 to 511, and 0 for 512. A length of 512 to 1,023 acts as 512.
    * - 7
      - ``UL_MAP_LEN[9:0]``
      - RW
@@ -461,7 +471,7 @@ Registers (space 0)
      - ``STEER[28:0]``
      - RW
      - ``{13'h1FFF, 3'b0, 13'h0}``
-     - ``STEER_MASK`` in bits 28 to 16, ``STEER_ADDR`` in bits 12 to 0.
+     - ``STEER_MASK`` in bits 28 to 16, ``STEER_ADDR`` in bits 12 to 0. Bits 31 to 29 and 15 to 13 read as zero.
    * - 10
      - ``UP_TX_LANE[2:0]``
      - RW
@@ -474,7 +484,11 @@ Registers (space 0)
      - Bit 0 upstream group aligned, bit 1 upstream in frame, bits 4 to 2 upstream comma lane, bit 8 downstream
        group aligned, bit 9 downstream in frame, bits 12 to 10 downstream comma lane, bit 16 ``frm_sync`` in frame,
        bit 17 downlink read late, bit 18 uplink read late, bit 24 BIST running. Bits 17 and 18 are cleared by a
-       write of one (see below); the other bits ignore writes.
+       write of one (see below); the other bits ignore writes. A read returns the state of the cycle in which it
+       executes (3 cycles after it arrived). A word at ``up_rx_*`` shows in bits 0 to 4 from 2 cycles after it was at
+       the pins, a word at ``dn_rx_*`` in bits 8 to 12 from 7 to 9 cycles after (through the receive FIFO), and a
+       ``frm_sync`` pulse, or the cycle of a missing one, in bit 16 from 2 cycles after. Bits 1 and 9 rise with the
+       second K28.7 that brings the receiver in frame, one group before its first boundary.
    * - 12
      - ``LOC_OUT_DROPS[15:0]``
      - RW
@@ -521,7 +535,7 @@ the new delay keeps every read within its bound.
 
 Address table (space 1)
   Index 0 to ``TABLE_ENTRIES - 1``. Bit 31 enable, bits 28 to 16 mask, bits 12 to 0 address; other bits read as
-  zero. Reset: every entry disabled.
+  zero. After ``rst_n`` every entry reads zero.
 
 Maps (space 2 and 3)
   Index 0 to 511, 32 bits, format as in Slot map. The maps are not reset; ``MAP_VALID`` must be set after they are
@@ -573,12 +587,19 @@ assertion that checks each rule.
      - The new length applies from the slot that leaves 14 or more cycles after the write arrived. The map index
        runs on from where it stands, the first slot whose index is at least the new length minus one ends the map
        period, and the incoming base advances at that point by the amount for the new length. From the next transmit
-       frame start on, slot ``j`` uses entry ``j mod MAP_LEN`` again. To avoid the transition, a length is written
-       while its ``MAP_VALID`` bit is clear.
+       frame start on, slot ``j`` uses entry ``j mod MAP_LEN`` again. The base advances by the amount for the length
+       in force when the last slot of a period is read, 6 cycles before it leaves, so a period whose last slot leaves
+       11 to 13 cycles after the write arrived ends at the old length and advances by the amount for the new one.
+       To avoid the transition, a length is written while its ``MAP_VALID`` bit is clear, and the bit is set again
+       only after the next frame start of that transmitter, because the index and base run on while it is clear.
      - Run ``mixed_dn_fast`` writes a length while the map is valid, with entries that give the same slots for both
        lengths; the index and base at the change are not checked on their own.
    * - A rate or ``*_FRAME_GROUPS`` written while a link runs
-     - A receiver uses a new ``*_FRAME_GROUPS`` from 4 cycles after the write arrived. A transmitter uses a new rate
+     - A receiver takes a new ``*_FRAME_GROUPS``, and the ``frm_sync`` flywheel a new ``UP_FRAME_GROUPS`` or
+       ``UP_RATE``, when a frame count starts: at a K28.7 (a pulse) out of frame, which starts, restarts or confirms
+       the count, and at each expected last group (pulse) in frame. A count takes the new value if its word is at
+       ``up_rx_*`` 3 or more cycles after the write arrived (a word at ``dn_rx_*`` counts as at ``up_rx_*`` 5 to 7
+       cycles later) or its pulse is at ``frm_sync`` 4 or more cycles after it. A transmitter uses a new rate
        or ``*_FRAME_GROUPS`` for the words that leave 14 or more cycles after it, in the middle of a group if it comes
        there, and its groups are whole again from its next frame start event. Until then a slot carries a message
        that was received for forwarding, a local message or the empty message.
@@ -605,8 +626,9 @@ assertion that checks each rule.
      - Run ``late_read``: the bit cleared before and after the frame start that takes up the corrected delay.
    * - A frame boundary while the frame start of an earlier one is still due
      - A boundary whose word (pulse) is at the pins 12 or more cycles before the frame start of an earlier boundary
-       leaves makes no frame start event, whatever the delay then. With a steady delay longer than a frame, the
-       transmitter's run-on frame start falls where that event would have been.
+       leaves makes no frame start event, whatever the delay then. One 11 or fewer cycles before that frame start
+       makes a frame start event of its own. With a steady delay longer than a frame, the transmitter's run-on frame
+       start falls where that event would have been.
      - Run ``config``: ``UL_DELAY`` set longer than a frame and back.
    * - Read response and a full uplink local queue
      - The response waits in the two-message response queue, and responses leave in the order of their reads. A read
@@ -670,8 +692,8 @@ Resets
 
 ``rst_n`` resets the whole core and the downstream receive side. While it is low, ``loc_in_ready``,
 ``loc_out_valid``, ``up_tx_valid``, ``dn_tx_valid``, ``frm_rx`` and ``bist_done`` are low, and ``dn_rx_*`` is
-ignored. After it rises, ``loc_in_ready`` rises at the third rising edge of ``clk``, and ``dn_rx_*`` is accepted from
-the third rising edge of ``dn_rx_clk`` on.
+ignored. After it rises, ``loc_in_ready`` rises at the third rising edge of ``clk``, ``up_rx_*`` is accepted from
+the third rising edge of ``clk`` on, and ``dn_rx_*`` from the third rising edge of ``dn_rx_clk`` on.
 
 ``dn_rx_rst_n`` resets the downstream receive side alone. While it is low ``dn_rx_*`` is ignored. Within four
 cycles of ``clk`` the core stops reading the receive FIFO, clears it and the downstream receiver, which drops its
@@ -679,6 +701,7 @@ partial message and returns to the comma hunt. The rest of the core keeps runnin
 control messages and the uplink transmitter are undisturbed, and uplink slots whose source has not arrived go out
 empty. A downstream message whose last word was at ``dn_rx_*`` 24 or more cycles before ``dn_rx_rst_n`` fell is
 forwarded as usual. One that ended later, or was cut short, leaves whole or its slot goes out empty, never in part.
+The downstream sequence number is not restarted, and the latest downstream frame boundary and its base are kept.
 After it rises, ``dn_rx_*`` is accepted from the third rising edge of ``dn_rx_clk`` on. Each reset must be held low
 for at least four cycles of both clocks.
 
