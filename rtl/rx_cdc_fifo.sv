@@ -23,6 +23,7 @@ module rx_cdc_fifo (
   logic        wr_side_rst_n;
   /* verilator lint_on SYNCASYNCNET */
   logic        store_rst_n;
+  logic        wr_live;
   logic [63:0] held_data;
   logic [7:0]  held_k;
   logic        held_valid;
@@ -34,6 +35,7 @@ module rx_cdc_fifo (
   logic [3:0]  wr_bin_next;
 
   logic [71:0] entry [DEPTH];
+  logic [DEPTH-1:0] entry_en;
   logic [DEPTH-1:0] entry_clk;
 
   logic        wr_running;
@@ -50,13 +52,6 @@ module rx_cdc_fifo (
   logic        out_ready;
 
   // write side resets
-  reset_sync u_wr_rst (
-    .clk        (wr_clk),
-    .rst_n      (rst_n & wr_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (wr_side_rst_n)
-  );
-
   // the words are cleared by the core reset alone, so that a downstream reset
   // never changes a word that the read side may be taking
   reset_sync u_store_rst (
@@ -65,6 +60,21 @@ module rx_cdc_fifo (
     .test_mode  (test_mode),
     .rst_sync_n (store_rst_n)
   );
+
+  // dn_rx_rst_n clears the write side at a wr_clk edge, because a clear through the reset
+  // pins can move a word's gate enable while its latch is open and load a word that the
+  // read side may still take
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_wr_rst (
+    .clk   (wr_clk),
+    .rst_n (rst_n),
+    .d     (wr_rst_n),
+    .q     (wr_live)
+  );
+
+  // scan controls both resets directly
+  assign wr_side_rst_n = test_mode ? (rst_n & wr_rst_n) : store_rst_n;
 
   // input register; the word is clocked only with a valid flag, since the store takes no other
   logic held_clk;
@@ -90,7 +100,7 @@ module rx_cdc_fifo (
     if (!wr_side_rst_n) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= in_valid;
+      held_valid <= in_valid && wr_live;
     end
   end
 
@@ -112,6 +122,9 @@ module rx_cdc_fifo (
     if (!wr_side_rst_n) begin
       wr_bin <= '0;
       wr_gray <= '0;
+    end else if (!wr_live) begin
+      wr_bin <= '0;
+      wr_gray <= '0;
     end else if (write) begin
       wr_bin <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
@@ -124,9 +137,11 @@ module rx_cdc_fifo (
 
   // words
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    assign entry_en[i] = write && (wr_bin[2:0] == 3'(i));
+
     clock_gate u_gate (
       .clk     (wr_clk),
-      .en      (write && (wr_bin[2:0] == 3'(i))),
+      .en      (entry_en[i]),
       .test_en (scan_en),
       .gclk    (entry_clk[i])
     );
@@ -143,6 +158,9 @@ module rx_cdc_fifo (
 
     assign entry[i] = word;
   end
+
+  // the gate latches are open while wr_clk is low
+  no_open_enable_change: assert property (@(edge wr_clk) disable iff (!store_rst_n) !wr_clk |-> $stable(entry_en));
 
   // downstream reset seen by the read side
   sync_2ff #(
