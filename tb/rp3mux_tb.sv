@@ -1712,6 +1712,36 @@ module rp3mux_tb;
     spread_all = 1;
   endtask
 
+  // dn_rx_rst_n falls while dn_rx_clk is low after an edge that took a valid word, so that a FIFO write is due
+  // at the next edge and the enable latches are open
+  task automatic test_downstream_reset_write();
+    int frame;
+    longint start;
+    longint target;
+    default_setup();
+    bring_up();
+    frame = model.frame_cycles();
+    busy_traffic();
+    loc_mode = LOC_ALTERNATE;
+    ready_mode = READY_RANDOM;
+    wait_cycles(frame + dice::range(0, 40));
+
+    start = model.tx[1].cur.start;
+    target = start + 2 * frame - setup.ul_latency - (setup.dn_groups + 1) * 80 - 3;
+    while (target < cyc + 10)
+      target += frame;
+    wait_cycles(int'(target - cyc - 6));
+    do
+      @(posedge dn_rx_clk);
+    while (dn_rx_valid !== 1'b1);
+    @(negedge dn_rx_clk);
+    #(dn_period_ns / 4.0);
+    downstream_reset(6, 1, setup.dn_groups - 1);
+    `WAIT_UNTIL(model.dn_rx.in_frame, 4 * frame, "downstream frame alignment after its reset")
+    wait_cycles(2 * frame);
+    drain();
+  endtask
+
   task automatic test_kflip();
     int frame;
     default_setup();
@@ -2495,6 +2525,7 @@ module rp3mux_tb;
       "local": test_local();
       "core_reset": test_core_reset();
       "downstream_reset": test_downstream_reset();
+      "downstream_reset_write": test_downstream_reset_write();
       "kflip": test_kflip();
       "bist": test_bist();
       "downstream_stop": test_downstream_stop();
