@@ -54,9 +54,15 @@ on the synthesized and final netlists (run 006, and again with the bench of comm
      - One-sided FIFO reset lets the synchronizer pass a wrong Gray value, so stale words are read.
      - serious
      - Both resets clear both pointers, each side released by its own synchronizer; see C3 for the refined scheme.
+       ``dn_rx_rst_n`` reaches the write side through ``sync_2ff`` and clears its input flag and pointer at a
+       ``dn_rx_clk`` edge, never through a reset pin, so a word's gate enable cannot move while its latch is open
+       and no word that the read side may still take is rewritten.
      - Bench runs ``core_reset`` and ``downstream_reset``: each reset alone in mid-traffic, a ``loc_in`` message
        offered at the release and taken at the third rising edge, and ``dn_rx_*`` words at the first two
        ``dn_rx_clk`` edges after the release that must be ignored (the rules in the specification's Resets).
+       Bench test ``downstream_reset_write`` lowers ``dn_rx_rst_n`` while ``dn_rx_clk`` is low with a write due,
+       and the receive FIFO's assertion ``no_open_enable_change`` fails in any run if a gate enable changes while
+       ``dn_rx_clk`` is low.
    * - R7
      - The kit excludes its integrated clock gate cells, so the planned gate is not on the allowed list.
      - serious

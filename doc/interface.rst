@@ -663,7 +663,9 @@ assertion that checks each rule.
        buffer words 512 and 1,023. Each is on for one test only.
    * - A reset of one clock domain during a transfer
      - See Resets.
-     - Runs ``core_reset`` and ``downstream_reset``.
+     - Runs ``core_reset``, ``downstream_reset`` and ``downstream_reset_write``. The last lowers ``dn_rx_rst_n``
+       while ``dn_rx_clk`` is low and a receive FIFO write is due at its next rising edge. An assertion in the
+       receive FIFO fails if a word's write enable changes while ``dn_rx_clk`` is low, in every run.
 
 Resets
 ------
@@ -679,8 +681,11 @@ partial message and returns to the comma hunt. The rest of the core keeps runnin
 control messages and the uplink transmitter are undisturbed, and uplink slots whose source has not arrived go out
 empty. A downstream message whose last word was at ``dn_rx_*`` 24 or more cycles before ``dn_rx_rst_n`` fell is
 forwarded as usual. One that ended later, or was cut short, leaves whole or its slot goes out empty, never in part.
-After it rises, ``dn_rx_*`` is accepted from the third rising edge of ``dn_rx_clk`` on. Each reset must be held low
-for at least four cycles of both clocks.
+The receive FIFO takes ``dn_rx_rst_n`` through a synchronizer in ``dn_rx_clk`` and clears its write side at a rising
+edge, so the fall never rewrites a word that the core may still read. Words at ``dn_rx_*`` in up to three rising
+edges after the fall may still enter the FIFO, but they are never read. After ``dn_rx_rst_n`` rises, ``dn_rx_*`` is
+accepted from the third rising edge of ``dn_rx_clk`` on. Each reset must be held low for at least four cycles of both
+clocks.
 
 Memory self-test
 ----------------

@@ -150,13 +150,16 @@ The only crossing is ``u_dn_cdc``. Its write pointer reaches ``clk`` as a Gray c
 register, and its read pointer reaches ``dn_rx_clk`` through ``sync_2ff``. FIFO words are read only when the
 synchronized write pointer says that they are written.
 
-``reset_sync`` releases each domain's reset, and ``dft_test_mode`` bypasses it. The write side is reset by
-``reset_sync`` in ``dn_rx_clk`` from the AND of ``rst_n`` and ``dn_rx_rst_n``. The read side is reset asynchronously by
-the core reset only. ``dn_rx_rst_n`` reaches it through ``sync_2ff``: while that copy is low, the read side blocks
-its output, clears its read pointer and its copy of the write pointer synchronously, and clears ``u_dn_rx``, which
-drops its partial message and returns to the comma hunt. The extra register on the write pointer's path makes the
-block come no later than a pointer disturbed by the write side's asynchronous clear. No ``clk`` flop is cleared
-asynchronously by ``dn_rx_rst_n``.
+``reset_sync`` releases each domain's reset, and ``dft_test_mode`` bypasses it. The write side is reset
+asynchronously by ``rst_n`` through ``reset_sync`` in ``dn_rx_clk``. ``dn_rx_rst_n`` reaches it through ``sync_2ff``
+in ``dn_rx_clk``: while that copy is low, the input flag and the write pointer are cleared at each rising edge. Because
+no reset pin follows ``dn_rx_rst_n``, its fall cannot move the gate enable of a FIFO word while the gate's latch is
+open. In test mode both resets reach the write side directly. The read side is reset asynchronously by the core
+reset only. ``dn_rx_rst_n`` reaches it through ``sync_2ff``: while that copy is low, the read side blocks its output,
+clears its read pointer and its copy of the write pointer synchronously, and clears ``u_dn_rx``, which drops its
+partial message and returns to the comma hunt. The extra register on the write pointer's path makes the block come
+no later than a pointer moved by a write after the fall or by the write side's clear. No flop is cleared
+asynchronously by ``dn_rx_rst_n`` outside test mode.
 
 Clock gates are instantiated through ``clock_gate`` on register banks with a common enable: FIFO entries, table
 entries and message registers. Each gate is a sg13g2_dllrq_1 latch, open while the clock is low, and a

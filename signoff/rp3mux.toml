@@ -41,7 +41,7 @@ reason = "flops are swapped to scan flops after the floorplan and stitched into 
 scheme = "reset"
 from = ["rst_n", "dn_rx_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through reset_sync in each domain"
+reason = "asynchronous resets, rst_n released through reset_sync and dn_rx_rst_n taken in through sync_2ff in each domain"
 
 [[crossing]]
 scheme = "other"
@@ -57,7 +57,7 @@ reason = "Gray pointers of the receive FIFO, each through sync_2ff into the othe
 [[crossing]]
 scheme = "qualified"
 from = ["u_dn_cdc.gen_entry*"]
-reason = "FIFO words, read in clk only where the synchronized write pointer shows them written"
+reason = "FIFO words, read in clk only where the synchronized write pointer shows them written. dn_rx_rst_n clears the write side only at a dn_rx_clk edge, through sync_2ff u_wr_rst, so no gate enable moves while its latch is open and no word still to be read is rewritten"
 
 [decks]
 extra_rules = false
