@@ -333,16 +333,33 @@ module fwd_buffer
   // same registers as a cut message.
   logic [38:0] newest_seq;
   logic        read_late;
+  logic        read_ahead;
 
   assign newest_seq = pre_valid[0] ? pre_data[0][38:0] : stage_seq;
 
   read_guard u_guard (
     .newest_seq (newest_seq),
     .read_seq   (rd_seq),
-    .late       (read_late)
+    .late       (read_late),
+    .ahead      (read_ahead)
   );
 
   assign rd_late = rd_en[0] & read_late;
+
+  // rst_n restarts the sequence numbers but not the tags, so a read ahead of the newest header, and every read
+  // before the first header since the reset, is voided as well. Neither is flagged as late.
+  logic header_seen;
+  logic read_early;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_seen <= 1'b0;
+    end else if (write_valid[0]) begin
+      header_seen <= 1'b1;
+    end
+  end
+
+  assign read_early = read_ahead | ~header_seen;
 
   // reads that the self-test kept from the macro give no hit and zero payload
   logic [2:0] read_live;
@@ -380,7 +397,7 @@ module fwd_buffer
       read_cleared <= 1'b0;
     end else begin
       read_seq <= rd_seq;
-      read_cleared <= (clear_due & (rd_entry == clear_entry)) | read_late;
+      read_cleared <= (clear_due & (rd_entry == clear_entry)) | read_late | read_early;
     end
   end
 

@@ -3,7 +3,8 @@ module read_guard
 (
   input  logic [38:0] newest_seq,
   input  logic [38:0] read_seq,
-  output logic        late
+  output logic        late,
+  output logic        ahead
 );
 
   // distance in incoming slots, modulo the sequence width; the upper half reads as a message not yet received
@@ -11,5 +12,6 @@ module read_guard
 
   assign distance = newest_seq - read_seq;
   assign late = ~distance[38] & (distance >= GUARD_SLOTS);
+  assign ahead = distance[38];
 
 endmodule
