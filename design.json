@@ -47,7 +47,7 @@
       "+test=mixed_dn_fast +seed=5 +long",
       "+test=config +seed=6",
       "+test=local +seed=7",
-      "+test=core_reset +seed=8 +then=downstream_reset +then_seed=9",
+      "+test=core_reset +seed=8 +then=downstream_reset,reset_read_ahead +then_seed=9,14",
       "+test=kflip +seed=10",
       "+test=bist +seed=11",
       "+test=downstream_stop +seed=12",

@@ -2248,6 +2248,93 @@ module rp3mux_tb;
     drain();
   endtask
 
+  // Reads ahead of their messages after rst_n in mid-traffic. The incoming numbers restart at zero while the buffers
+  // keep their tags, and short frames give a valid base within one depth of the reset, so the entries that these
+  // reads meet still hold the messages of the same numbers from before the reset. In rp3mux that takes the slower
+  // incoming link, whose first 512 messages after the reset outlast the bring-up, so each direction has its turn.
+  task automatic reads_ahead_after_reset(bit up_slow, bit first);
+    int frame;
+    longint up_before;
+    longint dn_before;
+    default_setup();
+    setup.up_rate = up_slow;
+    setup.dn_rate = !up_slow;
+    setup.up_pattern = up_slow ? SLOW_A : FAST_A;
+    setup.up_period = up_slow ? 16 : 8;
+    setup.dn_pattern = up_slow ? FAST_B : SLOW_A;
+    setup.dn_period = up_slow ? 8 : 16;
+    setup.up_groups = up_slow ? 4 : 8;
+    setup.dn_groups = up_slow ? 8 : 4;
+    setup.dl_delay = up_slow ? 20 : 60;
+
+    // The map of the slower incoming link has entry e at offset e, ahead of floor(e / 2), and that of the faster one
+    // entries 40 slots ahead of 2e + e mod 2. The entries below those that read a few slots ahead keep or lag their
+    // lag-free offsets, so that some messages are forwarded and no read meets its own header on its way in.
+    dl_map.delete();
+    ul_map.delete();
+    for (int e = 0; e < 42; e++) begin
+      if (!up_slow)
+        dl_map.push_back(fwd(2 * e + e % 2 + (e < 14 ? 0 : 40)));
+      else if (e < 6)
+        dl_map.push_back(blank());
+      else if (e < 12)
+        dl_map.push_back(fwd(e / 2 - 3));
+      else
+        dl_map.push_back(fwd(e));
+      if (e % 14 == 5)
+        ul_map.push_back(loc());
+      else if (up_slow)
+        ul_map.push_back(fwd(2 * e + e % 2 + (e < 14 ? 0 : 40)));
+      else
+        ul_map.push_back(fwd(e < 30 ? e / 2 : e));
+    end
+    setup.dl_len = 42;
+    setup.ul_len = 42;
+    if (first) begin
+      bring_up();
+    end else begin
+      core_reset(6, (3 * seed + 5) % 8, 0, 0);
+      up_gen.pattern = setup.up_pattern;
+      up_gen.period = setup.up_period;
+      up_gen.pc = 0;
+      dn_gen.pattern = setup.dn_pattern;
+      dn_gen.period = setup.dn_period;
+      dn_gen.pc = 0;
+      `WAIT_UNTIL(model.up_rx.aligned, 2000, "upstream group alignment")
+      configure();
+      frame_links();
+    end
+    frame = model.frame_cycles();
+    wait_cycles(2 * frame + dice::range(0, 40));
+
+    up_before = model.up_rx.seq;
+    dn_before = model.dn_rx.seq;
+    core_reset(dice::range(4, 24), (3 * seed + 5) % 8, 0, 0);
+    `WAIT_UNTIL(model.up_rx.aligned, 2000, "upstream group alignment")
+    configure();
+    frame_links(0);
+    bench_log::note($sformatf("maps valid after rst_n at incoming numbers %0d up and %0d down, %0d and %0d before it",
+                              model.up_rx.seq, model.dn_rx.seq, up_before, dn_before));
+    if (model.up_rx.seq >= up_before || model.dn_rx.seq >= dn_before)
+      bench_log::error("bench: the incoming numbers passed those of before rst_n before the maps were valid");
+    model.clear_lateness();
+    wait_cycles(3 * frame);
+
+    // no late bit since rst_n
+    send_read(8'h00, 16'd11);
+    wait_sent();
+    if (model.lateness_lo[0] >= 0 || model.lateness_lo[1] >= 0)
+      bench_log::error("bench: no read ahead of its message on one of the links");
+    if (model.cfg.late[0] || model.cfg.late[1])
+      bench_log::error("bench: the model expects a late read after rst_n");
+    drain();
+  endtask
+
+  task automatic test_reset_read_ahead();
+    reads_ahead_after_reset(1, 1);
+    reads_ahead_after_reset(0, 0);
+  endtask
+
   // The cut slot and slot 0 of the new frame read one buffer slice in consecutive cycles. Each cut is placed so that
   // two downstream messages write that slice one cycle before the first read and during the second, and the later
   // write must wait in the pre-stage. Latencies of 60 cycles and more keep every forwarded slot checked in full.
@@ -2499,6 +2586,7 @@ module rp3mux_tb;
       "bist": test_bist();
       "downstream_stop": test_downstream_stop();
       "late_read": test_late_read();
+      "reset_read_ahead": test_reset_read_ahead();
       default: bench_log::error({"unknown test ", test});
     endcase
   endtask
