@@ -273,8 +273,8 @@ Slot contents
   For outgoing slot ``j`` with map entry ``e``:
 
   * forwarded: the buffer entry ``(base + e.offset) mod 512`` is sent if the base is valid, the map is valid
-    (``MAP_VALID``), BIST is not running, the entry's tag is valid and equal to ``base + e.offset``, and the read is
-    not late (Late-read guard below). Otherwise the empty message is sent.
+    (``MAP_VALID``), BIST is not running, the entry's tag is valid and equal to ``base + e.offset``, and the guard
+    does not drop the read (Late-read guard below). Otherwise the empty message is sent.
   * local: the head of the direction's local queue is sent and removed, or the empty message if the queue is empty.
     A local slot cut short by a frame start event keeps its message at the head of the queue, and a later local slot
     sends it whole.
@@ -338,10 +338,11 @@ Late-read guard
   past the bound and reaches every lateness that a 21-bit delay, a ``frm_sync`` offset of up to a frame and any map
   can give. A read whose message has not yet been received (a lateness of 2^38 or more, which is below zero modulo
   2^39), as after the downstream link stopped or ``dn_rx_rst_n`` reset its receiver, or with an entry ahead of its
-  base, sets nothing, and its slot leaves as the empty message by the tag check. Release 1.4 of rp3mux and release
-  2.0 of rp3mux_deep have no guard and no late bits: there a read from about one slot below the depth to a few slots
-  beyond it can leave with the header of its message and part of the payload of the message one depth later, and
-  later reads leave empty.
+  base, sets nothing, and its slot leaves as the empty message whatever its tag. So does every read before the first
+  header that the buffer receives after ``rst_n``, because ``rst_n`` restarts the sequence numbers and leaves the tags
+  in the buffers. Release 1.4 of rp3mux and release 2.0 of rp3mux_deep have no guard and no late bits: there a read
+  from about one slot below the depth to a few slots beyond it can leave with the header of its message and part of
+  the payload of the message one depth later, and later reads leave empty.
 
 The PCS must deliver valid words in a pattern that repeats every 8 cycles (6.144 Gbps) or 16 cycles (3.072 Gbps),
 with at most 2 (or 4) cycles between valid words. The latency is constant only under that condition.
