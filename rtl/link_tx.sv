@@ -24,6 +24,7 @@ module link_tx
   output logic        slot_start_load,
   output logic        slice1_load,
   output logic        slice2_load,
+  output logic        slot_cut,
   input  logic [23:0] slice0_data,
   input  logic [63:0] slice1_data,
   input  logic [63:0] slice2_data,
@@ -222,6 +223,14 @@ module link_tx
   logic [AHEAD-1:STAGE_LOAD] stage_byte11;
   logic [AHEAD-1:STAGE_BASE] stage_frame;
   logic [2:0]                stage_lane [STAGE_LOAD:AHEAD-1];
+  logic [AHEAD-1:STAGE_LOAD+1] stage_open;
+  logic [AHEAD-2:STAGE_LOAD]   stage_cut;
+
+  // A frame start event before the natural end of the frame cuts the slot whose byte 18 has not been generated.
+  // Its byte 11 word is then the one open word in the stages, and is marked cut before it reaches the load stage.
+  logic cut_now;
+
+  assign cut_now = start_now & ((word_next != 6'd0) | (group_next != 14'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,6 +243,10 @@ module link_tx
         stage_byte3[i] <= 1'b0;
         stage_byte11[i] <= 1'b0;
         stage_lane[i] <= '0;
+      end
+      for (int i = STAGE_LOAD; i < AHEAD - 1; i++) begin
+        stage_open[i+1] <= 1'b0;
+        stage_cut[i] <= 1'b0;
       end
       for (int i = STAGE_BASE; i < AHEAD; i++) begin
         stage_frame[i] <= 1'b0;
@@ -248,6 +261,8 @@ module link_tx
       stage_byte11[AHEAD-1] <= byte11_now;
       stage_frame[AHEAD-1] <= frame_first_now;
       stage_lane[AHEAD-1] <= lane_now;
+      stage_open[AHEAD-1] <= byte11_now & (first_now != 5'd11);
+      stage_cut[AHEAD-2] <= stage_open[AHEAD-1] & cut_now;
       for (int i = STAGE_LOAD; i < AHEAD - 1; i++) begin
         stage_valid[i] <= stage_valid[i+1];
         stage_word0[i] <= stage_word0[i+1];
@@ -257,6 +272,12 @@ module link_tx
         stage_byte3[i] <= stage_byte3[i+1];
         stage_byte11[i] <= stage_byte11[i+1];
         stage_lane[i] <= stage_lane[i+1];
+      end
+      for (int i = STAGE_LOAD + 1; i < AHEAD - 1; i++) begin
+        stage_open[i] <= stage_open[i+1] & ~valid_now;
+      end
+      for (int i = STAGE_LOAD; i < AHEAD - 2; i++) begin
+        stage_cut[i] <= stage_cut[i+1] | (stage_open[i+1] & cut_now);
       end
       for (int i = STAGE_BASE; i < AHEAD - 1; i++) begin
         stage_frame[i] <= stage_frame[i+1];
@@ -274,6 +295,7 @@ module link_tx
   assign slot_start_load = stage_byte0[STAGE_LOAD];
   assign slice1_load = stage_byte3[STAGE_LOAD];
   assign slice2_load = stage_byte11[STAGE_LOAD];
+  assign slot_cut = stage_cut[STAGE_LOAD];
 
   // slice registers, each held until the same slice of the next slot
   logic        slice0_clk;

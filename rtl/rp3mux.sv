@@ -489,6 +489,7 @@ module rp3mux
   logic dn_slice1_load;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        dn_slice2_load;
+  logic        dn_slot_cut;
   logic [23:0] dn_slice0_data;
   logic [63:0] dn_slice1_data;
   logic [63:0] dn_slice2_data;
@@ -576,6 +577,7 @@ module rp3mux
     .slice2_read      (dn_slice2_read),
     .slot_start_load  (dn_slot_start_load),
     .slice2_load      (dn_slice2_load),
+    .slot_cut         (dn_slot_cut),
     .slice0_data      (dn_slice0_data),
     .slice1_data      (dn_slice1_data),
     .slice2_data      (dn_slice2_data),
@@ -612,6 +614,7 @@ module rp3mux
     .slot_start_load  (dn_slot_start_load),
     .slice1_load      (dn_slice1_load),
     .slice2_load      (dn_slice2_load),
+    .slot_cut         (dn_slot_cut),
     .slice0_data      (dn_slice0_data),
     .slice1_data      (dn_slice1_data),
     .slice2_data      (dn_slice2_data),
@@ -642,6 +645,7 @@ module rp3mux
   logic up_slice1_load;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        up_slice2_load;
+  logic        up_slot_cut;
   logic [23:0] up_slice0_data;
   logic [63:0] up_slice1_data;
   logic [63:0] up_slice2_data;
@@ -729,6 +733,7 @@ module rp3mux
     .slice2_read      (up_slice2_read),
     .slot_start_load  (up_slot_start_load),
     .slice2_load      (up_slice2_load),
+    .slot_cut         (up_slot_cut),
     .slice0_data      (up_slice0_data),
     .slice1_data      (up_slice1_data),
     .slice2_data      (up_slice2_data),
@@ -767,6 +772,7 @@ module rp3mux
     .slot_start_load  (up_slot_start_load),
     .slice1_load      (up_slice1_load),
     .slice2_load      (up_slice2_load),
+    .slot_cut         (up_slot_cut),
     .slice0_data      (up_slice0_data),
     .slice1_data      (up_slice1_data),
     .slice2_data      (up_slice2_data),

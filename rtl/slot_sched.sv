@@ -22,6 +22,7 @@ module slot_sched
   input  logic         slice2_read,
   input  logic         slot_start_load,
   input  logic         slice2_load,
+  input  logic         slot_cut,
   output logic [23:0]  slice0_data,
   output logic [63:0]  slice1_data,
   output logic [63:0]  slice2_data,
@@ -304,7 +305,7 @@ module slot_sched
     end
   end
 
-  // the local message leaves the queue once its last slice is taken
-  assign local_pop = slice2_load & slot_kind_local;
+  // the local message leaves the queue once its last slice is taken, unless a frame start cut the slot short
+  assign local_pop = slice2_load & slot_kind_local & ~slot_cut;
 
 endmodule
