@@ -669,6 +669,8 @@ package rp3mux_model;
     int slot[8];
     int index[8];
     tx_frame cut;
+    // 1: a frame start event cut the frame short; 0: the bench lost its timing and it may run on
+    bit cut_short;
   endclass
 
   class slot_prediction;
@@ -812,8 +814,10 @@ package rp3mux_model;
       if (events.size() > 0 && events[0].cycle == c) begin
         tx_event ev;
         ev = events.pop_front();
-        if (locked && cur != null && cur.words != GROUP_WORDS * cur.groups)
+        if (locked && cur != null && cur.words != GROUP_WORDS * cur.groups) begin
           e.cut = cur;
+          e.cut_short = 1;
+        end
         start_frame(c, ev);
       end else if (locked && cur.words == GROUP_WORDS * cur.groups && valid_at(cur, c)) begin
         start_frame(c, null);
@@ -832,6 +836,7 @@ package rp3mux_model;
         if (top.trace_frames)
           $display("dir %0d frame %0d untracked from cycle %0d: replay pattern changing", dir, cur.id, c);
         e.cut = cur;
+        e.cut_short = 0;
         e.known = 0;
         locked = 0;
         grid_known = 1;

@@ -382,6 +382,7 @@ package rp3mux_tb_pkg;
     longint window_slots;
     longint window_full;
     longint local_sent;
+    longint local_kept;
     longint local_checked;
     longint responses_sent;
     longint forwarded;
@@ -493,6 +494,17 @@ package rp3mux_tb_pkg;
       return s;
     endfunction
 
+    // the bytes of a slot so far are those of a message at the head of its local queue
+    function bit head_prefix(slot_record r);
+      if (dir == 0)
+        return model.dl_local.size() > 0 && prefix_equal(model.dl_local[0].msg, r);
+      if (model.ul_local.size() > 0 && prefix_equal(model.ul_local[0].msg, r))
+        return 1;
+      return model.responses.size() > 0 && (prefix_equal(model.responses[0].msg, r) ||
+                                            ((model.responses[0].probe || model.responses[0].either) &&
+                                             prefix_equal(model.responses[0].alternative, r)));
+    endfunction
+
     function void hold_cut_local(slot_record r, msg_t m);
       if (r.count < 19) begin
         cut_local = m;
@@ -500,7 +512,7 @@ package rp3mux_tb_pkg;
       end
     endfunction
 
-    function void finish_slot(slot_record r);
+    function void finish_slot(slot_record r, bit cut_short = 0);
       msg_t got;
       bit is_empty;
       got = '0;
@@ -548,7 +560,12 @@ package rp3mux_tb_pkg;
         return;
       end
       if (r.prediction.local_slot) begin
-        // a local message whose slot was cut short may have stayed at the head of its queue and leave again whole
+        // a local message whose slot a frame start event cut short stays at the head of its queue
+        if (cut_short && head_prefix(r)) begin
+          local_kept++;
+          return;
+        end
+        // one whose slot the bench lost track of may have stayed there as well, and leave again whole
         if (cut_local_held && r.count == 19) begin
           cut_local_held = 0;
           if (got == cut_local)
@@ -598,13 +615,13 @@ package rp3mux_tb_pkg;
                                  r.count < 19 ? hex_msg(got) : hex_msg(got), describe(r)));
     endfunction
 
-    function void cut_frame(tx_frame f);
+    function void cut_frame(tx_frame f, bit cut_short);
       longint keys[$];
       foreach (open_slots[key])
         if (open_slots[key].frame == f)
           keys.push_back(key);
       foreach (keys[i]) begin
-        finish_slot(open_slots[keys[i]]);
+        finish_slot(open_slots[keys[i]], cut_short);
         open_slots.delete(keys[i]);
       end
     endfunction
@@ -649,7 +666,7 @@ package rp3mux_tb_pkg;
         return;
       end
       if (e.cut != null)
-        cut_frame(e.cut);
+        cut_frame(e.cut, e.cut_short);
       if (!e.known) begin
         if (!valid)
           return;
