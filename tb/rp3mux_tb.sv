@@ -1645,6 +1645,155 @@ module rp3mux_tb;
     spread_all = 1;
   endtask
 
+  // frame offset of the word that carries a byte of a slot, in the fixed valid pattern of a rate
+  function automatic int byte_offset(bit rate, int lane, int slot, int index);
+    int word;
+    int words;
+    word = ((slot / GROUP_MSGS) * GROUP_BYTES + 1 + (slot % GROUP_MSGS) * 19 + index + lane) / 8;
+    words = 0;
+    for (int offset = 0; offset < 4 * word + 16; offset++) begin
+      if (fixed_valid(rate, offset)) begin
+        if (words == word)
+          return offset;
+        words++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // arrival of the latest write of a register
+  function automatic longint written_at(int index);
+    for (int i = model.cfg.history.size() - 1; i >= 0; i--)
+      if (model.cfg.history[i].space == SPACE_REG && model.cfg.history[i].index == index)
+        return model.cfg.history[i].t;
+    return -1;
+  endfunction
+
+  // DL_DELAY 178 and then 132 cut a dn_tx frame 46 cycles before its end, in local slot 71 between its bytes 11 and
+  // 18 (upstream comma lane 1 to 3). Its message must leave whole in slot 2 of the new frame, before the one behind it.
+  task automatic test_local_cut();
+    int frame;
+    int count;
+    longint boundary;
+    longint arrival;
+    msg_t held;
+    msg_t behind;
+    default_setup();
+    setup.up_groups = 4;
+    setup.dn_groups = 4;
+    setup.up_lane = 1 + seed % 3;
+    setup.dl_delay = 178;
+    setup.steer = {3'b0, 13'h1000, 3'b0, 13'h1000};
+    for (int i = 0; i < 21; i++)
+      dl_map[i] = i % 3 == 2 ? loc() : fwd(i);
+    bring_up();
+    frame = model.frame_cycles();
+    loc_mode = LOC_PLAN;
+
+    // the write is message 19 of the last upstream group, 5 cycles before the boundary word
+    `WAIT_UNTIL(up_gen.group == setup.up_groups - 1 && up_gen.pos > 0 && next_up_message() >= 1 &&
+                next_up_message() <= 19, 2 * frame, "the last group of an upstream frame")
+    for (int m = next_up_message(); m < 19; m++)
+      send(up_traffic.forward_msg());
+    send(wr(8'h00, 16'd0, 32'd132));
+    count = model.up_rx.boundary_count;
+    `WAIT_UNTIL(model.up_rx.boundary_count > count, frame, "the upstream boundary after the DL_DELAY write")
+    boundary = longint'(model.up_rx.bounds[model.up_rx.bounds.size() - 1].tc);
+    arrival = written_at(0);
+    bench_log::note($sformatf("DL_DELAY 132 arrived in cycle %0d, the upstream boundary word followed in cycle %0d",
+                              arrival, boundary));
+    if (model.cfg.regs[0] != 132 || boundary - arrival < DELAY_SEEN || boundary - arrival > 8)
+      bench_log::error("bench: the DL_DELAY write missed the last upstream group");
+
+    // slot 68 takes the queue before the first message is in it, slot 71 takes it and is cut
+    held = random_msg(13'h1F0E);
+    behind = random_msg(13'h181E);
+    `WAIT_UNTIL(cyc >= boundary + 115, frame, "the first loc_in message")
+    loc_plan.push_back(held);
+    `WAIT_UNTIL(cyc >= boundary + 119, frame, "the second loc_in message")
+    loc_plan.push_back(behind);
+    `WAIT_UNTIL(cyc >= boundary + 150, frame, "slot 2 of the new dn_tx frame")
+    bench_log::note($sformatf("dn_tx frame %0d started in cycle %0d; local messages cut and kept: %0d", model.tx[0].cur.id,
+                              model.tx[0].cur.start, dl_check.local_kept));
+    if (model.tx[0].cur.start != boundary + 132)
+      bench_log::error($sformatf("bench: the dn_tx frame start came in cycle %0d, planned for cycle %0d",
+                                 model.tx[0].cur.start, boundary + 132));
+    if (dl_check.local_kept != 1)
+      bench_log::error("bench: no local slot was cut with its message at the head of the queue");
+    if (model.dl_local.size() != 1 || model.dl_local[0].msg != behind)
+      bench_log::error("the cut local message did not leave in slot 2 of the new frame");
+    wait_cycles(frame);
+    drain();
+  endtask
+
+  // Two UL_DELAY steps cut up_tx frames at 3.072 Gbps 5 cycles after a local slot began, between its bytes 11 and
+  // 18: first with two read responses in the queue, then with two loc_in messages. The first of each must leave
+  // whole in slot 2 of the new frame.
+  task automatic test_response_cut();
+    int frame;
+    int slot;
+    int cut;
+    default_setup();
+    setup.up_rate = 1;
+    setup.dn_rate = 1;
+    setup.up_pattern = SLOW_A;
+    setup.dn_pattern = SLOW_B;
+    setup.up_period = 16;
+    setup.dn_period = 16;
+    setup.up_groups = 4;
+    setup.dn_groups = 4;
+    setup.ul_delay = 120;
+    setup.ul_latency = 180;
+    setup.steer = {3'b0, 13'h1000, 3'b0, 13'h1000};
+    frame = setup.up_groups * 160;
+
+    // the latest slot of the last group that such a cut fits, at least 16 cycles before the frame's end
+    slot = -1;
+    for (int x = 4 * GROUP_MSGS - 1; x >= 3 * GROUP_MSGS && slot < 0; x--) begin
+      cut = byte_offset(1'b1, setup.up_tx_lane, x, 0) + 5;
+      if (frame - cut >= 16 && byte_offset(1'b1, setup.up_tx_lane, x, 11) < cut &&
+          cut <= byte_offset(1'b1, setup.up_tx_lane, x, 18))
+        slot = x;
+    end
+    ul_map.delete();
+    for (int i = 0; i < 4 * GROUP_MSGS; i++)
+      ul_map.push_back(i == 2 || i == slot ? loc() : fwd(i));
+    setup.ul_len = ul_map.size();
+    bring_up();
+    bench_log::note($sformatf("up_tx comma lane %0d: local slot %0d, cut %0d cycles before the frame's end", setup.up_tx_lane,
+                              slot, frame - cut));
+
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      `WAIT_UNTIL(model.sync_boundary_cycles.size() > 0 &&
+                  cyc == model.sync_boundary_cycles[model.sync_boundary_cycles.size() - 1] + model.cfg.regs[1] + 20,
+                  2 * frame, "a quiet point for the UL_DELAY write")
+      start = model.tx[1].cur.start;
+      send(wr(8'h00, 16'd1, model.cfg.regs[1] - (frame - cut)));
+      if (round == 0) begin
+        send(rd(8'h00, 16'd0));
+        send(rd(8'h00, 16'd1));
+      end else begin
+        loc_mode = LOC_PLAN;
+        wait_sent();
+        loc_plan.push_back(random_msg(13'h0C31));
+        loc_plan.push_back(random_msg(13'h0C32));
+      end
+      `WAIT_UNTIL(cyc >= start + cut + 40, 2 * frame, "slot 2 of the new up_tx frame")
+      bench_log::note($sformatf("up_tx frame %0d started in cycle %0d; local messages cut and kept: %0d", model.tx[1].cur.id,
+                                model.tx[1].cur.start, ul_check.local_kept));
+      if (model.tx[1].cur.start != start + cut)
+        bench_log::error($sformatf("bench: the up_tx frame start came in cycle %0d, planned for cycle %0d",
+                                   model.tx[1].cur.start, start + cut));
+      if (ul_check.local_kept != round + 1)
+        bench_log::error("bench: no local slot was cut with its message at the head of the queue");
+      if (model.responses.size() + model.ul_local.size() != 1)
+        bench_log::error("the cut local message did not leave in slot 2 of the new frame");
+      wait_cycles(frame);
+    end
+    drain();
+  endtask
+
   task automatic test_core_reset();
     int frame;
     default_setup();
@@ -2493,6 +2642,8 @@ module rp3mux_tb;
       "mixed_dn_fast": test_mixed(0);
       "config": test_config();
       "local": test_local();
+      "local_cut": test_local_cut();
+      "response_cut": test_response_cut();
       "core_reset": test_core_reset();
       "downstream_reset": test_downstream_reset();
       "kflip": test_kflip();
