@@ -362,7 +362,9 @@ Local ports
   the downlink local queue if ``((address ^ STEER_ADDR) & STEER_MASK) == 0``, else to the uplink local queue. Each
   queue holds four messages. Messages leave the skid register in arrival order, so a message for a full queue holds
   back the ones behind it. A configuration read response takes precedence over the skid register for the uplink
-  queue in the same cycle.
+  queue in the same cycle. A message leaves its local queue 3 cycles before the word with byte 11 of its slot is at
+  ``dn_tx_*`` or ``up_tx_*``, and its place can be filled in the next cycle. It stays at the head of the queue if an
+  event in the middle of the transmit frame starts a new frame before byte 18 of the slot has left (Slot contents).
 
 Control messages
 ----------------
