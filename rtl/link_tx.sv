@@ -46,15 +46,19 @@ module link_tx
   localparam logic [15:0] PATTERN_FAST = 16'h6D6D;
   localparam logic [15:0] PATTERN_SLOW = 16'h1249;
 
-  // lane code: message byte 0 to 18, or the K character
+  // lane code: message byte 0 to 18, the K character or idle; below the comma of a group's first word the lanes end
+  // the message before in the comma lane of the word before (tail), which differs after a lane change, and lanes
+  // past its end are idle
   function automatic logic [4:0] lane_code(input logic [4:0] first, input logic word0,
-                                           input logic [2:0] comma, input logic [2:0] l);
+                                           input logic [2:0] comma, input logic [2:0] tail, input logic [2:0] l);
     logic [5:0] sum;
     sum = 6'(first) + 6'(l);
     if (word0 && (l == comma)) begin
       return CODE_K;
+    end else if (word0 && (l < comma) && (l < tail)) begin
+      return 5'(6'(MESSAGE_BYTES) + 6'(l) - 6'(tail));
     end else if (word0 && (l < comma)) begin
-      return 5'(sum + 6'd1);
+      return CODE_IDLE;
     end else if (sum >= 6'(MESSAGE_BYTES)) begin
       return 5'(sum - 6'(MESSAGE_BYTES));
     end else begin
@@ -101,7 +105,7 @@ module link_tx
     end
   end
 
-  // comma lane: a new one is taken up only with the first word of a frame, so that every group leaves whole
+  // comma lane: a new one is taken up only with the first word of a frame
   logic [2:0] lane_ahead;
   logic       lane_take;
 
@@ -155,6 +159,7 @@ module link_tx
   logic        byte0_now;
   logic        byte3_now;
   logic        byte11_now;
+  logic [2:0]  lane_before;
 
   assign phase_now = start_now ? 4'd0 : phase;
   assign lane_take = start_now | (~LANE_ON_EVENT & (word_next == 6'd0) & (group_next == 14'd0));
@@ -198,9 +203,11 @@ module link_tx
       word_next <= '0;
       group_next <= '0;
       first_next <= '0;
+      lane_before <= '0;
     end else begin
       phase <= frame_first_now ? 4'd1 : phase_now + 4'd1;
       if (valid_now) begin
+        lane_before <= lane_now;
         word_next <= (word_now == LAST_WORD) ? 6'd0 : word_now + 6'd1;
         group_next <= (word_now != LAST_WORD) ? group_now : (last_now ? 14'd0 : group_now + 14'd1);
         first_next <= (first_now >= 5'd11) ? first_now - 5'd11 : first_now + 5'd8;
@@ -222,6 +229,7 @@ module link_tx
   logic [AHEAD-1:STAGE_LOAD] stage_byte11;
   logic [AHEAD-1:STAGE_BASE] stage_frame;
   logic [2:0]                stage_lane [STAGE_LOAD:AHEAD-1];
+  logic [2:0]                stage_tail [STAGE_LOAD:AHEAD-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,6 +242,7 @@ module link_tx
         stage_byte3[i] <= 1'b0;
         stage_byte11[i] <= 1'b0;
         stage_lane[i] <= '0;
+        stage_tail[i] <= '0;
       end
       for (int i = STAGE_BASE; i < AHEAD; i++) begin
         stage_frame[i] <= 1'b0;
@@ -248,6 +257,7 @@ module link_tx
       stage_byte11[AHEAD-1] <= byte11_now;
       stage_frame[AHEAD-1] <= frame_first_now;
       stage_lane[AHEAD-1] <= lane_now;
+      stage_tail[AHEAD-1] <= lane_before;
       for (int i = STAGE_LOAD; i < AHEAD - 1; i++) begin
         stage_valid[i] <= stage_valid[i+1];
         stage_word0[i] <= stage_word0[i+1];
@@ -257,6 +267,7 @@ module link_tx
         stage_byte3[i] <= stage_byte3[i+1];
         stage_byte11[i] <= stage_byte11[i+1];
         stage_lane[i] <= stage_lane[i+1];
+        stage_tail[i] <= stage_tail[i+1];
       end
       for (int i = STAGE_BASE; i < AHEAD - 1; i++) begin
         stage_frame[i] <= stage_frame[i+1];
@@ -360,7 +371,8 @@ module link_tx
       end
     end else begin
       for (int l = 0; l < 8; l++) begin
-        lane_select[l] <= lane_code(stage_first[STAGE_LOAD], stage_word0[STAGE_LOAD], stage_lane[STAGE_LOAD], 3'(l));
+        lane_select[l] <= lane_code(stage_first[STAGE_LOAD], stage_word0[STAGE_LOAD], stage_lane[STAGE_LOAD],
+                                   stage_tail[STAGE_LOAD], 3'(l));
       end
     end
   end
