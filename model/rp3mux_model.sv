@@ -68,6 +68,9 @@ package rp3mux_model;
   // clears it (the write's own cycle in the block, where the read wins), and is cleared by the write when earlier
   localparam int LATE_CLEAR_SEEN = 8;
 
+  // an up_tx frame takes an UP_TX_LANE written this many cycles before its first word left
+  localparam int LANE_SEEN = 14;
+
   // a frame boundary takes a DL_DELAY or UL_DELAY written this many cycles before its word or pulse
   localparam int DELAY_SEEN = 3;
 
@@ -669,6 +672,7 @@ package rp3mux_model;
     int slot[8];
     int index[8];
     tx_frame cut;
+    tx_frame tail_cut;
   endclass
 
   class slot_prediction;
@@ -785,7 +789,7 @@ package rp3mux_model;
           f.replay = 0;
         end
       end else begin
-        f.lane = top.cfg.regs[10][2:0];
+        f.lane = top.cfg.value_at(SPACE_REG, 10, c - LANE_SEEN) & 32'h7;
         f.replay = 0;
       end
       top.take_base(dir, c, f);
@@ -845,16 +849,20 @@ package rp3mux_model;
         return e;
       w = cur.words;
       cur.words++;
+      if (w == 0 && prev != null && prev.complete && prev.lane > cur.lane)
+        e.tail_cut = prev;
       for (int l = 0; l < 8; l++) begin
         tx_frame f;
         rel = 8 * w + l - cur.lane;
         f = cur;
+        // below the comma of a frame's first word: the end of the frame before, laid out with its own lane, then
+        // idle bytes; with a lower lane its last slot is cut after this word
         if (rel < 0) begin
-          if (prev != null && prev.complete && prev.lane == cur.lane) begin
+          if (prev != null && prev.complete && l < prev.lane) begin
             f = prev;
-            rel = GROUP_BYTES * prev.groups + rel;
+            rel = GROUP_BYTES * prev.groups + l - prev.lane;
           end else begin
-            e.role[l] = 0;
+            e.role[l] = prev != null && prev.complete ? 3 : 0;
             continue;
           end
         end
@@ -1035,7 +1043,7 @@ package rp3mux_model;
           end
           if (written inside {2, 3, 5})
             tx[0].go_loose();
-          if (written inside {2, 3, 4, 10})
+          if (written inside {2, 3, 4})
             tx[1].go_loose();
         end
       end

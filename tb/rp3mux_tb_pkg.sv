@@ -686,9 +686,15 @@ package rp3mux_tb_pkg;
               bench_log::error($sformatf("%s lane %0d: K flag set on a message byte %h", name, l, b));
             take_byte(e.frame[l], e.slot[l], e.index[l], b, c);
           end
+          3: begin
+            if (k[l] !== 1'b0 || b !== 8'h00)
+              bench_log::error($sformatf("%s lane %0d: K flag %b byte %h, expected an idle byte", name, l, k[l], b));
+          end
           default: ;
         endcase
       end
+      if (e.tail_cut != null)
+        cut_frame(e.tail_cut);
     endfunction
   endclass
 
