@@ -1978,6 +1978,73 @@ module rp3mux_tb;
     spread_all = 1;
   endtask
 
+  // comma lane moves at on-time frame starts
+
+  // a frame start of the transmitter that took the lane, with the frame before it whole and in the old lane
+  function automatic bit lane_moved(int dir, int from, int to);
+    tx_frame prev;
+    prev = model.tx[dir].prev;
+    return model.tx[dir].cur.lane == to && prev != null && prev.complete && prev.lane == from;
+  endfunction
+
+  // Both transmitters move to higher and lower comma lanes at frame starts that come on time, with a local message in
+  // the last slot of every frame. up_tx takes UP_TX_LANE at its next frame. dn_tx takes the lane of the upstream
+  // receiver at its next frame start event: the upstream link moves its comma to the new lane one group after the end
+  // of a frame and the receiver regains alignment, so the upstream boundaries and the dn_tx events stay on the frame
+  // grid of before.
+  task automatic test_lane_move();
+    int frame;
+    int from;
+    int up_lanes[8] = '{4, 3, 7, 0, 5, 1, 6, 2};
+    int dn_lanes[4] = '{2, 5, 0, 7};
+    default_setup();
+    setup.up_lane = 6;
+    setup.up_tx_lane = 3;
+    dl_map[20] = loc();
+    ul_map[20] = loc();
+    bring_up();
+    frame = model.frame_cycles();
+    ready_mode = READY_ON;
+
+    // local messages for one link at a time, so that the other queue never holds them back
+    loc_plan.delete();
+    loc_mode = LOC_PLAN;
+    from = setup.up_tx_lane;
+    foreach (up_lanes[i]) begin
+      repeat (40)
+        loc_plan.push_back(local_message(1'b0));
+      wait_cycles(frame);
+      send(wr(8'h00, 16'd10, 32'(up_lanes[i])));
+      wait_sent();
+      `WAIT_UNTIL(model.tx[1].cur.lane == up_lanes[i], 4 * frame, "an up_tx frame in the new lane")
+      if (!lane_moved(1, from, up_lanes[i]))
+        bench_log::error($sformatf("bench: up_tx moved from lane %0d to %0d other than at an on-time frame start", from,
+                                   up_lanes[i]));
+      from = up_lanes[i];
+      wait_cycles(frame);
+    end
+
+    loc_plan.delete();
+    `WAIT_UNTIL(model.ul_local.size() == 0 && !loc_pending, 4 * frame, "the uplink local queue to drain")
+    from = setup.up_lane;
+    foreach (dn_lanes[i]) begin
+      repeat (40)
+        loc_plan.push_back(local_message(1'b1));
+      `WAIT_UNTIL(up_gen.group == setup.up_groups - 1 && up_gen.pos > 0, 2 * frame, "the last upstream group of a frame")
+      up_gen.realign(dn_lanes[i], -1, GROUP_BYTES + dn_lanes[i] - from);
+      `WAIT_UNTIL(!model.up_rx.in_frame, 2 * frame, "loss of upstream alignment")
+      `WAIT_UNTIL(model.up_rx.in_frame, 6 * frame, "upstream frame alignment")
+      `WAIT_UNTIL(model.tx[0].cur.lane == dn_lanes[i], 2 * frame, "a dn_tx frame in the new lane")
+      if (!lane_moved(0, from, dn_lanes[i]))
+        bench_log::error($sformatf("bench: dn_tx moved from lane %0d to %0d other than at an on-time frame start", from,
+                                   dn_lanes[i]));
+      from = dn_lanes[i];
+      wait_cycles(frame);
+    end
+    loc_plan.delete();
+    drain();
+  endtask
+
   // late reads
 
   // delay whose reads lie the given number of incoming slots behind the newest header that the guard counts
@@ -2499,6 +2566,7 @@ module rp3mux_tb;
       "bist": test_bist();
       "downstream_stop": test_downstream_stop();
       "late_read": test_late_read();
+      "lane_move": test_lane_move();
       default: bench_log::error({"unknown test ", test});
     endcase
   endtask
