@@ -231,6 +231,13 @@ Cadence and comma lane
   ``{0, 2, 3, 5, 6}`` of every 8 (6.144 Gbps) or ``{0, 3, 6, 9, 12}`` of every 16 (3.072 Gbps), counted from its frame
   start.
 
+  A new comma lane is taken up only with the first word of a frame. The lanes below the new comma lane in that word
+  carry the end of the frame before, laid out in the lane of that frame. When the new lane is higher, the last group
+  of the frame before is whole, and the lanes between its last byte and the new K character carry idle bytes
+  (``8'h00`` with the K flag clear). When the new lane is lower and the frame starts on time, the last message of the
+  frame before has no room for as many of its last bytes as the lane moved. Its slot is then cut short as by a frame
+  start event, so a local message stays at the head of its queue and a forwarded message is lost.
+
 Frame start
   ``dn_tx`` starts a frame ``DL_DELAY`` cycles after the cycle in which the upstream receiver's frame boundary word
   (the word with the first byte of the frame's first group) was at ``up_rx_*``; the K character of that group is at
@@ -586,8 +593,11 @@ assertion that checks each rule.
        or local, until the next frame start event.
    * - ``UP_TX_LANE`` written while ``up_tx`` runs
      - Taken for the first ``up_tx`` frame, run-on or started by an event, whose first word leaves 14 or more cycles
-       after the write arrived, so every group leaves whole.
-     - Every run writes it while ``up_tx`` runs; the bench checks the lane from the next frame start event on.
+       after the write arrived. At a frame start that comes on time, a higher lane leaves every group whole, and a
+       lower lane cuts the last slot of the frame before short (Cadence and comma lane).
+     - Run ``lane_move``: eight moves of ``up_tx`` and four of ``dn_tx`` to higher and lower lanes at on-time frame
+       starts, with a local message in the last slot of every frame. Every run writes it while ``up_tx`` runs, and
+       the bench checks every frame from the write on.
    * - ``DL_DELAY`` or ``UL_DELAY`` written while frames run
      - The new delay applies to every upstream frame boundary (``frm_sync`` boundary) whose word (pulse) is at the
        pins 3 or more cycles after the write arrived, and not to one 2 or fewer cycles after it. A frame start already
