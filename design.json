@@ -46,7 +46,7 @@
       "+test=mixed_up_fast +seed=4 +long",
       "+test=mixed_dn_fast +seed=5 +long",
       "+test=config +seed=6",
-      "+test=local +seed=7 +then=local_cut,response_cut +then_seed=14,15",
+      "+test=local +seed=7 +then=local_cut,response_cut,group_start +then_seed=14,15,16",
       "+test=core_reset +seed=8 +then=downstream_reset +then_seed=9",
       "+test=kflip +seed=10 +then=lane_move +then_seed=14",
       "+test=bist +seed=11",

@@ -651,6 +651,8 @@ package rp3mux_model;
     bit rate;
     int words;
     bit complete;
+    // groups that left whole when the frame ended at a group boundary, else 0
+    int ended_groups;
     longint base;
     int base_state;
     bit rate_in;
@@ -802,6 +804,7 @@ package rp3mux_model;
         prev = null;
       end else if (cur != null) begin
         cur.complete = cur.words == GROUP_WORDS * cur.groups;
+        cur.ended_groups = cur.words % GROUP_WORDS == 0 ? cur.words / GROUP_WORDS : 0;
         prev = cur;
       end
       cur = f;
@@ -812,13 +815,15 @@ package rp3mux_model;
       tx_expect e;
       int w;
       int rel;
+      int ended;
       e = new;
       while (events.size() > 0 && events[0].cycle < c)
         void'(events.pop_front());
       if (events.size() > 0 && events[0].cycle == c) begin
         tx_event ev;
         ev = events.pop_front();
-        if (locked && cur != null && cur.words != GROUP_WORDS * cur.groups) begin
+        // an event at a group boundary cuts a slot only through a lower comma lane, as an on-time start does
+        if (locked && cur != null && cur.words % GROUP_WORDS != 0) begin
           e.cut = cur;
           e.cut_short = 1;
         end
@@ -854,7 +859,10 @@ package rp3mux_model;
         return e;
       w = cur.words;
       cur.words++;
-      if (w == 0 && prev != null && prev.complete && prev.lane > cur.lane)
+      ended = 0;
+      if (prev != null)
+        ended = prev.ended_groups;
+      if (w == 0 && ended > 0 && prev.lane > cur.lane)
         e.tail_cut = prev;
       for (int l = 0; l < 8; l++) begin
         tx_frame f;
@@ -863,11 +871,11 @@ package rp3mux_model;
         // below the comma of a frame's first word: the end of the frame before, laid out with its own lane, then
         // idle bytes; with a lower lane its last slot is cut after this word
         if (rel < 0) begin
-          if (prev != null && prev.complete && l < prev.lane) begin
+          if (ended > 0 && l < prev.lane) begin
             f = prev;
-            rel = GROUP_BYTES * prev.groups + l - prev.lane;
+            rel = GROUP_BYTES * ended + l - prev.lane;
           end else begin
-            e.role[l] = prev != null && prev.complete ? 3 : 0;
+            e.role[l] = ended > 0 ? 3 : 0;
             continue;
           end
         end

@@ -1794,6 +1794,72 @@ module rp3mux_tb;
     drain();
   endtask
 
+  // UL_DELAY steps start up_tx frames at the boundary of groups 1 and 2, where local slot 41 ends in the new frame's
+  // first word: in the same comma lane and in a higher one its message leaves once, in a lower one the slot is cut
+  // and the message leaves whole in slot 2 of the new frame.
+  task automatic test_group_start();
+    int frame;
+    int cut;
+    int kept;
+    int lanes[3] = '{3, 5, 2};
+    default_setup();
+    setup.up_groups = 4;
+    setup.dn_groups = 4;
+    setup.up_tx_lane = 3;
+    setup.steer = {3'b0, 13'h1000, 3'b0, 13'h1000};
+    frame = setup.up_groups * 80;
+    cut = byte_offset(1'b0, 0, 2 * GROUP_MSGS, 0);
+    ul_map.delete();
+    for (int i = 0; i < 4 * GROUP_MSGS; i++)
+      ul_map.push_back(i == 2 || i == 2 * GROUP_MSGS - 1 ? loc() : fwd(i));
+    setup.ul_len = ul_map.size();
+    bring_up();
+    loc_mode = LOC_PLAN;
+    kept = 0;
+
+    foreach (lanes[i]) begin
+      int delay;
+      longint due;
+      bit lower;
+      `WAIT_UNTIL(model.sync_boundary_cycles.size() > 0 &&
+                  cyc == model.sync_boundary_cycles[model.sync_boundary_cycles.size() - 1] + model.cfg.regs[1] + 20,
+                  2 * frame, "a quiet point for the UL_DELAY write")
+      lower = lanes[i] < model.tx[1].cur.lane;
+      delay = model.cfg.regs[1] + cut;
+      due = model.tx[1].cur.start + cut;
+      if (delay >= frame) begin
+        delay -= frame;
+      end else begin
+        due += frame;
+      end
+      send(wr(8'h00, 16'd1, 32'(delay)));
+      wait_sent();
+
+      // the lane and the messages come after the frame before the cut has taken its lane and passed slot 2
+      `WAIT_UNTIL(model.tx[1].cur.start == due - cut && cyc >= due - cut + 30, 2 * frame, "the frame to be cut")
+      send(wr(8'h00, 16'd10, 32'(lanes[i])));
+      loc_plan.push_back(random_msg(13'h0C31));
+      loc_plan.push_back(random_msg(13'h0C32));
+      wait_sent();
+      if (written_at(10) > due - LANE_SEEN)
+        bench_log::error("bench: the UP_TX_LANE write came too late for the frame start");
+
+      `WAIT_UNTIL(cyc >= due + 40, 2 * frame, "slot 2 of the new up_tx frame")
+      kept += int'(lower);
+      bench_log::note($sformatf("up_tx frame %0d started in cycle %0d at group 2, lane %0d: local messages kept %0d",
+                                model.tx[1].cur.id, model.tx[1].cur.start, model.tx[1].cur.lane, ul_check.local_kept));
+      if (model.tx[1].cur.start != due || model.tx[1].cur.lane != lanes[i])
+        bench_log::error($sformatf("bench: the up_tx frame start came in cycle %0d in lane %0d, planned for cycle %0d",
+                                   model.tx[1].cur.start, model.tx[1].cur.lane, due));
+      if (ul_check.local_kept != kept)
+        bench_log::error("bench: slot 41 was cut other than by a lower comma lane");
+      if (model.ul_local.size() != int'(lower))
+        bench_log::error("the local message of slot 41 and the one behind it did not leave in order");
+      wait_cycles(frame);
+    end
+    drain();
+  endtask
+
   task automatic test_core_reset();
     int frame;
     default_setup();
@@ -2711,6 +2777,7 @@ module rp3mux_tb;
       "local": test_local();
       "local_cut": test_local_cut();
       "response_cut": test_response_cut();
+      "group_start": test_group_start();
       "core_reset": test_core_reset();
       "downstream_reset": test_downstream_reset();
       "kflip": test_kflip();

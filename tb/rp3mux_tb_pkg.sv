@@ -711,7 +711,7 @@ package rp3mux_tb_pkg;
         endcase
       end
       if (e.tail_cut != null)
-        cut_frame(e.tail_cut, 0);
+        cut_frame(e.tail_cut, 1);
     endfunction
   endclass
 
