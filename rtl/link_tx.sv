@@ -234,11 +234,12 @@ module link_tx
   logic [AHEAD-1:STAGE_LOAD+1] stage_open;
   logic [AHEAD-2:STAGE_LOAD]   stage_cut;
 
-  // A frame start event before the natural end of the frame cuts the slot whose byte 18 has not been generated.
-  // Its byte 11 word is then the one open word in the stages, and is marked cut before it reaches the load stage.
+  // A slot whose byte 11 word is open is cut by the next valid word if that word starts a group in the middle of
+  // one (frame start event) or takes a comma lane below the tail. The decision must reach the open word before the
+  // load stage, 7 cycles after it was generated, so it holds for up to 5 idle cycles between valid words.
   logic cut_now;
 
-  assign cut_now = start_now & ((word_next != 6'd0) | (group_next != 14'd0));
+  assign cut_now = valid_now & word0_now & ((word_next != 6'd0) | (lane_now < lane_before));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
