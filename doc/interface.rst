@@ -225,24 +225,23 @@ and ``k`` all zero.
 
 Cadence and comma lane
   ``up_tx`` sends in the comma lane ``UP_TX_LANE``. ``dn_tx`` sends in the comma lane found by the upstream receiver
-  (lane 0 until one is found), and takes up a new lane at its next frame start event, so that every group it sends
-  is whole. When both links run at the same rate, ``dn_tx`` repeats the valid pattern that the
-  upstream receiver saw in the first 16 cycles of its latest frame, from its own frame start onward, and so
-  reproduces the received byte positions exactly. Otherwise a transmitter sends valid words in the cycles
-  ``{0, 2, 3, 5, 6}`` of every 8 (6.144 Gbps) or ``{0, 3, 6, 9, 12}`` of every 16 (3.072 Gbps), counted from its frame
-  start.
+  (lane 0 until one is found), and takes up a new lane at its next frame start event. When both links run at the
+  same rate, ``dn_tx`` repeats the valid pattern that the upstream receiver saw in the first 16 cycles of its latest
+  frame, from its own frame start onward, and so reproduces the received byte positions exactly. Otherwise a
+  transmitter sends valid words in the cycles ``{0, 2, 3, 5, 6}`` of every 8 (6.144 Gbps) or ``{0, 3, 6, 9, 12}`` of
+  every 16 (3.072 Gbps), counted from its frame start.
 
   ``dn_tx`` repeats all 16 recorded cycles. A changed upstream pattern is taken up cycle by cycle as it is recorded,
   so the ``dn_tx`` frame that runs meanwhile can follow neither pattern until its next frame start. Until the
   upstream receiver has had a frame boundary since ``rst_n``, ``dn_tx`` sends the fixed pattern. ``up_tx`` always
   sends the fixed pattern.
 
-  A new comma lane is taken up only with the first word of a frame. The lanes below the new comma lane in that word
-  carry the end of the frame before, laid out in the lane of that frame. When the new lane is higher, the last group
-  of the frame before is whole, and the lanes between its last byte and the new K character carry idle bytes
-  (``8'h00`` with the K flag clear). When the new lane is lower and the frame starts on time, the last message of the
-  frame before has no room for as many of its last bytes as the lane moved. Its slot is then cut short as by a frame
-  start event, so a local message stays at the head of its queue and a forwarded message is lost.
+  A new comma lane is taken up only with the first word of a frame. When the frame before ended at a group boundary
+  (on time, or by an event between two of its groups), the lanes below the new comma lane in that word carry the end
+  of its last group, laid out in its own lane. With the same or a higher lane that group is whole, and the lanes
+  between its last byte and the new K character carry idle bytes (``8'h00`` with the K flag clear). With a lower lane
+  the last message of the group loses as many of its last bytes as the lane moved, and its slot is cut (Slot
+  contents).
 
 Frame start
   ``dn_tx`` starts a frame ``DL_DELAY`` cycles after the cycle in which the upstream receiver's frame boundary word
@@ -250,8 +249,8 @@ Frame start
   ``dn_tx_*`` in that cycle. ``up_tx`` starts a frame ``UL_DELAY`` cycles after the cycle in which the
   ``frm_sync`` pulse of a flywheel boundary was (or, in frame, was expected) at its pin. ``UL_DELAY`` must be at least
   16. Between such events a transmitter runs on, starting a new frame every ``FRAME_GROUPS`` groups, and from
-  reset it starts its first frame at once. An event in the middle of a transmit frame cuts the current group short
-  and starts a new frame.
+  reset it starts its first frame at once. An event in the middle of a transmit frame starts a new frame, and one in
+  the middle of a group cuts that group short.
 
 ``frm_sync`` flywheel
   ``frm_sync`` is checked like the K28.7 of a receiver. Its frame is ``FRAME_GROUPS`` x 80 cycles (6.144 Gbps) or x
@@ -290,8 +289,9 @@ Slot contents
     (``MAP_VALID``), BIST is not running, the entry's tag is valid and equal to ``base + e.offset``, and the read is
     not late (Late-read guard below). Otherwise the empty message is sent.
   * local: the head of the direction's local queue is sent and removed, or the empty message if the queue is empty.
-    A local slot cut short by a frame start event keeps its message at the head of the queue, and a later local slot
-    sends it whole.
+    A local slot is cut when some of its bytes do not leave in their place: by a frame start event in the middle of
+    its group, or by a lower comma lane (Cadence and comma lane). Its message then stays at the head of the queue,
+    and a later local slot sends it whole. A local slot that is not cut sends its message once.
   * empty, and every slot while ``MAP_VALID`` is clear: the empty message.
 
   The local queue of the downlink holds front-end messages steered to it. The local queue of the uplink holds
@@ -380,8 +380,8 @@ Local ports
   queue holds four messages. Messages leave the skid register in arrival order, so a message for a full queue holds
   back the ones behind it. A configuration read response takes precedence over the skid register for the uplink
   queue in the same cycle. A message leaves its local queue 3 cycles before the word with byte 11 of its slot is at
-  ``dn_tx_*`` or ``up_tx_*``, and its place can be filled in the next cycle. It stays at the head of the queue if an
-  event in the middle of the transmit frame starts a new frame before byte 18 of the slot has left (Slot contents).
+  ``dn_tx_*`` or ``up_tx_*``, and its place can be filled in the next cycle. It stays at the head of the queue if its
+  slot is cut (Slot contents).
 
 Control messages
 ----------------
@@ -616,11 +616,13 @@ assertion that checks each rule.
        or local, until the next frame start event.
    * - ``UP_TX_LANE`` written while ``up_tx`` runs
      - Taken for the first ``up_tx`` frame, run-on or started by an event, whose first word leaves 14 or more cycles
-       after the write arrived. At a frame start that comes on time, a higher lane leaves every group whole, and a
-       lower lane cuts the last slot of the frame before short (Cadence and comma lane).
-     - Run ``lane_move``: eight moves of ``up_tx`` and four of ``dn_tx`` to higher and lower lanes at on-time frame
-       starts, with a local message in the last slot of every frame. Every run writes it while ``up_tx`` runs, and
-       the bench checks every frame from the write on.
+       after the write arrived. At a frame start on a group boundary, the same or a higher lane leaves the last group
+       of the frame before whole, and a lower lane cuts its last slot (Cadence and comma lane).
+     - Test ``lane_move`` (run ``kflip``): eight moves of ``up_tx`` and four of ``dn_tx`` to higher and lower lanes
+       at on-time frame starts, with a local message in the last slot of every frame. Test ``group_start`` (run
+       ``local``): ``up_tx`` events between groups 1 and 2 in the same, a higher and a lower lane, with a local
+       message in slot 41. Every run writes it while ``up_tx`` runs, and the bench checks every frame from the write
+       on.
    * - ``DL_DELAY`` or ``UL_DELAY`` written while frames run
      - The new delay applies to every upstream frame boundary (``frm_sync`` boundary) whose word (pulse) is at the
        pins 3 or more cycles after the write arrived, and not to one 2 or fewer cycles after it. A frame start already
