@@ -68,6 +68,9 @@ package rp3mux_model;
   // clears it (the write's own cycle in the block, where the read wins), and is cleared by the write when earlier
   localparam int LATE_CLEAR_SEEN = 8;
 
+  // an up_tx frame takes an UP_TX_LANE written this many cycles before its first word left
+  localparam int LANE_SEEN = 14;
+
   // a frame boundary takes a DL_DELAY or UL_DELAY written this many cycles before its word or pulse
   localparam int DELAY_SEEN = 3;
 
@@ -648,6 +651,8 @@ package rp3mux_model;
     bit rate;
     int words;
     bit complete;
+    // groups that left whole when the frame ended at a group boundary, else 0
+    int ended_groups;
     longint base;
     int base_state;
     bit rate_in;
@@ -669,6 +674,9 @@ package rp3mux_model;
     int slot[8];
     int index[8];
     tx_frame cut;
+    // 1: a frame start event cut the frame short; 0: the bench lost its timing and it may run on
+    bit cut_short;
+    tx_frame tail_cut;
   endclass
 
   class slot_prediction;
@@ -785,7 +793,7 @@ package rp3mux_model;
           f.replay = 0;
         end
       end else begin
-        f.lane = top.cfg.regs[10][2:0];
+        f.lane = top.cfg.value_at(SPACE_REG, 10, c - LANE_SEEN) & 32'h7;
         f.replay = 0;
       end
       top.take_base(dir, c, f);
@@ -796,6 +804,7 @@ package rp3mux_model;
         prev = null;
       end else if (cur != null) begin
         cur.complete = cur.words == GROUP_WORDS * cur.groups;
+        cur.ended_groups = cur.words % GROUP_WORDS == 0 ? cur.words / GROUP_WORDS : 0;
         prev = cur;
       end
       cur = f;
@@ -806,14 +815,18 @@ package rp3mux_model;
       tx_expect e;
       int w;
       int rel;
+      int ended;
       e = new;
       while (events.size() > 0 && events[0].cycle < c)
         void'(events.pop_front());
       if (events.size() > 0 && events[0].cycle == c) begin
         tx_event ev;
         ev = events.pop_front();
-        if (locked && cur != null && cur.words != GROUP_WORDS * cur.groups)
+        // an event at a group boundary cuts a slot only through a lower comma lane, as an on-time start does
+        if (locked && cur != null && cur.words % GROUP_WORDS != 0) begin
           e.cut = cur;
+          e.cut_short = 1;
+        end
         start_frame(c, ev);
       end else if (locked && cur.words == GROUP_WORDS * cur.groups && valid_at(cur, c)) begin
         start_frame(c, null);
@@ -832,6 +845,7 @@ package rp3mux_model;
         if (top.trace_frames)
           $display("dir %0d frame %0d untracked from cycle %0d: replay pattern changing", dir, cur.id, c);
         e.cut = cur;
+        e.cut_short = 0;
         e.known = 0;
         locked = 0;
         grid_known = 1;
@@ -845,16 +859,23 @@ package rp3mux_model;
         return e;
       w = cur.words;
       cur.words++;
+      ended = 0;
+      if (prev != null)
+        ended = prev.ended_groups;
+      if (w == 0 && ended > 0 && prev.lane > cur.lane)
+        e.tail_cut = prev;
       for (int l = 0; l < 8; l++) begin
         tx_frame f;
         rel = 8 * w + l - cur.lane;
         f = cur;
+        // below the comma of a frame's first word: the end of the frame before, laid out with its own lane, then
+        // idle bytes; with a lower lane its last slot is cut after this word
         if (rel < 0) begin
-          if (prev != null && prev.complete && prev.lane == cur.lane) begin
+          if (ended > 0 && l < prev.lane) begin
             f = prev;
-            rel = GROUP_BYTES * prev.groups + rel;
+            rel = GROUP_BYTES * ended + l - prev.lane;
           end else begin
-            e.role[l] = 0;
+            e.role[l] = ended > 0 ? 3 : 0;
             continue;
           end
         end
@@ -1035,7 +1056,7 @@ package rp3mux_model;
           end
           if (written inside {2, 3, 5})
             tx[0].go_loose();
-          if (written inside {2, 3, 4, 10})
+          if (written inside {2, 3, 4})
             tx[1].go_loose();
         end
       end

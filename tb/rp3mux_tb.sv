@@ -1645,6 +1645,221 @@ module rp3mux_tb;
     spread_all = 1;
   endtask
 
+  // frame offset of the word that carries a byte of a slot, in the fixed valid pattern of a rate
+  function automatic int byte_offset(bit rate, int lane, int slot, int index);
+    int word;
+    int words;
+    word = ((slot / GROUP_MSGS) * GROUP_BYTES + 1 + (slot % GROUP_MSGS) * 19 + index + lane) / 8;
+    words = 0;
+    for (int offset = 0; offset < 4 * word + 16; offset++) begin
+      if (fixed_valid(rate, offset)) begin
+        if (words == word)
+          return offset;
+        words++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // arrival of the latest write of a register
+  function automatic longint written_at(int index);
+    for (int i = model.cfg.history.size() - 1; i >= 0; i--)
+      if (model.cfg.history[i].space == SPACE_REG && model.cfg.history[i].index == index)
+        return model.cfg.history[i].t;
+    return -1;
+  endfunction
+
+  // DL_DELAY 178 and then 132 cut a dn_tx frame 46 cycles before its end, in local slot 71 between its bytes 11 and
+  // 18 (upstream comma lane 1 to 3). Its message must leave whole in slot 2 of the new frame, before the one behind it.
+  task automatic test_local_cut();
+    int frame;
+    int count;
+    longint boundary;
+    longint arrival;
+    msg_t held;
+    msg_t behind;
+    default_setup();
+    setup.up_groups = 4;
+    setup.dn_groups = 4;
+    setup.up_lane = 1 + seed % 3;
+    setup.dl_delay = 178;
+    setup.steer = {3'b0, 13'h1000, 3'b0, 13'h1000};
+    for (int i = 0; i < 21; i++)
+      dl_map[i] = i % 3 == 2 ? loc() : fwd(i);
+    bring_up();
+    frame = model.frame_cycles();
+    loc_mode = LOC_PLAN;
+
+    // the write is message 19 of the last upstream group, 5 cycles before the boundary word
+    `WAIT_UNTIL(up_gen.group == setup.up_groups - 1 && up_gen.pos > 0 && next_up_message() >= 1 &&
+                next_up_message() <= 19, 2 * frame, "the last group of an upstream frame")
+    for (int m = next_up_message(); m < 19; m++)
+      send(up_traffic.forward_msg());
+    send(wr(8'h00, 16'd0, 32'd132));
+    count = model.up_rx.boundary_count;
+    `WAIT_UNTIL(model.up_rx.boundary_count > count, frame, "the upstream boundary after the DL_DELAY write")
+    boundary = longint'(model.up_rx.bounds[model.up_rx.bounds.size() - 1].tc);
+    arrival = written_at(0);
+    bench_log::note($sformatf("DL_DELAY 132 arrived in cycle %0d, the upstream boundary word followed in cycle %0d",
+                              arrival, boundary));
+    if (model.cfg.regs[0] != 132 || boundary - arrival < DELAY_SEEN || boundary - arrival > 8)
+      bench_log::error("bench: the DL_DELAY write missed the last upstream group");
+
+    // slot 68 takes the queue before the first message is in it, slot 71 takes it and is cut
+    held = random_msg(13'h1F0E);
+    behind = random_msg(13'h181E);
+    `WAIT_UNTIL(cyc >= boundary + 115, frame, "the first loc_in message")
+    loc_plan.push_back(held);
+    `WAIT_UNTIL(cyc >= boundary + 119, frame, "the second loc_in message")
+    loc_plan.push_back(behind);
+    `WAIT_UNTIL(cyc >= boundary + 150, frame, "slot 2 of the new dn_tx frame")
+    bench_log::note($sformatf("dn_tx frame %0d started in cycle %0d; local messages cut and kept: %0d", model.tx[0].cur.id,
+                              model.tx[0].cur.start, dl_check.local_kept));
+    if (model.tx[0].cur.start != boundary + 132)
+      bench_log::error($sformatf("bench: the dn_tx frame start came in cycle %0d, planned for cycle %0d",
+                                 model.tx[0].cur.start, boundary + 132));
+    if (dl_check.local_kept != 1)
+      bench_log::error("bench: no local slot was cut with its message at the head of the queue");
+    if (model.dl_local.size() != 1 || model.dl_local[0].msg != behind)
+      bench_log::error("the cut local message did not leave in slot 2 of the new frame");
+    wait_cycles(frame);
+    drain();
+  endtask
+
+  // Two UL_DELAY steps cut up_tx frames at 3.072 Gbps 5 cycles after a local slot began, between its bytes 11 and
+  // 18: first with two read responses in the queue, then with two loc_in messages. The first of each must leave
+  // whole in slot 2 of the new frame.
+  task automatic test_response_cut();
+    int frame;
+    int slot;
+    int cut;
+    default_setup();
+    setup.up_rate = 1;
+    setup.dn_rate = 1;
+    setup.up_pattern = SLOW_A;
+    setup.dn_pattern = SLOW_B;
+    setup.up_period = 16;
+    setup.dn_period = 16;
+    setup.up_groups = 4;
+    setup.dn_groups = 4;
+    setup.ul_delay = 120;
+    setup.ul_latency = 180;
+    setup.steer = {3'b0, 13'h1000, 3'b0, 13'h1000};
+    frame = setup.up_groups * 160;
+
+    // the latest slot of the last group that such a cut fits, at least 16 cycles before the frame's end
+    slot = -1;
+    for (int x = 4 * GROUP_MSGS - 1; x >= 3 * GROUP_MSGS && slot < 0; x--) begin
+      cut = byte_offset(1'b1, setup.up_tx_lane, x, 0) + 5;
+      if (frame - cut >= 16 && byte_offset(1'b1, setup.up_tx_lane, x, 11) < cut &&
+          cut <= byte_offset(1'b1, setup.up_tx_lane, x, 18))
+        slot = x;
+    end
+    ul_map.delete();
+    for (int i = 0; i < 4 * GROUP_MSGS; i++)
+      ul_map.push_back(i == 2 || i == slot ? loc() : fwd(i));
+    setup.ul_len = ul_map.size();
+    bring_up();
+    bench_log::note($sformatf("up_tx comma lane %0d: local slot %0d, cut %0d cycles before the frame's end", setup.up_tx_lane,
+                              slot, frame - cut));
+
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      `WAIT_UNTIL(model.sync_boundary_cycles.size() > 0 &&
+                  cyc == model.sync_boundary_cycles[model.sync_boundary_cycles.size() - 1] + model.cfg.regs[1] + 20,
+                  2 * frame, "a quiet point for the UL_DELAY write")
+      start = model.tx[1].cur.start;
+      send(wr(8'h00, 16'd1, model.cfg.regs[1] - (frame - cut)));
+      if (round == 0) begin
+        send(rd(8'h00, 16'd0));
+        send(rd(8'h00, 16'd1));
+      end else begin
+        loc_mode = LOC_PLAN;
+        wait_sent();
+        loc_plan.push_back(random_msg(13'h0C31));
+        loc_plan.push_back(random_msg(13'h0C32));
+      end
+      `WAIT_UNTIL(cyc >= start + cut + 40, 2 * frame, "slot 2 of the new up_tx frame")
+      bench_log::note($sformatf("up_tx frame %0d started in cycle %0d; local messages cut and kept: %0d", model.tx[1].cur.id,
+                                model.tx[1].cur.start, ul_check.local_kept));
+      if (model.tx[1].cur.start != start + cut)
+        bench_log::error($sformatf("bench: the up_tx frame start came in cycle %0d, planned for cycle %0d",
+                                   model.tx[1].cur.start, start + cut));
+      if (ul_check.local_kept != round + 1)
+        bench_log::error("bench: no local slot was cut with its message at the head of the queue");
+      if (model.responses.size() + model.ul_local.size() != 1)
+        bench_log::error("the cut local message did not leave in slot 2 of the new frame");
+      wait_cycles(frame);
+    end
+    drain();
+  endtask
+
+  // UL_DELAY steps start up_tx frames at the boundary of groups 1 and 2, where local slot 41 ends in the new frame's
+  // first word: in the same comma lane and in a higher one its message leaves once, in a lower one the slot is cut
+  // and the message leaves whole in slot 2 of the new frame.
+  task automatic test_group_start();
+    int frame;
+    int cut;
+    int kept;
+    int lanes[3] = '{3, 5, 2};
+    default_setup();
+    setup.up_groups = 4;
+    setup.dn_groups = 4;
+    setup.up_tx_lane = 3;
+    setup.steer = {3'b0, 13'h1000, 3'b0, 13'h1000};
+    frame = setup.up_groups * 80;
+    cut = byte_offset(1'b0, 0, 2 * GROUP_MSGS, 0);
+    ul_map.delete();
+    for (int i = 0; i < 4 * GROUP_MSGS; i++)
+      ul_map.push_back(i == 2 || i == 2 * GROUP_MSGS - 1 ? loc() : fwd(i));
+    setup.ul_len = ul_map.size();
+    bring_up();
+    loc_mode = LOC_PLAN;
+    kept = 0;
+
+    foreach (lanes[i]) begin
+      int delay;
+      longint due;
+      bit lower;
+      `WAIT_UNTIL(model.sync_boundary_cycles.size() > 0 &&
+                  cyc == model.sync_boundary_cycles[model.sync_boundary_cycles.size() - 1] + model.cfg.regs[1] + 20,
+                  2 * frame, "a quiet point for the UL_DELAY write")
+      lower = lanes[i] < model.tx[1].cur.lane;
+      delay = model.cfg.regs[1] + cut;
+      due = model.tx[1].cur.start + cut;
+      if (delay >= frame) begin
+        delay -= frame;
+      end else begin
+        due += frame;
+      end
+      send(wr(8'h00, 16'd1, 32'(delay)));
+      wait_sent();
+
+      // the lane and the messages come after the frame before the cut has taken its lane and passed slot 2
+      `WAIT_UNTIL(model.tx[1].cur.start == due - cut && cyc >= due - cut + 30, 2 * frame, "the frame to be cut")
+      send(wr(8'h00, 16'd10, 32'(lanes[i])));
+      loc_plan.push_back(random_msg(13'h0C31));
+      loc_plan.push_back(random_msg(13'h0C32));
+      wait_sent();
+      if (written_at(10) > due - LANE_SEEN)
+        bench_log::error("bench: the UP_TX_LANE write came too late for the frame start");
+
+      `WAIT_UNTIL(cyc >= due + 40, 2 * frame, "slot 2 of the new up_tx frame")
+      kept += int'(lower);
+      bench_log::note($sformatf("up_tx frame %0d started in cycle %0d at group 2, lane %0d: local messages kept %0d",
+                                model.tx[1].cur.id, model.tx[1].cur.start, model.tx[1].cur.lane, ul_check.local_kept));
+      if (model.tx[1].cur.start != due || model.tx[1].cur.lane != lanes[i])
+        bench_log::error($sformatf("bench: the up_tx frame start came in cycle %0d in lane %0d, planned for cycle %0d",
+                                   model.tx[1].cur.start, model.tx[1].cur.lane, due));
+      if (ul_check.local_kept != kept)
+        bench_log::error("bench: slot 41 was cut other than by a lower comma lane");
+      if (model.ul_local.size() != int'(lower))
+        bench_log::error("the local message of slot 41 and the one behind it did not leave in order");
+      wait_cycles(frame);
+    end
+    drain();
+  endtask
+
   task automatic test_core_reset();
     int frame;
     default_setup();
@@ -2006,6 +2221,73 @@ module rp3mux_tb;
     cuts_on_writes(frame, 16);
     drain();
     spread_all = 1;
+  endtask
+
+  // comma lane moves at on-time frame starts
+
+  // a frame start of the transmitter that took the lane, with the frame before it whole and in the old lane
+  function automatic bit lane_moved(int dir, int from, int to);
+    tx_frame prev;
+    prev = model.tx[dir].prev;
+    return model.tx[dir].cur.lane == to && prev != null && prev.complete && prev.lane == from;
+  endfunction
+
+  // Both transmitters move to higher and lower comma lanes at frame starts that come on time, with a local message in
+  // the last slot of every frame. up_tx takes UP_TX_LANE at its next frame. dn_tx takes the lane of the upstream
+  // receiver at its next frame start event: the upstream link moves its comma to the new lane one group after the end
+  // of a frame and the receiver regains alignment, so the upstream boundaries and the dn_tx events stay on the frame
+  // grid of before.
+  task automatic test_lane_move();
+    int frame;
+    int from;
+    int up_lanes[8] = '{4, 3, 7, 0, 5, 1, 6, 2};
+    int dn_lanes[4] = '{2, 5, 0, 7};
+    default_setup();
+    setup.up_lane = 6;
+    setup.up_tx_lane = 3;
+    dl_map[20] = loc();
+    ul_map[20] = loc();
+    bring_up();
+    frame = model.frame_cycles();
+    ready_mode = READY_ON;
+
+    // local messages for one link at a time, so that the other queue never holds them back
+    loc_plan.delete();
+    loc_mode = LOC_PLAN;
+    from = setup.up_tx_lane;
+    foreach (up_lanes[i]) begin
+      repeat (40)
+        loc_plan.push_back(local_message(1'b0));
+      wait_cycles(frame);
+      send(wr(8'h00, 16'd10, 32'(up_lanes[i])));
+      wait_sent();
+      `WAIT_UNTIL(model.tx[1].cur.lane == up_lanes[i], 4 * frame, "an up_tx frame in the new lane")
+      if (!lane_moved(1, from, up_lanes[i]))
+        bench_log::error($sformatf("bench: up_tx moved from lane %0d to %0d other than at an on-time frame start", from,
+                                   up_lanes[i]));
+      from = up_lanes[i];
+      wait_cycles(frame);
+    end
+
+    loc_plan.delete();
+    `WAIT_UNTIL(model.ul_local.size() == 0 && !loc_pending, 4 * frame, "the uplink local queue to drain")
+    from = setup.up_lane;
+    foreach (dn_lanes[i]) begin
+      repeat (40)
+        loc_plan.push_back(local_message(1'b1));
+      `WAIT_UNTIL(up_gen.group == setup.up_groups - 1 && up_gen.pos > 0, 2 * frame, "the last upstream group of a frame")
+      up_gen.realign(dn_lanes[i], -1, GROUP_BYTES + dn_lanes[i] - from);
+      `WAIT_UNTIL(!model.up_rx.in_frame, 2 * frame, "loss of upstream alignment")
+      `WAIT_UNTIL(model.up_rx.in_frame, 6 * frame, "upstream frame alignment")
+      `WAIT_UNTIL(model.tx[0].cur.lane == dn_lanes[i], 2 * frame, "a dn_tx frame in the new lane")
+      if (!lane_moved(0, from, dn_lanes[i]))
+        bench_log::error($sformatf("bench: dn_tx moved from lane %0d to %0d other than at an on-time frame start", from,
+                                   dn_lanes[i]));
+      from = dn_lanes[i];
+      wait_cycles(frame);
+    end
+    loc_plan.delete();
+    drain();
   endtask
 
   // late reads
@@ -2610,6 +2892,9 @@ module rp3mux_tb;
       "mixed_dn_fast": test_mixed(0);
       "config": test_config();
       "local": test_local();
+      "local_cut": test_local_cut();
+      "response_cut": test_response_cut();
+      "group_start": test_group_start();
       "core_reset": test_core_reset();
       "downstream_reset": test_downstream_reset();
       "downstream_reset_write": test_downstream_reset_write();
@@ -2618,6 +2903,7 @@ module rp3mux_tb;
       "downstream_stop": test_downstream_stop();
       "late_read": test_late_read();
       "reset_read_ahead": test_reset_read_ahead();
+      "lane_move": test_lane_move();
       default: bench_log::error({"unknown test ", test});
     endcase
   endtask
