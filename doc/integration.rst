@@ -520,13 +520,12 @@ its reads can straddle the overwrite of their entry and send the header of one m
 the next one there, and only further on does every late read leave empty (the probes of runs 020 and 022 found this
 from 1 cycle past the last correct delay, in windows of up to 13 cycles).
 
-The bench's run ``late_read`` (in the patches ``eco/late_read``, on the RTL in every sign-off of the levels
-``rp3mux_eco15`` and ``rp3mux_deep_eco21`` and on their netlists) programs both delays from past the bound down to
+The bench's run ``late_read`` (on the RTL and on both netlists in every sign-off) programs both delays from past the bound down to
 within it, at every rate pair, with lag-free maps and, across rates, with a map whose offsets lag one slot per entry,
 ``frm_sync`` at the downstream boundary. The lateness is that of the latest map entry, as the model counts it at the
 read of slice 0. Every message leaves whole or empty, none torn:
 
-.. list-table:: Delays past the bound in rp3mux release 1.5 (run ``late_read``, seed 13)
+.. list-table:: Delays past the bound in rp3mux (run ``late_read``, seed 13)
    :header-rows: 1
 
    * - Rates and maps
@@ -569,7 +568,7 @@ read of slice 0. Every message leaves whole or empty, none torn:
 In each rate pair the delays are then corrected: a bit cleared before the frame start that takes up the corrected
 delay is set again, and one cleared after it stays clear. With the downstream link stopped, reads ahead of their
 messages (lateness -66 to 29) leave empty and set nothing. On release 1.4's RTL the same run sends 359 torn messages
-(``make late-read-case``, which must see them).
+(run 023).
 
 Power
 -----
@@ -817,20 +816,15 @@ local queues are not read and control accesses to the maps are ignored. Received
 Revision register
 -----------------
 
-From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0104`` for release 1.4
-(``16'h0103`` for release 1.3, ``16'h0102`` for release 1.2), with the major number in bits 15 to 8 and the minor
-number in bits 7 to 0. It is read only, and a write to it is ignored. Release 1.1 reads zero at index 15, so software
-tells the releases apart by this read (``doc/interface.rst``).
+From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0106`` for releases 1.6 and
+2.2 (``16'h0105`` for 1.5 and 2.1, ``16'h0104`` for 1.4 and 2.0, ``16'h0103`` for 1.3, ``16'h0102`` for 1.2), with the
+major number in bits 15 to 8 and the minor number in bits 7 to 0. It is read only, and a write to it is ignored.
+Release 1.1 reads zero at index 15, so software tells the releases apart by this read (``doc/interface.rst``).
 
 Each of the 16 bits comes from a tie cell of its own in the RTL, ``u_cfg.gen_revision[N].gen_tie.u_tie``, which
 synthesis and the layout keep, and the register read logic takes the bits as signals. Beside each stands a spare
 tie cell of the other value, ``spare_revision_N``, with its output open, so that a later revision can change any bit
-in metal alone. In release 1.3 the same register was a patch of 127 cells on release 1.1's routed layout (run 017),
-and release 1.4 has it in its RTL instead.
-
-The next metal-only change takes ``16'h0105``, the next number not released. The metal-only round of run 017 gave
-``16'h0104`` to a copy of release 1.3 that was never released, and release 1.4 is the only release that reads
-``16'h0104``.
+in metal alone. The next metal-only change takes ``16'h0107``.
 
 Spare cells
 -----------
@@ -947,28 +941,14 @@ stage of its own:
    logic and the tie cell that leaves it, both where they stand), none resized or moved, and at most two nets routed
    again. ``make eco-metal-layers`` lists the GDS layers that changed, which must be metal and vias alone.
 
-``make metal-round`` runs this on release 1.4's routed database with ``eco/metal_1_5/1_value.patch``, which sets
-``REVISION`` to ``16'h0105``. Only bit 0 changes, and its loads move from its own ``sg13g2_tielo`` to
-``spare_revision_0``, a ``sg13g2_tiehi``. The round is signed off with ``signoff/rp3mux_metal15.toml``, and its
-figures are in run 019. The round tries the procedure on this release and is not a release: the chip receives
-release 1.4. The same round runs on rp3mux_deep (section rp3mux_deep), and ``make metal-round`` runs either.
-
-Release 1.5, the late-read guard
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.5 is release 1.4's routed database with the late-read guard (``make eco-late-read``, level
-``rp3mux_eco15``). The guard's subtract-and-compare is far more than the spare groups near each buffer hold, so its
-cells (651 in rp3mux, 723 in rp3mux_deep) are placed among the locked start cells, and fill is taken out under them
-and given back in the gaps. No start cell moved or changed its size, and the ports, pins, outline and clock tree of
-the release are kept. Spare cells carry the rest: the two late flip-flops are the spare ``dfrbpq_1`` cells of two
-groups, with the ``mux2_1`` of the same group as scan multiplexer, each clocked from an ungated ``clk`` leaf (seven
-sinks at most) and reset from ``rst_core_n``, and ``REVISION`` bit 0 moves to ``spare_revision_0`` as in the round
-above. Two ``clk`` scan chains are one flip-flop longer (chains 2 and 5 at 1,269 in rp3mux, chains 2 and 4 at 1,272 in
-rp3mux_deep), and the ATPG of the chip must take the new chain lengths and the new logic from the ECO's netlist.
-Each spare group that lent a cell has its other cells left, 49 of 51 flip-flops and multiplexers remain, and every
-other spare is tied as before. The figures are in run 023, and ``make signoff`` builds the level after each release.
-The GDS and netlist for the chip are the level's (``build/flow/orfs/results/ihp-sg13g2/rp3mux/eco15/``); the other
-hand-off views were not written again for it.
+``make metal-round`` ran this on release 1.4's routed database with ``eco/metal_1_5/1_value.patch``, which sets
+``REVISION`` to ``16'h0105``: only bit 0 changes, and its loads move from its own ``sg13g2_tielo`` to
+``spare_revision_0``, a ``sg13g2_tiehi``. The round was signed off with ``signoff/rp3mux_metal15.toml`` (run 019), on
+rp3mux_deep as well (run 022), and was not released. Releases 1.5 and 2.1 were the late-read guard as a functional
+ECO on the routed databases of releases 1.4 and 2.0 (``eco/late_read``, ``make eco-late-read``, levels
+``rp3mux_eco15`` and ``rp3mux_deep_eco21``, run 023). Both rounds, their patches, scripts and sign-off
+configurations stay in the repository and run at commit e6f550d, where they are part of ``make signoff``. Releases
+1.6 and 2.2 are new layouts with the guard in the RTL, so main's build holds neither round.
 
 Metal fill
 ----------
@@ -1449,8 +1429,8 @@ edge, the same supply scheme with TopMetal2 left to the chip, and the same reset
      - reads ``16'h0000``
      - reads ``16'h0001``
    * - ``REVISION`` (space 0, index 15)
-     - ``16'h0104`` in release 1.4, ``16'h0105`` in release 1.5
-     - ``16'h0104`` in release 2.0, ``16'h0105`` in release 2.1
+     - ``16'h0106`` in release 1.6 (``16'h0105`` in 1.5, ``16'h0104`` in 1.4)
+     - ``16'h0106`` in release 2.2 (``16'h0105`` in 2.1, ``16'h0104`` in 2.0)
    * - Read lateness, ``LATE_MAX``
      - 503 slots
      - 1,015 slots
@@ -1548,7 +1528,7 @@ here. The rules of section Bring-up and delay programming hold with that bound: 
 ``STATUS`` bit 17 or 18. Release 2.0 has no guard: just past the bound its reads can send the header of one message
 with the payload of the message 1,024 slots later (probes of runs 020 and 022, up to 13 cycles wide).
 
-.. list-table:: Delays past the bound in rp3mux_deep release 2.1 (run ``late_read``, seed 13)
+.. list-table:: Delays past the bound in rp3mux_deep (run ``late_read``, seed 13)
    :header-rows: 1
 
    * - Rates and maps
@@ -1588,20 +1568,17 @@ with the payload of the message 1,024 slots later (probes of runs 020 and 022, u
      - 2,007 to 2,048 / 979 to 1,019 / 970 to 1,011
      - set / set / clear
 
-No message left torn. On release 2.0's RTL the same run sends 1,165 torn messages (``make BLOCK=rp3mux_deep
-late-read-case``). Software must keep ``DL_DELAY``, the map offsets and the uplink's ``frm_sync`` timing within the
+No message left torn. On release 2.0's RTL the same run sends 1,165 torn messages (run 023). Software must keep ``DL_DELAY``, the map offsets and the uplink's ``frm_sync`` timing within the
 bound of the read lateness that ``FEATURES`` gives.
 
 Spare cells and changes in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 rp3mux_deep carries the same 577 spare cells as rp3mux, of the same kinds and counts and with the same names, spread
-in 8 by 4 bins over its larger core. The procedure of Changes in metal applies to it as written. ``make
-BLOCK=rp3mux_deep metal-round`` runs the round of ``eco/metal_1_5`` on release 2.0's routed database and signs it off
-with ``signoff/rp3mux_deep_metal15.toml``. Bit 0 moved to ``spare_revision_0``, Metal1 to Metal4 and Via1 to Via3
-changed, and no cell moved. Sign-off gave SIGNOFF PASS with ``[frozen]`` 7 of 7 (0 changes to the base layers), one
-cell added and one removed, none resized or moved, and two nets routed again, with the release's slack (run 022). The
-round is recorded and not released: the chip receives release 2.0.
+in 8 by 4 bins over its larger core. The procedure of Changes in metal applies to it as written. The round of
+``eco/metal_1_5`` on release 2.0's routed database (``signoff/rp3mux_deep_metal15.toml``, at commit e6f550d) moved
+bit 0 to ``spare_revision_0``, changed Metal1 to Metal4 and Via1 to Via3 and moved no cell, and sign-off gave SIGNOFF
+PASS with ``[frozen]`` 7 of 7 (run 022). It was not released.
 
 Hand-off views
 ~~~~~~~~~~~~~~
