@@ -15,6 +15,7 @@ module fwd_buffer
   input  logic [2:0]  rd_en,
   input  logic [ENTRY_W-1:0] rd_entry,
   input  logic [38:0] rd_seq,
+  input  logic        rd2_soon,
   output logic [23:0] rd0_header,
   output logic        rd0_hit,
   output logic [63:0] rd1_data,
@@ -200,6 +201,7 @@ module fwd_buffer
   logic       watch;
   logic [4:0] watch_count;
   logic [ENTRY_W-1:0] watch_entry;
+  logic       watch_slice1;
   logic       watch_done;
   logic       watch_cut;
   logic       clear_due;
@@ -231,16 +233,19 @@ module fwd_buffer
       watch <= 1'b0;
       watch_count <= '0;
       watch_entry <= '0;
+      watch_slice1 <= 1'b0;
     end else if (bist_busy) begin
       watch <= 1'b0;
     end else if (write_valid[0]) begin
       watch <= wr0_data[39];
       watch_count <= WATCH_CYCLES - 5'd1;
       watch_entry <= wr0_data[ENTRY_W-1:0];
+      watch_slice1 <= write_valid[1] & (write_entry[1] == wr0_data[ENTRY_W-1:0]);
     end else if (watch_done || watch_cut) begin
       watch <= 1'b0;
     end else if (watch) begin
       watch_count <= watch_count - 5'd1;
+      watch_slice1 <= watch_slice1 | (write_valid[1] & (write_entry[1] == watch_entry));
     end
   end
 
@@ -384,6 +389,27 @@ module fwd_buffer
     end
   end
 
+  // payload in flight: a read of the newest header whose last slice has not arrived is voided, unless slice 1 has
+  // arrived and the slot reads slice 2 five or more cycles later. The last slice comes one received word after
+  // slice 1 and is then written before that read. A slice 1 in the pre-stage may wait past its own read.
+  logic open_now;
+  logic risk_now;
+  logic read_open;
+  logic read_risk;
+
+  assign open_now = watch & (watch_entry == rd_entry);
+  assign risk_now = ~watch_slice1 | rd2_soon | (pre_valid[1] & (pre_entry[1] == rd_entry));
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_open <= 1'b0;
+      read_risk <= 1'b0;
+    end else begin
+      read_open <= open_now;
+      read_risk <= risk_now;
+    end
+  end
+
   clock_gate u_held_gate (
     .clk     (clk),
     .en      (read_live[0]),
@@ -397,7 +423,7 @@ module fwd_buffer
       read_void <= 1'b0;
     end else begin
       expected_seq <= read_seq;
-      read_void <= read_cleared;
+      read_void <= read_cleared | (read_open & read_risk);
     end
   end
 
@@ -406,9 +432,9 @@ module fwd_buffer
   assign rd1_data = read_data[1] & {64{capture_live[1]}};
   assign rd2_data = read_data[2] & {64{capture_live[2]}};
 
-  // write order: a read never meets a staged write that waits for the third cycle, and a forwardable
-  // header, or the payload of the header still awaiting its last slice, is written before it is read. A read
-  // that the guard or a cut voids may meet the payload of the message one depth later.
+  // write order: a read never meets a staged write that waits for the third cycle, a read that meets its own
+  // header before it is written does not hit, and a read of the newest header that is not voided finds its
+  // payload written. A read that the guard or a cut voids may meet the payload of the message one depth later.
   // the checks sample the reset, which the lint counts as a synchronous use
   /* verilator lint_off SYNCASYNCNET */
   property input_taken(int s);
@@ -418,14 +444,14 @@ module fwd_buffer
 
   property header_written_before_read;
     @(posedge clk) disable iff (!rst_n)
-      rd_en[0] |-> !((stage_pending[0] && stage_data[0][39] && (stage_data[0][38:0] == rd_seq))
-                     || (pre_valid[0] && pre_data[0][39] && (pre_data[0][38:0] == rd_seq))
-                     || (write_valid[0] && wr0_data[39] && (wr0_data[38:0] == rd_seq)));
+      rd0_hit |-> !$past(rd_en[0] && ((stage_pending[0] && stage_data[0][39] && (stage_data[0][38:0] == rd_seq))
+                                      || (pre_valid[0] && pre_data[0][39] && (pre_data[0][38:0] == rd_seq))
+                                      || (write_valid[0] && wr0_data[39] && (wr0_data[38:0] == rd_seq))), 2);
   endproperty
 
   property payload_written_before_read(int s);
     @(posedge clk) disable iff (!rst_n)
-      (rd_en[s] && watch && (watch_entry == rd_entry) && !(rd_en[0] ? read_late : read_cleared))
+      (rd_en[s] && (rd_en[0] ? (open_now && !risk_now && !read_late) : (read_open && !read_risk && !read_cleared)))
         |-> !((stage_pending[s] && (stage_entry[s] == rd_entry))
               || ((s == 1) && pre_valid[1] && (pre_entry[1] == rd_entry))
               || (write_valid[s] && (write_entry[s] == rd_entry)));

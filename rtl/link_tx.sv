@@ -21,6 +21,7 @@ module link_tx
   output logic        slot_start_read,
   output logic        slice1_read,
   output logic        slice2_read,
+  output logic        slice2_soon,
   output logic        slot_start_load,
   output logic        slice1_load,
   output logic        slice2_load,
@@ -271,6 +272,8 @@ module link_tx
   assign slot_start_read = stage_byte0[STAGE_READ];
   assign slice1_read = stage_byte3[STAGE_READ];
   assign slice2_read = stage_byte11[STAGE_READ];
+  // slice 2 read due within four cycles
+  assign slice2_soon = |stage_byte11[AHEAD-1:STAGE_READ];
   assign slot_start_load = stage_byte0[STAGE_LOAD];
   assign slice1_load = stage_byte3[STAGE_LOAD];
   assign slice2_load = stage_byte11[STAGE_LOAD];

@@ -484,6 +484,7 @@ module rp3mux
   logic             dn_slot_start_read;
   logic             dn_slice1_read;
   logic             dn_slice2_read;
+  logic             dn_slice2_soon;
   logic             dn_slot_start_load;
   /* verilator lint_off UNUSEDSIGNAL */
   logic dn_slice1_load;
@@ -508,6 +509,7 @@ module rp3mux
     .rd_en           (dl_buf_rd_en),
     .rd_entry        (dl_buf_rd_entry),
     .rd_seq          (dl_buf_rd_seq),
+    .rd2_soon        (dn_slice2_soon),
     .rd0_header      (dl_buf_rd0_header),
     .rd0_hit         (dl_buf_rd0_hit),
     .rd1_data        (dl_buf_rd1_data),
@@ -609,6 +611,7 @@ module rp3mux
     .slot_start_read  (dn_slot_start_read),
     .slice1_read      (dn_slice1_read),
     .slice2_read      (dn_slice2_read),
+    .slice2_soon      (dn_slice2_soon),
     .slot_start_load  (dn_slot_start_load),
     .slice1_load      (dn_slice1_load),
     .slice2_load      (dn_slice2_load),
@@ -637,6 +640,7 @@ module rp3mux
   logic             up_slot_start_read;
   logic             up_slice1_read;
   logic             up_slice2_read;
+  logic             up_slice2_soon;
   logic             up_slot_start_load;
   /* verilator lint_off UNUSEDSIGNAL */
   logic up_slice1_load;
@@ -661,6 +665,7 @@ module rp3mux
     .rd_en           (ul_buf_rd_en),
     .rd_entry        (ul_buf_rd_entry),
     .rd_seq          (ul_buf_rd_seq),
+    .rd2_soon        (up_slice2_soon),
     .rd0_header      (ul_buf_rd0_header),
     .rd0_hit         (ul_buf_rd0_hit),
     .rd1_data        (ul_buf_rd1_data),
@@ -764,6 +769,7 @@ module rp3mux
     .slot_start_read  (up_slot_start_read),
     .slice1_read      (up_slice1_read),
     .slice2_read      (up_slice2_read),
+    .slice2_soon      (up_slice2_soon),
     .slot_start_load  (up_slot_start_load),
     .slice1_load      (up_slice1_load),
     .slice2_load      (up_slice2_load),
