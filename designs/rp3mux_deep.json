@@ -50,7 +50,7 @@
       "+test=config +seed=6",
       "+test=local +seed=7",
       "+test=core_reset +seed=8 +then=downstream_reset +then_seed=9",
-      "+test=kflip +seed=10",
+      "+test=kflip +seed=10 +then=early_read +then_seed=14",
       "+test=bist +seed=11",
       "+test=downstream_stop +seed=12",
       "+test=late_read +seed=13"

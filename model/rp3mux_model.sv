@@ -44,6 +44,15 @@ package rp3mux_model;
   localparam int UL_READ_SAFE = 40;
   localparam int UL_BOUNDARY_SAFE = 48;
   localparam int MIXED_READ_SAFE = 40;
+
+  // a downlink read at equal rates finds its payload in the buffer when the message's last word was at up_rx
+  // PAYLOAD_SEEN cycles or more before the slot's first word left, and misses its header when that came fewer than
+  // HEADER_SEEN cycles before. Otherwise it leaves whole or empty, and whole when the word with byte 10 was at up_rx
+  // PAYLOAD_SEEN cycles before, the header HEADER_SEEN cycles before, and the slot's byte 11 leaves PAYLOAD_SPREAD
+  // cycles or more after its byte 0.
+  localparam int PAYLOAD_SEEN = 8;
+  localparam int HEADER_SEEN = 10;
+  localparam int PAYLOAD_SPREAD = 5;
   localparam int OVERWRITE_SAFE = 40;
   localparam int FIFO_FLIGHT = 24;
   localparam int PATTERN_SETTLE = 14;
@@ -674,7 +683,8 @@ package rp3mux_model;
   class slot_prediction;
     msg_t alternatives[$];
     rx_msg sources[$];
-    bit header_only[$];
+    rx_msg early;
+    bit empty_sure;
     bit local_slot;
     int local_views;
     int entry;
@@ -1135,12 +1145,11 @@ package rp3mux_model;
       return len;
     endfunction
 
-    // 0: empty, 1: the message, 2: either, 3: its header with any payload, or empty (read before the payload may
-    // have been written)
+    // 0: empty, 1: the message, 2: either, 3: either, and the message if its slot leaves spread out (read while
+    // its payload may still be on its way to the buffer)
     function int lookup(int dir, longint s, longint c, tx_frame f, output rx_msg r);
       link_rx_model rx;
       real age;
-      int safe;
       int result;
       int late;
       rx = dir == 0 ? up_rx : dn_rx;
@@ -1156,26 +1165,26 @@ package rp3mux_model;
       age = real'(c) - r.tc_first;
       result = 1;
       if (dir == 0) begin
-        if (f.rate_in == f.rate_out)
-          safe = f.rate_in ? 16 : 14;
-        else
-          safe = MIXED_READ_SAFE;
         if (age < READ_NEVER)
           return 0;
-        if (age < safe)
+        if (f.rate_in == f.rate_out && (r.nbytes < 3 || real'(c) - r.tc_header < HEADER_SEEN))
+          return 0;
+        if (f.rate_in != f.rate_out && age < MIXED_READ_SAFE)
+          result = 2;
+        if (f.rate_in == f.rate_out && (!r.complete || real'(c) - r.tc_last < PAYLOAD_SEEN))
           result = 3;
       end else begin
         if (age < READ_NEVER + 2)
           return 0;
         if (!r.complete || real'(c) - r.tc_last < UL_READ_SAFE)
-          result = 3;
+          result = 2;
       end
       if (rx.msgs.exists(s + SLOTS)) begin
         real later;
         later = real'(c) - rx.msgs[s + SLOTS].tc_first;
         if (later >= OVERWRITE_SAFE)
           return 0;
-        if (later > 0 && result != 3)
+        if (later > 0)
           result = 2;
       end else if (s + SLOTS < rx.seq) begin
         return 0;
@@ -1189,16 +1198,15 @@ package rp3mux_model;
         if (written < real'(bists[i].start - 8)) begin
           if (c >= bists[i].stop + 8)
             return 0;
-          if (c > bists[i].stop - 8 && result != 3)
+          if (c > bists[i].stop - 8)
             result = 2;
           continue;
         end
         if (written > real'(bists[i].start + 8) && written < real'(bists[i].stop - 8))
           return 0;
-        if (result != 3)
-          result = 2;
+        result = 2;
       end
-      if ((r.maybe || late == 2) && result != 3)
+      if (r.maybe || late == 2)
         result = 2;
       return result;
     endfunction
@@ -1318,9 +1326,11 @@ package rp3mux_model;
                   p.target = rx.msgs[s];
                 found = lookup(dir, s, c, f, r);
                 if (found != 0)
-                  add(p, r.msg, r, found == 3);
+                  add(p, r.msg, r);
+                if (found == 3 && f.base_state == BASE_VALID)
+                  p.early = r;
                 if (found != 1 || f.base_state == BASE_EITHER)
-                  add(p, empty_msg(), null);
+                  add(p, empty_msg(), null, found == 3 && f.base_state == BASE_VALID);
               end
             end
             2'b10: begin
@@ -1449,13 +1459,15 @@ package rp3mux_model;
       return s;
     endfunction
 
-    function void add(slot_prediction p, msg_t m, rx_msg r, bit header_only = 0);
+    // an empty alternative is sure unless it comes only from a read while the payload was on its way
+    function void add(slot_prediction p, msg_t m, rx_msg r, bit early = 0);
+      if (m == empty_msg() && early == 1'b0)
+        p.empty_sure = 1;
       foreach (p.alternatives[i])
-        if (p.alternatives[i] == m && p.sources[i] == r && p.header_only[i] == header_only)
+        if (p.alternatives[i] == m && p.sources[i] == r)
           return;
       p.alternatives.push_back(m);
       p.sources.push_back(r);
-      p.header_only.push_back(header_only);
     endfunction
 
     function void local_accept(msg_t m, longint c);

@@ -2248,6 +2248,48 @@ module rp3mux_tb;
     drain();
   endtask
 
+  // Reads near a lateness of 0, where a header can be in the buffer before its payload. The uplink runs at UL_DELAY
+  // 22 with frm_sync 8 cycles ahead of the downstream boundary, and the downlink at DL_DELAY 14 with every fourth map
+  // entry one slot ahead and some entries 2 to 4 slots ahead. Both delays are then stepped across the band, and every
+  // slot must leave whole or empty. UL_DELAY stays above 22, because dn_rx_clk drifts about one cycle against clk
+  // over the test, and a frame start close behind the downstream boundary may take the boundary of the frame before.
+  task automatic test_early_read();
+    int frame;
+    int up_count;
+    int sync_count;
+    int dl_steps[3] = '{15, 16, 14};
+    int ul_steps[3] = '{24, 26, 25};
+    default_setup();
+    setup.up_groups = 4;
+    setup.dn_groups = 4;
+    setup.dl_delay = 14;
+    setup.ul_delay = 22;
+    setup.ul_latency = 14;
+    identity_maps(84, 84);
+    for (int e = 1; e < 84; e += 4)
+      dl_map[e] = fwd(e + 1);
+    for (int e = 3; e < 84; e += 12) begin
+      dl_map[e] = fwd(e + 2);
+      dl_map[e + 4] = fwd(e + 7);
+      dl_map[e + 8] = fwd(e + 12);
+    end
+    setup.dl_len = 84;
+    setup.ul_len = 84;
+    bring_up();
+    frame = model.frame_cycles();
+    wait_cycles(4 * frame);
+    foreach (dl_steps[i]) begin
+      up_count = model.up_rx.boundary_count;
+      sync_count = model.sync_boundary_cycles.size();
+      write_delay(0, dl_steps[i]);
+      write_delay(1, ul_steps[i]);
+      wait_new_frames(frame, up_count, sync_count);
+      wait_cycles(3 * frame);
+    end
+    bench_log::note($sformatf("torn messages: %0d at dn_tx, %0d at up_tx", dl_check.torn, ul_check.torn));
+    drain();
+  endtask
+
   // The cut slot and slot 0 of the new frame read one buffer slice in consecutive cycles. Each cut is placed so that
   // two downstream messages write that slice one cycle before the first read and during the second, and the later
   // write must wait in the pre-stage. Latencies of 60 cycles and more keep every forwarded slot checked in full.
@@ -2374,9 +2416,9 @@ module rp3mux_tb;
     bench_log::note($sformatf("up_tx: %0d slots checked, %0d full, %0d forwarded, %0d local, %0d responses",
                               ul_check.slots_checked, ul_check.slots_full, ul_check.forwarded, ul_check.local_sent,
                               ul_check.responses_sent));
-    if (dl_check.young_reads + ul_check.young_reads > 0)
-      bench_log::note($sformatf("%0d dn_tx and %0d up_tx slots read before their payload was written",
-                                dl_check.young_reads, ul_check.young_reads));
+    if (dl_check.early_reads > 0)
+      bench_log::note($sformatf("%0d dn_tx slots read while their payload was on its way, %0d of them empty",
+                                dl_check.early_reads, dl_check.early_empty));
     bench_log::note($sformatf("loc_out: %0d hits; loc_in: %0d messages; %0d control messages; %0d slots with two outcomes",
                               loc_out_count, loc_in_count, model.ctrl_count, model.ambiguous_slots));
     bench_log::note($sformatf("slot bytes 0, 3 or 11 in consecutive cycles: %0d times at dn_tx, %0d at up_tx",
@@ -2499,6 +2541,7 @@ module rp3mux_tb;
       "bist": test_bist();
       "downstream_stop": test_downstream_stop();
       "late_read": test_late_read();
+      "early_read": test_early_read();
       default: bench_log::error({"unknown test ", test});
     endcase
   endtask

@@ -323,6 +323,7 @@ package rp3mux_tb_pkg;
     tx_frame frame;
     int slot;
     longint t_out;
+    longint t_byte11;
     longint seq_out;
     slot_prediction prediction;
     bit [7:0] got[19];
@@ -386,7 +387,8 @@ package rp3mux_tb_pkg;
     longint responses_sent;
     longint forwarded;
     longint oldest;
-    longint young_reads;
+    longint early_reads;
+    longint early_empty;
     longint torn;
     longint late_empty;
     int loose_pos;
@@ -481,7 +483,7 @@ package rp3mux_tb_pkg;
       string s;
       s = "";
       foreach (r.prediction.alternatives[i])
-        s = {s, " ", r.prediction.header_only[i] ? "header of " : "", hex_msg(r.prediction.alternatives[i])};
+        s = {s, " ", hex_msg(r.prediction.alternatives[i])};
       if (r.prediction.local_slot) begin
         if (dir == 0 && model.dl_local.size() > 0)
           s = {s, " or local ", hex_msg(model.dl_local[0].msg)};
@@ -528,12 +530,14 @@ package rp3mux_tb_pkg;
           return;
         end
       end
+      if (r.prediction.early != null)
+        early_reads++;
       foreach (r.prediction.alternatives[i]) begin
-        if (!prefix_equal(r.prediction.alternatives[i], r, r.prediction.header_only[i] ? 3 : 19))
+        if (!prefix_equal(r.prediction.alternatives[i], r))
           continue;
-        if (r.prediction.header_only[i]) begin
-          young_reads++;
-          return;
+        if (r.prediction.early != null && r.prediction.sources[i] == null && !r.prediction.empty_sure) begin
+          early_empty++;
+          check_early_empty(r);
         end
         if (r.prediction.sources[i] != null) begin
           r.prediction.sources[i].seen = 1;
@@ -598,6 +602,20 @@ package rp3mux_tb_pkg;
                                  r.count < 19 ? hex_msg(got) : hex_msg(got), describe(r)));
     endfunction
 
+    // a read while the payload was on its way leaves empty only if its slice 1 was not in time or its slot reads
+    // slice 2 soon after slice 0
+    function void check_early_empty(slot_record r);
+      rx_msg m;
+      m = r.prediction.early;
+      if (r.count < 19 || m.nbytes < 11)
+        return;
+      if (real'(r.t_out) - m.tc_slice1 >= real'(PAYLOAD_SEEN) && real'(r.t_out) - m.tc_header >= real'(HEADER_SEEN) &&
+          r.t_byte11 - r.t_out >= PAYLOAD_SPREAD)
+        bench_log::error($sformatf("%s frame %0d slot %0d (first word in cycle %0d, byte 11 in cycle %0d): empty, expected incoming slot %0d whole, whose header came %0.1f and byte 10 %0.1f cycles before",
+                                   name, r.frame.id, r.slot, r.t_out, r.t_byte11, m.seq, real'(r.t_out) - m.tc_header,
+                                   real'(r.t_out) - m.tc_slice1));
+    endfunction
+
     function void cut_frame(tx_frame f);
       longint keys[$];
       foreach (open_slots[key])
@@ -625,6 +643,8 @@ package rp3mux_tb_pkg;
         return;
       end
       r = open_slots[key];
+      if (index == 11)
+        r.t_byte11 = c;
       r.got[index] = value;
       r.unknown[index] = $isunknown(value);
       r.count = index + 1;
