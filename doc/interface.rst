@@ -298,8 +298,9 @@ Read lateness
   delay, the receive and read pipelines, on the uplink the time from the downstream receive frame boundary to the
   ``frm_sync`` boundary that starts the transmit frame, and the lag of the map entry across rates (Map offsets across
   rates below). Every read must come at a lateness of at most ``LATE_MAX``, which is 503 slots, the depth less 9.
-  Within it a message is read whole: between the read of slice 0 and the read of slice 2 (at most 8 cycles) at most
-  three more headers reach the staging, and the message one depth later can write no payload before it.
+  Within it no message is read in part: between the read of slice 0 and the read of slice 2 (at most 8 cycles) at
+  most three more headers reach the staging, and the message one depth later can write no payload before it. From a
+  lateness of 1 on, a message is read whole.
 
   With equal rates and each map offset equal to its entry, the lateness is (``DL_DELAY`` - 10) / c on the downlink
   and (``UL_DELAY`` + F - 18) / c on the uplink, to within one slot, where c is the cycles per slot of the incoming
@@ -319,6 +320,23 @@ Read lateness
      * - 3.072 Gbps
        - 3,840 cycles
        - 3,848 cycles
+
+  At a lateness of 0 the payload of the message can still be on its way to the buffer. Such a read leaves as the
+  empty message while the last slice of its message has not reached the buffer, unless slice 1 has and byte 11 of the
+  slot leaves 5 or more cycles after its byte 0. The last slice is then written before slice 2 is read. A read whose
+  header is not yet written leaves empty by the tag check. At the ports, with t the cycle in which the first word of
+  the slot leaves, a downlink read at equal rates leaves:
+
+  * whole if the last word of its message was at ``up_rx_*`` in cycle t - 8 or earlier, or if its word with byte 10
+    was there by t - 8, its header by t - 10, and byte 11 of the slot leaves in cycle t + 5 or later;
+  * empty if its header was at ``up_rx_*`` in cycle t - 9 or later;
+  * whole or empty otherwise.
+
+  With equal rates and lag-free maps every downlink read at ``DL_DELAY_MIN`` or above is read whole. Across rates a
+  downlink message is read whole when its first word was at ``up_rx_*`` 40 or more cycles before t, and empty when it
+  came fewer than 4 cycles before t. On the uplink the clock crossing varies the receive delay, and a message is read
+  whole when its last word was at ``dn_rx_*`` 40 or more cycles of ``clk`` before t, and empty when its first word
+  came fewer than 6 cycles before t. Between these bounds it leaves whole or empty.
 
 Map offsets across rates
   Outgoing slot ``j`` uses entry ``e = j mod MAP_LEN``, and the base advances by the incoming slots of one map
@@ -647,11 +665,12 @@ assertion that checks each rule.
        empty. A message that waits in the skid register while the value changes is not exercised.
    * - Forwarding buffer write and read of one memory in one cycle
      - The read goes first. The write waits in a staging register and, where a frame start event makes two reads of
-       one slice in consecutive cycles, in a pre-stage, and is written in the next cycle without a read. A slot is
-       never read before its message was written at ``DL_DELAY_MIN`` and above.
-     - Assertions in the forwarding buffer (every write is taken, headers and payloads are written before they are
-       read), every run. The bench checks at both transmit ports that words carrying byte 0, 3 or 11 of a slot
-       come in consecutive cycles at most once in 16 cycles, so no write waits in the pre-stage a second time.
+       one slice in consecutive cycles, in a pre-stage, and is written in the next cycle without a read. With lag-free
+       maps a slot is never read before its message was written at ``DL_DELAY_MIN`` and above.
+     - Assertions in the forwarding buffer (every write is taken, a read that meets its own header before it is
+       written does not hit, and a read at a lateness of 0 that is not voided finds its payload written), every
+       run. The bench checks at both transmit ports that words carrying byte 0, 3 or 11 of a slot come in
+       consecutive cycles at most once in 16 cycles, so no write waits in the pre-stage a second time.
    * - BIST start and a running test, BIST and traffic
      - See Memory self-test.
      - Runs ``bist`` and ``config``.
