@@ -50,7 +50,7 @@
       "+test=config +seed=6",
       "+test=local +seed=7 +then=local_cut,response_cut,group_start +then_seed=14,15,16",
       "+test=core_reset +seed=8 +then=downstream_reset,downstream_reset_write,reset_read_ahead +then_seed=9,14,15",
-      "+test=kflip +seed=10 +then=lane_move +then_seed=14",
+      "+test=kflip +seed=10 +then=lane_move,early_read +then_seed=14,14",
       "+test=bist +seed=11",
       "+test=downstream_stop +seed=12",
       "+test=late_read +seed=13"
