@@ -535,9 +535,9 @@ Registers (space 0)
    * - 15
      - ``REVISION[15:0]``
      - RO
-     - ``16'h0105``
-     - Release number, major in bits 15 to 8 and minor in bits 7 to 0, ``16'h0105`` for release 1.5. Present from
-       release 1.2. Release 1.2 reads ``16'h0102``, release 1.3 ``16'h0103`` and release 1.4 ``16'h0104``.
+     - ``16'h0106``
+     - Release number, major in bits 15 to 8 and minor in bits 7 to 0, ``16'h0106`` for release 1.6. Present from
+       release 1.2. Releases 1.2 to 1.5 read ``16'h0102`` to ``16'h0105``.
    * - 16
      - ``FEATURES[15:0]``
      - RO
@@ -548,10 +548,10 @@ Registers (space 0)
 Release 1.1 has no register at index 15 and reads zero there, so software tells release 1.1 from later releases by
 a read of ``REVISION``.
 
-``REVISION`` is the revision of the RTL source and reads the same in rp3mux_deep: ``16'h0104`` in its release 2.0 and
-``16'h0105`` in its release 2.1. Software tells the two blocks apart by ``FEATURES`` bit 0, and with it the bound of
-the read lateness. A ``REVISION`` of ``16'h0105`` or later tells that the late-read guard and ``STATUS`` bits 17 and 18
-are present.
+``REVISION`` is the revision of the RTL source and reads the same in rp3mux_deep: ``16'h0104`` in its release 2.0,
+``16'h0105`` in 2.1 and ``16'h0106`` in 2.2. Software tells the two blocks apart by ``FEATURES`` bit 0, and with it
+the bound of the read lateness. A ``REVISION`` of ``16'h0105`` or later tells that the late-read guard and ``STATUS``
+bits 17 and 18 are present.
 
 ``STATUS`` bits 17 and 18 are set by a late read (Late-read guard) and stay set until a write of ``STATUS`` with a
 one in the bit, or a reset by ``rst_n``. A late read in the cycle of the write keeps its bit set. A corrected
@@ -648,7 +648,7 @@ assertion that checks each rule.
        due keeps the delay it was set with.
      - Run ``downstream_stop`` (writes between boundaries), run ``config``: writes that arrive 0 and 3 cycles before
        an upstream boundary word, 2 and 6 cycles before a ``frm_sync`` pulse.
-   * - A read past the bound of its lateness (release 1.5 and 2.1)
+   * - A read past the bound of its lateness (from release 1.5 and 2.1)
      - The slot leaves as the empty message and sets ``STATUS`` bit 17 (``dn_tx``) or 18 (``up_tx``), from a lateness
        of ``GUARD_SLOTS`` to 2^38 - 1. A read ahead of its message sets nothing.
      - Run ``late_read``: both delays swept from the bound across the former torn window to several depths past it,
