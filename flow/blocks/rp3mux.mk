@@ -17,11 +17,12 @@ export MACRO_SOUTH_STRIP = 80
 export MACRO_CHANNEL = 100
 export MACRO_MAP_GAP = 100
 
-# cells fill at most half of a 60 um strip along each map's side towards the band. At 30 um the gearbox
-# of release 1.4, with the clock gates of its select and data words, still sent one vertical wire too many
-# past the downlink map's north-west corner at global route (1 gcell edge over by 1 track)
+# cells fill at most 40% of a 60 um strip along each map's side towards the band. At 30 um the gearbox
+# of release 1.4 still sent one vertical wire too many past the downlink map's north-west corner at global
+# route, and at 50% the transmitter of release 1.6, with its cut and tail stages, sent one horizontal wire
+# too many there (1 gcell edge over by 1 track)
 export MAP_SIDE_WIDTH = 60
-export MAP_SIDE_DENSITY = 50
+export MAP_SIDE_DENSITY = 40
 
 # pin edges kept free: uplink buffers and both maps
 export PIN_EDGE_KEEPOUT_MACROS = RM_IHPSG13_1P_512x64_*:R0 RM_IHPSG13_1P_512x32_*:MX RM_IHPSG13_1P_512x32_*:R0

@@ -18,8 +18,10 @@ export MACRO_SOUTH_STRIP = 80
 export MACRO_CHANNEL = 120
 export MACRO_MAP_GAP = 100
 
+# the map side strips as rp3mux's: at 50% the transmitter of release 2.2 sent one wire too many past the downlink
+# map's north-west corner (3 gcell edges over by 1 track)
 export MAP_SIDE_WIDTH = 60
-export MAP_SIDE_DENSITY = 50
+export MAP_SIDE_DENSITY = 40
 
 # pin edges kept free: uplink buffers and both maps
 export PIN_EDGE_KEEPOUT_MACROS = RM_IHPSG13_1P_1024x64_*:R0 RM_IHPSG13_1P_512x32_*:MX RM_IHPSG13_1P_512x32_*:R0
