@@ -532,9 +532,17 @@ a multicycle path with a proof.
 Late-read guard
 ---------------
 
-Releases 1.5 of rp3mux and 2.1 of rp3mux_deep add a guard against reads past the bound of their lateness
-(Interface specification, section Read lateness). It is an ECO on the released routed databases, with the RTL,
-model and bench change as patches in ``eco/late_read``, so that the frozen source still builds releases 1.4 and 2.0.
+From releases 1.5 of rp3mux and 2.1 of rp3mux_deep a guard drops reads past the bound of their lateness
+(Interface specification, section Read lateness). Releases 1.5 and 2.1 carried it as an ECO on the routed databases
+of releases 1.4 and 2.0 (``eco/late_read``); from releases 1.6 and 2.2 it is part of the RTL and of each new layout.
+The same register also voids a read ahead of the newest header written since ``rst_n``, without a late bit, because
+the buffers keep their tags through the reset while the incoming numbers restart.
+
+A read near a lateness of 0 can meet its own header in the buffer while the payload is still on its way. The tag
+check sees slice 0 alone, so the buffer also notes at the slice-0 read whether the entry's last slice has arrived
+(``watch``). Such a read leaves empty unless slice 1 has arrived and the transmitter reads slice 2 five or more cycles
+later (``slice2_soon`` from ``link_tx``), since the last slice follows slice 1 within four cycles and is then written
+before its read. The decision goes through ``read_void`` with the others, off the read path.
 
 The guard sits in ``fwd_buffer``, where the newest staged sequence number is at hand: the slice-0 stage register, or
 the pre-stage while that holds a write. At the read of slice 0, ``read_guard`` subtracts the expected number over
@@ -551,7 +559,7 @@ written before its slices are read, so the exact count needs a margin of 2 with 
 1 otherwise. ``GUARD_SLOTS`` is the depth less 8: the earlier runs read at most 497 slots late (1,009 in rp3mux_deep),
 which leaves room for 14, and 8 keeps a few slots above the exact count.
 
-The change is first mapped onto the spare cells. A subtract-and-compare of 39 bits is some 250 cells per buffer,
-while a spare group holds eight and the groups near each buffer's staging are 100 to 300 um apart, so only the late
-flip-flops with their scan multiplexers and the revision tie cell come from spares, and the guard's cells are placed
-among the locked start cells (``make eco-late-spares`` gives the count).
+In releases 1.5 and 2.1 the guard was mapped onto the released layouts: a subtract-and-compare of 39 bits is some
+250 cells per buffer, far more than the spare groups near each buffer hold, so its cells were placed among the locked
+start cells, and only the late flip-flops, their scan multiplexers and the revision tie cell came from spares (run
+023).
