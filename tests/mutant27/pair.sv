@@ -14,6 +14,7 @@ module mutant27_pair
   input  logic [2:0]         rd_en,
   input  logic [ENTRY_W-1:0] rd_entry,
   input  logic [38:0]        rd_seq,
+  input  logic               rd2_soon,
   input  logic               bist_busy,
   input  logic               bist_en,
   input  logic               bist_men,
@@ -44,6 +45,7 @@ module mutant27_pair
   logic [63:0] ref_rd1_data, mut_rd1_data;
   logic [63:0] ref_rd2_data, mut_rd2_data;
   logic [2:0]  ref_bist_fail, mut_bist_fail;
+  logic        ref_rd_late, mut_rd_late;
 
   fwd_buffer u_ref (
     .*,
@@ -51,6 +53,7 @@ module mutant27_pair
     .rd0_hit    (ref_rd0_hit),
     .rd1_data   (ref_rd1_data),
     .rd2_data   (ref_rd2_data),
+    .rd_late    (ref_rd_late),
     .bist_fail  (ref_bist_fail)
   );
 
@@ -60,6 +63,7 @@ module mutant27_pair
     .rd0_hit    (mut_rd0_hit),
     .rd1_data   (mut_rd1_data),
     .rd2_data   (mut_rd2_data),
+    .rd_late    (mut_rd_late),
     .bist_fail  (mut_bist_fail)
   );
 
@@ -69,6 +73,7 @@ module mutant27_pair
   mutant27_assert u_output_rd1_data (.ok(ref_rd1_data == mut_rd1_data));
   mutant27_assert u_output_rd2_data (.ok(ref_rd2_data == mut_rd2_data));
   mutant27_assert u_output_bist_fail (.ok(ref_bist_fail == mut_bist_fail));
+  mutant27_assert u_output_rd_late (.ok(ref_rd_late == mut_rd_late));
 
   // macro pins, one checker a slice
   mutant27_macro u_macro0 (
@@ -189,7 +194,7 @@ module mutant27_pair
 
   mutant27_assert u_watch (
     .ok((u_ref.watch == u_mut.watch) && (u_ref.watch_count == u_mut.watch_count)
-        && (u_ref.watch_entry == u_mut.watch_entry))
+        && (u_ref.watch_entry == u_mut.watch_entry) && (u_ref.watch_slice1 == u_mut.watch_slice1))
   );
 
   mutant27_assert u_clear (
@@ -199,7 +204,9 @@ module mutant27_pair
   mutant27_assert u_read_stages (
     .ok((u_ref.read_live == u_mut.read_live) && (u_ref.capture_live == u_mut.capture_live)
         && (u_ref.read_seq == u_mut.read_seq) && (u_ref.read_cleared == u_mut.read_cleared)
-        && (u_ref.expected_seq == u_mut.expected_seq) && (u_ref.read_void == u_mut.read_void))
+        && (u_ref.expected_seq == u_mut.expected_seq) && (u_ref.read_void == u_mut.read_void)
+        && (u_ref.read_open == u_mut.read_open) && (u_ref.read_risk == u_mut.read_risk)
+        && (u_ref.header_seen == u_mut.header_seen))
   );
 
   mutant27_assert u_captures (
