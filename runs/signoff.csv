@@ -5,19 +5,19 @@ rp3mux,bench_dl_latency_spread_cycles,0
 rp3mux,bench_dl_lost_msgs,0
 rp3mux,bench_ul_cycles_per_msg,3.8095
 rp3mux,bench_ul_lost_msgs,0
-rp3mux,cell_area_um2,944399
+rp3mux,cell_area_um2,964622
 rp3mux,core_area_um2,3.5545e+06
 rp3mux,die_area_um2,3.64453e+06
-rp3mux,excepted_endpoints,40378
+rp3mux,excepted_endpoints,40702
 rp3mux,exceptions,11
-rp3mux,hold_slack_ns,0.077656
+rp3mux,hold_slack_ns,0.084707
 rp3mux,max_delays_ns,48.138
 rp3mux,period_ns,8.138
-rp3mux,power_mw,43.5683
+rp3mux,power_mw,44.0195
 rp3mux,setup_slack_ns,0
-rp3mux,synth_cells,28442
-rp3mux,timed_endpoints,70251
-rp3mux,wire_length_um,3.76038e+06
+rp3mux,synth_cells,29295
+rp3mux,timed_endpoints,70827
+rp3mux,wire_length_um,3.81431e+06
 rp3mux_deep,bench_dl_cycles_per_msg,3.8095
 rp3mux_deep,bench_dl_latency_cycles,14
 rp3mux_deep,bench_dl_latency_spread_cycles,0
