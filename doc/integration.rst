@@ -6,11 +6,12 @@ without rotation or mirroring (R0), with the upstream link PCS to the west, the 
 the digital front end to the north. Test, BIST, frame strobe and reset pins are on the south edge. The chip provides
 the two clocks, the two resets, the supply straps on TopMetal2 and the connections below.
 
-These notes are those of release 1.4, a new layout of the whole block (run 019, design commit 955f62e). Its RTL has
-release 1.3's function, holds the ``REVISION`` register itself and adds 28 clock gates, and the layout keeps release
-1.1's outline, edges, pins, macro places and floorplan. Release 1.4 supersedes releases 1.2 and 1.3, which
-were release 1.1's routed layout (run 014) changed by an ECO (runs 015 and 017). Figures that the new layout left
-unchanged keep the run that measured them and say that they hold for release 1.4, and each figure names its run.
+These notes are those of release 1.6, a new layout of the whole block from the current RTL (run 024), with release
+1.1's outline, edges, pins, macro places and floorplan. Its RTL holds the late-read guard of release 1.5 and mends
+five faults of the earlier releases (Interface specification, sections Read lateness, Late-read guard, Local ports,
+Cadence and comma lane and Resets). Run 024 measured the timing, power, IR drop, size, scan chains and hand-off views
+of release 1.6 (its run record, ``runs/024_fault_mends.rst``). The layout figures in these notes were measured on
+release 1.4's layout and name the run that measured them; they were not measured again on release 1.6.
 
 A second block, rp3mux_deep, has forwarding buffers of 1,024 messages per direction and fits the same socket. The
 last section says how it differs.

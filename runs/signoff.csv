@@ -24,19 +24,19 @@ rp3mux_deep,bench_dl_latency_spread_cycles,0
 rp3mux_deep,bench_dl_lost_msgs,0
 rp3mux_deep,bench_ul_cycles_per_msg,3.8095
 rp3mux_deep,bench_ul_lost_msgs,0
-rp3mux_deep,cell_area_um2,955276
+rp3mux_deep,cell_area_um2,988004
 rp3mux_deep,core_area_um2,4.88732e+06
 rp3mux_deep,die_area_um2,4.99276e+06
-rp3mux_deep,excepted_endpoints,40458
+rp3mux_deep,excepted_endpoints,40782
 rp3mux_deep,exceptions,11
-rp3mux_deep,hold_slack_ns,0.04779
+rp3mux_deep,hold_slack_ns,0.07319
 rp3mux_deep,max_delays_ns,48.138
 rp3mux_deep,period_ns,8.138
-rp3mux_deep,power_mw,47.581
+rp3mux_deep,power_mw,48.7706
 rp3mux_deep,setup_slack_ns,0
-rp3mux_deep,synth_cells,28488
-rp3mux_deep,timed_endpoints,70415
-rp3mux_deep,wire_length_um,3.97274e+06
+rp3mux_deep,synth_cells,29383
+rp3mux_deep,timed_endpoints,70991
+rp3mux_deep,wire_length_um,4.16926e+06
 rp3mux_deep_eco21,bench_dl_cycles_per_msg,3.8095
 rp3mux_deep_eco21,bench_dl_latency_cycles,14
 rp3mux_deep_eco21,bench_dl_latency_spread_cycles,0
