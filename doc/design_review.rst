@@ -278,3 +278,61 @@ stale newest value after the self-test. Lesser points taken into the plan: the r
 guard and the late bits; the fallback with placed cells needs its own ``[frozen]`` and goals; the router moves
 neighbours, so the rerouted-net goal needs an allowance; a subtract-and-compare of 10 or 11 bits is some tens of
 cells per direction while a group's spares sit about 300 um from the next, so metal-only reach is not assured.
+
+Faults found after release 1.5
+------------------------------
+
+Simulation at the ports of release 1.5's RTL found five faults that every earlier release shares, and one assertion
+that stopped legal traffic. They were mended in the RTL of releases 1.6 and 2.2 and laid out anew (run 024). Each
+test below fails on the RTL before the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A read near a lateness of 0 (``UL_DELAY`` 22 with ``frm_sync`` 8 cycles ahead, or ``DL_DELAY`` 14 with an
+       entry one slot ahead) meets its own header in slice 0 while slices 1 and 2 still wait in staging, and sends
+       the payload of the message one depth earlier.
+     - serious
+     - At the slice-0 read the buffer notes whether the last slice has arrived and whether slice 1 has, and the
+       transmitter says whether slice 2 is read within four cycles. A read that could meet unwritten payload leaves
+       empty through ``read_void``.
+     - Test ``early_read`` (run ``kflip``); assertion ``payload_written_before_read``.
+   * - F2
+     - ``header_written_before_read`` fires on legal reads ahead of their header and stops the simulation.
+     - minor
+     - Restricted to a hit: a read that met its own header before it was written does not hit.
+     - ``early_read`` reaches the case.
+   * - F3
+     - A local slot cut by a frame start event after its byte 11 word was loaded loses its message, which left its
+       queue at that load.
+     - serious
+     - The transmitter marks the slot cut until the word with its byte 18, and the scheduler keeps a cut slot's
+       message at the head.
+     - Tests ``local_cut``, ``response_cut`` and ``group_start`` (run ``local``).
+   * - F4
+     - After ``rst_n`` the numbers restart while the buffers keep their tags, so a read ahead of its message can hit
+       a message from before the reset.
+     - serious
+     - A read ahead of the newest header since ``rst_n``, and any read before the first one, leaves empty without a
+       late bit.
+     - Test ``reset_read_ahead`` (run ``core_reset``).
+   * - F5
+     - A new comma lane taken at a frame start lays the last message's tail out with the new lane, so its last
+       bytes are repeated or lost.
+     - serious
+     - The tail keeps its own lane, spare lanes are idle, and a move to a lower lane cuts the last slot of the frame
+       before.
+     - Test ``lane_move`` (run ``kflip``) and ``group_start``.
+   * - F6
+     - ``dn_rx_rst_n`` clears the receive FIFO's write select through reset pins, so a ``dn_rx_clk`` edge during the
+       clear can load a word still to be read.
+     - serious
+     - ``dn_rx_rst_n`` reaches the write side through ``sync_2ff`` and clears it at a clock edge.
+     - Assertion ``no_open_enable_change`` and test ``downstream_reset_write`` (run ``core_reset``).

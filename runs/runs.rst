@@ -389,3 +389,23 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 962,927
      - ``023_late_read_guard.rst``
+   * - 024 (rp3mux, release 1.6)
+     - 590ac43
+     - new layout from the mended RTL: SIGNOFF PASS with ``--record``; rc-check and stage-margins open
+     - +1.010 (flip-flops, extraction of ``make rc-check``)
+     - 0
+     - +0.085 (fast)
+     - 1 gcell edge
+     - 0
+     - 964,622
+     - ``024_fault_mends.rst``
+   * - 024 (rp3mux_deep, release 2.2)
+     - 590ac43
+     - new layout from the mended RTL: SIGNOFF PASS with ``--record``; rc-check open
+     - +0.579 (flip-flops, extraction of ``make rc-check``)
+     - 0
+     - +0.073 (fast)
+     - 3 gcell edges
+     - 0
+     - 988,004
+     - ``024_fault_mends.rst``

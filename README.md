@@ -29,7 +29,7 @@ rp3mux, release 1.6 (above); rp3mux_deep's layout is `doc/layout_deep.png`.
 | Block | State | Figures from |
 |---|---|---|
 | rp3mux, release 1.6 | **SIGNOFF PASS** with `--record` (30 checks); not signed off as a whole: two own checks are open (`signoff/pending`: the layer RC estimate at 2 ends, the clock tree's stage margin at 2 ends), and global route overflows by one track on one gcell edge | run 024, design commit given in the run record |
-| rp3mux_deep, release 2.2 | DEEP_STATE | run 024 |
+| rp3mux_deep, release 2.2 | **SIGNOFF PASS** with `--record` (30 checks); not signed off as a whole: the layer RC check is open at 14 ends (`signoff/pending`), and global route overflows by one or two tracks on three gcell edges | run 024 |
 
 Releases 1.4 to 1.5 and 2.0 to 2.1 are superseded: each sent wrong or lost data in the five cases that release 1.6
 mends. Their layouts, ECO rounds and sign-off configurations rebuild from their own commits (table Releases below).
@@ -44,27 +44,27 @@ its new layout and the own checks on the same layout, unless a row says otherwis
 
 | Target | Required | rp3mux 1.6 | rp3mux_deep 2.2 | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | `--record`: SIGNOFF PASS, 30 checks, goals 8 of 8 | DEEP_SIGNOFF | closed for sign-off |
-| Core clock, `clk` and `dn_rx_clk` | 8.138 ns at slow with 5% OCV, hold also at fast | slack 51 of 51; setup 0 ns only at clock-gate latches, which borrow time; worst flip-flop setup +1.010 ns (`u_dl_buf.read_cleared`, extraction of `make rc-check`); recovery +0.976 ns at slow; hold +0.085 ns at fast | DEEP_SLACK | met |
-| Scan shift | 25 MHz | +14.19 ns setup at slow in `shift` (a clock gate's latch) | DEEP_SHIFT | met |
-| Port budgets, uncertainty, derates | 3.3, 4.4, 3.7 ns; 0.25 / 0.05 ns; 5% | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | DEEP_SDC | met |
+| Sign-off | SIGNOFF PASS | `--record`: SIGNOFF PASS, 30 checks, goals 8 of 8 | `--record`: SIGNOFF PASS, 30 checks, goals 7 of 7 | closed for sign-off |
+| Core clock, `clk` and `dn_rx_clk` | 8.138 ns at slow with 5% OCV, hold also at fast | slack 51 of 51; setup 0 ns only at clock-gate latches, which borrow time; worst flip-flop setup +1.010 ns (`u_dl_buf.read_cleared`, extraction of `make rc-check`); recovery +0.976 ns at slow; hold +0.085 ns at fast | slack 51 of 51; setup 0 ns only at clock-gate latches; worst flip-flop setup +0.579 ns (read capture of `u_dl_buf.u_buf2`, extraction of `make rc-check`); recovery +0.730 ns at slow; hold +0.073 ns at fast | met |
+| Scan shift | 25 MHz | +14.19 ns setup at slow in `shift` (a clock gate's latch) | +13.79 ns | met |
+| Port budgets, uncertainty, derates | 3.3, 4.4, 3.7 ns; 0.25 / 0.05 ns; 5% | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | met |
 | Throughput, each direction | at most 3.81 cycles per message, none lost, also at 16 and 48 entries | 3.8095 cycles, 0 lost; `make throughput-sizes` passes at 16 and 48 | the same | met |
 | Downlink latency | constant, at most 16 cycles | 14 at 6.144 Gbps, 16 at 3.072 Gbps, spread 0 | the same | met |
-| No torn, lost or repeated message in the five mended cases | whole or empty, kept at the head when cut, never rewritten by a downstream reset | the directed tests of run 024 pass at RTL and on both netlists (sign-off gatesim 24 of 24); each fails on the RTL before the mend | the same (gatesim DEEP_GATESIM) | met |
+| No torn, lost or repeated message in the five mended cases | whole or empty, kept at the head when cut, never rewritten by a downstream reset | the directed tests of run 024 pass at RTL and on both netlists (sign-off gatesim 24 of 24); each fails on the RTL before the mend | the same (gatesim 24 of 24) | met |
 | Late reads | empty and flagged past the bound, clear within it | bench `late_read` passes | passes | met |
-| Power | at most 47.0 mW on the workload at typical (rp3mux) | 44.02 mW (release 1.4: 43.57 mW); clock 7.61 mW, macros 12.10 mW | DEEP_POWER | met |
-| Static IR drop | 3% per rail | VDD 0.081%, VSS 0.117% | DEEP_IR | met |
-| Size | about 32,000 cells (planned size corrected to about 28,250 for rp3mux, 29,000 for rp3mux_deep) | 29,295 synthesized (sign-off's `logic_cells` 27,558); 44,849 placed with scan, tree, hold and spare cells | DEEP_SIZE | met; rp3mux is 3.7% over its corrected plan |
-| Outline | 2.4:1, 52%; die at most 3,660,000 um2 (rp3mux), 5,000,000 um2 (rp3mux_deep) | die 2939.52 x 1239.84 um (3,644,534 um2), as release 1.4; 57.0% placed | DEEP_OUTLINE | met |
+| Power | at most 47.0 mW on the workload at typical (rp3mux) | 44.02 mW (release 1.4: 43.57 mW); clock 7.61 mW, macros 12.10 mW | 48.77 mW, no goal in the derivative's limits (release 2.0: 47.58 mW) | met |
+| Static IR drop | 3% per rail | VDD 0.081%, VSS 0.117% | VDD 0.092%, VSS 0.075% | met |
+| Size | about 32,000 cells (planned size corrected to about 28,250 for rp3mux, 29,000 for rp3mux_deep) | 29,295 synthesized (sign-off's `logic_cells` 27,558); 44,849 placed with scan, tree, hold and spare cells | 29,383 synthesized (`logic_cells` 27,565); 46,636 placed | met; rp3mux is 3.7% over its corrected plan |
+| Outline | 2.4:1, 52%; die at most 3,660,000 um2 (rp3mux), 5,000,000 um2 (rp3mux_deep) | die 2939.52 x 1239.84 um (3,644,534 um2), as release 1.4; 57.0% placed | die 3439.68 x 1451.52 um (4,992,764 um2), as release 2.0; 55.9% placed | met |
 | Edges, macros, keep-outs, layers, scan chains | per the plan | `make layout-check` passes (0 items failed); 7 `clk` chains of 1,279 to 1,280 and one `dn_rx_clk` chain of 669, shifted end to end (`make scan-sim`) | layout check passes; chains of 1,282 to 1,283 and 669 | met |
 | Four-state reset check | no unknown control output after reset | `make xsim` passes | passes | met |
-| DRC, LVS, antennas | none (main rules) | 0, LVS 11 of 11, antenna 1 of 1; extra and density rules not run on the new GDS | DEEP_DRC | met for the main rules |
+| DRC, LVS, antennas | none (main rules) | 0, LVS 11 of 11, antenna 1 of 1; extra and density rules not run on the new GDS | 0, LVS 11 of 11, antenna 1 of 1; extra and density rules not run | met for the main rules |
 | Global route | no overflow | 1 gcell edge over its adjusted capacity by 1 track, at the downlink map's north-west corner; detailed route 0 violations | 3 gcell edges by 1 or 2 tracks (the same corner and one place above the uplink buffers); detailed route 0 violations | **open** after two attempts |
-| Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL (`make equiv-place`) | DEEP_EQUIV | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL (`make equiv-place`) | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL | met |
 | Layer RC fitted to extraction | capacitance within 10%, 200 worst ends within 0.2 ns | -5.1%; 2 ends beyond 0.2 ns, worst +0.457 ns (`u_cfg.gen_resp[0].data[18]`) | -4.7%; 14 ends, worst +0.210 ns (read capture of `u_dl_buf.u_buf2`) | **open** (`signoff/pending`) |
-| Stage setup margins | no end passing a stage with its margin misses sign-off by more than 0.1 ns | placement 0 misses, clock tree 2 misses (worst 0.93 ns lost at `u_ul_buf.stage_pending[1]`, least margin without misses 0.83 ns), global route 0 misses | DEEP_MARGINS | **open** (`signoff/pending`) |
-| Coverage, mutants | lines and branches 90%; mutants 85% and 70% | 99.6% / 97.9%; 27 of 30 and 19 of 20 caught | DEEP_COV | met |
-| Own proofs | mutant 27 and mutant 12 proved to change no output; `REVISION` faults caught | `make mutant27-proof` exit 0, `mutant12-equiv` exit 0, `revision-mutants` 6 of 6 caught, each with its failing case | mutant 27 proof DEEP_M27 | met |
+| Stage setup margins | no end passing a stage with its margin misses sign-off by more than 0.1 ns | placement 0 misses, clock tree 2 misses (worst 0.93 ns lost at `u_ul_buf.stage_pending[1]`, least margin without misses 0.83 ns), global route 0 misses | 0 misses; least margins 0.89 / 0.58 / 0.35 ns | rp3mux **open** (`signoff/pending`); rp3mux_deep met |
+| Coverage, mutants | lines and branches 90%; mutants 85% and 70% | 99.6% / 97.9%; 27 of 30 and 19 of 20 caught | 99.6% / 97.9%; 27 of 30 and 19 of 20 caught | met |
+| Own proofs | mutant 27 and mutant 12 proved to change no output; `REVISION` faults caught | `make mutant27-proof` exit 0, `mutant12-equiv` exit 0, `revision-mutants` 6 of 6 caught, each with its failing case | mutant 27 proof exit 0, its case exit 2 | met |
 | Hand-off views | GDS, LEF, netlist, Liberty, SPEF and SDC per corner and mode | written, 14 read-backs pass (`make handoff`) | 14 read-backs pass | met |
 | Timing with fill | every end positive with the chip's fill | not run on release 1.6 | not run on release 2.2 | not run |
 
@@ -116,8 +116,8 @@ rp3mux_deep's first synthesis at 48 entries gave 28,488 cells (26,650 without bu
 1.8% under, so its planned size stands (run 020).
 
 The RTL of releases 1.6 and 2.2, with the late-read guard and the five mends, synthesizes to 29,295 cells in rp3mux
-(sign-off's `logic_cells` 27,558), 3.7% over the corrected 28,250, and to DEEP_SYNTH in rp3mux_deep (run 024). The
-outlines stay as they were, fixed in the blocks' flow settings.
+(sign-off's `logic_cells` 27,558), 3.7% over the corrected 28,250, and to 29,383 cells (`logic_cells` 27,565), 1.3%
+over the planned 29,000, in rp3mux_deep (run 024). The outlines stay as they were, fixed in the blocks' flow settings.
 
 ## Layout of the repository
 
