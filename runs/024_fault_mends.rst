@@ -199,8 +199,17 @@ The layer RC was fitted on release 1.4's layout and was not fitted again. In rp3
 +1.27 ns of extracted slack; in rp3mux_deep the 14 ends are the read captures of ``u_dl_buf.u_buf2``, 0.204 to 0.210
 ns off. The clock tree's margin of 0.7 ns is the flow's repair margin after the tree (``TREE_SETUP_MARGIN``); the two
 ends are the uplink buffer's staging, whose inputs now also come from the transmitter (``slice2_soon``) across the
-die. A margin of 0.85 ns, or a new fit, means a new layout of both blocks and was not tried in this run. Both stay in
-``signoff/pending``.
+die. One attempt was made in a scratch build of rp3mux with ``TREE_SETUP_MARGIN`` at 0.85 ns, judged by a
+slack-only sign-off run on its layout: stage margins then passed (0 misses; least margins 0.83 / 0.59 / 0.27 ns), the
+layer RC check had 1 end beyond 0.2 ns (-0.214 ns at ``u_ul_buf.read_cleared``, capacitance -4.7%), and global route
+overflowed on 2 gcell edges. The setting is shared by both blocks and would have needed both layouts signed off
+again, so it was not taken into this run. Both checks stay in ``signoff/pending``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of e3be4cf with an empty HOME passed 21 of 21 in 29 minutes, beside rp3mux_deep's
+recording run. The later commits of this run change documents and recorded figures only.
 
 Not run on releases 1.6 and 2.2: ``make signoff`` from a clean clone, ``signoff run --release``, the kit's extra and
 density DRC rules (``make drc-extra``, ``drc-density``) and the timing estimate with fill (``make fill-estimate``).

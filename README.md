@@ -33,8 +33,9 @@ rp3mux, release 1.6 (above); rp3mux_deep's layout is `doc/layout_deep.png`.
 
 Releases 1.4 to 1.5 and 2.0 to 2.1 are superseded: each sent wrong or lost data in the five cases that release 1.6
 mends. Their layouts, ECO rounds and sign-off configurations rebuild from their own commits (table Releases below).
-`make signoff` from a clean clone and `--release` runs were not run for releases 1.6 and 2.2. CI (`.ci/run`) results
-are in the run record.
+`make signoff` from a clean clone and `--release` runs were not run for releases 1.6 and 2.2. CI (`.ci/run`) on a
+clean clone of e3be4cf with an empty HOME passed 21 of 21 in 29 minutes (run 024); later commits change documents
+and recorded figures only.
 
 ## Targets and results
 
