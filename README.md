@@ -12,7 +12,7 @@ forwarding buffers of 1,024 messages per direction on six 1024x64 macros, so tha
 6.144 Gbps (1,920 in rp3mux). Both blocks come from one RTL source: the define `RP3MUX_DEEP` sets the buffer depth,
 the read-only `FEATURES` register and the top's name.
 
-Release 1.6 of rp3mux and release 2.2 of rp3mux_deep are new layouts of both blocks from the current RTL. It holds
+Release 1.6 of rp3mux and release 2.2 of rp3mux_deep are new layouts of both blocks from the current RTL. The RTL holds
 the late-read guard of releases 1.5 and 2.1 (a read past the bound of its lateness leaves as the empty message and
 sets `STATUS` bit 17 or 18), and mends five faults that every earlier release has: a read near a lateness of 0 could
 send one message's header with another's payload, a local slot cut by a frame start event lost its message, a read
@@ -28,11 +28,11 @@ rp3mux, release 1.6 (above); rp3mux_deep's layout is `doc/layout_deep.png`.
 
 | Block | State | Figures from |
 |---|---|---|
-| rp3mux, release 1.6 | **SIGNOFF PASS** with `--record` (30 checks); not signed off as a whole: two own checks are open (`signoff/pending`: the layer RC estimate at 2 ends, the clock tree's stage margin at 2 ends), and global route overflows by one track on one gcell edge | run 024, design commit given in the run record |
+| rp3mux, release 1.6 | **SIGNOFF PASS** with `--record` (30 checks); not signed off as a whole: two own checks are open (`signoff/pending`: the layer RC estimate at 2 ends, the clock tree's stage margin at 2 ends), and global route overflows by one track on one gcell edge | run 024, layout of design commit 590ac43 |
 | rp3mux_deep, release 2.2 | **SIGNOFF PASS** with `--record` (30 checks); not signed off as a whole: the layer RC check is open at 14 ends (`signoff/pending`), and global route overflows by one or two tracks on three gcell edges | run 024 |
 
-Releases 1.4 to 1.5 and 2.0 to 2.1 are superseded: each sent wrong or lost data in the five cases that release 1.6
-mends. Their layouts, ECO rounds and sign-off configurations rebuild from their own commits (table Releases below).
+Releases 1.4 to 1.5 and 2.0 to 2.1 are superseded: each can send wrong or lost data in the five cases that release
+1.6 mends. Their layouts, ECO rounds and sign-off configurations rebuild from their own commits (table Releases below).
 `make signoff` from a clean clone and `--release` runs were not run for releases 1.6 and 2.2. CI (`.ci/run`) on a
 clean clone of e3be4cf with an empty HOME passed 21 of 21 in 29 minutes (run 024); later commits change documents
 and recorded figures only.
