@@ -1518,8 +1518,9 @@ The derivative's extra 4.0 mW are almost all in the 1024x64 macros' accesses (15
 Clocks, self-test and delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The six buffer macros are clocked ahead of their capture registers by 0.890 to 0.901 ns at slow (0.406 to 0.421 ns
-at fast), within the designed 1.0 ns and its tolerance of 0.15 ns. The chip sees the clock ports only, with the
+The six buffer macros are clocked ahead of their capture registers by 0.946 to 0.975 ns at slow in release 2.2 (the
+flow's tree report, run 024; release 2.0: 0.890 to 0.901 ns at slow and 0.406 to 0.421 ns at fast, run 020), within
+the designed 1.0 ns and its tolerance of 0.15 ns. The chip sees the clock ports only, with the
 same budgets as rp3mux. The self-test ends with ``bist_done`` in cycle ``p + 10,255`` (83.5 us at 122.88 MHz), where
 ``p`` is the first cycle with ``bist_start`` high, and ``bist_fail`` keeps rp3mux's bit order.
 
