@@ -209,7 +209,7 @@ CI
 --
 
 ``.ci/run`` on a clean clone of e3be4cf with an empty HOME passed 21 of 21 in 29 minutes, beside rp3mux_deep's
-recording run. The later commits of this run change documents and recorded figures only.
+recording run, and on a clean clone of 0c0400b in 27 minutes. The later commits of this run change documents only.
 
 Not run on releases 1.6 and 2.2: ``make signoff`` from a clean clone, ``signoff run --release``, the kit's extra and
 density DRC rules (``make drc-extra``, ``drc-density``) and the timing estimate with fill (``make fill-estimate``).

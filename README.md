@@ -34,8 +34,8 @@ rp3mux, release 1.6 (above); rp3mux_deep's layout is `doc/layout_deep.png`.
 Releases 1.4 to 1.5 and 2.0 to 2.1 are superseded: each can send wrong or lost data in the five cases that release
 1.6 mends. Their layouts, ECO rounds and sign-off configurations rebuild from their own commits (table Releases below).
 `make signoff` from a clean clone and `--release` runs were not run for releases 1.6 and 2.2. CI (`.ci/run`) on a
-clean clone of e3be4cf with an empty HOME passed 21 of 21 in 29 minutes (run 024); later commits change documents
-and recorded figures only.
+clean clone of 0c0400b with an empty HOME passed 21 of 21 in 27 minutes (run 024); later commits change documents
+only.
 
 ## Targets and results
 
