@@ -34,8 +34,11 @@ export CTS_BUF_LIST = $(shell cat $(CELL_LISTS)/clock_tree.txt)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# wire RC of every estimate, fitted to extraction of the routed block (make rc-fit)
+# wire RC of every estimate, fitted to extraction of the routed block (make rc-fit); from global route on, the
+# forecast from the kit's extraction rules at sign-off's slow scale (ESTIMATE_RULES, written by flow/flow.mk)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export GLOBAL_ROUTE_HOOK = $(PROJECT_DIR)/tools/global_route.tcl
+export ESTIMATE_RULES
 
 # stage settings
 include $(FLOW_DIR)/floorplan.mk

@@ -27,9 +27,9 @@ export MACRO_HOLD_UNCERTAINTY = 0.15
 export SKIP_BUFFER_REMOVAL = 1
 export SKIP_PIN_SWAP = 1
 
-# setup margin of the repairs after the tree and at global route: no end that meets it at either stage
-# lost more than the margin plus 0.1 ns by sign-off in run 011
-export TREE_SETUP_MARGIN = 0.7
+# setup margin of the repairs after the tree and at global route. At 0.7 ns, two ends of release 1.6 that met
+# it after the tree lost 0.93 ns by sign-off (run 024), more than the margin plus 0.1 ns.
+export TREE_SETUP_MARGIN = 0.85
 
 # clock tree design and its figures
 export CTS_DEF = $(FLOW_BUILD)/$(DESIGN_NAME)_cts.def

@@ -50,9 +50,19 @@ FINAL_GDS = $(LAYOUT_RESULTS)/6_final.gds
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 
+# the estimate from global route on: the fitted layer values, then the forecast from the kit's extraction rules
+# with every capacitance scaled as sign-off scales its slow corner
+ESTIMATE = $(PROJECT_DIR)/tools/estimate.tcl
+ESTIMATE_RULES = $(FLOW_BUILD)/estimate/slow.rules
+RC_SLOW_SCALE = 1.12
+ESTIMATE_INPUTS = $(ESTIMATE) $(LAYOUT_DIR)/layer_rc.tcl $(ESTIMATE_RULES)
+$(ESTIMATE_RULES): $(KIT_PLATFORM)/rcx_patterns.rules $(LAYOUT_DIR)/rc_rules_scale.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(LAYOUT_DIR)/rc_rules_scale.py $< $(RC_SLOW_SCALE) $@
+
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_DIR)/config.mk \
   BLOCK=$(BLOCK) DESIGN_TOP=$(DESIGN_TOP) FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=$(THREADS) \
-  $(LAYOUT_TOOL_SETTINGS)
+  ESTIMATE_RULES=$(ESTIMATE_RULES) $(LAYOUT_TOOL_SETTINGS)
 
 .PHONY: synth floorplan place cts route layout-check layout-check-case layout-check-placed layout-check-placed-case \
   cell-check cell-check-case flow-clean FORCE
@@ -149,7 +159,7 @@ $(CTS_DB) $(LAYOUT_RESULTS)/4_cts.sdc: $(CTS_DEF)
 # and the merged GDS
 ROUTE_INPUTS = $(addprefix $(LAYOUT_DIR)/,config.mk blocks/$(BLOCK).mk kit.mk cts.mk route.mk tracks.tcl fastroute.tcl \
   global_route_pre.tcl spares.tcl global_route_post.tcl macro_hold.tcl final_reports.tcl stage_reports.tcl \
-  macro_timing.tcl picture.tcl layer_rc.tcl) $(TOOLS_DIR)/tools.mk
+  macro_timing.tcl picture.tcl) $(ESTIMATE_INPUTS) $(TOOLS_DIR)/global_route.tcl $(TOOLS_DIR)/tools.mk
 $(STAMPS)/route.sha: $(CTS_DB) $(LAYOUT_RESULTS)/4_cts.sdc $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 $(FINAL_GDS): $(STAMPS)/route.sha

@@ -38,9 +38,8 @@ HANDOFF_MODEL_TOLERANCE = 0.010
 HANDOFF_SPEF_TOLERANCE = 0.001
 
 # technology set-up, cell lists, layer RC of the flow and the stage margin table
-# the layer RC that the stages source, as flow/config.mk names it
-FLOW_STAGE_RC := $(subst $$(FLOW_DIR),$(LAYOUT_DIR),$(shell sed -n 's/^export LAYER_PARASITICS_FILE *= *//p' $(LAYOUT_DIR)/config.mk))
-HANDOFF_LAYER_RC = $(or $(FLOW_LAYER_RC),$(FLOW_STAGE_RC),$(LAYOUT_DIR)/layer_rc.tcl)
+# the fitted layer values under the stages' estimates, for tools without the forecast from extraction rules
+HANDOFF_LAYER_RC = $(or $(FLOW_LAYER_RC),$(LAYOUT_DIR)/layer_rc.tcl)
 HANDOFF_MARGINS = $(PROJECT_DIR)/build/margins$(BLOCK_SUFFIX)/margins.txt
 HANDOFF_TECH = $(KIT_TECH_LEF) $(HANDOFF_RULES) $(LAYOUT_DIR)/tracks.tcl
 HANDOFF_CELL_LISTS = $(addprefix $(CELL_LISTS)/,excluded.txt clock_tree.txt hold_fix.txt)

@@ -32,8 +32,9 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
 
 # setup and hold are repaired before detailed placement: setup to the placement margin, and hold with the
 # clocks at their latencies at fast (0.84 to 0.88, 0.42 and 0.48 to 0.55 ns in run 011) and the margin of
-# the repair after the tree
-export PLACE_SETUP_MARGIN = 1.0
+# the repair after the tree. rp3mux_deep's memory self-test inputs lost up to 1.15 ns from placement to
+# sign-off in run 025, with the global routes' long nets on the upper layers, against 1.0 ns plus 0.1.
+export PLACE_SETUP_MARGIN = 1.1
 export PLACE_HOLD_MARGIN = 0.1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 

@@ -1,6 +1,7 @@
 # Layer RC of the flow's estimates, fitted to OpenRCX extraction of the routed block at sign-off's slow
 # corner. Include after flow/flow.mk and flow/handoff.mk. make rc-fit rewrites flow/layer_rc.tcl, which
-# every layout stage sources in place of the platform's setRC.tcl.
+# every layout stage sources in place of the platform's setRC.tcl. From global route on, the estimate is the
+# forecast from the extraction rules (tools/estimate.tcl), and make rc-check compares that one.
 
 RC_FIT_DIR ?= $(PROJECT_DIR)/build/rcfit$(BLOCK_SUFFIX)
 RC_FIT_THREADS ?= 4
@@ -9,9 +10,6 @@ PLATFORM_RC = $(KIT_PLATFORM)/setRC.tcl
 RC_RULES = $(KIT_PLATFORM)/rcx_patterns.rules
 GLOBAL_ROUTE_DB = $(LAYOUT_RESULTS)/5_1_grt.odb
 RC_REFERENCE = $(RC_FIT_DIR)/reference
-
-# sign-off extracts with the nominal rules and scales all capacitance by this at the slow corner
-RC_SLOW_SCALE = 1.12
 
 # the timing step of the fit scales each layer's capacitance within these bounds, and holds the overall
 # capacitance within this band (percent) around extraction: half of the requirement's 10%
@@ -70,19 +68,19 @@ rc-fit: $(RC_REFERENCE).ends $(LAYOUT_DIR)/rc_compare.py
 	  else diff -u $(RC_LAYERS) $(RC_FIT_DIR)/layer_rc.tcl; cp $(RC_FIT_DIR)/layer_rc.tcl $(RC_LAYERS); \
 	  echo "$(RC_LAYERS) rewritten with the fit above"; fi
 
-# the committed values against extraction
-rc-check: $(RC_REFERENCE).ends $(RC_LAYERS) $(LAYOUT_DIR)/rc_compare.py
+# the flow's global-route estimate against extraction
+rc-check: $(RC_REFERENCE).ends $(ESTIMATE_INPUTS) $(LAYOUT_DIR)/rc_compare.py
 	$(rc_layout_check)
-	$(call rc_measure,$(RC_LAYERS),$(RC_FIT_DIR)/committed,global_routing)
-	@$(rc_compare) --estimate $(RC_FIT_DIR)/committed --name flow/layer_rc.tcl
+	$(call rc_measure,$(ESTIMATE),$(RC_FIT_DIR)/committed,global_routing,ESTIMATE_RULES=$(ESTIMATE_RULES))
+	@$(rc_compare) --estimate $(RC_FIT_DIR)/committed --name "flow's estimate"
 
-# the check must fail on the committed values with every layer's capacitance raised by a quarter
-RC_SCALED = $(RC_FIT_DIR)/cases/scaled_layer_rc
-rc-check-case: $(RC_REFERENCE).ends $(RC_LAYERS) $(LAYOUT_DIR)/rc_compare.py
+# the check must fail on the flow's estimate with the rules' capacitance raised by a quarter
+RC_SCALED = $(RC_FIT_DIR)/cases/scaled_rules
+rc-check-case: $(RC_REFERENCE).ends $(ESTIMATE_INPUTS) $(LAYOUT_DIR)/rc_compare.py
 	$(rc_layout_check)
 	@mkdir -p $(dir $(RC_SCALED))
-	$(PYTHON) $(PROJECT_DIR)/tests/cases/scaled_layer_rc.py $(RC_LAYERS) 1.25 $(RC_SCALED).tcl
-	$(call rc_measure,$(RC_SCALED).tcl,$(RC_SCALED),global_routing)
+	$(PYTHON) $(LAYOUT_DIR)/rc_rules_scale.py $(ESTIMATE_RULES) 1.25 $(RC_SCALED).rules
+	$(call rc_measure,$(ESTIMATE),$(RC_SCALED),global_routing,ESTIMATE_RULES=$(RC_SCALED).rules)
 	$(call failing_check,$(rc_compare) --estimate $(RC_SCALED) --name scaled,$(RC_SCALED)_check,FAIL overall capacitance error)
 
 RC_CROWDING_DIR = $(RC_FIT_DIR)/crowding

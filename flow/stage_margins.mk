@@ -13,10 +13,11 @@ SIGNOFF_TIMING ?= $(PROJECT_DIR)/build/signoff$(BLOCK_SUFFIX)/full/timing/func/s
 MARGIN_DATABASES = place:3_place.odb cts:4_cts.odb grt:5_1_grt.odb final:6_final.odb
 MARGIN_STAGES = $(foreach entry,$(MARGIN_DATABASES),$(firstword $(subst :, ,$(entry))))
 margin_db = $(LAYOUT_RESULTS)/$(lastword $(subst :, ,$(filter $(1):%,$(MARGIN_DATABASES))))
-# the stages' estimates take the flow's layer RC
+# the stages' estimates, as the flow makes them: the layer values, and the forecast from global route on
 MARGIN_RC = $(LAYOUT_DIR)/layer_rc.tcl
+margin_rc = $(if $(filter grt,$(1)),$(ESTIMATE),$(MARGIN_RC))
 MARGIN_INPUTS = $(LAYOUT_DIR)/stage_margins.tcl $(LAYOUT_DIR)/place_clock.tcl $(LAYOUT_DIR)/place.mk $(BLOCK_SETTINGS) \
-  $(MARGIN_RC) $(KIT_SLOW_LIBS) $(PROJECT_DIR)/constraints/rp3mux_func.sdc $(PROJECT_DIR)/constraints/rp3mux_common.sdc \
+  $(ESTIMATE_INPUTS) $(KIT_SLOW_LIBS) $(PROJECT_DIR)/constraints/rp3mux_func.sdc $(PROJECT_DIR)/constraints/rp3mux_common.sdc \
   /opt/signoff/sdc.tcl $(TOOLS_DIR)/tools.mk
 
 # placement's clock estimate, as the block's settings give it
@@ -35,7 +36,8 @@ $(MARGINS_DIR)/%.ends: $(MARGIN_INPUTS)
 	@mkdir -p $(MARGINS_DIR); start=$$(date +%s); \
 	STAGE_MARGINS_STAGE=$* STAGE_MARGINS_OUT=$@.new STAGE_MARGINS_DB=$(call margin_db,$*) \
 	  STAGE_MARGINS_LIBS="$(KIT_SLOW_LIBS)" STAGE_MARGINS_SDC=$(PROJECT_DIR)/constraints/rp3mux_func.sdc \
-	  STAGE_MARGINS_RC=$(MARGIN_RC) STAGE_MARGINS_SPEF=$(LAYOUT_RESULTS)/6_final.spef $(MARGIN_PLACE_CLOCK) \
+	  STAGE_MARGINS_RC=$(call margin_rc,$*) ESTIMATE_RULES=$(ESTIMATE_RULES) STAGE_MARGINS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  $(MARGIN_PLACE_CLOCK) \
 	  $(call layout_run,$(LAYOUT_DIR)/stage_margins.tcl) > $(MARGINS_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(MARGINS_DIR)/$*.log; exit 1; }; \
 	grep -q "FLW-0973" $(MARGINS_DIR)/$*.log || { tail -20 $(MARGINS_DIR)/$*.log; echo "$* wrote no ends"; exit 1; }; \
