@@ -6,12 +6,13 @@ without rotation or mirroring (R0), with the upstream link PCS to the west, the 
 the digital front end to the north. Test, BIST, frame strobe and reset pins are on the south edge. The chip provides
 the two clocks, the two resets, the supply straps on TopMetal2 and the connections below.
 
-These notes are those of release 1.6, a new layout of the whole block from the current RTL (run 024), with release
-1.1's outline, edges, pins, macro places and floorplan. Its RTL holds the late-read guard of release 1.5 and mends
-five faults of the earlier releases (Interface specification, sections Read lateness, Late-read guard, Local ports,
-Cadence and comma lane and Resets). Run 024 measured the timing, power, IR drop, size, scan chains and hand-off views
-of release 1.6 (its run record, ``runs/024_fault_mends.rst``). The layout figures in these notes were measured on
-release 1.4's layout and name the run that measured them; they were not measured again on release 1.6.
+These notes are those of release 1.6, a new layout of the whole block from the current RTL, with release 1.1's
+outline, edges, pins, macro places and floorplan. Its RTL holds the late-read guard of release 1.5 and mends five
+faults of the earlier releases (Interface specification, sections Read lateness, Late-read guard, Local ports,
+Cadence and comma lane and Resets). The layout is that of run 025 (``runs/025_global_route_estimate.rst``), which
+measured its timing, power, IR drop, size, scan chains and hand-off views. The other layout figures in these notes
+were measured on release 1.4's layout and name the run that measured them; they were not measured again on
+release 1.6.
 
 A second block, rp3mux_deep, has forwarding buffers of 1,024 messages per direction and fits the same socket. The
 last section says how it differs.
@@ -1273,7 +1274,8 @@ databases of the layout and each file with its SHA-256 checksum, and ends with t
    * - ``cells/``
      - excluded, clock-tree and hold-fix cell lists
    * - ``layer_rc.tcl``
-     - layer RC of the flow's estimates
+     - layer RC fitted to extraction, which the flow's placement and clock tree estimates use; from global route on
+       the flow forecasts extraction from the kit's rules with sign-off's slow scale of 1.12
    * - ``margins.txt``
      - stage margin table of ``make stage-margins``, left out (and the manifest says so) where it has not been made
 
@@ -1518,9 +1520,10 @@ The derivative's extra 4.0 mW are almost all in the 1024x64 macros' accesses (15
 Clocks, self-test and delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The six buffer macros are clocked ahead of their capture registers by 0.946 to 0.975 ns at slow in release 2.2 (the
-flow's tree report, run 024; release 2.0: 0.890 to 0.901 ns at slow and 0.406 to 0.421 ns at fast, run 020), within
-the designed 1.0 ns and its tolerance of 0.15 ns. The chip sees the clock ports only, with the
+The six buffer macros are clocked ahead of their capture registers by 0.902 to 0.921 ns at slow in release 2.2
+(sign-off's slow extraction, read by hand on run 025's layout; the flow's own report after routing gives 0.842 to
+0.861 ns; release 2.0: 0.890 to 0.901 ns at slow and 0.406 to 0.421 ns at fast, run 020), within the designed 1.0 ns
+and its tolerance of 0.15 ns. The chip sees the clock ports only, with the
 same budgets as rp3mux. The self-test ends with ``bist_done`` in cycle ``p + 10,255`` (83.5 us at 122.88 MHz), where
 ``p`` is the first cycle with ``bist_start`` high, and ``bist_fail`` keeps rp3mux's bit order.
 

@@ -4,15 +4,16 @@ Setup margins of the stages
 The flow times setup at the slow corner in the functional mode at three stages before routing: after placement,
 after the clock tree and at global route. Each stage repairs setup to a margin, and the margin is the slack that an
 endpoint can still lose on its way to sign-off. An endpoint passes a stage when its slack there is at least the
-margin, and it must then lose no more than the margin plus 0.1 ns by sign-off. The margins were set in run 011 and
-hold on the final layouts of run 014 and of release 1.4 (run 019), which were built with them; ``make stage-margins``
-checks them on any routed layout of the flow.
+margin, and it must then lose no more than the margin plus 0.1 ns by sign-off. The margins are those of run 025,
+which raised the clock tree's from 0.7 to 0.85 ns and placement's from 1.0 to 1.1 ns; ``make stage-margins`` checks
+them on any routed layout of the flow.
 
 How each stage is timed
 -----------------------
 
-Every stage estimates its wires with the fitted layer RC of the flow, whose capacitance carries sign-off's factor of
-1.12 at the slow corner.
+Placement and the clock tree estimate their wires with the fitted layer RC of the flow, whose capacitance carries
+sign-off's factor of 1.12 at the slow corner. From global route on, the estimate forecasts extraction from the kit's
+rules with the same factor, and takes each wire's neighbours in the global routes into account.
 
 Placement
    The clocks are ideal, at the latencies that the tree gives at slow: 1.84 ns for ``clk``, 0.90 ns for
@@ -39,60 +40,19 @@ Clock tree
    left as placement timed them.
 
 Global route
+   Nets whose pins span more than 200 um are routed on Metal4 and Metal5, where detailed routing put them anyway.
    The global routes' estimate is used, and setup and hold are repaired as after the tree, with the same margin.
 
 Margins
 -------
 
-The table gives each margin with the endpoints that pass it among the 30,037 flip-flop, memory and output
-endpoints, the worst loss of a passing endpoint from the stage to sign-off, and the endpoints that lose more than
-the margin plus 0.1 ns (misses). The sign-off slack of an endpoint is the lower of the routed block's own timing and
-the sign-off command's figure.
+The tables give each margin with the endpoints that pass it among the flip-flop, memory and output endpoints, the
+worst loss of a passing endpoint from the stage to sign-off, the endpoints that lose more than the margin plus
+0.1 ns (misses), and the least margin that would leave no miss. The sign-off slack of an endpoint is the lower of the
+routed block's own timing and the sign-off command's figure. Both tables come from the layouts of run 025 (design
+commit f11c206).
 
-.. list-table:: Setup margins, slow corner, functional mode
-   :header-rows: 1
-
-   * - Stage
-     - Margin (ns)
-     - Endpoints passing
-     - Worst loss (ns)
-     - Misses
-     - Run
-   * - Placement
-     - 1.0
-     - 30,033
-     - -0.842
-     - 0
-     - 019
-   * - Clock tree
-     - 0.7
-     - 30,035
-     - -0.671
-     - 0
-     - 019
-   * - Global route
-     - 0.7
-     - 30,033
-     - -0.411
-     - 0
-     - 019
-
-On the layout of run 011 the table read 30,022, 30,037 and 30,035 endpoints passing, with worst losses of -0.743,
--0.706 and -0.526 ns; on the final layout of run 014, 30,032, 30,033 and 30,033 with -0.879, -0.522 and -0.450 ns,
-and least margins without misses of 0.78, 0.43 and 0.35 ns. On release 1.4's layout (run 019) the least margins
-without misses are 0.75, 0.58 and 0.32 ns.
-The endpoints below a margin are the recovery checks of the reset synchronizers ``u_dn_cdc.u_wr_rst`` and
-``u_dn_cdc.u_store_rst``, fed from ``rst_n``, at every stage (0.30 to 0.60 ns), and ``u_rst_core.stage2`` at
-placement (0.99 ns); they pass sign-off.
-
-rp3mux_deep
-~~~~~~~~~~~
-
-rp3mux_deep is built with the same margins and the same fitted layer RC, which were set on rp3mux. The table comes
-from its own layout (run 020) and the recording sign-off run of release 2.0 on it (run 021), with 30,109
-endpoints. ``make BLOCK=rp3mux_deep stage-margins`` gave the same figures on both runs.
-
-.. list-table:: Setup margins of rp3mux_deep, slow corner, functional mode
+.. list-table:: Setup margins of rp3mux, slow corner, functional mode, 30,284 endpoints
    :header-rows: 1
 
    * - Stage
@@ -101,34 +61,65 @@ endpoints. ``make BLOCK=rp3mux_deep stage-margins`` gave the same figures on bot
      - Worst loss (ns)
      - Misses
      - Least margin without misses (ns)
-     - Run
    * - Placement
-     - 1.0
-     - 29,719
-     - -1.071
+     - 1.1
+     - 30,275
+     - -0.921
      - 0
-     - 0.98
-     - 021
+     - 0.83
    * - Clock tree
-     - 0.7
-     - 29,720
-     - -0.744
+     - 0.85
+     - 30,280
+     - -0.640
      - 0
-     - 0.65
-     - 021
+     - 0.55
    * - Global route
-     - 0.7
-     - 29,719
-     - -0.500
+     - 0.85
+     - 30,278
+     - -0.460
      - 0
-     - 0.40
-     - 021
+     - 0.37
 
-The endpoints below a margin are mostly the 384 read capture registers of the six 1024x64 buffers, whose clock to
-output is 0.85 ns longer than the 512x64's. They stand at 0.55 to 0.80 ns at every stage and at +0.570 ns and more
-at sign-off. The others are the recovery checks of the reset synchronizers ``u_dn_cdc.u_wr_rst``,
-``u_dn_cdc.u_store_rst`` and ``u_rst_core``, as in rp3mux. The worst loss at placement, 1.071 ns, is within the
-margin plus 0.1 ns.
+.. list-table:: Setup margins of rp3mux_deep, slow corner, functional mode, 30,356 endpoints
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ns)
+     - Endpoints passing
+     - Worst loss (ns)
+     - Misses
+     - Least margin without misses (ns)
+   * - Placement
+     - 1.1
+     - 29,965
+     - -0.925
+     - 0
+     - 0.83
+   * - Clock tree
+     - 0.85
+     - 29,968
+     - -0.806
+     - 0
+     - 0.71
+   * - Global route
+     - 0.85
+     - 29,966
+     - -0.342
+     - 0
+     - 0.25
+
+The margins were first set in run 011 at 1.0 ns for placement and 0.7 ns after the tree. On release 1.6's first
+layout (run 024), two ends of ``u_ul_buf.stage_pending`` that met 0.7 ns after the tree lost 0.93 ns by sign-off. In
+run 025, with the long nets on the upper layers, the self-test inputs of rp3mux_deep's memories
+(``A_BIST_ADDR`` and ``A_BIST_WEN``, over 5 ns of slack) lost up to 1.15 ns from placement, most of it to the
+hold delay cells that the memories' inputs take after the tree. The margins were raised to cover both.
+
+In rp3mux the endpoints below a margin are the recovery checks of the reset synchronizers ``u_dn_cdc.u_wr_rst``,
+``u_dn_cdc.u_store_rst`` and ``u_rst_core``, fed from ``rst_n``, at every stage, and at placement the late-read
+registers ``u_cfg.dl_late``, ``u_dl_buf.read_cleared`` and ``u_ul_buf.read_cleared``. In rp3mux_deep they are
+mostly the 384 read capture registers of the six 1024x64 buffers, whose clock to output is 0.85 ns longer than the
+512x64's, the same recovery checks, and at placement and global route the late-read registers of both directions.
+All of them pass sign-off.
 
 The placement margin is ``PLACE_SETUP_MARGIN`` in the placement settings, and the margin after the tree and at
 global route is ``TREE_SETUP_MARGIN`` in the clock tree settings. Both are the repairs' targets.
@@ -141,6 +132,9 @@ command's timing of the slow corner, which ``SIGNOFF_TIMING`` names::
 
    signoff run signoff/rp3mux.toml --only slack --out build/signoff/margins
    make stage-margins SIGNOFF_TIMING=build/signoff/margins/timing/func/slow_1p08V_125C/sta.tsv
+
+By default it reads the timing of the whole sign-off run in ``build/signoff/full`` (``build/signoff_deep/full`` for
+rp3mux_deep).
 
 It prints the least margin of each stage without misses, and fails on any miss. ``make stage-margins-case`` runs
 the comparison with a margin of -1 ns after the tree and must fail.

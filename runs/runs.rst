@@ -409,3 +409,34 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 988,004
      - ``024_fault_mends.rst``
+   * - 025 trials A to E (both blocks, scratch builds)
+     - c682e27 with the settings of each trial
+     - routed; judged by ``make rc-check``, overflow and, for A and E, stage margins (see the record)
+     - route figures +0.78 to +0.92 (rp3mux), +0.54 to +0.62 (rp3mux_deep; B -0.21 with the scan enable free)
+     - 0 (B on rp3mux_deep: -42.1 with the scan enable free)
+     - +0.019 to +0.084 (fast, route figures)
+     - 0 to 3 gcell edges
+     - 0
+     - 955,913 to 987,476
+     - ``025_global_route_estimate.rst``
+   * - 025 (rp3mux, release 1.6)
+     - f11c206
+     - new layout with the global routes' forecast estimate, long nets on Metal4 and Metal5, margins 1.1 / 0.85 ns:
+       SIGNOFF PASS with ``--record``; rc-check open
+     - +1.126 (flip-flops, extraction of ``make rc-check``)
+     - 0
+     - +0.080 (fast)
+     - 1 gcell edge
+     - 0
+     - 957,553
+     - ``025_global_route_estimate.rst``
+   * - 025 (rp3mux_deep, release 2.2)
+     - f11c206
+     - the same: SIGNOFF PASS with ``--record``; every own check passes
+     - +0.419 (flip-flops, extraction of ``make rc-check``)
+     - 0
+     - +0.035 (fast)
+     - 1 gcell edge
+     - 0
+     - 977,512
+     - ``025_global_route_estimate.rst``

@@ -18,7 +18,9 @@ sets `STATUS` bit 17 or 18), and mends five faults that every earlier release ha
 send one message's header with another's payload, a local slot cut by a frame start event lost its message, a read
 ahead of its message after `rst_n` could send a message from before the reset, a comma lane change at a frame start
 moved the last message's tail into the wrong lanes, and a fall of `dn_rx_rst_n` could rewrite a receive-FIFO word
-still to be read. `REVISION` reads `16'h0106`. Figures come from run 024 (`runs/024_fault_mends.rst`).
+still to be read. `REVISION` reads `16'h0106`. Both blocks were laid out again in run 025
+(`runs/025_global_route_estimate.rst`) with a new global-route estimate and larger stage margins, from the same RTL;
+figures come from run 025 on the layouts of design commit f11c206 unless a row says otherwise.
 
 <img src="doc/layout.png" width="480" alt="rp3mux layout">
 
@@ -28,52 +30,51 @@ rp3mux, release 1.6 (above); rp3mux_deep's layout is `doc/layout_deep.png`.
 
 | Block | State | Figures from |
 |---|---|---|
-| rp3mux, release 1.6 | **SIGNOFF PASS** with `--record` (30 checks); not signed off as a whole: two own checks are open (`signoff/pending`: the layer RC estimate at 2 ends, the clock tree's stage margin at 2 ends), and global route overflows by one track on one gcell edge | run 024, layout of design commit 590ac43 |
-| rp3mux_deep, release 2.2 | **SIGNOFF PASS** with `--record` (30 checks); not signed off as a whole: the layer RC check is open at 14 ends (`signoff/pending`), and global route overflows by one or two tracks on three gcell edges | run 024 |
+| rp3mux, release 1.6 | **SIGNOFF PASS** with `--record` (30 checks); not signed off as a whole: one own check is open (`signoff/pending`: the global-route estimate is more than 0.2 ns off extraction at 6 of the 200 worst ends), and global route overflows by one track on one gcell edge | run 025, layout of design commit f11c206 |
+| rp3mux_deep, release 2.2 | **SIGNOFF PASS** with `--record` (30 checks); every own check passes; not signed off as a whole only because global route overflows by one track on one gcell edge | run 025, layout of design commit f11c206 |
 
 Releases 1.4 to 1.5 and 2.0 to 2.1 are superseded: each can send wrong or lost data in the five cases that release
 1.6 mends. Their layouts, ECO rounds and sign-off configurations rebuild from their own commits (table Releases below).
-`make signoff` from a clean clone and `--release` runs were not run for releases 1.6 and 2.2. CI (`.ci/run`) on a
-clean clone of 0c0400b with an empty HOME passed 21 of 21 in 27 minutes (run 024); later commits change documents
-only.
+`make signoff` from a clean clone and `--release` runs were not run for releases 1.6 and 2.2. CI (`.ci/run`) is
+recorded in run 025.
 
 ## Targets and results
 
 Required values are the specification's (`signoff/rp3mux.limits.toml`, `signoff/rp3mux_deep.limits.toml`, the plan).
-"Sign-off" means the installed `signoff` command. Figures come from run 024, each block's recording sign-off run on
-its new layout and the own checks on the same layout, unless a row says otherwise.
+"Sign-off" means the installed `signoff` command. Figures come from run 025, each block's recording sign-off run on
+its layout and the own checks on the same layout, unless a row says otherwise.
 
 | Target | Required | rp3mux 1.6 | rp3mux_deep 2.2 | State |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | `--record`: SIGNOFF PASS, 30 checks, goals 8 of 8 | `--record`: SIGNOFF PASS, 30 checks, goals 7 of 7 | closed for sign-off |
-| Core clock, `clk` and `dn_rx_clk` | 8.138 ns at slow with 5% OCV, hold also at fast | slack 51 of 51; setup 0 ns only at clock-gate latches, which borrow time; worst flip-flop setup +1.010 ns (`u_dl_buf.read_cleared`, extraction of `make rc-check`); recovery +0.976 ns at slow; hold +0.085 ns at fast | slack 51 of 51; setup 0 ns only at clock-gate latches; worst flip-flop setup +0.579 ns (read capture of `u_dl_buf.u_buf2`, extraction of `make rc-check`); recovery +0.730 ns at slow; hold +0.073 ns at fast | met |
-| Scan shift | 25 MHz | +14.19 ns setup at slow in `shift` (a clock gate's latch) | +13.79 ns | met |
+| Core clock, `clk` and `dn_rx_clk` | 8.138 ns at slow with 5% OCV, hold also at fast | slack 51 of 51; setup 0 ns only at clock-gate latches, which borrow time; worst flip-flop setup +1.126 ns (`u_dl_buf.read_cleared`, extraction of `make rc-check`); recovery +0.629 ns at slow; hold +0.080 ns at fast | slack 51 of 51; setup 0 ns only at clock-gate latches; worst flip-flop setup +0.419 ns (read capture of `u_ul_buf.u_buf0`, extraction of `make rc-check`); recovery +0.797 ns at slow; hold +0.035 ns at fast (`loc_out_ready` to a clock gate's latch) | met |
+| Scan shift | 25 MHz | +14.07 ns setup at slow in `shift` | +13.77 ns | met |
 | Port budgets, uncertainty, derates | 3.3, 4.4, 3.7 ns; 0.25 / 0.05 ns; 5% | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | met |
 | Throughput, each direction | at most 3.81 cycles per message, none lost, also at 16 and 48 entries | 3.8095 cycles, 0 lost; `make throughput-sizes` passes at 16 and 48 | the same | met |
 | Downlink latency | constant, at most 16 cycles | 14 at 6.144 Gbps, 16 at 3.072 Gbps, spread 0 | the same | met |
-| No torn, lost or repeated message in the five mended cases | whole or empty, kept at the head when cut, never rewritten by a downstream reset | the directed tests of run 024 pass at RTL and on both netlists (sign-off gatesim 24 of 24); each fails on the RTL before the mend | the same (gatesim 24 of 24) | met |
+| No torn, lost or repeated message in the five mended cases | whole or empty, kept at the head when cut, never rewritten by a downstream reset | the directed tests of run 024 pass at RTL and on both netlists of run 025 (sign-off gatesim 24 of 24); each fails on the RTL before the mend (run 024) | the same (gatesim 24 of 24) | met |
 | Late reads | empty and flagged past the bound, clear within it | bench `late_read` passes | passes | met |
-| Power | at most 47.0 mW on the workload at typical (rp3mux) | 44.02 mW (release 1.4: 43.57 mW); clock 7.61 mW, macros 12.10 mW | 48.77 mW, no goal in the derivative's limits (release 2.0: 47.58 mW) | met |
-| Static IR drop | 3% per rail | VDD 0.081%, VSS 0.117% | VDD 0.092%, VSS 0.075% | met |
-| Size | about 32,000 cells (planned size corrected to about 28,250 for rp3mux, 29,000 for rp3mux_deep) | 29,295 synthesized (sign-off's `logic_cells` 27,558); 44,849 placed with scan, tree, hold and spare cells | 29,383 synthesized (`logic_cells` 27,565); 46,636 placed | met; rp3mux is 3.7% over its corrected plan |
-| Outline | 2.4:1, 52%; die at most 3,660,000 um2 (rp3mux), 5,000,000 um2 (rp3mux_deep) | die 2939.52 x 1239.84 um (3,644,534 um2), as release 1.4; 57.0% placed | die 3439.68 x 1451.52 um (4,992,764 um2), as release 2.0; 55.9% placed | met |
+| Power | at most 47.0 mW on the workload at typical (rp3mux) | 44.00 mW (run 024: 44.02 mW); clock 7.31 mW, macros 12.10 mW | 48.60 mW, no goal in the derivative's limits (run 024: 48.77 mW) | met |
+| Static IR drop | 3% per rail | VDD 0.121%, VSS 0.087% | VDD 0.072%, VSS 0.063% | met |
+| Size | about 32,000 cells (planned size corrected to about 28,250 for rp3mux, 29,000 for rp3mux_deep) | 29,295 synthesized (sign-off's `logic_cells` 27,558); 43,358 placed with scan, tree, hold and spare cells | 29,383 synthesized (`logic_cells` 27,565); 44,641 placed | met; rp3mux is 3.7% over its corrected plan |
+| Outline | 2.4:1, 52%; die at most 3,660,000 um2 (rp3mux), 5,000,000 um2 (rp3mux_deep) | die 2939.52 x 1239.84 um (3,644,534 um2), as release 1.4; 56.8% placed | die 3439.68 x 1451.52 um (4,992,764 um2), as release 2.0; 55.7% placed | met |
 | Edges, macros, keep-outs, layers, scan chains | per the plan | `make layout-check` passes (0 items failed); 7 `clk` chains of 1,279 to 1,280 and one `dn_rx_clk` chain of 669, shifted end to end (`make scan-sim`) | layout check passes; chains of 1,282 to 1,283 and 669 | met |
 | Four-state reset check | no unknown control output after reset | `make xsim` passes | passes | met |
 | DRC, LVS, antennas | none (main rules) | 0, LVS 11 of 11, antenna 1 of 1; extra and density rules not run on the new GDS | 0, LVS 11 of 11, antenna 1 of 1; extra and density rules not run | met for the main rules |
-| Global route | no overflow | 1 gcell edge over its adjusted capacity by 1 track, at the downlink map's north-west corner; detailed route 0 violations | 3 gcell edges by 1 or 2 tracks (the same corner and one place above the uplink buffers); detailed route 0 violations | **open** after two attempts |
+| Global route | no overflow | 1 gcell edge over its adjusted capacity by 1 track, beside `ul_buf2`'s south-west corner; detailed route 0 violations | 1 gcell edge by 1 track at the downlink map's north-west corner; detailed route 0 violations | **open** after three attempts |
 | Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL (`make equiv-place`) | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL | met |
-| Layer RC fitted to extraction | capacitance within 10%, 200 worst ends within 0.2 ns | -5.1%; 2 ends beyond 0.2 ns, worst +0.457 ns (`u_cfg.gen_resp[0].data[18]`) | -4.7%; 14 ends, worst +0.210 ns (read capture of `u_dl_buf.u_buf2`) | **open** (`signoff/pending`) |
-| Stage setup margins | no end passing a stage with its margin misses sign-off by more than 0.1 ns | placement 0 misses, clock tree 2 misses (worst 0.93 ns lost at `u_ul_buf.stage_pending[1]`, least margin without misses 0.83 ns), global route 0 misses | 0 misses; least margins 0.89 / 0.58 / 0.35 ns | rp3mux **open** (`signoff/pending`); rp3mux_deep met |
+| Layer RC fitted to extraction | capacitance within 10%, 200 worst ends within 0.2 ns | the flow's global-route estimate (forecast from the kit's rules at sign-off's scale, long nets on Metal4 and Metal5): -2.6%; 6 ends beyond 0.2 ns, both ways, worst -0.348 ns (`u_cfg.ul_late`) | -0.2%; every end within 0.2 ns, worst +0.068 ns | rp3mux **open** (`signoff/pending`); rp3mux_deep met |
+| Stage setup margins | no end passing a stage with its margin misses sign-off by more than 0.1 ns | margins 1.1 / 0.85 / 0.85 ns: 0 misses; least margins 0.83 / 0.55 / 0.37 ns | 0 misses; least margins 0.83 / 0.71 / 0.25 ns | met |
 | Coverage, mutants | lines and branches 90%; mutants 85% and 70% | 99.6% / 97.9%; 27 of 30 and 19 of 20 caught | 99.6% / 97.9%; 27 of 30 and 19 of 20 caught | met |
 | Own proofs | mutant 27 and mutant 12 proved to change no output; `REVISION` faults caught | `make mutant27-proof` exit 0, `mutant12-equiv` exit 0, `revision-mutants` 6 of 6 caught, each with its failing case | mutant 27 proof exit 0, its case exit 2 | met |
 | Hand-off views | GDS, LEF, netlist, Liberty, SPEF and SDC per corner and mode | written, 14 read-backs pass (`make handoff`) | 14 read-backs pass | met |
-| Timing with fill | every end positive with the chip's fill | not run on release 1.6 | not run on release 2.2 | not run |
+| Timing with fill | every end positive with the chip's fill | not run on run 025's layouts | not run | not run |
 
 ## Releases
 
 | Release | Release commit | Design commit | Layout | Rebuild |
 |---|---|---|---|---|
-| 1.6 and 2.2 (rp3mux_deep), not signed off as a whole | the commit that adds `runs/024_fault_mends.rst` | 590ac43 | run 024: new layouts of both blocks from the mended RTL | `make signoff` on main (both blocks) |
+| 1.6 and 2.2 (rp3mux_deep), not signed off as a whole | the commit that adds `runs/025_global_route_estimate.rst` | f11c206 | run 025: layouts of both blocks from the mended RTL of run 024, with the global routes' forecast estimate | `make signoff` on main (both blocks) |
 | 1.5 and 2.1 (rp3mux_deep), late-read guard by ECO | e6f550d | b622504 | run 023: the ECO on the routed databases of releases 1.4 and 2.0 | `git checkout e6f550d && make signoff` (each release layout, then its late-read level; `make metal-round` for the metal-only rounds) |
 | 2.0 (rp3mux_deep) | 910bf34 | 3a31d35 | run 020, signed off in run 021 | `git checkout 910bf34 && make signoff` (both blocks; rp3mux at release 1.4's layout with its metal-only round) |
 | 1.4 | 05593e9 | 955f62e | run 019: a new layout from main's RTL, release 1.1's floorplan | `git checkout 05593e9 && make signoff` (the metal-only round to `16'h0105` included) |
@@ -91,7 +92,7 @@ reference and are outside main's build and CI: they run at the commits in the ta
 
 The hand-off views of releases 1.6 and 2.2 come from their routed databases (`make handoff`, in `build/handoff` and
 `build/handoff_deep`: GDS, LEF, netlist, and Liberty, SPEF and SDC for each corner and mode), with all 14 read-backs
-passing on each (run 024). The integration notes (`doc/integration.rst`) give the power, IR drop and supply current,
+passing on each (run 025). The integration notes (`doc/integration.rst`) give the power, IR drop and supply current,
 the clock gates, the revision register, the spare cells and the procedure of a metal-only fix; their layout figures
 name the run that measured them, most of them release 1.4's run 019.
 
@@ -160,8 +161,8 @@ a group run), `power-report` (power by kind, unit, flip-flop, gate and tree root
 `buffer-report` (the data buffers by the repair that made them), `path-classes` (setup by path class at placement,
 or after the tree with `PATH_STAGE=cts`), `mutant12-equiv`, `mutant27-equiv` and `mutant27-proof`,
 `revision-mutants`, `fill-estimate` (timing with metal fill), `bench`, `early`, `equiv-place`, `scan-sim`, `xsim`,
-`throughput-sizes`, `layout-check`, `cell-check`, `stage-margins`, `rc-fit` and `rc-check` (layer RC against
-extraction), `rc-crowding` and `rc-net-caps` (the comparisons of run 012). Each own check has a `-case` target that
+`throughput-sizes`, `layout-check`, `cell-check`, `stage-margins`, `rc-fit` (the layer RC fitted to extraction)
+and `rc-check` (the flow's global-route estimate against extraction), `rc-crowding` and `rc-net-caps` (the comparisons of run 012). Each own check has a `-case` target that
 shows it failing on a bad input. Every stage is rebuilt from committed files and restarts from the stage whose inputs
-changed; on 6 to 8 threads beside other runs the flow took about 5 minutes to GDS and the whole sign-off about 25
-minutes more (run 024). The commands of the team's tools and their versions are in `tools/` (`tools/README.rst`).
+changed; on 8 threads, two blocks side by side, the flow took about 6 minutes to GDS and the whole sign-off 40 to
+50 minutes more (run 025). The commands of the team's tools and their versions are in `tools/` (`tools/README.rst`).
