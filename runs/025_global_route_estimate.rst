@@ -238,5 +238,11 @@ Every case failed on its bad input: the rules at 1.25 times the forecast's capac
 tree margin of -1 ns fails the stage margins. ``make rc-check`` and ``make stage-margins`` now measure the flow's own
 estimate at global route, through ``tools/estimate.tcl``.
 
+``make drc-extra`` (the kit's extra DRC rules in a group run) passed on both GDS: drc 3 of 3 items, 0 violations, in
+24 minutes (rp3mux) and 27 minutes (rp3mux_deep), beside other runs.
+
+CI (``.ci/run``) on a clean clone of b7397dc with an empty HOME passed 21 of 21 in 28 minutes.
+
 Not run on these layouts: ``make signoff`` from a clean clone, ``signoff run --release`` (rp3mux's open ``rc-check``
-would stop it), the kit's density rules and the fill estimate. The extra DRC rules are recorded below where they ran.
+would stop it) and the kit's density rules. The fill estimate was started at the end of the session and is not
+recorded.

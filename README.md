@@ -35,8 +35,9 @@ rp3mux, release 1.6 (above); rp3mux_deep's layout is `doc/layout_deep.png`.
 
 Releases 1.4 to 1.5 and 2.0 to 2.1 are superseded: each can send wrong or lost data in the five cases that release
 1.6 mends. Their layouts, ECO rounds and sign-off configurations rebuild from their own commits (table Releases below).
-`make signoff` from a clean clone and `--release` runs were not run for releases 1.6 and 2.2. CI (`.ci/run`) is
-recorded in run 025.
+`make signoff` from a clean clone and `--release` runs were not run for releases 1.6 and 2.2. CI (`.ci/run`) on a
+clean clone of b7397dc with an empty HOME passed 21 of 21 in 28 minutes (run 025); later commits change documents
+only.
 
 ## Targets and results
 
@@ -60,7 +61,7 @@ its layout and the own checks on the same layout, unless a row says otherwise.
 | Outline | 2.4:1, 52%; die at most 3,660,000 um2 (rp3mux), 5,000,000 um2 (rp3mux_deep) | die 2939.52 x 1239.84 um (3,644,534 um2), as release 1.4; 56.8% placed | die 3439.68 x 1451.52 um (4,992,764 um2), as release 2.0; 55.7% placed | met |
 | Edges, macros, keep-outs, layers, scan chains | per the plan | `make layout-check` passes (0 items failed); 7 `clk` chains of 1,279 to 1,280 and one `dn_rx_clk` chain of 669, shifted end to end (`make scan-sim`) | layout check passes; chains of 1,282 to 1,283 and 669 | met |
 | Four-state reset check | no unknown control output after reset | `make xsim` passes | passes | met |
-| DRC, LVS, antennas | none (main rules) | 0, LVS 11 of 11, antenna 1 of 1; extra and density rules not run on the new GDS | 0, LVS 11 of 11, antenna 1 of 1; extra and density rules not run | met for the main rules |
+| DRC, LVS, antennas | none (main rules) | 0, LVS 11 of 11, antenna 1 of 1; extra rules 0 (`make drc-extra`); density rules not run | 0, LVS 11 of 11, antenna 1 of 1; extra rules 0; density rules not run | met for the main and extra rules |
 | Global route | no overflow | 1 gcell edge over its adjusted capacity by 1 track, beside `ul_buf2`'s south-west corner; detailed route 0 violations | 1 gcell edge by 1 track at the downlink map's north-west corner; detailed route 0 violations | **open** after three attempts |
 | Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL (`make equiv-place`) | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL | met |
 | Layer RC fitted to extraction | capacitance within 10%, 200 worst ends within 0.2 ns | the flow's global-route estimate (forecast from the kit's rules at sign-off's scale, long nets on Metal4 and Metal5): -2.6%; 6 ends beyond 0.2 ns, both ways, worst -0.348 ns (`u_cfg.ul_late`) | -0.2%; every end within 0.2 ns, worst +0.068 ns | rp3mux **open** (`signoff/pending`); rp3mux_deep met |
