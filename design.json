@@ -46,11 +46,11 @@
       "+test=mixed_up_fast +seed=4 +long",
       "+test=mixed_dn_fast +seed=5 +long",
       "+test=config +seed=6",
-      "+test=local +seed=7 +then=local_cut,response_cut,group_start +then_seed=14,15,16",
+      "+test=local +seed=7 +then=local_cut,response_cut,group_start,replay_cut,replay_cut_slow +then_seed=14,15,16,17,18",
       "+test=core_reset +seed=8 +then=downstream_reset,downstream_reset_write,reset_read_ahead +then_seed=9,14,15",
       "+test=kflip +seed=10 +then=lane_move,early_read +then_seed=14,14",
       "+test=bist +seed=11",
-      "+test=downstream_stop +seed=12",
+      "+test=downstream_stop +seed=12 +then=link_stop_read +then_seed=17",
       "+test=late_read +seed=13"
     ]
   },

@@ -48,10 +48,13 @@ package rp3mux_model;
   // a downlink read at equal rates finds its payload in the buffer when the message's last word was at up_rx
   // PAYLOAD_SEEN cycles or more before the slot's first word left, and misses its header when that came fewer than
   // HEADER_SEEN cycles before. Otherwise it leaves whole or empty, and whole when the word with byte 10 was at up_rx
-  // PAYLOAD_SEEN cycles before, the header HEADER_SEEN cycles before, and the slot's byte 11 leaves PAYLOAD_SPREAD
-  // cycles or more after its byte 0.
+  // PAYLOAD_SEEN cycles before, the header HEADER_SEEN cycles before, the last word LAST_SEEN cycles before, and the
+  // slot's byte 11 leaves PAYLOAD_SPREAD cycles or more after its byte 0, one cycle more if the last word came just
+  // LAST_SEEN cycles before. A running link always brings the last word by then; one that stops after slice 1 does
+  // not, and the read leaves empty.
   localparam int PAYLOAD_SEEN = 8;
   localparam int HEADER_SEEN = 10;
+  localparam int LAST_SEEN = 4;
   localparam int PAYLOAD_SPREAD = 5;
   localparam int OVERWRITE_SAFE = 40;
   localparam int FIFO_FLIGHT = 24;

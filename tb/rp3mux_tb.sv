@@ -43,6 +43,10 @@ module rp3mux_tb;
   // as measured; it only aims the cuts of the downstream_stop run and no check uses it
   localparam int UL_WRITE_LAG = 7;
 
+  // cycles that the uplink buffer writes a slice later than the downlink one, from the edge that samples its last
+  // byte: 5 as measured and one of margin for the clock crossing. It only aims the stops of test link_stop_read.
+  localparam int UL_SLICE_LAG = 6;
+
   logic clk;
   logic rst_n;
   logic [63:0] up_rx_data;
@@ -204,10 +208,13 @@ module rp3mux_tb;
   bit bist_restart;
   bit [7:0] bist_expected_fail;
   bit dn_restart_armed;
+  bit stop_lanes[2][8];
+  bit stop_phases[2][128];
   int dn_restart_lane;
   int dn_restart_group;
   int dn_restart_kill;
   real dn_restart_tc;
+  real dn_word_tc;
   longint reads_guard;
   bit reads_auto;
   bit print_latency;
@@ -381,6 +388,7 @@ module rp3mux_tb;
           dn_restart_tc = tc_now() + 0.5 * dn_period_ns / period_ns;
         end
         dn_gen.next_word(valid, data, k);
+        dn_word_tc = tc_now() + 0.5 * dn_period_ns / period_ns;
         dn_rx_valid = valid;
         dn_rx_data = valid ? data : {dice::word(), dice::word()};
         dn_rx_k = valid ? k : 8'(dice::word());
@@ -1860,6 +1868,176 @@ module rp3mux_tb;
     drain();
   endtask
 
+  // Words of the running dn_tx frame after the upstream boundary word of this cycle and before the frame start event
+  // due for it, when the upstream link stops the given number of cycles after that word, and the cycle of the last
+  // one. The frame must run on the pattern of the boundary before; -1 where the bench cannot tell which pattern a
+  // cycle takes.
+  function automatic int replay_words(longint boundary, longint due, int stop, output longint last);
+    tx_frame f;
+    int words;
+    f = model.tx[0].cur;
+    words = 0;
+    last = -1;
+    for (longint c = boundary + 1; c < due; c++) begin
+      int offset;
+      longint since;
+      bit fresh;
+      bit stale;
+      offset = int'((c - f.start) % 16);
+      since = c - (boundary + offset);
+      stale = model.up_valid_at(f.pattern_ref + offset);
+      if (offset == 0)
+        fresh = model.up_valid_at(boundary);
+      else
+        fresh = offset < stop && up_gen.pattern[(up_gen.pc + offset - 1) % up_gen.period];
+      if (since >= 1 && since < PATTERN_SETTLE && fresh != stale)
+        return -1;
+      if (since >= PATTERN_SETTLE ? fresh : stale) begin
+        words++;
+        last = c;
+      end
+    end
+    return words;
+  endfunction
+
+  // the word with this index in a dn_tx frame carries byte 11 of a slot but not its byte 18
+  function automatic bit ends_after_byte11(int word, int lane);
+    for (int l = 1; l < 8; l++) begin
+      int rel;
+      rel = 8 * word + l - lane;
+      if (rel > 0 && rel % GROUP_BYTES != 0 && (rel % GROUP_BYTES - 1) % 19 == 11)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic msg_t slot_message(slot_record r);
+    msg_t m;
+    m = '0;
+    for (int i = 0; i < 19; i++)
+      m = set_byte(m, i, r.got[i]);
+    return m;
+  endfunction
+
+  // The upstream link stops 1 to 10 cycles after a frame boundary word, so that dn_tx replays a few valid words in 16
+  // cycles and the frame start event of that boundary cuts a local slot more than 5 idle cycles after its byte 11
+  // word. Its message must leave whole in slot 0 of the new frame. DL_DELAY stays a multiple of 16, so that the
+  // running frame takes each bit of the new pattern 16 cycles after it was recorded and the bench can follow it, and
+  // it is stepped by 16 until every stop has placed such a cut.
+  task automatic test_replay_cut(bit rate);
+    int frame;
+    int delay;
+    int placed;
+    bit done[11];
+    default_setup();
+    if (rate) begin
+      setup.up_rate = 1;
+      setup.dn_rate = 1;
+      setup.up_pattern = SLOW_A;
+      setup.dn_pattern = SLOW_B;
+      setup.up_period = 16;
+      setup.dn_period = 16;
+      setup.ul_delay = 120;
+      setup.ul_latency = 180;
+    end
+    setup.up_groups = 4;
+    setup.dn_groups = 4;
+    setup.dl_delay = 144;
+    // every loc_in message goes to the downlink queue, and every downlink slot is local
+    setup.steer = 32'h0;
+    foreach (dl_map[i])
+      dl_map[i] = loc();
+    bring_up();
+    frame = model.frame_cycles();
+    loc_mode = LOC_ALTERNATE;
+    delay = setup.dl_delay;
+    placed = 0;
+
+    for (int round = 0; round < 60 && placed < 10; round++) begin
+      int count;
+      int stop;
+      int words;
+      longint boundary;
+      longint due;
+      longint last;
+      longint checked;
+      longint kept;
+      tx_frame f;
+      msg_t held;
+      count = model.up_rx.boundary_count;
+      `WAIT_UNTIL(model.up_rx.boundary_count > count, 2 * frame, "an upstream frame boundary")
+      boundary = longint'(model.up_rx.bounds[model.up_rx.bounds.size() - 1].tc);
+      f = model.tx[0].cur;
+      due = boundary + model.cfg.regs[0];
+
+      // the running frame started at the event of the boundary one frame before, with the same delay
+      if (!model.tx[0].locked || !f.replay || f.pattern_ref != boundary - frame || f.start != f.pattern_ref + due - boundary ||
+          model.tx[0].events.size() == 0 || model.tx[0].events[model.tx[0].events.size() - 1].cycle != due)
+        continue;
+      stop = 0;
+      for (int d = 1; d <= 10 && stop == 0; d++) begin
+        if (done[d])
+          continue;
+        words = replay_words(boundary, due, d, last);
+        if (words > 0 && f.words + words < GROUP_WORDS * f.groups && (f.words + words) % GROUP_WORDS != 0 &&
+            due - last > 6 && ends_after_byte11(f.words + words - 1, f.lane))
+          stop = d;
+      end
+
+      // no stop left places a cut at this delay
+      if (stop == 0) begin
+        `WAIT_UNTIL(cyc >= due + 4, frame, "a quiet point for the DL_DELAY write")
+        delay = delay + 16 > frame - 96 ? 48 : delay + 16;
+        send(wr(8'h00, 16'd0, 32'(delay)));
+        wait_sent();
+        continue;
+      end
+
+      wait_cycles(stop - 1);
+      up_gen.held = 1;
+      bench_log::note($sformatf("upstream link stopped from cycle %0d, %0d after the boundary word; DL_DELAY %0d",
+                                boundary + stop, stop, due - boundary));
+      kept = dl_check.local_kept;
+      `WAIT_UNTIL(cyc >= due, frame, "the frame start event")
+      if (model.tx[0].cur.start != due)
+        bench_log::error($sformatf("bench: the dn_tx frame start came in cycle %0d, planned for cycle %0d",
+                                   model.tx[0].cur.start, due));
+      if (dl_check.local_kept != kept + 1 || dl_check.last_kept.frame != f || dl_check.last_kept.count < 12 ||
+          due - dl_check.last_kept.t_byte11 <= 6 || model.dl_local.size() == 0) begin
+        bench_log::error("bench: no local slot was cut more than 5 idle cycles after its byte 11 word");
+      end else begin
+        held = model.dl_local[0].msg;
+        bench_log::note($sformatf("dn_tx frame %0d slot %0d cut after %0d bytes, %0d idle cycles after its byte 11 word: %s kept",
+                                  f.id, dl_check.last_kept.slot, dl_check.last_kept.count,
+                                  due - dl_check.last_kept.t_byte11 - 1, hex_msg(held)));
+        checked = dl_check.slots_checked;
+        `WAIT_UNTIL(dl_check.slots_checked > checked, frame, "slot 0 of the new dn_tx frame")
+        if (dl_check.last_local == null || dl_check.last_local.frame != model.tx[0].cur || dl_check.last_local.slot != 0 ||
+            slot_message(dl_check.last_local) != held)
+          bench_log::error($sformatf("the cut local message %s did not leave whole in slot 0 of dn_tx frame %0d",
+                                     hex_msg(held), model.tx[0].cur.id));
+      end
+
+      // The frame that replays the short pattern cannot be followed once the upstream link has resumed and a new
+      // pattern is recorded, until the next frame start event. The local queue is emptied before that and stays empty
+      // until the event, so that no local message leaves unseen.
+      loc_mode = LOC_OFF;
+      `WAIT_UNTIL(model.dl_local.size() == 0 && !loc_pending, 2 * frame, "the downlink local queue to drain")
+      up_gen.held = 0;
+      bench_log::note("upstream link resumed");
+      count = model.up_rx.boundary_count;
+      `WAIT_UNTIL(model.up_rx.boundary_count > count, 2 * frame, "an upstream frame boundary after the stop")
+      due = longint'(model.up_rx.bounds[model.up_rx.bounds.size() - 1].tc) + model.cfg.regs[0];
+      `WAIT_UNTIL(cyc > due && model.tx[0].locked, frame, "the dn_tx frame start event after the stop")
+      loc_mode = LOC_ALTERNATE;
+      done[stop] = 1;
+      placed++;
+    end
+    if (placed < 10)
+      bench_log::error($sformatf("bench: only %0d of the 10 stops placed a cut", placed));
+    drain();
+  endtask
+
   task automatic test_core_reset();
     int frame;
     default_setup();
@@ -2689,6 +2867,174 @@ module rp3mux_tb;
     drain();
   endtask
 
+  // reads of a message whose incoming link stops after its slice 1
+
+  // Stop the incoming link of a direction for one of its frames, right after the word that completes slice 1 of a
+  // message whose slot would read it whole on a running link: its header and slice 1 are in the buffer in time and
+  // the slot's byte 11 leaves 5 or more cycles after its byte 0. The last slice then comes a frame late, on the frame
+  // grid of before, and the slot must leave as the empty message. Each stop takes a byte 0 lane of its own.
+  task automatic stop_after_slice1(bit dir, int frame);
+    link_gen gen;
+    link_rx_model rx;
+    tx_checker check;
+    string link;
+    string port;
+    int index[5] = '{0, 2, 10, 11, 18};
+    int lag;
+    real origin;
+    real step;
+    int found;
+    longint at_group;
+    int at_slot;
+    int at_lane;
+    int at_phase;
+    int slot;
+    longint planned;
+    int stops;
+    rx_msg m;
+    followed_read f;
+
+    gen = dir == 0 ? up_gen : dn_gen;
+    rx = dir == 0 ? model.up_rx : model.dn_rx;
+    check = dir == 0 ? dl_check : ul_check;
+    link = dir == 0 ? "upstream" : "downstream";
+    port = dir == 0 ? "dn_tx" : "up_tx";
+    lag = dir == 0 ? 0 : UL_SLICE_LAG;
+    origin = dir == 0 ? real'(cyc) : dn_word_tc;
+    step = dir == 0 ? 1.0 : dn_period_ns / period_ns;
+
+    // the first such message in the next two frames of the link, in a byte 0 lane not taken before, else in a
+    // phase of the valid pattern not taken before, else any
+    found = 0;
+    for (int pass = 0; pass < 3 && !found; pass++) begin
+      for (int g = 0; g < 2 * gen.frame_groups && !found; g++) begin
+        for (int i = 0; i < GROUP_MSGS && !found; i++) begin
+          int first;
+          int group;
+          int lane;
+          int phase;
+          real at[5];
+          longint out0;
+          longint out11;
+          first = g * GROUP_BYTES + 1 + 19 * i - gen.pos;
+          group = (gen.group + g) % gen.frame_groups;
+          lane = (gen.lane + 1 + 19 * i) % 8;
+          slot = group * GROUP_MSGS + i;
+          if (first < 0 || slot < 5)
+            continue;
+          phase = (gen.pc + gen.cycles_to(first)) % gen.period;
+          if ((pass == 0 && stop_lanes[dir][lane]) || (pass == 1 && stop_phases[dir][lane * 16 + phase]))
+            continue;
+          if (dir == 0 ? dl_map[slot % dl_map.size()][31:30] != 2'b01 : ul_map[slot % ul_map.size()][31:30] != 2'b01)
+            continue;
+          foreach (index[b])
+            at[b] = origin + step * (1 + gen.cycles_to(first + index[b]));
+          if (dir == 0) begin
+            out0 = longint'(at[0]) + model.cfg.regs[0];
+            out11 = longint'(at[3]) + model.cfg.regs[0];
+          end else begin
+            real boundary;
+            longint sync_at;
+            int k_first;
+            k_first = (g - group) * GROUP_BYTES - gen.pos;
+            boundary = k_first >= 0 ? origin + step * (1 + gen.cycles_to(k_first)) : rx.bounds[rx.bounds.size() - 1].tc;
+            sync_at = model.sync_boundary_cycles[model.sync_boundary_cycles.size() - 1];
+            while (real'(sync_at) <= boundary)
+              sync_at += frame;
+            while (real'(sync_at - frame) > boundary)
+              sync_at -= frame;
+            out0 = sync_at + model.cfg.regs[1] + byte_offset(model.cfg.regs[2][0], setup.up_tx_lane, slot, 0);
+            out11 = sync_at + model.cfg.regs[1] + byte_offset(model.cfg.regs[2][0], setup.up_tx_lane, slot, 11);
+          end
+          if (real'(out0) - $ceil(at[1]) >= real'(HEADER_SEEN + lag) && real'(out0) - $ceil(at[2]) >= real'(PAYLOAD_SEEN + lag) &&
+              out11 - out0 >= PAYLOAD_SPREAD) begin
+            found = 1;
+            at_group = gen.groups_done + g;
+            at_slot = i;
+            at_lane = lane;
+            at_phase = phase;
+            planned = out0;
+            bench_log::note($sformatf("%s stop after slice 1 of frame slot %0d (byte 0 in lane %0d, bytes 0, 2, 10, 11 and 18 at %0.1f %0.1f %0.1f %0.1f %0.1f), its %s slot planned for cycle %0d with byte 11 in cycle %0d",
+                                      link, slot, lane, at[0], at[1], at[2], at[3], at[4], port, out0, out11));
+          end
+        end
+      end
+    end
+    if (!found) begin
+      bench_log::error($sformatf("bench: no %s message found whose %s slot reads it whole at a lateness of 0", link, port));
+      return;
+    end
+    stop_lanes[dir][at_lane] = 1;
+    stop_phases[dir][at_lane * 16 + at_phase] = 1;
+
+    // the stop, and the message it holds back
+    stops = gen.stops;
+    gen.stop_after_slice1(at_group, at_slot, gen.frame_groups * 160);
+    `WAIT_UNTIL(gen.stops > stops, 2 * frame, {"the ", link, " stop"})
+    // the model takes a downstream word half a cycle after the generator sends it
+    wait_cycles(2);
+    m = rx.current;
+    if (m == null || m.nbytes < 11 || m.nbytes > 18 || m.group_slot != slot) begin
+      bench_log::error($sformatf("bench: the %s stop did not land between slice 1 and the last word of frame slot %0d", link, slot));
+      return;
+    end
+    check.follow[m.seq] = 1;
+    `WAIT_UNTIL(cyc > planned + 24, frame, {"the ", port, " slot of the stopped message"})
+    if (!check.followed.exists(m.seq)) begin
+      bench_log::error($sformatf("bench: no %s slot read incoming slot %0d", port, m.seq));
+    end else begin
+      f = check.followed[m.seq];
+      if (f.slot.t_out != planned)
+        bench_log::error($sformatf("bench: the %s slot of incoming slot %0d left in cycle %0d, planned for cycle %0d", port,
+                                   m.seq, f.slot.t_out, planned));
+      if (f.nbytes < 11 || f.nbytes > 18)
+        bench_log::error($sformatf("bench: %0d bytes of incoming slot %0d had come when its %s slot ended", f.nbytes, m.seq, port));
+      if (f.slot.count < 19)
+        bench_log::error($sformatf("bench: the %s slot of incoming slot %0d was cut after %0d bytes", port, m.seq, f.slot.count));
+      else if (f.got != empty_msg())
+        bench_log::error($sformatf("%s frame %0d slot %0d (first word in cycle %0d) read incoming slot %0d, whose %s link stopped after slice 1: sent %s, expected the empty message",
+                                   port, f.slot.frame.id, f.slot.slot, f.slot.t_out, m.seq, link, hex_msg(f.got)));
+    end
+    `WAIT_UNTIL(gen.stop_left == 0, 2 * frame, {"the ", link, " link to resume"})
+    wait_cycles(3 * frame);
+  endtask
+
+  // Both links at 3.072 Gbps, DL_DELAY 16 and UL_DELAY 16 with the frm_sync boundary 6 cycles behind the downstream
+  // receive boundary, so that reads come at a lateness of 0. Three stops of each incoming link after slice 1 of a
+  // message, each leaving its slot with the header and slice 1 in the buffer and the last slice missing.
+  task automatic test_link_stop_read();
+    int frame;
+    default_setup();
+    setup.up_rate = 1;
+    setup.dn_rate = 1;
+    setup.up_pattern = SLOW_A;
+    setup.up_period = 16;
+    setup.dn_pattern = SLOW_B;
+    setup.dn_period = 16;
+    setup.dl_delay = 16;
+    setup.ul_delay = 16;
+    setup.ul_latency = 22;
+    setup.up_tx_lane = setup.dn_lane;
+    identity_maps(21, 21);
+    for (int e = 6; e < 21; e += 7) begin
+      dl_map[e] = loc();
+      ul_map[e] = loc();
+    end
+    foreach (stop_lanes[d, l])
+      stop_lanes[d][l] = 0;
+    foreach (stop_phases[d, p])
+      stop_phases[d][p] = 0;
+    bring_up();
+    frame = model.frame_cycles();
+    wait_cycles(2 * frame);
+    repeat (3)
+      stop_after_slice1(0, frame);
+    repeat (3)
+      stop_after_slice1(1, frame);
+    bench_log::note($sformatf("torn messages: %0d at dn_tx, %0d at up_tx", dl_check.torn, ul_check.torn));
+    drain();
+  endtask
+
   // The cut slot and slot 0 of the new frame read one buffer slice in consecutive cycles. Each cut is placed so that
   // two downstream messages write that slice one cycle before the first read and during the second, and the later
   // write must wait in the pre-stage. Latencies of 60 cycles and more keep every forwarded slot checked in full.
@@ -2937,6 +3283,8 @@ module rp3mux_tb;
       "local_cut": test_local_cut();
       "response_cut": test_response_cut();
       "group_start": test_group_start();
+      "replay_cut": test_replay_cut(0);
+      "replay_cut_slow": test_replay_cut(1);
       "core_reset": test_core_reset();
       "downstream_reset": test_downstream_reset();
       "downstream_reset_write": test_downstream_reset_write();
@@ -2947,6 +3295,7 @@ module rp3mux_tb;
       "reset_read_ahead": test_reset_read_ahead();
       "lane_move": test_lane_move();
       "early_read": test_early_read();
+      "link_stop_read": test_link_stop_read();
       default: bench_log::error({"unknown test ", test});
     endcase
   endtask

@@ -168,6 +168,12 @@ package rp3mux_tb_pkg;
     msg_t current;
     bit running;
     bit held;
+    longint stop_group;
+    int stop_slot;
+    int stop_cycles;
+    int stop_left;
+    bit stop_due;
+    int stops;
     bit hold_start;
     int flip_mark;
     int flip_plain;
@@ -193,6 +199,29 @@ package rp3mux_tb_pkg;
       start_group = 0;
       frame_groups = 0;
       group = 0;
+      stop_group = -1;
+    endfunction
+
+    // stop for the given cycles after the word that completes slice 1 (bytes 3 to 10) of a message, given by the
+    // groups_done count of its group and its place in the group, so that its last slice comes that much later
+    function void stop_after_slice1(longint at_group, int slot, int cycles);
+      stop_group = at_group;
+      stop_slot = slot;
+      stop_cycles = cycles;
+    endfunction
+
+    // cycles from the next one to the word that carries the byte n bytes after the next byte, while the link runs
+    function int cycles_to(int n);
+      int words;
+      words = 0;
+      for (int c = 0; c < period * (n / 8 + 1); c++) begin
+        if (pattern[(pc + c) % period]) begin
+          if (words == n / 8)
+            return c;
+          words++;
+        end
+      end
+      return -1;
     endfunction
 
     function void start_framing(int groups);
@@ -244,6 +273,11 @@ package rp3mux_tb_pkg;
       valid = 0;
       data = '0;
       k = '0;
+      if (stop_left > 0) begin
+        stop_left--;
+        held = stop_left > 0;
+        return;
+      end
       if (!running || held || !on)
         return;
       valid = 1;
@@ -253,6 +287,12 @@ package rp3mux_tb_pkg;
         next_byte(l, vi, b, kf);
         data[8 * l +: 8] = b;
         k[l] = kf;
+      end
+      if (stop_due) begin
+        stop_due = 0;
+        stop_left = stop_cycles;
+        held = 1;
+        stops++;
       end
     endfunction
 
@@ -295,6 +335,10 @@ package rp3mux_tb_pkg;
         index = (pos - 1) % 19;
         if (index == 0)
           current = source.make((pos - 1) / 19);
+        if (index == 10 && groups_done == stop_group && (pos - 1) / 19 == stop_slot) begin
+          stop_due = 1;
+          stop_group = -1;
+        end
         b = msg_byte(current, index);
       end
       pos++;
@@ -329,6 +373,13 @@ package rp3mux_tb_pkg;
     bit [7:0] got[19];
     bit unknown[19];
     int count;
+  endclass
+
+  // outcome of a slot that reads a message the test follows
+  class followed_read;
+    slot_record slot;
+    msg_t got;
+    int nbytes;
   endclass
 
   class latency_stats;
@@ -396,6 +447,10 @@ package rp3mux_tb_pkg;
     bit [7:0] loose_bytes[19];
     msg_t cut_local;
     bit cut_local_held;
+    slot_record last_kept;
+    slot_record last_local;
+    bit follow[longint];
+    followed_read followed[longint];
 
     function new(int dir, rp3mux_ref model);
       this.dir = dir;
@@ -514,6 +569,39 @@ package rp3mux_tb_pkg;
       end
     endfunction
 
+    // A local slot that sends a message from behind the head of its queue shows the ones ahead of it lost, a cut
+    // slot's kept message among them. They are reported once and dropped, so that the slots after it are checked
+    // against the queue as it stands.
+    function bit skipped_local(slot_record r, msg_t got);
+      local_item items[$];
+      int found;
+      string lost;
+      items = dir == 0 ? model.dl_local : model.ul_local;
+      found = -1;
+      for (int i = 1; i < items.size() && found < 0; i++)
+        if (items[i].msg == got)
+          found = i;
+      if (found < 0)
+        return 0;
+      lost = "";
+      for (int i = 0; i < found; i++)
+        lost = {lost, " ", hex_msg(items[i].msg)};
+      if (last_kept != null && prefix_equal(items[0].msg, last_kept))
+        lost = {lost, $sformatf(" (kept at the head when frame %0d slot %0d was cut after %0d bytes)", last_kept.frame.id,
+                                last_kept.slot, last_kept.count)};
+      bench_log::error($sformatf("%s frame %0d slot %0d (map entry %0d, first word in cycle %0d): sent local message %s, lost from ahead of it in the queue:%s",
+                                 name, r.frame.id, r.slot, r.prediction.entry, r.t_out, hex_msg(got), lost));
+      repeat (found + 1) begin
+        if (dir == 0)
+          void'(model.dl_local.pop_front());
+        else
+          void'(model.ul_local.pop_front());
+      end
+      local_sent++;
+      last_local = r;
+      return 1;
+    endfunction
+
     function void finish_slot(slot_record r, bit cut_short = 0);
       msg_t got;
       bit is_empty;
@@ -523,6 +611,14 @@ package rp3mux_tb_pkg;
       if (bench_log::show_slots)
         $display("SLOT %s cycle %0d frame %0d slot %0d bytes %0d %s", name, r.t_out, r.frame.id, r.slot, r.count, hex_msg(got));
       slots_checked++;
+      if (r.prediction.target != null && follow.exists(r.prediction.target.seq)) begin
+        followed_read f;
+        f = new;
+        f.slot = r;
+        f.got = got;
+        f.nbytes = r.prediction.target.nbytes;
+        followed[r.prediction.target.seq] = f;
+      end
       is_empty = r.count == 19 && got == empty_msg();
       if (!is_empty)
         slots_full++;
@@ -547,6 +643,9 @@ package rp3mux_tb_pkg;
       foreach (r.prediction.alternatives[i]) begin
         if (!prefix_equal(r.prediction.alternatives[i], r))
           continue;
+        // a message whose last word has not come cannot have left whole, whatever the payload of its entry
+        if (r.count == 19 && r.prediction.sources[i] != null && !r.prediction.sources[i].complete)
+          continue;
         if (r.prediction.early != null && r.prediction.sources[i] == null && !r.prediction.empty_sure) begin
           early_empty++;
           check_early_empty(r);
@@ -567,6 +666,7 @@ package rp3mux_tb_pkg;
         // a local message whose slot a frame start event cut short stays at the head of its queue
         if (cut_short && head_prefix(r)) begin
           local_kept++;
+          last_kept = r;
           return;
         end
         // one whose slot the bench lost track of may have stayed there as well, and leave again whole
@@ -580,6 +680,7 @@ package rp3mux_tb_pkg;
             hold_cut_local(r, model.dl_local[0].msg);
             void'(model.dl_local.pop_front());
             local_sent++;
+            last_local = r;
             return;
           end
         end else begin
@@ -587,6 +688,7 @@ package rp3mux_tb_pkg;
             hold_cut_local(r, model.ul_local[0].msg);
             void'(model.ul_local.pop_front());
             local_sent++;
+            last_local = r;
             return;
           end
           if (model.responses.size() > 0 && (prefix_equal(model.responses[0].msg, r) ||
@@ -597,9 +699,12 @@ package rp3mux_tb_pkg;
               model.cfg.probe_present[model.responses[0].index] = prefix_equal(model.responses[0].msg, r);
             void'(model.responses.pop_front());
             responses_sent++;
+            last_local = r;
             return;
           end
         end
+        if (r.count == 19 && skipped_local(r, got))
+          return;
       end
       // the header of the expected message with a payload that is not its own
       if (r.prediction.target != null && r.count == 19 && got[151:128] == r.prediction.target.msg[151:128] &&
@@ -619,12 +724,16 @@ package rp3mux_tb_pkg;
                                  r.count < 19 ? hex_msg(got) : hex_msg(got), describe(r)));
     endfunction
 
-    // a read while the payload was on its way leaves empty only if its slice 1 was not in time or its slot reads
-    // slice 2 soon after slice 0
+    // a read while the payload was on its way leaves empty only if its slice 1 was not in time, its slot reads
+    // slice 2 soon after slice 0, or its last word did not follow in time, as when the link stopped after slice 1
     function void check_early_empty(slot_record r);
       rx_msg m;
       m = r.prediction.early;
       if (r.count < 19 || m.nbytes < 11)
+        return;
+      if (!m.complete || real'(r.t_out) - m.tc_last < real'(LAST_SEEN))
+        return;
+      if (real'(r.t_out) - m.tc_last < real'(LAST_SEEN + 1) && r.t_byte11 - r.t_out < PAYLOAD_SPREAD + 1)
         return;
       if (real'(r.t_out) - m.tc_slice1 >= real'(PAYLOAD_SEEN) && real'(r.t_out) - m.tc_header >= real'(HEADER_SEEN) &&
           r.t_byte11 - r.t_out >= PAYLOAD_SPREAD)
