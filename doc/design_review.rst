@@ -336,3 +336,35 @@ test below fails on the RTL before the mend.
      - serious
      - ``dn_rx_rst_n`` reaches the write side through ``sync_2ff`` and clears it at a clock edge.
      - Assertion ``no_open_enable_change`` and test ``downstream_reset_write`` (run ``core_reset``).
+
+Faults found after release 1.6
+------------------------------
+
+Simulation at the ports of release 1.6's RTL found two cases that the mends of F1 and F3 leave. They are mended in
+the RTL of releases 1.7 and 2.3, laid out anew (run 026). Each test below fails on the RTL before the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F7
+     - A read near a lateness of 0 with slice 1 written and slice 2 read 5 or more cycles after slice 0 relies on
+       the last slice following. When the incoming link stops before it (``DL_DELAY`` 16 at 3.072 Gbps, or
+       ``UL_DELAY`` 16 with the downstream link), slice 2 returns the payload of the message one depth earlier.
+     - serious
+     - One cycle after the slice-0 read the buffer voids the read unless the last slice is staged, or its word is
+       in the receiver, or on the downlink at ``up_rx_valid`` with slice 2 read six or more cycles after slice 0.
+     - Test ``link_stop_read`` (run ``downstream_stop``).
+   * - F8
+     - A local slot cut by a frame start event more than 5 idle cycles after its byte 11 word, as ``dn_tx`` sends
+       when it replays a pattern recorded while the upstream link stopped, loses its message: the cut no longer
+       reaches the load stage.
+     - serious
+     - A slot still open at its load stage stays open until the next valid word, and the scheduler pops the local
+       message only then, unless that word cuts the slot.
+     - Test ``replay_cut`` (run ``local``).

@@ -338,14 +338,17 @@ Read lateness
        - 3,848 cycles
 
   At a lateness of 0 the payload of the message can still be on its way to the buffer. Such a read leaves as the
-  empty message while the last slice of its message has not reached the buffer, unless slice 1 has and byte 11 of the
-  slot leaves 5 or more cycles after its byte 0. The last slice is then written before slice 2 is read. A read whose
-  header is not yet written leaves empty by the tag check. At the ports, with t the cycle in which the first word of
-  the slot leaves, a downlink read at equal rates leaves:
+  empty message while the last slice of its message has not reached the buffer, unless slice 1 has, byte 11 of the
+  slot leaves 5 or more cycles after its byte 0, and one cycle after the read the last slice has reached the buffer
+  or its word is in the receiver. On the downlink that word may instead be at ``up_rx_*`` in that cycle if byte 11
+  leaves 6 or more cycles after byte 0. The last slice is then written before slice 2 is read, whatever the link
+  does next. A read whose header is not yet written leaves empty by the tag check. At the ports, with t the cycle in
+  which the first word of the slot leaves, a downlink read at equal rates leaves:
 
   * whole if the last word of its message was at ``up_rx_*`` in cycle t - 8 or earlier, or if its word with byte 10
-    was there by t - 8, its header by t - 10, and byte 11 of the slot leaves in cycle t + 5 or later;
-  * empty if its header was at ``up_rx_*`` in cycle t - 9 or later;
+    was there by t - 8, its header by t - 10, its last word by t - 5, and byte 11 of the slot leaves in cycle t + 5
+    or later, or the same with the last word in t - 4 and byte 11 in t + 6 or later;
+  * empty if its header was at ``up_rx_*`` in cycle t - 9 or later, or its last word was not there by t - 4;
   * whole or empty otherwise.
 
   With equal rates and lag-free maps every downlink read at ``DL_DELAY_MIN`` or above is read whole. Across rates a
@@ -399,8 +402,9 @@ Local ports
   queue holds four messages. Messages leave the skid register in arrival order, so a message for a full queue holds
   back the ones behind it. A configuration read response takes precedence over the skid register for the uplink
   queue in the same cycle. A message leaves its local queue 3 cycles before the word with byte 11 of its slot is at
-  ``dn_tx_*`` or ``up_tx_*``, and its place can be filled in the next cycle. It stays at the head of the queue if its
-  slot is cut (Slot contents).
+  ``dn_tx_*`` or ``up_tx_*``, or, when the next valid word leaves 8 or more cycles after that word, 10 cycles before
+  the next valid word. Its place can be filled in the next cycle. It stays at the head of the queue if its slot is
+  cut (Slot contents).
 
 Control messages
 ----------------

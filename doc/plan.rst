@@ -541,8 +541,14 @@ the buffers keep their tags through the reset while the incoming numbers restart
 A read near a lateness of 0 can meet its own header in the buffer while the payload is still on its way. The tag
 check sees slice 0 alone, so the buffer also notes at the slice-0 read whether the entry's last slice has arrived
 (``watch``). Such a read leaves empty unless slice 1 has arrived and the transmitter reads slice 2 five or more cycles
-later (``slice2_soon`` from ``link_tx``), since the last slice follows slice 1 within four cycles and is then written
-before its read. The decision goes through ``read_void`` with the others, off the read path.
+later (``slice2_soon`` from ``link_tx``). The link can stop between slice 1 and the last slice, so the buffer looks
+again one cycle after the read. By then the last slice must be staged, or its word taken by the receiver
+(``s2_next``), which writes it within four cycles. On the downlink the word may also be at ``up_rx_valid`` if slice 2
+is read six or more cycles after slice 0. A cut of the entry in that cycle voids the read too. The uplink counts no
+word at its FIFO output, because ``dn_rx_rst_n`` can still drop it. With at most 4 cycles between valid words, a read
+at ``DL_DELAY_MIN`` of 16 cycles meets the last word at ``up_rx_*`` in t - 4 at the latest, with byte 11 eight cycles
+after byte 0, so every downlink read at ``DL_DELAY_MIN`` stays whole. The decision goes through ``read_void`` with the
+others, off the read path.
 
 The guard sits in ``fwd_buffer``, where the newest staged sequence number is at hand: the slice-0 stage register, or
 the pre-stage while that holds a write. At the read of slice 0, ``read_guard`` subtracts the expected number over

@@ -20,8 +20,8 @@ package rp3mux_model;
   localparam int SPACE_UL_MAP = 3;
   localparam int SPACE_BIST = 4;
 
-  // REVISION register: release 1.6 and 2.2
-  localparam bit [15:0] REVISION = 16'h0106;
+  // REVISION register: release 1.7 and 2.3
+  localparam bit [15:0] REVISION = 16'h0107;
 
   // forwarding buffer entries per direction, 512 or 1,024 as the define gives the depth
   localparam int SLOTS = 1 << rp3mux_pkg::ENTRY_W;

@@ -16,6 +16,8 @@ module fwd_buffer
   input  logic [ENTRY_W-1:0] rd_entry,
   input  logic [38:0] rd_seq,
   input  logic        rd2_soon,
+  input  logic        wr2_next,
+  input  logic        wr2_word,
   output logic [23:0] rd0_header,
   output logic        rd0_hit,
   output logic [63:0] rd1_data,
@@ -407,23 +409,36 @@ module fwd_buffer
   end
 
   // payload in flight: a read of the newest header whose last slice has not arrived is voided, unless slice 1 has
-  // arrived and the slot reads slice 2 five or more cycles later. The last slice comes one received word after
-  // slice 1 and is then written before that read. A slice 1 in the pre-stage may wait past its own read.
+  // arrived and the slot reads slice 2 five or more cycles later. A slice 1 in the pre-stage may wait past its own
+  // read. The link can stop before the last slice, so one cycle after the read it must be written or staged, or
+  // its word in the receiver (wr2_next) or at its input with slice 2 read six or more cycles after slice 0
+  // (wr2_word), and the entry not cut, or the read is voided as well. Unless done or cut, the watch still holds
+  // the entry then.
   logic open_now;
   logic risk_now;
   logic read_open;
   logic read_risk;
+  logic read_done;
+  logic read_cut;
+  logic last_coming;
+  logic last_missing;
 
   assign open_now = watch & (watch_entry == rd_entry);
   assign risk_now = ~watch_slice1 | rd2_soon | (pre_valid[1] & (pre_entry[1] == rd_entry));
+  assign last_coming = wr2_next | (wr2_word & ~rd2_soon);
+  assign last_missing = read_cut | (~read_done & ~watch_done & ~last_coming);
 
   always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_open <= 1'b0;
       read_risk <= 1'b0;
+      read_done <= 1'b0;
+      read_cut <= 1'b0;
     end else begin
       read_open <= open_now;
       read_risk <= risk_now;
+      read_done <= watch_done;
+      read_cut <= watch_cut;
     end
   end
 
@@ -440,7 +455,7 @@ module fwd_buffer
       read_void <= 1'b0;
     end else begin
       expected_seq <= read_seq;
-      read_void <= read_cleared | (read_open & read_risk);
+      read_void <= read_cleared | (read_open & (read_risk | last_missing));
     end
   end
 
@@ -468,7 +483,9 @@ module fwd_buffer
 
   property payload_written_before_read(int s);
     @(posedge clk) disable iff (!rst_n)
-      (rd_en[s] && (rd_en[0] ? (open_now && !risk_now && !read_late) : (read_open && !read_risk && !read_cleared)))
+      (rd_en[s] && (rd_en[0] ? (open_now && !risk_now && !read_late)
+                             : (read_live[0] ? (read_open && !read_risk && !read_cleared && !last_missing)
+                                             : (read_open && !read_void))))
         |-> !((stage_pending[s] && (stage_entry[s] == rd_entry))
               || ((s == 1) && pre_valid[1] && (pre_entry[1] == rd_entry))
               || (write_valid[s] && (write_entry[s] == rd_entry)));

@@ -18,6 +18,7 @@ module link_rx
   output logic [38:0]  s1_seq,
   output logic         s2_valid,
   output logic [63:0]  s2_data,
+  output logic         s2_next,
   output logic [38:0]  s2_seq,
   output logic [151:0] msg,
   output logic         msg_in_frame,
@@ -214,6 +215,7 @@ module link_rx
   assign hdr_event = (active && !loss && |hdr_hit) || (detect && (found_lane <= 3'd4));
   assign s1_event = active && |s1_hit;
   assign s2_event = active && |s2_hit;
+  assign s2_next = s2_event;
 
   always_comb begin
     hdr_lane = 3'd0;

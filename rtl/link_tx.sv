@@ -26,6 +26,9 @@ module link_tx
   output logic        slice1_load,
   output logic        slice2_load,
   output logic        slot_cut,
+  output logic        slot_open,
+  output logic        open_end,
+  output logic        open_cut,
   input  logic [23:0] slice0_data,
   input  logic [63:0] slice1_data,
   input  logic [63:0] slice2_data,
@@ -232,15 +235,29 @@ module link_tx
   logic [AHEAD-1:STAGE_BASE] stage_frame;
   logic [2:0]                stage_lane [STAGE_LOAD:AHEAD-1];
   logic [2:0]                stage_tail [STAGE_LOAD:AHEAD-1];
-  logic [AHEAD-1:STAGE_LOAD+1] stage_open;
+  logic [AHEAD-1:STAGE_LOAD]   stage_open;
   logic [AHEAD-2:STAGE_LOAD]   stage_cut;
 
   // A slot whose byte 11 word is open is cut by the next valid word if that word starts a group in the middle of
-  // one (frame start event) or takes a comma lane below the tail. The decision must reach the open word before the
-  // load stage, 7 cycles after it was generated, so it holds for up to 5 idle cycles between valid words.
+  // one (frame start event) or takes a comma lane below the tail. With up to 5 idle cycles between valid words the
+  // decision reaches the open word before the load stage. A replayed pattern can leave up to 15, so a slot still
+  // open at its load stays open (open_wait) until the next valid word decides it.
   logic cut_now;
+  logic open_wait;
+  logic open_late;
 
   assign cut_now = valid_now & word0_now & ((word_next != 6'd0) | (lane_now < lane_before));
+  assign open_late = stage_open[STAGE_LOAD] | open_wait;
+  assign open_end = open_late & valid_now;
+  assign open_cut = open_late & cut_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_wait <= 1'b0;
+    end else begin
+      open_wait <= open_late & ~valid_now;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,8 +272,10 @@ module link_tx
         stage_lane[i] <= '0;
         stage_tail[i] <= '0;
       end
+      for (int i = STAGE_LOAD; i < AHEAD; i++) begin
+        stage_open[i] <= 1'b0;
+      end
       for (int i = STAGE_LOAD; i < AHEAD - 1; i++) begin
-        stage_open[i+1] <= 1'b0;
         stage_cut[i] <= 1'b0;
       end
       for (int i = STAGE_BASE; i < AHEAD; i++) begin
@@ -286,7 +305,7 @@ module link_tx
         stage_lane[i] <= stage_lane[i+1];
         stage_tail[i] <= stage_tail[i+1];
       end
-      for (int i = STAGE_LOAD + 1; i < AHEAD - 1; i++) begin
+      for (int i = STAGE_LOAD; i < AHEAD - 1; i++) begin
         stage_open[i] <= stage_open[i+1] & ~valid_now;
       end
       for (int i = STAGE_LOAD; i < AHEAD - 2; i++) begin
@@ -311,6 +330,7 @@ module link_tx
   assign slice1_load = stage_byte3[STAGE_LOAD];
   assign slice2_load = stage_byte11[STAGE_LOAD];
   assign slot_cut = stage_cut[STAGE_LOAD];
+  assign slot_open = stage_open[STAGE_LOAD];
 
   // slice registers, each held until the same slice of the next slot
   logic        slice0_clk;

@@ -73,6 +73,7 @@ module rp3mux
   logic [63:0]      up_s1_data;
   logic             up_s2_valid;
   logic [63:0]      up_s2_data;
+  logic             up_s2_next;
   logic [MSG_W-1:0] up_msg;
   logic             up_frame_start;
   logic [SEQ_W-1:0] up_frame_seq;
@@ -94,6 +95,7 @@ module rp3mux
   logic [63:0]      dn_s1_data;
   logic             dn_s2_valid;
   logic [63:0]      dn_s2_data;
+  logic             dn_s2_next;
   logic             dn_frame_start;
   logic [SEQ_W-1:0] dn_frame_seq;
   logic             dn_word_valid;
@@ -202,6 +204,7 @@ module rp3mux
     .s1_seq        (up_s1_seq),
     .s2_valid      (up_s2_valid),
     .s2_data       (up_s2_data),
+    .s2_next       (up_s2_next),
     .s2_seq        (up_s2_seq),
     .msg           (up_msg),
     .msg_in_frame  (up_msg_in_frame),
@@ -248,6 +251,7 @@ module rp3mux
     .s1_seq        (dn_s1_seq),
     .s2_valid      (dn_s2_valid),
     .s2_data       (dn_s2_data),
+    .s2_next       (dn_s2_next),
     .s2_seq        (dn_s2_seq),
     .msg           (dn_msg),
     .msg_in_frame  (dn_msg_in_frame),
@@ -491,6 +495,9 @@ module rp3mux
   /* verilator lint_on UNUSEDSIGNAL */
   logic        dn_slice2_load;
   logic        dn_slot_cut;
+  logic        dn_slot_open;
+  logic        dn_open_end;
+  logic        dn_open_cut;
   logic [23:0] dn_slice0_data;
   logic [63:0] dn_slice1_data;
   logic [63:0] dn_slice2_data;
@@ -511,6 +518,8 @@ module rp3mux
     .rd_entry        (dl_buf_rd_entry),
     .rd_seq          (dl_buf_rd_seq),
     .rd2_soon        (dn_slice2_soon),
+    .wr2_next        (up_s2_next),
+    .wr2_word        (up_rx_valid),
     .rd0_header      (dl_buf_rd0_header),
     .rd0_hit         (dl_buf_rd0_hit),
     .rd1_data        (dl_buf_rd1_data),
@@ -580,6 +589,9 @@ module rp3mux
     .slot_start_load  (dn_slot_start_load),
     .slice2_load      (dn_slice2_load),
     .slot_cut         (dn_slot_cut),
+    .slot_open        (dn_slot_open),
+    .open_end         (dn_open_end),
+    .open_cut         (dn_open_cut),
     .slice0_data      (dn_slice0_data),
     .slice1_data      (dn_slice1_data),
     .slice2_data      (dn_slice2_data),
@@ -618,6 +630,9 @@ module rp3mux
     .slice1_load      (dn_slice1_load),
     .slice2_load      (dn_slice2_load),
     .slot_cut         (dn_slot_cut),
+    .slot_open        (dn_slot_open),
+    .open_end         (dn_open_end),
+    .open_cut         (dn_open_cut),
     .slice0_data      (dn_slice0_data),
     .slice1_data      (dn_slice1_data),
     .slice2_data      (dn_slice2_data),
@@ -650,6 +665,9 @@ module rp3mux
   /* verilator lint_on UNUSEDSIGNAL */
   logic        up_slice2_load;
   logic        up_slot_cut;
+  logic        up_slot_open;
+  logic        up_open_end;
+  logic        up_open_cut;
   logic [23:0] up_slice0_data;
   logic [63:0] up_slice1_data;
   logic [63:0] up_slice2_data;
@@ -670,6 +688,9 @@ module rp3mux
     .rd_entry        (ul_buf_rd_entry),
     .rd_seq          (ul_buf_rd_seq),
     .rd2_soon        (up_slice2_soon),
+    .wr2_next        (dn_s2_next),
+    // dn_rx_rst_n can still drop a word that the receive FIFO gave
+    .wr2_word        (1'b0),
     .rd0_header      (ul_buf_rd0_header),
     .rd0_hit         (ul_buf_rd0_hit),
     .rd1_data        (ul_buf_rd1_data),
@@ -739,6 +760,9 @@ module rp3mux
     .slot_start_load  (up_slot_start_load),
     .slice2_load      (up_slice2_load),
     .slot_cut         (up_slot_cut),
+    .slot_open        (up_slot_open),
+    .open_end         (up_open_end),
+    .open_cut         (up_open_cut),
     .slice0_data      (up_slice0_data),
     .slice1_data      (up_slice1_data),
     .slice2_data      (up_slice2_data),
@@ -779,6 +803,9 @@ module rp3mux
     .slice1_load      (up_slice1_load),
     .slice2_load      (up_slice2_load),
     .slot_cut         (up_slot_cut),
+    .slot_open        (up_slot_open),
+    .open_end         (up_open_end),
+    .open_cut         (up_open_cut),
     .slice0_data      (up_slice0_data),
     .slice1_data      (up_slice1_data),
     .slice2_data      (up_slice2_data),

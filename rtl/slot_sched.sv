@@ -23,6 +23,9 @@ module slot_sched
   input  logic         slot_start_load,
   input  logic         slice2_load,
   input  logic         slot_cut,
+  input  logic         slot_open,
+  input  logic         open_end,
+  input  logic         open_cut,
   output logic [23:0]  slice0_data,
   output logic [63:0]  slice1_data,
   output logic [63:0]  slice2_data,
@@ -305,7 +308,20 @@ module slot_sched
     end
   end
 
-  // the local message leaves the queue once its last slice is taken, unless a frame start cut the slot short
-  assign local_pop = slice2_load & slot_kind_local & ~slot_cut;
+  // the local message leaves the queue once its last slice is taken and the slot can no longer be cut; a slot
+  // still open then waits for the next valid word (pop_wait)
+  logic pop_due;
+  logic pop_wait;
+
+  assign pop_due = slice2_load & slot_kind_local & ~slot_cut;
+  assign local_pop = (pop_due & ~slot_open) | ((pop_due | pop_wait) & open_end & ~open_cut);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_wait <= 1'b0;
+    end else begin
+      pop_wait <= ((pop_due & slot_open) | pop_wait) & ~open_end;
+    end
+  end
 
 endmodule
