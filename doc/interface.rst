@@ -213,7 +213,8 @@ Forwarding buffers
   Each direction stores every received message at entry (sequence number mod 512). The entry's tag holds the
   sequence number and a valid bit, which is set only for messages that are forwarded and in frame, and is clear
   while BIST runs. A message cut short by ``dn_rx_rst_n`` or a loss of group alignment after its
-  header was stored has its valid bit cleared again, so its slot leaves as the empty message. An entry stays readable until the message 512 slots later overwrites it.
+  header was stored has its valid bit cleared again, so its slot leaves as the empty message. So has a message whose
+  last slice does not reach the buffer within 16 cycles after its header, as when its link stalls or stops. An entry stays readable until the message 512 slots later overwrites it.
 
 Transmit
 --------
