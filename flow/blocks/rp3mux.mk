@@ -1,4 +1,4 @@
-# rp3mux: release 1.1's core, edges and floorplan, kept by every later release
+# rp3mux: release 1.1's edges and floorplan, kept by every later release
 BLOCK_DESIGN = design.json
 # build folders: build/flow, build/dft and so on
 BLOCK_SUFFIX =
@@ -6,8 +6,10 @@ BLOCK_SUFFIX =
 export BUFFER_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
 export MAP_MACRO = RM_IHPSG13_1P_512x32_c2_bm_bist
 
-# outline: die 2939.52 x 1239.84 um
-export OUTLINE_CORE = 2920.32 1217.16
+# outline: die 2942.88 x 1243.62 um, the core of the limits' outline. Release 1.1's core (2920.32 x 1217.16 um)
+# held the placed design of releases 1.1 to 1.6 within 3 points of 52%, and the mends of release 1.7 took it to
+# 55.1%; this core, the largest whose die keeps to 3,660,000 um2, gives 54.9%
+export OUTLINE_CORE = 2923.68 1220.94
 
 # macro rows and strips, in um
 export MACRO_NORTH_STRIP = 120
