@@ -15,6 +15,8 @@ module mutant27_pair
   input  logic [ENTRY_W-1:0] rd_entry,
   input  logic [38:0]        rd_seq,
   input  logic               rd2_soon,
+  input  logic               wr2_next,
+  input  logic               wr2_word,
   input  logic               bist_busy,
   input  logic               bist_en,
   input  logic               bist_men,
@@ -206,6 +208,7 @@ module mutant27_pair
         && (u_ref.read_seq == u_mut.read_seq) && (u_ref.read_cleared == u_mut.read_cleared)
         && (u_ref.expected_seq == u_mut.expected_seq) && (u_ref.read_void == u_mut.read_void)
         && (u_ref.read_open == u_mut.read_open) && (u_ref.read_risk == u_mut.read_risk)
+        && (u_ref.read_done == u_mut.read_done) && (u_ref.read_cut == u_mut.read_cut)
         && (u_ref.header_seen == u_mut.header_seen))
   );
 
