@@ -1,18 +1,18 @@
 Integration notes
 =================
 
-rp3mux is one flat hard block of 2939.52 x 1239.84 um with eight SRAM macros. It is placed once per chip
+rp3mux is one flat hard block of 2942.88 x 1243.62 um with eight SRAM macros. It is placed once per chip
 without rotation or mirroring (R0), with the upstream link PCS to the west, the downstream link PCS to the east and
 the digital front end to the north. Test, BIST, frame strobe and reset pins are on the south edge. The chip provides
 the two clocks, the two resets, the supply straps on TopMetal2 and the connections below.
 
-These notes are those of release 1.6, a new layout of the whole block from the current RTL, with release 1.1's
-outline, edges, pins, macro places and floorplan. Its RTL holds the late-read guard of release 1.5 and mends five
-faults of the earlier releases (Interface specification, sections Read lateness, Late-read guard, Local ports,
-Cadence and comma lane and Resets). The layout is that of run 025 (``runs/025_global_route_estimate.rst``), which
-measured its timing, power, IR drop, size, scan chains and hand-off views. The other layout figures in these notes
-were measured on release 1.4's layout and name the run that measured them; they were not measured again on
-release 1.6.
+These notes are those of release 1.7, a new layout of the whole block from the current RTL, with release 1.1's
+edges, pin order, macro rows and floorplan in the core of the limits' outline, 3.36 um wider and 3.78 um taller than
+release 1.1's. Its RTL holds the late-read guard of release 1.5 and mends seven faults of the earlier releases
+(Interface specification, sections Read lateness, Late-read guard, Local ports, Cadence and comma lane and Resets).
+The layout is that of run 026 (``runs/026_link_stop_and_replay_cut.rst``), which measured its outline, pin and macro
+places, scan chains, timing, power, IR drop, size and hand-off views. The other layout figures in these notes were
+measured on release 1.4's layout and name the run that measured them; they were not measured again on release 1.7.
 
 A second block, rp3mux_deep, has forwarding buffers of 1,024 messages per direction and fits the same socket. The
 last section says how it differs.
@@ -20,16 +20,16 @@ last section says how it differs.
 Outline and layers
 ------------------
 
-.. list-table:: Outline (run 014, the same in release 1.4's layout, run 019)
+.. list-table:: Outline (run 026)
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - Value
    * - Die
-     - 2939.52 x 1239.84 um, origin at the south-west corner
+     - 2942.88 x 1243.62 um, origin at the south-west corner
    * - Core
-     - 2920.32 x 1217.16 um, 9.60 um inside the west and east edges and 11.34 um inside the south and north edges
+     - 2923.68 x 1220.94 um, 9.60 um inside the west and east edges and 11.34 um inside the south and north edges
    * - Signal layers
      - Metal1 to Metal5
    * - Supply pins
@@ -45,9 +45,9 @@ Pins
 ----
 
 Positions are pin centres along the edge, in um from the south end (west and east edges) or from the west end (south
-and north edges). The bits of a bus are placed in index order, bit 0 nearest that end, about 8.22 um apart on the west
-and east edges and 9.54 um apart on the north edge. All positions are from run 014 and hold for release 1.4, which
-places its pins with release 1.1's floorplan.
+and north edges). The bits of a bus are placed in index order, bit 0 nearest that end, about 8.25 um apart on the west
+and east edges and 9.56 um apart on the north edge. The positions are those of run 026's routed DEF, written into
+these tables by ``flow/pin_positions.py``.
 
 .. list-table:: West edge, Metal3 (upstream link PCS)
    :header-rows: 1
@@ -68,37 +68,37 @@ places its pins with release 1.1's floorplan.
    * - ``up_rx_k[7:0]``
      - 8
      - in
-     - 12.18 to 69.72
+     - 12.18 to 70.14
      - ``clk``
      - 3.3
    * - ``up_rx_data[63:0]``
      - 64
      - in
-     - 78.12 to 595.98
+     - 78.12 to 597.66
      - ``clk``
      - 3.3
    * - ``clk``
      - 1
      - in
-     - 619.92
+     - 622.02
      -
      -
    * - ``up_tx_data[63:0]``
      - 64
      - out
-     - 643.86 to 1161.72
+     - 645.96 to 1165.50
      - ``clk``
      - 3.3
    * - ``up_tx_k[7:0]``
      - 8
      - out
-     - 1170.12 to 1227.66
+     - 1173.48 to 1231.44
      - ``clk``
      - 3.3
    * - ``up_tx_valid``
      - 1
      - out
-     - 1235.64
+     - 1239.42
      - ``clk``
      - 3.3
 
@@ -121,43 +121,43 @@ places its pins with release 1.1's floorplan.
    * - ``dn_tx_k[7:0]``
      - 8
      - out
-     - 12.18 to 69.72
+     - 12.18 to 70.14
      - ``clk``
      - 3.3
    * - ``dn_tx_data[63:0]``
      - 64
      - out
-     - 78.12 to 595.98
+     - 78.12 to 597.66
      - ``clk``
      - 3.3
    * - ``dn_rx_rst_n``
      - 1
      - in
-     - 615.72
+     - 617.40
      - asynchronous
      - 3.3
    * - ``dn_rx_clk``
      - 1
      - in
-     - 619.92
+     - 622.02
      -
      -
    * - ``dn_rx_data[63:0]``
      - 64
      - in
-     - 643.86 to 1161.72
+     - 645.96 to 1165.50
      - ``dn_rx_clk``
      - 3.3
    * - ``dn_rx_k[7:0]``
      - 8
      - in
-     - 1170.12 to 1227.66
+     - 1173.48 to 1231.44
      - ``dn_rx_clk``
      - 3.3
    * - ``dn_rx_valid``
      - 1
      - in
-     - 1235.64
+     - 1239.42
      - ``dn_rx_clk``
      - 3.3
 
@@ -174,37 +174,37 @@ places its pins with release 1.1's floorplan.
    * - ``loc_out_data[151:0]``
      - 152
      - out
-     - 4.80 to 1445.76
+     - 4.80 to 1447.68
      - ``clk``
      - 4.4
    * - ``loc_out_valid``
      - 1
      - out
-     - 1455.36
+     - 1457.28
      - ``clk``
      - 4.4
    * - ``loc_out_ready``
      - 1
      - in
-     - 1464.96
+     - 1466.88
      - ``clk``
      - 4.4
    * - ``loc_in_data[151:0]``
      - 152
      - in
-     - 1474.56 to 2915.52
+     - 1476.00 to 2918.88
      - ``clk``
      - 4.4
    * - ``loc_in_valid``
      - 1
      - in
-     - 2925.12
+     - 2928.48
      - ``clk``
      - 4.4
    * - ``loc_in_ready``
      - 1
      - out
-     - 2934.72
+     - 2938.08
      - ``clk``
      - 4.4
 
@@ -221,13 +221,13 @@ places its pins with release 1.1's floorplan.
    * - ``dft_scan_in[7:0]``
      - 8
      - in
-     - 181.44 to 2753.28, about 367.4 apart
+     - 181.44 to 2756.64, about 367.9 apart
      - ``clk``, bit 7 ``dn_rx_clk``
      - 3.7
    * - ``dft_scan_out[7:0]``
      - 8
      - out
-     - 186.24 to 2758.08, each 4.80 east of its scan input
+     - 186.24 to 2761.44, each 4.80 east of its scan input
      - ``clk``, bit 7 ``dn_rx_clk``
      - 3.7
    * - ``frm_sync``
@@ -239,49 +239,49 @@ places its pins with release 1.1's floorplan.
    * - ``frm_rx``
      - 1
      - out
-     - 485.76
+     - 486.24
      - ``clk``
      - 3.7
    * - ``cfg_node_addr[12:0]``
      - 13
      - in
-     - 564.48 to 1509.12
+     - 564.96 to 1511.04
      - ``clk``
      - 3.7
    * - ``rst_n``
      - 1
      - in
-     - 1587.84
+     - 1589.76
      - asynchronous
      - 3.7
    * - ``bist_start``
      - 1
      - in
-     - 1666.56
+     - 1668.48
      - ``clk``
      - 3.7
    * - ``bist_done``
      - 1
      - out
-     - 1745.28
+     - 1747.20
      - ``clk``
      - 3.7
    * - ``bist_fail[7:0]``
      - 8
      - out
-     - 1824.00 to 2375.04
+     - 1826.40 to 2377.92
      - ``clk``
      - 3.7
    * - ``dft_scan_en``
      - 1
      - in
-     - 2453.76
+     - 2456.64
      - both
      - 3.7
    * - ``dft_test_mode``
      - 1
      - in
-     - 2532.48
+     - 2535.84
      - ``clk``
      - 3.7
 
@@ -581,7 +581,7 @@ Metal1 rails reach every TopMetal1 strap of their net through via stacks. Metal5
 the middle of the rows, a VDD and VSS pair every 60.48 um, and are tied to the TopMetal1 straps only. Each macro has
 Metal5 straps of its own across its supply pins.
 
-.. list-table:: Supply pins (run 014, the same in release 1.4's layout)
+.. list-table:: Supply pins (run 026)
    :header-rows: 1
    :widths: 10 24 10 10 26 20
 
@@ -596,13 +596,13 @@ Metal5 straps of its own across its supply pins.
      - 2.2
      - 75.6
      - 61.00 to 2858.20
-     - 11.12 to 1228.72
+     - 11.12 to 1232.91
    * - ``VSS``
      - 39
      - 2.2
      - 75.6
      - 23.20 to 2896.00
-     - 10.71 to 1229.13
+     - 10.71 to 1232.50
 
 The chip must run TopMetal2 straps over the block as follows:
 
@@ -726,7 +726,7 @@ functional operation, BIST included. The timing models hold ``dft_test_mode`` at
 ``dft_test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``dn_rx_rst_n`` reach the flip-flops directly
 and must be held high while shifting. ``dft_scan_en`` opens every clock gate (157 in release 1.4).
 
-.. list-table:: Scan chains, counted in the routed netlist of run 019 (as in run 014)
+.. list-table:: Scan chains, counted in the routed netlist of run 026 (``make layout-check``)
    :header-rows: 1
 
    * - Chain
@@ -738,49 +738,49 @@ and must be held high while shifting. ``dft_scan_en`` opens every clock gate (15
      - ``clk``
      - 181.44
      - 186.24
-     - 1,268
+     - 1,281
    * - 1
      - ``clk``
-     - 548.64
-     - 553.44
-     - 1,268
+     - 549.60
+     - 554.40
+     - 1,281
    * - 2
      - ``clk``
-     - 916.32
-     - 921.12
-     - 1,268
+     - 917.28
+     - 922.08
+     - 1,281
    * - 3
      - ``clk``
-     - 1283.52
-     - 1288.32
-     - 1,268
+     - 1284.96
+     - 1289.76
+     - 1,282
    * - 4
      - ``clk``
-     - 1651.20
-     - 1656.00
-     - 1,268
+     - 1653.12
+     - 1657.92
+     - 1,281
    * - 5
      - ``clk``
-     - 2018.40
-     - 2023.20
-     - 1,268
+     - 2020.80
+     - 2025.60
+     - 1,281
    * - 6
      - ``clk``
-     - 2386.08
-     - 2390.88
-     - 1,269
+     - 2388.48
+     - 2393.28
+     - 1,282
    * - 7
      - ``dn_rx_clk``
-     - 2753.28
-     - 2758.08
+     - 2756.64
+     - 2761.44
      - 669
    * - all
      -
      -
      -
-     - 9,546
+     - 9,638
 
-No chain inverts its data, and a full load takes 1,269 shift cycles (50.8 us at 25 MHz). The flow writes the order of
+No chain inverts its data, and a full load takes 1,282 shift cycles (51.3 us at 25 MHz). The flow writes the order of
 every chain next to the routed database (``scan_chains.tsv``).
 
 The memory self-test runs March C- on all eight macros at once, on ``clk``, in functional mode:
@@ -818,9 +818,9 @@ local queues are not read and control accesses to the maps are ignored. Received
 Revision register
 -----------------
 
-From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0106`` for releases 1.6 and
-2.2 (``16'h0105`` for 1.5 and 2.1, ``16'h0104`` for 1.4 and 2.0, ``16'h0103`` for 1.3, ``16'h0102`` for 1.2), with the
-major number in bits 15 to 8 and the minor number in bits 7 to 0. It is read only, and a write to it is ignored.
+From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0107`` for releases 1.7 and
+2.3 (``16'h0106`` for 1.6 and 2.2, ``16'h0105`` for 1.5 and 2.1, ``16'h0104`` for 1.4 and 2.0, ``16'h0103`` for
+1.3, ``16'h0102`` for 1.2), with the major number in bits 15 to 8 and the minor number in bits 7 to 0. It is read only, and a write to it is ignored.
 Release 1.1 reads zero at index 15, so software tells the releases apart by this read (``doc/interface.rst``).
 
 Each of the 16 bits comes from a tie cell of its own in the RTL, ``u_cfg.gen_revision[N].gen_tie.u_tie``, which
@@ -1160,7 +1160,7 @@ Keep-outs
 The whole outline is a keep-out for the chip's cells and for its wiring on Metal1 to TopMetal1. Only TopMetal2 may
 cross the block. Inside, the layout keeps the regions below clear of standard cells.
 
-.. list-table:: Macros (run 014, at the same places in release 1.4's layout)
+.. list-table:: Macros (run 026)
    :header-rows: 1
    :widths: 22 30 12 36
 
@@ -1171,35 +1171,35 @@ cross the block. Inside, the layout keeps the regions below clear of standard ce
    * - ``ul_buf0``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R0
-     - 192.96, 914.76 to 977.44, 1106.10
+     - 194.40, 918.54 to 978.88, 1109.88
    * - ``ul_buf1``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R0
-     - 1077.60, 914.76 to 1862.08, 1106.10
+     - 1079.04, 918.54 to 1863.52, 1109.88
    * - ``ul_buf2``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R0
-     - 1962.24, 914.76 to 2746.72, 1106.10
+     - 1963.68, 918.54 to 2748.16, 1109.88
    * - ``ul_map``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - R0
-     - 192.96, 619.92 to 609.60, 811.26
+     - 194.40, 623.70 to 611.04, 815.04
    * - ``dl_map``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - MX
-     - 2329.92, 389.34 to 2746.56, 580.68
+     - 2331.36, 389.34 to 2748.00, 580.68
    * - ``dl_buf2``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - MX
-     - 192.96, 94.50 to 977.44, 285.84
+     - 194.40, 94.50 to 978.88, 285.84
    * - ``dl_buf1``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - MX
-     - 1077.60, 94.50 to 1862.08, 285.84
+     - 1079.04, 94.50 to 1863.52, 285.84
    * - ``dl_buf0``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - MX
-     - 1962.24, 94.50 to 2746.72, 285.84
+     - 1963.68, 94.50 to 2748.16, 285.84
 
 No standard-cell row lies within 10 um of a macro, and the two 100 um channels of each buffer row carry no rows, so
 that their Metal2 and Metal4 tracks are left to the north-south buses. Hard blockages cover the channels as well, so
@@ -1432,8 +1432,8 @@ edge, the same supply scheme with TopMetal2 left to the chip, and the same reset
      - reads ``16'h0000``
      - reads ``16'h0001``
    * - ``REVISION`` (space 0, index 15)
-     - ``16'h0106`` in release 1.6 (``16'h0105`` in 1.5, ``16'h0104`` in 1.4)
-     - ``16'h0106`` in release 2.2 (``16'h0105`` in 2.1, ``16'h0104`` in 2.0)
+     - ``16'h0107`` in release 1.7 (``16'h0106`` in 1.6, ``16'h0104`` in 1.4)
+     - ``16'h0107`` in release 2.3 (``16'h0106`` in 2.2, ``16'h0104`` in 2.0)
    * - Read lateness, ``LATE_MAX``
      - 503 slots
      - 1,015 slots
@@ -1459,7 +1459,7 @@ The outline of rp3mux_deep is larger, because its macro rows are 336.46 um high 
 along the edge, and the pins are spread over the longer edges, so their coordinates differ. The LEF of the
 derivative's layout (``rp3mux_deep.lef``) is the reference for them.
 
-.. list-table:: Signal pins by edge (hand-off LEFs of runs 019 and 020, pin centres in um)
+.. list-table:: Signal pins by edge (routed DEFs of run 026, pin centres in um)
    :header-rows: 1
 
    * - Edge
@@ -1470,22 +1470,22 @@ derivative's layout (``rp3mux_deep.lef``) is the reference for them.
    * - West
      - 147
      - Metal3
-     - 4.20 (``up_rx_valid``) to 1235.64 (``up_tx_valid``)
+     - 4.20 (``up_rx_valid``) to 1239.42 (``up_tx_valid``)
      - 5.04 to 1446.48
    * - East
      - 148
      - Metal3
-     - 4.20 (``dn_tx_valid``) to 1235.64 (``dn_rx_valid``)
+     - 4.20 (``dn_tx_valid``) to 1239.42 (``dn_rx_valid``)
      - 5.04 to 1446.48
    * - South
      - 44
      - Metal2
-     - 181.44 (``dft_scan_in[0]``) to 2758.08 (``dft_scan_out[7]``)
+     - 181.44 (``dft_scan_in[0]``) to 2761.44 (``dft_scan_out[7]``)
      - 212.64 to 3227.04
    * - North
      - 308
      - Metal2
-     - 4.80 (``loc_out_data[0]``) to 2934.72 (``loc_in_ready``)
+     - 4.80 (``loc_out_data[0]``) to 2938.08 (``loc_in_ready``)
      - 5.76 to 3433.92
 
 Supply
