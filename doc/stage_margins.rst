@@ -49,10 +49,10 @@ Margins
 The tables give each margin with the endpoints that pass it among the flip-flop, memory and output endpoints, the
 worst loss of a passing endpoint from the stage to sign-off, the endpoints that lose more than the margin plus
 0.1 ns (misses), and the least margin that would leave no miss. The sign-off slack of an endpoint is the lower of the
-routed block's own timing and the sign-off command's figure. Both tables come from the layouts of run 025 (design
-commit f11c206).
+routed block's own timing and the sign-off command's figure. Both tables come from the layouts of run 026 (design
+commit 54a8442).
 
-.. list-table:: Setup margins of rp3mux, slow corner, functional mode, 30,284 endpoints
+.. list-table:: Setup margins of rp3mux, slow corner, functional mode, 30,314 endpoints
    :header-rows: 1
 
    * - Stage
@@ -63,24 +63,24 @@ commit f11c206).
      - Least margin without misses (ns)
    * - Placement
      - 1.1
-     - 30,275
-     - -0.921
+     - 30,308
+     - -1.101
      - 0
-     - 0.83
+     - 1.01
    * - Clock tree
      - 0.85
-     - 30,280
-     - -0.640
+     - 30,308
+     - -0.919
      - 0
-     - 0.55
+     - 0.82
    * - Global route
      - 0.85
-     - 30,278
-     - -0.460
+     - 30,310
+     - -0.479
      - 0
-     - 0.37
+     - 0.38
 
-.. list-table:: Setup margins of rp3mux_deep, slow corner, functional mode, 30,356 endpoints
+.. list-table:: Setup margins of rp3mux_deep, slow corner, functional mode, 30,386 endpoints
    :header-rows: 1
 
    * - Stage
@@ -91,32 +91,36 @@ commit f11c206).
      - Least margin without misses (ns)
    * - Placement
      - 1.1
-     - 29,965
-     - -0.925
+     - 29,993
+     - -0.994
      - 0
-     - 0.83
+     - 0.90
    * - Clock tree
      - 0.85
-     - 29,968
-     - -0.806
-     - 0
-     - 0.71
+     - 30,002
+     - -0.979
+     - 1
+     - 0.88
    * - Global route
      - 0.85
-     - 29,966
-     - -0.342
+     - 29,997
+     - -0.498
      - 0
-     - 0.25
+     - 0.40
 
 The margins were first set in run 011 at 1.0 ns for placement and 0.7 ns after the tree. On release 1.6's first
 layout (run 024), two ends of ``u_ul_buf.stage_pending`` that met 0.7 ns after the tree lost 0.93 ns by sign-off. In
 run 025, with the long nets on the upper layers, the self-test inputs of rp3mux_deep's memories
 (``A_BIST_ADDR`` and ``A_BIST_WEN``, over 5 ns of slack) lost up to 1.15 ns from placement, most of it to the
-hold delay cells that the memories' inputs take after the tree. The margins were raised to cover both.
+hold delay cells that the memories' inputs take after the tree. The margins were raised to cover both. On the
+layouts of run 026 one such input, ``A_BIST_ADDR[5]`` of rp3mux_deep's downlink map, passes the tree with its 0.85 ns
+and loses 0.979 ns by sign-off, one miss by 0.029 ns; the least tree margin without a miss is 0.88 ns, and the
+check is open for rp3mux_deep.
 
-In rp3mux the endpoints below a margin are the recovery checks of the reset synchronizers ``u_dn_cdc.u_wr_rst``,
-``u_dn_cdc.u_store_rst`` and ``u_rst_core``, fed from ``rst_n``, at every stage, and at placement the late-read
-registers ``u_cfg.dl_late``, ``u_dl_buf.read_cleared`` and ``u_ul_buf.read_cleared``. In rp3mux_deep they are
+On the layouts of run 025 the endpoints of rp3mux below a margin were the recovery checks of the reset
+synchronizers ``u_dn_cdc.u_wr_rst``, ``u_dn_cdc.u_store_rst`` and ``u_rst_core``, fed from ``rst_n``, at every
+stage, and at placement the late-read registers ``u_cfg.dl_late``, ``u_dl_buf.read_cleared`` and
+``u_ul_buf.read_cleared``. In rp3mux_deep they were
 mostly the 384 read capture registers of the six 1024x64 buffers, whose clock to output is 0.85 ns longer than the
 512x64's, the same recovery checks, and at placement and global route the late-read registers of both directions.
 All of them pass sign-off.

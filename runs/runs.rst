@@ -440,3 +440,43 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 977,512
      - ``025_global_route_estimate.rst``
+   * - 026 first layouts (both blocks, release 1.1's core in rp3mux)
+     - an earlier form of bccfabf's fault mend (entries compared where the final form keeps two flags)
+     - routed; rp3mux's placed design at 55.1%, beyond the floorplan check
+     - +0.847 (rp3mux), +0.410 (rp3mux_deep), route figures
+     - 0
+     - +0.083, +0.076 (fast, route figures)
+     - 1 and 0 gcell edges
+     - 0
+     - 958,609 and 965,281
+     - ``026_link_stop_and_replay_cut.rst``
+   * - 026 trials (rp3mux, scratch builds, placement only)
+     - bccfabf with the settings of each trial
+     - placed; judged by the placed utilization (55.1 to 55.6%)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - ``026_link_stop_and_replay_cut.rst``
+   * - 026 (rp3mux, release 1.7)
+     - 54a8442
+     - new layout of the mended RTL in the limits' core: SIGNOFF PASS with ``--record``; rc-check open
+     - +1.018 (flip-flops, extraction of ``make rc-check``)
+     - 0
+     - +0.005 (fast)
+     - 3 gcell edges
+     - 0
+     - 960,716
+     - ``026_link_stop_and_replay_cut.rst``
+   * - 026 (rp3mux_deep, release 2.3)
+     - 54a8442
+     - new layout of the mended RTL: SIGNOFF PASS with ``--record``; stage margins open (1 miss)
+     - +0.432 (flip-flops, extraction of ``make rc-check``)
+     - 0
+     - +0.068 (fast)
+     - 8 gcell edges
+     - 0
+     - 967,939
+     - ``026_link_stop_and_replay_cut.rst``
