@@ -231,10 +231,14 @@ Own checks
      - exit 0 in 72 s; 6 of 6 caught
      - not built for the derivative
 
-rp3mux_deep's stage margins miss at one end: the self-test address of the downlink map passes the tree with its
-0.85 ns and loses 0.979 ns by sign-off, 0.029 ns more than the check allows, where run 025 left 0.71 ns of least
-margin at the tree. At sign-off the end meets. A tree margin of 0.88 ns would have held it; no layout with a larger
-margin was run in this session, so the check is open for rp3mux_deep (``signoff/pending``).
+rp3mux_deep's stage margins miss at one end: the self-test address of the downlink map passes the tree with its 0.85
+ns and loses 0.979 ns by sign-off, 0.029 ns more than the check allows, where run 025 left 0.71 ns of least margin at
+the tree. At sign-off the end meets. A tree margin of 0.88 ns would have held it, and the check is open for
+rp3mux_deep (``signoff/pending``). A trial in a scratch build with a tree margin of 0.9 ns for rp3mux_deep alone (its
+block settings, with the stage-margin check reading the block's margin) routed with WNS +0.385 ns, hold +0.055 ns at
+fast and 7 overflowing edges; ``signoff run --only slack`` passed (51 of 51, hold +0.061 ns) and ``make
+stage-margins`` on it had no miss (least margins 0.90, 0.69, 0.36 ns). It did not land: its whole sign-off could not
+finish in the session.
 
 ``mutant27-proof`` first stopped at elaboration: its harness (``tests/mutant27/pair.sv``) lacked the two new inputs of
 ``fwd_buffer``, which now stand in it as free inputs. Every case failed on its bad input.
