@@ -42,7 +42,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +then=stall_read +then_seed=19",
       "+test=latency +seed=2 +long",
       "+test=latency_slow +seed=3 +long",
       "+test=mixed_up_fast +seed=4 +long",

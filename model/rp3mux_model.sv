@@ -21,7 +21,7 @@ package rp3mux_model;
   localparam int SPACE_BIST = 4;
 
   // REVISION register: release 1.7 and 2.3
-  localparam bit [15:0] REVISION = 16'h0107;
+  localparam bit [15:0] REVISION = 16'h0108;
 
   // forwarding buffer entries per direction, 512 or 1,024 as the define gives the depth
   localparam int SLOTS = 1 << rp3mux_pkg::ENTRY_W;
@@ -48,11 +48,13 @@ package rp3mux_model;
   // a downlink read at equal rates finds its payload in the buffer when the message's last word was at up_rx
   // PAYLOAD_SEEN cycles or more before the slot's first word left, and misses its header when that came fewer than
   // HEADER_SEEN cycles before. Otherwise it leaves whole or empty, and whole when the word with byte 10 was at up_rx
-  // PAYLOAD_SEEN cycles before, the header HEADER_SEEN cycles before, the last word LAST_SEEN cycles before, and the
+  // SLICE1_SEEN cycles before, the header HEADER_SEEN cycles before, the last word LAST_SEEN cycles before, and the
   // slot's byte 11 leaves PAYLOAD_SPREAD cycles or more after its byte 0, one cycle more if the last word came just
   // LAST_SEEN cycles before. A running link always brings the last word by then; one that stops after slice 1 does
-  // not, and the read leaves empty.
+  // not, and the read leaves empty. In slot 0 of a frame whose frame start event cut the frame before short, the cut
+  // slot reads slice 1 in the cycle before, so PAYLOAD_SEEN and SLICE1_SEEN are one cycle more there.
   localparam int PAYLOAD_SEEN = 8;
+  localparam int SLICE1_SEEN = 9;
   localparam int HEADER_SEEN = 10;
   localparam int LAST_SEEN = 4;
   localparam int PAYLOAD_SPREAD = 5;
@@ -669,6 +671,8 @@ package rp3mux_model;
     int base_state;
     bit rate_in;
     bit rate_out;
+    // the frame start event that began it cut the frame before short
+    bit cut_before;
   endclass
 
   class tx_event;
@@ -841,6 +845,7 @@ package rp3mux_model;
           e.cut_short = 1;
         end
         start_frame(c, ev);
+        cur.cut_before = e.cut_short;
       end else if (locked && cur.words == GROUP_WORDS * cur.groups && valid_at(cur, c)) begin
         start_frame(c, null);
       end
@@ -1171,7 +1176,7 @@ package rp3mux_model;
 
     // 0: empty, 1: the message, 2: either, 3: either, and the message if its slot leaves spread out (read while
     // its payload may still be on its way to the buffer)
-    function int lookup(int dir, longint s, longint c, tx_frame f, output rx_msg r);
+    function int lookup(int dir, longint s, longint c, tx_frame f, bit after_cut, output rx_msg r);
       link_rx_model rx;
       real age;
       int result;
@@ -1195,7 +1200,7 @@ package rp3mux_model;
           return 0;
         if (f.rate_in != f.rate_out && age < MIXED_READ_SAFE)
           result = 2;
-        if (f.rate_in == f.rate_out && (!r.complete || real'(c) - r.tc_last < PAYLOAD_SEEN))
+        if (f.rate_in == f.rate_out && (!r.complete || real'(c) - r.tc_last < PAYLOAD_SEEN + int'(after_cut)))
           result = 3;
       end else begin
         if (age < READ_NEVER + 2)
@@ -1348,7 +1353,7 @@ package rp3mux_model;
                 rx = dir == 0 ? up_rx : dn_rx;
                 if (rx.msgs.exists(s))
                   p.target = rx.msgs[s];
-                found = lookup(dir, s, c, f, r);
+                found = lookup(dir, s, c, f, j == 0 && f.cut_before, r);
                 if (found != 0)
                   add(p, r.msg, r);
                 if (found == 3 && f.base_state == BASE_VALID)

@@ -2946,7 +2946,7 @@ module rp3mux_tb;
             out0 = sync_at + model.cfg.regs[1] + byte_offset(model.cfg.regs[2][0], setup.up_tx_lane, slot, 0);
             out11 = sync_at + model.cfg.regs[1] + byte_offset(model.cfg.regs[2][0], setup.up_tx_lane, slot, 11);
           end
-          if (real'(out0) - $ceil(at[1]) >= real'(HEADER_SEEN + lag) && real'(out0) - $ceil(at[2]) >= real'(PAYLOAD_SEEN + lag) &&
+          if (real'(out0) - $ceil(at[1]) >= real'(HEADER_SEEN + lag) && real'(out0) - $ceil(at[2]) >= real'(SLICE1_SEEN + lag) &&
               out11 - out0 >= PAYLOAD_SPREAD) begin
             found = 1;
             at_group = gen.groups_done + g;
@@ -3032,6 +3032,56 @@ module rp3mux_tb;
     repeat (3)
       stop_after_slice1(1, frame);
     bench_log::note($sformatf("torn messages: %0d at dn_tx, %0d at up_tx", dl_check.torn, ul_check.torn));
+    drain();
+  endtask
+
+  // Short stalls of the upstream link after a frame boundary word, with both links at 3.072 Gbps, four groups a
+  // frame, DL_DELAY at DL_DELAY_MIN and every upstream slot forwarded by a lag-free map. The stall lies in the 16
+  // cycles that dn_tx records from the boundary, so the frame that starts at its frame start event replays it, and
+  // the words after the stall can reach the buffer later than the slots that read them expect. The upstream valid
+  // pattern is SLOW_B, whose gaps of 4 cycles then let a read near a lateness of 0 take slices 0 and 1 in the cycle
+  // after slice 1 reached the buffer (with SLOW_A no read met that cycle). Every slot must leave whole or empty; the
+  // checker reports a message with the header of one message and the payload of another. Stalls start 1 to 14
+  // cycles after the boundary word and last 2 to 6 cycles, one at every other boundary, so that the bench follows
+  // the frame of the next frame start event again.
+  task automatic test_stall_read();
+    int frame;
+    int count;
+    longint boundary;
+    longint early;
+    default_setup();
+    setup.up_rate = 1;
+    setup.dn_rate = 1;
+    setup.up_pattern = SLOW_B;
+    setup.up_period = 16;
+    setup.dn_pattern = SLOW_A;
+    setup.dn_period = 16;
+    setup.up_groups = 4;
+    setup.dn_groups = 4;
+    setup.dl_delay = 16;
+    setup.ul_latency = 160;
+    identity_maps(21, 21);
+    setup.dl_len = 21;
+    setup.ul_len = 21;
+    bring_up();
+    frame = model.frame_cycles();
+    wait_cycles(2 * frame);
+    early = dl_check.early_reads;
+    for (int after = 1; after <= 14; after++) begin
+      for (int len = 2; len <= 6; len++) begin
+        count = model.up_rx.boundary_count;
+        `WAIT_UNTIL(model.up_rx.boundary_count > count + 1, 3 * frame, "the second upstream frame boundary")
+        boundary = longint'(model.up_rx.bounds[model.up_rx.bounds.size() - 1].tc);
+        wait_cycles(after - 1);
+        up_gen.stop_left = len;
+        bench_log::note($sformatf("upstream link stalled for %0d cycles from cycle %0d, %0d after the boundary word",
+                                  len, boundary + after, after));
+      end
+    end
+    count = model.up_rx.boundary_count;
+    `WAIT_UNTIL(model.up_rx.boundary_count > count + 1, 3 * frame, "two upstream frame boundaries after the last stall")
+    bench_log::note($sformatf("torn messages: %0d at dn_tx; %0d reads while the payload was on its way",
+                              dl_check.torn, dl_check.early_reads - early));
     drain();
   endtask
 
@@ -3296,6 +3346,7 @@ module rp3mux_tb;
       "lane_move": test_lane_move();
       "early_read": test_early_read();
       "link_stop_read": test_link_stop_read();
+      "stall_read": test_stall_read();
       default: bench_log::error({"unknown test ", test});
     endcase
   endtask

@@ -735,7 +735,7 @@ package rp3mux_tb_pkg;
         return;
       if (real'(r.t_out) - m.tc_last < real'(LAST_SEEN + 1) && r.t_byte11 - r.t_out < PAYLOAD_SPREAD + 1)
         return;
-      if (real'(r.t_out) - m.tc_slice1 >= real'(PAYLOAD_SEEN) && real'(r.t_out) - m.tc_header >= real'(HEADER_SEEN) &&
+      if (real'(r.t_out) - m.tc_slice1 >= real'(SLICE1_SEEN + int'(r.slot == 0 && r.frame.cut_before)) && real'(r.t_out) - m.tc_header >= real'(HEADER_SEEN) &&
           r.t_byte11 - r.t_out >= PAYLOAD_SPREAD)
         bench_log::error($sformatf("%s frame %0d slot %0d (first word in cycle %0d, byte 11 in cycle %0d): empty, expected incoming slot %0d whole, whose header came %0.1f and byte 10 %0.1f cycles before",
                                    name, r.frame.id, r.slot, r.t_out, r.t_byte11, m.seq, real'(r.t_out) - m.tc_header,
