@@ -368,3 +368,28 @@ the RTL of releases 1.7 and 2.3, laid out anew (run 026). Each test below fails 
      - A slot still open at its load stage stays open until the next valid word, and the scheduler pops the local
        message only then, unless that word cuts the slot.
      - Test ``replay_cut`` (run ``local``).
+
+Faults found after release 1.7
+------------------------------
+
+Simulation at the ports of release 1.7's RTL found one more case at the late-read guard. It is mended in the RTL of
+releases 1.8 and 2.4. The test below fails on the RTL before the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F9
+     - A read that takes slices 0 and 1 in the cycle after slice 1 of its own entry reached the buffer finds the
+       slice 1 of the message one depth earlier, since the staged write waits while the read takes the macro. A
+       short stall of the upstream link inside the 16 cycles that ``dn_tx`` records brings such reads at
+       ``DL_DELAY_MIN`` (3.072 Gbps).
+     - serious
+     - The buffer voids a read of slices 0 and 1 whose slice 1 is still staged for the entry read
+       (``slice1_staged``, through ``read_cleared``). Read lateness gives the changed bounds.
+     - Test ``stall_read`` (run ``workload``).

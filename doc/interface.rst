@@ -343,12 +343,15 @@ Read lateness
   slot leaves 5 or more cycles after its byte 0, and one cycle after the read the last slice has reached the buffer
   or its word is in the receiver. On the downlink that word may instead be at ``up_rx_*`` in that cycle if byte 11
   leaves 6 or more cycles after byte 0. The last slice is then written before slice 2 is read, whatever the link
-  does next. A read whose header is not yet written leaves empty by the tag check. At the ports, with t the cycle in
+  does next. A slice is written in the first cycle after it reaches the buffer in which that slice is not read, and
+  a read that takes slices 0 and 1 in one cycle while its slice 1 still waits to be written leaves as the empty
+  message. A read whose header is not yet written leaves empty by the tag check. At the ports, with t the cycle in
   which the first word of the slot leaves, a downlink read at equal rates leaves:
 
   * whole if the last word of its message was at ``up_rx_*`` in cycle t - 8 or earlier, or if its word with byte 10
-    was there by t - 8, its header by t - 10, its last word by t - 5, and byte 11 of the slot leaves in cycle t + 5
-    or later, or the same with the last word in t - 4 and byte 11 in t + 6 or later;
+    was there by t - 9, its header by t - 10, its last word by t - 5, and byte 11 of the slot leaves in cycle t + 5
+    or later, or the same with the last word in t - 4 and byte 11 in t + 6 or later; in slot 0 of a frame whose
+    frame start event cut the slot before it short, the last word by t - 9 and the word with byte 10 by t - 10;
   * empty if its header was at ``up_rx_*`` in cycle t - 9 or later, or its last word was not there by t - 4;
   * whole or empty otherwise.
 

@@ -550,6 +550,14 @@ at ``DL_DELAY_MIN`` of 16 cycles meets the last word at ``up_rx_*`` in t - 4 at 
 after byte 0, so every downlink read at ``DL_DELAY_MIN`` stays whole. The decision goes through ``read_void`` with the
 others, off the read path.
 
+A staged slice waits while a read of the same slice takes the macro, so a read of slices 0 and 1 in the cycle after
+slice 1 of its own entry reached the buffer would find the slice 1 of the message one buffer depth earlier. The
+buffer voids such a read through ``read_cleared`` (``slice1_staged``: slice 1 read, staged and of the entry read).
+The slot reads slices 0 and 1 together five cycles before its first word leaves, so this happens when the word with
+byte 10 was at ``up_rx_*`` in t - 8, or in t - 9 in slot 0 of a frame whose start cut the slot before, which reads
+slice 1 in the cycle between. At ``DL_DELAY_MIN`` the word with byte 10 comes by t - 12, so it takes a stall of the
+incoming link, which the transmitter does not follow, to bring a read there.
+
 The guard sits in ``fwd_buffer``, where the newest staged sequence number is at hand: the slice-0 stage register, or
 the pre-stage while that holds a write. At the read of slice 0, ``read_guard`` subtracts the expected number over
 all 39 bits and compares the distance with ``GUARD_SLOTS``. Its result is ORed into the data of ``read_cleared``,

@@ -390,6 +390,12 @@ module fwd_buffer
   logic        read_cleared;
   logic [38:0] expected_seq;
   logic        read_void;
+  logic        slice1_staged;
+
+  // a slice waits in its stage while a read of the same slice takes the macro, so a read of slices 0 and 1 in the
+  // cycle after slice 1 of its own entry reached the buffer would get the slice 1 held one buffer depth before: it
+  // is voided as well
+  assign slice1_staged = rd_en[1] & stage_pending[1] & (stage_entry[1] == rd_entry);
 
   clock_gate u_seq_gate (
     .clk     (clk),
@@ -404,7 +410,7 @@ module fwd_buffer
       read_cleared <= 1'b0;
     end else begin
       read_seq <= rd_seq;
-      read_cleared <= (clear_due & (rd_entry == clear_entry)) | read_late | read_early;
+      read_cleared <= (clear_due & (rd_entry == clear_entry)) | read_late | read_early | slice1_staged;
     end
   end
 
@@ -483,7 +489,7 @@ module fwd_buffer
 
   property payload_written_before_read(int s);
     @(posedge clk) disable iff (!rst_n)
-      (rd_en[s] && (rd_en[0] ? (open_now && !risk_now && !read_late)
+      (rd_en[s] && (rd_en[0] ? (open_now && !risk_now && !read_late && !slice1_staged)
                              : (read_live[0] ? (read_open && !read_risk && !read_cleared && !last_missing)
                                              : (read_open && !read_void))))
         |-> !((stage_pending[s] && (stage_entry[s] == rd_entry))

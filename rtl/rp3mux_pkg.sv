@@ -30,6 +30,6 @@ package rp3mux_pkg;
   localparam logic [38:0] GUARD_SLOTS = 39'((1 << ENTRY_W) - GUARD_MARGIN);
 
   // REVISION register, major number in the upper byte
-  localparam logic [15:0] REVISION = 16'h0107;
+  localparam logic [15:0] REVISION = 16'h0108;
 
 endpackage
