@@ -214,7 +214,10 @@ Forwarding buffers
   sequence number and a valid bit, which is set only for messages that are forwarded and in frame, and is clear
   while BIST runs. A message cut short by ``dn_rx_rst_n`` or a loss of group alignment after its
   header was stored has its valid bit cleared again, so its slot leaves as the empty message. So has a message whose
-  last slice does not reach the buffer within 16 cycles after its header, as when its link stalls or stops. An entry stays readable until the message 512 slots later overwrites it.
+  last slice does not reach the buffer within 16 cycles after its header (its last word at ``up_rx_*`` 18 or more
+  cycles after its word with byte 2, at ``dn_rx_*`` 17 or more ``clk`` cycles, give or take one for the crossing), as
+  when its link stalls or stops; a read at a lateness of 0 already under way then leaves as Read lateness says. An
+  entry stays readable until the message 512 slots later overwrites it.
 
 Transmit
 --------
