@@ -28,8 +28,9 @@ export SKIP_BUFFER_REMOVAL = 1
 export SKIP_PIN_SWAP = 1
 
 # setup margin of the repairs after the tree and at global route. At 0.7 ns, two ends of release 1.6 that met
-# it after the tree lost 0.93 ns by sign-off (run 024), more than the margin plus 0.1 ns.
-export TREE_SETUP_MARGIN = 0.85
+# it after the tree lost 0.93 ns by sign-off (run 024), more than the margin plus 0.1 ns. A block's settings may
+# set their own.
+export TREE_SETUP_MARGIN ?= 0.85
 
 # clock tree design and its figures
 export CTS_DEF = $(FLOW_BUILD)/$(DESIGN_NAME)_cts.def

@@ -5,8 +5,9 @@ MARGINS_DIR ?= $(PROJECT_DIR)/build/margins$(BLOCK_SUFFIX)
 
 # the margins that the flow repairs with: placement's, and the one after the tree and at global route
 flow_setting = $(shell sed -n 's/^export $(1) = //p' $(LAYOUT_DIR)/$(2))
+flow_default = $(shell sed -n 's/^export $(1) ?= //p' $(LAYOUT_DIR)/$(2))
 PLACE_MARGIN ?= $(call flow_setting,PLACE_SETUP_MARGIN,place.mk)
-TREE_MARGIN ?= $(call flow_setting,TREE_SETUP_MARGIN,cts.mk)
+TREE_MARGIN ?= $(or $(call flow_setting,TREE_SETUP_MARGIN,blocks/$(BLOCK).mk),$(call flow_default,TREE_SETUP_MARGIN,cts.mk))
 ROUTE_MARGIN ?= $(TREE_MARGIN)
 SIGNOFF_TIMING ?= $(PROJECT_DIR)/build/signoff$(BLOCK_SUFFIX)/full/timing/func/slow_1p08V_125C/sta.tsv
 

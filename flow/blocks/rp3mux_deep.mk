@@ -23,6 +23,11 @@ export MACRO_MAP_GAP = 100
 export MAP_SIDE_WIDTH = 60
 export MAP_SIDE_DENSITY = 40
 
+# setup margin of the repairs after the tree and at global route: at the flow's 0.85 ns, the memory pin
+# u_dl_map.u_ram.u_mem/A_BIST_ADDR[5] met it after the tree and lost 0.979 ns by sign-off (run 026); 0.88 ns was
+# the least margin without such a miss there
+export TREE_SETUP_MARGIN = 0.9
+
 # pin edges kept free: uplink buffers and both maps
 export PIN_EDGE_KEEPOUT_MACROS = RM_IHPSG13_1P_1024x64_*:R0 RM_IHPSG13_1P_512x32_*:MX RM_IHPSG13_1P_512x32_*:R0
 
