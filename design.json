@@ -40,10 +40,10 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1 +then=stall_read +then_seed=19",
+      "+test=workload +seed=1",
       "+test=latency +seed=2 +long",
       "+test=latency_slow +seed=3 +long",
-      "+test=mixed_up_fast +seed=4 +long",
+      "+test=mixed_up_fast +seed=4 +long +then=stall_read +then_seed=19",
       "+test=mixed_dn_fast +seed=5 +long",
       "+test=config +seed=6",
       "+test=local +seed=7 +then=local_cut,response_cut,group_start,replay_cut,replay_cut_slow +then_seed=14,15,16,17,18",
