@@ -6,13 +6,16 @@ without rotation or mirroring (R0), with the upstream link PCS to the west, the 
 the digital front end to the north. Test, BIST, frame strobe and reset pins are on the south edge. The chip provides
 the two clocks, the two resets, the supply straps on TopMetal2 and the connections below.
 
-These notes are those of release 1.7, a new layout of the whole block from the current RTL, with release 1.1's
+These notes are those of release 1.8, a new layout of the whole block from the current RTL, with release 1.1's
 edges, pin order, macro rows and floorplan in the core of the limits' outline, 3.36 um wider and 3.78 um taller than
-release 1.1's. Its RTL holds the late-read guard of release 1.5 and mends seven faults of the earlier releases
+release 1.1's. Its RTL holds the late-read guard of release 1.5 and mends eight faults of the earlier releases
 (Interface specification, sections Read lateness, Late-read guard, Local ports, Cadence and comma lane and Resets).
-The layout is that of run 026 (``runs/026_link_stop_and_replay_cut.rst``), which measured its outline, pin and macro
-places, scan chains, timing, power, IR drop, size and hand-off views. The other layout figures in these notes were
-measured on release 1.4's layout and name the run that measured them; they were not measured again on release 1.7.
+The layout is that of run 027 (``runs/027_staged_slice1_read.rst``), which measured its timing, power, IR drop, size,
+scan chains and hand-off views. Its outline, floorplan and grid settings are those of release 1.7 (run 026): run 027
+found its pin places equal to the tables below (``flow/pin_positions.py --check``) and its macro places equal to
+the Macros table; the supply strap table is run 026's and was not read again. The other layout figures in these
+notes were measured on release 1.4's layout and name the run that measured them; they were not measured again on
+release 1.8.
 
 A second block, rp3mux_deep, has forwarding buffers of 1,024 messages per direction and fits the same socket. The
 last section says how it differs.
@@ -47,7 +50,7 @@ Pins
 Positions are pin centres along the edge, in um from the south end (west and east edges) or from the west end (south
 and north edges). The bits of a bus are placed in index order, bit 0 nearest that end, about 8.25 um apart on the west
 and east edges and 9.56 um apart on the north edge. The positions are those of run 026's routed DEF, written into
-these tables by ``flow/pin_positions.py``.
+these tables by ``flow/pin_positions.py``; run 027's routed DEF gives the same (``--check``: 0 of 32 rows changed).
 
 .. list-table:: West edge, Metal3 (upstream link PCS)
    :header-rows: 1
@@ -726,7 +729,7 @@ functional operation, BIST included. The timing models hold ``dft_test_mode`` at
 ``dft_test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``dn_rx_rst_n`` reach the flip-flops directly
 and must be held high while shifting. ``dft_scan_en`` opens every clock gate (157 in release 1.4).
 
-.. list-table:: Scan chains, counted in the routed netlist of run 026 (``make layout-check``)
+.. list-table:: Scan chains, counted in the routed netlist of run 027 (``make layout-check``)
    :header-rows: 1
 
    * - Chain
@@ -818,15 +821,15 @@ local queues are not read and control accesses to the maps are ignored. Received
 Revision register
 -----------------
 
-From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0107`` for releases 1.7 and
-2.3 (``16'h0106`` for 1.6 and 2.2, ``16'h0105`` for 1.5 and 2.1, ``16'h0104`` for 1.4 and 2.0, ``16'h0103`` for
+From release 1.2, register 15 of space 0 (``REVISION``) reads the release number, ``16'h0108`` for releases 1.8 and
+2.4 (``16'h0107`` for 1.7 and 2.3, ``16'h0106`` for 1.6 and 2.2, ``16'h0105`` for 1.5 and 2.1, ``16'h0104`` for 1.4 and 2.0, ``16'h0103`` for
 1.3, ``16'h0102`` for 1.2), with the major number in bits 15 to 8 and the minor number in bits 7 to 0. It is read only, and a write to it is ignored.
 Release 1.1 reads zero at index 15, so software tells the releases apart by this read (``doc/interface.rst``).
 
 Each of the 16 bits comes from a tie cell of its own in the RTL, ``u_cfg.gen_revision[N].gen_tie.u_tie``, which
 synthesis and the layout keep, and the register read logic takes the bits as signals. Beside each stands a spare
 tie cell of the other value, ``spare_revision_N``, with its output open, so that a later revision can change any bit
-in metal alone. The next metal-only change takes ``16'h0107``.
+in metal alone. The next metal-only change takes ``16'h0109``.
 
 Spare cells
 -----------
@@ -1160,7 +1163,7 @@ Keep-outs
 The whole outline is a keep-out for the chip's cells and for its wiring on Metal1 to TopMetal1. Only TopMetal2 may
 cross the block. Inside, the layout keeps the regions below clear of standard cells.
 
-.. list-table:: Macros (run 026)
+.. list-table:: Macros (run 026; the same in run 027)
    :header-rows: 1
    :widths: 22 30 12 36
 
@@ -1432,8 +1435,8 @@ edge, the same supply scheme with TopMetal2 left to the chip, and the same reset
      - reads ``16'h0000``
      - reads ``16'h0001``
    * - ``REVISION`` (space 0, index 15)
-     - ``16'h0107`` in release 1.7 (``16'h0106`` in 1.6, ``16'h0104`` in 1.4)
-     - ``16'h0107`` in release 2.3 (``16'h0106`` in 2.2, ``16'h0104`` in 2.0)
+     - ``16'h0108`` in release 1.8 (``16'h0107`` in 1.7, ``16'h0106`` in 1.6, ``16'h0104`` in 1.4)
+     - ``16'h0108`` in release 2.4 (``16'h0107`` in 2.3, ``16'h0106`` in 2.2, ``16'h0104`` in 2.0)
    * - Read lateness, ``LATE_MAX``
      - 503 slots
      - 1,015 slots

@@ -560,7 +560,7 @@ Release 1.1 has no register at index 15 and reads zero there, so software tells 
 a read of ``REVISION``.
 
 ``REVISION`` is the revision of the RTL source and reads the same in rp3mux_deep: ``16'h0104`` in its release 2.0,
-``16'h0105`` in 2.1 and ``16'h0106`` in 2.2. Software tells the two blocks apart by ``FEATURES`` bit 0, and with it
+``16'h0105`` in 2.1, ``16'h0106`` in 2.2, ``16'h0107`` in 2.3 and ``16'h0108`` in 2.4. Software tells the two blocks apart by ``FEATURES`` bit 0, and with it
 the bound of the read lateness. A ``REVISION`` of ``16'h0105`` or later tells that the late-read guard and ``STATUS``
 bits 17 and 18 are present.
 

@@ -4,9 +4,9 @@ Setup margins of the stages
 The flow times setup at the slow corner in the functional mode at three stages before routing: after placement,
 after the clock tree and at global route. Each stage repairs setup to a margin, and the margin is the slack that an
 endpoint can still lose on its way to sign-off. An endpoint passes a stage when its slack there is at least the
-margin, and it must then lose no more than the margin plus 0.1 ns by sign-off. The margins are those of run 025,
-which raised the clock tree's from 0.7 to 0.85 ns and placement's from 1.0 to 1.1 ns; ``make stage-margins`` checks
-them on any routed layout of the flow.
+margin, and it must then lose no more than the margin plus 0.1 ns by sign-off. Run 025 raised the clock tree's
+margin from 0.7 to 0.85 ns and placement's from 1.0 to 1.1 ns, and run 027 raised rp3mux_deep's tree margin to
+0.9 ns; ``make stage-margins`` checks them on any routed layout of the flow.
 
 How each stage is timed
 -----------------------
@@ -49,8 +49,8 @@ Margins
 The tables give each margin with the endpoints that pass it among the flip-flop, memory and output endpoints, the
 worst loss of a passing endpoint from the stage to sign-off, the endpoints that lose more than the margin plus
 0.1 ns (misses), and the least margin that would leave no miss. The sign-off slack of an endpoint is the lower of the
-routed block's own timing and the sign-off command's figure. Both tables come from the layouts of run 026 (design
-commit 54a8442).
+routed block's own timing and the sign-off command's figure. Both tables come from the layouts of run 027 (design
+commit 7d5edda).
 
 .. list-table:: Setup margins of rp3mux, slow corner, functional mode, 30,314 endpoints
    :header-rows: 1
@@ -63,22 +63,22 @@ commit 54a8442).
      - Least margin without misses (ns)
    * - Placement
      - 1.1
-     - 30,308
-     - -1.101
-     - 0
-     - 1.01
-   * - Clock tree
-     - 0.85
-     - 30,308
-     - -0.919
+     - 30,310
+     - -0.916
      - 0
      - 0.82
+   * - Clock tree
+     - 0.85
+     - 30,314
+     - -0.696
+     - 0
+     - 0.60
    * - Global route
      - 0.85
      - 30,310
-     - -0.479
+     - -0.441
      - 0
-     - 0.38
+     - 0.35
 
 .. list-table:: Setup margins of rp3mux_deep, slow corner, functional mode, 30,386 endpoints
    :header-rows: 1
@@ -91,31 +91,31 @@ commit 54a8442).
      - Least margin without misses (ns)
    * - Placement
      - 1.1
-     - 29,993
-     - -0.994
+     - 29,995
+     - -0.976
      - 0
-     - 0.90
-   * - Clock tree
-     - 0.85
-     - 30,002
-     - -0.979
-     - 1
      - 0.88
-   * - Global route
-     - 0.85
-     - 29,997
-     - -0.498
+   * - Clock tree
+     - 0.9
+     - 30,002
+     - -0.842
      - 0
-     - 0.40
+     - 0.75
+   * - Global route
+     - 0.9
+     - 30,002
+     - -0.533
+     - 0
+     - 0.44
 
 The margins were first set in run 011 at 1.0 ns for placement and 0.7 ns after the tree. On release 1.6's first
 layout (run 024), two ends of ``u_ul_buf.stage_pending`` that met 0.7 ns after the tree lost 0.93 ns by sign-off. In
 run 025, with the long nets on the upper layers, the self-test inputs of rp3mux_deep's memories
 (``A_BIST_ADDR`` and ``A_BIST_WEN``, over 5 ns of slack) lost up to 1.15 ns from placement, most of it to the
 hold delay cells that the memories' inputs take after the tree. The margins were raised to cover both. On the
-layouts of run 026 one such input, ``A_BIST_ADDR[5]`` of rp3mux_deep's downlink map, passes the tree with its 0.85 ns
-and loses 0.979 ns by sign-off, one miss by 0.029 ns; the least tree margin without a miss is 0.88 ns, and the
-check is open for rp3mux_deep.
+layouts of run 026 one such input, ``A_BIST_ADDR[5]`` of rp3mux_deep's downlink map, passed the tree with its 0.85 ns
+and lost 0.979 ns by sign-off, one miss by 0.029 ns, with 0.88 ns the least tree margin without a miss. rp3mux_deep
+repairs to 0.9 ns after the tree and at global route from run 027, and its layout then has no miss.
 
 On the layouts of run 025 the endpoints of rp3mux below a margin were the recovery checks of the reset
 synchronizers ``u_dn_cdc.u_wr_rst``, ``u_dn_cdc.u_store_rst`` and ``u_rst_core``, fed from ``rst_n``, at every
@@ -126,7 +126,8 @@ mostly the 384 read capture registers of the six 1024x64 buffers, whose clock to
 All of them pass sign-off.
 
 The placement margin is ``PLACE_SETUP_MARGIN`` in the placement settings, and the margin after the tree and at
-global route is ``TREE_SETUP_MARGIN`` in the clock tree settings. Both are the repairs' targets.
+global route is ``TREE_SETUP_MARGIN`` in the clock tree settings, 0.85 ns unless the block's settings give their
+own (0.9 ns in rp3mux_deep's). Both are the repairs' targets.
 
 Checking the margins
 --------------------

@@ -480,3 +480,33 @@ the worst hold slack at slow and fast; area is standard-cell area without fill.
      - 0
      - 967,939
      - ``026_link_stop_and_replay_cut.rst``
+   * - 027 first recording runs (both blocks)
+     - 7d5edda's layouts with cefec4e's bench (the new test chained onto run ``workload``)
+     - SIGNOFF PASS with ``--record`` on both; replaced, since the chained test diluted the power workload (rp3mux 27.93 mW)
+     - as 027 below
+     - 0
+     - as 027 below
+     - as 027 below
+     - 0
+     - as 027 below
+     - ``027_staged_slice1_read.rst``
+   * - 027 (rp3mux, release 1.8)
+     - 7d5edda (layout), facd16c (bench)
+     - new layout of the mended RTL: SIGNOFF PASS with ``--record``; rc-check open
+     - +0.975 (flip-flops, sign-off's timing)
+     - 0
+     - +0.049 (fast)
+     - 1 gcell edge
+     - 0
+     - 956,265
+     - ``027_staged_slice1_read.rst``
+   * - 027 (rp3mux_deep, release 2.4)
+     - 7d5edda (layout), facd16c (bench)
+     - new layout of the mended RTL with a tree margin of 0.9 ns: SIGNOFF PASS with ``--record``; own checks pass
+     - +0.473 (flip-flops, sign-off's timing)
+     - 0
+     - +0.043 (fast)
+     - 12 gcell edges
+     - 0
+     - 974,687
+     - ``027_staged_slice1_read.rst``

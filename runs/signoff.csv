@@ -5,38 +5,38 @@ rp3mux,bench_dl_latency_spread_cycles,0
 rp3mux,bench_dl_lost_msgs,0
 rp3mux,bench_ul_cycles_per_msg,3.8095
 rp3mux,bench_ul_lost_msgs,0
-rp3mux,cell_area_um2,960716
+rp3mux,cell_area_um2,956265
 rp3mux,core_area_um2,3.56964e+06
 rp3mux,die_area_um2,3.65982e+06
 rp3mux,excepted_endpoints,40742
 rp3mux,exceptions,11
-rp3mux,hold_slack_ns,0.004619
+rp3mux,hold_slack_ns,0.04909
 rp3mux,max_delays_ns,48.138
 rp3mux,period_ns,8.138
-rp3mux,power_mw,44.8463
+rp3mux,power_mw,44.3105
 rp3mux,setup_slack_ns,0
-rp3mux,synth_cells,29334
+rp3mux,synth_cells,29401
 rp3mux,timed_endpoints,70897
-rp3mux,wire_length_um,3.95498e+06
+rp3mux,wire_length_um,3.94376e+06
 rp3mux_deep,bench_dl_cycles_per_msg,3.8095
 rp3mux_deep,bench_dl_latency_cycles,14
 rp3mux_deep,bench_dl_latency_spread_cycles,0
 rp3mux_deep,bench_dl_lost_msgs,0
 rp3mux_deep,bench_ul_cycles_per_msg,3.8095
 rp3mux_deep,bench_ul_lost_msgs,0
-rp3mux_deep,cell_area_um2,967939
+rp3mux_deep,cell_area_um2,974687
 rp3mux_deep,core_area_um2,4.88732e+06
 rp3mux_deep,die_area_um2,4.99276e+06
 rp3mux_deep,excepted_endpoints,40822
 rp3mux_deep,exceptions,11
-rp3mux_deep,hold_slack_ns,0.068236
+rp3mux_deep,hold_slack_ns,0.043303
 rp3mux_deep,max_delays_ns,48.138
 rp3mux_deep,period_ns,8.138
-rp3mux_deep,power_mw,48.5712
+rp3mux_deep,power_mw,49.557
 rp3mux_deep,setup_slack_ns,0
-rp3mux_deep,synth_cells,29431
+rp3mux_deep,synth_cells,29472
 rp3mux_deep,timed_endpoints,71061
-rp3mux_deep,wire_length_um,4.161e+06
+rp3mux_deep,wire_length_um,4.23183e+06
 rp3mux_deep_eco21,bench_dl_cycles_per_msg,3.8095
 rp3mux_deep_eco21,bench_dl_latency_cycles,14
 rp3mux_deep_eco21,bench_dl_latency_spread_cycles,0
