@@ -1157,6 +1157,10 @@ because fill delays the capture registers' clock more than the memories'. Hold i
 shift mode the worst setup slack without fill is +14.175 ns at slow for rp3mux (run 019) and +32.41 ns for
 rp3mux_deep (run 020), and the fill estimate was not run in that mode.
 
+On the layouts of releases 1.8 and 2.4 (run 027) every end again keeps a positive slack with the same fill: worst
+setup +0.727 ns in rp3mux and +0.475 ns in rp3mux_deep, recovery +0.658 and +0.849 ns at slow, hold +0.066 and
++0.044 ns at fast (``runs/027_staged_slice1_read.rst``).
+
 Keep-outs
 ---------
 

@@ -203,5 +203,48 @@ Each check's ``-case`` target failed on its bad input. rp3mux_deep's stage-margi
 the block's 0.9 ns. rp3mux's RC check stays open (``signoff/pending``): it moves from layout to layout (8 ends in run
 026, 2 here).
 
-Not run on these layouts: ``make signoff`` from a clean clone, ``signoff run --release``, the kit's extra and density
-DRC rules, the fill estimate, and the memory clock offset of rp3mux_deep at sign-off's extraction.
+Extra rules and fill
+--------------------
+
+After the recording runs, ``make drc-extra`` ran the kit's extra DRC rules (862 rules) on both final GDS files in a
+sign-off group run of its own: 0 violations on both (26 and 30 minutes). ``make fill-estimate`` timed both layouts in
+the functional mode without and with the fill of ``flow/fill_rules.json``; the columns without fill equal the
+sign-off figures above.
+
+.. list-table:: Worst slack without and with fill (functional mode, ns)
+   :header-rows: 1
+
+   * - Check
+     - rp3mux, without
+     - rp3mux, with fill
+     - rp3mux_deep, without
+     - rp3mux_deep, with fill
+   * - setup (flip-flops and the ``rst_n`` bound), slow
+     - +0.911
+     - +0.727
+     - +0.473
+     - +0.475
+   * - recovery, slow
+     - +0.840
+     - +0.658
+     - +1.028
+     - +0.849
+   * - output setup, slow
+     - +1.772
+     - +1.682
+     - +1.639
+     - +1.539
+   * - hold, fast
+     - +0.049
+     - +0.066
+     - +0.043
+     - +0.044
+
+Every end keeps a positive slack with fill. rp3mux's worst setup slack falls by 0.18 ns; the most that any setup end
+loses is 0.42 ns in rp3mux and 0.36 ns in rp3mux_deep, and any recovery end 0.18 and 0.22 ns.
+
+CI (``.ci/run``) on a clean clone of cc924d6 with an empty HOME passed 21 of 21 in 36 minutes, beside the extra DRC
+runs and the fill estimates.
+
+Not run on these layouts: ``make signoff`` from a clean clone, ``signoff run --release``, the kit's density rules,
+the fill estimate in the shift mode, and the memory clock offset of rp3mux_deep at sign-off's extraction.

@@ -35,7 +35,8 @@ rp3mux, release 1.8 (above); rp3mux_deep's layout is `doc/layout_deep.png`.
 Releases 1.4 to 1.7 and 2.0 to 2.3 are superseded: each can send wrong or lost data in at least one case that release 1.8
 mends. Their layouts, ECO rounds and sign-off configurations rebuild from their own commits
 (table Releases below). `make signoff` from a clean clone and `--release` runs were not run for releases 1.8 and 2.4.
-CI (`.ci/run`): see the last paragraph of this section.
+CI (`.ci/run`) on a clean clone of cc924d6 with an empty HOME passed 21 of 21 in 36 minutes (run 027); later commits
+change documents only.
 
 ## Targets and results
 
@@ -59,7 +60,7 @@ its layout and the own checks on the same layout, unless a row says otherwise.
 | Outline | 2.4:1, 52%; die at most 3,660,000 um2 (rp3mux), 5,000,000 um2 (rp3mux_deep) | die 2942.88 x 1243.62 um (3,659,824 um2), the limits' core; placed design 54.9% (`make layout-check`, within 3 points), routed 56.5% | die 3439.68 x 1451.52 um (4,992,764 um2), as release 2.0; placed 54.3%, routed 55.6% | met |
 | Edges, macros, keep-outs, layers, scan chains | per the plan | `make layout-check` passes (0 items failed); 7 `clk` chains of 1,281 to 1,282 and one `dn_rx_clk` chain of 669, shifted end to end (`make scan-sim`) | layout check passes; chains of 1,284 to 1,285 and 669 | met |
 | Four-state reset check | no unknown control output after reset | `make xsim` passes | passes | met |
-| DRC, LVS, antennas | none (main rules) | 0, LVS 11 of 11, antenna 1 of 1; extra and density rules not run on this layout | 0, LVS 11 of 11, antenna 1 of 1; extra and density rules not run | met for the main rules |
+| DRC, LVS, antennas | none (main rules) | 0, LVS 11 of 11, antenna 1 of 1; the kit's extra rules 0 (`make drc-extra`, 862 rules); density rules not run on this layout | 0, LVS 11 of 11, antenna 1 of 1; extra rules 0; density rules not run | met for the main and extra rules |
 | Global route | no overflow | 1 gcell edge after the last incremental route; detailed route 0 violations | 12 gcell edges; detailed route 0 violations | **open** |
 | Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL (`make equiv-place`) | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL | met |
 | Layer RC fitted to extraction | capacitance within 10%, 200 worst ends within 0.2 ns | the flow's global-route estimate (forecast from the kit's rules at sign-off's scale, long nets on Metal4 and Metal5): -2.6%; 2 ends beyond 0.2 ns, worst +0.259 ns (`u_dl_sched.buf_rd_seq[38]`) | -2.2%; every end within 0.2 ns, worst +0.033 ns | rp3mux **open** (`signoff/pending`); rp3mux_deep met |
@@ -67,7 +68,7 @@ its layout and the own checks on the same layout, unless a row says otherwise.
 | Coverage, mutants | lines and branches 90%; mutants 85% and 70% | 99.6% / 97.9%; 27 of 30 and 18 of 20 caught | 99.6% / 97.9%; 27 of 30 and 18 of 20 caught | met; survivor 99 (below) has no test |
 | Own proofs | mutant 27 and mutant 12 proved to change no output; `REVISION` faults caught | `make mutant27-proof` exit 0, `mutant12-equiv` exit 0, `revision-mutants` 6 of 6 caught, each with its failing case | mutant 27 proof exit 0, its case exit 2 | met |
 | Hand-off views | GDS, LEF, netlist, Liberty, SPEF and SDC per corner and mode | written, 14 read-backs pass (`make handoff`) | 14 read-backs pass | met |
-| Timing with fill | every end positive with the chip's fill | not run on run 027's layouts | not run | not run |
+| Timing with fill | every end positive with the chip's fill | every end positive with the fill of `flow/fill_rules.json` (`make fill-estimate`): setup +0.727 ns, recovery +0.658 ns at slow, hold +0.066 ns at fast | setup +0.475 ns, recovery +0.849 ns, hold +0.044 ns | met (functional mode; shift mode not estimated) |
 
 The control draw of sign-off's mutants leaves number 99, an inverted `~open_cut` in `u_ul_sched.local_pop`. It acts
 only where a slot stays open past its load stage, which `up_tx` never does (its fixed valid patterns leave at most
