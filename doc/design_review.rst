@@ -392,4 +392,4 @@ releases 1.8 and 2.4. The test below fails on the RTL before the mend.
      - serious
      - The buffer voids a read of slices 0 and 1 whose slice 1 is still staged for the entry read
        (``slice1_staged``, through ``read_cleared``). Read lateness gives the changed bounds.
-     - Test ``stall_read`` (run ``workload``).
+     - Test ``stall_read`` (run ``mixed_up_fast``).
