@@ -1031,7 +1031,8 @@ Release 1.3 added 715 cells and their wires to release 1.1's layout, and its GDS
 same 92 markers (run 017). Release 1.4 is a new layout, and the table above, which shows release 1.1's, was not
 measured again layer by layer. On release 1.4's GDS, ``make drc-density`` breaks the same 12 rules with 92 markers
 (run 019): the global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (one marker each) and
-the 800 x 800 um coverage of Metal2 to Metal5 (21 windows each).
+the 800 x 800 um coverage of Metal2 to Metal5 (21 windows each). Release 1.8's GDS breaks the same 12 rules with 92
+markers (run 027).
 
 Who fills
 ~~~~~~~~~

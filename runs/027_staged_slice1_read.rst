@@ -246,5 +246,9 @@ loses is 0.42 ns in rp3mux and 0.36 ns in rp3mux_deep, and any recovery end 0.18
 CI (``.ci/run``) on a clean clone of cc924d6 with an empty HOME passed 21 of 21 in 36 minutes, beside the extra DRC
 runs and the fill estimates.
 
-Not run on these layouts: ``make signoff`` from a clean clone, ``signoff run --release``, the kit's density rules,
-the fill estimate in the shift mode, and the memory clock offset of rp3mux_deep at sign-off's extraction.
+``make drc-density`` ran the kit's density rules on both final GDS files, which hold no fill: rp3mux breaks 12 rules
+with 92 markers (the rules and count of release 1.4's GDS), rp3mux_deep 13 rules with 104 markers (M1Fil.h as well,
+at three 800 um windows), in 14 and 21 minutes. The chip's fill is to meet them (integration notes, Metal fill).
+
+Not run on these layouts: ``make signoff`` from a clean clone, ``signoff run --release``, the fill estimate in the
+shift mode, and the memory clock offset of rp3mux_deep at sign-off's extraction.

@@ -60,7 +60,7 @@ its layout and the own checks on the same layout, unless a row says otherwise.
 | Outline | 2.4:1, 52%; die at most 3,660,000 um2 (rp3mux), 5,000,000 um2 (rp3mux_deep) | die 2942.88 x 1243.62 um (3,659,824 um2), the limits' core; placed design 54.9% (`make layout-check`, within 3 points), routed 56.5% | die 3439.68 x 1451.52 um (4,992,764 um2), as release 2.0; placed 54.3%, routed 55.6% | met |
 | Edges, macros, keep-outs, layers, scan chains | per the plan | `make layout-check` passes (0 items failed); 7 `clk` chains of 1,281 to 1,282 and one `dn_rx_clk` chain of 669, shifted end to end (`make scan-sim`) | layout check passes; chains of 1,284 to 1,285 and 669 | met |
 | Four-state reset check | no unknown control output after reset | `make xsim` passes | passes | met |
-| DRC, LVS, antennas | none (main rules) | 0, LVS 11 of 11, antenna 1 of 1; the kit's extra rules 0 (`make drc-extra`, 862 rules); density rules not run on this layout | 0, LVS 11 of 11, antenna 1 of 1; extra rules 0; density rules not run | met for the main and extra rules |
+| DRC, LVS, antennas | none (main rules) | 0, LVS 11 of 11, antenna 1 of 1; the kit's extra rules 0 (`make drc-extra`, 862 rules); without fill the density rules break 12 rules with 92 markers (`make drc-density`), as on release 1.4; the chip's fill is to meet them | 0, LVS 11 of 11, antenna 1 of 1; extra rules 0; density 13 rules, 104 markers without fill | met for the main and extra rules; density left to the chip's fill |
 | Global route | no overflow | 1 gcell edge after the last incremental route; detailed route 0 violations | 12 gcell edges; detailed route 0 violations | **open** |
 | Equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL (`make equiv-place`) | equiv 6 of 6, rtl 6 of 6; placed netlist proved equal to the RTL | met |
 | Layer RC fitted to extraction | capacitance within 10%, 200 worst ends within 0.2 ns | the flow's global-route estimate (forecast from the kit's rules at sign-off's scale, long nets on Metal4 and Metal5): -2.6%; 2 ends beyond 0.2 ns, worst +0.259 ns (`u_dl_sched.buf_rd_seq[38]`) | -2.2%; every end within 0.2 ns, worst +0.033 ns | rp3mux **open** (`signoff/pending`); rp3mux_deep met |
