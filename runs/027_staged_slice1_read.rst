@@ -252,3 +252,8 @@ at three 800 um windows), in 14 and 21 minutes. The chip's fill is to meet them 
 
 Not run on these layouts: ``make signoff`` from a clean clone, ``signoff run --release``, the fill estimate in the
 shift mode, and the memory clock offset of rp3mux_deep at sign-off's extraction.
+
+Weaknesses of the new test, found by reasoning and not covered: ``stall_read`` stalls the downlink alone, at 3.072
+Gbps and ``DL_DELAY_MIN``, with one upstream valid pattern; the case reported at ``DL_DELAY`` 31 in slot 0 of a run-on
+frame is not placed, nor is a read in slot 0 after a cut slot, whose one-cycle-earlier bound comes from the RTL's
+read order alone. The weaknesses listed in runs 024 and 026 stand.
